@@ -1,0 +1,32 @@
+# Trinidad-FRG slice partition: the specification's limits.
+kind = "block"
+kit = "asap7"
+cells = 42000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M7"
+
+[power]
+macro_mw = { fakeram7_128x64 = 1.5 }
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.030]
