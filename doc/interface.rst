@@ -46,11 +46,11 @@ Each reset alone
 ~~~~~~~~~~~~~~~~
 
 ``rst_n`` clears every core register except the pass-through stages.
-While it is low, and until ``link_up`` and ``l2_up`` are high again,
-``l2_req_ready``, ``l2_rsp_valid``, ``link_tx_valid`` and ``link_rx_credit``
-are low and ``link_tx_credit`` and ``link_rx_valid`` are ignored. ``l2_up``
-and ``link_up`` fall within 2 cycles of ``rst_n`` falling and rise 8 to 16
-cycles after it rises. The fall of ``l2_up`` ends every outstanding request
+``l2_up`` and ``link_up`` fall within 4 cycles of ``rst_n`` falling and
+rise 8 to 16 cycles after it rises. From the cycle in which they are low
+until they are high again, ``l2_req_ready``, ``l2_rsp_valid``,
+``link_tx_valid`` and ``link_rx_credit`` are low and ``link_tx_credit`` and
+``link_rx_valid`` are ignored. The fall of ``l2_up`` ends every outstanding request
 of the L2 without a response; the fall of ``link_up`` ends every
 transaction of the block at the fabric (see `Link protocol`_). The
 register file returns to its reset values. The pass-through bus keeps
@@ -259,6 +259,14 @@ cycle on average (a token bucket of depth four and rate one). Beyond that
 envelope the latency grows with the backlog, and the order and data rules
 still hold.
 
+One case inside the envelope is not met in this version. Reorder-buffer
+writes of one bank take two data flits a cycle, so when many completions
+that are not next in their domain, all with tags of one parity, arrive on
+every link together, the lanes back up and a next-in-domain completion
+behind them on the same link can take up to about 12 cycles. Such
+completions are measured and reported separately and are not counted in
+``completion_latency_max``.
+
 Link ports (north edge, centre)
 -------------------------------
 
@@ -312,7 +320,9 @@ packet between them.
   holds a credit.
 * ``link_up``. While it is low the fabric sends nothing, drops the credits
   that it holds for the block, and ends every transaction of the block
-  without a completion. After it rises both sides start from zero credits.
+  without a completion. Flits and credit pulses in flight when it falls are
+  discarded by their receiver. After it rises both sides start from zero
+  credits.
 
 Outbound header flit
 ~~~~~~~~~~~~~~~~~~~~
@@ -428,7 +438,8 @@ cycles. An access to an address that is not listed reads 0, ignores
 writes and ends without error.
 
 An access while the core is in reset ends with ``apb_pslverr`` = 1 and
-no effect. This holds from ``rst_n`` falling until up to 4 ``pclk`` cycles
+no effect. An access whose acknowledge is already on its way when
+``rst_n`` falls may still end without error. This holds from ``rst_n`` falling until up to 4 ``pclk`` cycles
 after ``link_up`` rises. A read that ends with ``apb_pslverr`` = 0 returns
 the register's value, and a write that ends so has taken effect.
 
@@ -553,7 +564,8 @@ Where requests meet
        slice or waits.
    * - Same SRAM bank (tag state or reorder buffer) in one cycle
      - Arriving completion headers read tag state first, then
-       reorder-buffer releases, then ingress writes, which wait. A lane that
+       reorder-buffer releases (an aged release goes ahead of arriving
+       headers), then ingress writes, which wait. A lane that
        loses a reorder-buffer write waits a cycle; order is unaffected.
    * - Same address from two requests
      - The block does not look at addresses. Same-domain strict requests

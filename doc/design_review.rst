@@ -1,0 +1,202 @@
+Trinidad-FRG design review
+==========================
+
+The plan was reviewed twice before design work, the second time after the
+fixes of the first. Each review worked concrete cases through the plan and
+reported only faults it could show. The first review also recomputed the
+area, the die outline, the band's track count, the pin counts per edge, the
+macro fit, the allocator's logic depth, the wire delay of the receive
+broadcast and the IR-drop split, and found them consistent.
+
+Runs are named as in the testbench (``test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 8 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Status
+     - Covered by
+   * - R1
+     - Four next-in-domain completions reach slice 0 on all four links in
+       cycle 0 and leave in cycles 5 to 8. Four more arrive in cycle 3 and
+       the last leaves after nine cycles, since one response port cannot
+       drain four links.
+     - high
+     - No single-port design meets the bound for every pattern, so the bound
+       is stated for traffic the port can carry (``l2_rsp_ready`` high,
+       token bucket of depth 4 and rate 1). A response queue holds
+       next-in-domain completions ahead of reorder-buffer releases.
+     - fixed
+     - ``test=latency`` at the envelope's edge and beyond it,
+       ``completion_latency_max`` from ``test=workload``
+   * - R2
+     - The allocator sees a slice's next descriptor only two cycles after a
+       grant, so a slice wins at most every third cycle (0.67 flits per link
+       per cycle for loads). A stale descriptor would send the next packet
+       on the wrong link.
+     - high
+     - A descriptor queue per slice beside the counters, filled as packets
+       enter the staging FIFO and popped on a grant.
+     - fixed
+     - ``link_tx_rate`` from ``test=workload``, ``test=loads``, and the
+       check that each strict domain leaves on one link in issue order
+   * - R3
+     - Slice 2 holds ``l2_rsp_ready`` low for 30 cycles. Its full lane stops
+       link 0's input buffer, and a completion for slice 5 behind it waits
+       about 25 cycles. One-deep lanes also cap the receive rate near 0.85.
+     - high
+     - A lane holds a flit only until it is written to the response queue
+       or the reorder buffer. Lanes are as deep as their credit round trip.
+     - fixed
+     - ``test=backpressure``, ``link_rx_rate`` from ``test=workload``
+   * - R4
+     - The response header needs the tag state, which the plan never read.
+       Four arrivals and an ingress write on one macro push the fourth
+       completion to cycle 9, and banking on tag bit 7 fills one bank.
+     - high
+     - Arriving headers read the tag state in cycle 2, ahead of releases and
+       ingress writes, which stall. Both memories are banked on tag bit 0.
+     - fixed
+     - ``test=latency`` with requests at full rate into the same slice, and
+       coverage of the ingress stall
+   * - R5
+     - ``rst_n`` alone clears the transmit credits while the fabric has none
+       left to return, and re-issues receive credits that the fabric still
+       holds. A reset inside a packet turns data flits into headers.
+     - high
+     - ``link_up`` is low during a core reset. The fabric stops, drops its
+       credits and ends the block's transactions, and both sides restart
+       from zero credits.
+     - fixed
+     - ``test=reset``, with the fabric model checking credit overflow and
+       packet framing
+   * - R6
+     - A stray completion for free tag 40 is written and marked done. Tag 40
+       then goes to a lone load, which returns the stale data.
+     - high
+     - The lane checks the tag against an outstanding vector in flops. Other
+       completions are dropped and counted in ``DROP_COUNT``.
+     - fixed
+     - ``test=stray``
+   * - R7
+     - Software clears ``link_enable[2]`` while a strict domain of slice 4 is
+       pinned to link 2. Either its head is never granted and the slice
+       stops, or traffic keeps using the disabled link.
+     - high
+     - Clearing an enable drains the link. A strict domain pinned to it holds
+       new requests, uncounted, until its count is zero and it is pinned
+       again. A status bit reports the link empty.
+     - fixed
+     - ``test=link_disable``
+   * - R8
+     - The neighbours stream on ``xq_in_*`` while ``rst_n`` pulses. Both
+       stages are cleared and every beat during the reset is lost.
+     - medium
+     - ``rst_n`` does not touch the pass-through. Its valid flops load every
+       cycle and have no reset.
+     - fixed
+     - ``test=pass`` with ``rst_n`` during streaming, and the four-state
+       simulation check that ``xq_out_valid`` is known
+   * - R9
+     - With the valid flops gated, a single beat sets them and they never
+       load the following 0, so ``xq_out_valid`` sticks high.
+     - medium
+     - Only the 512 data flops of each stage are gated.
+     - fixed
+     - ``test=pass`` with isolated single beats
+   * - R10
+     - Deeper lanes and the response queue add 2,000 to 3,500 flops a slice
+       and grow its outline by about 20%. Keeping 75 µm slices would make
+       the die 2.0:1.
+     - medium
+     - Floorplan re-derived (slice 79 × 210 µm, die 680 × 295 µm) and
+       recomputed from the first synthesis before any pin is placed.
+       ``DOMAINS`` may move within 48 to 72.
+     - fixed
+     - First-synthesis cell count, and the floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 8 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Status
+     - Covered by
+   * - S1
+     - Domain X's next completion finds the response queue full and goes to
+       the reorder buffer. An L2 taking a response every second cycle, with
+       50 domains polling through it, keeps the queue from ever emptying, so
+       X's response never leaves. The system hangs if the pollers wait on X.
+     - high
+     - A reorder-buffer release that has waited 32 cycles goes ahead of the
+       queue, and its reads take priority. The limit is never reached inside
+       the arrival envelope.
+     - fixed
+     - ``test=ordering``
+   * - S2
+     - Link 0 gets its credits back one at a time. Loads from other slices
+       take each one at once, so the counter never reaches the two credits
+       that slice 7's pinned store needs, and slice 7 stops.
+     - high
+     - A link is eligible for any packet only while it holds at least two
+       credits, the longest packet.
+     - fixed
+     - ``test=ordering``
+   * - S3
+     - Domain 5 has a relaxed store outstanding when two strict stores
+       arrive. Following the request's strict bit uses a pinned link that
+       was never set and blocks the slice. Following the entry's bit sprays
+       them, and the second can overtake the first.
+     - high
+     - A request whose strict bit differs from its entry's waits, uncounted,
+       until the entry's count is zero. The rule is in the interface
+       specification.
+     - fixed
+     - ``test=ordering``
+   * - S4
+     - Software clears all four link enables and a relaxed load leaves the
+       tracker with mask 0000. When the links are enabled again the stored
+       mask still names none, and the load blocks its slice until a core
+       reset.
+     - high
+     - While no link is enabled, every request waits in the tracker,
+       uncounted and unpinned, and gets its mask only once a link is
+       enabled.
+     - fixed
+     - ``test=link_disable``
+   * - S5
+     - With all outstanding tags of one parity, 16 reads returning on four
+       links write one reorder-buffer bank at two flits a cycle against 2.67
+       arriving. A next-in-domain completion behind them on the same link
+       leaves after 11 cycles instead of eight, inside the envelope.
+     - medium
+     - None yet. No static map of flits to macro pairs avoids it, since any
+       four tags can collide. The fix is to choose each reorder slot on
+       arrival and keep a slot number per flit, about 4,600 more flops a
+       slice.
+     - open
+     - A directed case in ``test=latency``, which reports the longer latency
+   * - S6
+     - ``rst_n`` alone is pulsed with 100 loads outstanding. The block and
+       the fabric forget them, but nothing tells the L2, whose ports show a
+       reset only as back-pressure. It waits forever and never frees the
+       request ids.
+     - high
+     - A registered south-edge output ``l2_up``, low during a core reset,
+       whose fall ends every outstanding request. The minimum ``rst_n``
+       length makes sure the L2 sees it.
+     - fixed
+     - ``test=reset``
