@@ -157,9 +157,9 @@ links in acceptance order, subject to these rules.
 * Each slice has 256 tags and accepts a request only while it holds a
   free tag. Tags are allocated lowest first. A tag freed in cycle ``n`` can
   be allocated again from cycle ``n+1``.
-* Each slice tracks ``DOMAINS`` = 64 ordering domains at once. A domain
+* Each slice tracks ``DOMAINS`` = 48 ordering domains at once. A domain
   has an entry while it has requests outstanding. A request of a domain
-  that has no entry waits while all 64 entries are in use, and holds every
+  that has no entry waits while all 48 entries are in use, and holds every
   later request of its slice.
 * A strict domain is pinned to one link from its first outstanding request
   until its outstanding count returns to zero. All of its requests leave on
@@ -434,8 +434,8 @@ APB3 in the ``pclk`` domain: ``apb_psel``, ``apb_penable``,
 ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``. Registers are 32 bits
 wide at word addresses. Each access crosses to the ``clk`` domain by a
 request and acknowledge handshake, so it takes about 4 to 8 ``pclk``
-cycles. An access to an address that is not listed reads 0, ignores
-writes and ends without error.
+cycles. An access to an address that is not listed, or with ``apb_paddr[1:0]``
+not 0, reads 0, ignores writes and ends without error.
 
 An access while the core is in reset ends with ``apb_pslverr`` = 1 and
 no effect. An access whose acknowledge is already on its way when
@@ -560,8 +560,8 @@ Where requests meet
      - Round robin among the slices whose head packet may use the link and
        that are free. A granted packet keeps the link until its last flit.
    * - One slice granted by two links in one cycle
-     - It takes one grant, the lowest link. The other link grants another
-       slice or waits.
+     - It takes one grant, chosen by a round-robin pointer of its own over
+       the links. The other link grants another slice or waits.
    * - Same SRAM bank (tag state or reorder buffer) in one cycle
      - Arriving completion headers read tag state first, then
        reorder-buffer releases (an aged release goes ahead of arriving
