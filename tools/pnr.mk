@@ -1,0 +1,9 @@
+# Place and route: laypnr runs the open flow's stage scripts
+PNR_EXE     ?= /usr/local/bin/laypnr
+PNR_THREADS ?= 8
+
+# The flow's own name for the place-and-route executable
+PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
+
+# One session on a script
+PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS)
