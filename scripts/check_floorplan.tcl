@@ -85,7 +85,8 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization: cells and macros over the core. The outline was sized for
-# 54% after scan and repair.
+# 54% after scan and repair, and 3 points leave room for the 6% or so that
+# repair adds at placement.
 set target_utilization 0.54
 set utilization_tolerance 0.03
 set used 0.0
@@ -115,32 +116,39 @@ foreach inst $macros {
     incr sram_count
   }
 }
+set misplaced_macros 0
 if { $sram_count != 10 || [llength $macros] != 10 } {
   fail macros "[llength $macros] macros, $sram_count of them fakeram7_128x64 (10 expected)"
-} else {
-  pass macros "10 fakeram7_128x64"
+  incr misplaced_macros
 }
 foreach inst $macros {
   set box [$inst getBBox]
   set name [$inst getName]
   if { ![$inst isFixed] } {
     fail macros "$name is [$inst getPlacementStatus], not fixed"
+    incr misplaced_macros
   }
   if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
     fail macros "$name lies outside the core"
+    incr misplaced_macros
   }
   lassign [$inst getLocation] x y
   if { $x % $grid != 0 || $y % $grid != 0 } {
     fail macros "$name at ([um $x], [um $y]) is off the manufacturing grid"
+    incr misplaced_macros
   }
   foreach other $macros {
     set other_box [$other getBBox]
     if { $other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax] } {
       fail macros "$name overlaps [$other getName]"
+      incr misplaced_macros
     }
   }
+}
+if { $misplaced_macros == 0 } {
+  pass macros "10 fakeram7_128x64, fixed, in the core, apart and on the grid"
 }
 
 # Orientation: pins face the channel that the data flow gives them. The
@@ -169,6 +177,8 @@ proc pin_side { inst } {
   return mixed
 }
 
+# A channel has to hold the macros' pin registers and about five hold
+# buffers an input, beside the routing to the pins.
 set least_channel 8.0
 set turned 0
 foreach inst $macros {

@@ -1,0 +1,43 @@
+# frg_slice partition, floorplan through placement
+FRG_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SLICE_FLOW := $(FRG_ROOT)/flow/slice
+
+export DESIGN_NAME     = frg_slice
+export DESIGN_NICKNAME = frg_slice
+export PLATFORM        = asap7
+export PLATFORM_DIR    = $(FRG_ROOT)/build/platform/asap7
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(FRG_ROOT)/build/frg_slice/synth/frg_slice.v
+export SDC_FILE            ?= $(FRG_ROOT)/constraints/frg_slice.sdc
+export ASAP7_USE_VT         = LVT SLVT
+export CORNER               = WC
+
+# Libraries, SRAM views in both corners
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan, sized for 54% at placement (runs/slice_place_1.rst)
+export DIE_AREA  = 0 0 94.284 259.200
+export CORE_AREA = 1.080 1.080 93.204 258.120
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macro_place.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export POST_FLOORPLAN_TCL  = $(FRG_ROOT)/flow/common/scan_swap.tcl
+export IO_CONSTRAINTS      = $(SLICE_FLOW)/pins.tcl
+export SLICE_PIN_DIR       = $(SLICE_FLOW)/pins
+export PDN_TCL             = $(SLICE_FLOW)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.10
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS    = 1

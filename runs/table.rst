@@ -1,0 +1,44 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 30 ps of setup uncertainty. Figures
+that cross an SRAM pin rest on the macro's typical-only model and are
+estimates. Hold at placement is with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - slice_place_1 G
+     - ``frg_slice``
+     - detailed placement
+     - +17.9
+     - 0
+     - +14.3 SS, +2.7 FF
+     - 0.099 (global placement)
+     - not run
+     - core 92.1 x 257.0 um, 53.9%
+     - `slice_place_1.rst`_
+   * - top_place_1
+     - ``frg_top``
+     - detailed placement
+     - +28.2
+     - 0
+     - -10.1 (ideal clocks)
+     - 0.095 (global placement)
+     - not run
+     - die 801.5 x 343.4 um, cells 9,897 um2
+     - `top_place_1.rst`_
+
+.. _slice_place_1.rst: slice_place_1.rst
+.. _top_place_1.rst: top_place_1.rst
