@@ -34,7 +34,7 @@ equiv-slice: slice-global-place
 # A netlist with one gate changed must be found not equivalent (exit 1)
 equiv-slice-test: slice-global-place
 	$(call eqcheck_slice_job,$(EQCHECK_SLICE_DIR)-test)
-	sed -i -f tests/cases/eqcheck_slice_mutation.sed $(EQCHECK_SLICE_DIR)-test/in/net.v
+	sed -i -f tests/cases/equiv_slice_mutation.sed $(EQCHECK_SLICE_DIR)-test/in/net.v
 	cd $$(realpath $(EQCHECK_SLICE_DIR)-test) && $(EQCHECK_EXE) --config job.yaml; \
 	  status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "eqcheck gave $$status on a changed netlist, 1 expected"; exit 1; fi
