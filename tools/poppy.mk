@@ -1,0 +1,2 @@
+# Four-state simulation of the bench (Poppy); called as $(call FOUR_STATE_SIM,FILES.f,TOP,SEED,PLUSARGS)
+FOUR_STATE_SIM = poppy sim -f $(1) --top $(2) --seed $(3) --threads 1 $(4)
