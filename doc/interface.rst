@@ -154,9 +154,16 @@ Request ordering
 A slice accepts at most one request a cycle and sends its requests to the
 links in acceptance order, subject to these rules.
 
-* Each slice has 256 tags and accepts a request only while it holds a
-  free tag. Tags are allocated lowest first. A tag freed in cycle ``n`` can
-  be allocated again from cycle ``n+1``.
+* Each slice has 256 tags and a request buffer of two entries in front of
+  the tag allocator. With every tag in use it accepts two more requests,
+  which wait in the buffer, and then holds ``l2_req_ready`` low until a tag
+  is freed. Tags are allocated lowest first. A tag is freed when its
+  completion enters the response queue, before its response leaves, and
+  can be allocated again from the next cycle.
+* A domain's outstanding count falls when a completion of the domain
+  enters the response queue. A completion is next in its domain when the
+  completions of all older requests of its domain in the slice had their
+  header flits on ``link_rx_*`` in earlier cycles.
 * Each slice tracks ``DOMAINS`` = 48 ordering domains at once. A domain
   has an entry while it has requests outstanding. A request of a domain
   that has no entry waits while all 48 entries are in use, and holds every
@@ -259,12 +266,13 @@ cycle on average (a token bucket of depth four and rate one). Beyond that
 envelope the latency grows with the backlog, and the order and data rules
 still hold.
 
-One case inside the envelope is not met in this version. Reorder-buffer
-writes of one bank take two data flits a cycle, so when many completions
-that are not next in their domain, all with tags of one parity, arrive on
-every link together, the lanes back up and a next-in-domain completion
-behind them on the same link can take up to about 12 cycles. Such
-completions are measured and reported separately and are not counted in
+One case inside the envelope is a known limitation of the design.
+Reorder-buffer writes of one bank take two data flits a cycle, so when many
+completions that are not next in their domain, all with tags of one
+parity, arrive on every link together, the lanes back up, and a
+next-in-domain completion behind them on the same link waits beyond the
+bound (up to 20 cycles in the testbench's directed case). Such completions
+are measured and reported separately and are not counted in
 ``completion_latency_max``.
 
 Link ports (north edge, centre)

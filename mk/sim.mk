@@ -1,0 +1,66 @@
+# Bench runs on the RTL
+
+SIM_DIR := build/sim
+SIM_TOP := frg_tb
+SIM_RTL = $(wildcard rtl/*.v)
+SIM_MODELS := rtl/models/fakeram7_128x64.v tb/models/ICGx2_ASAP7_75t_L.v
+SIM_BENCH := tb/frg_ref_pkg.sv tb/frg_tb_pkg.sv tb/frg_tb.sv
+SIM_PERIOD := +period_ns=0.943
+SIM_JOBS ?= 4
+SIM_TIMEOUT ?= 300
+VERILATOR ?= verilator
+PYTHON ?= python3
+
+# The build options of the sign-off bench check, so that a run passes here when it passes there
+SIM_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
+	--x-initial unique --x-assign unique --top-module $(SIM_TOP)
+
+# The runs are those of design.json, each with the clock period appended
+SIM_RUNS = $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+# A run passes when its last line of its own is BENCH PASS and no line says BENCH FAIL
+SIM_VERDICT = ! grep -q 'BENCH FAIL' $(1) && \
+	grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$$' $(1) | tail -n 1 | grep -qx 'BENCH PASS'
+
+.PHONY: sim sim-4state
+
+$(SIM_DIR)/obj/$(SIM_TOP): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	@mkdir -p $(SIM_DIR)
+	$(VERILATOR) $(SIM_FLAGS) -j $(SIM_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(SIM_DIR)/obj \
+		-o $(SIM_TOP) $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
+		|| { grep -m 10 '%Error' $(SIM_DIR)/build.log; rm -f $@; exit 1; }
+
+sim: $(SIM_DIR)/obj/$(SIM_TOP)
+	@$(SIM_RUNS) > $(SIM_DIR)/runs.txt
+	@failed=0; \
+	while read -r args; do \
+	  log=$(SIM_DIR)/$$(echo "$$args" | sed 's/+//g; s/ /_/g').log; \
+	  timeout $(SIM_TIMEOUT) $(SIM_DIR)/obj/$(SIM_TOP) $$args $(SIM_PERIOD) > $$log 2>&1; \
+	  if $(call SIM_VERDICT,$$log); then \
+	    echo "PASS $$args"; \
+	  else \
+	    echo "FAIL $$args, see $$log"; grep -m 3 'BENCH FAIL' $$log; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(SIM_DIR)/runs.txt; \
+	grep -h '^FIGURE' $(SIM_DIR)/test=workload*.log; \
+	test $$failed -eq 0
+
+# The same runs in four states. The simulator command, FOUR_STATE_SIM(file list, top, seed, plusargs),
+# is set in tools/.
+sim-4state: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	@mkdir -p $(SIM_DIR)/four_state
+	@test -n '$(call FOUR_STATE_SIM,x,x,1,x)' || { echo "sim-4state: no four-state simulator is set"; exit 1; }
+	@printf '%s\n' $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $(SIM_DIR)/four_state/files.f
+	@$(SIM_RUNS) > $(SIM_DIR)/four_state/runs.txt
+	@failed=0; \
+	while read -r args; do \
+	  log=$(SIM_DIR)/four_state/$$(echo "$$args" | sed 's/+//g; s/ /_/g').log; \
+	  timeout $(SIM_TIMEOUT) $(call FOUR_STATE_SIM,$(SIM_DIR)/four_state/files.f,$(SIM_TOP),1,$$args $(SIM_PERIOD)) \
+	    > $$log 2>&1; \
+	  if $(call SIM_VERDICT,$$log); then \
+	    echo "PASS $$args"; \
+	  else \
+	    echo "FAIL $$args, see $$log"; grep -m 3 'BENCH FAIL' $$log; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(SIM_DIR)/four_state/runs.txt; \
+	test $$failed -eq 0

@@ -1,0 +1,1472 @@
+// Self-checking testbench of frg_top
+`timescale 1ns/1ps
+
+module frg_tb;
+  import frg_ref_pkg::*;
+  import frg_tb_pkg::*;
+
+  // Run options
+  string test_name = "workload";
+  longint unsigned seed = 1;
+  real period_ns = 0.943;
+  real pclk_period_ns = 10.0;
+  longint watchdog_cycles = 60000;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  longint cycle = 0;
+  int rise_count = 0;
+  int fall_count = 0;
+  realtime rst_fall_time = 0.0;
+  realtime link_rise_time = -1.0;
+  bit core_judged = 0;
+
+  // Port signals
+  logic [7:0] l2_req_valid = '0;
+  wire [7:0] l2_req_ready;
+  logic [511:0] l2_req_header = '0;
+  logic [1023:0] l2_req_data = '0;
+  logic [127:0] l2_req_mask = '0;
+  wire [7:0] l2_rsp_valid;
+  logic [7:0] l2_rsp_ready = '0;
+  wire [255:0] l2_rsp_header;
+  wire [2047:0] l2_rsp_data;
+  wire l2_up;
+  wire [3:0] link_tx_valid;
+  wire [511:0] link_tx_flit;
+  logic [3:0] link_tx_credit = '0;
+  logic [3:0] link_rx_valid = '0;
+  logic [511:0] link_rx_flit = '0;
+  wire [3:0] link_rx_credit;
+  wire link_up;
+  logic xq_in_valid = 1'b0;
+  logic [511:0] xq_in_data = '0;
+  wire xq_out_valid;
+  wire [511:0] xq_out_data;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire [8:0] scan_out;
+
+  frg_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(9'h0),
+    .scan_out(scan_out),
+    .l2_req_valid(l2_req_valid),
+    .l2_req_ready(l2_req_ready),
+    .l2_req_header(l2_req_header),
+    .l2_req_data(l2_req_data),
+    .l2_req_mask(l2_req_mask),
+    .l2_rsp_valid(l2_rsp_valid),
+    .l2_rsp_ready(l2_rsp_ready),
+    .l2_rsp_header(l2_rsp_header),
+    .l2_rsp_data(l2_rsp_data),
+    .l2_up(l2_up),
+    .link_tx_valid(link_tx_valid),
+    .link_tx_flit(link_tx_flit),
+    .link_tx_credit(link_tx_credit),
+    .link_rx_valid(link_rx_valid),
+    .link_rx_flit(link_rx_flit),
+    .link_rx_credit(link_rx_credit),
+    .link_up(link_up),
+    .xq_in_valid(xq_in_valid),
+    .xq_in_data(xq_in_data),
+    .xq_out_valid(xq_out_valid),
+    .xq_out_data(xq_out_data),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  // Models
+  frg_ref_model model;
+  frg_fabric fabric;
+  frg_l2_driver driver[SLICES];
+  frg_random random;
+
+  // Response port policy
+  int ready_percent[SLICES];
+  bit ready_forced_low[SLICES];
+  bit response_waiting[SLICES];
+  bit [31:0] held_header[SLICES];
+  bit [255:0] held_data[SLICES];
+  bit core_up = 0;
+  int outstanding_at_reset = 0;
+
+  // APB state
+  int preset_low_edges = 0;
+  bit enable_uncertain = 0;
+  bit [3:0] enable_alternative = 4'hF;
+  int apb_accesses = 0;
+  int apb_errors_seen = 0;
+
+  // Pass-through stimulus and history
+  int xq_mode = 0;
+  int xq_percent = 50;
+  bit xq_history_valid[2];
+  bit xq_have_beat = 0;
+  bit [511:0] xq_last_beat = '0;
+  longint xq_beat_cycle[$];
+  bit [511:0] xq_beat_data[$];
+  int xq_beats = 0;
+  int xq_latency_min = 1000;
+  int xq_latency_max = -1;
+  int xq_single_beats = 0;
+
+  // Clocks
+  task automatic run_clk();
+    int total = int'(period_ns * 1000.0 + 0.5);
+    int high = total / 2;
+    int low = total - high;
+    forever begin
+      #(real'(low) / 1000.0);
+      clk = 1'b1;
+      #(real'(high) / 1000.0);
+      clk = 1'b0;
+    end
+  endtask
+
+  task automatic run_pclk(real offset);
+    #(offset);
+    forever begin
+      pclk = 1'b1;
+      #(pclk_period_ns / 2.0);
+      pclk = 1'b0;
+      #(pclk_period_ns / 2.0);
+    end
+  endtask
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (rst_n)
+      rise_count = rise_count + 1;
+    else
+      fall_count = fall_count + 1;
+  end
+
+  always @(negedge rst_n) begin
+    fall_count = 0;
+    rst_fall_time = $realtime;
+  end
+
+  always @(posedge rst_n)
+    rise_count = 0;
+
+  // Reset and link state rules
+  task automatic check_core_state();
+    bit down_outputs_low;
+    if (!rst_n && fall_count >= DOWN_CYCLES)
+      core_judged = 1;
+    if (!core_judged)
+      return;
+    if ($isunknown({l2_up, link_up}))
+      fail($sformatf("l2_up %b or link_up %b unknown", l2_up, link_up));
+    if (l2_up !== link_up)
+      fail($sformatf("link_up %b differs from l2_up %b", link_up, l2_up));
+    if (!rst_n && fall_count >= DOWN_CYCLES && l2_up !== 1'b0)
+      fail($sformatf("l2_up still high %0d cycles after rst_n fell", fall_count));
+    if (rst_n && rise_count < 8 && l2_up !== 1'b0)
+      fail($sformatf("l2_up high %0d cycles after rst_n rose, earlier than 8", rise_count));
+    if (rst_n && rise_count > 16 && l2_up !== 1'b1)
+      fail($sformatf("l2_up still low %0d cycles after rst_n rose", rise_count));
+    if (l2_up === 1'b1 && !core_up && rst_n && (rise_count < 8 || rise_count > 16))
+      fail($sformatf("l2_up rose %0d cycles after rst_n, outside 8 to 16", rise_count));
+
+    down_outputs_low = l2_req_ready === 8'h0 && l2_rsp_valid === 8'h0 && link_tx_valid === 4'h0 &&
+                       link_rx_credit === 4'h0;
+    if (l2_up !== 1'b1 && !down_outputs_low)
+      fail($sformatf("with l2_up low: l2_req_ready %b l2_rsp_valid %b link_tx_valid %b link_rx_credit %b",
+                     l2_req_ready, l2_rsp_valid, link_tx_valid, link_rx_credit));
+    if (l2_up === 1'b1 && $isunknown({l2_req_ready, l2_rsp_valid, link_tx_valid, link_rx_credit}))
+      fail($sformatf("control output unknown: l2_req_ready %b l2_rsp_valid %b link_tx_valid %b link_rx_credit %b",
+                     l2_req_ready, l2_rsp_valid, link_tx_valid, link_rx_credit));
+
+    if (core_up && l2_up !== 1'b1) begin
+      outstanding_at_reset += model.open_total();
+      model.core_reset();
+      enable_uncertain = 0;
+      fabric.link_down();
+      for (int s = 0; s < SLICES; s++)
+        response_waiting[s] = 0;
+    end
+    if (!core_up && l2_up === 1'b1) begin
+      fabric.link_rise();
+      link_rise_time = $realtime;
+    end
+    core_up = l2_up === 1'b1;
+  endtask
+
+  // Pass-through: every beat two cycles later, and the last beat held
+  task automatic step_pass_through();
+    bit valid;
+    bit [511:0] data;
+    int age;
+    if (cycle >= 3) begin
+      if ($isunknown(xq_out_valid))
+        fail("xq_out_valid unknown");
+      else if (xq_out_valid !== xq_history_valid[1])
+        fail($sformatf("xq_out_valid %b, but xq_in_valid was %b two cycles before", xq_out_valid,
+                       xq_history_valid[1]));
+      if (xq_out_valid === 1'b1) begin
+        if (xq_beat_cycle.size() == 0) begin
+          fail("xq_out_valid high with no beat sent");
+        end else begin
+          age = int'(cycle - xq_beat_cycle.pop_front());
+          data = xq_beat_data.pop_front();
+          if (age < xq_latency_min)
+            xq_latency_min = age;
+          if (age > xq_latency_max)
+            xq_latency_max = age;
+          if (xq_out_data !== data)
+            fail($sformatf("xq_out_data %h, expected beat %h from %0d cycles before", xq_out_data, data, age));
+          xq_last_beat = data;
+          xq_have_beat = 1;
+        end
+      end else if (xq_have_beat && xq_out_data !== xq_last_beat) begin
+        fail("xq_out_data changed while xq_out_valid is low");
+      end
+      if (xq_beat_cycle.size() > 0 && cycle - xq_beat_cycle[0] > 4) begin
+        fail($sformatf("pass-through beat from cycle %0d lost", xq_beat_cycle[0]));
+        void'(xq_beat_cycle.pop_front());
+        void'(xq_beat_data.pop_front());
+      end
+    end
+
+    case (xq_mode)
+      0: valid = 0;
+      1: valid = 1;
+      2: valid = random.percent(xq_percent);
+      default: valid = (cycle % 7) == 0;
+    endcase
+    if (valid && xq_mode == 3)
+      xq_single_beats++;
+    data = {random.word128(), random.word128(), random.word128(), random.word128()};
+    xq_in_valid = valid;
+    if (valid) begin
+      xq_in_data = data;
+      xq_beat_cycle.push_back(cycle);
+      xq_beat_data.push_back(data);
+      xq_beats++;
+    end else begin
+      xq_in_data = {random.word128(), random.word128(), random.word128(), random.word128()};
+    end
+    xq_history_valid[1] = xq_history_valid[0];
+    xq_history_valid[0] = valid;
+  endtask
+
+  // L2 response ports
+  task automatic step_responses();
+    bit [7:0] ready = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      bit valid = l2_rsp_valid[s] === 1'b1;
+      bit [31:0] header = l2_rsp_header[32 * s +: 32];
+      bit [255:0] data = l2_rsp_data[256 * s +: 256];
+      ready[s] = !ready_forced_low[s] && random.percent(ready_percent[s]);
+      if (!ready[s])
+        model.ready_low(s);
+      if (!core_up)
+        continue;
+      if (response_waiting[s]) begin
+        if (!valid)
+          fail($sformatf("slice %0d withdrew response %h before it was taken", s, held_header[s]));
+        else if (header !== held_header[s] || data !== held_data[s])
+          fail($sformatf("slice %0d changed response %h to %h before it was taken", s, held_header[s], header));
+      end
+      if (valid && $isunknown({l2_rsp_header[32 * s +: 32], l2_rsp_data[256 * s +: 256]}))
+        fail($sformatf("slice %0d response header or data unknown: %h", s, l2_rsp_header[32 * s +: 32]));
+      if (valid && ready[s])
+        void'(model.response(s, header, data));
+      response_waiting[s] = valid && !ready[s];
+      held_header[s] = header;
+      held_data[s] = data;
+    end
+    l2_rsp_ready = ready;
+  endtask
+
+  // L2 request ports
+  task automatic step_requests();
+    for (int s = 0; s < SLICES; s++) begin
+      frg_l2_driver port = driver[s];
+      port.prepare(model.slices[s].open_count);
+      l2_req_valid[s] = port.valid;
+      l2_req_header[64 * s +: 64] = port.valid ? port.header : random.next();
+      l2_req_data[128 * s +: 128] = port.valid ? port.data : random.word128();
+      l2_req_mask[16 * s +: 16] = port.valid ? port.mask : 16'(random.next());
+      if (port.valid && l2_req_ready[s] === 1'b1 && core_judged) begin
+        void'(model.accept(s, port.header, port.data, port.mask));
+        port.taken();
+      end
+    end
+  endtask
+
+  // Links, both directions
+  task automatic step_links();
+    bit [3:0] valid;
+    bit [511:0] flits;
+    if (core_up) begin
+      for (int l = 0; l < LINKS; l++)
+        if (link_tx_valid[l] === 1'b1) begin
+          if ($isunknown(link_tx_flit[128 * l +: 128]))
+            fail($sformatf("link %0d flit unknown: %h", l, link_tx_flit[128 * l +: 128]));
+          fabric.receive(l, link_tx_flit[128 * l +: 128]);
+        end
+    end
+    fabric.send(valid, flits);
+    if (core_up)
+      fabric.credit_in($isunknown(link_rx_credit) ? 4'h0 : link_rx_credit);
+    link_rx_valid = valid;
+    link_rx_flit = valid == 4'h0 ? {random.word128(), random.word128(), random.word128(), random.word128()} : flits;
+    for (int l = 0; l < LINKS; l++)
+      if (!valid[l])
+        link_rx_flit[128 * l +: 128] = random.word128();
+    link_tx_credit = fabric.credit_out();
+  endtask
+
+  // One step a cycle, at the falling edge: outputs of this cycle are settled, inputs are set for the next edge
+  always @(negedge clk) begin
+    model.start_cycle(cycle);
+    check_core_state();
+    step_pass_through();
+    step_links();
+    step_responses();
+    step_requests();
+    model.end_cycle();
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  // APB master, driven at the falling edge of pclk and sampled 1 ns before the rising edge
+
+  always @(posedge pclk)
+    if (!presetn)
+      preset_low_edges = preset_low_edges + 1;
+
+  always @(negedge presetn) begin
+    preset_low_edges = 0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  end
+
+  always @(negedge pclk)
+    if (!presetn && preset_low_edges >= 1 && apb_pready !== 1'b0)
+      fail($sformatf("apb_pready %b while presetn is low", apb_pready));
+
+  task automatic apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                              output bit [31:0] rdata, output bit error, output bit aborted);
+    int waits = 0;
+    rdata = '0;
+    error = 0;
+    aborted = 0;
+    @(negedge pclk);
+    while (!presetn)
+      @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(negedge pclk);
+    if (!presetn) begin
+      aborted = 1;
+      return;
+    end
+    apb_penable = 1'b1;
+    forever begin
+      #(pclk_period_ns / 2.0 - 1.0);
+      if (!presetn) begin
+        aborted = 1;
+        return;
+      end
+      if (apb_pready === 1'b1) begin
+        if ($isunknown(apb_pslverr))
+          fail($sformatf("apb_pslverr unknown at the end of an access to %h", address));
+        error = apb_pslverr === 1'b1;
+        rdata = apb_prdata;
+        if (!write && !error && $isunknown(apb_prdata))
+          fail($sformatf("APB read of %h returned unknown bits %h", address, apb_prdata));
+        break;
+      end
+      if ($isunknown(apb_pready))
+        fail($sformatf("apb_pready unknown during an access to %h", address));
+      waits++;
+      if (waits > 40) begin
+        fail($sformatf("APB access to %h not answered after %0d pclk cycles", address, waits));
+        break;
+      end
+      @(negedge pclk);
+      if (!presetn) begin
+        aborted = 1;
+        return;
+      end
+    end
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_accesses++;
+  endtask
+
+  // Register access with the error window of a core reset and the expected values
+  task automatic reg_access(input bit write, input bit [11:0] address, input bit [31:0] wdata, input bit quiet,
+                            output bit [31:0] rdata, output bit done);
+    realtime start_time;
+    realtime end_time;
+    longint start_cycle;
+    bit error;
+    bit aborted;
+    bit must_error;
+    bit must_succeed;
+    bit [3:0] enable_before = model.link_enable;
+
+    start_time = $realtime;
+    start_cycle = cycle;
+    if (write && address == REG_LINK_ENABLE)
+      model.enable_write_started(wdata[3:0]);
+    apb_transfer(write, address, wdata, rdata, error, aborted);
+    end_time = $realtime;
+    done = 0;
+    if (aborted) begin
+      if (write && address == REG_LINK_ENABLE) begin
+        enable_uncertain = 1;
+        enable_alternative = wdata[3:0];
+      end
+      return;
+    end
+
+    must_error = rst_fall_time < start_time && !(link_rise_time > rst_fall_time && link_rise_time <= end_time);
+    must_succeed = link_rise_time > rst_fall_time && start_time > link_rise_time + 5.0 * pclk_period_ns;
+    if (error)
+      apb_errors_seen++;
+    if (error && must_succeed)
+      fail($sformatf("APB %s of %h ended with apb_pslverr while the core is up", write ? "write" : "read", address));
+    if (!error && must_error)
+      fail($sformatf("APB %s of %h during a core reset ended without apb_pslverr", write ? "write" : "read", address));
+    if (error)
+      return;
+    done = 1;
+
+    if (write) begin
+      if (address == REG_LINK_ENABLE) begin
+        if (enable_before != wdata[3:0])
+          note($sformatf("LINK_ENABLE %h -> %h", enable_before, wdata[3:0]));
+        model.enable_known(wdata[3:0]);
+        enable_uncertain = 0;
+      end
+      return;
+    end
+
+    case (address)
+      REG_ID:
+        if (rdata !== ID_VALUE)
+          fail($sformatf("ID reads %h, expected %h", rdata, ID_VALUE));
+      REG_LINK_ENABLE: begin
+        if (rdata[3:0] !== model.link_enable && !(enable_uncertain && rdata[3:0] === enable_alternative))
+          fail($sformatf("LINK_ENABLE reads %h, expected %h%s", rdata, model.link_enable,
+                         enable_uncertain ? $sformatf(" or %h", enable_alternative) : ""));
+        model.enable_known(rdata[3:0]);
+        enable_uncertain = 0;
+      end
+      REG_LINK_STATUS: begin
+        if (rdata[4] !== 1'b1)
+          fail($sformatf("LINK_STATUS reads %h with link_up high", rdata));
+        if (quiet && rdata[4:0] !== 5'h1F)
+          fail($sformatf("LINK_STATUS reads %h with nothing queued, expected 1f", rdata));
+        model.status_read(rdata[4:0], start_cycle);
+      end
+      default:
+        if (address >= REG_DROP_COUNT && address < REG_DROP_COUNT + 4 * SLICES && address[1:0] == 0) begin
+          int s = (address - REG_DROP_COUNT) / 4;
+          int expected = model.slices[s].drop_count > 16'hFFFF ? 16'hFFFF : model.slices[s].drop_count;
+          if (quiet ? rdata[15:0] !== 16'(expected) : rdata[15:0] > 16'(expected))
+            fail($sformatf("DROP_COUNT[%0d] reads %0d, expected %s%0d", s, rdata[15:0], quiet ? "" : "at most ",
+                           expected));
+        end else if (address >= REG_TX_CREDIT && address < REG_TX_CREDIT + 4 * LINKS && address[1:0] == 0) begin
+          int l = (address - REG_TX_CREDIT) / 4;
+          if (quiet && fabric.credits_settled() ? rdata[5:0] !== 6'(fabric.tx_block_credits[l])
+                                                : rdata[5:0] > 6'(TX_CREDIT_LIMIT))
+            fail($sformatf("TX_CREDIT[%0d] reads %0d, the fabric counts %0d", l, rdata[5:0],
+                           fabric.tx_block_credits[l]));
+        end else if (rdata !== 32'h0) begin
+          fail($sformatf("unlisted address %h reads %h, expected 0", address, rdata));
+        end
+    endcase
+  endtask
+
+  task automatic reg_read(input bit [11:0] address, input bit quiet);
+    bit [31:0] value;
+    bit done;
+    reg_access(0, address, 32'h0, quiet, value, done);
+  endtask
+
+  task automatic reg_write(input bit [11:0] address, input bit [31:0] value);
+    bit [31:0] unused;
+    bit done;
+    reg_access(1, address, value, 0, unused, done);
+  endtask
+
+  task automatic read_value(input bit [11:0] address, output bit [31:0] value, output bit done);
+    reg_access(0, address, 32'h0, 0, value, done);
+  endtask
+
+  // Test helpers
+  frg_completion gathered[$];
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_core_up();
+    int waited = 0;
+    while (!core_up && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!core_up)
+      fail("link_up did not rise after the core reset");
+  endtask
+
+  function automatic void profile(int s, int offer, int load, int store, int atomic, int domains, int strict,
+                                  int flip, int odd, int max_open);
+    driver[s].enabled = 1;
+    driver[s].offer_percent = offer;
+    driver[s].load_percent = load;
+    driver[s].store_percent = store;
+    driver[s].atomic_percent = atomic;
+    driver[s].domain_count = domains;
+    driver[s].strict_percent = strict;
+    driver[s].flip_percent = flip;
+    driver[s].odd_size_percent = odd;
+    driver[s].max_open = max_open;
+  endfunction
+
+  function automatic void profile_all(int offer, int load, int store, int atomic, int domains, int strict,
+                                      int flip, int odd, int max_open);
+    for (int s = 0; s < SLICES; s++)
+      profile(s, offer, load, store, atomic, domains, strict, flip, odd, max_open);
+  endfunction
+
+  function automatic void traffic_off();
+    for (int s = 0; s < SLICES; s++)
+      driver[s].enabled = 0;
+  endfunction
+
+  function automatic bit ports_idle();
+    for (int s = 0; s < SLICES; s++)
+      if (driver[s].valid || driver[s].script_header.size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // Stop new requests and wait until every accepted one has its response
+  task automatic drain(int limit);
+    int waited = 0;
+    traffic_off();
+    fabric.hold = 0;
+    for (int s = 0; s < SLICES; s++)
+      ready_forced_low[s] = 0;
+    while (waited < limit && !(ports_idle() && model.open_total() == 0 && fabric.idle())) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%0d requests still without a response %0d cycles after traffic stopped (%0d never sent)",
+                     model.open_total(), limit, model.unsent_total()));
+      model.report_open(12);
+    end
+    waited = 0;
+    while (!fabric.credits_settled() && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(8);
+  endtask
+
+  // Requests pushed to one slice come back as held completions, in acceptance order
+  function automatic bit wanted(frg_completion item, int s, int count, int domain_base);
+    return item.slice == s && item.kind == KIND_REAL && item.request.domain >= domain_base &&
+           item.request.domain < domain_base + count;
+  endfunction
+
+  task automatic gather(int s, int count, int domain_base);
+    int waited = 0;
+    int found = 0;
+    gathered.delete();
+    while (waited < 3000) begin
+      found = 0;
+      foreach (fabric.pool[i])
+        if (wanted(fabric.pool[i], s, count, domain_base))
+          found++;
+      if (found >= count)
+        break;
+      @(posedge clk);
+      waited++;
+    end
+    if (found < count)
+      fail($sformatf("only %0d of %0d requests of slice %0d reached the fabric", found, count, s));
+    for (int i = 0; i < fabric.pool.size(); i++)
+      if (wanted(fabric.pool[i], s, count, domain_base) && gathered.size() < count) begin
+        gathered.push_back(fabric.pool[i]);
+        fabric.pool.delete(i);
+        i--;
+      end
+  endtask
+
+  task automatic wait_responded(int limit);
+    int waited = 0;
+    bit all;
+    do begin
+      @(posedge clk);
+      waited++;
+      all = 1;
+      foreach (gathered[i])
+        if (!gathered[i].request.responded)
+          all = 0;
+    end while (!all && waited < limit);
+    if (!all)
+      fail($sformatf("directed completions without a response after %0d cycles", limit));
+  endtask
+
+  function automatic frg_request open_request(int s, int domain, int index);
+    if (!model.slices[s].domains.exists(domain) || model.slices[s].domains[domain].open.size() <= index)
+      return null;
+    return model.slices[s].domains[domain].open[index];
+  endfunction
+
+  task automatic push_request(int s, int domain, bit strict, int opcode, int size);
+    driver[s].push(driver[s].random_header(domain, strict, opcode, size), random.word128(), 16'(random.next()));
+  endtask
+
+  // Asynchronous assertion at a point inside the cycle, held for the given number of periods
+  task automatic core_reset_pulse(int cycles_low, real offset);
+    @(posedge clk);
+    #(offset);
+    rst_n = 1'b0;
+    #(real'(cycles_low) * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic preset_pulse(int cycles_low, real offset);
+    #(offset);
+    presetn = 1'b0;
+    #(real'(cycles_low) * pclk_period_ns);
+    presetn = 1'b1;
+  endtask
+
+  task automatic disable_links(bit [3:0] value);
+    bit [31:0] status;
+    bit done;
+    bit idle = 0;
+    reg_write(REG_LINK_ENABLE, {28'h0, value});
+    for (int poll = 0; poll < 40 && !idle; poll++) begin
+      read_value(REG_LINK_STATUS, status, done);
+      idle = done && (status[3:0] & ~value) == ~value;
+    end
+    if (!idle)
+      fail($sformatf("LINK_STATUS never showed the disabled links of %b idle", value));
+  endtask
+
+  task automatic final_registers(bit every_slice);
+    reg_read(REG_LINK_STATUS, 1);
+    reg_read(REG_LINK_ENABLE, 1);
+    reg_read(REG_TX_CREDIT + 12'(4 * random.below(LINKS)), 1);
+    if (every_slice) begin
+      for (int s = 0; s < SLICES; s++)
+        reg_read(REG_DROP_COUNT + 12'(4 * s), 1);
+      for (int l = 0; l < LINKS; l++)
+        reg_read(REG_TX_CREDIT + 12'(4 * l), 1);
+    end else begin
+      reg_read(REG_DROP_COUNT + 12'(4 * random.below(SLICES)), 1);
+    end
+  endtask
+
+  task automatic finish_run();
+    $display("summary: test %s seed %0d, %0d cycles, %0d requests accepted, %0d answered, %0d ended by a core reset",
+             test_name, seed, cycle, model.accepted_total, model.responded_total, outstanding_at_reset);
+    $display("summary: %0d completions dropped, %0d duplicates and %0d strays sent, %0d pass-through beats, %0d APB accesses, %0d with apb_pslverr",
+             model.dropped_total, fabric.duplicates_sent, fabric.strays_sent, xq_beats, apb_accesses, apb_errors_seen);
+    if (model.latency_count > 0) begin
+      string line = "";
+      foreach (model.latency_histogram[i])
+        if (model.latency_histogram[i] > 0)
+          line = {line, $sformatf(" %0d:%0d", i, model.latency_histogram[i])};
+      $display("summary: %0d next-in-domain completions inside the envelope, latency mean %0.2f max %0d; %0d outside, max %0d",
+               model.latency_count, real'(model.latency_sum) / real'(model.latency_count), model.latency_max,
+               model.outside_count, model.outside_max);
+      $display("summary: latency in cycles, and completions:%s", line);
+      if (model.backlog_count > 0)
+        $display("summary: %0d completions behind a reorder-buffer backlog on their link, latency max %0d",
+                 model.backlog_count, model.backlog_latency_max);
+    end
+    for (int l = 0; l < LINKS; l++)
+      $display("summary: link %0d carried %0d flits out and %0d in", l, fabric.tx_flits[l], fabric.rx_flits[l]);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d checks failed", errors);
+    $finish;
+  endtask
+
+  // Sustained traffic over both link directions, the run that gives the figures and the activity for power
+  task automatic test_workload();
+    profile_all(100, 36, 58, 3, 24, 25, 0, 5, 100000);
+    for (int s = 0; s < SLICES; s++)
+      driver[s].big_load_percent = 90;
+    fabric.latency_min = 10;
+    fabric.latency_max = 20;
+    fabric.order = ORDER_OLDEST;
+    xq_mode = 2;
+    fabric.hold = 1;
+    wait_cycles(150);
+    fabric.hold = 0;
+    wait_cycles(150);
+    fabric.open_window();
+    wait_cycles(2000);
+    fabric.close_window();
+    drain(3000);
+    final_registers(0);
+    $display("FIGURE link_tx_rate %0.4f", fabric.lowest_rate(0));
+    $display("FIGURE link_rx_rate %0.4f", fabric.lowest_rate(1));
+    for (int l = 0; l < LINKS; l++)
+      $display("link %0d: %0d flits out, %0d flits in over %0d cycles", l, fabric.tx_window[l], fabric.rx_window[l],
+               fabric.window_cycles);
+    if (model.latency_count == 0)
+      fail("no completion was measured for the completion bound");
+    $display("FIGURE completion_latency_max %0d", model.latency_max);
+    $display("FIGURE completion_latency_max_head %0d", model.head_latency_max);
+    $display("FIGURE completion_latency_max_backlog %0d", model.backlog_latency_max);
+    $display("FIGURE completion_latency_max_head_backlog %0d", model.head_backlog_max);
+    $display("FIGURE pass_latency_min %0d", xq_latency_min);
+    $display("FIGURE pass_latency_max %0d", xq_latency_max);
+  endtask
+
+  // Directed completion bursts at the edge of the arrival envelope and beyond it
+  task automatic burst(int s, int opcode, int size, int count, int spacing, bit at_edge);
+    longint start;
+    int len = completion_len(2'(opcode), 3'(size));
+    for (int k = 0; k < count; k++)
+      push_request(s, 200 + k, k % 2, opcode, size);
+    gather(s, count, 200);
+    start = now + 4;
+    foreach (gathered[k]) begin
+      if (k < 4)
+        fabric.schedule(gathered[k], k, start);
+      else if (at_edge)
+        fabric.schedule(gathered[k], (k - 4) % 4, start + len + (k - 4));
+      else
+        fabric.schedule(gathered[k], k % 4, start + spacing * (k / 4));
+    end
+    wait_responded(1000);
+    begin
+      string line = "";
+      foreach (gathered[k])
+        line = {line, $sformatf(" %0d%s", gathered[k].request.latency, gathered[k].request.measured ? "" : "*")};
+      note($sformatf("burst of %0d %s completions on slice %0d, latencies:%s", count, kind_name(2'(opcode)), s, line));
+    end
+  endtask
+
+  task automatic test_latency();
+    int edge_max = -1;
+    int edge_measured = 0;
+    int beyond_max = -1;
+    model.check_latency = 1;
+    fabric.hold = 1;
+    xq_mode = 2;
+
+    // Lone completions of every length
+    for (int s = 0; s < SLICES; s++) begin
+      int opcode = s % 4;
+      push_request(s, 40 + s, s % 2, opcode, s < 4 ? 5 : 2);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      gather(s, 1, 40 + s);
+      fabric.schedule(gathered[0], s % 4, now + 2);
+      wait_responded(100);
+      if (gathered[0].request.latency != LATENCY_ALONE)
+        fail($sformatf("lone completion of %s left %0d cycles after its header, expected %0d",
+                       gathered[0].request.describe(), gathered[0].request.latency, LATENCY_ALONE));
+      wait_cycles(12);
+    end
+
+    // Edge of the envelope: four at once, then one a cycle
+    for (int round = 0; round < 3; round++) begin
+      int opcode = round == 0 ? OP_STORE : OP_LOAD;
+      int size = round == 1 ? 3 : 5;
+      burst(1, opcode, size, 16, 0, 1);
+      foreach (gathered[k]) begin
+        if (gathered[k].request.measured) begin
+          edge_measured++;
+          if (gathered[k].request.latency > edge_max)
+            edge_max = gathered[k].request.latency;
+        end
+      end
+      wait_cycles(20);
+    end
+
+    // The same slice takes requests at full rate while the completions arrive
+    profile(2, 100, 30, 70, 0, 8, 0, 0, 0, 400);
+    driver[2].domain_base = 600;
+    burst(2, OP_STORE, 2, 16, 0, 1);
+    foreach (gathered[k])
+      if (gathered[k].request.measured && gathered[k].request.latency > edge_max)
+        edge_max = gathered[k].request.latency;
+    burst(2, OP_LOAD, 5, 16, 0, 1);
+    foreach (gathered[k])
+      if (gathered[k].request.measured && gathered[k].request.latency > edge_max)
+        edge_max = gathered[k].request.latency;
+    driver[2].enabled = 0;
+    wait_cycles(20);
+
+    // Beyond the envelope the latency grows, and order and data still hold
+    burst(3, OP_LOAD, 5, 8, 3, 0);
+    foreach (gathered[k])
+      if (gathered[k].request.latency > beyond_max)
+        beyond_max = gathered[k].request.latency;
+    wait_cycles(20);
+    burst(4, OP_LOAD, 5, 16, 3, 0);
+    foreach (gathered[k])
+      if (gathered[k].request.latency > beyond_max)
+        beyond_max = gathered[k].request.latency;
+
+    drain(3000);
+    final_registers(0);
+    if (edge_measured < 40)
+      fail($sformatf("only %0d completions of the edge bursts were measured inside the envelope", edge_measured));
+    $display("FIGURE latency_edge_max %0d", edge_max);
+    $display("FIGURE latency_beyond_max %0d", beyond_max);
+  endtask
+
+  // Loads alone, at the full request rate of every slice
+  task automatic test_loads();
+    profile_all(100, 100, 0, 0, 16, 30, 0, 0, 100000);
+    for (int s = 0; s < SLICES; s++)
+      driver[s].big_load_percent = 50;
+    fabric.latency_min = 8;
+    fabric.latency_max = 16;
+    xq_mode = 2;
+    wait_cycles(100);
+    fabric.open_window();
+    wait_cycles(500);
+    fabric.close_window();
+    drain(4000);
+    final_registers(0);
+    $display("FIGURE loads_tx_rate %0.4f", fabric.lowest_rate(0));
+  endtask
+
+  // One slice holds its response port while the others are measured
+  task automatic test_backpressure();
+    int held = 2;
+    model.check_latency = 1;
+    profile_all(25, 40, 55, 3, 16, 25, 0, 5, 100000);
+    fabric.order = ORDER_OLDEST;
+    fabric.latency_min = 6;
+    fabric.latency_max = 14;
+    xq_mode = 2;
+    wait_cycles(100);
+    fabric.open_window();
+    for (int round = 0; round < 3; round++) begin
+      note($sformatf("slice %0d response port held", held));
+      ready_forced_low[held] = 1;
+      wait_cycles(300);
+      note($sformatf("slice %0d response port released", held));
+      ready_forced_low[held] = 0;
+      wait_cycles(100);
+    end
+    fabric.close_window();
+    drain(3000);
+    final_registers(0);
+    if (model.latency_count < 200)
+      fail($sformatf("only %0d completions were measured inside the envelope", model.latency_count));
+    $display("FIGURE backpressure_latency_max %0d", model.latency_max);
+    $display("FIGURE backpressure_latency_max_head %0d", model.head_latency_max);
+    $display("FIGURE backpressure_rx_rate %0.4f", fabric.lowest_rate(1));
+  endtask
+
+  // Stray and duplicate completions are dropped and counted
+  task automatic test_stray();
+    int waited = 0;
+    profile_all(50, 40, 50, 5, 12, 30, 0, 5, 40);
+    fabric.order = ORDER_RANDOM;
+    fabric.latency_min = 6;
+    fabric.latency_max = 30;
+    fabric.gap_percent = 10;
+    xq_mode = 2;
+    for (int k = 0; k < 40; k++) begin
+      wait_cycles(15);
+      fabric.add_stray(int'(random.below(SLICES)), 200 + int'(random.below(56)), k % 5 == 4 ? -1 : k % 4);
+    end
+    reg_read(REG_DROP_COUNT + 12'(4 * random.below(SLICES)), 0);
+
+    // Duplicates follow their original on its link. The slices that get them take no new request
+    // meanwhile, so a freed tag cannot be allocated again before its duplicate arrives.
+    fabric.hold = 1;
+    for (int s = 0; s < 4; s++)
+      ready_forced_low[s] = 1;
+    wait_cycles(150);
+    for (int s = 0; s < 4; s++)
+      driver[s].enabled = 0;
+    while (waited < 1000 && !(model.slices[0].unsent.size() + model.slices[1].unsent.size() +
+                              model.slices[2].unsent.size() + model.slices[3].unsent.size() == 0 &&
+                              !driver[0].valid && !driver[1].valid && !driver[2].valid && !driver[3].valid)) begin
+      @(posedge clk);
+      waited++;
+    end
+    fabric.duplicate_slices = 8'h0F;
+    fabric.duplicate_percent = 60;
+    fabric.hold = 0;
+    waited = 0;
+    while (waited < 2000 && (fabric.duplicates_pending() || fabric.pool.size() > 0)) begin
+      @(posedge clk);
+      waited++;
+    end
+    fabric.duplicate_percent = 0;
+    wait_cycles(20);
+    for (int s = 0; s < 4; s++) begin
+      ready_forced_low[s] = 0;
+      driver[s].enabled = 1;
+    end
+    for (int k = 0; k < 10; k++) begin
+      wait_cycles(20);
+      fabric.add_stray(int'(random.below(SLICES)), 200 + int'(random.below(56)), -1);
+    end
+    drain(3000);
+    final_registers(1);
+    if (fabric.duplicates_sent < 20 || fabric.strays_sent < 40)
+      fail($sformatf("only %0d duplicates and %0d strays were sent", fabric.duplicates_sent, fabric.strays_sent));
+  endtask
+
+  // Links disabled and enabled again in mid-traffic
+  task automatic test_links();
+    int answered;
+    int headers;
+    profile_all(40, 40, 50, 5, 8, 50, 0, 5, 100000);
+    fabric.order = ORDER_RANDOM;
+    fabric.latency_min = 20;
+    fabric.latency_max = 40;
+    xq_mode = 2;
+
+    // Unlisted and unaligned addresses read 0 and ignore writes
+    reg_read(12'h00C, 0);
+    reg_read(12'h040, 0);
+    reg_read(12'hFFC, 0);
+    reg_read(12'h001, 0);
+    reg_read(12'h006, 0);
+    reg_write(12'h0FC, 32'hFFFF_FFFF);
+    reg_write(12'h005, 32'h0);
+    reg_write(12'h006, 32'h0);
+    reg_read(REG_LINK_ENABLE, 0);
+    reg_read(REG_ID, 0);
+    wait_cycles(100);
+
+    answered = model.responded_total;
+    disable_links(4'hB);
+    wait_cycles(400);
+    if (model.responded_total - answered < 100)
+      fail($sformatf("only %0d responses while link 2 was disabled", model.responded_total - answered));
+    headers = fabric.tx_headers[2];
+    reg_write(REG_LINK_ENABLE, 32'hF);
+    wait_cycles(300);
+    if (fabric.tx_headers[2] == headers)
+      fail("link 2 carried nothing after it was enabled again");
+
+    disable_links(4'h5);
+    wait_cycles(300);
+    reg_write(REG_LINK_ENABLE, 32'hF);
+    wait_cycles(200);
+
+    // Every link off: requests wait unsent until the links come back
+    disable_links(4'h0);
+    answered = model.sent_total;
+    wait_cycles(300);
+    if (model.sent_total != answered)
+      fail("requests were sent while every link was disabled");
+    if (model.unsent_total() == 0 && ports_idle())
+      fail("no request was waiting while every link was disabled");
+    else
+      note($sformatf("%0d requests accepted and waiting with every link disabled", model.unsent_total()));
+    reg_write(REG_LINK_ENABLE, 32'hF);
+    wait_cycles(300);
+    drain(3000);
+    final_registers(0);
+  endtask
+
+  // Pass-through beats alone, streaming through a core reset, and random
+  task automatic test_pass_through();
+    profile_all(10, 40, 50, 5, 8, 25, 0, 5, 100000);
+    xq_mode = 3;
+    wait_cycles(300);
+    xq_mode = 1;
+    wait_cycles(100);
+    core_reset_pulse(RESET_CYCLES, 0.3);
+    wait_core_up();
+    wait_cycles(100);
+    xq_mode = 2;
+    xq_percent = 50;
+    wait_cycles(300);
+    xq_mode = 0;
+    wait_cycles(30);
+    drain(3000);
+    final_registers(0);
+    if (xq_single_beats < 30)
+      fail($sformatf("only %0d isolated pass-through beats", xq_single_beats));
+    $display("FIGURE passthrough_latency_min %0d", xq_latency_min);
+    $display("FIGURE passthrough_latency_max %0d", xq_latency_max);
+  endtask
+
+  // Each reset alone and both together, at their minimum lengths, in mid-traffic
+  task automatic test_resets();
+    bit [31:0] value;
+    bit done;
+    profile_all(60, 40, 50, 5, 12, 30, 0, 5, 100000);
+    fabric.order = ORDER_RANDOM;
+    fabric.latency_min = 4;
+    fabric.latency_max = 20;
+    fabric.gap_percent = 5;
+    fabric.rise_stray_slice = 3;
+    xq_mode = 1;
+    wait_cycles(250);
+
+    // rst_n alone; the first cycle after it meets a request, a credit, a stray flit and an APB read
+    for (int s = 0; s < SLICES; s++)
+      driver[s].offer_percent = 100;
+    wait_cycles(4);
+    core_reset_pulse(RESET_CYCLES, 0.1 + 0.7 * real'(random.below(100)) / 100.0);
+    for (int s = 0; s < SLICES; s++)
+      driver[s].offer_percent = 60;
+    wait_core_up();
+    reg_read(REG_LINK_ENABLE, 0);
+    reg_read(REG_DROP_COUNT + 12'(4 * 3), 0);
+    wait_cycles(300);
+
+    // presetn alone in every cycle of a transfer, with an access in the first cycle after it
+    for (int k = 0; k <= 8; k++) begin
+      bit write = (k % 3) != 2;
+      bit [31:0] wdata = (k % 2) ? 32'h7 : 32'hF;
+      bit [31:0] rdata;
+      fork
+        reg_access(write, write ? REG_LINK_ENABLE : REG_ID, wdata, 0, rdata, done);
+        begin
+          @(negedge pclk);
+          repeat (k) @(negedge pclk);
+          preset_pulse(PRESET_CYCLES, 1.0 + 0.8 * real'(k));
+        end
+      join
+      reg_read(REG_LINK_ENABLE, 0);
+      reg_read(REG_ID, 0);
+      wait_cycles(20);
+    end
+    reg_write(REG_LINK_ENABLE, 32'hF);
+    reg_read(REG_LINK_ENABLE, 0);
+
+    // Both together, in the middle of an APB transfer
+    fork
+      reg_access(1, REG_LINK_ENABLE, 32'hE, 0, value, done);
+      begin
+        @(negedge pclk);
+        @(negedge pclk);
+        #(2.2);
+        fork
+          begin
+            rst_n = 1'b0;
+            #(real'(RESET_CYCLES) * period_ns);
+            rst_n = 1'b1;
+          end
+          preset_pulse(PRESET_CYCLES, 0.0);
+        join
+      end
+    join
+    reg_read(REG_LINK_ENABLE, 0);
+    wait_core_up();
+    reg_read(REG_LINK_ENABLE, 0);
+    wait_cycles(200);
+
+    // A core reset that falls during an APB transfer, and accesses wholly inside a long core reset
+    fork
+      reg_access(0, REG_ID, 32'h0, 0, value, done);
+      begin
+        @(negedge pclk);
+        #(13.0);
+        rst_n = 1'b0;
+      end
+    join
+    reg_write(REG_LINK_ENABLE, 32'h3);
+    reg_read(REG_ID, 0);
+    reg_read(REG_LINK_ENABLE, 0);
+    wait_cycles(100);
+    rst_n = 1'b1;
+    wait_core_up();
+    reg_read(REG_LINK_ENABLE, 0);
+    wait_cycles(100);
+    reg_read(REG_LINK_ENABLE, 0);
+    wait_cycles(100);
+
+    // presetn alone again in mid-traffic, then rst_n alone while it is low
+    fork
+      preset_pulse(PRESET_CYCLES, 3.1);
+      begin
+        #(15.0);
+        rst_n = 1'b0;
+        #(real'(RESET_CYCLES) * period_ns);
+        rst_n = 1'b1;
+      end
+    join
+    wait_core_up();
+    reg_read(REG_LINK_STATUS, 0);
+    wait_cycles(300);
+    fabric.rise_stray_slice = -1;
+    drain(3000);
+    reg_read(REG_DROP_COUNT + 12'(4 * 3), 1);
+    final_registers(0);
+    if (model.ended_total == 0 && outstanding_at_reset == 0)
+      fail("no request was outstanding when the core reset fell");
+  endtask
+
+  // Pairs of requests in distinct domains; the younger of each completes first, then the older ones,
+  // right behind on the same links or one every two cycles
+  task automatic reorder_storm(int s, int pairs, bit paced);
+    frg_completion head_items[$];
+    frg_completion behind_items[$];
+    longint start;
+    fabric.hold = 1;
+    for (int k = 0; k < pairs; k++) begin
+      push_request(s, 500 + k, 0, OP_LOAD, 4);
+      push_request(s, 500 + k, 0, OP_LOAD, 4);
+    end
+    for (int k = 0; k < pairs; k++) begin
+      gather(s, 2, 500 + k);
+      behind_items.push_back(gathered[1]);
+      head_items.push_back(gathered[0]);
+    end
+    start = now + 4;
+    foreach (behind_items[k])
+      fabric.schedule(behind_items[k], k % 4, start);
+    foreach (head_items[k])
+      fabric.schedule(head_items[k], k % 4, paced ? start + 12 + 2 * k : start);
+    gathered.delete();
+    foreach (behind_items[k])
+      gathered.push_back(behind_items[k]);
+    foreach (head_items[k])
+      gathered.push_back(head_items[k]);
+    wait_responded(2000);
+    if (paced) begin
+      string line = "";
+      foreach (head_items[k])
+        line = {line, $sformatf(" %0d", head_items[k].request.latency)};
+      note($sformatf("next-in-domain completions behind reorder-buffer writes, latencies:%s", line));
+    end
+    fabric.hold = 0;
+    drain(2000);
+  endtask
+
+  // Ordering corner cases
+  task automatic test_ordering();
+    frg_request first;
+    frg_request store;
+    frg_completion held;
+    frg_completion waiting[$];
+    frg_completion heads[$];
+    int link;
+    int sent;
+    int waited;
+    xq_mode = 2;
+
+    // A request of the other ordering kind waits until its domain has nothing outstanding
+    fabric.hold = 1;
+    for (int k = 0; k < 3; k++)
+      push_request(0, 5, 0, OP_LOAD, 5);
+    push_request(0, 5, 1, OP_STORE, 3);
+    push_request(0, 6, 0, OP_LOAD, 2);
+    for (int k = 0; k < 3; k++)
+      push_request(1, 7, 1, OP_STORE, 4);
+    push_request(1, 7, 0, OP_LOAD, 5);
+    push_request(1, 8, 1, OP_LOAD, 1);
+    wait_cycles(120);
+    for (int s = 0; s < 2; s++)
+      if (model.slices[s].unsent.size() + (driver[s].valid ? 1 : 0) + driver[s].script_header.size() != 2)
+        fail($sformatf("slice %0d: %0d requests sent while a domain changed its ordering kind, expected 3",
+                       s, 5 - model.slices[s].unsent.size() - (driver[s].valid ? 1 : 0) -
+                       driver[s].script_header.size()));
+    fabric.hold = 0;
+    drain(2000);
+
+    // DOMAINS domains at once on every slice; the next one waits, and holds its slice
+    fabric.hold = 1;
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < DOMAINS + 8; k++)
+        push_request(s, 300 + k, (k + s) % 2, OP_LOAD, 3);
+    wait_cycles(300);
+    for (int s = 0; s < SLICES; s++) begin
+      sent = 0;
+      foreach (fabric.pool[i])
+        if (fabric.pool[i].slice == s)
+          sent++;
+      if (sent != DOMAINS)
+        fail($sformatf("slice %0d sent %0d requests of distinct domains with no completion back, expected %0d",
+                       s, sent, DOMAINS));
+    end
+
+    // The last eight domains finish, so the eight waiting ones take the entries they leave
+    for (int s = 0; s < SLICES; s++) begin
+      gather(s, 8, 300 + DOMAINS - 8);
+      foreach (gathered[k])
+        fabric.schedule(gathered[k], (k + s) % 4, now + 2);
+    end
+    wait_cycles(300);
+    for (int s = 0; s < SLICES; s++) begin
+      sent = 0;
+      foreach (fabric.pool[i])
+        if (fabric.pool[i].slice == s)
+          sent++;
+      if (sent != DOMAINS)
+        fail($sformatf("slice %0d holds %0d domains after eight finished and eight more waited, expected %0d",
+                       s, sent, DOMAINS));
+    end
+    fabric.hold = 0;
+    drain(3000);
+
+    // Every tag in use: with completions held each slice takes 256 requests and two more into its buffer
+    fabric.hold = 1;
+    profile_all(100, 40, 50, 5, 40, 20, 0, 5, 100000);
+    waited = 0;
+    while (waited < 2000 && model.open_total() < SLICES * ACCEPT_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(100);
+    traffic_off();
+    for (int s = 0; s < SLICES; s++)
+      if (model.slices[s].open_count != ACCEPT_LIMIT)
+        fail($sformatf("slice %0d has %0d requests open with every completion held, expected %0d",
+                       s, model.slices[s].open_count, ACCEPT_LIMIT));
+    fabric.order = ORDER_RANDOM;
+    fabric.hold = 0;
+    drain(4000);
+    fabric.order = ORDER_OLDEST;
+
+    // Completions behind older ones of their domain, all with tags of one parity, on every link at once.
+    // The lanes and link buffers back up; order and data must hold, and the latency is reported.
+    reorder_storm(5, 24, 1);
+    $display("FIGURE latency_backlog_max %0d", model.backlog_latency_max);
+    for (int s = 0; s < SLICES; s++)
+      reorder_storm(s, 40, 0);
+
+    // A congested link that returns credits one at a time, with a pinned two-flit strict store
+    fabric.hold = 1;
+    push_request(0, 9, 1, OP_LOAD, 5);
+    gather(0, 1, 9);
+    held = gathered[0];
+    first = held.request;
+    link = first.link;
+    fabric.hold = 0;
+    fabric.tx_pulse_gap[link] = 6;
+    for (int s = 1; s < SLICES; s++)
+      profile(s, 100, 100, 0, 0, 16, 0, 0, 0, 100000);
+    wait_cycles(150);
+    push_request(0, 9, 1, OP_STORE, 4);
+    waited = 0;
+    store = null;
+    while (waited < 1500 && (store == null || !store.sent)) begin
+      @(posedge clk);
+      waited++;
+      store = open_request(0, 9, 1);
+    end
+    if (store == null || !store.sent)
+      fail($sformatf("strict store pinned to congested link %0d not sent after %0d cycles", link, waited));
+    else
+      note($sformatf("strict store left on congested link %0d after %0d cycles", store.link, waited));
+    traffic_off();
+    fabric.tx_pulse_gap[link] = 1;
+    fabric.schedule(held, 0, now + 1);
+    drain(3000);
+
+    // Reorder-buffer releases are not starved by a busy response queue
+    fabric.hold = 1;
+    for (int k = 0; k < 3; k++) begin
+      push_request(4, 20 + k, 0, OP_LOAD, 5);
+      push_request(4, 20 + k, 0, OP_LOAD, 5);
+    end
+    for (int k = 0; k < 3; k++) begin
+      gather(4, 2, 20 + k);
+      heads.push_back(gathered[0]);
+      waiting.push_back(gathered[1]);
+    end
+    for (int round = 0; round < 3; round++)
+      for (int k = 0; k < 40; k++)
+        push_request(4, 400 + k, 0, OP_STORE, 3);
+    gather(4, 120, 400);
+    foreach (waiting[k])
+      fabric.schedule(waiting[k], 0, now + 4);
+    foreach (heads[k])
+      fabric.schedule(heads[k], 1, now + 14);
+    foreach (gathered[k])
+      fabric.schedule(gathered[k], k % 3 == 0 ? 2 : (k % 3 == 1 ? 3 : 0), now + 14 + k);
+    waited = 0;
+    while (waited < 400 && !(waiting[0].request.responded && waiting[1].request.responded &&
+                             waiting[2].request.responded)) begin
+      @(posedge clk);
+      waited++;
+    end
+    foreach (waiting[k]) begin
+      int delay = int'(waiting[k].request.response_cycle - heads[k].request.response_cycle);
+      if (!waiting[k].request.responded)
+        fail($sformatf("reorder-buffer completion %s never left while the response queue was busy",
+                       waiting[k].request.describe()));
+      else if (delay > AGE_LIMIT + LATENCY_BOUND + 2 * k)
+        fail($sformatf("reorder-buffer completion %s left %0d cycles after its predecessor, above the age limit",
+                       waiting[k].request.describe(), delay));
+      else
+        note($sformatf("reorder-buffer completion %0d left %0d cycles after its predecessor", k, delay));
+    end
+    fabric.hold = 0;
+    drain(2000);
+
+    // Strict domains pinned under load
+    profile_all(60, 40, 50, 5, 6, 60, 2, 5, 100000);
+    fabric.order = ORDER_RANDOM;
+    wait_cycles(600);
+    drain(3000);
+    final_registers(0);
+  endtask
+
+  // Random mixes; the seed picks a link enable change or a core reset in the middle phase
+  task automatic add_safe_stray();
+    int s = int'(random.below(SLICES));
+    int tag = 200 + int'(random.below(56));
+    if (model.slices[s].open_count <= 120 && model.slices[s].by_tag[tag] == null)
+      fabric.add_stray(s, tag, int'(random.below(LINKS)));
+  endtask
+
+  task automatic test_random();
+    for (int phase = 0; phase < 3; phase++) begin
+      int load = random.range(15, 60);
+      int store = random.range(20, 100 - load);
+      int atomic = random.range(0, 100 - load - store);
+      int max_open = random.percent(50) ? random.range(8, 60) : 100000;
+      profile_all(random.range(20, 100), load, store, atomic, random.range(2, 40), random.range(0, 70),
+                  random.range(0, 4), random.range(0, 20), max_open);
+      for (int s = 0; s < SLICES; s++) begin
+        ready_percent[s] = random.percent(30) ? random.range(30, 90) : 100;
+        driver[s].big_load_percent = random.range(0, 100);
+      end
+      fabric.order = int'((seed + longint'(phase)) % 3);
+      fabric.latency_min = random.range(2, 20);
+      fabric.latency_max = fabric.latency_min + random.range(0, 40);
+      fabric.gap_percent = random.percent(50) ? random.range(1, 30) : 0;
+      fabric.wrong_len_percent = random.percent(30) ? random.range(1, 10) : 0;
+      for (int l = 0; l < LINKS; l++)
+        fabric.tx_pulse_gap[l] = random.percent(20) ? random.range(2, 4) : 1;
+      xq_mode = 2;
+      xq_percent = random.range(0, 100);
+      note($sformatf("phase %0d: loads %0d%% stores %0d%% atomics %0d%%, at most %0d open, order %0d, latency %0d to %0d",
+                     phase, load, store, atomic, max_open, fabric.order, fabric.latency_min, fabric.latency_max));
+      for (int step = 0; step < 14; step++) begin
+        wait_cycles(50);
+        add_safe_stray();
+        if (phase == 1 && step == 3 && seed % 3 == 1)
+          reg_write(REG_LINK_ENABLE, 32'(1 + random.below(14)));
+        if (phase == 1 && step == 8 && seed % 3 == 1)
+          reg_write(REG_LINK_ENABLE, 32'hF);
+        if (phase == 1 && step == 5 && seed % 3 == 2) begin
+          core_reset_pulse(RESET_CYCLES + int'(random.below(20)), 0.2);
+          wait_core_up();
+        end
+      end
+    end
+    drain(4000);
+    final_registers(1);
+  endtask
+
+  // Power-up: both resets fall just after time zero, so that a four-state run sees the edge, and are
+  // held for their minimum lengths
+  task automatic power_up();
+    #(0.1);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    fork
+      begin
+        #(real'(RESET_CYCLES) * period_ns + 0.25);
+        rst_n = 1'b1;
+      end
+      begin
+        #(real'(PRESET_CYCLES) * pclk_period_ns + 1.7);
+        presetn = 1'b1;
+      end
+    join
+    wait_core_up();
+    wait_cycles(60);
+    reg_read(REG_ID, 1);
+    reg_read(REG_LINK_STATUS, 1);
+    reg_read(REG_TX_CREDIT + 12'(4 * (seed % LINKS)), 1);
+  endtask
+
+  initial begin
+    string text;
+    int value;
+    if ($value$plusargs("test=%s", text))
+      test_name = text;
+    if ($value$plusargs("seed=%d", value))
+      seed = longint'(value);
+    if ($value$plusargs("period_ns=%s", text))
+      period_ns = text.atoreal();
+
+    model = new();
+    if ($value$plusargs("trace=%d", value))
+      model.trace_slice = value;
+    if ($value$plusargs("max_errors=%d", value))
+      error_print_limit = value;
+    fabric = new(model, seed);
+    random = new(seed ^ 64'h7B7B_0000);
+    for (int s = 0; s < SLICES; s++) begin
+      driver[s] = new(s, seed);
+      ready_percent[s] = 100;
+      ready_forced_low[s] = 0;
+      response_waiting[s] = 0;
+      held_header[s] = '0;
+      held_data[s] = '0;
+    end
+    foreach (xq_history_valid[i])
+      xq_history_valid[i] = 0;
+    $display("test %s seed %0d clk %0.3f ns", test_name, seed, period_ns);
+
+    fork
+      run_clk();
+      run_pclk(3.3 + 0.9 * real'(seed % 7));
+    join_none
+    power_up();
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "loads": test_loads();
+      "backpressure": test_backpressure();
+      "stray": test_stray();
+      "links": test_links();
+      "passthrough": test_pass_through();
+      "resets": test_resets();
+      "ordering": test_ordering();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
