@@ -1,0 +1,50 @@
+# Trinidad-FRG build: memory release, synthesis, layout, simulation and checks
+
+.DEFAULT_GOAL := help
+SHELL := /bin/bash
+
+include tools/tools.mk
+include mk/platform.mk
+include mk/synth.mk
+include mk/slice.mk
+include mk/top.mk
+include mk/sim.mk
+-include mk/model.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+
+.PHONY: help all ci early signoff-quick signoff
+
+help:
+	@echo "make platform        run-time platform copy without the 256-word memories"
+	@echo "make synth           synthesis of the slice and the top"
+	@echo "make slice-place     slice floorplan and placement"
+	@echo "make top-place       top floorplan and placement"
+	@echo "make sim             every bench run on the RTL"
+	@echo "make sim-4state      the bench in four states"
+	@echo "make model           the ordering models (outside CI)"
+	@echo "make ci              what CI runs"
+	@echo "make signoff         every level, then the sign-off command"
+
+all: synth slice-place top-place
+
+# Sign-off of the sources only, at both levels
+signoff-quick:
+	$(SIGNOFF) run signoff/frg_slice.toml --only lock,design,bench --out build/signoff/quick_frg_slice
+	$(SIGNOFF) run signoff/frg_top.toml --only lock,design,bench --out build/signoff/quick_frg_top
+
+# Constraints and taps on the placed slice and the synthesized top
+early: slice-place synth-top
+	$(SIGNOFF) run signoff/frg_slice.toml -j $(SIGNOFF_JOBS) --early $(SLICE_RESULTS)/3_place.def
+	$(SIGNOFF) run signoff/frg_top.toml -j $(SIGNOFF_JOBS) --early build/frg_top/synth/frg_top.v
+
+# Every level from the sources, then the whole sign-off run of each.
+# The layout reaches placement only so far, so the run reports the
+# missing routed views as failures.
+signoff: synth slice-place slice-views top-place
+	$(SIGNOFF) run signoff/frg_slice.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/frg_top.toml -j $(SIGNOFF_JOBS)
+
+ci:
+	bash .ci/run
