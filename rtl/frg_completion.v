@@ -23,10 +23,10 @@ module frg_completion (
 
   input  [255:0] outstanding,
   input  [255:0] is_head,
-  input          free_valid,
-  input  [7:0]   free_tag,
   output         retire_valid,
   output [7:0]   retire_tag,
+  output [7:0]   retire_read_tag,
+  output [7:0]   retire_free_tag,
 
   input          state_write_valid,
   input  [7:0]   state_write_tag,
@@ -44,21 +44,31 @@ module frg_completion (
   // Lanes
   wire [3:0]   head_valid;
   wire [511:0] head_flit;
+  wire [31:0]  header_tag;
+  wire [127:0] lookup_low;
+  wire [63:0]  lookup_high;
+  wire [7:0]   header_len;
+  wire [15:0]  header_status;
   wire [3:0]   lane_pop;
 
   genvar gl;
   generate
     for (gl = 0; gl < 4; gl = gl + 1) begin : g_lane
       frg_lane u_lane (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .scan_en    (scan_en),
-        .rx_valid   (rx_valid[gl]),
-        .rx_flit    (rx_flit[128*gl +: 128]),
-        .pop        (lane_pop[gl]),
-        .head_valid (head_valid[gl]),
-        .head_flit  (head_flit[128*gl +: 128]),
-        .rx_credit  (rx_credit[gl])
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .rx_valid    (rx_valid[gl]),
+        .rx_flit     (rx_flit[128*gl +: 128]),
+        .pop         (lane_pop[gl]),
+        .head_valid  (head_valid[gl]),
+        .head_flit   (head_flit[128*gl +: 128]),
+        .head_tag    (header_tag[8*gl +: 8]),
+        .lookup_low  (lookup_low[32*gl +: 32]),
+        .lookup_high (lookup_high[16*gl +: 16]),
+        .head_len    (header_len[2*gl +: 2]),
+        .head_status (header_status[4*gl +: 4]),
+        .rx_credit   (rx_credit[gl])
       );
     end
   endgenerate
@@ -70,15 +80,18 @@ module frg_completion (
 
   // Packet state of each lane
   reg [3:0]  in_packet;
+  reg [7:0]  rob_packet;
   reg [7:0]  route;
   reg [7:0]  packet_slot;
   reg [31:0] packet_tag;
   reg [3:0]  packet_half;
   reg [7:0]  packet_left;
 
-  // Headers accepted last cycle, not yet in the arrived vector
-  reg [3:0]  accepted;
-  reg [31:0] accepted_tag;
+  // Headers accepted last cycle, not yet in the arrived vector. Their tags
+  // are kept as the lanes' one-hot halves, the high half cleared for a lane
+  // that accepted nothing, so that a tag's bit is a single AND.
+  reg [63:0] accepted_low;
+  reg [63:0] accepted_high;
   reg [3:0]  accepted_rob;
   reg [15:0] accepted_status;
   reg [7:0]  accepted_flits;
@@ -91,89 +104,106 @@ module frg_completion (
   wire drop_ok = ~drops_pending[4];
 
   // Header checks
+  // A header that is next in its domain is always acceptable, so the queue
+  // request needs only its own lookup. The lookups take the lane's one-hot
+  // halves of the tag, the low half in two copies, one for each table. A tag
+  // accepted in the last cycle is not yet in arrived, and each lane compares
+  // its tag with those, half by half, beside the lookups.
+  wire [255:0] arrive_any;
   wire [255:0] acceptable = outstanding & ~arrived;
+  wire [255:0] next_ready = acceptable & is_head;
 
   reg [3:0]  is_header;
   reg [3:0]  is_data;
-  reg [31:0] header_tag;
-  reg [15:0] header_status;
   reg [7:0]  header_flits;
   reg [3:0]  duplicate;
+  reg [3:0]  arrived_last;
   reg [3:0]  accept;
   reg [3:0]  lane_request;
-  wire [3:0] header_acceptable;
-  wire [3:0] header_next;
+  reg [3:0]  header_acceptable;
+  reg [3:0]  header_next;
 
-  genvar gh;
-  generate
-    for (gh = 0; gh < 4; gh = gh + 1) begin : g_lookup
-      frg_select256 #(
-        .WIDTH (1)
-      ) u_acceptable (
-        .entries (acceptable),
-        .index   (head_flit[128*gh + 8 +: 8]),
-        .value   (header_acceptable[gh])
-      );
-
-      frg_select256 #(
-        .WIDTH (1)
-      ) u_next (
-        .entries (is_head),
-        .index   (head_flit[128*gh + 8 +: 8]),
-        .value   (header_next[gh])
-      );
+  always @(*) begin : lookups
+    integer g;
+    integer a;
+    reg [15:0] group_acceptable;
+    reg [15:0] group_next;
+    for (l = 0; l < 4; l = l + 1) begin
+      for (g = 0; g < 16; g = g + 1) begin
+        group_acceptable[g] = |(acceptable[16*g +: 16] & lookup_low[32*l +: 16]);
+        group_next[g] = |(next_ready[16*g +: 16] & lookup_low[32*l + 16 +: 16]);
+      end
+      header_acceptable[l] = |(group_acceptable & lookup_high[16*l +: 16]);
+      header_next[l] = |(group_next & lookup_high[16*l +: 16]);
+      arrived_last[l] = 1'b0;
+      for (a = 0; a < 4; a = a + 1)
+        arrived_last[l] = arrived_last[l] | (|(lookup_high[16*l +: 16] & accepted_high[16*a +: 16]) & |(lookup_low[32*l +: 16] & accepted_low[16*a +: 16]));
     end
-  endgenerate
+  end
 
   always @(*) begin
     for (l = 0; l < 4; l = l + 1) begin
       is_header[l] = head_valid[l] & ~in_packet[l];
       is_data[l] = head_valid[l] & in_packet[l];
-      header_tag[8*l +: 8] = head_flit[128*l + 8 +: 8];
-      header_status[4*l +: 4] = head_flit[128*l + 20 +: 4];
-      case (head_flit[128*l +: 2])
+      case (header_len[2*l +: 2])
         2'd3: header_flits[2*l +: 2] = 2'd2;
         2'd2: header_flits[2*l +: 2] = 2'd1;
         default: header_flits[2*l +: 2] = 2'd0;
       endcase
     end
-    // A tag seen on a lower lane in the same cycle, or accepted in the last
-    // cycle, is a duplicate.
+    // A tag seen on a lower lane in the same cycle is a duplicate.
     for (l = 0; l < 4; l = l + 1) begin
       duplicate[l] = 1'b0;
-      for (i = 0; i < 4; i = i + 1) begin
-        if (i < l)
-          duplicate[l] = duplicate[l] | (is_header[i] & (header_tag[8*i +: 8] == header_tag[8*l +: 8]));
-        duplicate[l] = duplicate[l] | (accepted[i] & (accepted_tag[8*i +: 8] == header_tag[8*l +: 8]));
-      end
-      accept[l] = is_header[l] & header_acceptable[l] & ~duplicate[l];
-      lane_request[l] = accept[l] & header_next[l];
+      for (i = 0; i < l; i = i + 1)
+        duplicate[l] = duplicate[l] | (is_header[i] & (header_tag[8*i +: 8] == header_tag[8*l +: 8]));
+      accept[l] = is_header[l] & header_acceptable[l] & ~duplicate[l] & ~arrived_last[l];
+      lane_request[l] = is_header[l] & header_next[l] & ~duplicate[l] & ~arrived_last[l];
     end
   end
 
   // Reorder-buffer writes
   // Each bank half takes one lane a cycle, starting from a rotating lane, and
-  // gives way to a release read of its bank.
+  // gives way to a release read of its bank. The lane choice is made without
+  // the release read, which only blocks the write enable and the grant. A
+  // release read meets a lane write only when it has aged, so the grant
+  // looks at that case alone.
   wire [1:0] rob_read;
+  wire [1:0] rob_preempt;
   wire [13:0] read_addr;
-  reg  [1:0]  rotate;
-  reg  [15:0] rob_grant_bank;
+  reg  [3:0]  rotate;
+  reg  [15:0] rob_choice;
   reg  [3:0]  rob_grant;
   integer     b;
   integer     k;
 
   wire [3:0] packet_bank = {packet_tag[24], packet_tag[16], packet_tag[8], packet_tag[0]};
-  wire [3:0] rob_request = is_data & route_is(route, ROUTE_ROB);
-  wire [1:0] rob_busy = {|(rob_request & packet_bank), |(rob_request & ~packet_bank)};
+  wire [3:0] rob_request = head_valid & (rob_packet[3:0] | rob_packet[7:4]);
+  wire [1:0] rob_busy = {|(head_valid & rob_packet[7:4]), |(head_valid & rob_packet[3:0])};
+
+  // The grant of each lane is formed from its conflicts with the lanes
+  // ahead of it on the same bank half, all known from registers but the
+  // requests themselves.
+  reg [15:0] rob_ahead;
+  reg [3:0]  rob_blocked;
+  integer    o;
+  integer    r;
 
   always @(*) begin
-    rob_grant = 4'd0;
-    for (b = 0; b < 2; b = b + 1) begin
-      for (k = 0; k < 2; k = k + 1) begin
-        rob_grant_bank[8*b + 4*k +: 4] = {4{~rob_read[b]}} & first_from(rob_request & select_is(packet_bank, b) & select_is(packet_half, k), rotate);
-        rob_grant = rob_grant | rob_grant_bank[8*b + 4*k +: 4];
+    for (l = 0; l < 4; l = l + 1) begin
+      rob_blocked[l] = rob_preempt[packet_bank[l]];
+      for (o = 0; o < 4; o = o + 1) begin
+        rob_ahead[4*l + o] = 1'b0;
+        if (o != l)
+          for (r = 0; r < 4; r = r + 1)
+            if (((o - r + 4) % 4) < ((l - r + 4) % 4))
+              rob_ahead[4*l + o] = rob_ahead[4*l + o] | (rotate[r] & (packet_bank[o] == packet_bank[l]) & (packet_half[o] == packet_half[l]));
+        rob_blocked[l] = rob_blocked[l] | (rob_request[o] & rob_ahead[4*l + o]);
       end
+      rob_grant[l] = rob_request[l] & ~rob_blocked[l];
     end
+    for (b = 0; b < 2; b = b + 1)
+      for (k = 0; k < 2; k = k + 1)
+        rob_choice[8*b + 4*k +: 4] = first_from(rob_request & select_is(packet_bank, b) & select_is(packet_half, k), rotate);
   end
 
   // Lane moves
@@ -185,24 +215,36 @@ module frg_completion (
 
   assign lane_pop = header_pop | data_pop;
 
+  // rob_packet marks a lane whose packet goes to the reorder buffer, by the
+  // bank of its tag (bank 0 in the low half), so that rob_busy needs no
+  // decode of route and tag.
   always @(posedge clk) begin : packet_state
     integer n;
     if (!rst_n) begin
       in_packet <= 4'd0;
+      rob_packet <= 8'd0;
     end else begin
       for (n = 0; n < 4; n = n + 1) begin
-        if (header_pop[n])
+        if (header_pop[n]) begin
           in_packet[n] <= (header_flits[2*n +: 2] != 2'd0);
-        else if (data_pop[n] & (packet_left[2*n +: 2] == 2'd1))
+          rob_packet[n] <= (header_flits[2*n +: 2] != 2'd0) & accept[n] & ~lane_grant[n] & ~header_tag[8*n];
+          rob_packet[4 + n] <= (header_flits[2*n +: 2] != 2'd0) & accept[n] & ~lane_grant[n] & header_tag[8*n];
+        end else if (data_pop[n] & (packet_left[2*n +: 2] == 2'd1)) begin
           in_packet[n] <= 1'b0;
+          rob_packet[n] <= 1'b0;
+          rob_packet[4 + n] <= 1'b0;
+        end
       end
     end
   end
 
+  // The fields load in every cycle between packets, header or not, because
+  // they are read only once a header has left. This keeps the header checks
+  // and the pop off their enables.
   always @(posedge clk) begin : packet_fields
     integer n;
     for (n = 0; n < 4; n = n + 1) begin
-      if (header_pop[n]) begin
+      if (~in_packet[n]) begin
         route[2*n +: 2] <= ~accept[n] ? ROUTE_DROP : lane_grant[n] ? ROUTE_QUEUE : ROUTE_ROB;
         packet_slot[2*n +: 2] <= lane_slot[2*n +: 2];
         packet_tag[8*n +: 8] <= header_tag[8*n +: 8];
@@ -218,18 +260,20 @@ module frg_completion (
   // Lane events, applied to the per-tag state a cycle later
   always @(posedge clk) begin
     if (!rst_n) begin
-      accepted <= 4'd0;
+      accepted_high <= 64'd0;
       rob_last <= 4'd0;
       dropped <= 4'd0;
     end else begin
-      accepted <= accept;
+      for (l = 0; l < 4; l = l + 1)
+        accepted_high[16*l +: 16] <= {16{accept[l]}} & lookup_high[16*l +: 16];
       rob_last <= data_pop & rob_request & left_is_one(packet_left);
       dropped <= header_pop & ~accept;
     end
   end
 
   always @(posedge clk) begin
-    accepted_tag <= header_tag;
+    for (l = 0; l < 4; l = l + 1)
+      accepted_low[16*l +: 16] <= lookup_low[32*l +: 16];
     accepted_rob <= ~lane_grant;
     accepted_status <= header_status;
     accepted_flits <= header_flits;
@@ -287,23 +331,34 @@ module frg_completion (
   // Per-tag updates
   // Lanes set arrived and done for their own tags, which never collide, and
   // the status and length of a completion bound for the reorder buffer are
-  // kept until its release.
+  // kept until its release. The done bit of the release candidate is cleared
+  // in its first cycle as candidate rather than at its slot grant, which keeps
+  // the grant off the 256 done flops. The candidate mask hides it meanwhile,
+  // and a candidate is never given up, so the same tag is still picked once.
   wire [1023:0] arrive_set;
   wire [1023:0] info_write;
   wire [1023:0] last_written;
   wire [255:0]  freed;
-  wire [255:0]  released;
+
+  // A lane's own conditions gate the 16 bits of its high half, not all 256
+  // tags. A completion without data flits is done as soon as its header is
+  // taken.
+  wire [63:0]   info_high;
+  wire [63:0]   empty_high;
+  wire [1023:0] empty_done;
 
   genvar gt;
+  genvar gb;
   generate
     for (gt = 0; gt < 4; gt = gt + 1) begin : g_tag_event
-      frg_decode256 u_arrive (
-        .enable (accepted[gt]),
-        .index  (accepted_tag[8*gt +: 8]),
-        .onehot (arrive_set[256*gt +: 256])
-      );
+      assign info_high[16*gt +: 16] = accepted_high[16*gt +: 16] & {16{accepted_rob[gt]}};
+      assign empty_high[16*gt +: 16] = info_high[16*gt +: 16] & {16{accepted_flits[2*gt +: 2] == 2'd0}};
 
-      assign info_write[256*gt +: 256] = arrive_set[256*gt +: 256] & {256{accepted_rob[gt]}};
+      for (gb = 0; gb < 256; gb = gb + 1) begin : g_arrive
+        assign arrive_set[256*gt + gb] = accepted_high[16*gt + gb/16] & accepted_low[16*gt + gb%16];
+        assign info_write[256*gt + gb] = info_high[16*gt + gb/16] & accepted_low[16*gt + gb%16];
+        assign empty_done[256*gt + gb] = empty_high[16*gt + gb/16] & accepted_low[16*gt + gb%16];
+      end
 
       frg_decode256 u_last (
         .enable (rob_last[gt]),
@@ -313,20 +368,30 @@ module frg_completion (
     end
   endgenerate
 
-  frg_decode256 u_freed (
-    .enable (free_valid),
-    .index  (free_tag),
-    .onehot (freed)
-  );
+  // A retired tag is freed in the next cycle, as in the tracker, and is
+  // kept here as two one-hot halves
+  reg [15:0] freed_high;
+  reg [15:0] freed_low;
 
-  assign released = candidate_mask & {256{release_grant}};
+  always @(posedge clk) begin
+    if (!rst_n)
+      freed_high <= 16'd0;
+    else
+      freed_high <= {16{retire_valid}} & (16'd1 << retire_free_tag[7:4]);
+  end
 
-  // A completion without data flits is done as soon as its header is taken
-  wire [3:0]   empty_rob = accepted_rob & {accepted_flits[7:6] == 2'd0, accepted_flits[5:4] == 2'd0, accepted_flits[3:2] == 2'd0, accepted_flits[1:0] == 2'd0};
-  wire [255:0] arrive_any = arrive_set[255:0] | arrive_set[511:256] | arrive_set[767:512] | arrive_set[1023:768];
+  always @(posedge clk)
+    freed_low <= 16'd1 << retire_free_tag[3:0];
+
+  generate
+    for (gb = 0; gb < 256; gb = gb + 1) begin : g_freed
+      assign freed[gb] = freed_high[gb/16] & freed_low[gb%16];
+    end
+  endgenerate
+
+  assign arrive_any = arrive_set[255:0] | arrive_set[511:256] | arrive_set[767:512] | arrive_set[1023:768];
   wire [255:0] done_any = last_written[255:0] | last_written[511:256] | last_written[767:512] | last_written[1023:768]
-                        | (info_write[255:0] & {256{empty_rob[0]}}) | (info_write[511:256] & {256{empty_rob[1]}})
-                        | (info_write[767:512] & {256{empty_rob[2]}}) | (info_write[1023:768] & {256{empty_rob[3]}});
+                        | empty_done[255:0] | empty_done[511:256] | empty_done[767:512] | empty_done[1023:768];
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -334,7 +399,7 @@ module frg_completion (
       done <= 256'd0;
     end else begin
       arrived <= (arrived & ~freed) | arrive_any;
-      done <= (done & ~released) | done_any;
+      done <= (done & ~candidate_mask) | done_any;
     end
   end
 
@@ -366,15 +431,18 @@ module frg_completion (
     end
   end
 
+  // Rotating start lane of the reorder-buffer writes, one-hot
   always @(posedge clk) begin
     if (!rst_n)
-      rotate <= 2'd0;
+      rotate <= 4'b0001;
     else
-      rotate <= rotate + 2'd1;
+      rotate <= {rotate[2:0], rotate[3]};
   end
 
   // Response queue
   wire [1:0]   state_read;
+  wire [1:0]   read_if_busy;
+  wire [1:0]   read_if_idle;
   wire [127:0] state_rdata;
   wire [511:0] rob_rdata;
 
@@ -401,12 +469,17 @@ module frg_completion (
     .lane_flit       (head_flit),
     .rob_busy        (rob_busy),
     .state_read      (state_read),
+    .read_if_busy    (read_if_busy),
+    .read_if_idle    (read_if_idle),
     .read_addr       (read_addr),
     .rob_read        (rob_read),
+    .rob_preempt     (rob_preempt),
     .state_rdata     (state_rdata),
     .rob_rdata       (rob_rdata),
     .retire_valid    (retire_valid),
     .retire_tag      (retire_tag),
+    .retire_read_tag (retire_read_tag),
+    .retire_free_tag (retire_free_tag),
     .l2_rsp_valid    (l2_rsp_valid),
     .l2_rsp_ready    (l2_rsp_ready),
     .l2_rsp_header   (l2_rsp_header),
@@ -414,12 +487,15 @@ module frg_completion (
   );
 
   // Tag-state port
-  // Ingress writes take a bank only when no read wants it.
+  // Ingress writes take a bank only when no read wants it. The grant to
+  // ingress is formed for either state of rob_busy and picks one last,
+  // because rob_busy comes from the lanes late in the cycle.
   wire [1:0] state_write = {2{state_write_valid}} & {state_write_tag[0], ~state_write_tag[0]} & ~state_read;
   wire [6:0] tag_addr0 = state_read[0] ? read_addr[6:0] : state_write_tag[7:1];
   wire [6:0] tag_addr1 = state_read[1] ? read_addr[13:7] : state_write_tag[7:1];
+  wire [1:0] bank_read = (rob_busy & read_if_busy) | (~rob_busy & read_if_idle);
 
-  assign state_write_grant = |state_write;
+  assign state_write_grant = state_write_valid & (state_write_tag[0] ? ~bank_read[1] : ~bank_read[0]);
 
   frg_sram_128x64 u_tag_ram0 (
     .clk       (clk),
@@ -454,15 +530,20 @@ module frg_completion (
       localparam HALF = (gm % 4) / 2;
       localparam WORD = gm % 2;
 
-      wire [3:0] writer = rob_grant_bank[8*BANK + 4*HALF +: 4];
+      // Address and data follow the lane choice. A granted write and a
+      // release read never meet on a macro, because a release read blocks the
+      // lanes of its bank, so the write grant picks the address and the read
+      // only adds to the enable.
+      wire [3:0] writer = rob_choice[8*BANK + 4*HALF +: 4];
+      wire       writing = |writer & ~rob_preempt[BANK];
       wire [6:0] write_addr = ({7{writer[0]}} & packet_tag[7:1])
                             | ({7{writer[1]}} & packet_tag[15:9])
                             | ({7{writer[2]}} & packet_tag[23:17])
                             | ({7{writer[3]}} & packet_tag[31:25]);
 
-      assign rob_ce[gm] = rob_read[BANK] | (|writer);
-      assign rob_we[gm] = ~rob_read[BANK];
-      assign rob_addr[7*gm +: 7] = rob_read[BANK] ? read_addr[7*BANK +: 7] : write_addr;
+      assign rob_ce[gm] = rob_read[BANK] | writing;
+      assign rob_we[gm] = writing;
+      assign rob_addr[7*gm +: 7] = writing ? write_addr : read_addr[7*BANK +: 7];
       assign rob_wdata[64*gm +: 64] = ({64{writer[0]}} & head_flit[64*WORD +: 64])
                                     | ({64{writer[1]}} & head_flit[128 + 64*WORD +: 64])
                                     | ({64{writer[2]}} & head_flit[256 + 64*WORD +: 64])
@@ -574,16 +655,26 @@ module frg_completion (
     end
   endfunction
 
-  // Lowest request at or after the rotating start, one-hot
+  // Lowest request at or after the rotating start, one-hot. Request m goes
+  // ahead of request n when it comes first counting from the start.
   function [3:0] first_from;
     input [3:0] requests;
-    input [1:0] start;
-    reg   [3:0] rotated;
-    reg   [3:0] first;
+    input [3:0] start;
+    integer     m;
+    integer     n;
+    integer     t;
+    reg         ahead;
     begin
-      rotated = (requests >> start) | (requests << (3'd4 - {1'b0, start}));
-      first = rotated & ~(rotated - 4'd1);
-      first_from = (first << start) | (first >> (3'd4 - {1'b0, start}));
+      for (n = 0; n < 4; n = n + 1) begin
+        first_from[n] = requests[n];
+        for (m = 0; m < 4; m = m + 1) begin
+          ahead = 1'b0;
+          for (t = 0; t < 4; t = t + 1)
+            if (m != n && ((m - t + 4) % 4) < ((n - t + 4) % 4))
+              ahead = ahead | start[t];
+          first_from[n] = first_from[n] & ~(requests[m] & ahead);
+        end
+      end
     end
   endfunction
 

@@ -11,6 +11,7 @@ module frg_domain_tracker #(
   input  [3:0]   link_enable,
 
   input  [9:0]   request_domain,
+  input  [39:0]  match_domain,
   input          request_strict,
   input  [7:0]   request_tag,
   input          request_accept,
@@ -22,10 +23,15 @@ module frg_domain_tracker #(
 
   input          retire_valid,
   input  [7:0]   retire_tag,
-  output         free_valid,
-  output [7:0]   free_tag,
+  input  [7:0]   retire_read_tag,
   output [255:0] is_head
 );
+
+  // Link enables, registered here so that the decision starts from flops
+  reg [3:0] enabled;
+
+  always @(posedge clk)
+    enabled <= link_enable;
 
   // Decide stage
   reg               decide_valid;
@@ -35,9 +41,17 @@ module frg_domain_tracker #(
   reg [DOMAINS-1:0] decide_match;
   reg               decide_hit;
 
+  // A copy of decide_match for the entry fields, which select from all
+  // entries
+  reg [DOMAINS-1:0] field_match;
+
   // Retire stage
+  // The retired tag is also kept as two one-hot halves, the high half
+  // cleared when no tag retires, for the head bit it clears.
   reg               retire_stage_valid;
-  reg [7:0]         retire_stage_tag;
+  reg [7:0]         retire_stage_next;
+  reg [15:0]        retire_high;
+  reg [15:0]        retire_low;
   reg [DOMAINS-1:0] retire_stage_match;
 
   // Free entry, lowest first
@@ -48,34 +62,33 @@ module frg_domain_tracker #(
   reg [2047:0] next_tag;
   reg [255:0] is_head_q;
 
+  // Append waiting to be written to next_tag
+  reg         link_pending;
+  reg [7:0]   link_pending_tail;
+  reg [7:0]   link_pending_tag;
+
   wire [DOMAINS-1:0] entry_valid;
   wire [DOMAINS-1:0] entry_strict;
   wire [DOMAINS-1:0] request_match;
   wire [DOMAINS-1:0] retire_match;
   wire [2*DOMAINS-1:0] entry_link;
-  wire [9*DOMAINS-1:0] entry_count;
+  wire [DOMAINS-1:0] entry_more;
   wire [8*DOMAINS-1:0] entry_tail;
 
   // Matched entry of the decide stage
   reg       matched_strict;
   reg [1:0] matched_link;
   reg [7:0] matched_tail;
-  reg [8:0] retire_count;
-  reg [8:0] matched_count;
   integer   e;
 
   always @(*) begin
     matched_strict = 1'b0;
     matched_link = 2'd0;
     matched_tail = 8'd0;
-    retire_count = 9'd0;
-    matched_count = 9'd0;
     for (e = 0; e < DOMAINS; e = e + 1) begin
-      matched_strict = matched_strict | (decide_match[e] & entry_strict[e]);
-      matched_link = matched_link | ({2{decide_match[e]}} & entry_link[2*e +: 2]);
-      matched_tail = matched_tail | ({8{decide_match[e]}} & entry_tail[8*e +: 8]);
-      retire_count = retire_count | ({9{retire_stage_match[e]}} & entry_count[9*e +: 9]);
-      matched_count = matched_count | ({9{decide_match[e]}} & entry_count[9*e +: 9]);
+      matched_strict = matched_strict | (field_match[e] & entry_strict[e]);
+      matched_link = matched_link | ({2{field_match[e]}} & entry_link[2*e +: 2]);
+      matched_tail = matched_tail | ({8{field_match[e]}} & entry_tail[8*e +: 8]);
     end
   end
 
@@ -83,44 +96,45 @@ module frg_domain_tracker #(
   // An entry seen at match time may have been freed since by a retire, so the
   // hit is checked again against the entry's valid bit.
   wire       hit = decide_hit & |(decide_match & entry_valid);
-  wire       links_off = (link_enable == 4'd0);
+  wire       links_off = (enabled == 4'd0);
   wire       strict_differs = hit & (matched_strict != decide_strict);
-  wire       pinned_off = hit & decide_strict & ~link_enable[matched_link];
+  wire       pinned_off = hit & decide_strict & ~enabled[matched_link];
   wire       table_full = ~hit & ~free_entry_valid;
   wire       go = decide_valid & packet_ready & ~links_off & ~strict_differs & ~pinned_off & ~table_full;
   wire       append = go & hit;
   wire       allocate = go & ~hit;
-  wire [1:0] new_link = next_enabled(link_enable, last_link);
+  wire [1:0] new_link = next_enabled(enabled, last_link);
   wire [1:0] pinned_link = hit ? matched_link : new_link;
 
   assign request_ready = ~decide_valid | go;
   assign commit_valid = go;
-  assign commit_links = decide_strict ? (4'b0001 << pinned_link) : link_enable;
+  assign commit_links = decide_strict ? (4'b0001 << pinned_link) : enabled;
 
   // Retire of the domain head
   // When the entry's only request retires in the cycle a request is appended
   // to it, the new request becomes the head without passing through next_tag.
+  // An entry holds more than one request exactly when its head and tail
+  // differ, because a tag is in at most one list, so no count is kept.
   wire       retire_same = append & |(decide_match & retire_stage_match);
-  wire       has_successor = (retire_count > 9'd1) | retire_same;
-  wire [7:0] next_of_retired;
-  wire [7:0] successor = (retire_count > 9'd1) ? next_of_retired : decide_tag;
+  wire       retire_more = |(retire_stage_match & entry_more);
+  wire       has_successor = retire_more | retire_same;
+  wire [7:0] successor = retire_more ? retire_stage_next : decide_tag;
+
+  // The next tag of the retired head is read as the retire enters the stage,
+  // a cycle early, so the select tree is off the head update. A link written
+  // to the retired tag in that cycle is passed around the table.
+  wire [7:0] next_read;
 
   frg_select256 #(
     .WIDTH (8)
   ) u_next_read (
     .entries (next_tag),
-    .index   (retire_stage_tag),
-    .value   (next_of_retired)
+    .index   (retire_read_tag),
+    .value   (next_read)
   );
 
-  // Count updates
-  // At most one entry gains a request and one loses one in a cycle, so the
-  // two new counts are formed once and each entry only selects.
-  wire [8:0] count_up = matched_count + 9'd1;
-  wire [8:0] count_down = retire_count - 9'd1;
-
-  assign free_valid = retire_stage_valid;
-  assign free_tag = retire_stage_tag;
+  wire link_to_retired = append & (matched_tail == retire_read_tag);
+  wire link_waiting = link_pending & (link_pending_tail == retire_read_tag);
 
   // Entries
   genvar i;
@@ -128,7 +142,6 @@ module frg_domain_tracker #(
     for (i = 0; i < DOMAINS; i = i + 1) begin : g_entry
       reg       valid;
       reg [9:0] domain;
-      reg [8:0] count;
       reg       strict;
       reg [1:0] link;
       reg [7:0] head;
@@ -138,24 +151,26 @@ module frg_domain_tracker #(
       wire entry_append = append & decide_match[i];
       wire entry_retire = retire_stage_valid & retire_stage_match[i];
 
+      wire single = (head == tail);
+
+      // The entry is freed when its only request retires and none is
+      // appended in the same cycle
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
           valid <= 1'b0;
-          count <= 9'd0;
-        end else if (entry_allocate) begin
+        else if (entry_allocate)
           valid <= 1'b1;
-          count <= 9'd1;
-        end else if (entry_append & ~entry_retire) begin
-          count <= count_up;
-        end else if (entry_retire & ~entry_append) begin
-          count <= count_down;
-          if (count_down == 9'd0)
-            valid <= 1'b0;
-        end
+        else if (entry_retire & ~entry_append & single)
+          valid <= 1'b0;
       end
 
+      // The fields of a free entry, and the tail of a matched one, load on
+      // any decision, opened or appended, because an entry that is not valid
+      // is never read. This keeps the hit check off their enables.
+      wire entry_open = go & free_entry[i];
+
       always @(posedge clk) begin
-        if (entry_allocate) begin
+        if (entry_open) begin
           domain <= decide_domain;
           strict <= decide_strict;
           link <= new_link;
@@ -163,16 +178,18 @@ module frg_domain_tracker #(
         end else if (entry_retire) begin
           head <= successor;
         end
-        if (entry_allocate | entry_append)
+        if (entry_open | (go & decide_match[i]))
           tail <= decide_tag;
       end
 
       assign entry_valid[i] = valid;
       assign entry_strict[i] = strict;
       assign entry_link[2*i +: 2] = link;
-      assign entry_count[9*i +: 9] = count;
+      assign entry_more[i] = ~single;
       assign entry_tail[8*i +: 8] = tail;
-      assign request_match[i] = valid & (domain == request_domain);
+      // The four copies of the request's domain each serve a quarter of the
+      // entries
+      assign request_match[i] = valid & (domain == match_domain[10*(i%4) +: 10]);
       assign retire_match[i] = valid & (head == retire_tag);
     end
   endgenerate
@@ -193,32 +210,50 @@ module frg_domain_tracker #(
     end
   end
 
+  // The fields load whenever the stage is free to take a request, because
+  // they are read only while decide_valid is set. This keeps the tag-state
+  // grant inside request_accept off their enables.
   always @(posedge clk) begin
-    if (request_accept) begin
+    if (request_ready) begin
       decide_domain <= request_domain;
       decide_strict <= request_strict;
       decide_tag <= request_tag;
       decide_match <= match_next;
-      decide_hit <= |match_next;
+      field_match <= match_next;
+      decide_hit <= |request_match | (same_domain & free_entry_valid);
     end
   end
 
   // Free entry search, skipping the entry being opened
+  // Both searches run from registers, and the late allocate only picks one.
   wire [DOMAINS-1:0] lowest_free;
+  wire [DOMAINS-1:0] lowest_other;
   wire               any_free;
+  wire               any_other;
 
   frg_lowest_onehot #(
     .WIDTH (DOMAINS)
   ) u_free_entry (
-    .bits   (~entry_valid & ~({DOMAINS{allocate}} & free_entry)),
+    .bits   (~entry_valid),
     .onehot (lowest_free),
     .any    (any_free)
+  );
+
+  frg_lowest_onehot #(
+    .WIDTH (DOMAINS)
+  ) u_other_entry (
+    .bits   (~entry_valid & ~free_entry),
+    .onehot (lowest_other),
+    .any    (any_other)
   );
 
   always @(posedge clk) begin
     if (!rst_n) begin
       free_entry <= {DOMAINS{1'b0}};
       free_entry_valid <= 1'b0;
+    end else if (allocate) begin
+      free_entry <= lowest_other;
+      free_entry_valid <= any_other;
     end else begin
       free_entry <= lowest_free;
       free_entry_valid <= any_free;
@@ -236,23 +271,42 @@ module frg_domain_tracker #(
 
   // Retire stage
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       retire_stage_valid <= 1'b0;
-    else
+      retire_high <= 16'd0;
+    end else begin
       retire_stage_valid <= retire_valid;
+      retire_high <= {16{retire_valid}} & (16'd1 << retire_read_tag[7:4]);
+    end
   end
 
   always @(posedge clk) begin
-    retire_stage_tag <= retire_tag;
+    retire_low <= 16'd1 << retire_read_tag[3:0];
+    retire_stage_next <= link_to_retired ? decide_tag : link_waiting ? link_pending_tag : next_read;
     retire_stage_match <= retire_match;
   end
 
   // Next-tag links
+  // An append is registered and written to the table a cycle later, so the
+  // 2048 enables come from flops. The read of the retired tag passes both
+  // this cycle's append and the one waiting to be written.
+  always @(posedge clk) begin
+    if (!rst_n)
+      link_pending <= 1'b0;
+    else
+      link_pending <= append;
+  end
+
+  always @(posedge clk) begin
+    link_pending_tail <= matched_tail;
+    link_pending_tag <= decide_tag;
+  end
+
   wire [255:0] link_write;
 
   frg_decode256 u_link_write (
-    .enable (append),
-    .index  (matched_tail),
+    .enable (link_pending),
+    .index  (link_pending_tail),
     .onehot (link_write)
   );
 
@@ -261,7 +315,7 @@ module frg_domain_tracker #(
     for (t = 0; t < 256; t = t + 1) begin : g_link
       always @(posedge clk) begin
         if (link_write[t])
-          next_tag[8*t +: 8] <= decide_tag;
+          next_tag[8*t +: 8] <= link_pending_tag;
       end
     end
   endgenerate
@@ -271,11 +325,12 @@ module frg_domain_tracker #(
   wire [255:0] head_advance;
   wire [255:0] head_open;
 
-  frg_decode256 u_head_clear (
-    .enable (retire_stage_valid),
-    .index  (retire_stage_tag),
-    .onehot (head_clear)
-  );
+  genvar h;
+  generate
+    for (h = 0; h < 256; h = h + 1) begin : g_head_clear
+      assign head_clear[h] = retire_high[h/16] & retire_low[h%16];
+    end
+  endgenerate
 
   frg_decode256 u_head_advance (
     .enable (retire_stage_valid & has_successor),

@@ -19,14 +19,31 @@ module frg_find_first256 (
     end
   endgenerate
 
-  wire [3:0] group;
+  // The first group is found one-hot, so that it selects the index offset
+  // the group by an AND-OR rather than by a binary mux behind an encoder.
+  wire [15:0] first_group;
 
-  frg_find_first16 u_select (
-    .bits  (group_any),
-    .any   (any),
-    .index (group)
+  frg_lowest_onehot #(
+    .WIDTH (16)
+  ) u_select (
+    .bits   (group_any),
+    .onehot (first_group),
+    .any    (any)
   );
 
-  assign index = {group, group_index[4*group +: 4]};
+  reg [3:0] group;
+  reg [3:0] offset;
+  integer   n;
+
+  always @(*) begin
+    group = 4'd0;
+    offset = 4'd0;
+    for (n = 0; n < 16; n = n + 1) begin
+      group = group | ({4{first_group[n]}} & n[3:0]);
+      offset = offset | ({4{first_group[n]}} & group_index[4*n +: 4]);
+    end
+  end
+
+  assign index = {group, offset};
 
 endmodule

@@ -8,12 +8,31 @@ module frg_lane (
   input          pop,
   output         head_valid,
   output [127:0] head_flit,
+  output [7:0]   head_tag,
+  output [31:0]  lookup_low,
+  output [15:0]  lookup_high,
+  output [1:0]   head_len,
+  output [3:0]   head_status,
   output reg     rx_credit
 );
 
   reg [3:0] occupied;
   reg [3:0] write_select;
   reg [3:0] read_select;
+
+  // Copies of read_select for the header registers and for the control,
+  // because read_select itself loads the 128-bit head mux.
+  reg [3:0] header_select;
+  reg [3:0] valid_select;
+
+  // Status, tag and length of the head entry, and its tag once more as two
+  // one-hot halves for the per-tag lookups, the low half twice. They are
+  // loaded as the head moves or the entry is written, so the header checks
+  // start from flops and need no decoder of their own. Unlike the entries,
+  // they take a header from the pins through a mux and a 4-bit decode.
+  reg [13:0] header;
+  reg [31:0] low;
+  reg [15:0] high;
 
   wire [511:0] entries;
 
@@ -42,11 +61,44 @@ module frg_lane (
   endgenerate
 
   // Head of the lane
-  assign head_valid = |(occupied & read_select);
+  assign head_valid = |(occupied & valid_select);
   assign head_flit = ({128{read_select[0]}} & entries[127:0])
                    | ({128{read_select[1]}} & entries[255:128])
                    | ({128{read_select[2]}} & entries[383:256])
                    | ({128{read_select[3]}} & entries[511:384]);
+
+  assign head_len = header[1:0];
+  assign head_tag = header[9:2];
+  assign head_status = header[13:10];
+  assign lookup_low = low;
+  assign lookup_high = high;
+
+  // Header of the next head
+  // An entry that is not occupied is the one under the write pointer, which
+  // loads from the pins in this cycle.
+  wire [3:0]  next_select = {header_select[2:0], header_select[3]};
+  wire [13:0] rx_header = {rx_flit[23:20], rx_flit[15:8], rx_flit[1:0]};
+  wire [13:0] next_header = header_fields(next_select);
+  wire        next_held = |(occupied & {valid_select[2:0], valid_select[3]});
+  wire        head_held = |(occupied & valid_select);
+  wire        take_rx = pop ? ~next_held : ~head_held;
+  wire [13:0] header_held = pop ? next_header : header;
+  wire [13:0] header_next = take_rx ? rx_header : header_held;
+
+  // The next entry's tag is decoded ahead of the pop, which then only picks
+  // between it and the halves already held.
+  wire [15:0] rx_low = 16'd1 << rx_flit[11:8];
+  wire [15:0] rx_high = 16'd1 << rx_flit[15:12];
+  wire [15:0] next_low = 16'd1 << next_header[5:2];
+  wire [15:0] next_high = 16'd1 << next_header[9:6];
+  wire [31:0] low_held = pop ? {next_low, next_low} : low;
+  wire [15:0] high_held = pop ? next_high : high;
+
+  always @(posedge clk) begin
+    header <= header_next;
+    low <= take_rx ? {rx_low, rx_low} : low_held;
+    high <= take_rx ? rx_high : high_held;
+  end
 
   // Pointers, occupancy and credit return
   always @(posedge clk) begin
@@ -54,15 +106,31 @@ module frg_lane (
       occupied <= 4'b0000;
       write_select <= 4'b0001;
       read_select <= 4'b0001;
+      header_select <= 4'b0001;
+      valid_select <= 4'b0001;
       rx_credit <= 1'b0;
     end else begin
-      occupied <= (occupied & ~({4{pop}} & read_select)) | ({4{rx_valid}} & write_select);
+      occupied <= (occupied & ~({4{pop}} & valid_select)) | ({4{rx_valid}} & write_select);
       if (rx_valid)
         write_select <= {write_select[2:0], write_select[3]};
-      if (pop)
+      if (pop) begin
         read_select <= {read_select[2:0], read_select[3]};
+        header_select <= {header_select[2:0], header_select[3]};
+        valid_select <= {valid_select[2:0], valid_select[3]};
+      end
       rx_credit <= pop;
     end
   end
+
+  // Status, tag and length of the entry under one pointer copy
+  function [13:0] header_fields;
+    input [3:0] select;
+    integer     e;
+    begin
+      header_fields = 14'd0;
+      for (e = 0; e < 4; e = e + 1)
+        header_fields = header_fields | ({14{select[e]}} & {entries[128*e + 20 +: 4], entries[128*e + 8 +: 8], entries[128*e +: 2]});
+    end
+  endfunction
 
 endmodule

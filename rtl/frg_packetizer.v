@@ -51,9 +51,12 @@ module frg_packetizer (
     pending <= {request_data, header_flit};
 
   // Packet queue
+  // The head's length and links use their own copy of read_select, which
+  // otherwise loads the whole 204-bit head mux.
   reg [1:0] occupied;
   reg [1:0] write_select;
   reg       read_select;
+  reg       control_select;
 
   wire [407:0] entries;
 
@@ -79,12 +82,12 @@ module frg_packetizer (
 
   assign packet_ready = ~(occupied[0] & occupied[1]);
 
-  wire [203:0] head = read_select ? entries[407:204] : entries[203:0];
-  wire         head_valid = read_select ? occupied[1] : occupied[0];
+  wire [199:0] head = read_select ? entries[403:204] : entries[199:0];
+  wire         head_valid = control_select ? occupied[1] : occupied[0];
   wire [71:0]  head_header = head[71:0];
   wire [127:0] head_data = head[199:72];
-  wire [3:0]   head_links = head[203:200];
-  wire         head_two = head_header[1];
+  wire [3:0]   head_links = control_select ? entries[407:404] : entries[203:200];
+  wire         head_two = control_select ? entries[205] : entries[1];
 
   // Flit sequencing under credit
   reg       data_phase;
@@ -100,14 +103,17 @@ module frg_packetizer (
       occupied <= 2'b00;
       write_select <= 2'b01;
       read_select <= 1'b0;
+      control_select <= 1'b0;
       data_phase <= 1'b0;
       credits <= 4'd8;
     end else begin
-      occupied <= (occupied & ~({2{pop}} & {read_select, ~read_select})) | ({2{commit_valid}} & write_select);
+      occupied <= (occupied & ~({2{pop}} & {control_select, ~control_select})) | ({2{commit_valid}} & write_select);
       if (commit_valid)
         write_select <= {write_select[0], write_select[1]};
-      if (pop)
+      if (pop) begin
         read_select <= ~read_select;
+        control_select <= ~control_select;
+      end
       data_phase <= start & head_two;
       credits <= credits - {3'd0, send} + {3'd0, tx_credit};
     end

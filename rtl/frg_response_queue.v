@@ -31,8 +31,11 @@ module frg_response_queue (
 
   input  [1:0]   rob_busy,
   output [1:0]   state_read,
+  output [1:0]   read_if_busy,
+  output [1:0]   read_if_idle,
   output [13:0]  read_addr,
   output [1:0]   rob_read,
+  output [1:0]   rob_preempt,
   // The tag state holds the whole request header, of which the response
   // uses four fields
   // verilator lint_off UNUSEDSIGNAL
@@ -42,6 +45,8 @@ module frg_response_queue (
 
   output         retire_valid,
   output [7:0]   retire_tag,
+  output [7:0]   retire_read_tag,
+  output [7:0]   retire_free_tag,
 
   output         l2_rsp_valid,
   input          l2_rsp_ready,
@@ -49,14 +54,28 @@ module frg_response_queue (
   output [255:0] l2_rsp_data
 );
 
-  localparam [1:0] RESPONSE = 2'd3;
-
-  // Slot state, slots 0 to 2 in the queue and 3 for the response register
+  // Slot state, slots 0 to 2 in the queue and 3 for the response register.
+  // slot_bank and release_bank copy bit 0 of each slot_tag for the read
+  // picks. The response register's header fields are kept apart, behind
+  // clock gates of their own.
   reg [3:0]  busy;
   reg        response_valid;
-  reg [31:0] slot_tag;
-  reg [15:0] slot_status;
-  reg [99:0] slot_fields;
+  reg [23:0] queue_tag;
+  reg [2:0]  queue_bank;
+  reg [2:0]  queue_release_bank;
+  reg [11:0] queue_status;
+  reg [74:0] queue_fields;
+  reg [7:0]  response_tag;
+  reg        response_bank;
+  reg        response_release_bank;
+  reg [3:0]  response_status;
+  reg [24:0] response_fields;
+
+  wire [31:0] slot_tag = {response_tag, queue_tag};
+  wire [3:0]  slot_bank = {response_bank, queue_bank};
+  wire [3:0]  release_bank = {response_release_bank, queue_release_bank};
+  wire [15:0] slot_status = {response_status, queue_status};
+  wire [99:0] slot_fields = {response_fields, queue_fields};
   reg [3:0]  have_fields;
   reg [3:0]  read_pending;
   reg [3:0]  read_flight;
@@ -73,74 +92,142 @@ module frg_response_queue (
 
   integer s;
   integer l;
-  integer r;
+  integer i;
+
+  // Age order of the queue slots: older[3*j + i] when slot j is older than
+  // slot i
+  reg [8:0] older;
+  integer   j;
+
+  always @(*) begin
+    for (j = 0; j < 3; j = j + 1)
+      for (i = 0; i < 3; i = i + 1)
+        older[3*j + i] = age_order(queue_head, j, i);
+  end
 
   // Free positions in queue order
-  // The busy queue slots always run on from the head, so their number is the
-  // queue length.
-  wire [1:0] queue_count = {1'b0, busy[0]} + {1'b0, busy[1]} + {1'b0, busy[2]};
-  wire       response_open = ~busy[3] & (queue_count == 2'd0);
-  wire [1:0] tail0 = wrap3({1'b0, queue_head} + {1'b0, queue_count});
-  wire [1:0] tail1 = wrap3({1'b0, queue_head} + {1'b0, queue_count} + 3'd1);
-  wire [1:0] tail2 = wrap3({1'b0, queue_head} + {1'b0, queue_count} + 3'd2);
-  wire [7:0] position = response_open ? {tail2, tail1, tail0, RESPONSE} : {2'd0, tail2, tail1, tail0};
-  wire [2:0] available = response_open ? 3'd4 : 3'd3 - {1'b0, queue_count};
+  // The busy queue slots always run on from the head, so a free slot's place
+  // among the free ones is the number of free slots older than it. The
+  // response register comes first when the whole queue is empty.
+  // free_busy is a copy of busy for this alone, because busy itself has a
+  // large load.
+  reg [3:0]  free_busy;
+  wire       queue_busy = |busy[2:0];
+  wire       response_open = ~free_busy[3] & ~|free_busy[2:0];
+  reg [15:0] free_rank;
+  reg [3:0]  free_position;
+  reg [1:0]  free_before;
+
+  always @(*) begin
+    free_rank = 16'd0;
+    free_rank[12] = response_open;
+    for (i = 0; i < 3; i = i + 1) begin
+      free_before = 2'd0;
+      for (j = 0; j < 3; j = j + 1)
+        free_before = free_before + {1'b0, ~free_busy[j] & older[3*j + i]};
+      free_rank[4*i +: 4] = {4{~free_busy[i]}} & (response_open ? (4'b0010 << free_before) : (4'b0001 << free_before));
+    end
+    free_position = free_rank[3:0] | free_rank[7:4] | free_rank[11:8] | free_rank[15:12];
+  end
 
   // Reservations
   // Requests rank as an aged release, then lanes 0 to 3, then a release that
   // has not yet aged. The n-th granted request takes the n-th free position.
-  wire [5:0]  request = {release_request & ~release_aged, lane_request, release_request & release_aged};
-  reg  [17:0] rank;
-  reg  [2:0]  ranked;
-  reg  [5:0]  grant;
-  reg  [11:0] grant_slot;
+  // The lane requests come last in the cycle, so everything else is worked
+  // out first: each slot's free position, and from it the number of lane
+  // requests that reaches the slot. The lane requests then only count.
+  wire       aged_request = release_request & release_aged;
+  wire       young_request = release_request & ~release_aged;
+  reg [19:0] lane_rank;
+  reg [4:0]  at_least;
+  reg [15:0] lane_target;
+  reg [3:0]  lane_free;
+  reg [19:0] reach;
+  reg [15:0] lane_to_slot;
+  reg [3:0]  release_to_slot;
+  reg [3:0]  reserve;
+  reg [3:0]  lane_grant_any;
+  reg [7:0]  lane_slot_any;
 
   always @(*) begin
-    ranked = 3'd0;
-    for (r = 0; r < 6; r = r + 1) begin
-      rank[3*r +: 3] = ranked;
-      ranked = ranked + {2'd0, request[r]};
-      grant[r] = request[r] & (rank[3*r +: 3] < available);
-      grant_slot[2*r +: 2] = position[2*rank[3*r +: 2] +: 2];
+    // lane_rank[4*l + c] is high when c lanes below lane l request, and
+    // lane_rank[16 + c] when c lanes request in all
+    lane_rank = 20'd0;
+    lane_rank[0] = 1'b1;
+    lane_rank[4] = ~lane_request[0];
+    lane_rank[5] = lane_request[0];
+    lane_rank[8] = ~lane_request[0] & ~lane_request[1];
+    lane_rank[9] = lane_request[0] ^ lane_request[1];
+    lane_rank[10] = lane_request[0] & lane_request[1];
+    lane_rank[12] = ~lane_request[0] & ~lane_request[1] & ~lane_request[2];
+    lane_rank[13] = (lane_request[0] ^ lane_request[1] ^ lane_request[2]) & ~(lane_request[0] & lane_request[1] & lane_request[2]);
+    lane_rank[14] = (lane_request[0] & lane_request[1] & ~lane_request[2]) | (lane_request[0] & ~lane_request[1] & lane_request[2])
+                  | (~lane_request[0] & lane_request[1] & lane_request[2]);
+    lane_rank[15] = lane_request[0] & lane_request[1] & lane_request[2];
+    lane_rank[16] = ~|lane_request;
+    lane_rank[17] = (lane_request == 4'b0001) | (lane_request == 4'b0010) | (lane_request == 4'b0100) | (lane_request == 4'b1000);
+    lane_rank[18] = (lane_request == 4'b0011) | (lane_request == 4'b0101) | (lane_request == 4'b0110)
+                  | (lane_request == 4'b1001) | (lane_request == 4'b1010) | (lane_request == 4'b1100);
+    lane_rank[19] = (lane_request == 4'b0111) | (lane_request == 4'b1011) | (lane_request == 4'b1101) | (lane_request == 4'b1110);
+
+    // at_least[c]: c or more lanes request
+    at_least[0] = 1'b1;
+    at_least[1] = |lane_request;
+    at_least[2] = ~lane_rank[16] & ~lane_rank[17];
+    at_least[3] = lane_rank[19] | (&lane_request);
+    at_least[4] = &lane_request;
+
+    // lane_target[4*s + c]: slot s goes to a lane with c requests below it.
+    // lane_free[c]: a lane with c requests below it finds a free position.
+    for (s = 0; s < 4; s = s + 1)
+      lane_target[4*s +: 4] = aged_request ? {1'b0, free_rank[4*s + 1 +: 3]} : free_rank[4*s +: 4];
+    lane_free = aged_request ? {1'b0, free_position[3:1]} : free_position;
+
+    // reach[5*s + c]: slot s is reserved when c or more lanes request. A
+    // release of either kind counts as one request more.
+    for (s = 0; s < 4; s = s + 1)
+      reach[5*s +: 5] = release_request ? {1'b0, free_rank[4*s +: 4]} : {free_rank[4*s +: 4], 1'b0};
+
+    lane_grant_any = 4'd0;
+    lane_slot_any = 8'd0;
+    for (s = 0; s < 4; s = s + 1) begin
+      reserve[s] = |(reach[5*s +: 5] & at_least);
+      release_to_slot[s] = (aged_request & free_rank[4*s]) | (young_request & |(lane_rank[16 +: 4] & free_rank[4*s +: 4]));
+      for (l = 0; l < 4; l = l + 1) begin
+        lane_to_slot[4*s + l] = lane_request[l] & |(lane_rank[4*l +: 4] & lane_target[4*s +: 4]);
+        lane_slot_any[2*l +: 2] = lane_slot_any[2*l +: 2] | ({2{lane_to_slot[4*s + l]}} & s[1:0]);
+      end
     end
+    for (l = 0; l < 4; l = l + 1)
+      lane_grant_any[l] = lane_request[l] & |(lane_rank[4*l +: 4] & lane_free);
   end
 
-  assign lane_grant = grant[4:1];
-  assign lane_slot = grant_slot[9:2];
-  assign release_grant = grant[0] | grant[5];
+  assign lane_grant = lane_grant_any;
+  assign lane_slot = lane_slot_any;
+  assign release_grant = (aged_request & free_position[0]) | (young_request & |(lane_rank[16 +: 4] & free_position));
 
-  wire [1:0] release_slot = grant[0] ? grant_slot[1:0] : grant_slot[11:10];
-
-  reg [3:0]  reserve;
   reg [3:0]  reserve_release;
+  reg [7:0]  reserve_clear;
   reg [31:0] reserve_tag;
   reg [15:0] reserve_status;
   reg [7:0]  reserve_flits;
   reg [23:0] reserve_age;
 
   always @(*) begin
-    reserve = 4'd0;
-    reserve_release = 4'd0;
-    reserve_tag = 32'd0;
-    reserve_status = 16'd0;
-    reserve_flits = 8'd0;
-    reserve_age = 24'd0;
     for (s = 0; s < 4; s = s + 1) begin
+      reserve_release[s] = release_to_slot[s];
+      reserve_tag[8*s +: 8] = {8{release_to_slot[s]}} & release_tag;
+      reserve_status[4*s +: 4] = {4{release_to_slot[s]}} & release_status;
+      reserve_flits[2*s +: 2] = {2{release_to_slot[s]}} & release_flits;
+      reserve_age[6*s +: 6] = {6{release_to_slot[s]}} & release_age;
+      reserve_clear[2*s +: 2] = 2'd0;
       for (l = 0; l < 4; l = l + 1) begin
-        if (lane_grant[l] && lane_slot[2*l +: 2] == s[1:0]) begin
-          reserve[s] = 1'b1;
-          reserve_tag[8*s +: 8] = lane_tag[8*l +: 8];
-          reserve_status[4*s +: 4] = lane_status[4*l +: 4];
-          reserve_flits[2*s +: 2] = lane_flits[2*l +: 2];
-        end
-      end
-      if (release_grant && release_slot == s[1:0]) begin
-        reserve[s] = 1'b1;
-        reserve_release[s] = 1'b1;
-        reserve_tag[8*s +: 8] = release_tag;
-        reserve_status[4*s +: 4] = release_status;
-        reserve_flits[2*s +: 2] = release_flits;
-        reserve_age[6*s +: 6] = release_age;
+        // Halves that no data flit of the lane will fill are cleared
+        reserve_clear[2*s] = reserve_clear[2*s] | (lane_to_slot[4*s + l] & (lane_flits[2*l +: 2] == 2'd0));
+        reserve_clear[2*s + 1] = reserve_clear[2*s + 1] | (lane_to_slot[4*s + l] & (lane_flits[2*l +: 2] != 2'd2));
+        reserve_tag[8*s +: 8] = reserve_tag[8*s +: 8] | ({8{lane_to_slot[4*s + l]}} & lane_tag[8*l +: 8]);
+        reserve_status[4*s +: 4] = reserve_status[4*s +: 4] | ({4{lane_to_slot[4*s + l]}} & lane_status[4*l +: 4]);
+        reserve_flits[2*s +: 2] = reserve_flits[2*s +: 2] | ({2{lane_to_slot[4*s + l]}} & lane_flits[2*l +: 2]);
       end
     end
   end
@@ -152,13 +239,18 @@ module frg_response_queue (
   wire [3:0] in_bank1 = {slot_tag[24], slot_tag[16], slot_tag[8], slot_tag[0]};
   wire [3:0] aged = {age[23], age[17], age[11], age[5]};
 
-  wire [3:0] header_pick0 = oldest(read_pending & ~in_bank1, queue_head);
-  wire [3:0] header_pick1 = oldest(read_pending & in_bank1, queue_head);
-  wire [3:0] release_pick0 = oldest(release_pending & ~in_bank1, queue_head);
-  wire [3:0] release_pick1 = oldest(release_pending & in_bank1, queue_head);
+  wire [3:0] header_wait0 = read_pending & ~slot_bank;
+  wire [3:0] header_wait1 = read_pending & slot_bank;
+  wire [3:0] release_wait0 = release_pending & ~release_bank;
+  wire [3:0] release_wait1 = release_pending & release_bank;
 
-  wire [1:0] header_any = {|header_pick1, |header_pick0};
-  wire [1:0] release_any = {|release_pick1, |release_pick0};
+  wire [3:0] header_pick0 = oldest(header_wait0, older);
+  wire [3:0] header_pick1 = oldest(header_wait1, older);
+  wire [3:0] release_pick0 = oldest(release_wait0, older);
+  wire [3:0] release_pick1 = oldest(release_wait1, older);
+
+  wire [1:0] header_any = {|header_wait1, |header_wait0};
+  wire [1:0] release_any = {|release_wait1, |release_wait0};
   wire [1:0] release_old = {|(release_pick1 & aged), |(release_pick0 & aged)};
   wire [1:0] release_issue = ~header_any & release_any & (~rob_busy | release_old);
 
@@ -168,7 +260,16 @@ module frg_response_queue (
   wire [3:0] read_pick1 = header_any[1] ? header_pick1 : release_pick1;
 
   assign state_read = header_any | release_issue;
+
+  // The tag-state reads with and without lane writes on the reorder buffer,
+  // for the ingress grant, which can then take rob_busy last
+  assign read_if_busy = header_any | (release_any & release_old);
+  assign read_if_idle = header_any | release_any;
   assign rob_read = release_issue;
+
+  // A release read that takes its bank from a lane write is an aged one.
+  // The lanes see this without rob_busy, which they make themselves.
+  assign rob_preempt = ~header_any & release_any & release_old;
   wire [27:0] slot_addr = {slot_tag[31:25], slot_tag[23:17], slot_tag[15:9], slot_tag[7:1]};
 
   assign read_addr = {select_addr(read_pick1, slot_addr), select_addr(read_pick0, slot_addr)};
@@ -208,7 +309,13 @@ module frg_response_queue (
   // Response register load
   wire taken = response_valid & l2_rsp_ready;
   wire response_free = ~busy[3] | taken;
-  wire load = response_free & (queue_count != 2'd0) & complete[queue_head];
+  wire loadable = response_free & queue_busy;
+  wire load = loadable & complete[queue_head];
+
+  // The data selects take the head whenever the response register is not
+  // building a completion of its own. l2_rsp_ready then reaches only the
+  // clock enable and not the 256 selects.
+  wire head_select = (~busy[3] | response_valid) & queue_busy;
   wire [1:0] queue_next = wrap3({1'b0, queue_head} + 3'd1);
 
   // Slot data, half k of slot s
@@ -226,12 +333,15 @@ module frg_response_queue (
 
         if (gs == 3) begin : g_response
           // The response register takes the queue head, with whatever reaches
-          // the head in this cycle taken straight from its source.
+          // the head in this cycle taken straight from its source. It copies
+          // the head in every cycle that it is free, complete or not, so that
+          // the completion check stays off these 256 flops. A copy taken
+          // early is overwritten by the one in the load cycle.
           wire [2:0] queue_live = {live[4 + gk], live[2 + gk], live[gk]};
-          assign select_lane = load ? lane_select[8*queue_head + 4*gk +: 4] : lane_select[24 + 4*gk +: 4];
-          assign select_rob = load ? rob_select[4*queue_head + 2*gk +: 2] : rob_select[12 + 2*gk +: 2];
-          assign select_queue = {3{load}} & (3'b001 << queue_head) & ~queue_live;
-          assign enable = load | live[2*3 + gk];
+          assign select_lane = head_select ? lane_select[8*queue_head + 4*gk +: 4] : lane_select[24 + 4*gk +: 4];
+          assign select_rob = head_select ? rob_select[4*queue_head + 2*gk +: 2] : rob_select[12 + 2*gk +: 2];
+          assign select_queue = {3{head_select}} & (3'b001 << queue_head) & ~queue_live;
+          assign enable = loadable | live[2*3 + gk];
         end else begin : g_queue
           assign select_lane = lane_select[8*gs + 4*gk +: 4];
           assign select_rob = rob_select[4*gs + 2*gk +: 2];
@@ -264,17 +374,71 @@ module frg_response_queue (
 
   // Retire, oldest first, one a cycle
   // A slot retires only once its read has been issued, because the tag is
-  // free from then on and a new request may rewrite its tag state.
-  wire [3:0] retire_pick = oldest(retire_pending & ~read_pending & ~release_pending, queue_head);
+  // free from then on and a new request may rewrite its tag state. The pick
+  // for the next cycle is made at the end of this one and registered, so the
+  // tracker gets the retired tag from flops. The pick needs neither this
+  // cycle's reservations nor its load: a slot reserved now still has its
+  // read to issue, and the head that a load moves on has always retired by
+  // then, as has the response register that it replaces, so the order of
+  // the slots that can retire is the same either way.
+  reg [3:0] retire_pick;
+  reg [7:0] retire_pick_tag;
+  reg [7:0] retire_pick_copy;
+  reg [7:0] retire_free_copy;
+  reg [1:0] retire_head;
+  reg [8:0] retire_order;
+  reg [3:0] read_behind;
+  reg [3:0] release_behind;
+
+  // A read stays pending where an older read of the same bank goes first,
+  // and a release read also where its bank is not read at all. retire_head
+  // is a copy of queue_head for this pick alone.
+  always @(*) begin
+    for (j = 0; j < 3; j = j + 1)
+      for (i = 0; i < 3; i = i + 1)
+        retire_order[3*j + i] = age_order(retire_head, j, i);
+    for (i = 0; i < 4; i = i + 1) begin
+      read_behind[i] = 1'b0;
+      release_behind[i] = 1'b0;
+      for (j = 0; j < 4; j = j + 1)
+        if (j != i && i != 3) begin
+          read_behind[i] = read_behind[i] | (read_pending[j] & (slot_bank[j] == slot_bank[i]) & ((j == 3) | retire_order[3*j + i]));
+          release_behind[i] = release_behind[i] | (release_pending[j] & (release_bank[j] == release_bank[i]) & ((j == 3) | retire_order[3*j + i]));
+        end
+    end
+  end
+
+  wire [3:0] release_blocked = {4{~release_issue[1]}} & release_bank | {4{~release_issue[0]}} & ~release_bank;
+  wire [3:0] still_pending = (read_pending & read_behind) | (release_pending & (release_behind | release_blocked));
+  wire [3:0] pick_next = oldest(retire_pending & ~retire_pick & ~still_pending, retire_order);
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      retire_pick <= 4'd0;
+    else
+      retire_pick <= pick_next;
+  end
+
+  // The retired tag goes out in three copies: to the tracker's head match,
+  // to its next-tag read, which loads each bit about 130 times, and to the
+  // registers of the freed tag in the other units.
+  always @(posedge clk) begin
+    retire_pick_tag <= select_tag(pick_next, slot_tag);
+    retire_pick_copy <= select_tag(pick_next, slot_tag);
+    retire_free_copy <= select_tag(pick_next, slot_tag);
+  end
 
   assign retire_valid = |retire_pick;
-  assign retire_tag = select_tag(retire_pick, slot_tag);
+  assign retire_tag = retire_pick_tag;
+  assign retire_read_tag = retire_pick_copy;
+  assign retire_free_tag = retire_free_copy;
 
   // Slot control
   always @(posedge clk) begin : slot_control
     integer n;
     if (!rst_n) begin
       busy <= 4'd0;
+      free_busy <= 4'd0;
       response_valid <= 1'b0;
       have_fields <= 4'd0;
       read_pending <= 4'd0;
@@ -286,6 +450,7 @@ module frg_response_queue (
       retire_pending <= 4'd0;
       age <= 24'd0;
       queue_head <= 2'd0;
+      retire_head <= 2'd0;
     end else begin
       read_flight <= read_issue;
       release_flight <= release_start;
@@ -298,30 +463,38 @@ module frg_response_queue (
           have_fields[n] <= 1'b1;
         if (lane_any[n])
           flits_left[2*n +: 2] <= flits_left[2*n +: 2] - 2'd1;
-        if (release_pending[n] & ~release_start[n] & ~aged[n])
+        // The age is read only while the release waits, so it may also count
+        // in the cycle that the release starts
+        if (~busy[n])
+          age[6*n +: 6] <= reserve_age[6*n +: 6];
+        else if (release_pending[n] & ~aged[n])
           age[6*n +: 6] <= age[6*n +: 6] + 6'd1;
         if (reserve[n]) begin
           busy[n] <= 1'b1;
+          free_busy[n] <= 1'b1;
           have_fields[n] <= 1'b0;
           read_pending[n] <= ~reserve_release[n];
           release_pending[n] <= reserve_release[n];
           flits_left[2*n +: 2] <= reserve_release[n] ? 2'd0 : reserve_flits[2*n +: 2];
-          clear_half[2*n] <= ~reserve_release[n] & (reserve_flits[2*n +: 2] == 2'd0);
-          clear_half[2*n + 1] <= ~reserve_release[n] & (reserve_flits[2*n +: 2] != 2'd2);
+          clear_half[2*n] <= reserve_clear[2*n];
+          clear_half[2*n + 1] <= reserve_clear[2*n + 1];
           retire_pending[n] <= 1'b1;
-          age[6*n +: 6] <= reserve_age[6*n +: 6];
         end
       end
       if (load) begin
         busy[queue_head] <= 1'b0;
+        free_busy[queue_head] <= 1'b0;
         queue_head <= queue_next;
+        retire_head <= queue_next;
         busy[3] <= 1'b1;
+        free_busy[3] <= 1'b1;
         response_valid <= 1'b1;
         have_fields[3] <= 1'b1;
         flits_left[7:6] <= 2'd0;
         retire_pending[3] <= retire_pending[queue_head] & ~retire_pick[queue_head];
       end else if (taken) begin
         busy[3] <= 1'b0;
+        free_busy[3] <= 1'b0;
         response_valid <= 1'b0;
       end else if (busy[3] & ~response_valid & complete[3]) begin
         response_valid <= 1'b1;
@@ -330,28 +503,73 @@ module frg_response_queue (
   end
 
   // Slot contents
+  // A free slot takes the fields of this cycle's reservation, or zeros when
+  // it gets none, so the late grant selects the data but not the enable.
   always @(posedge clk) begin : slot_contents
     integer n;
     for (n = 0; n < 4; n = n + 1) begin
-      if (reserve[n]) begin
-        slot_tag[8*n +: 8] <= reserve_tag[8*n +: 8];
-        slot_status[4*n +: 4] <= reserve_status[4*n +: 4];
+      if (~busy[n])
         data_flits[2*n +: 2] <= reserve_flits[2*n +: 2];
+    end
+    for (n = 0; n < 3; n = n + 1) begin
+      if (~busy[n]) begin
+        queue_tag[8*n +: 8] <= reserve_tag[8*n +: 8];
+        queue_bank[n] <= reserve_tag[8*n];
+        queue_release_bank[n] <= reserve_tag[8*n];
+        queue_status[4*n +: 4] <= reserve_status[4*n +: 4];
       end
       if (arriving[n])
-        slot_fields[25*n +: 25] <= fields_in[25*n +: 25];
-    end
-    if (load) begin
-      slot_tag[31:24] <= slot_tag[8*queue_head +: 8];
-      slot_status[15:12] <= slot_status[4*queue_head +: 4];
-      slot_fields[99:75] <= arriving[queue_head] ? fields_in[25*queue_head +: 25] : slot_fields[25*queue_head +: 25];
+        queue_fields[25*n +: 25] <= fields_in[25*n +: 25];
     end
   end
+
+  // Response register header
+  // The header fields load while the response register is free or leaving:
+  // the queue head's when the queue holds one, else a reservation's. Only
+  // the clock enable waits for l2_rsp_ready. The tag-state fields also load
+  // as they arrive for a completion built in the register itself.
+  wire response_header_clk;
+  wire response_fields_clk;
+
+  frg_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (response_free),
+    .test_enable (scan_en),
+    .gated_clk   (response_header_clk)
+  );
+
+  frg_clock_gate u_fields_gate (
+    .clk         (clk),
+    .enable      (response_free | arriving[3]),
+    .test_enable (scan_en),
+    .gated_clk   (response_fields_clk)
+  );
+
+  always @(posedge response_header_clk) begin
+    response_tag <= queue_busy ? slot_tag[8*queue_head +: 8] : reserve_tag[31:24];
+    response_bank <= queue_busy ? slot_bank[queue_head] : reserve_tag[24];
+    response_release_bank <= queue_busy ? release_bank[queue_head] : reserve_tag[24];
+    response_status <= queue_busy ? slot_status[4*queue_head +: 4] : reserve_status[15:12];
+  end
+
+  always @(posedge response_fields_clk)
+    response_fields <= arriving[3] ? fields_in[99:75] : arriving[queue_head] ? fields_in[25*queue_head +: 25] : slot_fields[25*queue_head +: 25];
 
   // Response port
   assign l2_rsp_valid = response_valid;
   assign l2_rsp_header = {2'd0, slot_fields[99:90], slot_status[15:12], 1'b0, slot_fields[89:75]};
   assign l2_rsp_data = slot_data[1023:768];
+
+  // Slot first is older than slot second behind the given head: the head is
+  // oldest, and otherwise a slot is older than the one after it
+  function age_order;
+    input [1:0]   head;
+    input integer first;
+    input integer second;
+    begin
+      age_order = (first != second) & ((head == first[1:0]) | ((head != second[1:0]) & (second == (first + 1) % 3)));
+    end
+  endfunction
 
   function [1:0] wrap3;
     input [2:0] value;
@@ -361,24 +579,19 @@ module frg_response_queue (
   endfunction
 
   // One-hot pick of the oldest candidate: the response register, then the
-  // queue from its head
+  // queue in age order
   function [3:0] oldest;
     input [3:0] candidates;
-    input [1:0] head;
-    reg   [1:0] second;
-    reg   [1:0] third;
-    reg   [3:0] ordered;
-    reg   [3:0] first;
+    input [8:0] order;
+    integer     m;
+    integer     n;
     begin
-      second = wrap3({1'b0, head} + 3'd1);
-      third = wrap3({1'b0, head} + 3'd2);
-      ordered = {candidates[third], candidates[second], candidates[head], candidates[3]};
-      first = ordered & ~(ordered - 4'd1);
-      oldest = 4'd0;
-      oldest[3] = first[0];
-      oldest[head] = first[1];
-      oldest[second] = first[2];
-      oldest[third] = first[3];
+      oldest = candidates;
+      for (m = 0; m < 3; m = m + 1) begin
+        oldest[m] = oldest[m] & ~candidates[3];
+        for (n = 0; n < 3; n = n + 1)
+          oldest[m] = oldest[m] & ~(candidates[n] & order[3*n + m]);
+      end
     end
   endfunction
 

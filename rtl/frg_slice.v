@@ -37,6 +37,7 @@ module frg_slice #(
 
   // Request hand-off
   wire [9:0]   request_domain;
+  wire [39:0]  match_domain;
   wire         request_strict;
   wire [7:0]   request_tag;
   wire [63:0]  request_header;
@@ -55,8 +56,8 @@ module frg_slice #(
   wire [255:0] is_head;
   wire         retire_valid;
   wire [7:0]   retire_tag;
-  wire         free_valid;
-  wire [7:0]   free_tag;
+  wire [7:0]   retire_read_tag;
+  wire [7:0]   retire_free_tag;
 
   frg_ingress u_ingress (
     .clk               (clk),
@@ -68,6 +69,7 @@ module frg_slice #(
     .l2_req_data       (l2_req_data),
     .l2_req_mask       (l2_req_mask),
     .request_domain    (request_domain),
+    .match_domain      (match_domain),
     .request_strict    (request_strict),
     .request_tag       (request_tag),
     .request_header    (request_header),
@@ -77,8 +79,8 @@ module frg_slice #(
     .request_accept    (request_accept),
     .state_write_valid (state_write_valid),
     .state_write_grant (state_write_grant),
-    .free_valid        (free_valid),
-    .free_tag          (free_tag),
+    .retire_valid      (retire_valid),
+    .retire_tag        (retire_free_tag),
     .outstanding       (outstanding)
   );
 
@@ -89,6 +91,7 @@ module frg_slice #(
     .rst_n          (rst_n),
     .link_enable    (link_enable),
     .request_domain (request_domain),
+    .match_domain   (match_domain),
     .request_strict (request_strict),
     .request_tag    (request_tag),
     .request_accept (request_accept),
@@ -97,9 +100,8 @@ module frg_slice #(
     .commit_links   (commit_links),
     .packet_ready   (packet_ready),
     .retire_valid   (retire_valid),
-    .retire_tag     (retire_tag),
-    .free_valid     (free_valid),
-    .free_tag       (free_tag),
+    .retire_tag      (retire_tag),
+    .retire_read_tag (retire_read_tag),
     .is_head        (is_head)
   );
 
@@ -141,10 +143,10 @@ module frg_slice #(
     .stat_drop         (stat_drop),
     .outstanding       (outstanding),
     .is_head           (is_head),
-    .free_valid        (free_valid),
-    .free_tag          (free_tag),
     .retire_valid      (retire_valid),
     .retire_tag        (retire_tag),
+    .retire_read_tag   (retire_read_tag),
+    .retire_free_tag   (retire_free_tag),
     .state_write_valid (state_write_valid),
     .state_write_tag   (request_tag),
     .state_write_data  (request_header),
