@@ -14,7 +14,7 @@ include mk/sim.mk
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
-.PHONY: help all ci early signoff-quick signoff
+.PHONY: help all test ci early signoff-quick signoff
 
 help:
 	@echo "make platform        run-time platform copy without the 256-word memories"
@@ -24,7 +24,7 @@ help:
 	@echo "make sim             every bench run on the RTL"
 	@echo "make sim-4state      the bench in four states"
 	@echo "make model           the ordering models (outside CI)"
-	@echo "make ci              what CI runs"
+	@echo "make test            the landing checks that CI runs"
 	@echo "make signoff         every level, then the sign-off command"
 
 all: synth slice-place top-place
@@ -45,6 +45,9 @@ early: slice-place synth-top
 signoff: synth slice-place slice-views top-place
 	$(SIGNOFF) run signoff/frg_slice.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/frg_top.toml -j $(SIGNOFF_JOBS)
+
+test:
+	bash scripts/landing_checks.sh
 
 ci:
 	bash .ci/run

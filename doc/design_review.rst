@@ -8,7 +8,9 @@ area, the die outline, the band's track count, the pin counts per edge, the
 macro fit, the allocator's logic depth, the wire delay of the receive
 broadcast and the IR-drop split, and found them consistent.
 
-Runs are named as in the testbench (``test=NAME``).
+Runs are named as in the testbench (``test=NAME``). The status says where
+the design stands on the committed RTL. A run named in the last column
+passes in the latest bench run unless the status says otherwise.
 
 First review
 ------------
@@ -33,7 +35,8 @@ First review
        is stated for traffic the port can carry (``l2_rsp_ready`` high,
        token bucket of depth 4 and rate 1). A response queue holds
        next-in-domain completions ahead of reorder-buffer releases.
-     - fixed
+     - fix in progress. ``test=latency`` and ``test=backpressure`` fail on
+       the committed RTL.
      - ``test=latency`` at the envelope's edge and beyond it,
        ``completion_latency_max`` from ``test=workload``
    * - R2
@@ -43,27 +46,32 @@ First review
        on the wrong link.
      - high
      - A descriptor queue per slice beside the counters, filled as packets
-       enter the staging FIFO and popped on a grant.
-     - fixed
-     - ``link_tx_rate`` from ``test=workload``, ``test=loads``, and the
-       check that each strict domain leaves on one link in issue order
+       enter the staging FIFO and popped on a grant, eight deep.
+     - open, under investigation. ``test=loads`` measures 0.824 and
+       ``test=workload`` 0.926 flits per link per cycle against the limit
+       of 1.0.
+     - ``loads_tx_rate`` from ``test=loads``, ``link_tx_rate`` from
+       ``test=workload``, and the check in every run that each strict
+       domain leaves on one link in acceptance order
    * - R3
      - Slice 2 holds ``l2_rsp_ready`` low for 30 cycles. Its full lane stops
        link 0's input buffer, and a completion for slice 5 behind it waits
        about 25 cycles. One-deep lanes also cap the receive rate near 0.85.
      - high
      - A lane holds a flit only until it is written to the response queue
-       or the reorder buffer. Lanes are as deep as their credit round trip.
-     - fixed
+       or the reorder buffer. Lanes are four deep, their credit round trip.
+     - fixed in the RTL. ``link_rx_rate`` is 1.0 in ``test=workload``, but
+       ``test=backpressure`` fails on the committed RTL (R1, F2).
      - ``test=backpressure``, ``link_rx_rate`` from ``test=workload``
    * - R4
      - The response header needs the tag state, which the plan never read.
        Four arrivals and an ingress write on one macro push the fourth
        completion to cycle 9, and banking on tag bit 7 fills one bank.
      - high
-     - Arriving headers read the tag state in cycle 2, ahead of releases and
-       ingress writes, which stall. Both memories are banked on tag bit 0.
-     - fixed
+     - Arriving headers take a queue slot in cycle 2, whose tag-state read
+       in cycle 3 goes ahead of releases and ingress writes, which stall. Both memories are banked on tag bit 0.
+     - fix in progress. ``test=latency`` and ``test=backpressure`` fail on
+       the committed RTL.
      - ``test=latency`` with requests at full rate into the same slice, and
        coverage of the ingress stall
    * - R5
@@ -75,8 +83,8 @@ First review
        credits and ends the block's transactions, and both sides restart
        from zero credits.
      - fixed
-     - ``test=reset``, with the fabric model checking credit overflow and
-       packet framing
+     - ``test=resets``, ``test=passthrough`` and ``test=random`` seed 11,
+       with the fabric model checking credit overflow and packet framing
    * - R6
      - A stray completion for free tag 40 is written and marked done. Tag 40
        then goes to a lone load, which returns the stale data.
@@ -84,7 +92,7 @@ First review
      - The lane checks the tag against an outstanding vector in flops. Other
        completions are dropped and counted in ``DROP_COUNT``.
      - fixed
-     - ``test=stray``
+     - ``test=stray``, ``test=resets``, ``test=random``
    * - R7
      - Software clears ``link_enable[2]`` while a strict domain of slice 4 is
        pinned to link 2. Either its head is never granted and the slice
@@ -94,7 +102,7 @@ First review
        new requests, uncounted, until its count is zero and it is pinned
        again. A status bit reports the link empty.
      - fixed
-     - ``test=link_disable``
+     - ``test=links``, ``test=random`` seed 10
    * - R8
      - The neighbours stream on ``xq_in_*`` while ``rst_n`` pulses. Both
        stages are cleared and every beat during the reset is lost.
@@ -102,25 +110,28 @@ First review
      - ``rst_n`` does not touch the pass-through. Its valid flops load every
        cycle and have no reset.
      - fixed
-     - ``test=pass`` with ``rst_n`` during streaming, and the four-state
-       simulation check that ``xq_out_valid`` is known
+     - ``test=passthrough`` with ``rst_n`` during streaming,
+       ``test=resets``, and the four-state simulation of both that
+       ``xq_out_valid`` is known from the third cycle
    * - R9
      - With the valid flops gated, a single beat sets them and they never
        load the following 0, so ``xq_out_valid`` sticks high.
      - medium
      - Only the 512 data flops of each stage are gated.
      - fixed
-     - ``test=pass`` with isolated single beats
+     - ``test=passthrough`` with isolated single beats
    * - R10
      - Deeper lanes and the response queue add 2,000 to 3,500 flops a slice
        and grow its outline by about 20%. Keeping 75 µm slices would make
        the die 2.0:1.
      - medium
-     - Floorplan re-derived (slice 79 × 210 µm, die 680 × 295 µm) and
-       recomputed from the first synthesis before any pin is placed.
-       ``DOMAINS`` may move within 48 to 72.
-     - fixed
-     - First-synthesis cell count, and the floorplan check in CI
+     - Floorplan recomputed from the first synthesis before any pin was
+       placed: slice 94.284 × 259.2 µm, die 801.468 × 343.440 µm (2.33:1),
+       channels 6.372 µm. ``DOMAINS`` is 48, the value nearest the plan.
+     - closed. The plan's 21,000 cells could not hold. The slice has 51,624
+       cells at 48 domains (see the specification, section *Sizes*).
+     - First synthesis at 48, 64 and 72 domains, the floorplan check in CI,
+       and exactly 48 domain entries in ``test=ordering``
 
 Second review
 -------------
@@ -145,7 +156,8 @@ Second review
        queue, and its reads take priority. The limit is never reached inside
        the arrival envelope.
      - fixed
-     - ``test=ordering``
+     - ``test=ordering``, three reorder-buffer completions behind a stream
+       of next-in-domain completions
    * - S2
      - Link 0 gets its credits back one at a time. Loads from other slices
        take each one at once, so the counter never reaches the two credits
@@ -154,7 +166,8 @@ Second review
      - A link is eligible for any packet only while it holds at least two
        credits, the longest packet.
      - fixed
-     - ``test=ordering``
+     - ``test=ordering``, a strict store pinned to a link that returns one
+       credit every 6 cycles
    * - S3
      - Domain 5 has a relaxed store outstanding when two strict stores
        arrive. Following the request's strict bit uses a pinned link that
@@ -165,7 +178,7 @@ Second review
        until the entry's count is zero. The rule is in the interface
        specification.
      - fixed
-     - ``test=ordering``
+     - ``test=ordering``, kind changes within a domain
    * - S4
      - Software clears all four link enables and a relaxed load leaves the
        tracker with mask 0000. When the links are enabled again the stored
@@ -176,7 +189,7 @@ Second review
        uncounted and unpinned, and gets its mask only once a link is
        enabled.
      - fixed
-     - ``test=link_disable``
+     - ``test=links`` with all four links disabled
    * - S5
      - With all outstanding tags of one parity, 16 reads returning on four
        links write one reorder-buffer bank at two flits a cycle against 2.67
@@ -188,7 +201,8 @@ Second review
        arrival and keep a slot number per flit, about 4,600 more flops a
        slice.
      - open
-     - A directed case in ``test=latency``, which reports the longer latency
+     - The directed case in ``test=ordering``, which reports
+       ``latency_backlog_max`` (24 cycles in the latest run)
    * - S6
      - ``rst_n`` alone is pulsed with 100 loads outstanding. The block and
        the fabric forget them, but nothing tells the L2, whose ports show a
@@ -199,4 +213,56 @@ Second review
        whose fall ends every outstanding request. The minimum ``rst_n``
        length makes sure the L2 sees it.
      - fixed
-     - ``test=reset``
+     - ``test=resets``, ``test=random`` seed 11
+
+Found in verification
+---------------------
+
+The testbench, written from the interface specification, found these
+faults on the RTL. They have not had a review of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 8 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Status
+     - Covered by
+   * - F2
+     - A completion arrives one to four cycles behind the previous one of
+       its domain. The RTL does not yet count it as next in its domain,
+       sends it through the reorder buffer, and it leaves after 9 to 13
+       cycles.
+     - high
+     - The interface specification now defines next in its domain (every
+       older completion of the domain had its header on the link in an
+       earlier cycle). The RTL is being brought to that reading.
+     - fix in progress. ``test=latency`` and ``test=backpressure`` fail on
+       the committed RTL.
+     - ``test=backpressure``, ``completion_latency_max`` from
+       ``test=workload``
+   * - F3
+     - A completion alone in its domain, with the port idle and no
+       reorder-buffer completion before it, leaves after 11 cycles behind
+       one whose header came five cycles later.
+     - high
+     - None yet.
+     - open
+     - ``completion_latency_max_head`` from ``test=workload`` (11 in the
+       latest run)
+   * - F5
+     - With every tag in use, a slice accepts two more requests.
+     - low
+     - They wait in the two-entry request buffer. The interface
+       specification now describes the buffer.
+     - fixed in the specification
+     - ``test=ordering``, every tag in use with completions held
+
+Two changes since the plan came from the unit benches of the top and have
+not been reviewed either. A slice granted by several links takes one of them
+by a round robin of its own, because taking the lowest link sent every load
+of a lone slice to link 0. The descriptor queue is eight deep, the most
+packets a staging FIFO holds, so it needs no flow control.

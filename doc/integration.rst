@@ -9,43 +9,102 @@ are defined in the interface specification, and the design in the
 specification. These notes cover what chip integration receives and what it
 must provide.
 
-No hand-off view has been built yet. The figures below are the
-specification's targets and estimates until the views and their sign-off
-results replace them.
+The slice has been placed and has its first views. The top has been placed
+with the eight slices as hard macros. Neither level has a clock tree or
+routing yet, so GDS, routed netlists and SPEF are not built, and the figures
+below are targets or estimates until those views and their sign-off results
+replace them.
 
 Hand-off
 --------
 
-The project's Makefile builds every view below, and a script checks that
-no netlist, abstract or GDS contains a 256-word macro.
+The project's Makefile is to build every view below, and a script checks
+that no netlist, abstract or GDS contains a 256-word macro. Paths are in the
+build tree of a checkout (``build/``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 48 30
 
    * - View
      - Contents
+     - State
    * - GDS
      - The routed slice, and the routed top merged with its eight slices.
+     - not built
    * - LEF abstracts
-     - The slice, as the top places it, and the top, for placement in the
-       quadrant.
+     - The slice, as the top places it
+       (``build/frg_slice/views/frg_slice.lef``, 94.284 × 259.2 µm), and the
+       top, for placement in the quadrant.
+     - slice from placement (``make slice-views``), top not built
    * - Netlists
      - The slice and the top after routing, with scan chains stitched.
+     - not built. Synthesized netlists only, without scan chains.
    * - Liberty
-     - Timing views of the slice and the top at the slow and fast corners.
+     - Timing views of the slice
+       (``build/frg_slice/views/frg_slice_slow.lib`` and
+       ``frg_slice_fast.lib``) and of the top, at the slow and fast corners.
+     - slice from placement, estimates. Top not built.
    * - SPEF
      - Extracted parasitics of the slice and the top.
+     - not built
    * - SDC
-     - Constraints of both levels for the modes ``func`` and ``shift``.
+     - Constraints of both levels for the modes ``func`` and ``shift``
+       (``constraints/frg_slice.sdc``, ``constraints/frg_top.sdc``).
+     - written
    * - Pin order files
-     - The order of the pins along each edge, for the slice and the top.
+     - The order of the pins along each edge, in ``flow/slice/pins/``
+       (``north.txt``, ``south.txt``) and ``flow/top/pins/`` (``north.txt``,
+       ``south.txt``, ``west.txt``, ``east.txt``).
+     - written, used by both placements
    * - Macro placement note
      - The position and orientation of the ten macros in the slice, and of
-       the eight slices in the top.
+       the eight slices in the top (below).
+     - from the placed layouts
 
-The SRAM macros have typical Liberty only, so timing through them, and the
-1.5 mW per macro used for IR analysis, are estimates.
+The slice views were written from the placed slice with placement
+parasitics, ideal clocks and the SRAM's typical-only model, and from the SDC
+without port drivers, so every figure in them is an estimate. They were
+placed from the slice netlist before its timing restructure, whose
+interface is the same. The SRAM macros have typical Liberty only, so timing
+through them, and the 1.5 mW per macro used for IR analysis, are estimates.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The slice's macros are placed by ``flow/slice/macro_place.tcl``, which finds
+them by master and name and works their positions out from the core. Every
+macro's bottom edge sits on a 2.16 µm grid, so its pins land on M4 tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 20 12 14
+
+   * - Macros
+     - x (µm)
+     - y (µm)
+     - Orientation
+     - Pins face
+   * - ``u_rob_ram0`` to ``u_rob_ram3`` (bank 0, word 0 lowest)
+     - 1.080
+     - 41.04 to 105.84
+     - MY
+     - east
+   * - ``u_rob_ram4`` to ``u_rob_ram7`` (bank 1)
+     - 43.504
+     - 41.04 to 105.84
+     - R0
+     - west
+   * - ``u_tag_ram0``, ``u_tag_ram1``
+     - 76.484
+     - 41.04, 62.64
+     - R0
+     - west
+
+The top places ``u_slice0`` to ``u_slice7`` at R0 in one row, at a pitch of
+100.656 µm from x = 1.296 µm and at y = 2.16 µm, which leaves channels of
+6.372 µm. The die is 801.468 × 343.440 µm (2.33:1), with the 79.92 µm band
+along its north edge.
 
 Clocks and resets
 -----------------
@@ -66,6 +125,8 @@ Clocks and resets
    * - ``rst_n``
      - north, centre
      - Low for at least 64 ``clk`` cycles. Assertion may be asynchronous.
+       ``l2_up`` and ``link_up`` fall 2 cycles after it falls and rise 11
+       cycles after it rises.
    * - ``presetn``
      - west
      - Low for at least 4 ``pclk`` cycles. Assertion may be asynchronous.
@@ -100,7 +161,12 @@ one output for all of them, placed at the foot of the channel between slices
 3 and 4. When it falls, every request that the block has accepted and not
 answered is ended without a response, and the L2 must free their request
 ids. No request is accepted while it is low. With ``rst_n`` at its minimum,
-``l2_up`` is low for at least 69 ``clk`` cycles.
+``l2_up`` is low for at least 73 ``clk`` cycles. A request accepted in the
+one or two cycles between the fall of ``rst_n`` and the fall of ``l2_up`` is
+also ended. When ``rst_n`` falls close to a clock edge, one slice can still
+show ``l2_req_ready`` high in the first cycle in which ``l2_up`` is low (the
+specification, section *Resets, crossings and test*), so the L2 should not
+offer requests once it has asserted ``rst_n``.
 
 A completion that is next in its domain reaches the response port within
 eight cycles of its header on the link only while the L2 holds
@@ -108,7 +174,9 @@ eight cycles of its header on the link only while the L2 holds
 stay within the arrival envelope (at most four at once, one a cycle on
 average). One pattern inside the envelope is known to take longer (the
 specification, section *Reorder-buffer bank conflicts*). Outside these
-conditions the order and the data are still correct.
+conditions the order and the data are still correct. The committed RTL does
+not yet meet the bound at the edge of the envelope, and a fix is in
+progress (the specification, section *The completion bound*).
 
 Fabric side
 -----------
@@ -125,11 +193,14 @@ The link ports sit at the centre of the north edge. The fabric must:
   block and end every transaction of the block without a completion. Start
   again from zero credits when ``link_up`` rises.
 * Deliver or discard every flit and credit pulse that it sent before it saw
-  ``link_up`` fall, before ``link_up`` rises again (at least 69 ``clk``
+  ``link_up`` fall, before ``link_up`` rises again (at least 73 ``clk``
   cycles later).
 
 Whether the completion bound holds also depends on the peers, since the
-timing of their completions sets the arrival envelope.
+timing of their completions sets the arrival envelope. The block sends a
+request's header 11 cycles after the L2 port accepts it when it is idle. The
+transmit rate does not yet reach one flit per link per cycle (0.926 in the
+workload run and 0.824 with loads alone).
 
 Pass-through bus
 ----------------
@@ -149,11 +220,14 @@ Power
 -----
 
 The top carries power on an M8 and M9 mesh, to be fed from a bump grid of
-50 µm per rail. Each slice brings its supply up to M7 straps, where the top's
+50 µm per rail. The M9 straps are the top's supply pins. Each slice brings its supply up to M7 straps, where the top's
 mesh connects. Static IR drop is held within 3% per rail from the mesh to
 the cells, 1% in the slice and 2% at the top. The
-macros are taken at 1.5 mW each (120 mW for the 80). The block's total
-power, from the activity of the workload run, is to be measured.
+macros are taken at 1.5 mW each (120 mW for the 80). The first estimate of
+the top's static drop, with each slice taken at 38 mW and no clock tree, is
+1.04% on VDD and 1.01% on VSS against the top's 2%. The slice's own drop has
+not been analysed. The block's total power, from the activity of the
+workload run, is to be measured.
 
 Scan
 ----
@@ -177,6 +251,7 @@ The scan pins are on the west edge.
    * - ``scan_in[8]``, ``scan_out[8]``
      - The chain of ``pclk`` flops.
 
-Shift runs both clocks at 10 ns. Chain lengths are to be measured after
-stitching. The SRAM macros are not covered by scan, the block has no memory
+Shift runs both clocks at 10 ns. The layout swaps every flop for its scan
+flop, but the chains are not stitched yet and ``scan_out`` is 0, so chain
+lengths are to be measured after stitching. The SRAM macros are not covered by scan, the block has no memory
 test logic, and test patterns are not part of the hand-off.

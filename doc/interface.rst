@@ -271,7 +271,7 @@ Reorder-buffer writes of one bank take two data flits a cycle, so when many
 completions that are not next in their domain, all with tags of one
 parity, arrive on every link together, the lanes back up, and a
 next-in-domain completion behind them on the same link waits beyond the
-bound (up to 20 cycles in the testbench's directed case). Such completions
+bound (24 cycles in the testbench's directed case). Such completions
 are measured and reported separately and are not counted in
 ``completion_latency_max``.
 
@@ -468,7 +468,9 @@ the register's value, and a write that ends so has taken effect.
      - ``LINK_ENABLE``
      - RW
      - 0xF
-     - Bits ``[3:0]`` enable links 0 to 3 for new requests.
+     - Bits ``[3:0]`` enable links 0 to 3 for new requests. A change
+       applies to requests that the slices give a link from the third
+       ``clk`` cycle after the register is written.
    * - 0x008
      - ``LINK_STATUS``
      - RO
@@ -513,9 +515,10 @@ the north edge.
      - The slice's response port.
    * - ``tx_valid``, ``tx_flit[127:0]``, ``tx_links[3:0]``, ``tx_last``
      - out
-     - One flit a cycle to the band's staging FIFO, registered. On a header
-       flit ``tx_links`` is the packet's link mask; ``tx_last`` marks the
-       packet's last flit. The slice field of the header is 0.
+     - One flit a cycle to the band's staging FIFO, registered.
+       ``tx_links`` is the packet's link mask, on every flit of the packet,
+       and ``tx_last`` marks its last flit. The slice field of the header
+       is 0.
    * - ``tx_credit``
      - in
      - One pulse for each flit that leaves the staging FIFO. The slice holds

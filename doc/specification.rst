@@ -17,6 +17,9 @@ quadrants run across the block. The interface specification defines
 everything that can be seen at the ports and registers. This document refers
 to its sections and does not repeat its tables.
 
+In the cycle tables below, cycle n is the clock cycle that starts at edge n,
+and a value "in cycle n" is a register output during that cycle.
+
 Levels, clocks and modes
 ------------------------
 
@@ -65,59 +68,149 @@ Slice
    * - Module
      - Job
    * - ``frg_ingress``
-     - Request port, header checks, free-tag allocator over 256 tags,
-       tag-state write.
+     - Request port with a two-entry buffer, header checks, free-tag
+       allocator over 256 tags, outstanding vector, tag-state write.
    * - ``frg_domain_tracker``
-     - ``DOMAINS`` entries matched on domain id, each with an outstanding
-       count, a strict bit, a pinned link and head and tail tags. Next-tag
-       links for the 256 tags.
+     - ``DOMAINS`` entries matched on domain id, each with a strict bit, a
+       pinned link and head and tail tags. Next-tag links and head bits for
+       the 256 tags. The rotating link pointer.
    * - ``frg_packetizer``
      - Builds the flits and sends whole packets, with their link mask, to the
        staging FIFO in the band.
    * - ``frg_completion``
-     - Four inbound lanes, one per link, the outstanding check, the
-       head-of-domain match, the response queue, the reorder buffer and the
-       in-order release to the response port.
+     - Four inbound lanes (``frg_lane``), the outstanding and arrived check,
+       the head-of-domain match, the reorder buffer, the release of finished
+       completions and the response queue (``frg_response_queue``).
 
-``DOMAINS`` is 64, as the interface specification fixes it. The first
-synthesis may move it within 48 to 72 to bring the slice nearest its size
-estimate (see `Sizes`_), and the interface specification would change with
-it.
+``DOMAINS`` is 48. The accepted range is 48 to 72, and the first synthesis
+measured the slice at each end and at the planned 64.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``DOMAINS``
+     - Cells
+     - Registers
+     - Area (µm², macros included)
+   * - 48
+     - 53,608
+     - 11,369
+     - 11,123
+   * - 64
+     - 56,295
+     - 12,041
+     - 11,537
+   * - 72
+     - 58,495
+     - 12,377
+     - 11,812
+
+Every value is far above the planned 21,000 cells, so we took 48, the value
+nearest the plan. Each entry costs about 170 cells. The reasons for the size
+are in `Sizes`_.
 
 Request path
 ~~~~~~~~~~~~
 
-Ingress takes one request a cycle while it holds a free tag, applies the
-header checks of the interface specification (section *Request header*) and
-allocates the lowest free tag. The allocator is a two-level priority encoder.
-Sixteen encoders each find the lowest free tag in their group of 16, and a
-seventeenth picks the lowest group that has one (Digital Building Blocks,
-section 3, priority encoders). The request fields that the response header
-returns are written to the tag state at the new tag.
+Ingress takes one request a cycle into a two-entry buffer behind a
+registered ``l2_req_ready``, so with every tag in use it still accepts two
+requests, as the interface specification says (section *Request ordering*).
+The request at the head of the buffer applies the header checks, takes the
+lowest free tag and writes its tag state. The allocator is a two-level
+priority encoder. Sixteen encoders each find the lowest free tag in their
+group of 16, and a seventeenth picks the lowest group that has one (Digital
+Building Blocks, section 3). The result is kept in a candidate register, so
+the encoder sees registers only. Tags are freed one at a time, so a lower
+free tag than the candidate can only be the one just freed, and that tag is
+compared with the candidate directly.
 
 The tracker compares the request's domain with every entry at once, using
-10-bit equality comparators (Digital Building Blocks, section 4). It works
-in two stages, match and update, at one request a cycle. The update stage
-writes the entry (count, tail, pinned link) and links the new tag behind the
-old tail. A request of the same domain as the one in the update stage takes
-that entry by a forward, so back-to-back requests of one domain do not stall.
-The completion unit's count decrements and head advances are merged into the
-same write. An entry is freed when its count returns to zero, and a request
-of a new domain waits while all entries are in use.
+10-bit equality comparators (Digital Building Blocks, section 4). The match
+is registered with the request and the decision is made in the next cycle.
+
+.. list-table:: Request path of a lone load
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Cycle
+     - Stage
+     - What happens
+   * - 0
+     - port
+     - ``l2_req_valid`` and ``l2_req_ready`` high. The request is written
+       into the buffer.
+   * - 1
+     - hand-off
+     - The head leaves the buffer when a tag is ready, the decide stage can
+       take it and the tag-state write of its bank is granted, all in this
+       cycle. The tag is set outstanding, and the tracker's match is
+       registered.
+   * - 2
+     - decide
+     - Hold rules, append to the matched entry or open a new one, link mask.
+       A committed request joins the two-entry packet queue.
+   * - 3
+     - packet queue
+     - The packet starts once the slice holds a credit for each of its
+       flits.
+   * - 4
+     - transmit
+     - Header flit on the registered ``tx_*`` pins, a data flit in cycle 5
+       for a store or an atomic.
+
+With the top's transmit pipeline (`Link transmit`_), an idle block puts the
+header on ``link_tx_*`` 11 cycles after the request is accepted. That figure
+is added up from the two tables and has not been measured by itself.
+
+The tag-state write is made in the hand-off cycle, so the tag state is in the
+macro before the packet can leave the slice. Ingress writes lose their bank
+to every read (see `Stalls and priorities`_), so the hand-off can stall.
+Under loads whose completions come back at the same rate, one slice's
+request rate dropped to 0.68 a cycle for this reason, measured on the slice
+alone before the timing restructure.
+
+In the decide stage a request is appended to its entry, or opens the lowest
+free entry, and is linked behind the old tail in the next-tag links. The
+entry holds more than one request when its head and tail tags differ, so no
+count is kept. Three hazards are handled in the stage:
+
+* A request of the domain that the previous request is opening finds no
+  entry in its own match. The domain id is compared with the one being
+  opened, and the request joins that entry.
+* An entry that the match found can be freed by a retire before the
+  decision. The decide stage checks the entry's valid bit again and treats a
+  freed entry as a miss, so the request opens a new one.
+* A retire and an append on the same entry in one cycle keep the entry. If
+  the retired tag was its only one, the appended tag becomes the head at
+  once.
+
+The free-entry register is worked out a cycle ahead and skips the entry
+being opened, so an entry freed in cycle n can be opened again from cycle
+n + 2.
 
 Each request leaves the tracker with a link mask:
 
 * A strict domain with requests outstanding has a one-hot mask, its pinned
   link. A strict domain with none outstanding is pinned when its first
-  request leaves, to the enabled link that the slice's rotating pointer names.
+  request leaves, to the next enabled link after the one the slice's
+  rotating pointer chose last. The pointer starts at link 3, so the first
+  strict domain after reset goes to link 0, and it moves only when a strict
+  entry is opened.
 * A relaxed request carries every enabled link.
+
+The tracker registers ``link_enable`` before using it. With the register
+above the slice in the band, a write to ``LINK_ENABLE`` reaches the decide
+stage two cycles after the register file takes it.
 
 The packetizer turns each request into a header flit, and a data flit for a
 store or an atomic, and sends the whole packet to the staging FIFO above the
-slice. The slice holds one credit per staging FIFO entry (eight after reset).
-``tx_links`` carries the mask on the header flit and ``tx_last`` marks the
-last flit. The band writes the slice number into the header on the way out
-and routes completions back by it.
+slice. The slice holds one credit per staging FIFO entry (eight after reset)
+and starts a packet only when it holds credits for all of its flits, so the
+flits of a packet leave in consecutive cycles. ``tx_links`` carries the mask
+on every flit of the packet and ``tx_last`` marks the last flit. The band
+writes the slice number into the header on the way out and routes
+completions back by it.
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -138,10 +231,10 @@ Two credits to start a packet.
 Strict bit that differs from the entry.
    A domain entry has one strict bit and at most one pinned link. A request
    whose strict bit differs from its entry's waits in the tracker, uncounted,
-   until the entry's count is zero, and holds every later request of the
-   slice. It then starts a new entry with its own strict bit. Following the
-   request's bit would use a pinned link that was never set, and following
-   the entry's bit would spray strict requests.
+   until the entry has no request outstanding, and holds every later request
+   of the slice. It then starts a new entry with its own strict bit.
+   Following the request's bit would use a pinned link that was never set,
+   and following the entry's bit would spray strict requests.
 
 No link enabled.
    While ``link_enable`` is 0000, every request waits in the tracker,
@@ -152,46 +245,49 @@ No link enabled.
 Link disabled under a pinned domain.
    Clearing a bit of ``link_enable`` drains that link. Packets already queued
    for it still leave on it and relaxed requests stop naming it. A strict
-   domain pinned to it holds its new requests, uncounted, until its count
-   reaches zero, and is then pinned to an enabled link. ``LINK_STATUS``
-   reports when the link has nothing queued.
+   domain pinned to it holds its new requests, uncounted, until it has no
+   request outstanding, and is then pinned to an enabled link.
+   ``LINK_STATUS`` reports when the link has nothing queued.
 
 Aged reorder-buffer release.
    A reorder-buffer release that has waited 32 cycles goes ahead of the
-   response queue, and its tag-state and reorder-buffer reads take priority
-   over those of arriving headers. Without the limit, a steady trickle of
-   queued completions (for example from 50 domains polling a flag through a
-   slow L2) keeps a finished completion in the reorder buffer forever, and
-   the system can hang if the pollers wait on it. Inside the arrival envelope
-   below, no completion waits more than a few cycles at the port, so the
-   limit is never reached there and does not disturb the bound.
+   completions arriving in that cycle, and its reads take priority over
+   theirs. Without the limit, a steady trickle of queued completions (for
+   example from 50 domains polling a flag through a slow L2) keeps a finished
+   completion in the reorder buffer forever, and the system can hang if the
+   pollers wait on it. Inside the arrival envelope below, no completion waits
+   more than a few cycles at the port, so the limit is not reached there.
 
 Completion path
 ~~~~~~~~~~~~~~~
 
 A completion is accepted only for a tag that is outstanding and whose
 completion has not yet arrived. Two 256-bit vectors in flops, outstanding and
-arrived, are checked at the lane. Any other completion is dropped whole and
-reported on ``stat_drop``. The header's tag is compared with the head tag of
-every domain, so a completion that is next in its domain is known one cycle
-after its header reaches the lane.
+arrived, are looked up when the header reaches the head of its lane. A header
+that fails, or that repeats a header on a lower lane in the same cycle or one
+accepted in the cycle before, is dropped with its data flits. Up to four
+drops can happen in a cycle, while ``stat_drop`` carries one pulse a cycle,
+so drops are counted and paid out one a cycle. A lane holds its header while
+16 or more pulses are owed, so no drop is lost. A ``len`` of 0 is taken as 1.
 
-A next-in-domain completion goes to the response queue, which holds such
-completions until the port takes them (three entries and the response
-register, four in all). Any other completion, and one that finds the queue
-full, is written to the reorder buffer and marked done. When its
-predecessors have left it is read back and released. A lane holds a flit
-only until it is written to the queue or the reorder buffer, never while a
-completion waits for the port, so L2 back-pressure fills the reorder buffer
-and not the links.
+The header's tag is also looked up in the 256 head bits of the tracker,
+which mark the tag at the head of every domain. A completion that is next in
+its domain reserves a slot of the response queue in that cycle. The queue
+has three slots and the response register, four entries in all, filled and
+emptied in the order of reservation. Any other accepted completion, and one
+that finds no slot, is written to the reorder buffer and marked done. A lane
+holds a flit only until it is written to a slot or to the reorder buffer,
+never while a completion waits for the port, so L2 back-pressure fills the
+reorder buffer and not the links.
 
-Each lane has four entries and the band holds four credits for it. That
-covers the credit round trip of four cycles. A flit is captured in the
-lane, written out the next cycle, its credit is registered back to the band
-in the cycle after, and the band can send again one cycle later.
+Each lane has four entries and the band holds four credits for it. The band
+registers the slice's ``rx_credit`` pulse and can use it in the next cycle,
+so a credit returned in cycle t allows a flit in cycle t + 2 and the round
+trip is four cycles. One lane alone can therefore take one flit a cycle.
 
-A 32-byte read completes with a header and two data flits, and a lone one
-that is next in its domain moves as follows.
+A 32-byte read completes with a header and two data flits. A lone one that
+is next in its domain moves as follows, with the top's cycles 0 and 1 from
+`Link receive`_.
 
 .. list-table::
    :header-rows: 1
@@ -203,26 +299,66 @@ that is next in its domain moves as follows.
      - Header flit on ``link_rx_*``, captured in the link input register at
        the band centre.
    * - 1
-     - Slice decoded, broadcast along the band, captured in the slice's lane
-       register.
+     - Slice decoded, broadcast along the band, on the slice's ``rx_*``
+       pins, captured in a lane entry.
    * - 2
-     - Tag checked against the outstanding and arrived vectors and compared
-       with the domain heads. Tag-state read issued.
+     - Header at the head of its lane. Outstanding, arrived and head bits
+       looked up, queue slot reserved.
    * - 3
-     - First data flit in the lane register. Tag state at the macro outputs.
+     - Tag-state read issued for the slot. First data flit written into the
+       slot.
    * - 4
-     - Second data flit in the lane register. Tag state registered. The
-       response register, or the response queue if the register is busy,
-       loads at the end of the cycle.
+     - Tag state from the macro and the second data flit loaded into the
+       response register.
    * - 5
      - ``l2_rsp_valid`` high.
 
-A reorder-buffer release is read from the macros in one cycle, registered at
-the macros, and selects its bank in the next, off the path above.
+The header decision does not wait for the tag-state read. The slot is
+reserved in cycle 2 and reads the tag state afterwards, oldest slot first,
+so headers on several lanes are never serialized at the lanes. Data halves
+that no flit supplies are cleared in the slot. When the queue is empty the
+response register builds the completion itself, and otherwise it copies the
+oldest slot.
+
+A reserved slot gives its tag back once its tag-state read (or for a
+release, its reorder-buffer read) has been issued. The retire goes to the
+tracker, which moves the domain head to the next tag two cycles later and
+frees the entry with its last request. In that cycle ingress clears the
+outstanding bit and the completion unit the arrived bit. A tag is therefore
+free about three cycles after its slot is reserved, well before its response
+leaves, and can be allocated from the next cycle. It must not retire earlier,
+because a reallocated tag has its tag state rewritten. Two things follow:
+
+* A strict domain can be pinned to another link while its older responses
+  still wait in the queue. Order at the peer is unaffected, because those
+  requests have completed there.
+* A tag can be in use again while the response of its previous use is still
+  in the queue. A testbench must match responses by ``reqid``, not by tag.
+
+The interface specification defines a completion as next in its domain once
+the completions of all older requests of its domain have had their headers on
+``link_rx_*`` in earlier cycles (section *Request ordering*). The committed
+RTL is narrower. It moves the head bit to a domain's next tag only about four
+cycles after the older completion reserved its slot. A completion that
+arrives one to four cycles behind the one before it in its domain goes
+through the reorder buffer and leaves after 9 to 13 cycles. The change that
+brings the RTL to the interface specification's definition is in progress.
+
+A reorder-buffer release starts from a candidate register, which holds the
+lowest tag that is done and next in its domain until it gets a slot, and
+counts its age from then on. It reserves a slot after the lanes of the
+cycle, or ahead of them once it has waited 32 cycles. The slot then reads
+the tag state and the four words of its bank in one cycle. The read is
+registered in the macros and the bank is selected in the next cycle, off the
+path above. A release read waits while a lane writes its bank, unless it has
+waited 32 cycles in all, and then the lanes writing that bank wait a cycle.
+
+The completion bound
+~~~~~~~~~~~~~~~~~~~~
 
 When the four links each bring one next-in-domain completion to the same
-slice in cycle 0, the four tag-state reads take at most four cycles of one
-bank and the responses leave in cycles 5 to 8. A slice's port takes one completion a
+slice in cycle 0, the four slots read the tag state over four cycles and the
+responses leave in cycles 5 to 8. A slice's port takes one completion a
 cycle, while four links can bring it four completions every three cycles, so
 no design with a single response port meets a fixed bound for every arrival
 pattern. The eight-cycle bound is therefore stated for the traffic that the
@@ -232,22 +368,46 @@ leave a slice never more than four at once and one a cycle on average (a
 token bucket of depth four and rate one). For example, four at cycle 0 and
 four more at cycle 3 exceed the envelope, and the last of them leaves after
 nine cycles. Beyond the envelope the latency grows with the backlog while
-order and data stay correct. One pattern inside the envelope still misses the
-bound (see `Reorder-buffer bank conflicts`_).
+order and data stay correct.
+
+The committed RTL does not meet the bound at the edge of the envelope. With
+four completions at once and then one a cycle, the fifth to seventh are
+overtaken by later ones and leave after 17 cycles (``test=latency``). A
+completion alone in its domain with the port idle has also been seen to take
+11 cycles in the workload. The fix is in progress together with the reading
+of "next in its domain" above. One pattern inside the envelope misses the
+bound by design (see `Reorder-buffer bank conflicts`_).
 
 Stalls and priorities
 ~~~~~~~~~~~~~~~~~~~~~
 
 These are all the stalls and forwards in the slice's pipelines.
 
-* Tag-state macros: an aged release first, then arriving completion headers,
-  then other releases, then ingress writes. An ingress write that loses
-  waits, and ingress stops taking requests while it waits.
-* Reorder-buffer macros: release reads before lane writes. A lane that
-  loses a write waits a cycle, and order is not affected.
-* Response port: the response queue before reorder-buffer releases, except
-  an aged release.
-* Tracker: the same-domain forward from the update stage to the match stage.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Resource
+     - Order
+   * - Tag-state bank
+     - Slot reads in reservation order (an aged release reserves its slot
+       ahead of that cycle's headers), then the ingress write. An ingress
+       write that loses holds the buffer head.
+   * - Reorder-buffer bank half, writes
+     - One lane a cycle by a rotating priority that moves every cycle. A
+       losing lane waits a cycle, and order is not affected.
+   * - Reorder-buffer bank, release read
+     - Only when no lane writes the bank, or at once for a release that has
+       waited 32 cycles.
+   * - Queue slots in one cycle
+     - Aged release, lanes 0 to 3, then a release that has not aged.
+   * - Response port
+     - Slots in reservation order.
+   * - Tracker
+     - The domain forward into the decide stage, the re-check of a freed
+       entry, and two forwards of an append into the next-tag read of a
+       retire (one for this cycle's append, one for the append that waits a
+       cycle before it is written).
 
 Top
 ---
@@ -259,18 +419,25 @@ Top
    * - Module
      - Job
    * - ``frg_link_tx``
-     - A staging FIFO of eight flits above each slice, a descriptor queue per
-       slice and the allocator at the band centre, 8:1 link muxes built as a
-       tree on each side of the centre, and the link output registers.
+     - A staging FIFO of eight flits above each slice
+       (``frg_band_tx_stage``), a descriptor queue of eight per slice
+       (``frg_band_tx_queue``) and the allocator (``frg_top_tx_allocator``)
+       at the band centre, 8:1 link muxes built as an OR tree on each side of
+       the centre, and the link output registers.
    * - ``frg_link_rx``
-     - The link input registers and an input buffer of eight flits per link,
-       the credit return, the slice decode, the broadcast along the band and
-       the lane credits of every slice.
+     - Per link (``frg_band_rx_link``), the link input register, an input
+       buffer of eight flits, the credit return, the slice decode and the
+       broadcast along the band. The lane credits of every slice.
    * - ``frg_xq_pipe``
-     - The two pass-through register stages.
+     - The two pass-through register stages (``frg_band_xq_stage``).
    * - ``frg_apb_regs``
-     - The APB bridge in ``pclk``, the register file in ``clk`` and the
-       handshake between them.
+     - The APB bridge in ``pclk`` (``frg_top_apb_bridge``), the register
+       file in ``clk`` (``frg_top_register_file``) and the handshake between
+       them.
+   * - ``frg_top_reset_control``
+     - The core reset release and the up flags. With it, one
+       ``frg_band_slice_edge`` above each slice registers its reset and its
+       link enables.
 
 SRAMs, clock gates and synchronizers are instantiated only through the
 wrappers ``frg_sram_128x64``, ``frg_clock_gate``, ``frg_sync`` and
@@ -279,31 +446,122 @@ wrappers ``frg_sram_128x64``, ``frg_clock_gate``, ``frg_sync`` and
 Link transmit
 ~~~~~~~~~~~~~
 
-Each staging FIFO sends a descriptor (link mask and length) to a queue
-beside the allocator once a whole packet is in. The queue holds as many
-descriptors as the FIFO holds packets, so it needs no flow control, and it
-pops on a grant at the allocator itself. A slice can therefore win in
-consecutive cycles, which a copy of the head descriptor sent back from the
-FIFO could not do, since it would arrive two cycles after each grant.
+The staging FIFO above each slice writes the slice number into each header.
+When a packet's last flit is in, it sends a descriptor (link mask and length,
+counted from ``tx_last``) to a queue beside the allocator. The queue is eight
+deep, the most packets that the eight-flit FIFO can hold, so it can never
+overflow and needs no flow control. It pops on a grant at the allocator
+itself, so a slice can win in consecutive cycles. A copy of the head
+descriptor sent back from the FIFO could not do that, since it would arrive
+two cycles after each grant. Packets longer than two flits are not
+supported.
 
-In one cycle the allocator ANDs every slice's head mask with the set of
-links that hold at least two credits, lets each free link pick one slice by
-round robin, lets each slice accept the lowest link that picked it, and takes
-the packet's length off that link's counter. The round robin is a prefix OR
-from the link's pointer (Digital Building Blocks, section 5, prefix-tree
-adders). A granted packet keeps its link until its last flit, and its flits
-follow the grant through the link mux with a fixed delay.
+.. list-table:: Transmit path of a one-flit packet
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - What happens
+   * - 0
+     - Slice drives ``tx_*``. The staging FIFO writes the flit.
+   * - 1
+     - Descriptor register at the staging FIFO.
+   * - 2
+     - Descriptor at the band centre.
+   * - 3
+     - Descriptor at the head of its queue. Earliest allocation, cycle g.
+   * - g + 1
+     - Grant register at the centre.
+   * - g + 2
+     - Grant at the staging FIFO, head flit read.
+   * - g + 3
+     - Launch register drives the OR tree of its side. ``tx_credit`` pulse
+       to the slice.
+   * - g + 4
+     - Link output register, header on ``link_tx_*``.
+   * - g + 5
+     - Data flit of a two-flit packet on ``link_tx_*``.
+
+The grant-to-data delay is fixed at four cycles, so a packet allocated in
+cycle g is on ``link_tx_*`` in cycle g + 4, and a slice's first flit reaches
+the link in cycle 7 at the earliest. ``tx_credit`` returns in cycle g + 3 at
+the earliest, six cycles after ``tx_valid``, so eight credits let one slice
+send a flit every cycle.
+
+The allocator works from registers in one cycle:
+
+* A link is free when it is not in the second cycle of a two-flit packet and
+  holds at least two credits.
+* A slice asks for link l when its queue head is valid, it is not in the
+  second cycle of a two-flit grant, and the head's mask names l.
+* Each free link picks one slice by round robin, starting after the slice it
+  last served. The round robin takes the lowest request above a priority
+  mask, found as x AND (NOT x + 1), whose carry chain synthesis builds as a
+  prefix tree (Digital Building Blocks, section 5).
+* Each slice takes one of the links that picked it, by a round robin of its
+  own starting after the link it last took. The other links idle for that
+  cycle. A link's pointer moves only when its grant is taken.
+* The taken link loses one or two credits, the queue pops, and for a
+  two-flit packet the link and the slice are held for the next cycle.
+
+The slice's own round robin replaced a rule that took the lowest link. With
+that rule, when one slice asks alone every link picks it, it always takes
+link 0, and the links that lost never move their pointers. In an end-to-end
+run of 320 relaxed loads from eight slices, all of them went out on link 0.
+With the round robin they split 80, 80, 80, 80.
+
+The credit counters are six bits wide and held at zero while ``link_up`` is
+low. ``link_tx_credit`` is registered at the port, so a pulse in cycle t can
+allow a grant in cycle t + 2. The launch register of each staging FIFO holds
+its flit and a one-hot link, zero when idle. Each side (slices 0 to 3 and 4
+to 7) ORs its four launch registers into four link buses, and the two sides
+are ORed at the centre into the link output registers. An idle link shows a
+flit of 0.
 
 Link receive
 ~~~~~~~~~~~~
 
-The link input register feeds an eight-flit buffer per link at the band
-centre. After ``link_up`` rises the band returns eight credits per link and
-then one for every flit that leaves the buffer. Each flit is tagged with its
-slice from the header that opened its packet, and the head flit of each link
-is broadcast along the band and leaves when that slice's lane has a credit.
-With the buffer empty the input register bypasses it, which gives the
-one-cycle step from cycle 0 to cycle 1 in the completion table.
+.. list-table:: Receive path of a header flit
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Where the header is
+   * - 0
+     - On ``link_rx_*``, captured in the link input register.
+   * - 1
+     - Tagged with its slice. If the buffer is empty and the slice's lane
+       has a credit, it is on that slice's ``rx_valid`` and ``rx_flit``
+       pins. Otherwise it is written into the buffer.
+   * - 1 + k
+     - Leaves the buffer when it is the head and its lane has a credit.
+
+The input register never stalls. A flit either bypasses the eight-flit
+buffer or is written into it, and with eight credits the buffer cannot
+overflow. Framing is tracked on arrival: a flit is a header unless a packet
+is open, ``len`` comes from bits 1 to 0 of the header (0 taken as 1) and the
+slice from bits 18 to 16, kept for the data flits. The head flit is
+broadcast to all eight slices, with a ``rx_valid`` of its own for each. The
+lane credits are 3-bit counters at the centre.
+
+A counter of credits owed starts at eight on reset, gains one for each flit
+that leaves the buffer or bypasses it, and pays one ``link_rx_credit`` pulse
+a cycle while ``link_up`` is high. The first pulse comes in the cycle after
+``link_up`` rises. ``link_rx_valid`` is sampled with the registered
+``link_up``, so a flit offered in a cycle in which ``link_up`` is low is
+dropped.
+
+LINK_STATUS and TX_CREDIT
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Empty bit l of ``LINK_STATUS`` is 1 when, for four cycles in a row, nothing
+names link l: no slice's ``stat_link_busy[l]`` as registered at the centre,
+no partial packet or descriptor in a staging FIFO, no descriptor at the
+centre or in a queue, and no packet granted on l that has not yet left the
+link output register. The four-cycle filter covers the gap between a slice's
+own busy bit and the band's view of the same packet. ``TX_CREDIT[l]`` is the
+allocator's counter. A link enable reaches each slice through one register
+above it, one cycle after the register file.
 
 Pass-through bus
 ~~~~~~~~~~~~~~~~
@@ -313,7 +571,7 @@ does not touch it. The two stages sit at about one and two thirds of the die
 width, on the band's northern tracks. Their valid flops load every cycle and
 need no reset. Only the 512 data flops of each stage are clock-gated by
 valid, because a gated valid flop would never load the 0 that follows a
-beat. Each edge segment is about 230 µm long and has 943 − 470 − 30 = 443 ps
+beat. Each edge segment is about 270 µm long and has 943 − 470 − 30 = 443 ps
 after the port budget and the uncertainty, and the middle segment has a full
 cycle.
 
@@ -321,12 +579,47 @@ Registers
 ~~~~~~~~~
 
 The APB bridge runs in ``pclk`` and passes each access to the register file
-in ``clk`` by a four-phase request and acknowledge handshake. The address,
-direction and write data are held while the request is high, and the read
-data while the acknowledge is high. The bridge ends an access with
-``apb_pslverr`` at once while it sees the core down, and also ends a request
-that is still waiting when the core goes down. After either reset each side
-waits for the other's signal to be low before it starts a new handshake.
+in ``clk`` by a four-phase request and acknowledge handshake.
+
+.. list-table:: APB handshake
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Step
+     - Side
+     - What happens
+   * - 1
+     - bridge
+     - In the access phase (``apb_psel`` and ``apb_penable``) the bridge
+       latches ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` and raises
+       the request. They stay unchanged while the request is high.
+   * - 2
+     - register file
+     - Sees the request through ``frg_sync``, makes the access in one
+       ``clk`` cycle, loads the read data and raises the acknowledge. The
+       read data stays unchanged while the acknowledge is high.
+   * - 3
+     - bridge
+     - Sees the acknowledge through ``frg_sync``, takes the read data, drops
+       the request and raises ``apb_pready`` for one ``pclk`` cycle.
+   * - 4
+     - register file
+     - Sees the request low and drops the acknowledge.
+   * - 5
+     - bridge
+     - Sees the acknowledge low and takes the next access.
+
+A read or a write takes 6 ``pclk`` cycles, setup phase included. The bridge
+sees the core's state through a synchronized copy of ``link_up``. An access
+that starts while the core is down ends in 3 ``pclk`` cycles with
+``apb_pslverr``, and a request still waiting for its acknowledge when the
+core goes down ends the same way. An access whose acknowledge was already on
+its way ends normally, because it was done. This lasts until 2 or 3
+``pclk`` edges after ``link_up`` rises. The read data register has no reset,
+so a core reset cannot change it while the bridge samples it. After either
+reset the bridge waits for the acknowledge to be low, and the register file
+for the request to be low, before a new handshake. Only ``apb_pwdata[3:0]``
+is used.
 
 Memories
 --------
@@ -357,7 +650,9 @@ That is ten macros a slice and 80 in the block, where the old plan had 40.
 Both memories are banked on tag bit 0, because the allocator takes the
 lowest free tag and banking on a high bit would put every live tag in one
 bank. The next-tag links stay in flops, because the macros have no bit-write
-mask and a tail update would cost a read-modify-write.
+mask and a tail update would cost a read-modify-write. The status and
+length of each completion bound for the reorder buffer are kept per tag in
+flops, written in the cycle after the header.
 
 The build makes a run-time copy of the ASAP7 platform with every 256-word
 single-port shape removed (``fakeram7_256x32``, ``fakeram7_256x34``,
@@ -369,11 +664,11 @@ rests on them is an estimate. IR analysis takes 1.5 mW per macro.
 Reorder-buffer bank conflicts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This is a known limitation of this version. With banking on tag bit 0, one
-bank takes at most two data flits a cycle, one in each half. Four links
-delivering 32-byte completions bring up to 2.67 data flits a cycle, so when
-all of them target one bank the lanes back up, and a next-in-domain
-completion queued behind them in a lane is late.
+This is a known limitation of this version (review finding S5). With
+banking on tag bit 0, one bank takes at most two data flits a cycle, one in
+each half. Four links delivering 32-byte completions bring up to 2.67 data
+flits a cycle, so when all of them target one bank the lanes back up, and a
+next-in-domain completion queued behind them in a lane is late.
 
 The pattern needs all outstanding tags of one parity. For example, the L2
 alternates requests between domains A and B, so A gets the even tags. A's
@@ -383,34 +678,83 @@ cycles of bank 0 but arrives in three, and the last lane finishes writing in
 cycle 19. B's next completion enters one of those links in cycle 12. It
 reaches the tag check in cycle 20 instead of 14 and leaves in cycle 23,
 which is 11 cycles instead of eight. Only one completion was ready to leave,
-so the envelope holds. Each further group adds a cycle.
+so the envelope holds. Each further group adds a cycle. The directed case in
+``test=ordering`` drives a heavier form of the pattern and reported
+``latency_backlog_max`` of 24 cycles in the latest run, with order and data
+correct.
 
 We have not fixed this. No static map of flits to macro pairs avoids it,
 because the L2 and the peer together can make any four tags collide. The fix
 is to choose each reorder slot on arrival, in the less loaded bank, and keep
-its slot number per flit, which costs about 4,600 flops a slice. The
-testbench has a directed case that drives this pattern and reports the
-longer latency.
+its slot number per flit, which costs about 4,600 flops a slice.
 
 Resets, crossings and test
 --------------------------
 
 ``rst_n`` enters at the north edge centre and goes to ``frg_reset_sync``
-there, which asserts asynchronously and releases after two ``clk`` edges. A
-short release delay follows, and then one register stage, one register in
-the band above each slice and one for the band, whose outputs are the
-slices' ``rst_n`` and the band's reset. ``l2_up`` and ``link_up`` are
-registered from that stage, so they fall at the same edge as the port
-registers of the slices and the band, normally the second edge after
-``rst_n`` falls. Assertion bypasses the release delay. On release, every
-tree register lets go at the same edge and the up flags follow, inside the
-window that the interface specification gives.
+there, which asserts asynchronously and releases after two ``clk`` edges.
+The release then passes a delay counter in ``frg_top_reset_control``, while
+the assertion bypasses it. One register stage follows, one register in the
+band above each slice (``u_edge0`` to ``u_edge7``) and one for the band,
+whose outputs are the slices' ``rst_n`` and the band's reset. ``l2_up`` and
+``link_up`` are registered from the band's reset. They are two registers
+with the same input, because their pins are on opposite edges, and
+synthesis must keep both, as it must keep the nine tree registers.
+
+.. list-table:: Core reset sequence
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event
+     - Cycle
+   * - ``rst_n`` falls during cycle 0, synchronizer output low at once
+     - 0
+   * - Tree registers low, slices and band in reset
+     - 1
+   * - Every core register reset, ports quiet, ``l2_up`` and ``link_up`` low
+     - 2
+   * - ``rst_n`` rises during cycle 0
+     - 0
+   * - Synchronizer output high
+     - 2
+   * - Delay counter starts
+     - 3
+   * - Delay counter done
+     - 9
+   * - Tree registers high, slices and band out of reset
+     - 10
+   * - ``l2_up`` and ``link_up`` high
+     - 11
+   * - ``link_rx_credit`` pulses on each link, eight in a row
+     - 12 to 19
+
+``l2_up`` rises 11 cycles after ``rst_n`` rises, or 12 if the synchronizer
+misses the first edge, inside the 8 to 16 of the interface specification.
+The slices leave reset one cycle before it, because a slice has no ``l2_up``
+input and would otherwise raise ``l2_req_ready`` before ``l2_up``. Slices,
+band and register file leave reset at the same edge. ``l2_up`` falls two
+cycles after ``rst_n`` falls, together with the ports. A transfer in the
+one or two cycles before that can still be accepted and is then lost to the
+reset, which is why the interface specification counts from the fall of
+``l2_up``.
+
+One weakness of the tree is known. Its nine registers sample the
+synchronizer's asynchronous fall over wires of different length, so when
+``rst_n`` falls close to a clock edge a slice register can catch it one edge
+later than the band's. That slice's ``l2_req_ready`` is then still high in
+the first cycle in which ``l2_up`` is low. The plan was to let ``l2_up`` fall
+only once all nine registers show reset. The RTL does not do this yet, and
+no run has aimed ``rst_n`` at the setup window of the tree.
 
 Every functional register uses synchronous reset, because the scan flop
 (``SDFHx*``) has no asynchronous reset. Only the two reset synchronizers
 assert asynchronously. The macros are not cleared. Every piece of state that
 says whether their contents are valid (the outstanding, arrived and done
-bits) is in flops and is cleared.
+bits, the head bits and the entry valid bits) is in flops and is cleared.
+Payload registers guarded by a valid bit are not reset, so ``tx_flit``,
+``l2_rsp_header`` and ``l2_rsp_data`` are unknown until first used. A
+four-state simulation of the slice showed no unknown control output after
+the first reset edge.
 
 Each reset alone
 ~~~~~~~~~~~~~~~~
@@ -424,26 +768,17 @@ returns to its reset values. The APB bridge sees the core down through a
 synchronizer and ends every access with ``apb_pslverr`` until it sees the
 core up again.
 
-An APB reset clears the bridge only. The register file sees ``presetn``
-through a synchronizer, abandons a half-done handshake and clears its
-acknowledge. The L2, the links and the registers are not affected.
-
-The interface specification gives the port behaviour of each (section *Each
-reset alone*). One detail of the tree needs care. The nine tree registers
-sample the synchronizer's output, whose fall is asynchronous and reaches
-them over wires of different length. When ``rst_n`` falls close to a clock
-edge, some of them catch it one edge later than others. If ``l2_up`` then
-fell with the band's register, a late slice could still accept a request in
-the cycle where ``l2_up`` is first low. ``l2_up`` and ``link_up`` therefore
-fall only once all nine tree registers show reset. In that case the fall
-comes up to three cycles after ``rst_n`` falls, one more than the interface
-specification allows.
+An APB reset clears the bridge only. ``apb_pready`` is gated by the
+synchronizer's output, so it drops at once. The register file sees
+``presetn`` through a synchronizer, abandons a half-done handshake and
+clears its acknowledge within three ``clk`` cycles. The L2, the links and
+the registers are not affected.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 The core side of the block clears itself quickly. The synchronizer, the
-release delay and the tree hold every ``clk`` register in reset for at least
+delay counter and the tree hold every ``clk`` register in reset for at least
 ten cycles after any fall of ``rst_n``, and the pipelines need no flushing,
 since all their registers clear at the same edge. What takes longest is the
 APB handshake, because the ``pclk`` side is ten times slower and learns of
@@ -462,7 +797,7 @@ reset then starts at once.
    * - Step after ``rst_n`` falls, worst case
      - ``clk`` cycles
    * - ``link_up`` low at the bridge's synchronizer
-     - 3
+     - 2
    * - Synchronized into ``pclk`` (one period to align, two flops)
      - 32
    * - Bridge ends the access and drops its request (one ``pclk`` cycle)
@@ -470,29 +805,28 @@ reset then starts at once.
    * - Request low through the register file's synchronizer
      - 3
    * - Total
-     - 49
+     - 48
    * - Less the time the register file stays in reset after ``rst_n``
        rises
-     - −9
+     - −10
    * - Shortest ``rst_n`` that covers it
-     - 40
+     - 38
 
-The interface specification sets 64 ``clk`` cycles, which leaves 24 cycles,
+The interface specification sets 64 ``clk`` cycles, which leaves 26 cycles,
 more than two ``pclk`` periods, for the crossing to come out late. At 64
-cycles ``l2_up`` and ``link_up`` are low for at least 64 − 3 + 8 = 69
+cycles ``l2_up`` and ``link_up`` are low for at least 64 − 2 + 11 = 73
 cycles, which is ample for the L2 and the fabric to see them. The fabric must
 also have delivered or discarded, within that time, every flit and credit
 pulse that it sent before it saw ``link_up`` fall.
 
 ``presetn`` has a minimum of 4 ``pclk`` cycles. The bridge is cleared and
 drops its request at the first ``pclk`` edge of the reset. The register file
-sees ``presetn`` through its synchronizer and drops its acknowledge within
-four ``clk`` cycles, well inside that ``pclk`` cycle, and the next two ``pclk`` edges carry the low
-acknowledge through the bridge's synchronizer. The handshake is therefore
-idle on both sides three ``pclk`` edges after ``presetn`` falls, so the first
-access after the reset starts at once. The fourth cycle covers the first
-edge being missed inside its setup window, and the synchronizer's two-edge
-release adds more margin.
+drops its acknowledge within three ``clk`` cycles, well inside that ``pclk``
+cycle, and the next two ``pclk`` edges carry the low acknowledge through the
+bridge's synchronizer. The handshake is therefore idle on both sides three
+``pclk`` edges after ``presetn`` falls, so the first access after the reset
+starts at once. The fourth cycle covers the first edge being missed inside
+its setup window, and the synchronizer's two-edge release adds more margin.
 
 Both resets may start from any state, including a random state after
 power-up, and both clocks must run while their resets are asserted.
@@ -519,19 +853,19 @@ Crossings
    * - APB reset state
      - ``pclk``
      - ``clk``
-     - ``frg_sync``
+     - ``frg_sync`` (``u_apb_up_sync``)
    * - Core up (``link_up``)
      - ``clk``
      - ``pclk``
-     - ``frg_sync``
+     - ``frg_sync`` (``u_core_up_sync``)
    * - Request
      - ``pclk``
      - ``clk``
-     - ``frg_sync``
+     - ``frg_sync`` (``u_request_sync``)
    * - Acknowledge
      - ``clk``
      - ``pclk``
-     - ``frg_sync``
+     - ``frg_sync`` (``u_acknowledge_sync``)
    * - Address, direction, write data
      - ``pclk``
      - ``clk``
@@ -542,7 +876,8 @@ Crossings
      - Held stable while the acknowledge is high
 
 There are no other crossings. Every slice port and every link port is in
-the ``clk`` domain.
+the ``clk`` domain. ``apb_pready`` is gated by the APB reset synchronizer's
+output, which makes a path from reset to output.
 
 Scan and test
 ~~~~~~~~~~~~~
@@ -555,18 +890,21 @@ top's skew. Chain 8 holds the ``pclk`` flops. In ``shift`` both clocks run
 at 10 ns with ``scan_en`` and ``test_mode`` high. ``test_mode`` bypasses the
 reset synchronizers and holds the SRAM enables off. Clock gates are
 ``ICGx*`` cells behind ``frg_clock_gate``, with ``scan_en`` on the test
-enable. The macros are not tested by scan.
+enable, 32 in each slice and 98 in the top. The macros are not tested by
+scan. The layout swaps every flop for its scan flop, but the chains are not
+stitched yet, and ``scan_out`` is 0 in the RTL.
 
 Floorplan and clocking
 ----------------------
 
-The eight slices stand in one row along the south edge, with 6 µm channels
-between them (the limit is 12 µm). The shared logic fills a band along the
-north edge. In the band, each staging FIFO sits above its slice, the
-allocator, the descriptor queues, the link input buffers and the last stage
-of the link muxes sit at the centre below the link pins, the pass-through
-stages sit at one and two thirds of the width, and the APB bridge and the
-register file sit at the west end.
+The eight slices stand in one row along the south edge, at a pitch of
+100.656 µm with 6.372 µm channels between them (the limit is 12 µm). The
+shared logic fills a band along the north edge. In the band, each staging
+FIFO and slice edge register sits above its slice, the allocator, the
+descriptor queues, the link input buffers and the link output registers sit
+at the centre below the link pins, the pass-through stages sit at one and
+two thirds of the width, and the APB bridge and the register file sit at the
+west end. The layout holds these places with placement guides.
 
 .. list-table::
    :header-rows: 1
@@ -586,12 +924,16 @@ register file sit at the west end.
      - The pass-through output (in the band).
 
 In a slice the eight reorder-buffer macros form two columns of four, one per
-bank. The west column is mirrored so that both columns turn their pins to a
-channel between them. The two tag-state macros stand in a third column on
-the east edge with their pins facing west. A strip along the south edge holds
-ingress, the response queue and the response register next to the L2 pins,
-and the lanes, packetizer and tracker fill the north part next to the band.
-The slice's L2 pins are on its south edge and all others on its north edge.
+bank, with word 0 at the bottom. The west column is mirrored so that both
+columns turn their pins to a 25.7 µm channel between them. The two tag-state
+macros stand in a third column on the east edge with their pins facing
+west, across a 16.3 µm channel. A strip 40 µm high along the south edge is
+left for ingress, the response queue and the response register next to the
+L2 pins. The slice's L2 pins are on its south edge and all others on its
+north edge. The plan put the lanes, the packetizer and the tracker in the
+north part next to the band. In the first placement the placer left the
+lanes and the packetizer in the south half, so the band ports cross the
+slice, and they are the first paths to watch once the clock tree is in.
 
 Slices route signals on M1 to M6 and bring their supply up to M7 straps.
 The top routes on M1 to M7 and carries power on an M8 and M9 mesh, fed from
@@ -622,10 +964,11 @@ busiest vertical cut, at the centre, carries about 1,700 wires.
    * - Total
      - 1,681
 
-M4 (48 nm pitch) and M6 (64 nm pitch) give 1,667 + 1,250 = 2,917 tracks in
-80 µm, so the band is about 58% full on them. The pass-through bus takes the
+In the band's 79.92 µm, M4 (48 nm pitch) gives 1,665 tracks and M6 (64 nm
+pitch) 1,248, of which the M6 supply straps take about 7%. That is about
+2,820 tracks, so the cut is 60% full. The pass-through bus takes the
 northern tracks and the crossbars the southern ones. The band's cells fill
-only a small part of its area.
+15.5% of its rows.
 
 Clock tree
 ~~~~~~~~~~
@@ -637,98 +980,308 @@ balances to the slice pins using each slice's insertion delay from its
 timing view. Skew at the port registers counts against the port budgets, so
 the L2 port registers in every slice and the link registers at the centre
 are balanced to the same arrival. ``pclk`` enters at the west edge and drives
-only the bridge.
+only the bridge. No clock tree has been built yet.
 
 Sizes
 -----
 
-The figures here are first estimates. They are recomputed from the first
-synthesis at 54% slice utilization, and the right-hand column holds only
-what that run reports.
+The plan estimated 21,000 cells a slice and 16,000 of the top's own. The
+table gives what synthesis and placement measured instead, each with the
+run that gave it.
 
-A slice holds about 21,000 cells, about 9,500 of them flops (the lanes, the
-response queue, the next-tag links and the domain table are most of them),
-or about 5,300 µm² with scan and repair. Its ten macros take 10 × 16.72 ×
-21.6 = 3,611 µm². At 54% utilization that needs (5,300 + 3,611) / 0.54 ≈
-16,500 µm², which we lay out as 79 × 210 µm. The width holds the three macro
-columns with their pin channels, and the height leaves logic rows above and
-below the 86 µm reorder-buffer columns. Eight slices and seven 6 µm channels
-make 674 µm, and the band adds 80 µm above the slices. With small margins at
-the edges the die is about 680 × 295 µm, or 2.3:1.
-
-.. list-table:: Sizes, estimate and first synthesis
+.. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 34 18 22 26
 
    * - Item
-     - Estimate
-     - First synthesis
+     - Plan
+     - Measured
+     - Run
    * - Slice cells
      - 21,000
-     - to be measured
-   * - Slice flops
+     - 51,624
+     - synthesis after the timing restructure
+   * - Slice registers
      - 9,500
-     - to be measured
-   * - Slice cell area with scan and repair
-     - 5,300 µm²
-     - to be measured
+     - 11,631
+     - synthesis after the timing restructure
+   * - Slice standard-cell area
+     - 5,300 µm² with scan and repair
+     - 7,567 µm² before scan and repair
+     - synthesis after the timing restructure
+   * - Slice cells as placed
+     -
+     - 59,673 and 3,582 taps, 9,046 µm²
+     - slice placement run 1 (netlist before the restructure)
    * - Slice macro area
      - 3,611 µm²
-     - 3,611 µm² (macro abstract)
-   * - Slice outline at 54%
+     - 3,612 µm²
+     - macro abstract
+   * - Slice outline
      - 79 × 210 µm
-     - to be measured
+     - 94.284 × 259.2 µm, 53.9%
+     - slice placement run 1
    * - Top's own cells
      - 16,000
-     - to be measured
-   * - Block cells as placed
-     - 184,000
-     - to be measured
+     - 32,871, of them 16,933 registers
+     - synthesis of the top
+   * - Top's own cells as placed
+     -
+     - 53,351 and 18,856 taps, 9,897 µm²
+     - top placement run 1
+   * - Channels
+     - 6 µm
+     - 6.372 µm
+     - top placement run 1
+   * - Band
+     - 80 µm
+     - 79.92 µm
+     - top placement run 1
    * - Die
-     - 680 × 295 µm
-     - to be measured
+     - 680 × 295 µm, 2.3:1
+     - 801.468 × 343.440 µm, 2.33:1
+     - top placement run 1
 
-The top's estimate looks low. The buffers that the interface fixes already
-hold about 14,700 flops in the top: 8 × 8 × 133 in the staging FIFOs, 4 × 8
-× 128 in the link input buffers, 2 × 513 in the pass-through and 8 × 129 in
-the link registers. The read muxes and crossbars come on top of that. The
-band's height does not depend on it, since tracks set it.
+The slice numbers in the first synthesis (see `Slice`_) were taken before
+the timing restructure, which removed the tracker's per-entry counts (432
+flops) and added registers that start the long paths from flops. The placed slice still
+has the netlist from before it (53,573 cells and 11,386 registers), so its
+placed figures are estimates for the current RTL.
+
+Neither of the plan's estimates could hold, for these reasons:
+
+* The registers alone are 11,631 in a slice, against the 9,500 planned, and
+  16,933 in the top, more than the 16,000 cells planned for all of it.
+* The kit's flop (``DFFHQN``) gives only an inverted output, so most flops
+  carry an inverter. The restructured slice has about 9,970 inverters, and
+  the placed one had inverters behind 7,074 of its 11,386 registers.
+* The tracker is the largest unit: 48 entries with their comparators, the
+  2,048 flops of next-tag links with their write and read logic, and the
+  head bits. It held 4,353 registers in the placed netlist.
+* The per-tag status and length store, with four write ports, took about
+  9,700 cells at 64 domains, and the per-tag outstanding, arrived, done and
+  head vectors add their lookups.
+* In the top, storage alone is 13,600 flops (staging FIFOs 8,256, link input
+  buffers 4,192, pass-through 1,024). Placement then adds buffers for the
+  band's long wires, and 24,223 of the top's 53,351 placed cells are buffers
+  and inverters.
+
+The slice outline was sized from its synthesis for 54% utilization, macros
+and taps included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - µm²
+   * - Synthesized cells
+     - 7,660
+   * - Scan flops in place of ``DFFHQN`` (11,386 × 0.073)
+     - 831
+   * - Repair and port buffers at placement, measured (6.5%)
+     - 555
+   * - Taps and endcaps
+     - 113
+   * - Ten ``fakeram7_128x64`` (16.72 × 21.6 µm)
+     - 3,612
+   * - Total
+     - 12,771
+
+At 54% that needs 23,650 µm² of core. We chose the width that keeps the top
+near 2.3:1, giving a core of 92.124 × 257.04 µm (53.9%) inside a slice of
+94.284 × 259.2 µm. The restructured netlist is smaller (7,567 µm² against
+7,660), so the outline still holds for it. The top's die follows from the
+slice. The slice pitch is the slice plus the planned channel, rounded up to
+a 0.432 µm grid that both the site and the M5 pitch divide. Eight slices and
+seven channels make 798.876 µm, and 1.296 µm at each end give 801.468 µm.
+The height is 2.16 µm of south margin, the slice, a 1.08 µm halo, the
+79.92 µm band and a 1.08 µm top margin, 343.44 µm in all.
+
+With eight placed slices and the placed top, the block holds about 531,000
+standard cells and 80 macros, without taps. The requirement's figure was
+about 184,000. This count is an estimate, because the slice was placed from
+the netlist before the restructure.
 
 Verification figures
 --------------------
 
 The top-level workload run prints these lines, and the top's limits hold
-them.
+them. The last column is from the latest bench run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 50 15
+   :widths: 30 40 12 18
 
    * - Line
      - Meaning
      - Bound
+     - Latest run
    * - ``FIGURE link_tx_rate``
      - Outbound flits per link per cycle on the slowest link, over the
        steady-state window
      - at least 1.0
+     - 0.926, fails
    * - ``FIGURE link_rx_rate``
      - Inbound flits, likewise
      - at least 1.0
+     - 1.000
    * - ``FIGURE completion_latency_max``
      - Cycles from the header on ``link_rx_*`` to ``l2_rsp_valid``, over
        next-in-domain completions inside the arrival envelope
      - at most 8
+     - 13, fails
    * - ``FIGURE pass_latency_min``, ``pass_latency_max``
      - Cycles from ``xq_in_*`` to ``xq_out_*``
      - exactly 2
+     - 2 and 2
+
+``test=loads`` measures 0.824 flits per link per cycle for loads alone. Under
+saturated relaxed traffic the transmit side gave 1.0 on every link in the
+top's own unit bench, and all-strict traffic 0.78 to 0.81, because strict
+packets block their slice's queue behind them. Why the workload and the
+loads run fall short is open.
 
 Ordering models
 ---------------
 
-The ordering rules are model-checked in Murphi before the tracker and
-completion RTL are written. One model covers the messages, with two domains,
-two links and four tags, and treats any message that a state does not expect
-as an error. The other covers the tracker and completion pipeline cycle by
-cycle, with the stalls and forwards listed in `Stalls and priorities`_. Both
-check ownership, data, order and deadlock. Neither has been run yet, so no
-findings are recorded here.
+The ordering rules were model-checked in Murphi with two models, which
+``make model`` runs outside CI.
+
+The message model covers one slice with four tags, two domains, two tracker
+entries (and one, in a second configuration), two links with three credits
+each, and one-deep ingress and staging. A message that a state does not
+expect is an error. It checks that a tag has one owner and is held until its
+response, that strays and duplicates are dropped without changing the slice,
+that strict requests of a domain stay on one link and do not pass older
+ones, that no flit goes without a credit, that responses of a domain leave
+in acceptance order with their own data, and that every request can
+complete.
+
+The pipeline model covers the tracker and completion pipeline cycle by
+cycle, with the stalls and forwards of `Stalls and priorities`_, two lanes,
+a queue of two entries, four tags and two domains. The age limit stands for
+the 32 cycles as 2, scaled with the queue, so that four tags can fill the
+queue and starve a release. It checks order, the data and zero fill of every
+response, queue overflow, the domain head and count, that a lone completion
+is valid in cycle 5, that no release waits while the L2 takes more than
+three responses, and that every request can complete. A second configuration
+adds one-flit completions with three tags, which the full size cannot
+afford.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Configuration
+     - States
+     - Rules fired
+     - Time
+   * - Messages, two entries
+     - 2,673,647
+     - 17,308,146
+     - 135 s
+   * - Messages, one entry
+     - 395,075
+     - 2,465,226
+     - 21 s
+   * - Pipeline
+     - 329,115
+     - 1,448,461
+     - 131 s
+   * - Pipeline with one-flit completions
+     - 66,762
+     - 259,135
+     - 18 s
+
+Every configuration ends with no error found, so on the rules as this
+document gives them the models found no counterexample. Each rule was then
+replaced, one at a time, by the simpler choice that a designer might make,
+and every such copy failed. The traces are kept in ``tests/cases/model/``,
+one file per case, cycle by cycle for the pipeline model. The last column
+names the bench run that drives the nearest case. The runs were matched by
+what they drive, and the traces have not been replayed in the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 26 18
+
+   * - Case
+     - Rule replaced
+     - Counterexample
+     - Nearest run
+   * - ``strict_after_relaxed``
+     - A strict request waits until its relaxed entry is empty
+     - The strict request joins an entry with no pinned link
+     - ``test=ordering``
+   * - ``disabled_pinned_link``
+     - A strict domain on a disabled link waits before it is pinned again
+     - A later request leaves on the new link and passes an older one
+     - ``test=links``
+   * - ``one_credit_start``
+     - Two credits to start a packet
+     - A two-flit store starts with one credit
+     - ``test=ordering``
+   * - ``release_ahead_of_queue_messages``
+     - A release joins the queue behind the completions in it
+     - A release overtakes an older response of its domain
+     - ``test=ordering``
+   * - ``release_ahead_of_queue``
+     - The same, for an aged release
+     - An aged release goes straight to the response register and leaves
+       first
+     - ``test=ordering``
+   * - ``release_without_age_limit``
+     - Age limit of a waiting release
+     - Queued completions of another domain take every free entry first
+     - ``test=ordering``
+   * - ``aged_release_tie``
+     - Round robin between aged releases
+     - The arbiter keeps picking one domain and the other waits
+     - none
+   * - ``duplicate_on_two_lanes``
+     - Duplicate filter across lanes in one cycle
+     - Both copies are accepted and the tag is released twice
+     - ``test=stray``
+   * - ``head_on_append``
+     - Head forward when a domain's last waiting request commits as a new
+       one is appended
+     - The domain is left without a head and the new request never becomes
+       next
+     - ``test=random``
+   * - ``header_before_ingress``
+     - Header tag-state reads before the ingress write
+     - A lone completion loses the bank and misses five cycles
+     - ``test=latency``
+   * - ``short_completion_zero_fill``
+     - Zero fill of halves that no flit wrote
+     - A one-flit completion released with stale data
+     - every run
+
+In writing the models we had to settle these points, which this document
+now states:
+
+* A release joins the response queue behind the completions already in it,
+  never ahead of them.
+* An aged release ranks first and reserves its slot ahead of that cycle's
+  headers.
+* A header bound for the reorder buffer reads its tag state only at release.
+* In the scaled model a release waits while the L2 takes at most three
+  responses. A bound of two fails, so three is the least that holds.
+
+The models leave out the following:
+
+* Both free a tag and lower the domain's count when the response leaves the
+  port. The RTL frees the tag about three cycles after its slot is reserved,
+  so the early retire is not covered. It is the place where the slice's
+  random run found a wrong ``reqid`` during design.
+* The pipeline model picks between releases of equal rank by round robin.
+  The RTL takes the lowest tag that is done, so a release starved by a
+  stream of lower tags is not covered.
+* The message model leaves the rotating pointer free, so a new pin may go to
+  any enabled link.
+* The pipeline model has no link side and no link choice, two lanes instead
+  of four, and one reorder-buffer write a cycle per bank instead of one per
+  half.
+* Neither has resets, ``LINK_STATUS`` or timing beyond the completion
+  pipeline.

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Landing checks, one step each, with a passed and failed count at the end
+set -u
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ok $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAILED $name ($((SECONDS - start)) s)"
+    tail -n 40 "build/ci/$name.log"
+  fi
+}
+
+# Memory release
+step platform make platform test-platform
+step memory-check-test make test-check-macros
+
+# Sources: lock, design, bench and mutants at both levels
+step signoff-slice-sources signoff run signoff/frg_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_frg_slice
+step signoff-top-sources signoff run signoff/frg_top.toml --only lock,design,bench,mutants --out build/signoff/ci_frg_top
+
+# Synthesis and the slice flow through global placement
+step synthesis make synth
+step slice-global-place make slice-global-place
+step equivalence make equiv-slice equiv-slice-test
+step slice-place make slice-place
+step floorplan-check make check-floorplan-slice check-floorplan-slice-test
+
+# Early sign-off of every level
+step early-slice signoff run signoff/frg_slice.toml -j 4 --early build/frg_slice/results/asap7/frg_slice/base/3_place.def --out build/signoff/ci_early_frg_slice
+step early-top signoff run signoff/frg_top.toml -j 4 --early build/frg_top/synth/frg_top.v --out build/signoff/ci_early_frg_top
+
+# No 256-word memory in any view built here
+step memory-check make check-macros
+
+echo
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
