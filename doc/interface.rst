@@ -407,8 +407,9 @@ check it against the request.
 A completion is accepted only for a tag that is outstanding and whose
 completion has not yet arrived. Any other (a stray or duplicate
 completion) is dropped whole and counted in ``DROP_COUNT``. A duplicate
-that arrives after its tag has been freed and allocated to a new request
-cannot be told apart from that request's completion.
+that arrives after its tag has been freed and allocated to a new request,
+or a stray for a tag that is allocated but whose request has not yet left,
+cannot be told apart from that request's completion and is taken as it.
 
 Pass-through bus
 ----------------
@@ -561,7 +562,8 @@ Where requests meet
      - All are taken, one lane each. Responses of different domains leave
        in an order that the design chooses. Next-in-domain completions go
        ahead of reorder-buffer releases, except that a release that has
-       waited 32 cycles goes first.
+       waited 32 cycles takes the next free response-queue entry ahead of
+       arriving completions. It never passes a response already queued.
    * - Same tag twice (duplicate completion)
      - The first is used, the second dropped and counted, while the tag is
        outstanding.
