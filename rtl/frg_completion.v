@@ -1,9 +1,10 @@
 // Completion unit: four inbound lanes, the reorder buffer and the response queue.
-// A completion header is checked in the cycle it reaches the head of its lane
-// and goes to the response queue if it is next in its domain and a slot is free,
-// else to the reorder buffer, or it is dropped, so a lane never waits for the
-// response port. Completions that are done in the reorder buffer and next in
-// their domain are read back into the queue.
+// A completion header is checked in the cycle it reaches the head of its lane.
+// One that is next in its domain takes a queue slot, or is parked at its lane
+// until a slot frees, and goes to the reorder buffer only while the L2 holds the
+// response port, so back-pressure never reaches the links. Other completions go
+// to the reorder buffer or are dropped. Completions that are done in the reorder
+// buffer and next in their domain are read back into the queue.
 module frg_completion (
   input          clk,
   input          rst_n,
@@ -23,6 +24,11 @@ module frg_completion (
 
   input  [255:0] outstanding,
   input  [255:0] is_head,
+  output [31:0]  follow_lookup,
+  input  [31:0]  follow_tag,
+  input  [3:0]   follow_valid,
+  input          advance_valid,
+  input  [7:0]   advance_tag,
   output         retire_valid,
   output [7:0]   retire_tag,
   output [7:0]   retire_read_tag,
@@ -48,6 +54,7 @@ module frg_completion (
   wire [127:0] lookup_low;
   wire [63:0]  lookup_high;
   wire [7:0]   header_len;
+  wire [31:0]  head_tag_copy;
   wire [15:0]  header_status;
   wire [3:0]   lane_pop;
 
@@ -66,6 +73,7 @@ module frg_completion (
         .head_tag    (header_tag[8*gl +: 8]),
         .lookup_low  (lookup_low[32*gl +: 32]),
         .lookup_high (lookup_high[16*gl +: 16]),
+        .head_tag_copy (head_tag_copy[8*gl +: 8]),
         .head_len    (header_len[2*gl +: 2]),
         .head_status (header_status[4*gl +: 4]),
         .rx_credit   (rx_credit[gl])
@@ -86,6 +94,7 @@ module frg_completion (
   reg [31:0] packet_tag;
   reg [3:0]  packet_half;
   reg [7:0]  packet_left;
+  reg [15:0] packet_status;
 
   // Headers accepted last cycle, not yet in the arrived vector. Their tags
   // are kept as the lanes' one-hot halves, the high half cleared for a lane
@@ -111,7 +120,6 @@ module frg_completion (
   // its tag with those, half by half, beside the lookups.
   wire [255:0] arrive_any;
   wire [255:0] acceptable = outstanding & ~arrived;
-  wire [255:0] next_ready = acceptable & is_head;
 
   reg [3:0]  is_header;
   reg [3:0]  is_data;
@@ -121,7 +129,29 @@ module frg_completion (
   reg [3:0]  accept;
   reg [3:0]  lane_request;
   reg [3:0]  header_acceptable;
-  reg [3:0]  header_next;
+  reg [3:0]  header_head;
+  reg [3:0]  follows;
+
+  // Parked headers
+  // A next-in-domain header that finds no free slot while the response port
+  // moves is parked: its lane holds the packet's data flits and its next
+  // header, and the header asks again in every cycle from these registers.
+  reg [3:0]  waiting;
+  reg [3:0]  park_asking;
+  reg [3:0]  park_select;
+  wire [3:0] park_grant;
+  reg [31:0] park_follow_tag;
+  reg [3:0]  park_follow_valid;
+  reg [15:0] park_older;
+  reg        port_held;
+
+  // Committed completions and parked headers name their successors, which
+  // are then next in their domain. So does the head that the tracker is
+  // moving, until is_head shows it.
+  wire [3:0]  slot_follow_valid;
+  wire [31:0] slot_follow_tag;
+  wire [8:0]  named_valid = {advance_valid, park_follow_valid & waiting, slot_follow_valid};
+  wire [71:0] named_tag = {advance_tag, park_follow_tag, slot_follow_tag};
 
   always @(*) begin : lookups
     integer g;
@@ -131,10 +161,13 @@ module frg_completion (
     for (l = 0; l < 4; l = l + 1) begin
       for (g = 0; g < 16; g = g + 1) begin
         group_acceptable[g] = |(acceptable[16*g +: 16] & lookup_low[32*l +: 16]);
-        group_next[g] = |(next_ready[16*g +: 16] & lookup_low[32*l + 16 +: 16]);
+        group_next[g] = |(is_head[16*g +: 16] & lookup_low[32*l + 16 +: 16]);
       end
       header_acceptable[l] = |(group_acceptable & lookup_high[16*l +: 16]);
-      header_next[l] = |(group_next & lookup_high[16*l +: 16]);
+      header_head[l] = |(group_next & lookup_high[16*l +: 16]);
+      follows[l] = 1'b0;
+      for (a = 0; a < 9; a = a + 1)
+        follows[l] = follows[l] | (named_valid[a] & (named_tag[8*a +: 8] == head_tag_copy[8*l +: 8]));
       arrived_last[l] = 1'b0;
       for (a = 0; a < 4; a = a + 1)
         arrived_last[l] = arrived_last[l] | (|(lookup_high[16*l +: 16] & accepted_high[16*a +: 16]) & |(lookup_low[32*l +: 16] & accepted_low[16*a +: 16]));
@@ -143,8 +176,8 @@ module frg_completion (
 
   always @(*) begin
     for (l = 0; l < 4; l = l + 1) begin
-      is_header[l] = head_valid[l] & ~in_packet[l];
-      is_data[l] = head_valid[l] & in_packet[l];
+      is_header[l] = head_valid[l] & ~in_packet[l] & ~waiting[l];
+      is_data[l] = head_valid[l] & in_packet[l] & ~waiting[l];
       case (header_len[2*l +: 2])
         2'd3: header_flits[2*l +: 2] = 2'd2;
         2'd2: header_flits[2*l +: 2] = 2'd1;
@@ -157,7 +190,7 @@ module frg_completion (
       for (i = 0; i < l; i = i + 1)
         duplicate[l] = duplicate[l] | (is_header[i] & (header_tag[8*i +: 8] == header_tag[8*l +: 8]));
       accept[l] = is_header[l] & header_acceptable[l] & ~duplicate[l] & ~arrived_last[l];
-      lane_request[l] = is_header[l] & header_next[l] & ~duplicate[l] & ~arrived_last[l];
+      lane_request[l] = is_header[l] & header_acceptable[l] & (header_head[l] | follows[l]) & ~duplicate[l] & ~arrived_last[l];
     end
   end
 
@@ -215,6 +248,58 @@ module frg_completion (
 
   assign lane_pop = header_pop | data_pop;
 
+  // Where a header that asked for a slot goes when it gets none
+  // park_asking and park_select are copies of waiting for the queue and for
+  // the field selects, to keep the load on each small.
+  wire [3:0] park = lane_request & ~lane_grant & {4{~port_held}};
+  wire [3:0] park_rob = waiting & ~park_grant & {4{port_held}};
+  wire [3:0] unpark = park_grant | park_rob;
+  wire [3:0] to_rob = (accept & ~lane_grant & ~park) | park_rob;
+  wire [3:0] waiting_next = (waiting & ~unpark) | park;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= 4'd0;
+      park_asking <= 4'd0;
+      park_select <= 4'd0;
+      port_held <= 1'b0;
+    end else begin
+      waiting <= waiting_next;
+      park_asking <= waiting_next;
+      park_select <= waiting_next;
+      port_held <= l2_rsp_valid & ~l2_rsp_ready;
+    end
+  end
+
+  always @(posedge clk) begin : park_fields
+    integer n;
+    for (n = 0; n < 4; n = n + 1) begin
+      if (~waiting[n]) begin
+        park_follow_tag[8*n +: 8] <= follow_tag[8*n +: 8];
+        park_follow_valid[n] <= follow_valid[n];
+      end
+    end
+  end
+
+  // Age order of the parked headers: park_older[4*o + l] when lane o's
+  // header reached its lane head before lane l's, ties by lane number. It
+  // follows every header at a lane head, so that it is ready from registers
+  // when one of them parks.
+  always @(posedge clk) begin : park_order
+    integer n;
+    integer m;
+    for (n = 0; n < 4; n = n + 1)
+      for (m = 0; m < 4; m = m + 1)
+        if (n == m)
+          park_older[4*n + m] <= 1'b0;
+        else if (is_header[n] & is_header[m])
+          park_older[4*n + m] <= (n < m);
+        else if (is_header[m])
+          park_older[4*n + m] <= 1'b1;
+        else if (is_header[n])
+          park_older[4*n + m] <= 1'b0;
+  end
+
   // rob_packet marks a lane whose packet goes to the reorder buffer, by the
   // bank of its tag (bank 0 in the low half), so that rob_busy needs no
   // decode of route and tag.
@@ -227,8 +312,11 @@ module frg_completion (
       for (n = 0; n < 4; n = n + 1) begin
         if (header_pop[n]) begin
           in_packet[n] <= (header_flits[2*n +: 2] != 2'd0);
-          rob_packet[n] <= (header_flits[2*n +: 2] != 2'd0) & accept[n] & ~lane_grant[n] & ~header_tag[8*n];
-          rob_packet[4 + n] <= (header_flits[2*n +: 2] != 2'd0) & accept[n] & ~lane_grant[n] & header_tag[8*n];
+          rob_packet[n] <= (header_flits[2*n +: 2] != 2'd0) & to_rob[n] & ~header_tag[8*n];
+          rob_packet[4 + n] <= (header_flits[2*n +: 2] != 2'd0) & to_rob[n] & header_tag[8*n];
+        end else if (waiting[n]) begin
+          rob_packet[n] <= (packet_left[2*n +: 2] != 2'd0) & to_rob[n] & ~packet_tag[8*n];
+          rob_packet[4 + n] <= (packet_left[2*n +: 2] != 2'd0) & to_rob[n] & packet_tag[8*n];
         end else if (data_pop[n] & (packet_left[2*n +: 2] == 2'd1)) begin
           in_packet[n] <= 1'b0;
           rob_packet[n] <= 1'b0;
@@ -240,14 +328,19 @@ module frg_completion (
 
   // The fields load in every cycle between packets, header or not, because
   // they are read only once a header has left. This keeps the header checks
-  // and the pop off their enables.
+  // and the pop off their enables. A parked header keeps its fields, and
+  // only its route and slot load.
   always @(posedge clk) begin : packet_fields
     integer n;
     for (n = 0; n < 4; n = n + 1) begin
-      if (~in_packet[n]) begin
+      if (waiting[n]) begin
+        route[2*n +: 2] <= park_grant[n] ? ROUTE_QUEUE : ROUTE_ROB;
+        packet_slot[2*n +: 2] <= lane_slot[2*n +: 2];
+      end else if (~in_packet[n]) begin
         route[2*n +: 2] <= ~accept[n] ? ROUTE_DROP : lane_grant[n] ? ROUTE_QUEUE : ROUTE_ROB;
         packet_slot[2*n +: 2] <= lane_slot[2*n +: 2];
         packet_tag[8*n +: 8] <= header_tag[8*n +: 8];
+        packet_status[4*n +: 4] <= header_status[4*n +: 4];
         packet_half[n] <= 1'b0;
         packet_left[2*n +: 2] <= header_flits[2*n +: 2];
       end else if (data_pop[n]) begin
@@ -257,6 +350,20 @@ module frg_completion (
     end
   end
 
+  // A parked header that goes to the reorder buffer is entered as if it
+  // had just been accepted, so that its status, length and done bit are set
+  // as for any other.
+  wire [63:0] park_high;
+  wire [63:0] park_low;
+
+  genvar gp;
+  generate
+    for (gp = 0; gp < 4; gp = gp + 1) begin : g_park_tag
+      assign park_high[16*gp +: 16] = 16'd1 << packet_tag[8*gp + 4 +: 4];
+      assign park_low[16*gp +: 16] = 16'd1 << packet_tag[8*gp +: 4];
+    end
+  endgenerate
+
   // Lane events, applied to the per-tag state a cycle later
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -265,24 +372,25 @@ module frg_completion (
       dropped <= 4'd0;
     end else begin
       for (l = 0; l < 4; l = l + 1)
-        accepted_high[16*l +: 16] <= {16{accept[l]}} & lookup_high[16*l +: 16];
+        accepted_high[16*l +: 16] <= ({16{accept[l]}} & lookup_high[16*l +: 16]) | ({16{park_rob[l]}} & park_high[16*l +: 16]);
       rob_last <= data_pop & rob_request & left_is_one(packet_left);
       dropped <= header_pop & ~accept;
     end
   end
 
   always @(posedge clk) begin
-    for (l = 0; l < 4; l = l + 1)
-      accepted_low[16*l +: 16] <= lookup_low[32*l +: 16];
-    accepted_rob <= ~lane_grant;
-    accepted_status <= header_status;
-    accepted_flits <= header_flits;
+    for (l = 0; l < 4; l = l + 1) begin
+      accepted_low[16*l +: 16] <= park_select[l] ? park_low[16*l +: 16] : lookup_low[32*l +: 16];
+      accepted_status[4*l +: 4] <= park_select[l] ? packet_status[4*l +: 4] : header_status[4*l +: 4];
+      accepted_flits[2*l +: 2] <= park_select[l] ? packet_left[2*l +: 2] : header_flits[2*l +: 2];
+    end
+    accepted_rob <= to_rob;
     rob_last_tag <= packet_tag;
   end
 
   // Release candidate
   // The lowest tag that is done and next in its domain waits here for a queue
-  // slot. Once it has waited 32 cycles it is served ahead of the lanes.
+  // slot. Once it has aged 32 cycles it is served ahead of the lanes.
   reg       candidate_valid;
   reg [7:0] candidate_tag;
   reg [5:0] candidate_age;
@@ -314,6 +422,25 @@ module frg_completion (
     .index (ready_tag)
   );
 
+  // Age of the release backlog
+  // A new candidate starts at the time that other ready tags have waited
+  // behind the last one, at most one cycle short of aged, so that a backlog
+  // shares the free slots with the parked headers one for one. Parked
+  // headers can keep every slot taken, and without this each release of a
+  // backlog would wait its own 32 cycles. Cycles in which the L2 holds the
+  // port do not count, because nothing overtakes a release then, and a
+  // backlog built up behind a held port must not shut out the lanes.
+  reg [5:0] backlog_age;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      backlog_age <= 6'd0;
+    else if (~ready_found)
+      backlog_age <= 6'd0;
+    else if (~port_held & (backlog_age != 6'd31))
+      backlog_age <= backlog_age + 6'd1;
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
@@ -322,7 +449,7 @@ module frg_completion (
     end else if (~candidate_valid | release_grant) begin
       candidate_valid <= ready_found;
       candidate_tag <= ready_tag;
-      candidate_age <= 6'd0;
+      candidate_age <= backlog_age;
     end else if (~candidate_age[5]) begin
       candidate_age <= candidate_age + 6'd1;
     end
@@ -439,7 +566,13 @@ module frg_completion (
       rotate <= {rotate[2:0], rotate[3]};
   end
 
+  // Successor reads for the lane heads
+  assign follow_lookup = head_tag_copy;
+
   // Response queue
+  // A parked lane asks with its packet fields, and with its successor as
+  // read when it parked.
+
   wire [1:0]   state_read;
   wire [1:0]   read_if_busy;
   wire [1:0]   read_if_idle;
@@ -452,9 +585,19 @@ module frg_completion (
     .scan_en         (scan_en),
     .lane_request    (lane_request),
     .lane_tag        (header_tag),
+    .lane_follow_tag   (follow_tag),
+    .lane_follow_valid (follow_valid),
     .lane_status     (header_status),
     .lane_flits      (header_flits),
     .lane_grant      (lane_grant),
+    .park_request    (park_asking),
+    .park_older      (park_older),
+    .park_tag        (packet_tag),
+    .park_follow_tag   (park_follow_tag),
+    .park_follow_valid (park_follow_valid),
+    .park_status     (packet_status),
+    .park_flits      (packet_left),
+    .park_grant      (park_grant),
     .lane_slot       (lane_slot),
     .release_request (candidate_valid),
     .release_aged    (candidate_age[5]),
@@ -480,6 +623,8 @@ module frg_completion (
     .retire_tag      (retire_tag),
     .retire_read_tag (retire_read_tag),
     .retire_free_tag (retire_free_tag),
+    .slot_follow_valid (slot_follow_valid),
+    .slot_follow_tag   (slot_follow_tag),
     .l2_rsp_valid    (l2_rsp_valid),
     .l2_rsp_ready    (l2_rsp_ready),
     .l2_rsp_header   (l2_rsp_header),

@@ -2,7 +2,9 @@
 // matched on the domain id. A request is matched in the cycle it is accepted and
 // decided in the next, where it is appended to its entry (or opens one) and
 // passed to the packetizer with its link mask, or held under the hold rules.
-// Retired tags advance their domain's head through the next-tag links.
+// Retired tags advance their domain's head through the next-tag links. The
+// completion unit reads the successors of the completions at its lane heads, so
+// that a completion right behind a committed one counts as next in its domain.
 module frg_domain_tracker #(
   parameter DOMAINS = 48
 ) (
@@ -24,7 +26,13 @@ module frg_domain_tracker #(
   input          retire_valid,
   input  [7:0]   retire_tag,
   input  [7:0]   retire_read_tag,
-  output [255:0] is_head
+  output [255:0] is_head,
+
+  input  [31:0]  follow_lookup,
+  output [31:0]  follow_tag,
+  output [3:0]   follow_valid,
+  output         advance_valid,
+  output [7:0]   advance_tag
 );
 
   // Link enables, registered here so that the decision starts from flops
@@ -60,6 +68,7 @@ module frg_domain_tracker #(
 
   reg [1:0]   last_link;
   reg [2047:0] next_tag;
+  reg [255:0] has_next;
   reg [255:0] is_head_q;
 
   // Append waiting to be written to next_tag
@@ -134,6 +143,12 @@ module frg_domain_tracker #(
   );
 
   wire link_to_retired = append & (matched_tail == retire_read_tag);
+
+  // Successor retiring right behind its head
+  // The completion unit may commit a completion behind its domain head, and
+  // its retire can follow the head's in the next cycle, before the entry
+  // names it as head. It is matched against the successor in the stage.
+  wire retire_chain = retire_stage_valid & (retire_stage_next == retire_tag);
   wire link_waiting = link_pending & (link_pending_tail == retire_read_tag);
 
   // Entries
@@ -190,7 +205,7 @@ module frg_domain_tracker #(
       // The four copies of the request's domain each serve a quarter of the
       // entries
       assign request_match[i] = valid & (domain == match_domain[10*(i%4) +: 10]);
-      assign retire_match[i] = valid & (head == retire_tag);
+      assign retire_match[i] = valid & ((head == retire_tag) | (retire_stage_match[i] & ~single & retire_chain));
     end
   endgenerate
 
@@ -319,6 +334,48 @@ module frg_domain_tracker #(
       end
     end
   endgenerate
+
+  // Tags with a successor
+  // A tag loses its successor when it is decided anew, as the tail of its
+  // domain. A link still waiting to be written reads as none.
+  wire [255:0] tag_decided;
+
+  frg_decode256 u_tag_decided (
+    .enable (go),
+    .index  (decide_tag),
+    .onehot (tag_decided)
+  );
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      has_next <= 256'd0;
+    else
+      has_next <= (has_next & ~tag_decided) | link_write;
+  end
+
+  // Successors of the lane heads
+  reg [35:0] follow;
+  reg [15:0] follow_high;
+  reg [15:0] follow_low;
+  integer    f;
+  integer    n;
+
+  always @(*) begin
+    for (f = 0; f < 4; f = f + 1) begin
+      follow_high = 16'd1 << follow_lookup[8*f + 4 +: 4];
+      follow_low = 16'd1 << follow_lookup[8*f +: 4];
+      follow[9*f +: 9] = 9'd0;
+      for (n = 0; n < 256; n = n + 1)
+        follow[9*f +: 9] = follow[9*f +: 9] | ({9{follow_high[n/16] & follow_low[n%16]}} & {has_next[n], next_tag[8*n +: 8]});
+    end
+  end
+
+  assign follow_tag = {follow[34:27], follow[25:18], follow[16:9], follow[7:0]};
+  assign follow_valid = {follow[35], follow[26], follow[17], follow[8]};
+
+  // The head that moves in the retire stage, until is_head shows it
+  assign advance_valid = retire_stage_valid & retire_more;
+  assign advance_tag = retire_stage_next;
 
   // Domain heads
   wire [255:0] head_clear;

@@ -11,6 +11,7 @@ module frg_lane (
   output [7:0]   head_tag,
   output [31:0]  lookup_low,
   output [15:0]  lookup_high,
+  output [7:0]   head_tag_copy,
   output [1:0]   head_len,
   output [3:0]   head_status,
   output reg     rx_credit
@@ -33,6 +34,9 @@ module frg_lane (
   reg [13:0] header;
   reg [31:0] low;
   reg [15:0] high;
+
+  // A copy of the head's tag for the successor read in the tracker
+  reg [7:0] tag_copy;
 
   wire [511:0] entries;
 
@@ -72,6 +76,7 @@ module frg_lane (
   assign head_status = header[13:10];
   assign lookup_low = low;
   assign lookup_high = high;
+  assign head_tag_copy = tag_copy;
 
   // Header of the next head
   // An entry that is not occupied is the one under the write pointer, which
@@ -81,9 +86,10 @@ module frg_lane (
   wire [13:0] next_header = header_fields(next_select);
   wire        next_held = |(occupied & {valid_select[2:0], valid_select[3]});
   wire        head_held = |(occupied & valid_select);
-  wire        take_rx = pop ? ~next_held : ~head_held;
-  wire [13:0] header_held = pop ? next_header : header;
-  wire [13:0] header_next = take_rx ? rx_header : header_held;
+
+  // Both outcomes of the pop are formed first, and the pop picks one last.
+  wire [13:0] header_popped = next_held ? next_header : rx_header;
+  wire [13:0] header_kept = head_held ? header : rx_header;
 
   // The next entry's tag is decoded ahead of the pop, which then only picks
   // between it and the halves already held.
@@ -91,13 +97,16 @@ module frg_lane (
   wire [15:0] rx_high = 16'd1 << rx_flit[15:12];
   wire [15:0] next_low = 16'd1 << next_header[5:2];
   wire [15:0] next_high = 16'd1 << next_header[9:6];
-  wire [31:0] low_held = pop ? {next_low, next_low} : low;
-  wire [15:0] high_held = pop ? next_high : high;
+  wire [15:0] low_popped = next_held ? next_low : rx_low;
+  wire [31:0] low_kept = head_held ? low : {rx_low, rx_low};
+  wire [15:0] high_popped = next_held ? next_high : rx_high;
+  wire [15:0] high_kept = head_held ? high : rx_high;
 
   always @(posedge clk) begin
-    header <= header_next;
-    low <= take_rx ? {rx_low, rx_low} : low_held;
-    high <= take_rx ? rx_high : high_held;
+    header <= pop ? header_popped : header_kept;
+    low <= pop ? {low_popped, low_popped} : low_kept;
+    high <= pop ? high_popped : high_kept;
+    tag_copy <= pop ? header_popped[9:2] : header_kept[9:2];
   end
 
   // Pointers, occupancy and credit return

@@ -3,7 +3,9 @@
 // from their lane's data flits or the reorder buffer, and from their tag state.
 // The response register takes the oldest slot as it completes, with whatever
 // arrives in that cycle, and builds a completion itself when the queue is empty.
-// Slots retire their tags to the tracker once their reads are issued.
+// Slots retire their tags to the tracker in queue order once their reads are
+// issued. Until then a slot also names its completion's successor in the
+// domain, which the lanes treat as next in its domain.
 module frg_response_queue (
   input          clk,
   input          rst_n,
@@ -11,9 +13,20 @@ module frg_response_queue (
 
   input  [3:0]   lane_request,
   input  [31:0]  lane_tag,
+  input  [31:0]  lane_follow_tag,
+  input  [3:0]   lane_follow_valid,
   input  [15:0]  lane_status,
   input  [7:0]   lane_flits,
   output [3:0]   lane_grant,
+
+  input  [3:0]   park_request,
+  input  [15:0]  park_older,
+  input  [31:0]  park_tag,
+  input  [31:0]  park_follow_tag,
+  input  [3:0]   park_follow_valid,
+  input  [15:0]  park_status,
+  input  [7:0]   park_flits,
+  output [3:0]   park_grant,
   output [7:0]   lane_slot,
 
   input          release_request,
@@ -48,6 +61,9 @@ module frg_response_queue (
   output [7:0]   retire_read_tag,
   output [7:0]   retire_free_tag,
 
+  output [3:0]   slot_follow_valid,
+  output [31:0]  slot_follow_tag,
+
   output         l2_rsp_valid,
   input          l2_rsp_ready,
   output [31:0]  l2_rsp_header,
@@ -61,11 +77,16 @@ module frg_response_queue (
   reg [3:0]  busy;
   reg        response_valid;
   reg [23:0] queue_tag;
+  reg [23:0] queue_follow_tag;
+  reg [2:0]  queue_follow_valid;
+  reg [2:0]  follow_busy;
   reg [2:0]  queue_bank;
   reg [2:0]  queue_release_bank;
   reg [11:0] queue_status;
   reg [74:0] queue_fields;
   reg [7:0]  response_tag;
+  reg [7:0]  response_follow_tag;
+  reg        response_follow_valid;
   reg        response_bank;
   reg        response_release_bank;
   reg [3:0]  response_status;
@@ -131,17 +152,40 @@ module frg_response_queue (
   end
 
   // Reservations
-  // Requests rank as an aged release, then lanes 0 to 3, then a release that
-  // has not yet aged. The n-th granted request takes the n-th free position.
-  // The lane requests come last in the cycle, so everything else is worked
-  // out first: each slot's free position, and from it the number of lane
-  // requests that reaches the slot. The lane requests then only count.
+  // Requests rank as an aged release, then the headers parked at their lanes,
+  // then the new headers of lanes 0 to 3, then a release that has not yet
+  // aged. The n-th granted request takes the n-th free position. The new lane
+  // requests come last in the cycle, so everything else is worked out first:
+  // each slot's free position, and from it the number of lane requests that
+  // reaches the slot. The lane requests then only count.
   wire       aged_request = release_request & release_aged;
   wire       young_request = release_request & ~release_aged;
+
+  // Parked headers
+  // A header parks only when every position is taken, and a load frees at
+  // most one queue slot a cycle, so while any header is parked at most one
+  // queue slot is free and the response register never is. That slot goes to
+  // an aged release, else to the oldest parked header, and new requests wait.
+  wire       any_park = |park_request;
+  wire [3:0] park_slot = {1'b0, free_rank[8], free_rank[4], free_rank[0]};
+  reg  [3:0] park_first;
+
+  always @(*) begin
+    for (l = 0; l < 4; l = l + 1) begin
+      park_first[l] = park_request[l];
+      for (i = 0; i < 4; i = i + 1)
+        if (i != l)
+          park_first[l] = park_first[l] & ~(park_request[i] & park_older[4*i + l]);
+    end
+  end
+
+  assign park_grant = park_first & {4{~aged_request & |park_slot}};
+
   reg [19:0] lane_rank;
   reg [4:0]  at_least;
   reg [15:0] lane_target;
   reg [3:0]  lane_free;
+  reg [15:0] park_to_slot;
   reg [19:0] reach;
   reg [15:0] lane_to_slot;
   reg [3:0]  release_to_slot;
@@ -180,22 +224,25 @@ module frg_response_queue (
     // lane_target[4*s + c]: slot s goes to a lane with c requests below it.
     // lane_free[c]: a lane with c requests below it finds a free position.
     for (s = 0; s < 4; s = s + 1)
-      lane_target[4*s +: 4] = aged_request ? {1'b0, free_rank[4*s + 1 +: 3]} : free_rank[4*s +: 4];
-    lane_free = aged_request ? {1'b0, free_position[3:1]} : free_position;
+      lane_target[4*s +: 4] = {4{~any_park}} & (aged_request ? {1'b0, free_rank[4*s + 1 +: 3]} : free_rank[4*s +: 4]);
+    lane_free = {4{~any_park}} & (aged_request ? {1'b0, free_position[3:1]} : free_position);
 
     // reach[5*s + c]: slot s is reserved when c or more lanes request. A
-    // release of either kind counts as one request more.
+    // release of either kind counts as one request more, and while a header
+    // is parked only the first free position is taken.
     for (s = 0; s < 4; s = s + 1)
-      reach[5*s +: 5] = release_request ? {1'b0, free_rank[4*s +: 4]} : {free_rank[4*s +: 4], 1'b0};
+      reach[5*s +: 5] = any_park ? {4'd0, free_rank[4*s] & (aged_request | park_slot[s])}
+                      : release_request ? {1'b0, free_rank[4*s +: 4]} : {free_rank[4*s +: 4], 1'b0};
 
     lane_grant_any = 4'd0;
     lane_slot_any = 8'd0;
     for (s = 0; s < 4; s = s + 1) begin
       reserve[s] = |(reach[5*s +: 5] & at_least);
-      release_to_slot[s] = (aged_request & free_rank[4*s]) | (young_request & |(lane_rank[16 +: 4] & free_rank[4*s +: 4]));
+      release_to_slot[s] = (aged_request & free_rank[4*s]) | (young_request & ~any_park & |(lane_rank[16 +: 4] & free_rank[4*s +: 4]));
       for (l = 0; l < 4; l = l + 1) begin
+        park_to_slot[4*s + l] = park_first[l] & ~aged_request & park_slot[s];
         lane_to_slot[4*s + l] = lane_request[l] & |(lane_rank[4*l +: 4] & lane_target[4*s +: 4]);
-        lane_slot_any[2*l +: 2] = lane_slot_any[2*l +: 2] | ({2{lane_to_slot[4*s + l]}} & s[1:0]);
+        lane_slot_any[2*l +: 2] = lane_slot_any[2*l +: 2] | ({2{lane_to_slot[4*s + l] | park_to_slot[4*s + l]}} & s[1:0]);
       end
     end
     for (l = 0; l < 4; l = l + 1)
@@ -204,7 +251,7 @@ module frg_response_queue (
 
   assign lane_grant = lane_grant_any;
   assign lane_slot = lane_slot_any;
-  assign release_grant = (aged_request & free_position[0]) | (young_request & |(lane_rank[16 +: 4] & free_position));
+  assign release_grant = (aged_request & free_position[0]) | (young_request & ~any_park & |(lane_rank[16 +: 4] & free_position));
 
   reg [3:0]  reserve_release;
   reg [7:0]  reserve_clear;
@@ -212,6 +259,8 @@ module frg_response_queue (
   reg [15:0] reserve_status;
   reg [7:0]  reserve_flits;
   reg [23:0] reserve_age;
+  reg [31:0] reserve_follow_tag;
+  reg [3:0]  reserve_follow_valid;
 
   always @(*) begin
     for (s = 0; s < 4; s = s + 1) begin
@@ -221,13 +270,24 @@ module frg_response_queue (
       reserve_flits[2*s +: 2] = {2{release_to_slot[s]}} & release_flits;
       reserve_age[6*s +: 6] = {6{release_to_slot[s]}} & release_age;
       reserve_clear[2*s +: 2] = 2'd0;
+      reserve_follow_tag[8*s +: 8] = 8'd0;
+      reserve_follow_valid[s] = 1'b0;
       for (l = 0; l < 4; l = l + 1) begin
+        reserve_follow_tag[8*s +: 8] = reserve_follow_tag[8*s +: 8] | ({8{lane_to_slot[4*s + l]}} & lane_follow_tag[8*l +: 8])
+                                     | ({8{park_to_slot[4*s + l]}} & park_follow_tag[8*l +: 8]);
+        reserve_follow_valid[s] = reserve_follow_valid[s] | (lane_to_slot[4*s + l] & lane_follow_valid[l])
+                                | (park_to_slot[4*s + l] & park_follow_valid[l]);
         // Halves that no data flit of the lane will fill are cleared
-        reserve_clear[2*s] = reserve_clear[2*s] | (lane_to_slot[4*s + l] & (lane_flits[2*l +: 2] == 2'd0));
-        reserve_clear[2*s + 1] = reserve_clear[2*s + 1] | (lane_to_slot[4*s + l] & (lane_flits[2*l +: 2] != 2'd2));
-        reserve_tag[8*s +: 8] = reserve_tag[8*s +: 8] | ({8{lane_to_slot[4*s + l]}} & lane_tag[8*l +: 8]);
-        reserve_status[4*s +: 4] = reserve_status[4*s +: 4] | ({4{lane_to_slot[4*s + l]}} & lane_status[4*l +: 4]);
-        reserve_flits[2*s +: 2] = reserve_flits[2*s +: 2] | ({2{lane_to_slot[4*s + l]}} & lane_flits[2*l +: 2]);
+        reserve_clear[2*s] = reserve_clear[2*s] | (lane_to_slot[4*s + l] & (lane_flits[2*l +: 2] == 2'd0))
+                           | (park_to_slot[4*s + l] & (park_flits[2*l +: 2] == 2'd0));
+        reserve_clear[2*s + 1] = reserve_clear[2*s + 1] | (lane_to_slot[4*s + l] & (lane_flits[2*l +: 2] != 2'd2))
+                               | (park_to_slot[4*s + l] & (park_flits[2*l +: 2] != 2'd2));
+        reserve_tag[8*s +: 8] = reserve_tag[8*s +: 8] | ({8{lane_to_slot[4*s + l]}} & lane_tag[8*l +: 8])
+                              | ({8{park_to_slot[4*s + l]}} & park_tag[8*l +: 8]);
+        reserve_status[4*s +: 4] = reserve_status[4*s +: 4] | ({4{lane_to_slot[4*s + l]}} & lane_status[4*l +: 4])
+                                 | ({4{park_to_slot[4*s + l]}} & park_status[4*l +: 4]);
+        reserve_flits[2*s +: 2] = reserve_flits[2*s +: 2] | ({2{lane_to_slot[4*s + l]}} & lane_flits[2*l +: 2])
+                                | ({2{park_to_slot[4*s + l]}} & park_flits[2*l +: 2]);
       end
     end
   end
@@ -372,7 +432,9 @@ module frg_response_queue (
     end
   endgenerate
 
-  // Retire, oldest first, one a cycle
+  // Retire, in queue order, one a cycle
+  // A completion committed behind its domain head must not retire before it,
+  // so a slot whose read waits also holds the retires behind it.
   // A slot retires only once its read has been issued, because the tag is
   // free from then on and a new request may rewrite its tag state. The pick
   // for the next cycle is made at the end of this one and registered, so the
@@ -410,7 +472,7 @@ module frg_response_queue (
 
   wire [3:0] release_blocked = {4{~release_issue[1]}} & release_bank | {4{~release_issue[0]}} & ~release_bank;
   wire [3:0] still_pending = (read_pending & read_behind) | (release_pending & (release_behind | release_blocked));
-  wire [3:0] pick_next = oldest(retire_pending & ~retire_pick & ~still_pending, retire_order);
+  wire [3:0] pick_next = oldest(retire_pending & ~retire_pick, retire_order) & ~still_pending;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -502,6 +564,15 @@ module frg_response_queue (
     end
   end
 
+  // A copy of busy for the successor fields, which keeps their enables off
+  // busy itself
+  always @(posedge clk) begin
+    if (!rst_n)
+      follow_busy <= 3'd0;
+    else
+      follow_busy <= (follow_busy | reserve[2:0]) & ~({3{load}} & (3'b001 << queue_head));
+  end
+
   // Slot contents
   // A free slot takes the fields of this cycle's reservation, or zeros when
   // it gets none, so the late grant selects the data but not the enable.
@@ -520,6 +591,10 @@ module frg_response_queue (
       end
       if (arriving[n])
         queue_fields[25*n +: 25] <= fields_in[25*n +: 25];
+      if (~follow_busy[n]) begin
+        queue_follow_tag[8*n +: 8] <= reserve_follow_tag[8*n +: 8];
+        queue_follow_valid[n] <= reserve_follow_valid[n];
+      end
     end
   end
 
@@ -547,6 +622,8 @@ module frg_response_queue (
 
   always @(posedge response_header_clk) begin
     response_tag <= queue_busy ? slot_tag[8*queue_head +: 8] : reserve_tag[31:24];
+    response_follow_tag <= queue_busy ? queue_follow_tag[8*queue_head +: 8] : reserve_follow_tag[31:24];
+    response_follow_valid <= queue_busy ? queue_follow_valid[queue_head] : reserve_follow_valid[3];
     response_bank <= queue_busy ? slot_bank[queue_head] : reserve_tag[24];
     response_release_bank <= queue_busy ? release_bank[queue_head] : reserve_tag[24];
     response_status <= queue_busy ? slot_status[4*queue_head +: 4] : reserve_status[15:12];
@@ -554,6 +631,13 @@ module frg_response_queue (
 
   always @(posedge response_fields_clk)
     response_fields <= arriving[3] ? fields_in[99:75] : arriving[queue_head] ? fields_in[25*queue_head +: 25] : slot_fields[25*queue_head +: 25];
+
+  // Successors of the committed completions
+  // A slot names its successor only until it retires, because the successor
+  // may retire and be allocated again while the slot waits for the port.
+  // The tracker's head moves soon enough after the retire to take over.
+  assign slot_follow_valid = retire_pending & {response_follow_valid, queue_follow_valid};
+  assign slot_follow_tag = {response_follow_tag, queue_follow_tag};
 
   // Response port
   assign l2_rsp_valid = response_valid;

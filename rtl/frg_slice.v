@@ -58,6 +58,11 @@ module frg_slice #(
   wire [7:0]   retire_tag;
   wire [7:0]   retire_read_tag;
   wire [7:0]   retire_free_tag;
+  wire [31:0]  follow_lookup;
+  wire [31:0]  follow_tag;
+  wire [3:0]   follow_valid;
+  wire         advance_valid;
+  wire [7:0]   advance_tag;
 
   frg_ingress u_ingress (
     .clk               (clk),
@@ -102,7 +107,12 @@ module frg_slice #(
     .retire_valid   (retire_valid),
     .retire_tag      (retire_tag),
     .retire_read_tag (retire_read_tag),
-    .is_head        (is_head)
+    .is_head        (is_head),
+    .follow_lookup  (follow_lookup),
+    .follow_tag     (follow_tag),
+    .follow_valid   (follow_valid),
+    .advance_valid  (advance_valid),
+    .advance_tag    (advance_tag)
   );
 
   frg_packetizer u_packetizer (
@@ -143,6 +153,11 @@ module frg_slice #(
     .stat_drop         (stat_drop),
     .outstanding       (outstanding),
     .is_head           (is_head),
+    .follow_lookup     (follow_lookup),
+    .follow_tag        (follow_tag),
+    .follow_valid      (follow_valid),
+    .advance_valid     (advance_valid),
+    .advance_tag       (advance_tag),
     .retire_valid      (retire_valid),
     .retire_tag        (retire_tag),
     .retire_read_tag   (retire_read_tag),
