@@ -39,6 +39,28 @@ estimates. Hold at placement is with ideal clocks.
      - not run
      - die 801.5 x 343.4 um, cells 9,897 um2
      - `top_place_1.rst`_
+   * - slice_place_2
+     - ``frg_slice``
+     - detailed placement
+     - +35.6
+     - 0
+     - +13.9 SS, +2.5 FF
+     - 0.0998 (global placement)
+     - not run
+     - core 95.7 x 267.8 um, 53.9%
+     - `slice_place_2.rst`_
+   * - top_place_2
+     - ``frg_top``
+     - detailed placement
+     - +51.4
+     - 0
+     - -9.9 (ideal clocks)
+     - not read
+     - not run
+     - die 829.2 x 354.2 um, cells 9,788 um2
+     - `top_place_2.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
+.. _slice_place_2.rst: slice_place_2.rst
+.. _top_place_2.rst: top_place_2.rst

@@ -21,8 +21,8 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan, sized for 54% at placement (runs/slice_place_1.rst)
-export DIE_AREA  = 0 0 94.284 259.200
-export CORE_AREA = 1.080 1.080 93.204 258.120
+export DIE_AREA  = 0 0 97.848 270.000
+export CORE_AREA = 1.080 1.080 96.768 268.920
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macro_place.tcl
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08

@@ -22,8 +22,8 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(FRG_SLICE_VIEWS)/frg_slice_slow.
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(FRG_SLICE_VIEWS)/frg_slice_fast.lib
 
 # Floorplan, derived in README.rst
-export DIE_AREA  = 0 0 801.468 343.440
-export CORE_AREA = 1.080 2.160 800.388 342.360
+export DIE_AREA  = 0 0 829.224 354.240
+export CORE_AREA = 1.080 2.160 828.144 353.160
 export TOP_CHANNEL = 6.0
 export TOP_BAND    = 79.920
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/slice_place.tcl
