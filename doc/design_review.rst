@@ -35,8 +35,8 @@ First review
        is stated for traffic the port can carry (``l2_rsp_ready`` high,
        token bucket of depth 4 and rate 1). A response queue holds
        next-in-domain completions ahead of reorder-buffer releases.
-     - fix in progress. ``test=latency`` and ``test=backpressure`` fail on
-       the committed RTL.
+     - fixed. All twelve bench runs pass; the envelope's edge leaves
+       within 8 cycles and ``completion_latency_max`` is 6.
      - ``test=latency`` at the envelope's edge and beyond it,
        ``completion_latency_max`` from ``test=workload``
    * - R2
@@ -60,8 +60,8 @@ First review
      - high
      - A lane holds a flit only until it is written to the response queue
        or the reorder buffer. Lanes are four deep, their credit round trip.
-     - fixed in the RTL. ``link_rx_rate`` is 1.0 in ``test=workload``, but
-       ``test=backpressure`` fails on the committed RTL (R1, F2).
+     - fixed. ``link_rx_rate`` is 1.0 in ``test=workload`` and
+       ``test=backpressure`` passes (latency at most 7).
      - ``test=backpressure``, ``link_rx_rate`` from ``test=workload``
    * - R4
      - The response header needs the tag state, which the plan never read.
@@ -70,8 +70,8 @@ First review
      - high
      - Arriving headers take a queue slot in cycle 2, whose tag-state read
        in cycle 3 goes ahead of releases and ingress writes, which stall. Both memories are banked on tag bit 0.
-     - fix in progress. ``test=latency`` and ``test=backpressure`` fail on
-       the committed RTL.
+     - fixed. All twelve bench runs pass; the envelope's edge leaves
+       within 8 cycles and ``completion_latency_max`` is 6.
      - ``test=latency`` with requests at full rate into the same slice, and
        coverage of the ingress stall
    * - R5
@@ -239,9 +239,10 @@ faults on the RTL. They have not had a review of their own.
      - high
      - The interface specification now defines next in its domain (every
        older completion of the domain had its header on the link in an
-       earlier cycle). The RTL is being brought to that reading.
-     - fix in progress. ``test=latency`` and ``test=backpressure`` fail on
-       the committed RTL.
+       earlier cycle). Each queue entry keeps the successor of its
+       completion, so the next one counts as next at once.
+     - fixed. All twelve bench runs pass; the envelope's edge leaves
+       within 8 cycles and ``completion_latency_max`` is 6.
      - ``test=backpressure``, ``completion_latency_max`` from
        ``test=workload``
    * - F3
@@ -249,10 +250,10 @@ faults on the RTL. They have not had a review of their own.
        reorder-buffer completion before it, leaves after 11 cycles behind
        one whose header came five cycles later.
      - high
-     - None yet.
-     - open
-     - ``completion_latency_max_head`` from ``test=workload`` (11 in the
-       latest run)
+     - A next-in-domain header that finds no queue entry waits at its
+       lane head, oldest first, instead of going to the reorder buffer.
+     - fixed
+     - ``completion_latency_max_head`` from ``test=workload`` (6)
    * - F5
      - With every tag in use, a slice accepts two more requests.
      - low

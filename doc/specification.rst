@@ -337,16 +337,24 @@ because a reallocated tag has its tag state rewritten. Two things follow:
 
 The interface specification defines a completion as next in its domain once
 the completions of all older requests of its domain have had their headers on
-``link_rx_*`` in earlier cycles (section *Request ordering*). The committed
-RTL is narrower. It moves the head bit to a domain's next tag only about four
-cycles after the older completion reserved its slot. A completion that
-arrives one to four cycles behind the one before it in its domain goes
-through the reorder buffer and leaves after 9 to 13 cycles. The change that
-brings the RTL to the interface specification's definition is in progress.
+``link_rx_*`` in earlier cycles (section *Request ordering*). To make that
+hold one cycle behind a predecessor, each queue entry keeps the successor of
+its completion (the next tag of its domain, when it has one) until it
+retires, and an arriving header whose tag is named by an entry, by a parked
+header or by the head that the tracker is advancing is taken as next in its
+domain. Tags retire in queue order, so the tracker always advances the head
+that it matched.
+
+A next-in-domain header that finds no free queue entry parks at its lane
+head and asks again each cycle, oldest first with ties by lane number. It
+goes to the reorder buffer only when the L2 held the port in the previous
+cycle (``l2_rsp_valid`` high and ``l2_rsp_ready`` low), so back-pressure
+from the L2 still fills the reorder buffer and not the links.
 
 A reorder-buffer release starts from a candidate register, which holds the
-lowest tag that is done and next in its domain until it gets a slot, and
-counts its age from then on. It reserves a slot after the lanes of the
+lowest tag that is done and next in its domain until it gets a slot. A new
+candidate starts at the age of the waiting release backlog, counting only
+cycles in which the port was not held, capped at 31. It reserves a slot after the lanes of the
 cycle, or ahead of them once it has waited 32 cycles. The slot then reads
 the tag state and the four words of its bank in one cycle. The read is
 registered in the macros and the bank is selected in the next cycle, off the
@@ -370,12 +378,9 @@ four more at cycle 3 exceed the envelope, and the last of them leaves after
 nine cycles. Beyond the envelope the latency grows with the backlog while
 order and data stay correct.
 
-The committed RTL does not meet the bound at the edge of the envelope. With
-four completions at once and then one a cycle, the fifth to seventh are
-overtaken by later ones and leave after 17 cycles (``test=latency``). A
-completion alone in its domain with the port idle has also been seen to take
-11 cycles in the workload. The fix is in progress together with the reading
-of "next in its domain" above. One pattern inside the envelope misses the
+With parked headers the edge of the envelope is met: four completions at
+once leave in cycles 5 to 8 and each later one, one a cycle, after exactly
+8 cycles (``test=latency``). One pattern inside the envelope misses the
 bound by design (see `Reorder-buffer bank conflicts`_).
 
 Stalls and priorities
@@ -999,54 +1004,54 @@ run that gave it.
      - Run
    * - Slice cells
      - 21,000
-     - 51,624
-     - synthesis after the timing restructure
+     - 60,358
+     - synthesis of the RTL with the completion-bound fixes
    * - Slice registers
      - 9,500
-     - 11,631
-     - synthesis after the timing restructure
-   * - Slice standard-cell area
-     - 5,300 µm² with scan and repair
-     - 7,567 µm² before scan and repair
-     - synthesis after the timing restructure
+     - 12,041
+     - the same synthesis
+   * - Slice cell and macro area
+     - 5,300 µm² of cells with scan and repair
+     - 12,114 µm² with the macros, before scan and repair
+     - the same synthesis
    * - Slice cells as placed
      -
-     - 59,673 and 3,582 taps, 9,046 µm²
-     - slice placement run 1 (netlist before the restructure)
+     - 65,887 and 3,886 taps, 53.9% utilization
+     - ``slice_place_2``
    * - Slice macro area
      - 3,611 µm²
      - 3,612 µm²
      - macro abstract
    * - Slice outline
      - 79 × 210 µm
-     - 94.284 × 259.2 µm, 53.9%
-     - slice placement run 1
+     - 97.848 × 270.0 µm
+     - ``slice_place_2``
    * - Top's own cells
      - 16,000
      - 32,871, of them 16,933 registers
      - synthesis of the top
    * - Top's own cells as placed
      -
-     - 53,351 and 18,856 taps, 9,897 µm²
-     - top placement run 1
+     - 52,846 and 19,565 taps, 9,788 µm²
+     - ``top_place_2``
    * - Channels
      - 6 µm
-     - 6.372 µm
-     - top placement run 1
+     - 6.264 µm
+     - ``top_place_2``
    * - Band
      - 80 µm
      - 79.92 µm
-     - top placement run 1
+     - ``top_place_2``
    * - Die
      - 680 × 295 µm, 2.3:1
-     - 801.468 × 343.440 µm, 2.33:1
-     - top placement run 1
+     - 829.224 × 354.240 µm, 2.34:1
+     - ``top_place_2``
 
-The slice numbers in the first synthesis (see `Slice`_) were taken before
-the timing restructure, which removed the tracker's per-entry counts (432
-flops) and added registers that start the long paths from flops. The placed slice still
-has the netlist from before it (53,573 cells and 11,386 registers), so its
-placed figures are estimates for the current RTL.
+The first synthesis (see `Slice`_) came before two RTL changes: a timing
+restructure, which removed the tracker's per-entry counts (432 flops) and
+started the long paths from flops (51,624 cells), and the completion-bound
+fixes, whose successor lookups added about 8,700 cells. The outline grew
+with the second change to keep 54% utilization.
 
 Neither of the plan's estimates could hold, for these reasons:
 
@@ -1098,10 +1103,10 @@ seven channels make 798.876 µm, and 1.296 µm at each end give 801.468 µm.
 The height is 2.16 µm of south margin, the slice, a 1.08 µm halo, the
 79.92 µm band and a 1.08 µm top margin, 343.44 µm in all.
 
-With eight placed slices and the placed top, the block holds about 531,000
+With eight placed slices (65,887 cells each, ``slice_place_2``) and the
+placed top (52,846, ``top_place_2``), the block holds about 580,000
 standard cells and 80 macros, without taps. The requirement's figure was
-about 184,000. This count is an estimate, because the slice was placed from
-the netlist before the restructure.
+about 184,000.
 
 Verification figures
 --------------------
@@ -1130,7 +1135,7 @@ them. The last column is from the latest bench run.
      - Cycles from the header on ``link_rx_*`` to ``l2_rsp_valid``, over
        next-in-domain completions inside the arrival envelope
      - at most 8
-     - 13, fails
+     - 6
    * - ``FIGURE pass_latency_min``, ``pass_latency_max``
      - Cycles from ``xq_in_*`` to ``xq_out_*``
      - exactly 2
