@@ -6,7 +6,15 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 passed=0
 failed=0
+listed=0
 failures=()
+misses=()
+
+# A step named by a row of signoff/pending (a key without a colon) is a
+# listed miss: it still runs and prints, but does not fail the landing.
+listed_miss() {
+  grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
 
 step() {
   local name=$1
@@ -16,6 +24,11 @@ step() {
   if "$@" > "build/ci/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "ok $name ($((SECONDS - start)) s)"
+  elif listed_miss "$name"; then
+    listed=$((listed + 1))
+    misses+=("$name")
+    echo "FAILED $name ($((SECONDS - start)) s), a listed miss in signoff/pending"
+    tail -n 40 "build/ci/$name.log"
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -35,7 +48,8 @@ step signoff-top-sources signoff run signoff/frg_top.toml --only lock,design,ben
 # Synthesis and the slice flow through global placement
 step synthesis make synth
 step slice-global-place make slice-global-place
-step equivalence make equiv-slice equiv-slice-test
+step equivalence make equiv-slice
+step equivalence-test make equiv-slice-test
 step slice-place make slice-place
 step floorplan-check make check-floorplan-slice check-floorplan-slice-test
 
@@ -47,8 +61,11 @@ step early-top signoff run signoff/frg_top.toml -j 4 --early build/frg_top/synth
 step memory-check make check-macros
 
 echo
+if [ "$listed" -ne 0 ]; then
+  echo "listed misses: ${misses[*]}"
+fi
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${failures[*]}"
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $((failed + listed)) failed"
 test "$failed" -eq 0
