@@ -195,24 +195,32 @@ module frg_link_tx (
     end
 
     // Descriptor queues
-    wire [7:0]  head_valid;
-    wire [31:0] head_links;
     wire [7:0]  head_two;
+    wire [7:0]  kept_valid;
+    wire [47:0] kept_entry;
+    wire [7:0]  popped_valid;
+    wire [47:0] popped_entry;
     wire [31:0] queued_links;
     wire [31:0] received_busy;
-    wire [7:0]  pop;
 
     genvar slice;
     generate
         for (slice = 0; slice < 8; slice = slice + 1) begin : gen_queue
+            // A packet that names one link is marked on its way into the queue, off the allocator's path
+            wire [3:0] links = received_links[4*slice +: 4];
+            wire       single = |links & ~|(links & (links - 4'd1));
+
             frg_band_tx_queue u_queue (
                 .clk          (clk),
                 .reset_n      (reset_n),
                 .push         (received_valid[slice]),
-                .push_entry   ({received_two[slice], received_links[4*slice +: 4]}),
-                .pop          (pop[slice]),
-                .head_valid   (head_valid[slice]),
-                .head_entry   ({head_two[slice], head_links[4*slice +: 4]}),
+                .push_entry   ({single, received_two[slice], links}),
+                .granted      (grant_valid[slice]),
+                .head_two     (head_two[slice]),
+                .kept_valid   (kept_valid[slice]),
+                .kept_entry   (kept_entry[6*slice +: 6]),
+                .popped_valid (popped_valid[slice]),
+                .popped_entry (popped_entry[6*slice +: 6]),
                 .queued_links (queued_links[4*slice +: 4])
             );
 
@@ -227,11 +235,12 @@ module frg_link_tx (
         .clk            (clk),
         .reset_n        (reset_n),
         .up             (up),
-        .head_valid     (head_valid),
-        .head_links     (head_links),
+        .kept_valid     (kept_valid),
+        .kept_entry     (kept_entry),
+        .popped_valid   (popped_valid),
+        .popped_entry   (popped_entry),
         .head_two       (head_two),
         .link_tx_credit (link_tx_credit),
-        .pop            (pop),
         .grant_valid    (grant_valid),
         .grant_link     (grant_link),
         .link_credit    (link_credit),
