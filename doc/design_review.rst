@@ -261,9 +261,20 @@ faults on the RTL. They have not had a review of their own.
        specification now describes the buffer.
      - fixed in the specification
      - ``test=ordering``, every tag in use with completions held
+   * - F6
+     - Each link picks a slice by round robin and each slice takes one
+       grant, so a link whose pick took another link idles while other
+       slices want it. The outbound rate is 0.926 in the workload and
+       0.824 with loads only.
+     - high
+     - Single-link packets go first on their link, and the remaining free
+       links go to relaxed heads oldest first, with a 16-cycle guard
+       against strict traffic holding a relaxed packet off.
+     - fixed; 1.000 in both runs
+     - ``link_tx_rate`` from ``test=workload``, ``loads_tx_rate`` from
+       ``test=loads``
 
 Two changes since the plan came from the unit benches of the top and have
-not been reviewed either. A slice granted by several links takes one of them
-by a round robin of its own, because taking the lowest link sent every load
-of a lone slice to link 0. The descriptor queue is eight deep, the most
+not been reviewed either. The allocator rule of F6 replaced an earlier
+per-slice round robin over the links that granted a slice. The descriptor queue is eight deep, the most
 packets a staging FIFO holds, so it needs no flow control.

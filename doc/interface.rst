@@ -570,11 +570,13 @@ Where requests meet
    * - A tag freed and allocated in one cycle
      - Cannot happen: a freed tag is free from the next cycle.
    * - Two slices want one link in one cycle
-     - Round robin among the slices whose head packet may use the link and
-       that are free. A granted packet keeps the link until its last flit.
+     - A head packet that names only that link (every strict packet) goes
+       first, by the link's round robin. Links that no such packet wants go
+       to the relaxed head packets, oldest first. A relaxed packet that has
+       waited 16 cycles opens every link that it names. A granted packet
+       keeps the link until its last flit.
    * - One slice granted by two links in one cycle
-     - It takes one grant, chosen by a round-robin pointer of its own over
-       the links. The other link grants another slice or waits.
+     - Cannot happen: each slice's head packet is offered one link at most.
    * - Same SRAM bank (tag state or reorder buffer) in one cycle
      - Arriving completion headers read tag state first, then
        reorder-buffer releases (an aged release goes ahead of arriving

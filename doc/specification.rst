@@ -1126,7 +1126,7 @@ them. The last column is from the latest bench run.
      - Outbound flits per link per cycle on the slowest link, over the
        steady-state window
      - at least 1.0
-     - 0.926, fails
+     - 1.000
    * - ``FIGURE link_rx_rate``
      - Inbound flits, likewise
      - at least 1.0

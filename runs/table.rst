@@ -59,8 +59,19 @@ estimates. Hold at placement is with ideal clocks.
      - not run
      - die 829.2 x 354.2 um, cells 9,788 um2
      - `top_place_2.rst`_
+   * - top_place_3
+     - ``frg_top``
+     - detailed placement
+     - +8.4
+     - 0
+     - ideal clocks
+     - not read
+     - not run
+     - die 829.2 x 354.2 um
+     - `top_place_3.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
 .. _slice_place_2.rst: slice_place_2.rst
 .. _top_place_2.rst: top_place_2.rst
+.. _top_place_3.rst: top_place_3.rst
