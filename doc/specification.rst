@@ -499,21 +499,31 @@ The allocator works from registers in one cycle:
   holds at least two credits.
 * A slice asks for link l when its queue head is valid, it is not in the
   second cycle of a two-flit grant, and the head's mask names l.
-* Each free link picks one slice by round robin, starting after the slice it
-  last served. The round robin takes the lowest request above a priority
-  mask, found as x AND (NOT x + 1), whose carry chain synthesis builds as a
-  prefix tree (Digital Building Blocks, section 5).
-* Each slice takes one of the links that picked it, by a round robin of its
-  own starting after the link it last took. The other links idle for that
-  cycle. A link's pointer moves only when its grant is taken.
-* The taken link loses one or two credits, the queue pops, and for a
-  two-flit packet the link and the slice are held for the next cycle.
+* A head packet whose mask names one link (every strict packet) asks for
+  that link alone, and each such link grants one of them by round robin,
+  starting after the slice it last served. The round robin takes the
+  lowest request above a priority mask, found as x AND (NOT x + 1), whose
+  carry chain synthesis builds as a prefix tree (Digital Building Blocks,
+  section 5).
+* The free links that no such packet wants go to the relaxed head
+  packets, oldest first: counted from a start link that turns each cycle,
+  the k-th open link takes the relaxed packet with k older ones waiting.
+  The age order is one flop for each pair of slices.
+* A relaxed packet that has waited 16 cycles opens every link that it
+  names, so strict traffic cannot hold it off.
+* No slice is offered two links. The taken link loses one or two credits,
+  the queue pops on the registered grant, and for a two-flit packet the
+  link and the slice are held for the next cycle. Whether a link is free
+  in the next cycle is a register, so the grant only selects.
 
-The slice's own round robin replaced a rule that took the lowest link. With
-that rule, when one slice asks alone every link picks it, it always takes
-link 0, and the links that lost never move their pointers. In an end-to-end
-run of 320 relaxed loads from eight slices, all of them went out on link 0.
-With the round robin they split 80, 80, 80, 80.
+This rule replaced one in which each link picked a slice by round robin and
+each slice took one of the links that picked it. There a link whose pick
+took another link idled while other slices wanted it, which caused 95% of
+the idle link cycles over 40 workload seeds and held the outbound rate to
+0.926. With the new rule it is 1.000 in ``test=workload`` and
+``test=loads``. The remaining idle cycles (73 in 320,000 link cycles over
+40 seeds) come from cycles in which every free slice's head is strict and
+pinned to another link, which the ordering rules allow.
 
 The credit counters are six bits wide and held at zero while ``link_up`` is
 low. ``link_tx_credit`` is registered at the port, so a pulse in cycle t can
