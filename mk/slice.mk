@@ -30,8 +30,12 @@ SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(SLICE_DONT_USE)' \
   -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 
+# Placement and clock tree inputs that the flow does not track itself
+SLICE_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/common/set_rc.tcl
+SLICE_CTS_INPUTS = flow/common/cts_pre.tcl flow/common/cts_post.tcl
+
 # Floorplan inputs that the flow does not track itself
-SLICE_FLOORPLAN_INPUTS = flow/slice/config.mk flow/common/scan_swap.tcl flow/common/pin_order.tcl \
+SLICE_FLOORPLAN_INPUTS = flow/slice/config.mk flow/slice/macro_place.tcl flow/slice/pdn.tcl flow/slice/pins.tcl flow/common/scan_swap.tcl flow/common/pin_order.tcl \
   flow/slice/pins/north.txt flow/slice/pins/south.txt
 
 $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)
@@ -51,6 +55,16 @@ slice-inputs: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
 	    rm -f $(SLICE_RESULTS)/2_1_floorplan.odb; \
 	  fi; \
 	done
+	@for input in $(SLICE_PLACE_INPUTS); do \
+	  if [ $$input -nt $(SLICE_RESULTS)/3_3_place_gp.odb ]; then \
+	    rm -f $(SLICE_RESULTS)/3_3_place_gp.odb; \
+	  fi; \
+	done
+	@for input in $(SLICE_CTS_INPUTS); do \
+	  if [ $$input -nt $(SLICE_RESULTS)/4_1_cts.odb ]; then \
+	    rm -f $(SLICE_RESULTS)/4_1_cts.odb; \
+	  fi; \
+	done
 
 .PHONY: slice-floorplan slice-global-place slice-place
 slice-floorplan: slice-inputs
@@ -61,6 +75,17 @@ slice-global-place: slice-inputs
 
 slice-place: slice-inputs
 	$(SLICE_FLOW) place
+
+# Stages after placement: clock tree, routing, and the final layout with GDS
+.PHONY: slice-cts slice-route slice-finish
+slice-cts: slice-place
+	$(SLICE_FLOW) cts
+
+slice-route: slice-cts
+	$(SLICE_FLOW) route
+
+slice-finish: slice-route
+	$(SLICE_FLOW) finish
 
 # Saved stages come from the flow, which decides what to redo
 $(SLICE_RESULTS)/3_3_place_gp.odb: slice-global-place
@@ -120,16 +145,23 @@ slice-timing: $(SLICE_RESULTS)/$(SLICE_TIMING_STAGE).odb
 	  head -8 $(SLICE_TIMING)/$(SLICE_TIMING_STAGE)_$$corner.groups; \
 	done
 
-# Abstract and timing views of the placed slice, for the top's floorplan
+# Abstract and timing views of the slice, one corner a session, from the
+# routed layout and its extracted wires (SLICE_VIEW_STAGE=3_place gives the
+# placed slice's, with estimated wires, for an early top floorplan)
+SLICE_VIEW_STAGE ?= 6_final
+SLICE_VIEW_SPEF = $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),$(SLICE_RESULTS)/6_final.spef)
+slice_view = VIEW_LIBS="$(call slice_libs,$(1))" VIEW_DB=$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb \
+  VIEW_SDC=$(SLICE_SDC) VIEW_RC=$(SLICE_RC) VIEW_SPEF=$(SLICE_VIEW_SPEF) \
+  VIEW_NAME=frg_slice_$(2) VIEW_LIB=$(SLICE_VIEWS)/frg_slice_$(2).lib VIEW_LEF=$(3) \
+  FRG_NO_PORT_DRIVERS=1 $(PNR_RUN) flow/common/write_views.tcl > $(SLICE_VIEWS)/$(2).log 2>&1 \
+  || { tail -20 $(SLICE_VIEWS)/$(2).log; exit 1; }
+
 .PHONY: slice-views
-slice-views: $(SLICE_RESULTS)/3_place.odb
+slice-views: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb
 	mkdir -p $(SLICE_VIEWS)
-	VIEW_LIBS="$(call slice_libs,SS)" VIEW_DB=$< VIEW_SDC=$(SLICE_SDC) VIEW_RC=$(SLICE_RC) \
-	  VIEW_NAME=frg_slice_slow VIEW_LIB=$(SLICE_VIEWS)/frg_slice_slow.lib VIEW_LEF=$(SLICE_VIEWS)/frg_slice.lef \
-	  FRG_NO_PORT_DRIVERS=1 $(PNR_RUN) flow/common/write_views.tcl > $(SLICE_VIEWS)/slow.log 2>&1
-	VIEW_LIBS="$(call slice_libs,FF)" VIEW_DB=$< VIEW_SDC=$(SLICE_SDC) VIEW_RC=$(SLICE_RC) \
-	  VIEW_NAME=frg_slice_fast VIEW_LIB=$(SLICE_VIEWS)/frg_slice_fast.lib \
-	  FRG_NO_PORT_DRIVERS=1 $(PNR_RUN) flow/common/write_views.tcl > $(SLICE_VIEWS)/fast.log 2>&1
+	$(call slice_view,SS,slow,$(SLICE_VIEWS)/frg_slice.lef)
+	$(call slice_view,TT,typical,)
+	$(call slice_view,FF,fast,)
 	ls -l $(SLICE_VIEWS)
 
 # Picture of a saved stage. The place-and-route tool draws none, so the

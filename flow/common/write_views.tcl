@@ -8,9 +8,19 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(VIEW_DB)
+
+# Routed stages carry their clock tree and extracted wires
+if { [info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne "" } {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(VIEW_SDC)
 source $::env(VIEW_RC)
-estimate_parasitics -placement
+if { [info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne "" } {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # The model carries the clock's source latency, which the top sets itself
 set_clock_latency -source 0 [all_clocks]

@@ -41,3 +41,25 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
+
+# Scan chains, stitched by location after global placement
+export POST_GLOBAL_PLACE_TCL = $(FRG_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_DOMAINS          = clk 0 8
+export SCAN_LOCKUP_CELL      = DLLx1_ASAP7_75t_L
+export SCAN_REPORT           = $(REPORTS_DIR)/scan_chains.txt
+# The flow leaves scan_en and test_mode free, so that shift paths get hold repair
+export FRG_FREE_TEST_PINS    = 1
+
+# Wire values: clock nets as M5
+export LAYER_PARASITICS_FILE = $(FRG_ROOT)/flow/common/set_rc.tcl
+
+# Clock tree: memories taken off before and hung on the register tree after;
+# repair runs after the SDC is read again against the built tree
+export FRG_SDC                = $(FRG_ROOT)/constraints/frg_slice.sdc
+export PRE_CTS_TCL            = $(FRG_ROOT)/flow/common/cts_pre.tcl
+export POST_CTS_TCL           = $(FRG_ROOT)/flow/common/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Hold inside the slice reads a few ps worse in flat timing of the top
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 5

@@ -88,6 +88,11 @@ set south_share 0.15
 set base_y [expr {$core_lly + $south_share * ($core_ury - $core_lly)}]
 set base_y [expr {ceil($base_y / $grid_y) * $grid_y}]
 
+# Stacked macros keep one grid step apart: the lowest pins sit 48 nm above
+# the bottom edge, and an abutting macro below leaves their wires no spacing.
+set stack_gap $grid_y
+set stack_pitch [expr {$macro_height + $stack_gap}]
+
 set west_x $core_llx
 set east_x [expr {$core_llx + $macro_width + $central_channel}]
 set tag_x [expr {$core_urx - $macro_width}]
@@ -104,7 +109,7 @@ for { set index 0 } { $index < 8 } { incr index } {
     set x $east_x
     set orient [facing $master west]
   }
-  set y [expr {$base_y + $word * $macro_height}]
+  set y [expr {$base_y + $word * $stack_pitch}]
   place_macro -macro_name [$inst getName] -location [microns $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
@@ -112,7 +117,7 @@ for { set index 0 } { $index < 8 } { incr index } {
 # Tag state, bank = tag bit 0
 for { set bank 0 } { $bank < 2 } { incr bank } {
   set inst [sram_instance "*u_tag_ram$bank*"]
-  set y [expr {$base_y + $bank * $macro_height}]
+  set y [expr {$base_y + $bank * $stack_pitch}]
   place_macro -macro_name [$inst getName] -location [microns $tag_x $y] \
     -orientation [facing $master west] -exact
   $inst setPlacementStatus FIRM

@@ -1,0 +1,69 @@
+# After the clock tree
+#
+# 1. Each memory's clock pin joins the leaf net of the nearest register that
+#    the tree's own buffers clock (not a clock gate's), so the memory is
+#    clocked with its registers.
+# 2. The SDC is read again with ::clock_tree_built set, so that the port
+#    budgets count from the mean clock arrival at the registers.
+# 3. Setup and hold repair, then legal placement.
+#
+# FRG_SDC names the SDC: the flow's own variable is unset by now.
+
+set block [ord::get_db_block]
+
+# Register leaf nets that a tree buffer drives, with their sinks' positions
+set leaves {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^SDF[HL]x} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend leaves [list [$box xCenter] [$box yCenter] $net]
+}
+if { [llength $::frg_detached_clock_pins] > 0 && [llength $leaves] == 0 } {
+  utl::error FLW 972 "No register leaf net for the macro clock pins."
+}
+
+foreach entry $::frg_detached_clock_pins {
+  lassign $entry inst old_net_name
+  set pin [$inst findITerm clk]
+  set xy [$pin getAvgXY]
+  if { [lindex $xy 0] } {
+    set px [lindex $xy 1]
+    set py [lindex $xy 2]
+  } else {
+    set box [$inst getBBox]
+    set px [$box xCenter]
+    set py [$box yCenter]
+  }
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf x y net
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  utl::info FLW 973 "[$inst getName]/clk on [$best getName], [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um from its sink."
+}
+
+set ::clock_tree_built 1
+source $::env(FRG_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,318 @@
+# Scan chains, stitched by location after global placement
+#
+# SCAN_DOMAINS lists, for each clock port, the first chain and the number
+# of chains: "clk 0 8 pclk 8 1". Chain k runs from the port scan_in[k]
+# through its flops to scan_out[k]. A scan flop's clock is traced back
+# through buffers, inverters and clock gates to its clock port.
+#
+# Each domain's flops are cut into as many bands as it has chains, across
+# the longer side of their spread, and each band is walked in strips of
+# SCAN_STRIP um, back and forth, so that a chain's wires stay short.
+#
+# Where scan_in[k] already has loads (at the top: the first slice's chain
+# input), the top's segment goes between the port and those loads, ended by
+# a lockup latch. Where a hardened block's scan output drives another
+# block's scan input, a lockup latch goes between them too. The latch
+# (SCAN_LOCKUP_CELL, open while the clock is low) holds the launched bit for
+# half a cycle, so skew between the two sides can't make a bit skip a stage.
+#
+# Flops without a scan twin (the synchronizers and the reset synchronizers'
+# asynchronous flops) were never swapped and stay off the chains, so no
+# chain ends on a synchronizer's first stage.
+#
+# SCAN_REPORT names a file that gets one line a chain element, for the
+# shift simulation and the checks.
+
+set ::scan_block [ord::get_db_block]
+set ::scan_db [ord::get_db]
+set ::scan_dbu [$::scan_block getDbUnitsPerMicron]
+
+foreach var {SCAN_DOMAINS SCAN_LOCKUP_CELL} {
+  if { ![info exists ::env($var)] } {
+    utl::error FLW 960 "scan_stitch.tcl needs $var."
+  }
+}
+set ::scan_strip 3.0
+if { [info exists ::env(SCAN_STRIP)] } {
+  set ::scan_strip $::env(SCAN_STRIP)
+}
+set ::scan_latch_master [$::scan_db findMaster $::env(SCAN_LOCKUP_CELL)]
+if { $::scan_latch_master eq "NULL" } {
+  utl::error FLW 961 "No lockup latch $::env(SCAN_LOCKUP_CELL)."
+}
+
+# The port that a clock net comes from, or "" where it comes from logic
+proc scan_clock_root { net } {
+  for { set hop 0 } { $hop < 64 } { incr hop } {
+    if { [llength [$net getBTerms]] > 0 } {
+      foreach bterm [$net getBTerms] {
+        if { [$bterm getIoType] eq "INPUT" } {
+          return [$bterm getName]
+        }
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+        break
+      }
+    }
+    if { $driver eq "" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^ICG} $master] } {
+      set next [[$inst findITerm CLK] getNet]
+    } elseif { [regexp {^(BUF|INV|CKINV|HB)} $master] } {
+      set next [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+    if { $next eq "NULL" } {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc scan_bterm_net { name } {
+  set bterm [$::scan_block findBTerm $name]
+  if { $bterm eq "NULL" } {
+    utl::error FLW 962 "No port $name."
+  }
+  return $bterm
+}
+
+proc scan_new_net { name } {
+  set net [odb::dbNet_create $::scan_block $name]
+  if { $net eq "NULL" } {
+    utl::error FLW 963 "Can't create net $name."
+  }
+  $net setSigType SIGNAL
+  return $net
+}
+
+# A lockup latch from data_net, clocked by clock_net, near x y (um)
+proc scan_lockup { name data_net clock_net x y } {
+  set latch [odb::dbInst_create $::scan_block $::scan_latch_master $name]
+  set out [scan_new_net ${name}_q]
+  [$latch findITerm D] connect $data_net
+  [$latch findITerm CLK] connect $clock_net
+  [$latch findITerm Q] connect $out
+  $latch setLocation [expr {int($x * $::scan_dbu)}] [expr {int($y * $::scan_dbu)}]
+  $latch setPlacementStatus PLACED
+  return $out
+}
+
+proc scan_pin_xy { iterm } {
+  set xy [$iterm getAvgXY]
+  if { [lindex $xy 0] } {
+    return [list [expr {[lindex $xy 1] / double($::scan_dbu)}] [expr {[lindex $xy 2] / double($::scan_dbu)}]]
+  }
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {[$box xCenter] / double($::scan_dbu)}] [expr {[$box yCenter] / double($::scan_dbu)}]]
+}
+
+# Order: cut into bands across the longer side, walk strips back and forth
+proc scan_order { flops count } {
+  set xs {}
+  set ys {}
+  foreach entry $flops {
+    lappend xs [lindex $entry 1]
+    lappend ys [lindex $entry 2]
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  # long: the coordinate that the bands are cut along
+  if { $width >= $height } {
+    set long 1
+    set short 2
+  } else {
+    set long 2
+    set short 1
+  }
+  set sorted [lsort -real -index $long $flops]
+  set total [llength $sorted]
+  set chains {}
+  for { set c 0 } { $c < $count } { incr c } {
+    set first [expr {($c * $total) / $count}]
+    set last [expr {(($c + 1) * $total) / $count - 1}]
+    set band [lrange $sorted $first $last]
+    # Strips along the long side, SCAN_STRIP um deep in the short one
+    set strips [dict create]
+    foreach entry $band {
+      set strip [expr {int(floor([lindex $entry $short] / $::scan_strip))}]
+      dict lappend strips $strip $entry
+    }
+    set order {}
+    set forward 1
+    foreach strip [lsort -integer [dict keys $strips]] {
+      if { $forward } {
+        set part [lsort -real -increasing -index $long [dict get $strips $strip]]
+      } else {
+        set part [lsort -real -decreasing -index $long [dict get $strips $strip]]
+      }
+      foreach entry $part {
+        lappend order [lindex $entry 0]
+      }
+      set forward [expr {!$forward}]
+    }
+    lappend chains $order
+  }
+  return $chains
+}
+
+# Scan flops by clock port
+set domain_flops [dict create]
+set domain_of_net [dict create]
+foreach inst [$::scan_block getInsts] {
+  if { ![regexp {^SDF[HL]x} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if { $clock_net eq "NULL" } {
+    utl::error FLW 964 "Scan flop [$inst getName] has no clock."
+  }
+  set key [$clock_net getName]
+  if { ![dict exists $domain_of_net $key] } {
+    dict set domain_of_net $key [scan_clock_root $clock_net]
+  }
+  set domain [dict get $domain_of_net $key]
+  set box [$inst getBBox]
+  dict lappend domain_flops $domain [list $inst \
+    [expr {[$box xCenter] / double($::scan_dbu)}] [expr {[$box yCenter] / double($::scan_dbu)}]]
+}
+
+set known {}
+foreach {domain first count} $::env(SCAN_DOMAINS) {
+  lappend known $domain
+}
+foreach domain [dict keys $domain_flops] {
+  if { [lsearch -exact $known $domain] < 0 } {
+    utl::error FLW 965 "[llength [dict get $domain_flops $domain]] scan flops are clocked from '$domain', which SCAN_DOMAINS does not name."
+  }
+}
+
+set report {}
+set latches 0
+foreach {domain first count} $::env(SCAN_DOMAINS) {
+  if { ![dict exists $domain_flops $domain] } {
+    utl::error FLW 966 "No scan flops on clock $domain."
+  }
+  set clock_net [[scan_bterm_net $domain] getNet]
+  set chains [scan_order [dict get $domain_flops $domain] $count]
+  for { set c 0 } { $c < $count } { incr c } {
+    set k [expr {$first + $c}]
+    set in_bterm [scan_bterm_net "scan_in\[$k\]"]
+    set out_bterm [scan_bterm_net "scan_out\[$k\]"]
+    set in_net [$in_bterm getNet]
+    if { $in_net eq "NULL" } {
+      set in_net [scan_new_net "scan_in_$k"]
+      $in_bterm connect $in_net
+    }
+    # Loads already on the scan input: a block's chain that follows
+    set loads {}
+    foreach iterm [$in_net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    set previous $in_net
+    set position 0
+    foreach inst [lindex $chains $c] {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set qn [$inst findITerm QN]
+      set out [$qn getNet]
+      if { $out eq "NULL" } {
+        set out [scan_new_net "scan_chain_${k}_$position"]
+        $qn connect $out
+      }
+      lappend report [list $k $position flop [$inst getName] $domain]
+      set previous $out
+      incr position
+    }
+    if { [llength $loads] > 0 } {
+      set xy [scan_pin_xy [lindex $loads 0]]
+      set latch_net [scan_lockup "scan_lockup_top_$k" $previous $clock_net {*}$xy]
+      incr latches
+      lappend report [list $k $position lockup "scan_lockup_top_$k" $domain]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $latch_net
+        lappend report [list $k [incr position] block [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+    } else {
+      # The scan output's present driver is the RTL's constant
+      set old_net [$out_bterm getNet]
+      $out_bterm disconnect
+      $out_bterm connect $previous
+      if { $old_net ne "NULL" } {
+        foreach iterm [$old_net getITerms] {
+          set inst [$iterm getInst]
+          if { [$iterm isOutputSignal] && [regexp {^(BUF|TIE)} [[$inst getMaster] getName]] } {
+            odb::dbInst_destroy $inst
+          } else {
+            utl::error FLW 967 "scan_out\[$k\] also reaches [$inst getName]/[[$iterm getMTerm] getName]."
+          }
+        }
+        odb::dbNet_destroy $old_net
+      }
+    }
+    utl::info FLW 968 "Chain $k on $domain: $position elements."
+  }
+}
+
+# Lockup latches between hardened blocks: a block's scan output into the next one's scan input
+foreach net [$::scan_block getNets] {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { ![$master isBlock] } {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if { [$iterm isOutputSignal] && [regexp {^scan_out\[(\d+)\]$} $pin -> k] } {
+      set driver $iterm
+      set chain $k
+    } elseif { [$iterm isInputSignal] && [regexp {^scan_in\[\d+\]$} $pin] } {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "" || [llength $loads] == 0 } {
+    continue
+  }
+  set from [scan_pin_xy $driver]
+  set to [scan_pin_xy [lindex $loads 0]]
+  set x [expr {([lindex $from 0] + [lindex $to 0]) / 2.0}]
+  set y [expr {([lindex $from 1] + [lindex $to 1]) / 2.0}]
+  set name "scan_lockup_[[$driver getInst] getName]_$chain"
+  regsub -all {[^A-Za-z0-9_]} $name _ name
+  set clock_net [[scan_bterm_net clk] getNet]
+  set latch_net [scan_lockup $name $net $clock_net $x $y]
+  incr latches
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $latch_net
+  }
+  lappend report [list $chain - lockup $name [[$driver getInst] getName]]
+}
+
+utl::info FLW 969 "Stitched [dict size $domain_flops] clock domains, $latches lockup latches."
+
+if { [info exists ::env(SCAN_REPORT)] } {
+  file mkdir [file dirname $::env(SCAN_REPORT)]
+  set file [open $::env(SCAN_REPORT) w]
+  puts $file "# chain position kind instance detail (flow/common/scan_stitch.tcl)"
+  foreach line $report {
+    puts $file [join $line " "]
+  }
+  close $file
+}
