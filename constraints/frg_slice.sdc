@@ -53,9 +53,19 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set reference [at_mean_arrival clk]
 
+# Inputs are held 50 ps before the mean arrival. In the top the slice's
+# registers clock up to about 40 ps after the top's at the fast corner, and
+# a hold buffer there finds no row near the south pins, so the slice keeps
+# that delay itself, next to its pins.
+set ::frg_input_hold_reserve 50
+
 proc frg_port_budget {direction reference outside ports} {
     set_${direction}_delay {*}$reference -max $outside $ports
-    set_${direction}_delay {*}$reference -min 0 $ports
+    if {$direction eq "input"} {
+        set_input_delay {*}$reference -min [expr {-$::frg_input_hold_reserve}] $ports
+    } else {
+        set_output_delay {*}$reference -min 0 $ports
+    }
 }
 
 if {$mode eq "func"} {
@@ -82,3 +92,10 @@ frg_port_budget input $reference $default_outside [get_ports {tx_credit link_ena
 # Scan
 frg_port_budget input $reference $default_outside [get_ports {scan_en test_mode scan_in*}]
 frg_port_budget output $reference $default_outside [get_ports scan_out*]
+
+# Scan outputs carry the last bit of each chain, which the tester reads only
+# in shift. In func they follow functional registers that nothing outside
+# samples, so they are left untimed there.
+if {$mode eq "func"} {
+    set_false_path -to [get_ports scan_out*]
+}

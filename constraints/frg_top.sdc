@@ -120,3 +120,10 @@ set_max_delay $core_period -ignore_clock_latency -from [get_pins {*u_bridge.requ
 set_false_path -hold -from [get_pins {*u_bridge.request_address*/CLK *u_bridge.request_write*/CLK *u_bridge.request_data*/CLK}] -to [get_clocks clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_pins *u_register_file.read_data*/CLK] -to [get_clocks pclk]
 set_false_path -hold -from [get_pins *u_register_file.read_data*/CLK] -to [get_clocks pclk]
+
+# Scan outputs carry the last bit of each chain, which the tester reads only
+# in shift. In func they follow functional registers that nothing outside
+# samples, so they are left untimed there.
+if {$mode eq "func"} {
+    set_false_path -to [get_ports scan_out*]
+}

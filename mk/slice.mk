@@ -3,7 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 
 SLICE_CONFIG  = $(CURDIR)/flow/slice/config.mk
-SLICE_WORK    = $(CURDIR)/build/frg_slice
+SLICE_WORK   ?= $(CURDIR)/build/frg_slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/frg_slice/base
 SLICE_VIEWS   = $(SLICE_WORK)/views
 SLICE_NETLIST = build/frg_slice/synth/frg_slice.v

@@ -34,7 +34,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_FLOORPLAN_INPUTS = flow/top/scan_swap.tcl flow/top/slice_place.tcl flow/top/pins.tcl \
   flow/top/pdn.tcl flow/common/pin_order.tcl $(wildcard flow/top/pins/*.txt) \
   $(TOP_SLICE_VIEWS)/frg_slice.lef
-TOP_PLACE_INPUTS = flow/top/set_rc.tcl flow/top/place_guides.tcl flow/top/place_guides_release.tcl \
+TOP_PLACE_INPUTS = flow/top/post_global_place.tcl flow/top/port_nets.tcl flow/common/scan_stitch.tcl flow/top/set_rc.tcl flow/top/place_guides.tcl flow/top/place_guides_release.tcl \
   flow/top/place_channels.tcl flow/top/place_repair.tcl
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
@@ -62,6 +62,11 @@ top-inputs: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 	    rm -f $(TOP_RESULTS)/3_3_place_gp.odb; \
 	  fi; \
 	done
+	@for input in flow/common/cts_post.tcl $(TOP_SLICE_VIEWS)/frg_slice_slow.lib $(TOP_SLICE_VIEWS)/frg_slice_fast.lib; do \
+	  if [ $$input -nt $(TOP_RESULTS)/4_1_cts.odb ]; then \
+	    rm -f $(TOP_RESULTS)/4_1_cts.odb; \
+	  fi; \
+	done
 
 .PHONY: top-floorplan top-global-place top-place
 top-floorplan: top-inputs
@@ -72,6 +77,17 @@ top-global-place: top-inputs
 
 top-place: top-inputs
 	$(TOP_FLOW) place
+
+# Stages after placement: clock tree, routing, and the final layout with GDS
+.PHONY: top-cts top-route top-finish
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+top-finish: top-route
+	$(TOP_FLOW) finish
 
 # DEF and netlist of a stage, for checks and pictures
 $(TOP_RESULTS)/%.def: $(TOP_RESULTS)/%.odb

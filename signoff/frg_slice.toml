@@ -56,3 +56,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and the chains stitched after the floorplan, and the RTL ties scan_out low"
+
+# Reserved response header bits, driven low as the interface specification defines
+[[allow]]
+what = "constant_output"
+names = ["l2_rsp_header[15]", "l2_rsp_header[30]", "l2_rsp_header[31]"]
+reason = "reserved bits of the response header, which doc/interface.rst defines as always 0"

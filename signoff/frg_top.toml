@@ -1,4 +1,4 @@
-include = "signoff/frg_top.limits.toml"
+include = ["signoff/frg_top.limits.toml", "signoff/frg_top.sources.toml"]
 design = "design.json"
 
 [files]
@@ -69,3 +69,9 @@ reason = "held while the request is high, and read only behind the synchronized 
 scheme = "qualified"
 from = ["u_apb_regs.u_register_file.read_data*"]
 reason = "held while the acknowledge is high, and loaded only behind the synchronized acknowledge"
+
+# Reserved response header bits of every slice, driven low as the interface specification defines
+[[allow]]
+what = "constant_output"
+names = ["l2_rsp_header[15]", "l2_rsp_header[30]", "l2_rsp_header[31]", "l2_rsp_header[47]", "l2_rsp_header[62]", "l2_rsp_header[63]", "l2_rsp_header[79]", "l2_rsp_header[94]", "l2_rsp_header[95]", "l2_rsp_header[111]", "l2_rsp_header[126]", "l2_rsp_header[127]", "l2_rsp_header[143]", "l2_rsp_header[158]", "l2_rsp_header[159]", "l2_rsp_header[175]", "l2_rsp_header[190]", "l2_rsp_header[191]", "l2_rsp_header[207]", "l2_rsp_header[222]", "l2_rsp_header[223]", "l2_rsp_header[239]", "l2_rsp_header[254]", "l2_rsp_header[255]"]
+reason = "reserved bits of each slice's response header, which doc/interface.rst defines as always 0"

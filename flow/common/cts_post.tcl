@@ -10,9 +10,29 @@
 # FRG_SDC names the SDC: the flow's own variable is unset by now.
 
 set block [ord::get_db_block]
+if { ![info exists ::frg_detached_clock_pins] } {
+  set ::frg_detached_clock_pins {}
+}
 
-# Register leaf nets that a tree buffer drives, with their sinks' positions
+# The net at the head of a chain of tree buffers
+proc frg_tree_root { net } {
+  while { 1 } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "" || ![regexp {^(BUF|CKBUF)} [[[$driver getInst] getMaster] getName]] } {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Register leaf nets that a tree buffer drives, by the net at their root
 set leaves {}
+set roots [dict create]
 foreach inst [$block getInsts] {
   if { ![regexp {^SDF[HL]x} [[$inst getMaster] getName]] } {
     continue
@@ -27,13 +47,14 @@ foreach inst [$block getInsts] {
   if { $driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
     continue
   }
+  if { ![dict exists $roots [$net getName]] } {
+    dict set roots [$net getName] [frg_tree_root $net]
+  }
   set box [$inst getBBox]
-  lappend leaves [list [$box xCenter] [$box yCenter] $net]
-}
-if { [llength $::frg_detached_clock_pins] > 0 && [llength $leaves] == 0 } {
-  utl::error FLW 972 "No register leaf net for the macro clock pins."
+  lappend leaves [list [$box xCenter] [$box yCenter] $net [dict get $roots [$net getName]]]
 }
 
+# Each memory joins a leaf of the tree that its own clock net heads
 foreach entry $::frg_detached_clock_pins {
   lassign $entry inst old_net_name
   set pin [$inst findITerm clk]
@@ -49,15 +70,21 @@ foreach entry $::frg_detached_clock_pins {
   set best ""
   set best_distance 0
   foreach leaf $leaves {
-    lassign $leaf x y net
+    lassign $leaf x y net root
+    if { $root ne $old_net_name } {
+      continue
+    }
     set distance [expr {abs($x - $px) + abs($y - $py)}]
     if { $best eq "" || $distance < $best_distance } {
       set best $net
       set best_distance $distance
     }
   }
+  if { $best eq "" } {
+    utl::error FLW 972 "No register leaf under $old_net_name for [$inst getName]/clk."
+  }
   $pin connect $best
-  utl::info FLW 973 "[$inst getName]/clk on [$best getName], [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um from its sink."
+  utl::info FLW 973 "[$inst getName]/clk on [$best getName] under $old_net_name, [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um from its sink."
 }
 
 set ::clock_tree_built 1

@@ -41,6 +41,11 @@ if { $::scan_latch_master eq "NULL" } {
   utl::error FLW 961 "No lockup latch $::env(SCAN_LOCKUP_CELL)."
 }
 
+set ::scan_port_buffer_master [$::scan_db findMaster BUFx2_ASAP7_75t_L]
+if { $::scan_port_buffer_master eq "NULL" } {
+  utl::error FLW 974 "No buffer BUFx2_ASAP7_75t_L for the scan outputs."
+}
+
 # The port that a clock net comes from, or "" where it comes from logic
 proc scan_clock_root { net } {
   for { set hop 0 } { $hop < 64 } { incr hop } {
@@ -249,10 +254,18 @@ foreach {domain first count} $::env(SCAN_DOMAINS) {
         lappend report [list $k [incr position] block [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
       }
     } else {
-      # The scan output's present driver is the RTL's constant
+      # The scan output's present driver is the RTL's constant. The chain's
+      # last net also feeds logic, so the port gets a buffer of its own.
       set old_net [$out_bterm getNet]
       $out_bterm disconnect
-      $out_bterm connect $previous
+      set port_net [scan_new_net "scan_out_$k"]
+      $out_bterm connect $port_net
+      set buffer [odb::dbInst_create $::scan_block $::scan_port_buffer_master "scan_out_buffer_$k"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $port_net
+      set box [$out_bterm getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
       if { $old_net ne "NULL" } {
         foreach iterm [$old_net getITerms] {
           set inst [$iterm getInst]

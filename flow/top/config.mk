@@ -44,10 +44,33 @@ export MAX_ROUTING_LAYER     = M7
 # buffer there would have to sit in the band, 260 um away.
 export DONT_BUFFER_PORTS      = 1
 export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW)/place_guides.tcl
-export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/place_guides_release.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/post_global_place.tcl
+export TOP_FLOW_DIR           = $(TOP_FLOW)
+export FRG_ROOT_DIR           = $(FRG_ROOT)
 export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW)/place_channels.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/place_repair.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
+
+# Scan: chains 0 to 7 through the band and then the slices, chain 8 on pclk
+export SCAN_DOMAINS          = clk 0 8 pclk 8 1
+export SCAN_LOCKUP_CELL      = DLLx1_ASAP7_75t_L
+export SCAN_REPORT           = $(REPORTS_DIR)/scan_chains.txt
+export FRG_FREE_TEST_PINS    = 1
+
+# Wire values: M8 and M9 for the mesh, clock nets as M5
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/set_rc.tcl
+
+# Clock tree: the slices' pins are balanced by the insertion delay in their
+# timing views; repair runs after the SDC is read again against the tree
+export FRG_SDC                = $(FRG_ROOT)/constraints/frg_top.sdc
+export POST_CTS_TCL           = $(FRG_ROOT)/flow/common/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 5
+
+# The slices' layout joins the top's GDS
+export ADDITIONAL_GDS = $(FRG_ROOT)/build/frg_slice/results/asap7/frg_slice/base/6_final.gds

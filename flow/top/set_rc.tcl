@@ -8,3 +8,6 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.0E-03 -capacitance 1.47030E-01
 set_layer_rc -layer M9 -resistance 8.0E-03 -capacitance 1.47030E-01
+
+# Clock nets as M5, where the tree's trunks run
+set_wire_rc -clock -layer M5

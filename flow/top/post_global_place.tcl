@@ -1,0 +1,5 @@
+# After global placement: guides off, scan chains, port wires kept
+
+source $::env(TOP_FLOW_DIR)/place_guides_release.tcl
+source $::env(FRG_ROOT_DIR)/flow/common/scan_stitch.tcl
+source $::env(TOP_FLOW_DIR)/port_nets.tcl
