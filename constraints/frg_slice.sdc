@@ -53,11 +53,11 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set reference [at_mean_arrival clk]
 
-# Inputs are held 50 ps before the mean arrival. In the top the slice's
-# registers clock up to about 40 ps after the top's at the fast corner, and
+# Inputs are held 30 ps before the mean arrival. In the top the slice's
+# registers clock up to about 30 ps after the top's at the fast corner, and
 # a hold buffer there finds no row near the south pins, so the slice keeps
 # that delay itself, next to its pins.
-set ::frg_input_hold_reserve 50
+set ::frg_input_hold_reserve 30
 
 proc frg_port_budget {direction reference outside ports} {
     set_${direction}_delay {*}$reference -max $outside $ports

@@ -27,17 +27,25 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test pins
-# FRG_FREE_TEST_PINS=1 leaves them free in func, so that layout also repairs the shift paths.
+# FRG_FREE_TEST_PINS=1 leaves scan_en free in func, so that layout also
+# repairs the shift paths. test_mode stays tied there: free, it joins clk
+# to the APB outputs through the reset bypass, which no mode has.
 if {$mode eq "shift"} {
     # Shift loads every chain through its scan muxes and opens the clock gates.
     set_case_analysis 1 [get_ports scan_en]
     # Test mode bypasses the reset synchronizers and holds the memory enables off.
     set_case_analysis 1 [get_ports test_mode]
-} elseif {![info exists ::env(FRG_FREE_TEST_PINS)] || !$::env(FRG_FREE_TEST_PINS)} {
-    # Functional use ties scan off.
-    set_case_analysis 0 [get_ports scan_en]
+} else {
     # Functional use ties test mode off.
     set_case_analysis 0 [get_ports test_mode]
+    if {![info exists ::env(FRG_FREE_TEST_PINS)] || !$::env(FRG_FREE_TEST_PINS)} {
+        # Functional use ties scan off.
+        set_case_analysis 0 [get_ports scan_en]
+    } else {
+        # Layout only: scan_en is static in every mode, set long before any
+        # shift clock runs, so its timing into the pclk registers is none.
+        set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+    }
 }
 
 # Port environment

@@ -82,7 +82,22 @@ slice-cts: slice-place
 	$(SLICE_FLOW) cts
 
 slice-route: slice-cts
+	$(SLICE_FLOW) $(SLICE_RESULTS)/5_2_route.odb
+	$(MAKE) --no-print-directory $(SLICE_RESULTS)/5_2_route_eco.log
 	$(SLICE_FLOW) route
+
+# Timing ECO on the routed layout (flow/common/eco_hold.tcl)
+SLICE_ECO_RUN = ECO_DB=$(SLICE_RESULTS)/5_2_route.odb ECO_SDC=$(SLICE_SDC) ECO_RC=$(SLICE_RC) \
+  ECO_SLOW_LIBS="$(call slice_libs,SS)" ECO_FAST_LIBS="$(call slice_libs,FF)" \
+  ECO_RCX=$(SLICE_PLATFORM)/rcx_patterns.rules ECO_SPEF=$(SLICE_RESULTS)/5_2_route_eco.spef \
+  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_DRC_REPORT=$(SLICE_RESULTS)/5_2_route_eco_drc.rpt \
+  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4 \
+  FRG_FREE_TEST_PINS=1 DONT_USE_CELLS='$(SLICE_DONT_USE)' PLATFORM_DIR=$(SLICE_PLATFORM) $(PNR_RUN) flow/common/eco_hold.tcl
+
+$(SLICE_RESULTS)/5_2_route_eco.log: $(SLICE_RESULTS)/5_1_grt.odb flow/common/eco_hold.tcl
+	$(SLICE_ECO_RUN) > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	grep -E '^(before|after) ' $@.tmp
+	mv $@.tmp $@
 
 slice-finish: slice-route
 	$(SLICE_FLOW) finish

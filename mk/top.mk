@@ -21,11 +21,11 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # Liberty of one corner, the slices by the view of the same corner
 top_libs = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT, \
   $(wildcard $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*))) \
-  $(TOP_SLICE_VIEWS)/frg_slice_$(if $(filter SS,$(1)),slow,fast).lib
+  $(TOP_SLICE_VIEWS)/frg_slice_$(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast)).lib
 TOP_RC = $(CURDIR)/flow/top/set_rc.tcl
 
 # Synthesis is not rerun: the netlist and SDC are copied in and marked old
-TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_FLOW = $(PNR_TOP_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FRG_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
   $(PNR_FLOW_ARGS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
@@ -84,7 +84,22 @@ top-cts: top-place
 	$(TOP_FLOW) cts
 
 top-route: top-cts
+	$(TOP_FLOW) $(TOP_RESULTS)/5_2_route.odb
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_2_route_eco.log
 	$(TOP_FLOW) route
+
+# Timing ECO on the routed layout (flow/common/eco_hold.tcl)
+TOP_ECO_RUN = ECO_DB=$(TOP_RESULTS)/5_2_route.odb ECO_SDC=$(TOP_SDC) ECO_RC=$(TOP_RC) \
+  ECO_SLOW_LIBS="$(call top_libs,SS)" ECO_FAST_LIBS="$(call top_libs,FF)" \
+  ECO_RCX=$(TOP_PLATFORM)/rcx_patterns.rules ECO_SPEF=$(TOP_RESULTS)/5_2_route_eco.spef \
+  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_DRC_REPORT=$(TOP_RESULTS)/5_2_route_eco_drc.rpt \
+  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+  FRG_FREE_TEST_PINS=1 DONT_USE_CELLS='$(TOP_DONT_USE)' PLATFORM_DIR=$(TOP_PLATFORM) $(PNR_RUN) flow/common/eco_hold.tcl
+
+$(TOP_RESULTS)/5_2_route_eco.log: $(TOP_RESULTS)/5_1_grt.odb flow/common/eco_hold.tcl
+	$(TOP_ECO_RUN) > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	grep -E '^(before|after) ' $@.tmp
+	mv $@.tmp $@
 
 top-finish: top-route
 	$(TOP_FLOW) finish

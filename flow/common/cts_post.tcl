@@ -83,10 +83,31 @@ foreach entry $::frg_detached_clock_pins {
   if { $best eq "" } {
     utl::error FLW 972 "No register leaf under $old_net_name for [$inst getName]/clk."
   }
-  $pin connect $best
-  utl::info FLW 973 "[$inst getName]/clk on [$best getName] under $old_net_name, [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um from its sink."
+  # A leaf buffer of its own, beside the memory and driven as the leaf's is,
+  # so that the leaf's registers keep their slew
+  set leaf_driver ""
+  foreach iterm [$best getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+  set index [llength [info vars ::frg_macro_leaf_*]]
+  set ::frg_macro_leaf_$index 1
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_macro_$index"]
+  set leaf_net [odb::dbNet_create $block "clknet_macro_$index"]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf_net
+  $pin connect $leaf_net
+  $buffer setLocation [expr {int($px)}] [expr {int($py)}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 973 "[$inst getName]/clk on a copy of the leaf buffer of [$best getName] under $old_net_name."
 }
 
+# The SDC picks the register nearest the mean clock arrival as the port
+# reference, so the wires are estimated before it is read
+estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(FRG_SDC)
 set_propagated_clock [all_clocks]

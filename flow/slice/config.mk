@@ -63,3 +63,4 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 # Hold inside the slice reads a few ps worse in flat timing of the top
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 5
+
