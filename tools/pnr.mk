@@ -7,3 +7,7 @@ PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
 
 # One session on a script
 PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS)
+
+# The top's repairs may spend more area on period than the default price:
+# its band has several times its cells' area free
+PNR_TOP_ENV = PNR_AREA_PER_PERIOD=20
