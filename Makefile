@@ -9,6 +9,7 @@ include mk/synth.mk
 include mk/slice.mk
 include mk/top.mk
 include mk/sim.mk
+include mk/reports.mk
 -include mk/model.mk
 
 SIGNOFF ?= signoff
@@ -21,9 +22,13 @@ help:
 	@echo "make synth           synthesis of the slice and the top"
 	@echo "make slice-place     slice floorplan and placement"
 	@echo "make top-place       top floorplan and placement"
+	@echo "make slice-finish    slice clock tree, routing, timing ECO and GDS; slice-views its LEF and Liberty"
+	@echo "make top-finish      top clock tree, routing, timing ECO and GDS"
 	@echo "make sim             every bench run on the RTL"
 	@echo "make sim-4state      the bench in four states"
 	@echo "make model           the ordering models (outside CI)"
+	@echo "make reports         flat timing, utilization, SLVT, port clocks, GDS memories, IR split"
+	@echo "make reports-test    each report on its bad inputs"
 	@echo "make test            the landing checks that CI runs"
 	@echo "make signoff         every level, then the sign-off command"
 

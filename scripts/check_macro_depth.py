@@ -8,8 +8,12 @@ import os
 import re
 import sys
 
-# Memory names carry their shape as DEPTHxWIDTH (fakeram7_256x32, fakeram_256x64).
-DEPTH_256 = re.compile(r"(?:^|_)256x\d+(?:_|$)")
+# Memory names carry their shape as DEPTHxWIDTH (fakeram7_256x32, fakeram_256x64,
+# RAM256X64), or name the depth alone (sram_d256_w64, words256).
+DEPTH_256 = re.compile(r"(?<![0-9])256x\d+|(?<![0-9a-z])(?:d|depth|words?)_?256(?![0-9])", re.I)
+
+# Sizes match within this many um
+SIZE_TOLERANCE = 0.005
 
 VERILOG_KEYWORDS = {
     "module", "endmodule", "input", "output", "inout", "wire", "reg", "logic",
@@ -72,14 +76,52 @@ def liberty_cells(path):
     return cells
 
 
-def gds_cells(path):
+def gds_layout(path):
     try:
         import klayout.db as kdb
     except ImportError:
         raise RuntimeError("the klayout Python module is needed to read GDS (run under $PYTHON_EXE)")
     layout = kdb.Layout()
     layout.read(path)
-    return set(cell.name for cell in layout.each_cell())
+    return layout
+
+
+def gds_cells(path):
+    return set(cell.name for cell in gds_layout(path).each_cell())
+
+
+def lef_sizes(pattern):
+    """{macro: (width, height)} of the abstracts that pattern matches."""
+    sizes = {}
+    for path in sorted(glob.glob(pattern)):
+        with open_text(path) as handle:
+            text = handle.read()
+        for name, body in re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", text, flags=re.M | re.S):
+            size = re.search(r"\bSIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", body)
+            if size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def gds_size_matches(path, sizes):
+    """Cells of a GDS with the outline of a withdrawn memory, whatever their name, and the count of empty cells."""
+    layout = gds_layout(path)
+    found = []
+    empty = 0
+    for cell in layout.each_cell():
+        if cell.is_empty() or cell.is_ghost_cell():
+            empty += 1
+            continue
+        box = cell.dbbox()
+        for name, (width, height) in sizes.items():
+            for across, up in ((width, height), (height, width)):
+                if abs(box.width() - across) <= SIZE_TOLERANCE and abs(box.height() - up) <= SIZE_TOLERANCE:
+                    found.append(f"{cell.name} (the outline of {name}, {width:g} x {height:g} um)")
+                    break
+            else:
+                continue
+            break
+    return found, empty
 
 
 READERS = (
@@ -101,7 +143,17 @@ def reader_for(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("inputs", nargs="+", help="files or glob patterns")
+    parser.add_argument("--withdrawn-lef", metavar="PATTERN",
+                        help="abstracts of the withdrawn memories; a GDS cell of one of their outlines fails too")
     arguments = parser.parse_args()
+
+    sizes = {}
+    if arguments.withdrawn_lef:
+        sizes = lef_sizes(arguments.withdrawn_lef)
+        if not sizes:
+            print(f"check_macro_depth: FAIL {arguments.withdrawn_lef}: no abstract with a SIZE")
+            sys.exit(1)
+        print(f"check_macro_depth: outlines of {', '.join(sorted(sizes))}")
 
     failures = 0
     checked = 0
@@ -128,12 +180,22 @@ def main():
                 failures += 1
                 continue
             found = sorted(cell for cell in cells if DEPTH_256.search(cell))
+            detail = ""
+            if kind == "GDS" and sizes:
+                try:
+                    outlines, empty = gds_size_matches(path, sizes)
+                except Exception as error:
+                    print(f"check_macro_depth: FAIL {path}: cannot measure the GDS cells: {error}")
+                    failures += 1
+                    continue
+                found += outlines
+                detail = f", {empty} of them empty, the others measured"
             checked += 1
             if found:
                 print(f"check_macro_depth: FAIL {path}: {kind} holds {', '.join(found)}")
                 failures += 1
             else:
-                print(f"check_macro_depth: ok   {path}: {kind}, {len(cells)} cell names")
+                print(f"check_macro_depth: ok   {path}: {kind}, {len(cells)} cell names{detail}")
 
     if failures:
         print(f"check_macro_depth: FAIL ({failures} of the inputs)")
