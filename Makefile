@@ -44,10 +44,9 @@ early: slice-place synth-top
 	$(SIGNOFF) run signoff/frg_slice.toml -j $(SIGNOFF_JOBS) --early $(SLICE_RESULTS)/3_place.def
 	$(SIGNOFF) run signoff/frg_top.toml -j $(SIGNOFF_JOBS) --early build/frg_top/synth/frg_top.v
 
-# Every level from the sources, then the whole sign-off run of each.
-# The layout reaches placement only so far, so the run reports the
-# missing routed views as failures.
-signoff: synth slice-place slice-views top-place
+# Every level from the sources to GDS, then the whole sign-off run of each,
+# the slice first, since the top's run reads the slice's verdict
+signoff: synth slice-finish slice-views top-finish
 	$(SIGNOFF) run signoff/frg_slice.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/frg_top.toml -j $(SIGNOFF_JOBS)
 

@@ -70,8 +70,15 @@ scheme = "qualified"
 from = ["u_apb_regs.u_register_file.read_data*"]
 reason = "held while the acknowledge is high, and loaded only behind the synchronized acknowledge"
 
-# Reserved response header bits of every slice, driven low as the interface specification defines
+
+# Scan lockup latches, added by the layout at each chain boundary
 [[allow]]
-what = "constant_output"
-names = ["l2_rsp_header[15]", "l2_rsp_header[30]", "l2_rsp_header[31]", "l2_rsp_header[47]", "l2_rsp_header[62]", "l2_rsp_header[63]", "l2_rsp_header[79]", "l2_rsp_header[94]", "l2_rsp_header[95]", "l2_rsp_header[111]", "l2_rsp_header[126]", "l2_rsp_header[127]", "l2_rsp_header[143]", "l2_rsp_header[158]", "l2_rsp_header[159]", "l2_rsp_header[175]", "l2_rsp_header[190]", "l2_rsp_header[191]", "l2_rsp_header[207]", "l2_rsp_header[222]", "l2_rsp_header[223]", "l2_rsp_header[239]", "l2_rsp_header[254]", "l2_rsp_header[255]"]
-reason = "reserved bits of each slice's response header, which doc/interface.rst defines as always 0"
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the band's chain segments and the slices, and between slices, open while clk is low so that a shifted bit cannot skip a stage across the clock skew between levels"
+
+# APB write data above the one writable field
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the only writable register field is the 4-bit link enable (doc/interface.rst, register map); the other write data bits are ignored"

@@ -7,6 +7,7 @@ package frg_ref_pkg;
   localparam int LINKS = 4;
   localparam int TAGS = 256;
   localparam int ACCEPT_LIMIT = TAGS + 2;
+  localparam int QUEUE_ENTRIES = 4;
   localparam int DOMAINS = 48;
   localparam int RX_BUFFER = 8;
   localparam int TX_CREDIT_LIMIT = 32;
@@ -262,6 +263,7 @@ package frg_ref_pkg;
     frg_request by_tag[TAGS];
     frg_domain domains[int];
     int open_count = 0;
+    int arrived_open = 0;
     int active_domains = 0;
     int drop_count = 0;
     longint last_ready_low = -1;
@@ -408,7 +410,9 @@ package frg_ref_pkg;
       frg_slice_model slice = slices[s];
       frg_request request;
       frg_domain domain;
-      if (slice.open_count >= ACCEPT_LIMIT)
+      // A tag is freed once its completion enters the response queue, so up to four completions that
+      // arrived may have given their tags back before their responses leave
+      if (slice.open_count >= ACCEPT_LIMIT + (slice.arrived_open < QUEUE_ENTRIES ? slice.arrived_open : QUEUE_ENTRIES))
         fail($sformatf("slice %0d accepted a request while all %0d of its tags and both buffer entries are taken",
                        s, TAGS));
       request = new(serial_next++, s, header, data, mask, now);
@@ -510,6 +514,7 @@ package frg_ref_pkg;
         return 0;
       end
       request.completed = 1;
+      slice.arrived_open++;
       request.arrival_cycle = now;
       request.arrival_link = link;
       begin
@@ -670,6 +675,7 @@ package frg_ref_pkg;
       if (!request.direct)
         slice.reordered_open--;
       slice.open_count--;
+      slice.arrived_open--;
       responded_total++;
       if (s == trace_slice)
         note($sformatf("response of %s, %0d cycles after its completion", request.describe(),

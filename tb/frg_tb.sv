@@ -17,6 +17,7 @@ module frg_tb;
   logic pclk = 1'b0;
   logic rst_n = 1'b1;
   logic presetn = 1'b1;
+  logic test_mode = 1'b0;
   longint cycle = 0;
   int rise_count = 0;
   int fall_count = 0;
@@ -61,7 +62,7 @@ module frg_tb;
     .rst_n(rst_n),
     .pclk(pclk),
     .presetn(presetn),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(9'h0),
     .scan_out(scan_out),
@@ -189,6 +190,11 @@ module frg_tb;
       fail($sformatf("l2_up still low %0d cycles after rst_n rose", rise_count));
     if (l2_up === 1'b1 && !core_up && rst_n && (rise_count < 8 || rise_count > 16))
       fail($sformatf("l2_up rose %0d cycles after rst_n, outside 8 to 16", rise_count));
+    // The synchronizer, the release delay and the reset tree give exactly 11, or 12 when the
+    // synchronizer misses the first edge. The count reads one low when rst_n rises together with
+    // a clock edge, because the edge is then counted before the rise.
+    else if (l2_up === 1'b1 && !core_up && rst_n && (rise_count < 10 || rise_count > 12))
+      fail($sformatf("l2_up rose %0d cycles after rst_n, expected 11 or 12", rise_count));
 
     down_outputs_low = l2_req_ready === 8'h0 && l2_rsp_valid === 8'h0 && link_tx_valid === 4'h0 &&
                        link_rx_credit === 4'h0;
@@ -901,6 +907,25 @@ module frg_tb;
     $display("FIGURE backpressure_rx_rate %0.4f", fabric.lowest_rate(1));
   endtask
 
+  // A duplicate on another link one cycle behind its original, or in the same cycle on a higher link,
+  // with every lane idle, for each pair of links on each slice
+  task automatic cross_link_duplicates();
+    int first[18] = '{0, 0, 0, 1, 1, 1, 2, 2, 2, 3, 3, 3, 0, 0, 0, 1, 1, 2};
+    int second[18] = '{1, 2, 3, 0, 2, 3, 0, 1, 3, 0, 1, 2, 1, 2, 3, 2, 3, 3};
+    fabric.hold = 1;
+    for (int s = 0; s < SLICES; s++)
+      for (int q = 0; q < 18; q++)
+        push_request(s, 900 + q, q % 2, OP_STORE, q % 5);
+    for (int s = 0; s < SLICES; s++)
+      for (int q = 0; q < 18; q++) begin
+        gather(s, 1, 900 + q);
+        fabric.schedule(gathered[0], first[q], now + 2);
+        fabric.schedule(fabric.duplicate_of(gathered[0]), second[q], q < 12 ? now + 3 : now + 2);
+        wait_responded(100);
+      end
+    fabric.hold = 0;
+  endtask
+
   // Stray and duplicate completions are dropped and counted
   task automatic test_stray();
     int waited = 0;
@@ -949,6 +974,8 @@ module frg_tb;
       fabric.add_stray(int'(random.below(SLICES)), 200 + int'(random.below(56)), -1);
     end
     drain(3000);
+    cross_link_duplicates();
+    drain(1000);
     final_registers(1);
     if (fabric.duplicates_sent < 20 || fabric.strays_sent < 40)
       fail($sformatf("only %0d duplicates and %0d strays were sent", fabric.duplicates_sent, fabric.strays_sent));
@@ -1111,7 +1138,13 @@ module frg_tb;
     reg_write(REG_LINK_ENABLE, 32'h3);
     reg_read(REG_ID, 0);
     reg_read(REG_LINK_ENABLE, 0);
-    wait_cycles(100);
+
+    // test_mode bypasses the reset synchronizers; raised while rst_n is low it must change nothing
+    wait_cycles(40);
+    test_mode = 1'b1;
+    wait_cycles(20);
+    test_mode = 1'b0;
+    wait_cycles(40);
     rst_n = 1'b1;
     wait_core_up();
     reg_read(REG_LINK_ENABLE, 0);
@@ -1138,6 +1171,211 @@ module frg_tb;
     final_registers(0);
     if (model.ended_total == 0 && outstanding_at_reset == 0)
       fail("no request was outstanding when the core reset fell");
+  endtask
+
+  // Tag sweeps: every tag of every slice in use, then completed pass by pass while the next pass's
+  // requests take the freed tags. A pass is 32 domains of 8 requests on each slice.
+  localparam int SWEEP_CHAIN = 0;
+  localparam int SWEEP_REVERSE = 1;
+  localparam int SWEEP_BURST = 2;
+  localparam int SWEEP_SINGLE = 3;
+  localparam int SWEEP_DOMAINS = 32;
+
+  frg_completion sweep_items[SLICES][$];
+
+  function automatic int sweep_domain(int pass, int index);
+    return 700 + 40 * pass + index / 8;
+  endfunction
+
+  // Chain passes complete with one flit and reverse passes with two or three
+  task automatic sweep_push(int pass, int mode);
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < TAGS; i++) begin
+        int opcode;
+        int size;
+        if (mode == SWEEP_REVERSE) begin
+          opcode = OP_LOAD;
+          size = (i % 3 == 0) ? 5 : 3;
+        end else begin
+          opcode = (i % 5 == 4) ? OP_ATOMIC_NR : OP_STORE;
+          size = i % 6;
+        end
+        push_request(s, sweep_domain(pass, i), (i / 8) % 4 == 3, opcode, size);
+      end
+  endtask
+
+  // Take a pass's held completions out of the pool, in acceptance order
+  task automatic sweep_gather(int pass);
+    int waited = 0;
+    int found;
+    int low = sweep_domain(pass, 0);
+    do begin
+      found = 0;
+      foreach (fabric.pool[i])
+        if (fabric.pool[i].kind == KIND_REAL && fabric.pool[i].request.domain >= low &&
+            fabric.pool[i].request.domain < low + SWEEP_DOMAINS)
+          found++;
+      if (found < SLICES * TAGS) begin
+        @(posedge clk);
+        waited++;
+      end
+    end while (found < SLICES * TAGS && waited < 4000);
+    if (found < SLICES * TAGS)
+      fail($sformatf("tag sweep %0d: only %0d of %0d requests reached the fabric", pass, found, SLICES * TAGS));
+    for (int s = 0; s < SLICES; s++)
+      sweep_items[s].delete();
+    for (int i = 0; i < fabric.pool.size(); i++)
+      if (fabric.pool[i].kind == KIND_REAL && fabric.pool[i].request.domain >= low &&
+          fabric.pool[i].request.domain < low + SWEEP_DOMAINS) begin
+        sweep_items[fabric.pool[i].slice].push_back(fabric.pool[i]);
+        fabric.pool.delete(i);
+        i--;
+      end
+    for (int s = 0; s < SLICES; s++)
+      sweep_items[s].sort(item) with (item.request.serial);
+  endtask
+
+  task automatic sweep_wait(int pass, int limit);
+    int waited = 0;
+    bit all;
+    do begin
+      @(posedge clk);
+      waited++;
+      all = 1;
+      for (int s = 0; s < SLICES; s++)
+        foreach (sweep_items[s][i])
+          if (!sweep_items[s][i].request.responded)
+            all = 0;
+    end while (!all && waited < limit);
+    if (!all)
+      fail($sformatf("tag sweep %0d: completions without a response after %0d cycles", pass, limit));
+  endtask
+
+  // Chain: each slice in turn gets four completions of its domains on links 3 to 0, one every spacing
+  // cycles, then none for four times that, which keeps it inside the arrival envelope. Each completion
+  // arrives one or two cycles behind its predecessor in the domain, so the bound is checked on
+  // completions that follow a committed one. The offset moves every completion to another link.
+  task automatic sweep_chain(int pass, int offset, int spacing);
+    int next[SLICES];
+    int slots[SLICES];
+    int remaining = 0;
+    longint start = now + 4;
+    for (int s = 0; s < SLICES; s++) begin
+      next[s] = 0;
+      slots[s] = 0;
+      remaining += sweep_items[s].size();
+    end
+    for (int k = 0; remaining > 0; k++)
+      for (int l = LINKS - 1; l >= 0; l--) begin
+        int s = (k + l) % SLICES;
+        slots[s]++;
+        if (slots[s] > offset && next[s] < sweep_items[s].size()) begin
+          fabric.schedule(sweep_items[s][next[s]], l, start + spacing * k);
+          next[s]++;
+          remaining--;
+        end
+      end
+    model.check_latency = 1;
+    sweep_wait(pass, 3000);
+    model.check_latency = 0;
+  endtask
+
+  // Burst: each slice in turn gets 16 completions of its domains in order, four a cycle on all links, so
+  // that the response queue fills, headers park and the lanes back up. The response ports take a
+  // response in 70% of the cycles, so parked headers also go to the reorder buffer.
+  task automatic sweep_burst(int pass, int offset);
+    int rounds = TAGS / 16;
+    longint start = now + 4;
+    for (int s = 0; s < SLICES; s++)
+      ready_percent[s] = 70;
+    for (int b = 0; b < rounds * SLICES; b++) begin
+      int s = b % SLICES;
+      for (int k = 0; k < 16; k++) begin
+        int index = 16 * (b / SLICES) + k;
+        fabric.schedule(sweep_items[s][index], (index + offset) % LINKS, start + 4 * b + k / 4);
+      end
+    end
+    sweep_wait(pass, 4000);
+    for (int s = 0; s < SLICES; s++)
+      ready_percent[s] = 100;
+  endtask
+
+  // Single: one completion of each slice every four cycles, so that every tag is freed alone while
+  // every other tag is in use and a request waits for it
+  task automatic sweep_single(int pass, int offset);
+    longint start = now + 4;
+    for (int i = 0; i < TAGS; i++)
+      for (int s = 0; s < SLICES; s++)
+        fabric.schedule(sweep_items[s][i], (s + i + offset) % LINKS, start + 4 * i + s / 2);
+    sweep_wait(pass, 3000);
+  endtask
+
+  // Reverse: the seven younger requests of every domain complete first, youngest first, on all four
+  // links at once, and every third one is repeated right behind it on its link. The slices' response
+  // ports take a response in 70% of the cycles. The oldest requests complete last, and the reorder
+  // buffer then releases the rest.
+  task automatic sweep_reverse(int pass, int offset);
+    int j;
+    for (int s = 0; s < SLICES; s++)
+      ready_percent[s] = 70;
+    for (int s = 0; s < SLICES; s++) begin
+      j = offset;
+      for (int d = 0; d < SWEEP_DOMAINS; d++)
+        for (int i = 7; i >= 1; i--) begin
+          frg_completion item = sweep_items[s][8 * d + i];
+          fabric.schedule(item, j % LINKS, now + 2);
+          if (j % 3 == 0)
+            fabric.schedule(fabric.duplicate_of(item), j % LINKS, now + 2);
+          j++;
+        end
+    end
+    while (!fabric.scripts_empty())
+      @(posedge clk);
+    wait_cycles(10);
+    for (int s = 0; s < SLICES; s++)
+      for (int d = 0; d < SWEEP_DOMAINS; d++)
+        fabric.schedule(sweep_items[s][8 * d], (d + offset) % LINKS, now + 2);
+    sweep_wait(pass, 4000);
+    for (int s = 0; s < SLICES; s++)
+      ready_percent[s] = 100;
+  endtask
+
+  task automatic tag_sweep();
+    int modes[6] = '{SWEEP_REVERSE, SWEEP_CHAIN, SWEEP_BURST, SWEEP_SINGLE, SWEEP_CHAIN, SWEEP_REVERSE};
+    int offsets[6] = '{0, 0, 1, 2, 3, 2};
+    int freed_order[SLICES][$];
+    fabric.hold = 1;
+    sweep_push(0, modes[0]);
+    for (int pass = 0; pass < 6; pass++) begin
+      if (pass + 1 < 6)
+        sweep_push(pass + 1, modes[pass + 1]);
+      sweep_gather(pass);
+
+      // After a single pass the only free tag was the one just freed, so the requests that waited
+      // took the tags in the order they were freed
+      if (pass > 0 && modes[pass - 1] == SWEEP_SINGLE)
+        for (int s = 0; s < SLICES; s++)
+          foreach (sweep_items[s][i])
+            if (sweep_items[s][i].tag != freed_order[s][i]) begin
+              fail($sformatf("tag sweep %0d: %s took tag %0d while tag %0d was the only free one", pass,
+                             sweep_items[s][i].request.describe(), sweep_items[s][i].tag, freed_order[s][i]));
+              break;
+            end
+      for (int s = 0; s < SLICES; s++) begin
+        freed_order[s].delete();
+        foreach (sweep_items[s][i])
+          freed_order[s].push_back(sweep_items[s][i].tag);
+      end
+      case (modes[pass])
+        SWEEP_CHAIN: sweep_chain(pass, offsets[pass], pass < 3 ? 1 : 2);
+        SWEEP_BURST: sweep_burst(pass, offsets[pass]);
+        SWEEP_SINGLE: sweep_single(pass, offsets[pass]);
+        default: sweep_reverse(pass, offsets[pass]);
+      endcase
+      note($sformatf("tag sweep %0d done", pass));
+    end
+    fabric.hold = 0;
+    drain(3000);
   endtask
 
   // Pairs of requests in distinct domains; the younger of each completes first, then the older ones,
@@ -1261,6 +1499,8 @@ module frg_tb;
     fabric.hold = 0;
     drain(4000);
     fabric.order = ORDER_OLDEST;
+
+    tag_sweep();
 
     // Completions behind older ones of their domain, all with tags of one parity, on every link at once.
     // The lanes and link buffers back up; order and data must hold, and the latency is reported.

@@ -118,6 +118,8 @@ package frg_tb_pkg;
     longint ready_cycle;
     bit duplicate_after = 0;
     bit taken = 0;
+    bit started = 0;
+    frg_completion original = null;
 
     function new(int slice, int tag, int kind, frg_request request);
       this.slice = slice;
@@ -266,6 +268,13 @@ package frg_tb_pkg;
       return 1;
     endfunction
 
+    function bit scripts_empty();
+      for (int l = 0; l < LINKS; l++)
+        if (script[l].items.size() > 0 || current[l] != null)
+          return 0;
+      return 1;
+    endfunction
+
     function bit credits_settled();
       for (int l = 0; l < LINKS; l++)
         if (tx_to_give[l] != 0 || tx_free_at[l].size() != 0)
@@ -363,6 +372,7 @@ package frg_tb_pkg;
       frg_completion item = new(original.slice, original.tag, KIND_DUPLICATE, original.request);
       fill(item, random.range(1, 3), 4'(random.below(16)), salt ^ 64'hD0D0_D0D0);
       item.ready_cycle = now;
+      item.original = original;
       return item;
     endfunction
 
@@ -395,8 +405,10 @@ package frg_tb_pkg;
     function frg_completion pick(int l);
       int chosen = -1;
       int ready[$];
+      // A duplicate never leaves ahead of its original
       if (script[l].items.size() > 0) begin
-        if (script[l].items[0].ready_cycle <= now)
+        if (script[l].items[0].ready_cycle <= now &&
+            (script[l].items[0].original == null || script[l].items[0].original.started))
           return script[l].items.pop_front();
         return null;
       end
@@ -447,6 +459,7 @@ package frg_tb_pkg;
           bit taken = model.completion_arrives(item.slice, item.tag, l, item.len, item.flits[1], item.flits[2],
                                                item.flits[0][23:20]);
           item.taken = taken;
+          item.started = 1;
           rx_headers[l]++;
           if (item.kind == KIND_DUPLICATE)
             duplicates_sent++;
