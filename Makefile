@@ -10,6 +10,7 @@ include mk/slice.mk
 include mk/top.mk
 include mk/sim.mk
 include mk/reports.mk
+include mk/dft.mk
 -include mk/model.mk
 
 SIGNOFF ?= signoff
@@ -27,6 +28,8 @@ help:
 	@echo "make sim             every bench run on the RTL"
 	@echo "make sim-4state      the bench in four states"
 	@echo "make model           the ordering models (outside CI)"
+	@echo "make scan-shift-slice, scan-shift-top   shift through every chain of the stitched netlist"
+	@echo "make reset-x-slice, reset-x-top         control outputs known after reset, four states"
 	@echo "make reports         flat timing, utilization, SLVT, port clocks, GDS memories, IR split"
 	@echo "make reports-test    each report on its bad inputs"
 	@echo "make test            the landing checks that CI runs"
