@@ -25,7 +25,7 @@ top_libs = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT, \
 TOP_RC = $(CURDIR)/flow/top/set_rc.tcl
 
 # Synthesis is not rerun: the netlist and SDC are copied in and marked old
-TOP_FLOW = $(PNR_TOP_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_FLOW = $(PNR_TOP_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile CTS_ARGS='$(PNR_TOP_CTS_ARGS)' \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FRG_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
   $(PNR_FLOW_ARGS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
@@ -92,7 +92,7 @@ top-route: top-cts
 TOP_ECO_RUN = ECO_DB=$(TOP_RESULTS)/5_2_route.odb ECO_SDC=$(TOP_SDC) ECO_RC=$(TOP_RC) \
   ECO_SLOW_LIBS="$(call top_libs,SS)" ECO_FAST_LIBS="$(call top_libs,FF)" \
   ECO_RCX=$(TOP_PLATFORM)/rcx_patterns.rules ECO_SPEF=$(TOP_RESULTS)/5_2_route_eco.spef \
-  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_DRC_REPORT=$(TOP_RESULTS)/5_2_route_eco_drc.rpt \
+  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_RECOVER_POWER=60 ECO_DRC_REPORT=$(TOP_RESULTS)/5_2_route_eco_drc.rpt \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
   FRG_FREE_TEST_PINS=1 DONT_USE_CELLS='$(TOP_DONT_USE)' PLATFORM_DIR=$(TOP_PLATFORM) $(PNR_RUN) flow/common/eco_hold.tcl
 

@@ -49,6 +49,12 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Cells off the critical paths back to LVT, where a level's SLVT share
+# runs near the specification's 32%
+if { $::env(ECO_RECOVER_POWER) > 0 } {
+  repair_timing -recover_power $::env(ECO_RECOVER_POWER)
+}
 detailed_placement
 
 # Nets of new or moved cells lose their wires and are routed again

@@ -74,3 +74,4 @@ export SETUP_SLACK_MARGIN     = 5
 
 # The slices' layout joins the top's GDS
 export ADDITIONAL_GDS = $(FRG_ROOT)/build/frg_slice/results/asap7/frg_slice/base/6_final.gds
+
