@@ -45,6 +45,10 @@ if {$mode eq "shift"} {
         # Layout only: scan_en is static in every mode, set long before any
         # shift clock runs, so its timing into the pclk registers is none.
         set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+        # Nor does its setup at the func period matter: it settles before
+        # the shift clock starts, and shift times it at 10 ns. Its hold
+        # stays timed, which is what the shift paths need.
+        set_false_path -setup -from [get_ports scan_en]
     }
 }
 
