@@ -40,7 +40,7 @@ Clocks, resets and modes
      - in, out
      - Scan chains. Chains 0 to 7 run through the top's ``clk`` flops and
        then slices 0 to 7. Chain 8 holds the ``pclk`` flops. ``scan_out`` is
-       0 in the RTL, where the chains are not yet stitched.
+       0 in the RTL; the layout stitches the chains.
 
 Each reset alone
 ~~~~~~~~~~~~~~~~

@@ -906,8 +906,13 @@ at 10 ns with ``scan_en`` and ``test_mode`` high. ``test_mode`` bypasses the
 reset synchronizers and holds the SRAM enables off. Clock gates are
 ``ICGx*`` cells behind ``frg_clock_gate``, with ``scan_en`` on the test
 enable, 32 in each slice and 98 in the top. The macros are not tested by
-scan. The layout swaps every flop for its scan flop, but the chains are not
-stitched yet, and ``scan_out`` is 0 in the RTL.
+scan. ``scan_out`` is 0 in the RTL. The layout swaps every flop for its scan
+flop after the floorplan and stitches the chains by location after global
+placement (``flow/common/scan_stitch.tcl``): eight chains of about 1,505
+flops in each slice, and at the top a segment of about 2,130 band flops
+ahead of each chain's eight slice segments, 64 lockup latches in all, and
+53 ``pclk`` flops on chain 8. The synchronizers' flops were never swapped,
+so no chain ends on a synchronizer's first stage.
 
 Floorplan and clocking
 ----------------------
@@ -995,7 +1000,19 @@ balances to the slice pins using each slice's insertion delay from its
 timing view. Skew at the port registers counts against the port budgets, so
 the L2 port registers in every slice and the link registers at the centre
 are balanced to the same arrival. ``pclk`` enters at the west edge and drives
-only the bridge. No clock tree has been built yet.
+only the bridge.
+
+In the slice the memories' clock pins are taken off before the tree is
+built, so that the tree builder does not give them a tree of their own, and
+each is then driven by a copy of the nearest register leaf buffer of its own
+clock (``flow/common/cts_pre.tcl``, ``cts_post.tcl``). The slice's insertion
+delay is about 315 ps at SS and 193 ps at FF. At the top, registers may be
+skewed by up to 80 ps where a path gains by it, which the receive broadcast
+to the outer slices needs. The two delays do not scale alike between
+corners: balanced at SS, the slices' registers clock up to about 40 ps after
+the band's at FF, so the slice holds its inputs 30 ps before its own mean
+arrival and the top's L2 wires, which have no row for a hold buffer, are
+left to the slice.
 
 Sizes
 -----
@@ -1300,3 +1317,13 @@ The models leave out the following:
   half.
 * Neither has resets, ``LINK_STATUS`` or timing beyond the completion
   pipeline.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``9ef9be8``, the last change under ``rtl/``. The
+first pass of layout and sign-off at both levels asked for no RTL change:
+the one tried, a register on the receive broadcast, lengthened the lane
+credit loop and broke the completion bound in the testbench, and was not
+kept. From here an RTL change needs a reason from a report, a review finding
+or a failing test, given in its commit message.
