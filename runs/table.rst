@@ -69,9 +69,42 @@ estimates. Hold at placement is with ideal clocks.
      - not run
      - die 829.2 x 354.2 um
      - `top_place_3.rst`_
+   * - slice_route_1
+     - ``frg_slice``
+     - GDS, timing ECO
+     - +3.3 (flow, both corners)
+     - 0
+     - +5.1 (flow)
+     - 0 after four rounds
+     - 0
+     - 77,367 cells placed
+     - `slice_route_1.rst`_
+   * - slice_signoff_1
+     - ``frg_slice``
+     - whole sign-off, PASS
+     - +1.8 SS
+     - 0
+     - +5.9 FF, +10.4 TT, +18.2 SS
+     - not read
+     - 0 (router), drc pass
+     - 57.7% (sign-off's count)
+     - `slice_signoff_1.rst`_
+   * - top_route_1
+     - ``frg_top``
+     - GDS, timing ECO
+     - -11.3 (own reading, 24 ends)
+     - -0.1 ns
+     - -14.4 FF (452 L2 inputs)
+     - 0 after repair
+     - 0
+     - 103,335 cells placed
+     - `top_route_1.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
 .. _slice_place_2.rst: slice_place_2.rst
 .. _top_place_2.rst: top_place_2.rst
 .. _top_place_3.rst: top_place_3.rst
+.. _slice_route_1.rst: slice_route_1.rst
+.. _slice_signoff_1.rst: slice_signoff_1.rst
+.. _top_route_1.rst: top_route_1.rst
