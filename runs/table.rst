@@ -99,6 +99,16 @@ estimates. Hold at placement is with ideal clocks.
      - 0
      - 103,335 cells placed
      - `top_route_1.rst`_
+   * - top_signoff_1
+     - ``frg_top``
+     - whole sign-off, FAIL
+     - -5.8 SS (9 ends)
+     - -0.03 ns
+     - -19.7 FF (483 ends)
+     - not read
+     - 0 (router)
+     - IR 18.6%
+     - `top_signoff_1.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
@@ -108,3 +118,4 @@ estimates. Hold at placement is with ideal clocks.
 .. _slice_route_1.rst: slice_route_1.rst
 .. _slice_signoff_1.rst: slice_signoff_1.rst
 .. _top_route_1.rst: top_route_1.rst
+.. _top_signoff_1.rst: top_signoff_1.rst
