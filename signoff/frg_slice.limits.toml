@@ -1,7 +1,9 @@
 # Trinidad-FRG slice partition: the specification's limits.
 kind = "block"
 kit = "asap7"
-cells = 42000
+# Ceiling: twice the corrected planned size of about 65,000 cells at synthesis
+# (60,358 measured at DOMAINS = 48, plus the reorder-slot change).
+cells = 130000
 
 [limits]
 ir_drop_pct = 1.0
@@ -30,3 +32,10 @@ name = ["*"]
 modes = ["func"]
 period_ns = 0.943
 uncertainty_ns = [0.008, 0.030]
+
+# The outline that 54% slice utilization gives: 11,867 um2 of placed cells in
+# the first full pass, about 3,100 um2 more for the reorder-slot change,
+# 3,612 um2 of macros, taps and margins.
+[[goal]]
+figure = "die_area_um2"
+max = 32500

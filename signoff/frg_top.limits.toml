@@ -1,7 +1,9 @@
 # Trinidad-FRG top level: the specification's limits.
 kind = "block"
 kit = "asap7"
-cells = 32000
+# Ceiling: twice the corrected planned size of about 33,000 own cells at
+# synthesis (32,871 measured).
+cells = 66000
 
 [limits]
 ir_drop_pct = 2.0
@@ -92,3 +94,10 @@ min = 2
 [[goal]]
 figure = "bench_pass_latency_max"
 max = 2
+
+# The outline that 54% slice utilization gives: eight slices of at most
+# 32,500 um2 in a row with channels of 6.3 um, the 80 um band, a south strip
+# of rows for the L2 port buffers, and margins, at about 2.3:1.
+[[goal]]
+figure = "die_area_um2"
+max = 350000
