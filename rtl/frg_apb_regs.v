@@ -28,7 +28,9 @@ module frg_apb_regs (
     wire        acknowledge;
     wire [31:0] read_data;
 
-    frg_reset_sync u_apb_reset_sync (
+    frg_reset_sync #(
+        .TEST_BYPASS (0)
+    ) u_apb_reset_sync (
         .clk         (pclk),
         .reset_in_n  (presetn),
         .test_mode   (test_mode),

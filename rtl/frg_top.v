@@ -140,6 +140,7 @@ module frg_top (
     wire [31:0]   slice_rx_credit;
     wire [7:0]    slice_stat_drop;
     wire [31:0]   slice_link_busy;
+    wire [255:0]  slice_rsp_header;
     wire [7:0]    scan_chain_1;
     wire [7:0]    scan_chain_2;
     wire [7:0]    scan_chain_3;
@@ -158,7 +159,7 @@ module frg_top (
         .l2_req_mask    (l2_req_mask[15:0]),
         .l2_rsp_valid   (l2_rsp_valid[0]),
         .l2_rsp_ready   (l2_rsp_ready[0]),
-        .l2_rsp_header  (l2_rsp_header[31:0]),
+        .l2_rsp_header  (slice_rsp_header[31:0]),
         .l2_rsp_data    (l2_rsp_data[255:0]),
         .tx_valid       (slice_tx_valid[0]),
         .tx_flit        (slice_tx_flit[127:0]),
@@ -187,7 +188,7 @@ module frg_top (
         .l2_req_mask    (l2_req_mask[31:16]),
         .l2_rsp_valid   (l2_rsp_valid[1]),
         .l2_rsp_ready   (l2_rsp_ready[1]),
-        .l2_rsp_header  (l2_rsp_header[63:32]),
+        .l2_rsp_header  (slice_rsp_header[63:32]),
         .l2_rsp_data    (l2_rsp_data[511:256]),
         .tx_valid       (slice_tx_valid[1]),
         .tx_flit        (slice_tx_flit[255:128]),
@@ -216,7 +217,7 @@ module frg_top (
         .l2_req_mask    (l2_req_mask[47:32]),
         .l2_rsp_valid   (l2_rsp_valid[2]),
         .l2_rsp_ready   (l2_rsp_ready[2]),
-        .l2_rsp_header  (l2_rsp_header[95:64]),
+        .l2_rsp_header  (slice_rsp_header[95:64]),
         .l2_rsp_data    (l2_rsp_data[767:512]),
         .tx_valid       (slice_tx_valid[2]),
         .tx_flit        (slice_tx_flit[383:256]),
@@ -245,7 +246,7 @@ module frg_top (
         .l2_req_mask    (l2_req_mask[63:48]),
         .l2_rsp_valid   (l2_rsp_valid[3]),
         .l2_rsp_ready   (l2_rsp_ready[3]),
-        .l2_rsp_header  (l2_rsp_header[127:96]),
+        .l2_rsp_header  (slice_rsp_header[127:96]),
         .l2_rsp_data    (l2_rsp_data[1023:768]),
         .tx_valid       (slice_tx_valid[3]),
         .tx_flit        (slice_tx_flit[511:384]),
@@ -274,7 +275,7 @@ module frg_top (
         .l2_req_mask    (l2_req_mask[79:64]),
         .l2_rsp_valid   (l2_rsp_valid[4]),
         .l2_rsp_ready   (l2_rsp_ready[4]),
-        .l2_rsp_header  (l2_rsp_header[159:128]),
+        .l2_rsp_header  (slice_rsp_header[159:128]),
         .l2_rsp_data    (l2_rsp_data[1279:1024]),
         .tx_valid       (slice_tx_valid[4]),
         .tx_flit        (slice_tx_flit[639:512]),
@@ -303,7 +304,7 @@ module frg_top (
         .l2_req_mask    (l2_req_mask[95:80]),
         .l2_rsp_valid   (l2_rsp_valid[5]),
         .l2_rsp_ready   (l2_rsp_ready[5]),
-        .l2_rsp_header  (l2_rsp_header[191:160]),
+        .l2_rsp_header  (slice_rsp_header[191:160]),
         .l2_rsp_data    (l2_rsp_data[1535:1280]),
         .tx_valid       (slice_tx_valid[5]),
         .tx_flit        (slice_tx_flit[767:640]),
@@ -332,7 +333,7 @@ module frg_top (
         .l2_req_mask    (l2_req_mask[111:96]),
         .l2_rsp_valid   (l2_rsp_valid[6]),
         .l2_rsp_ready   (l2_rsp_ready[6]),
-        .l2_rsp_header  (l2_rsp_header[223:192]),
+        .l2_rsp_header  (slice_rsp_header[223:192]),
         .l2_rsp_data    (l2_rsp_data[1791:1536]),
         .tx_valid       (slice_tx_valid[6]),
         .tx_flit        (slice_tx_flit[895:768]),
@@ -361,7 +362,7 @@ module frg_top (
         .l2_req_mask    (l2_req_mask[127:112]),
         .l2_rsp_valid   (l2_rsp_valid[7]),
         .l2_rsp_ready   (l2_rsp_ready[7]),
-        .l2_rsp_header  (l2_rsp_header[255:224]),
+        .l2_rsp_header  (slice_rsp_header[255:224]),
         .l2_rsp_data    (l2_rsp_data[2047:1792]),
         .tx_valid       (slice_tx_valid[7]),
         .tx_flit        (slice_tx_flit[1023:896]),
@@ -379,6 +380,21 @@ module frg_top (
         .scan_in        (scan_chain_7),
         .scan_out       (scan_out[7:0])
     );
+
+    // Reserved response header bits
+    // The slices tie bits 15, 30 and 31 low, which leaves their pins without
+    // a timing arc, so the top ties its own ports instead of taking them from
+    // the pins.
+    genvar reserved_slice;
+    generate
+        for (reserved_slice = 0; reserved_slice < 8; reserved_slice = reserved_slice + 1) begin : g_rsp_header
+            assign l2_rsp_header[32*reserved_slice +: 32] = {2'b00, slice_rsp_header[32*reserved_slice + 16 +: 14], 1'b0, slice_rsp_header[32*reserved_slice +: 15]};
+
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [2:0] unused_reserved = {slice_rsp_header[32*reserved_slice + 30 +: 2], slice_rsp_header[32*reserved_slice + 15]};
+            /* verilator lint_on UNUSEDSIGNAL */
+        end
+    endgenerate
 
     // Chain 8 and the top's own segments are stitched in the layout
     assign scan_out[8] = 1'b0;

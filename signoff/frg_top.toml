@@ -39,15 +39,21 @@ reason = "the scan flops are swapped in and the chains stitched after the floorp
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "presetn"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "outside pins; each asserts its two-flop reset synchronizer directly and is released through it"
+reason = "outside pin; it asserts its two-flop reset synchronizer directly and is released through it"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func", "shift"]
+reason = "outside pin; it asserts its two-flop reset synchronizer directly and is released through it, in test mode too, since the APB synchronizer has no bypass"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "presetn"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives both reset nets directly"
+reason = "test_mode bypasses the core reset synchronizer, so the tester drives the core reset net directly"
 
 # APB handshake
 [[crossing]]
@@ -71,11 +77,11 @@ from = ["u_apb_regs.u_register_file.read_data*"]
 reason = "held while the acknowledge is high, and loaded only behind the synchronized acknowledge"
 
 
-# Scan lockup latches, added by the layout at each chain boundary
+# Reserved response header bits, tied low in the top as doc/interface.rst defines
 [[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches between the band's chain segments and the slices, and between slices, open while clk is low so that a shifted bit cannot skip a stage across the clock skew between levels"
+what = "constant_output"
+names = ["l2_rsp_header[15]", "l2_rsp_header[30]", "l2_rsp_header[31]", "l2_rsp_header[47]", "l2_rsp_header[62]", "l2_rsp_header[63]", "l2_rsp_header[79]", "l2_rsp_header[94]", "l2_rsp_header[95]", "l2_rsp_header[111]", "l2_rsp_header[126]", "l2_rsp_header[127]", "l2_rsp_header[143]", "l2_rsp_header[158]", "l2_rsp_header[159]", "l2_rsp_header[175]", "l2_rsp_header[190]", "l2_rsp_header[191]", "l2_rsp_header[207]", "l2_rsp_header[222]", "l2_rsp_header[223]", "l2_rsp_header[239]", "l2_rsp_header[254]", "l2_rsp_header[255]"]
+reason = "reserved bits 15, 30 and 31 of each slice's response header, always 0; the top ties them itself because the slice's pins for them have no timing arc"
 
 # APB write data above the one writable field
 [[allow]]
