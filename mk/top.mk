@@ -34,7 +34,7 @@ TOP_FLOW = $(PNR_TOP_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
 TOP_FLOORPLAN_INPUTS = flow/top/scan_swap.tcl flow/top/slice_place.tcl flow/top/pins.tcl \
   flow/top/pdn.tcl flow/common/pin_order.tcl $(wildcard flow/top/pins/*.txt) \
   $(TOP_SLICE_VIEWS)/frg_slice.lef
-TOP_PLACE_INPUTS = flow/top/post_global_place.tcl flow/top/port_nets.tcl flow/common/scan_stitch.tcl flow/top/set_rc.tcl flow/top/place_guides.tcl flow/top/place_guides_release.tcl \
+TOP_PLACE_INPUTS = flow/top/post_global_place.tcl flow/top/place_port_buffers.tcl flow/common/scan_stitch.tcl flow/top/set_rc.tcl flow/top/place_guides.tcl flow/top/place_guides_release.tcl \
   flow/top/place_channels.tcl flow/top/place_repair.tcl
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
@@ -161,3 +161,9 @@ top-grid: $(TOP_RESULTS)/$(TOP_TIMING_STAGE).odb
 	  $(PNR_RUN) flow/top/report_grid.tcl > $(TOP_TIMING)/$(TOP_TIMING_STAGE)_grid.log 2>&1 \
 	  || { tail -20 $(TOP_TIMING)/$(TOP_TIMING_STAGE)_grid.log; exit 1; }
 	grep -E 'Net  |Total power|Worstcase IR|Percentage' $(TOP_TIMING)/$(TOP_TIMING_STAGE)_grid.log
+
+# Bump feed points for the sign-off drop analysis, from the routed top's M9
+# straps (a generated file that is committed with the layout it fits)
+.PHONY: top-sources
+top-sources: $(TOP_RESULTS)/6_final.def
+	python3 scripts/power_sources.py $< signoff/frg_top.sources.toml

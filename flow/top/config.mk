@@ -25,6 +25,7 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(FRG_SLICE_VIEWS)/frg_slice_fast.
 export DIE_AREA  = 0 0 829.224 354.240
 export CORE_AREA = 1.080 2.160 828.144 353.160
 export TOP_CHANNEL = 6.0
+export TOP_SOUTH_STRIP = 4.32
 export TOP_BAND    = 79.920
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/slice_place.tcl
 export MACRO_ROWS_HALO_X   = 0.540
@@ -40,8 +41,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # Placement
-# The L2 ports run straight from the south pins into the slices, so a port
-# buffer there would have to sit in the band, 260 um away.
+# The L2 ports get their buffers in the south strip from place_guides.tcl.
+# The flow's own port buffering passes over ports that meet only slice pins.
 export DONT_BUFFER_PORTS      = 1
 export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW)/place_guides.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/post_global_place.tcl
@@ -54,7 +55,7 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
 
-# Scan: chains 0 to 7 through the band and then the slices, chain 8 on pclk
+# Scan: chains 0 to 7 through the slices and then the band, chain 8 on pclk
 export SCAN_DOMAINS          = clk 0 8 pclk 8 1
 export SCAN_LOCKUP_CELL      = DLLx1_ASAP7_75t_L
 export SCAN_REPORT           = $(REPORTS_DIR)/scan_chains.txt

@@ -79,7 +79,19 @@ foreach name [dict get $order south] {
         set target $iterm
       }
     }
-    if { $target eq "" } {
+    # A port that the top ties (a reserved bit) stands below the slice pin
+    # of the same bit, which is left unconnected
+    if { $target eq "" && [regexp {^(\w+)\[(\d+)\]$} $name -> base bit] } {
+      set master [[slice 0] getMaster]
+      set width 0
+      while { [$master findMTerm "$base\[$width\]"] ne "NULL" } {
+        incr width
+      }
+      if { $width > 0 } {
+        set target [[slice [expr {$bit / $width}]] findITerm "$base\[[expr {$bit % $width}]\]"]
+      }
+    }
+    if { $target eq "" || $target eq "NULL" } {
       utl::error FLW 945 "$name reaches no slice pin."
     }
     set box [$target getBBox]

@@ -1,7 +1,8 @@
-# Channels for buffers alone, during detailed placement
+# Channels and the south strip for buffers alone, during detailed placement
 #
 # Repair puts buffers on the long wires that run down the channels, such as
-# l2_up. The channels and side margins below the band become a fence that
+# l2_up, and the L2 port buffers stand in the strip under the slices. The
+# channels, the strip and the side margins below the band become a fence that
 # holds exactly those buffers, so legalization can't spill band logic into
 # them. Any other cell below the band moves up into its first row first.
 # place_repair.tcl runs this again for the buffers of its own repair, and
@@ -10,12 +11,14 @@
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
-# Band: the rows that run over the whole row of slices
+# Band: the rows above the slices that run over the whole row of them (the
+# south strip's rows run as wide, below)
 set band_bottom [$core yMax]
 set slice_width [[[$block findInst u_slice0] getBBox] dx]
+set slice_top [[[$block findInst u_slice0] getBBox] yMax]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if { [$box dx] > $slice_width } {
+  if { [$box dx] > $slice_width && [$box yMin] >= $slice_top } {
     set band_bottom [expr {min($band_bottom, [$box yMin])}]
   }
 }
@@ -34,6 +37,7 @@ foreach inst [$block getInsts] {
   }
 }
 set slices [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $slices]
+set strip_top [[lindex $slices 0] yMin]
 set channels {}
 for { set index 1 } { $index < [llength $slices] } { incr index } {
   lappend channels [expr {([[lindex $slices [expr {$index - 1}]] xMax] + [[lindex $slices $index] xMin]) / 2}]
@@ -53,6 +57,13 @@ foreach inst [$block getInsts] {
     continue
   }
   set buffer [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  # The south strip holds the L2 port buffers, hold buffers on those wires
+  # and the ties of the reserved bits, right above their pins
+  if { $y < $strip_top && ($buffer || [regexp {^TIE} [[$inst getMaster] getName]]) } {
+    $fence addInst $inst
+    incr held
+    continue
+  }
   set over_slice ""
   foreach box $slices {
     if { $x >= [$box xMin] && $x < [$box xMax] } {

@@ -19,11 +19,75 @@ proc slice_box { index } {
   return [$inst getBBox]
 }
 
-# Band: the rows that run over the whole row of slices
-set band_bottom [$core yMax]
+# L2 port buffers
+# A top port may not meet a slice pin directly, so each L2 port gets a
+# buffer in the south strip right above its pin, in one of the strip's rows
+# by turns so that neighbours don't overlap. They stay fixed through global
+# placement, which would otherwise pull them onto the slices, and
+# place_port_buffers.tcl frees them after it.
+set die [$block getDieArea]
+set strip_top [[slice_box 0] yMin]
+set site 54
+set strip_y {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if { [$box dx] > [[slice_box 0] dx] } {
+  if { [$box yMax] <= $strip_top && [$box dx] > [[slice_box 0] dx] } {
+    lappend strip_y [$box yMin]
+  }
+}
+set strip_y [lsort -integer -unique $strip_y]
+set strip_rows [llength $strip_y]
+if { $strip_rows < 2 } {
+  utl::error FLW 966 "The south strip has $strip_rows rows."
+}
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set placed 0
+foreach bterm [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [$block getBTerms]] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$bterm getBBox] yMin] != [$die yMin] } {
+    continue
+  }
+  set slice_pins {}
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      lappend slice_pins $iterm
+    }
+  }
+  if { [llength $slice_pins] == 0 } {
+    continue
+  }
+  set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $buffer_master "l2_port_buffer_$name"]
+  set inner [odb::dbNet_create $block "l2_port_$name"]
+  $inner setSigType SIGNAL
+  foreach iterm $slice_pins {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if { [$bterm getIoType] eq "INPUT" } {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set x [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2 - [$buffer_master getWidth] / 2}]
+  set x [expr {$x / $site * $site}]
+  set y [lindex $strip_y [expr {$placed % $strip_rows}]]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus FIRM
+  $buffer setDoNotTouch 1
+  incr placed
+}
+utl::info FLW 965 "$placed L2 port buffers in $strip_rows rows of the south strip."
+
+# Band: the rows above the slices that run over the whole row of them (the
+# south strip's rows run as wide, below)
+set band_bottom [$core yMax]
+set slice_top [[slice_box 0] yMax]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box dx] > [[slice_box 0] dx] && [$box yMin] >= $slice_top } {
     set band_bottom [expr {min($band_bottom, [$box yMin])}]
   }
 }
@@ -54,10 +118,13 @@ lappend guides [list centre [expr {$middle - $half_centre}] $split [expr {$middl
   {u_link_rx.* u_link_tx.gen_queue* u_link_tx.u_allocator.* u_link_tx.received_*
    u_link_tx.link_tx_* u_link_tx.*busy* u_link_tx.gen_status* u_reset_control.* u_core_reset_sync.*}]
 
-# Pass-through stages at one and two thirds of the width, 20 um wide
+# Pass-through stages near a quarter and three quarters of the width, 20 um
+# wide. The input and output segments have the period less the 470 ps
+# outside budget and the middle one a whole period, so the middle segment
+# gets half the wire.
 set half_stage [expr {10 * $dbu}]
-foreach stage {1 2} {
-  set x [expr {[$core xMin] + $stage * $width / 3}]
+foreach stage {1 2} fraction {0.25 0.75} {
+  set x [expr {[$core xMin] + round($fraction * $width)}]
   lappend guides [list xq$stage [expr {$x - $half_stage}] $split [expr {$x + $half_stage}] $band_top \
     [list "u_xq_pipe.u_stage$stage.*"]]
 }
@@ -146,5 +213,5 @@ for { set pass 0 } { $pass < 6 } { incr pass } {
   }
 }
 
-# Channels and margins below the band
+# Strip, channels and margins below the band
 odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $band_bottom

@@ -36,12 +36,14 @@ foreach entry $slices {
 }
 puts $out "channels_um $channels"
 
-# Band: the rows that run over the whole row of slices
+# Band: the rows above the slices that run over the whole row of them (the
+# south strip's rows run as wide, below)
 set band_bottom [$core yMax]
 set slice_width [[[lindex $slices 0 1] getBBox] dx]
+set slice_top [[[lindex $slices 0 1] getBBox] yMax]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if { [$box dx] > $slice_width } {
+  if { [$box dx] > $slice_width && [$box yMin] >= $slice_top } {
     set band_bottom [expr {min($band_bottom, [$box yMin])}]
   }
 }

@@ -1,7 +1,7 @@
 # The eight slices in one row along the south edge, u_slice0 at the west end
 #
-# Every slice stands at R0, with its L2 pins on its south edge, on the
-# bottom of the core. Each slice origin lies on a 0.432 um grid from the die
+# Every slice stands at R0, with its L2 pins on its south edge, above a
+# strip of rows along the bottom of the core. Each slice origin lies on a 0.432 um grid from the die
 # origin, which both the 0.054 um site and the 0.048 um M5 pitch divide, so
 # every slice pin falls on an M5 track of the top and the L2 pins below can
 # stand at exactly its x. The channels are therefore TOP_CHANNEL or a little
@@ -39,7 +39,10 @@ if { $channel > 12 * $dbu } {
 # Row centred on the die, its west end on the grid
 set row_width [expr {8 * $slice_width + 7 * $channel}]
 set west [expr {([$die dx] - $row_width) / 2 / $grid * $grid}]
-set south [$core yMin]
+# The south strip of rows under the slices takes the L2 port buffers and
+# any hold buffers on those wires
+set strip [expr {round($::env(TOP_SOUTH_STRIP) * $dbu)}]
+set south [expr {[$core yMin] + $strip}]
 if { $west < [$core xMin] || $west + $row_width > [$core xMax] } {
   utl::error FLW 934 "The row of slices, [expr {$row_width / double($dbu)}] um, does not fit the core."
 }
