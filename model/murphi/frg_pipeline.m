@@ -4,11 +4,14 @@ const
   TAGS: 4;
   DOMAINS: 2;
   LANES: 2;
+  PAIRS: 4;
+  ROWS: (TAGS + 1) / 2;
   QUEUE_DEPTH: 2;
   AGE_LIMIT: 2;
   WAIT_BOUND: 3;
 
   STORES: 0;
+  DUPLICATES: 1;
 
   ZERO: 2 * TAGS;
   STALE: 2 * TAGS + 1;
@@ -21,12 +24,18 @@ const
 -- can fill the queue and starve a release. WAIT_BOUND is the most responses
 -- the L2 takes while a release waits for the queue; 3 is the least that holds.
 -- STORES 0 leaves out one-flit completions, which the full run cannot afford.
+-- DUPLICATES 1 lets lane 1 repeat an outstanding completion. Each pair has
+-- one slot a row and a row holds the flits of two tags, so the slots number
+-- exactly the data flits that can be parked.
 
 type
   tag_t: 0..TAGS-1;
   domain_t: scalarset(DOMAINS);
   lane_t: 0..LANES-1;
   bank_t: 0..1;
+  pair_t: 0..PAIRS-1;
+  row_t: 0..ROWS-1;
+  flit_t: 1..2;
   count_t: 0..TAGS;
   length_t: 1..3;
   data_t: 0..2 * TAGS + 1;
@@ -63,21 +72,32 @@ type
     tail: tag_t;
   end;
 
-  -- per tag: free vector, outstanding vector, done bits and data-flit count
-  -- in flip-flops, domain in the tag state, next-tag link, reorder buffer
+  -- per tag: free vector, outstanding vector, done bits, data-flit count and
+  -- the pair of each parked flit in flip-flops, domain in the tag state,
+  -- next-tag link
   tag_s: record
     used: boolean;
     outstanding: boolean;
     done: boolean;
     flits: 0..2;
+    pair: array[flit_t] of pair_t;
     domain: domain_t;
     next: tag_t;
-    low: data_t;
-    high: data_t;
+  end;
+
+  -- pair write register, loaded at the choice and written the cycle after
+  write_s: record
+    valid: boolean;
+    tag: tag_t;
+    flit: flit_t;
+    last: boolean;
   end;
 
   slice_s: record
     tag: array[tag_t] of tag_s;
+    busy: array[row_t] of array[pair_t] of boolean;
+    rob: array[row_t] of array[pair_t] of data_t;
+    write: array[pair_t] of write_s;
     entry: array[domain_t] of entry_s;
     lane: array[lane_t] of lane_s;
     queue: array[0..QUEUE_DEPTH-1] of slot_s;
@@ -98,6 +118,7 @@ var
   started: array[tag_t] of boolean;
   reply_length: array[tag_t] of length_t;
   waited: array[domain_t] of 0..WAIT_BOUND+1;
+  held: array[domain_t] of 0..2;
 
 
 function waiting_release(d: domain_t): boolean;
@@ -172,7 +193,7 @@ begin
   if s.tag[t].outstanding & !started[t] then
     return true;
   endif;
-  return l = 1 & started[t] & s.tag[t].outstanding;
+  return DUPLICATES = 1 & l = 1 & started[t] & s.tag[t].outstanding;
 end;
 
 -- L2 request input: 0 is none, then a store (one-flit completion) or a
@@ -194,16 +215,40 @@ begin
 end;
 
 
-ruleset request: 0..4; pick: boolean; ready: boolean; input0: input_t; input1: input_t do
+function parks(l: lane_t): boolean;
+begin
+  return s.lane[l].holds & s.lane[l].sent > 1 & s.lane[l].mode = TO_ROB;
+end;
+
+function row(t: tag_t): row_t;
+begin
+  return t / 2;
+end;
+
+
+ruleset request: 0..4; pick: boolean; ready: boolean; input0: input_t; input1: input_t;
+        order: lane_t do
 rule "cycle"
   (!ready | (s.queue_count > 0 & s.queue[0].missing = 0 & s.queue[0].wait = 0)) &
   input_ok(0, input0) & input_ok(1, input1) & request_ok(request) &
-  (!pick | tie())
+  (!pick | tie()) & (order = 0 | forall x: lane_t do parks(x) end)
 ==>
 var now: slice_s;
     room: 0..QUEUE_DEPTH;
     state_bank: array[bank_t] of boolean;
-    rob_bank: array[bank_t] of boolean;
+    written: array[pair_t] of boolean;
+    reserve: array[pair_t] of boolean;
+    taken: array[pair_t] of boolean;
+    blocked: boolean;
+    eligible: boolean;
+    found: boolean;
+    best: pair_t;
+    chosen: pair_t;
+    free: 0..ROWS;
+    best_free: 0..ROWS;
+    chooser: lane_t;
+    r: row_t;
+    w: write_s;
     accepted: array[tag_t] of boolean;
     header: array[lane_t] of boolean;
     consumed: array[lane_t] of boolean;
@@ -237,10 +282,14 @@ begin
   room := QUEUE_DEPTH - now.queue_count;
   for x: bank_t do
     state_bank[x] := false;
-    rob_bank[x] := false;
   end;
   for x: tag_t do
     accepted[x] := false;
+  end;
+  for p: pair_t do
+    written[p] := false;
+    reserve[p] := false;
+    taken[p] := false;
   end;
   for x: domain_t do
     commit[x] := false;
@@ -291,6 +340,36 @@ begin
   if aged & room > 0 then
     room := room - 1;
     reserved := true;
+  endif;
+
+  -- pair write registers, loaded by last cycle's choices
+  for p: pair_t do
+    w := now.write[p];
+    if w.valid then
+      written[p] := true;
+      r := row(w.tag);
+      assert now.rob[r][p] = STALE "flit written over a parked flit";
+      s.rob[r][p] := flit_data(w.tag, w.flit);
+      if w.last then
+        s.tag[w.tag].done := true;
+        s.tag[w.tag].flits := w.flit;
+      endif;
+      s.write[p].valid := false;
+      undefine s.write[p].tag;
+      undefine s.write[p].flit;
+      undefine s.write[p].last;
+    endif;
+  end;
+
+  -- The candidate keeps this cycle's choices out of its pairs, because a
+  -- write register loaded now would hold its read next cycle.
+  if has_candidate then
+    h := now.entry[candidate].head;
+    for f: flit_t do
+      if f <= now.tag[h].flits then
+        reserve[now.tag[h].pair[f]] := true;
+      endif;
+    end;
   endif;
 
   -- Headers: outstanding check, head match and queue room. Only a header
@@ -349,13 +428,24 @@ begin
     endif;
   end;
 
-  -- release: tag state after the headers, reorder buffer ahead of the lanes
+  -- release: tag state after the headers, pairs after the write registers
   if has_candidate then
     h := now.entry[candidate].head;
     b := h % 2;
-    if (reserved | room > 0) & !state_bank[b] then
+    r := row(h);
+    blocked := false;
+    for f: flit_t do
+      if f <= now.tag[h].flits then
+        if written[now.tag[h].pair[f]] then
+          blocked := true;
+        endif;
+      endif;
+    end;
+    if (reserved | room > 0) & !state_bank[b] & blocked then
+      held[candidate] := held[candidate] + 1;
+    elsif (reserved | room > 0) & !state_bank[b] then
       state_bank[b] := true;
-      rob_bank[b] := true;
+      held[candidate] := 0;
       if !reserved then
         room := room - 1;
       endif;
@@ -365,16 +455,25 @@ begin
       s.tag[h].done := false;
       first_push.tag := h;
       first_push.domain := now.tag[h].domain;
-      if now.tag[h].flits >= 1 then
-        first_push.low := now.tag[h].low;
-      else
-        first_push.low := ZERO;
-      endif;
-      if now.tag[h].flits = 2 then
-        first_push.high := now.tag[h].high;
-      else
-        first_push.high := ZERO;
-      endif;
+      first_push.low := ZERO;
+      first_push.high := ZERO;
+      for f: flit_t do
+        if f <= now.tag[h].flits then
+          chosen := now.tag[h].pair[f];
+          assert now.busy[r][chosen] "release reads a free slot";
+          assert now.rob[r][chosen] = flit_data(h, f) "release reads back other data";
+          if f = 1 then
+            first_push.low := now.rob[r][chosen];
+          else
+            first_push.high := now.rob[r][chosen];
+          endif;
+          -- a free slot's contents are of no interest, so they are cleared
+          s.busy[r][chosen] := false;
+          s.rob[r][chosen] := STALE;
+        endif;
+      end;
+      undefine s.tag[h].pair;
+      undefine s.tag[h].flits;
       first_push.missing := 0;
       first_push.wait := 1;
       first_push.lone := false;
@@ -388,48 +487,65 @@ begin
     endif;
   endif;
 
-  -- data flits
-  for l: lane_t do
-    if now.lane[l].holds & now.lane[l].sent > 1 then
-      t := now.lane[l].tag;
-      k := now.lane[l].sent - 1;
-      value := flit_data(t, k);
-      switch now.lane[l].mode
-      case DROP:
-        consumed[l] := true;
-      case TO_QUEUE:
-        consumed[l] := true;
-        for q: 0..QUEUE_DEPTH-1 do
-          if q < now.queue_count then
-            if now.queue[q].tag = t then
-              if k = 1 then
-                s.queue[q].low := value;
-              else
-                s.queue[q].high := value;
-              endif;
-              s.queue[q].missing := s.queue[q].missing - 1;
-            endif;
-          endif;
-        end;
-      case TO_ROB:
-        b := t % 2;
-        if !rob_bank[b] then
-          rob_bank[b] := true;
+  -- data flits, the lanes choosing pairs in turn from lane order
+  for j: lane_t do
+    chooser := (order + j) % LANES;
+    alias l: chooser do
+      if now.lane[l].holds & now.lane[l].sent > 1 then
+        t := now.lane[l].tag;
+        k := now.lane[l].sent - 1;
+        value := flit_data(t, k);
+        switch now.lane[l].mode
+        case DROP:
           consumed[l] := true;
-          if k = 1 then
-            s.tag[t].low := value;
-          else
-            s.tag[t].high := value;
+        case TO_QUEUE:
+          consumed[l] := true;
+          for q: 0..QUEUE_DEPTH-1 do
+            if q < now.queue_count then
+              if now.queue[q].tag = t then
+                if k = 1 then
+                  s.queue[q].low := value;
+                else
+                  s.queue[q].high := value;
+                endif;
+                s.queue[q].missing := s.queue[q].missing - 1;
+              endif;
+            endif;
+          end;
+        case TO_ROB:
+          r := row(t);
+          found := false;
+          for p: pair_t do
+            eligible := !taken[p] & !reserve[p];
+            eligible := eligible & !now.busy[r][p];
+            if k = 2 then eligible := eligible & s.tag[t].pair[1] != p; endif;
+            free := 0;
+            for x: row_t do
+              if !now.busy[x][p] then
+                free := free + 1;
+              endif;
+            end;
+            if eligible & (!found | free > best_free) then
+              found := true;
+              best := p;
+              best_free := free;
+            endif;
+          end;
+          if found then
+            taken[best] := true;
+            consumed[l] := true;
+            s.busy[r][best] := true;
+            s.tag[t].pair[k] := best;
+            s.write[best].valid := true;
+            s.write[best].tag := t;
+            s.write[best].flit := k;
+            s.write[best].last := now.lane[l].sent = now.lane[l].length;
           endif;
-          if now.lane[l].sent = now.lane[l].length then
-            s.tag[t].done := true;
-            s.tag[t].flits := k;
-          endif;
-        endif;
-      else
-        error "data flit without a mode";
-      endswitch;
-    endif;
+        else
+          error "data flit without a mode";
+        endswitch;
+      endif;
+    end;
   end;
 
   -- ingress tag-state write last, then the tracker appends
@@ -503,10 +619,9 @@ begin
     s.tag[t].outstanding := false;
     s.tag[t].done := false;
     undefine s.tag[t].flits;
+    undefine s.tag[t].pair;
     undefine s.tag[t].domain;
     undefine s.tag[t].next;
-    s.tag[t].low := STALE;
-    s.tag[t].high := STALE;
     started[t] := false;
     undefine reply_length[t];
 
@@ -649,12 +764,20 @@ begin
     s.tag[t].used := false;
     s.tag[t].outstanding := false;
     s.tag[t].done := false;
-    s.tag[t].low := STALE;
-    s.tag[t].high := STALE;
     started[t] := false;
     undefine reply_length[t];
   end;
+  for r: row_t do
+    for p: pair_t do
+      s.busy[r][p] := false;
+      s.rob[r][p] := STALE;
+    end;
+  end;
+  for p: pair_t do
+    s.write[p].valid := false;
+  end;
   for d: domain_t do
+    held[d] := 0;
     s.entry[d].count := 0;
     s.entry[d].has_head := false;
     s.age[d] := 0;
@@ -697,6 +820,30 @@ invariant "an entry has a head while a request of its domain is not yet queued"
 invariant "no release waits while the L2 takes responses"
   forall d: domain_t do
     waited[d] <= WAIT_BOUND
+  end;
+
+invariant "no release held by lane writes for more than one cycle"
+  forall d: domain_t do
+    held[d] <= 1
+  end;
+
+invariant "a tag's two flits are in two pairs"
+  forall t: tag_t do
+    (!isundefined(s.tag[t].pair[1]) & !isundefined(s.tag[t].pair[2])) ->
+      s.tag[t].pair[1] != s.tag[t].pair[2]
+  end;
+
+invariant "a slot is busy exactly while a flit of its row is parked in it"
+  forall r: row_t do
+    forall p: pair_t do
+      s.busy[r][p] =
+        exists t: tag_t do
+          row(t) = r &
+          exists k: flit_t do
+            !isundefined(s.tag[t].pair[k]) & s.tag[t].pair[k] = p
+          end
+        end
+    end
   end;
 
 ruleset t: tag_t do
