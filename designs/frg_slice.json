@@ -6,6 +6,7 @@
     "rtl/frg_find_first256.v",
     "rtl/frg_clock_gate.v",
     "rtl/frg_lane.v",
+    "rtl/frg_pair_chooser.v",
     "rtl/frg_response_queue.v",
     "rtl/frg_select256.v",
     "rtl/frg_sram_128x64.v",

@@ -2,11 +2,12 @@ Trinidad-FRG design review
 ==========================
 
 The plan was reviewed twice before design work, the second time after the
-fixes of the first. Each review worked concrete cases through the plan and
-reported only faults it could show. The first review also recomputed the
-area, the die outline, the band's track count, the pin counts per edge, the
-macro fit, the allocator's logic depth, the wire delay of the receive
-broadcast and the IR-drop split, and found them consistent.
+fixes of the first, and a third time before the reorder-slot change. Each
+review worked concrete cases through the plan and reported only faults it
+could show. The first review also recomputed the area, the die outline,
+the band's track count, the pin counts per edge, the macro fit, the
+allocator's logic depth, the wire delay of the receive broadcast and the
+IR-drop split, and found them consistent.
 
 Runs are named as in the testbench (``test=NAME``). The status says where
 the design stands on the committed RTL. A run named in the last column
@@ -152,9 +153,10 @@ Second review
        50 domains polling through it, keeps the queue from ever emptying, so
        X's response never leaves. The system hangs if the pollers wait on X.
      - high
-     - A reorder-buffer release that has waited 32 cycles goes ahead of the
-       queue, and its reads take priority. The limit is never reached inside
-       the arrival envelope.
+     - A reorder-buffer release that has waited 32 cycles takes a queue slot
+       ahead of the arriving completions. Its read waits for lane writes at
+       most one cycle (R14). The limit is never reached inside the arrival
+       envelope.
      - fixed
      - ``test=ordering``, three reorder-buffer completions behind a stream
        of next-in-domain completions
@@ -196,13 +198,14 @@ Second review
        arriving. A next-in-domain completion behind them on the same link
        leaves after 11 cycles instead of eight, inside the envelope.
      - medium
-     - None yet. No static map of flits to macro pairs avoids it, since any
-       four tags can collide. The fix is to choose each reorder slot on
-       arrival and keep a slot number per flit, about 4,600 more flops a
-       slice.
-     - open
-     - The directed case in ``test=ordering``, which reports
-       ``latency_backlog_max`` (24 cycles in the latest run)
+     - Each data flit is written to one of four macro pairs chosen on
+       arrival, the free one of its row with the most free slots, and the
+       choice is kept per flit for the release read (R11 to R15 and the
+       specification, section *Reorder-buffer pair choice*).
+     - fixed when ``test=reorder`` passes
+     - ``test=reorder`` cases ``parity`` and ``edge``, and the directed case
+       in ``test=ordering``, whose ``latency_backlog_max`` went from 17 to 5
+       cycles with the change (seed 7)
    * - S6
      - ``rst_n`` alone is pulsed with 100 loads outstanding. The block and
        the fabric forget them, but nothing tells the L2, whose ports show a
@@ -214,6 +217,83 @@ Second review
        length makes sure the L2 sees it.
      - fixed
      - ``test=resets``, ``test=random`` seed 11
+
+Review of the reorder-slot change
+---------------------------------
+
+One reviewer read the requirements, the plan's paragraph on choosing the
+reorder slot on arrival and the specification's completion and
+reorder-buffer sections, before the RTL was changed. Each finding asks for a
+bench run. The runs are cases of ``test=reorder``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 8 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Status
+     - Covered by
+   * - R11
+     - A lone out-of-order read on an idle slice writes its two data flits
+       in consecutive cycles. A fixed-priority choice puts both in pair 0,
+       and the release cannot read them in one cycle.
+     - high
+     - A flit may not use the pair that holds its tag's other flit. The
+       first flit's slot counts as busy from its write register on, so the
+       second flit always takes another pair.
+     - fixed in the RTL, run pending
+     - ``lone``: a lone read on an idle slice, released in one read cycle
+   * - R12
+     - Behind a slow head, 128 reads park one at a time in pairs 0 and 1.
+       The 129th first flit finds pair 0 idle and overwrites a done flit.
+     - high
+     - A pair is eligible only while its slot in the flit's row is free,
+       from a 512-bit slot-busy array, and among the eligible pairs the one
+       with the most free slots wins.
+     - fixed in the RTL, run pending
+     - ``full``: all 256 tags filled through a slow head, then released,
+       data checked
+   * - R13
+     - The row is fixed by the tag and shared by two tags. Siblings parked
+       first in pairs 0 and 1 leave the returning tags only pairs 2 and 3,
+       two flits a cycle, so S5 stays under a fixed-priority choice.
+     - high
+     - The balancing choice of R12. The return order that still fills two
+       pairs of many rows first is stated in the specification, and a
+       latency above eight there is a listed miss.
+     - fixed in the RTL, run pending; the stated pattern stays a miss
+     - ``parity`` (S5's burst), ``siblings`` (a row-sibling burst) and
+       ``parking`` (the stated pattern)
+   * - R14
+     - Links 1 to 3 bring a slow domain's reads at two flits a cycle into
+       pairs 0 and 1 while domain A's parked completion waits there to be
+       read. A's next one, next in its domain, leaves about 40 cycles after
+       its header.
+     - high
+     - The release that reads next has its pairs kept out of the lanes'
+       choice one cycle ahead, so lane writes hold it for at most one cycle
+       and the lanes keep the other two pairs. The 32-cycle preemption of
+       lane writes is removed.
+     - wait fixed in the RTL, run pending. A's next completion still misses
+       eight, because a completion behind a waiting release is not taken as
+       next in its domain (see the specification)
+     - ``reads``, with the latency of A's next completion measured
+   * - R15
+     - A 9-bit pointer per flit in a store with four write ports costs about
+       29,000 cells and breaks the slice's area goal. A choice that needs a
+       register stage of its own makes the lane loop five cycles on four
+       credits, 0.8 flits a cycle.
+     - medium
+     - Two bits a flit with the row fixed by the tag (1,024 flops). The
+       choice is made in the cycle the flit is at its lane head and the lane
+       pops in that cycle, so the loop stays at four cycles.
+     - fixed. Synthesis gives 72,005 cells against 60,358, about 1,920 µm²
+       more as placed against 3,100 allowed, and ``link_rx_rate`` is 1.000
+     - Slice synthesis against the area goal, and ``link_rx_rate`` from
+       ``test=workload``
 
 Found in verification
 ---------------------

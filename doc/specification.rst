@@ -79,8 +79,9 @@ Slice
        staging FIFO in the band.
    * - ``frg_completion``
      - Four inbound lanes (``frg_lane``), the outstanding and arrived check,
-       the head-of-domain match, the reorder buffer, the release of finished
-       completions and the response queue (``frg_response_queue``).
+       the head-of-domain match, the reorder buffer and its pair chooser
+       (``frg_pair_chooser``), the release of finished completions and the
+       response queue (``frg_response_queue``).
 
 ``DOMAINS`` is 48. The accepted range is 48 to 72, and the first synthesis
 measured the slice at each end and at the planned 64.
@@ -250,10 +251,10 @@ Link disabled under a pinned domain.
    ``LINK_STATUS`` reports when the link has nothing queued.
 
 Aged reorder-buffer release.
-   A reorder-buffer release that has waited 32 cycles goes ahead of the
-   completions arriving in that cycle, and its reads take priority over
-   theirs. Without the limit, a steady trickle of queued completions (for
-   example from 50 domains polling a flag through a slow L2) keeps a finished
+   A reorder-buffer release that has waited 32 cycles takes a queue slot
+   ahead of the completions arriving in that cycle. Without the limit, a
+   steady trickle of queued completions (for example from 50 domains
+   polling a flag through a slow L2) keeps a finished
    completion in the reorder buffer forever, and the system can hang if the
    pollers wait on it. Inside the arrival envelope below, no completion waits
    more than a few cycles at the port, so the limit is not reached there.
@@ -356,10 +357,10 @@ lowest tag that is done and next in its domain until it gets a slot. A new
 candidate starts at the age of the waiting release backlog, counting only
 cycles in which the port was not held, capped at 31. It reserves a slot after the lanes of the
 cycle, or ahead of them once it has waited 32 cycles. The slot then reads
-the tag state and the four words of its bank in one cycle. The read is
-registered in the macros and the bank is selected in the next cycle, off the
-path above. A release read waits while a lane writes its bank, unless it has
-waited 32 cycles in all, and then the lanes writing that bank wait a cycle.
+the tag state and the one or two macro pairs that hold its data flits in one
+cycle (see `Reorder-buffer pair choice`_). The read is registered in the
+macros, and in the next cycle each half of the slot takes its pair through a
+select that was registered at the read, off the path above.
 
 The completion bound
 ~~~~~~~~~~~~~~~~~~~~
@@ -380,8 +381,8 @@ order and data stay correct.
 
 With parked headers the edge of the envelope is met: four completions at
 once leave in cycles 5 to 8 and each later one, one a cycle, after exactly
-8 cycles (``test=latency``). One pattern inside the envelope misses the
-bound by design (see `Reorder-buffer bank conflicts`_).
+8 cycles (``test=latency``). One return pattern inside the envelope can
+still miss the bound (see `Reorder-buffer pair choice`_).
 
 Stalls and priorities
 ~~~~~~~~~~~~~~~~~~~~~
@@ -395,15 +396,18 @@ These are all the stalls and forwards in the slice's pipelines.
    * - Resource
      - Order
    * - Tag-state bank
-     - Slot reads in reservation order (an aged release reserves its slot
-       ahead of that cycle's headers), then the ingress write. An ingress
-       write that loses holds the buffer head.
-   * - Reorder-buffer bank half, writes
-     - One lane a cycle by a rotating priority that moves every cycle. A
-       losing lane waits a cycle, and order is not affected.
-   * - Reorder-buffer bank, release read
-     - Only when no lane writes the bank, or at once for a release that has
-       waited 32 cycles.
+     - Header reads of the slots in reservation order, then the release
+       read, then the ingress write. An ingress write that loses holds the
+       buffer head.
+   * - Reorder-buffer pair, writes
+     - One data flit a cycle per pair. Lanes choose in a rotating order that
+       moves every cycle, each the eligible pair with the most free slots. A
+       lane that finds no eligible pair waits a cycle, and order is not
+       affected.
+   * - Reorder-buffer pair, release read
+     - One release a cycle, in queue order. The pairs of the release that
+       reads next are kept out of the lanes' choice one cycle ahead, so lane
+       writes hold it for at most one cycle.
    * - Queue slots in one cycle
      - Aged release, lanes 0 to 3, then a release that has not aged.
    * - Response port
@@ -658,11 +662,13 @@ withdraws every 256-word single-port shape. Each slice is therefore rebanked on
    * - Reorder buffer
      - 256 × 32 bytes
      - 8
-     - Two banks of four macros (256 bits), bank on tag bit 0. Each half of
-       a bank is two macros and takes one data flit, written as it arrives.
+     - Four pairs of two macros side by side (128 × 128 bits). Row is tag
+       bits 7 to 1, and each row has one slot in every pair for the four
+       data flits of its two tags. The pair of each flit is chosen on
+       arrival.
 
 That is ten macros a slice and 80 in the block, where the old plan had 40.
-Both memories are banked on tag bit 0, because the allocator takes the
+The tag state is banked on tag bit 0, because the allocator takes the
 lowest free tag and banking on a high bit would put every live tag in one
 bank. The next-tag links stay in flops, because the macros have no bit-write
 mask and a tail update would cost a read-modify-write. The status and
@@ -676,32 +682,152 @@ nothing else differs from the installed kit, and builds only from that copy.
 The macros have typical Liberty only, so every timing and power figure that
 rests on them is an estimate. IR analysis takes 1.5 mW per macro.
 
-Reorder-buffer bank conflicts
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Reorder-buffer pair choice
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This is a known limitation of this version (review finding S5). With
-banking on tag bit 0, one bank takes at most two data flits a cycle, one in
-each half. Four links delivering 32-byte completions bring up to 2.67 data
-flits a cycle, so when all of them target one bank the lanes back up, and a
-next-in-domain completion queued behind them in a lane is late.
+The reorder buffer is four macro pairs, each two ``fakeram7_128x64`` side by
+side (128 rows of 128 bits). The row of a flit is fixed by its tag (tag bits
+7 to 1), so row r holds the data flits of tags 2r and 2r + 1, one slot in
+each pair. The pair is chosen for each data flit as it arrives and kept for
+the release read. Until this change the buffer was banked statically on tag
+bit 0, so completions whose tags shared a bank had two write ports between
+them while four links can bring 2.67 data flits a cycle, and a
+next-in-domain completion behind them on the same link left after 11 to 24
+cycles (review finding S5).
 
-The pattern needs all outstanding tags of one parity. For example, the L2
-alternates requests between domains A and B, so A gets the even tags. A's
-head is slow, and 16 later 32-byte reads of A come back first, with headers
-on all four links in cycles 0, 3, 6 and 9. Every group of four needs four
-cycles of bank 0 but arrives in three, and the last lane finishes writing in
-cycle 19. B's next completion enters one of those links in cycle 12. It
-reaches the tag check in cycle 20 instead of 14 and leaves in cycle 23,
-which is 11 cycles instead of eight. Only one completion was ready to leave,
-so the envelope holds. Each further group adds a cycle. The directed case in
-``test=ordering`` drives a heavier form of the pattern and reported
-``latency_backlog_max`` of 24 cycles in the latest run, with order and data
-correct.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
 
-We have not fixed this. No static map of flits to macro pairs avoids it,
-because the L2 and the peer together can make any four tags collide. The fix
-is to choose each reorder slot on arrival, in the less loaded bank, and keep
-its slot number per flit, which costs about 4,600 flops a slice.
+   * - State
+     - Size
+     - Use
+   * - Slot busy
+     - 512 bits
+     - One bit per row and pair. Set as the flit is written, cleared in the
+       cycle after its release read.
+   * - Free-slot counters
+     - 4 × 8 bits
+     - Free slots of each pair, and the pair ranking registered from them.
+   * - Write registers
+     - 4 × 138 bits
+     - Per pair: data flit, row, tag bit 0, flit number and valid. The
+       macros are written from them.
+   * - Flit pairs
+     - 1,024 bits
+     - Two bits per data flit (tag and flit number), beside the status and
+       length of each tag. Written with the macro.
+   * - Slot pairs
+     - 4 bits per queue slot
+     - The pairs of a release, copied from the flit pairs with its status.
+   * - Read reservation
+     - 4 bits
+     - The pairs of the release that reads next.
+
+Writes.
+   In the cycle a lane's head is a data flit of a completion bound for the
+   reorder buffer, a pair is eligible for it when its slot in the flit's
+   row is free, it is not reserved for a release read in the next cycle and
+   no lane ahead of it in the rotating order has taken it. The order starts
+   from a lane that moves every cycle. Among the eligible pairs the one with
+   the most free slots wins, ties to the lower pair. The ranking is
+   registered from the counters, so it does not yet count the choices of
+   the cycle before. A lane with an eligible pair pops in that cycle, so its
+   credit loop stays at four cycles. The flit, its row, tag bit 0 and flit
+   number go into the pair's write register, and the macros are written
+   from it in the next cycle. A lane with no eligible pair waits a cycle.
+
+Busy slots.
+   The chooser looks up the busy slots of each lane's row one cycle ahead,
+   for the row that the lane will hold, so the choice starts from flops.
+   The flits still in the write registers and the choices of that cycle are
+   added by row compares. A slot freed by a release read counts as busy for
+   one cycle more. A flit therefore never takes the pair that holds its
+   tag's other flit, because that slot is busy from the cycle after the
+   first flit's choice, and a release reads all of its flits in one cycle. A
+   row has exactly as many slots as its two tags have flits, so a flit
+   always has a free slot in its row and waits only for pairs that are taken
+   or reserved.
+
+Done bit.
+   The done bit, the arrived bit, the status and length and the drop path
+   keep their timing. The done bit of a completion is set at the same clock
+   edge that writes its last flit into the macro, so its release read comes
+   at least a cycle after the write.
+
+Release reads.
+   The candidate's two pair numbers are read from the flit pairs with its
+   status, and a slot keeps them with the release. Releases read one at a
+   time, oldest first. A release reads in a cycle in which its tag-state
+   bank has no header read and no write register writes its pairs, and it
+   takes the tag-state bank and its one or two pairs, all at the row of its
+   tag. At the end of each cycle the pairs of the oldest release still
+   waiting, or with none waiting those of the candidate while a queue slot
+   is free, are registered as the read reservation, and the lanes leave
+   them out of the next cycle's choice. A waiting release is therefore held
+   by lane writes for one cycle at most, and the lanes keep at least the
+   other two pairs. The 32-cycle preemption of lane writes has been
+   removed. The candidate's age still ranks an aged release ahead for a
+   queue slot.
+
+Read data and free slots.
+   The read data is registered in the macros. In the next cycle each half
+   of the slot takes the 128 bits of its pair through one-hot selects that
+   were registered at the read (``flight_first_pair`` and
+   ``flight_second_pair`` with ``release_flight``), so no tag is decoded
+   on this path. The read clears its slots in the next cycle, and the
+   counters take them back then.
+
+For example, a lone 32-byte read that is not next in its domain arrives on
+an idle slice. Its first data flit takes pair 0, the lowest of four equal
+pairs. Its second flit, one cycle later, finds the slot of pair 0 in its row
+taken and takes pair 1. Once the completion is done and next in its
+domain, the release reads pairs 0 and 1 at its row in one cycle.
+
+Cost.
+   Slice synthesis of the change gives 72,005 cells, 14,204 registers and
+   13,765 µm² with the macros, against 60,358 cells, 12,041 registers and
+   12,114 µm² before, so 11,647 cells, 2,163 registers and 1,651 µm² more.
+   Scan flops for the new registers (2,163 × 0.073 µm²) and repair at the
+   measured 6.5% bring that to about 1,920 µm² more as placed, inside the
+   3,100 µm² that the slice outline allows for the change. The slice has not
+   been placed with it yet. Synthesis estimates the 943 ps clock met after
+   layout with no time to spare, against 1 ps before the change. By ideal
+   clocks before repair the worst path now runs from a lane head through
+   the pair choice into the lane's pop and misses by 37 ps, where the worst
+   before the change missed by 18 ps on another path.
+
+Remaining pattern.
+   The row is fixed by the tag, so the two tags of a row share its four
+   slots, and once one of them has parked both flits in two pairs its
+   sibling can only be written to the other two. The choice balances the
+   pairs over the whole buffer, not per row. 32-byte reads that park one at
+   a time into an idle buffer, a packet every three cycles, take pairs 0
+   and 1, then 2 and 3, then 0 and 1 again, and so on. If the siblings of
+   the tags that took pairs 0 and 1 (every second parked tag) then return
+   together on four links, every one of their flits has only pairs 2 and 3
+   to write to. That is two flits
+   a cycle against up to 2.67 arriving, as in S5 before the change. With 16
+   such siblings in groups of four, three cycles apart, a next-in-domain
+   completion behind them on the same link is expected to leave after 11
+   cycles instead of eight, and each further group of four adds a cycle.
+   Siblings that return in row order instead meet pairs 0 and 1 and pairs 2
+   and 3 in turn and are not slowed. Order and data are not affected in
+   either case. The bench drives the parking order (``test=reorder``, case
+   ``parking``), and a latency above eight in this pattern is a listed
+   miss.
+
+Completions behind a release.
+   A release slot names no successor, unlike a slot taken by a lane. A
+   completion whose predecessor is still in the reorder buffer when its
+   header reaches the lane head is therefore not taken as next in its
+   domain. It goes to the reorder buffer itself and is released only after
+   its predecessor has retired and the tracker has moved the domain head,
+   about 11 cycles after its header or more when the lanes write the pairs
+   it needs. This case misses the bound of eight (``test=reorder``, case
+   ``reads``). Naming the successor of a release needs a next-tag lookup
+   for the release candidate in the tracker, which this change does not
+   add.
 
 Resets, crossings and test
 --------------------------
@@ -943,9 +1069,9 @@ west end. The layout holds these places with placement guides.
    * - East
      - The pass-through output (in the band).
 
-In a slice the eight reorder-buffer macros form two columns of four, one per
-bank, with word 0 at the bottom. The west column is mirrored so that both
-columns turn their pins to a 25.7 µm channel between them. The two tag-state
+In a slice the eight reorder-buffer macros form two columns of four, pairs 0
+and 1 in one and pairs 2 and 3 in the other, with word 0 at the bottom. The
+west column is mirrored so that both columns turn their pins to a 25.7 µm channel between them. The two tag-state
 macros stand in a third column on the east edge with their pins facing
 west, across a 16.3 µm channel. A strip 40 µm high along the south edge is
 left for ingress, the response queue and the response register next to the
@@ -1321,9 +1447,15 @@ The models leave out the following:
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``9ef9be8``, the last change under ``rtl/``. The
-first pass of layout and sign-off at both levels asked for no RTL change:
-the one tried, a register on the receive broadcast, lengthened the lane
-credit loop and broke the completion bound in the testbench, and was not
-kept. From here an RTL change needs a reason from a report, a review finding
-or a failing test, given in its commit message.
+The RTL was frozen at commit ``9ef9be8``. The first pass of layout and
+sign-off at both levels asked for no RTL change: the one tried, a register
+on the receive broadcast, lengthened the lane credit loop and broke the
+completion bound in the testbench, and was not kept. From there an RTL
+change needs a reason from a report, a review finding or a failing test,
+given in its commit message.
+
+The RTL changed after the freeze for review finding S5, at commit this
+change: the reorder-buffer pair choice (see `Reorder-buffer pair choice`_).
+It changes the completion unit and the response queue and adds the pair
+chooser (``frg_pair_chooser``). The lanes, the tracker and the slice ports
+are as they were.

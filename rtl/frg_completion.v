@@ -85,10 +85,11 @@ module frg_completion (
   reg [255:0]  arrived;
   reg [255:0]  done;
   reg [1535:0] tag_info;
+  reg [1023:0] flit_pairs;
 
   // Packet state of each lane
   reg [3:0]  in_packet;
-  reg [7:0]  rob_packet;
+  reg [3:0]  rob_packet;
   reg [7:0]  route;
   reg [7:0]  packet_slot;
   reg [31:0] packet_tag;
@@ -195,49 +196,62 @@ module frg_completion (
   end
 
   // Reorder-buffer writes
-  // Each bank half takes one lane a cycle, starting from a rotating lane, and
-  // gives way to a release read of its bank. The lane choice is made without
-  // the release read, which only blocks the write enable and the grant. A
-  // release read meets a lane write only when it has aged, so the grant
-  // looks at that case alone.
-  wire [1:0] rob_read;
-  wire [1:0] rob_preempt;
-  wire [13:0] read_addr;
-  reg  [3:0]  rotate;
-  reg  [15:0] rob_choice;
-  reg  [3:0]  rob_grant;
-  integer     b;
-  integer     k;
+  // The pair chooser gives each data flit at a lane head a macro pair, or
+  // holds the lane for a cycle. The lane pops in the cycle of the choice, so
+  // the credit loop is unchanged.
+  wire [3:0]   rob_read_pairs;
+  wire [6:0]   rob_read_row;
+  wire [3:0]   read_reserve;
+  wire [3:0]   rob_grant;
+  wire [3:0]   pair_write;
+  wire [27:0]  pair_write_row;
+  wire [3:0]   pair_write_tag;
+  wire [3:0]   pair_write_flit;
+  wire [511:0] pair_write_data;
+  reg  [3:0]   rotate;
 
-  wire [3:0] packet_bank = {packet_tag[24], packet_tag[16], packet_tag[8], packet_tag[0]};
-  wire [3:0] rob_request = head_valid & (rob_packet[3:0] | rob_packet[7:4]);
-  wire [1:0] rob_busy = {|(head_valid & rob_packet[7:4]), |(head_valid & rob_packet[3:0])};
+  wire [3:0]  rob_request = head_valid & rob_packet;
+  wire [27:0] packet_row = {packet_tag[31:25], packet_tag[23:17], packet_tag[15:9], packet_tag[7:1]};
+  wire [3:0]  packet_tag_low = {packet_tag[24], packet_tag[16], packet_tag[8], packet_tag[0]};
 
-  // The grant of each lane is formed from its conflicts with the lanes
-  // ahead of it on the same bank half, all known from registers but the
-  // requests themselves.
-  reg [15:0] rob_ahead;
-  reg [3:0]  rob_blocked;
-  integer    o;
-  integer    r;
+  // Row of each lane's packet in the next cycle: the header's while the lane
+  // is between packets, as packet_tag loads then
+  wire [3:0] row_load = ~in_packet & ~waiting;
+  reg  [27:0] next_row;
+  reg  [63:0] next_row_high;
+  reg  [31:0] next_row_low;
 
   always @(*) begin
     for (l = 0; l < 4; l = l + 1) begin
-      rob_blocked[l] = rob_preempt[packet_bank[l]];
-      for (o = 0; o < 4; o = o + 1) begin
-        rob_ahead[4*l + o] = 1'b0;
-        if (o != l)
-          for (r = 0; r < 4; r = r + 1)
-            if (((o - r + 4) % 4) < ((l - r + 4) % 4))
-              rob_ahead[4*l + o] = rob_ahead[4*l + o] | (rotate[r] & (packet_bank[o] == packet_bank[l]) & (packet_half[o] == packet_half[l]));
-        rob_blocked[l] = rob_blocked[l] | (rob_request[o] & rob_ahead[4*l + o]);
-      end
-      rob_grant[l] = rob_request[l] & ~rob_blocked[l];
+      next_row[7*l +: 7] = row_load[l] ? header_tag[8*l + 1 +: 7] : packet_tag[8*l + 1 +: 7];
+      next_row_high[16*l +: 16] = row_load[l] ? lookup_high[16*l +: 16] : (16'd1 << packet_tag[8*l + 4 +: 4]);
+      next_row_low[8*l +: 8] = row_load[l] ? row_pairs(lookup_low[32*l +: 16]) : (8'd1 << packet_tag[8*l + 1 +: 3]);
     end
-    for (b = 0; b < 2; b = b + 1)
-      for (k = 0; k < 2; k = k + 1)
-        rob_choice[8*b + 4*k +: 4] = first_from(rob_request & select_is(packet_bank, b) & select_is(packet_half, k), rotate);
   end
+
+  frg_pair_chooser u_pairs (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .request          (rob_request),
+    .rotate           (rotate),
+    .row              (packet_row),
+    .next_row         (next_row),
+    .next_row_high    (next_row_high),
+    .next_row_low     (next_row_low),
+    .tag_low          (packet_tag_low),
+    .flit_index       (packet_half),
+    .flit             (head_flit),
+    .read_reserve     (read_reserve),
+    .read_row         (rob_read_row),
+    .read_pairs       (rob_read_pairs),
+    .grant            (rob_grant),
+    .write_valid      (pair_write),
+    .write_row        (pair_write_row),
+    .write_tag_low    (pair_write_tag),
+    .write_flit_index (pair_write_flit),
+    .write_data       (pair_write_data)
+  );
 
   // Lane moves
   wire [3:0] lane_grant;
@@ -300,27 +314,23 @@ module frg_completion (
           park_older[4*n + m] <= 1'b0;
   end
 
-  // rob_packet marks a lane whose packet goes to the reorder buffer, by the
-  // bank of its tag (bank 0 in the low half), so that rob_busy needs no
-  // decode of route and tag.
+  // rob_packet marks a lane whose packet goes to the reorder buffer, so
+  // that the chooser's request needs no decode of route.
   always @(posedge clk) begin : packet_state
     integer n;
     if (!rst_n) begin
       in_packet <= 4'd0;
-      rob_packet <= 8'd0;
+      rob_packet <= 4'd0;
     end else begin
       for (n = 0; n < 4; n = n + 1) begin
         if (header_pop[n]) begin
           in_packet[n] <= (header_flits[2*n +: 2] != 2'd0);
-          rob_packet[n] <= (header_flits[2*n +: 2] != 2'd0) & to_rob[n] & ~header_tag[8*n];
-          rob_packet[4 + n] <= (header_flits[2*n +: 2] != 2'd0) & to_rob[n] & header_tag[8*n];
+          rob_packet[n] <= (header_flits[2*n +: 2] != 2'd0) & to_rob[n];
         end else if (waiting[n]) begin
-          rob_packet[n] <= (packet_left[2*n +: 2] != 2'd0) & to_rob[n] & ~packet_tag[8*n];
-          rob_packet[4 + n] <= (packet_left[2*n +: 2] != 2'd0) & to_rob[n] & packet_tag[8*n];
+          rob_packet[n] <= (packet_left[2*n +: 2] != 2'd0) & to_rob[n];
         end else if (data_pop[n] & (packet_left[2*n +: 2] == 2'd1)) begin
           in_packet[n] <= 1'b0;
           rob_packet[n] <= 1'b0;
-          rob_packet[4 + n] <= 1'b0;
         end
       end
     end
@@ -401,6 +411,7 @@ module frg_completion (
   wire         ready_found;
   wire [7:0]   ready_tag;
   wire [5:0]   candidate_info;
+  wire [3:0]   candidate_pairs;
 
   frg_decode256 u_candidate_mask (
     .enable (candidate_valid),
@@ -414,6 +425,14 @@ module frg_completion (
     .entries (tag_info),
     .index   (candidate_tag),
     .value   (candidate_info)
+  );
+
+  frg_select256 #(
+    .WIDTH (4)
+  ) u_candidate_pairs (
+    .entries (flit_pairs),
+    .index   (candidate_tag),
+    .value   (candidate_pairs)
   );
 
   frg_find_first256 u_release_select (
@@ -544,6 +563,33 @@ module frg_completion (
     end
   endgenerate
 
+  // Pair of each reorder-buffer flit, index 4 * tag + 2 * flit, written
+  // from the chooser's registers as the flit goes into its macro pair
+  wire [1023:0] pair_tag_write;
+
+  generate
+    for (gt = 0; gt < 4; gt = gt + 1) begin : g_pair_store
+      frg_decode256 u_pair_tag (
+        .enable (pair_write[gt]),
+        .index  ({pair_write_row[7*gt +: 7], pair_write_tag[gt]}),
+        .onehot (pair_tag_write[256*gt +: 256])
+      );
+    end
+
+    for (gt = 0; gt < 256; gt = gt + 1) begin : g_flit_pairs
+      wire [3:0] writer = {pair_tag_write[768 + gt], pair_tag_write[512 + gt], pair_tag_write[256 + gt], pair_tag_write[gt]};
+
+      for (gb = 0; gb < 2; gb = gb + 1) begin : g_flit
+        wire [3:0] flit_writer = writer & (gb == 1 ? pair_write_flit : ~pair_write_flit);
+
+        always @(posedge clk) begin
+          if (|flit_writer)
+            flit_pairs[4*gt + 2*gb +: 2] <= {flit_writer[3] | flit_writer[2], flit_writer[3] | flit_writer[1]};
+        end
+      end
+    end
+  endgenerate
+
   // Dropped completions, one stat_drop pulse each
   // Lanes stop dropping while 16 or more pulses are owed, so none is lost.
   wire [2:0] drops_new = {2'd0, dropped[0]} + {2'd0, dropped[1]} + {2'd0, dropped[2]} + {2'd0, dropped[3]};
@@ -574,8 +620,7 @@ module frg_completion (
   // read when it parked.
 
   wire [1:0]   state_read;
-  wire [1:0]   read_if_busy;
-  wire [1:0]   read_if_idle;
+  wire [13:0]  read_addr;
   wire [127:0] state_rdata;
   wire [511:0] rob_rdata;
 
@@ -604,19 +649,18 @@ module frg_completion (
     .release_tag     (candidate_tag),
     .release_status  (candidate_info[5:2]),
     .release_flits   (candidate_info[1:0]),
-    .release_age     (candidate_age),
+    .release_pairs   (candidate_pairs),
     .release_grant   (release_grant),
     .lane_write      (lane_write),
     .lane_write_slot (packet_slot),
     .lane_write_half (packet_half),
     .lane_flit       (head_flit),
-    .rob_busy        (rob_busy),
     .state_read      (state_read),
-    .read_if_busy    (read_if_busy),
-    .read_if_idle    (read_if_idle),
     .read_addr       (read_addr),
-    .rob_read        (rob_read),
-    .rob_preempt     (rob_preempt),
+    .read_reserve    (read_reserve),
+    .pair_write      (pair_write),
+    .rob_read_pairs  (rob_read_pairs),
+    .rob_read_row    (rob_read_row),
     .state_rdata     (state_rdata),
     .rob_rdata       (rob_rdata),
     .retire_valid    (retire_valid),
@@ -632,15 +676,12 @@ module frg_completion (
   );
 
   // Tag-state port
-  // Ingress writes take a bank only when no read wants it. The grant to
-  // ingress is formed for either state of rob_busy and picks one last,
-  // because rob_busy comes from the lanes late in the cycle.
+  // Ingress writes take a bank only when no read wants it.
   wire [1:0] state_write = {2{state_write_valid}} & {state_write_tag[0], ~state_write_tag[0]} & ~state_read;
   wire [6:0] tag_addr0 = state_read[0] ? read_addr[6:0] : state_write_tag[7:1];
   wire [6:0] tag_addr1 = state_read[1] ? read_addr[13:7] : state_write_tag[7:1];
-  wire [1:0] bank_read = (rob_busy & read_if_busy) | (~rob_busy & read_if_idle);
 
-  assign state_write_grant = state_write_valid & (state_write_tag[0] ? ~bank_read[1] : ~bank_read[0]);
+  assign state_write_grant = state_write_valid & (state_write_tag[0] ? ~state_read[1] : ~state_read[0]);
 
   frg_sram_128x64 u_tag_ram0 (
     .clk       (clk),
@@ -662,7 +703,10 @@ module frg_completion (
     .rdata     (state_rdata[127:64])
   );
 
-  // Reorder-buffer port of each macro, index bank * 4 + word
+  // Reorder-buffer port of each macro, index pair * 2 + word
+  // A pair is written from its write register or read by a release, never
+  // both, because the release's pairs were left out of the choice that
+  // loaded the register.
   wire [7:0]   rob_ce;
   wire [7:0]   rob_we;
   wire [55:0]  rob_addr;
@@ -671,28 +715,12 @@ module frg_completion (
   genvar gm;
   generate
     for (gm = 0; gm < 8; gm = gm + 1) begin : g_rob_port
-      localparam BANK = gm / 4;
-      localparam HALF = (gm % 4) / 2;
-      localparam WORD = gm % 2;
+      localparam PAIR = gm / 2;
 
-      // Address and data follow the lane choice. A granted write and a
-      // release read never meet on a macro, because a release read blocks the
-      // lanes of its bank, so the write grant picks the address and the read
-      // only adds to the enable.
-      wire [3:0] writer = rob_choice[8*BANK + 4*HALF +: 4];
-      wire       writing = |writer & ~rob_preempt[BANK];
-      wire [6:0] write_addr = ({7{writer[0]}} & packet_tag[7:1])
-                            | ({7{writer[1]}} & packet_tag[15:9])
-                            | ({7{writer[2]}} & packet_tag[23:17])
-                            | ({7{writer[3]}} & packet_tag[31:25]);
-
-      assign rob_ce[gm] = rob_read[BANK] | writing;
-      assign rob_we[gm] = writing;
-      assign rob_addr[7*gm +: 7] = writing ? write_addr : read_addr[7*BANK +: 7];
-      assign rob_wdata[64*gm +: 64] = ({64{writer[0]}} & head_flit[64*WORD +: 64])
-                                    | ({64{writer[1]}} & head_flit[128 + 64*WORD +: 64])
-                                    | ({64{writer[2]}} & head_flit[256 + 64*WORD +: 64])
-                                    | ({64{writer[3]}} & head_flit[384 + 64*WORD +: 64]);
+      assign rob_ce[gm] = pair_write[PAIR] | rob_read_pairs[PAIR];
+      assign rob_we[gm] = pair_write[PAIR];
+      assign rob_addr[7*gm +: 7] = pair_write[PAIR] ? pair_write_row[7*PAIR +: 7] : rob_read_row;
+      assign rob_wdata[64*gm +: 64] = pair_write_data[64*gm +: 64];
     end
   endgenerate
 
@@ -776,12 +804,13 @@ module frg_completion (
     .rdata     (rob_rdata[511:448])
   );
 
-  // Lanes whose bank or half bit equals value
-  function [3:0] select_is;
-    input [3:0]   bits;
-    input integer value;
+  // One-hot tag bits 3 to 1 from a one-hot of bits 3 to 0
+  function [7:0] row_pairs;
+    input [15:0] low;
+    integer      n;
     begin
-      select_is = (value == 1) ? bits : ~bits;
+      for (n = 0; n < 8; n = n + 1)
+        row_pairs[n] = low[2*n] | low[2*n + 1];
     end
   endfunction
 
@@ -797,29 +826,6 @@ module frg_completion (
     input [7:0] left;
     begin
       left_is_one = {left[7:6] == 2'd1, left[5:4] == 2'd1, left[3:2] == 2'd1, left[1:0] == 2'd1};
-    end
-  endfunction
-
-  // Lowest request at or after the rotating start, one-hot. Request m goes
-  // ahead of request n when it comes first counting from the start.
-  function [3:0] first_from;
-    input [3:0] requests;
-    input [3:0] start;
-    integer     m;
-    integer     n;
-    integer     t;
-    reg         ahead;
-    begin
-      for (n = 0; n < 4; n = n + 1) begin
-        first_from[n] = requests[n];
-        for (m = 0; m < 4; m = m + 1) begin
-          ahead = 1'b0;
-          for (t = 0; t < 4; t = t + 1)
-            if (m != n && ((m - t + 4) % 4) < ((n - t + 4) % 4))
-              ahead = ahead | start[t];
-          first_from[n] = first_from[n] & ~(requests[m] & ahead);
-        end
-      end
     end
   endfunction
 

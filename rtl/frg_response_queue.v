@@ -34,7 +34,7 @@ module frg_response_queue (
   input  [7:0]   release_tag,
   input  [3:0]   release_status,
   input  [1:0]   release_flits,
-  input  [5:0]   release_age,
+  input  [3:0]   release_pairs,
   output         release_grant,
 
   input  [3:0]   lane_write,
@@ -42,13 +42,12 @@ module frg_response_queue (
   input  [3:0]   lane_write_half,
   input  [511:0] lane_flit,
 
-  input  [1:0]   rob_busy,
   output [1:0]   state_read,
-  output [1:0]   read_if_busy,
-  output [1:0]   read_if_idle,
   output [13:0]  read_addr,
-  output [1:0]   rob_read,
-  output [1:0]   rob_preempt,
+  output reg [3:0] read_reserve,
+  input  [3:0]   pair_write,
+  output [3:0]   rob_read_pairs,
+  output [6:0]   rob_read_row,
   // The tag state holds the whole request header, of which the response
   // uses four fields
   // verilator lint_off UNUSEDSIGNAL
@@ -72,7 +71,8 @@ module frg_response_queue (
 
   // Slot state, slots 0 to 2 in the queue and 3 for the response register.
   // slot_bank and release_bank copy bit 0 of each slot_tag for the read
-  // picks. The response register's header fields are kept apart, behind
+  // picks. A release keeps the pairs that hold its flits, flit 0 in the low
+  // two bits. The response register's header fields are kept apart, behind
   // clock gates of their own.
   reg [3:0]  busy;
   reg        response_valid;
@@ -83,6 +83,7 @@ module frg_response_queue (
   reg [2:0]  queue_bank;
   reg [2:0]  queue_release_bank;
   reg [11:0] queue_status;
+  reg [11:0] queue_pairs;
   reg [74:0] queue_fields;
   reg [7:0]  response_tag;
   reg [7:0]  response_follow_tag;
@@ -90,12 +91,14 @@ module frg_response_queue (
   reg        response_bank;
   reg        response_release_bank;
   reg [3:0]  response_status;
+  reg [3:0]  response_pairs;
   reg [24:0] response_fields;
 
   wire [31:0] slot_tag = {response_tag, queue_tag};
   wire [3:0]  slot_bank = {response_bank, queue_bank};
   wire [3:0]  release_bank = {response_release_bank, queue_release_bank};
   wire [15:0] slot_status = {response_status, queue_status};
+  wire [15:0] slot_pairs = {response_pairs, queue_pairs};
   wire [99:0] slot_fields = {response_fields, queue_fields};
   reg [3:0]  have_fields;
   reg [3:0]  read_pending;
@@ -106,7 +109,8 @@ module frg_response_queue (
   reg [7:0]  flits_left;
   reg [7:0]  clear_half;
   reg [3:0]  retire_pending;
-  reg [23:0] age;
+  reg [3:0]  flight_first_pair;
+  reg [3:0]  flight_second_pair;
   reg [1:0]  queue_head;
 
   wire [1023:0] slot_data;
@@ -258,7 +262,7 @@ module frg_response_queue (
   reg [31:0] reserve_tag;
   reg [15:0] reserve_status;
   reg [7:0]  reserve_flits;
-  reg [23:0] reserve_age;
+  reg [15:0] reserve_pairs;
   reg [31:0] reserve_follow_tag;
   reg [3:0]  reserve_follow_valid;
 
@@ -268,7 +272,7 @@ module frg_response_queue (
       reserve_tag[8*s +: 8] = {8{release_to_slot[s]}} & release_tag;
       reserve_status[4*s +: 4] = {4{release_to_slot[s]}} & release_status;
       reserve_flits[2*s +: 2] = {2{release_to_slot[s]}} & release_flits;
-      reserve_age[6*s +: 6] = {6{release_to_slot[s]}} & release_age;
+      reserve_pairs[4*s +: 4] = {4{release_to_slot[s]}} & release_pairs;
       reserve_clear[2*s +: 2] = 2'd0;
       reserve_follow_tag[8*s +: 8] = 8'd0;
       reserve_follow_valid[s] = 1'b0;
@@ -293,46 +297,67 @@ module frg_response_queue (
   end
 
   // Tag-state and reorder-buffer reads
-  // Reads for completions from the lanes go first, oldest first. A release
-  // reads its bank's tag state and four data words together, and waits while a
-  // lane writes that bank unless it has waited 32 cycles.
+  // Reads for completions from the lanes go first, oldest first, one per
+  // tag-state bank. Releases read one at a time in queue order, each with its
+  // tag-state bank and the pairs that hold its flits, all at the row of its
+  // tag, in a cycle in which no write register writes those pairs. The release
+  // that reads next has its pairs reserved a cycle ahead, so the lanes choose
+  // other pairs for the writes of the next cycle, and lane writes never hold
+  // it for more than a cycle.
   wire [3:0] in_bank1 = {slot_tag[24], slot_tag[16], slot_tag[8], slot_tag[0]};
-  wire [3:0] aged = {age[23], age[17], age[11], age[5]};
 
   wire [3:0] header_wait0 = read_pending & ~slot_bank;
   wire [3:0] header_wait1 = read_pending & slot_bank;
-  wire [3:0] release_wait0 = release_pending & ~release_bank;
-  wire [3:0] release_wait1 = release_pending & release_bank;
-
   wire [3:0] header_pick0 = oldest(header_wait0, older);
   wire [3:0] header_pick1 = oldest(header_wait1, older);
-  wire [3:0] release_pick0 = oldest(release_wait0, older);
-  wire [3:0] release_pick1 = oldest(release_wait1, older);
-
   wire [1:0] header_any = {|header_wait1, |header_wait0};
-  wire [1:0] release_any = {|release_wait1, |release_wait0};
-  wire [1:0] release_old = {|(release_pick1 & aged), |(release_pick0 & aged)};
-  wire [1:0] release_issue = ~header_any & release_any & (~rob_busy | release_old);
+
+  reg [15:0] slot_uses;
+
+  always @(*) begin
+    for (s = 0; s < 4; s = s + 1)
+      slot_uses[4*s +: 4] = pair_mask(slot_pairs[4*s +: 4], data_flits[2*s +: 2]);
+  end
+
+  wire [3:0] release_pick = oldest(release_pending, older);
+  wire       release_in_bank1 = |(release_pick & release_bank);
+  wire [3:0] release_uses = select_pairs(release_pick, slot_uses);
+  wire [3:0] release_pairs_picked = select_pairs(release_pick, slot_pairs);
+  wire [1:0] release_flits_picked = select_flits(release_pick, data_flits);
+  wire       release_bank_free = release_in_bank1 ? ~header_any[1] : ~header_any[0];
+  wire       release_go = |release_pending & release_bank_free & ~|(release_uses & pair_write);
+  wire [1:0] release_issue = {2{release_go}} & {release_in_bank1, ~release_in_bank1};
 
   wire [3:0] read_issue = header_pick0 | header_pick1;
-  wire [3:0] release_start = ({4{release_issue[0]}} & release_pick0) | ({4{release_issue[1]}} & release_pick1);
-  wire [3:0] read_pick0 = header_any[0] ? header_pick0 : release_pick0;
-  wire [3:0] read_pick1 = header_any[1] ? header_pick1 : release_pick1;
-
-  assign state_read = header_any | release_issue;
-
-  // The tag-state reads with and without lane writes on the reorder buffer,
-  // for the ingress grant, which can then take rob_busy last
-  assign read_if_busy = header_any | (release_any & release_old);
-  assign read_if_idle = header_any | release_any;
-  assign rob_read = release_issue;
-
-  // A release read that takes its bank from a lane write is an aged one.
-  // The lanes see this without rob_busy, which they make themselves.
-  assign rob_preempt = ~header_any & release_any & release_old;
+  wire [3:0] release_start = {4{release_go}} & release_pick;
+  wire [3:0] read_pick0 = header_any[0] ? header_pick0 : release_pick;
+  wire [3:0] read_pick1 = header_any[1] ? header_pick1 : release_pick;
   wire [27:0] slot_addr = {slot_tag[31:25], slot_tag[23:17], slot_tag[15:9], slot_tag[7:1]};
 
+  assign state_read = header_any | release_issue;
   assign read_addr = {select_addr(read_pick1, slot_addr), select_addr(read_pick0, slot_addr)};
+  assign rob_read_pairs = {4{release_go}} & release_uses;
+  assign rob_read_row = select_addr(release_pick, slot_addr);
+
+  // Pairs reserved for the next cycle's lane choice: those of the oldest
+  // release still waiting after this cycle, or else the candidate's while a
+  // queue slot is free
+  wire [3:0] release_left = release_pending & ~release_start;
+  wire [3:0] release_next = oldest(release_left, older);
+  wire       candidate_room = release_request & ~&free_busy[2:0] & ~any_park;
+  wire [3:0] candidate_uses = {4{candidate_room}} & pair_mask(release_pairs, release_flits);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      read_reserve <= 4'd0;
+      flight_first_pair <= 4'd0;
+      flight_second_pair <= 4'd0;
+    end else begin
+      read_reserve <= |release_left ? select_pairs(release_next, slot_uses) : candidate_uses;
+      flight_first_pair <= {4{release_go & (release_flits_picked != 2'd0)}} & (4'b0001 << release_pairs_picked[1:0]);
+      flight_second_pair <= {4{release_go & (release_flits_picked == 2'd2)}} & (4'b0001 << release_pairs_picked[3:2]);
+    end
+  end
 
   // Tag-state fields as the response header orders them: domain, size, opcode, reqid
   wire [24:0] bank_fields0 = {state_rdata[55:46], state_rdata[59:57], state_rdata[61:60], state_rdata[45:36]};
@@ -341,13 +366,12 @@ module frg_response_queue (
 
   // Lane writes, reorder-buffer data and completion
   reg [31:0] lane_select;
-  reg [15:0] rob_select;
+  reg [63:0] rob_select;
   reg [7:0]  live;
   reg [3:0]  lane_any;
   reg [3:0]  complete;
   reg [99:0] fields_in;
   integer    k;
-  integer    b;
 
   always @(*) begin
     for (s = 0; s < 4; s = s + 1) begin
@@ -357,8 +381,7 @@ module frg_response_queue (
           lane_select[8*s + 4*k + l] = lane_write[l] & (lane_write_slot[2*l +: 2] == s[1:0]) & (lane_write_half[l] == k[0]);
           lane_any[s] = lane_any[s] | lane_select[8*s + 4*k + l];
         end
-        for (b = 0; b < 2; b = b + 1)
-          rob_select[4*s + 2*k + b] = release_flight[s] & (in_bank1[s] == b[0]) & (data_flits[2*s +: 2] > k[1:0]);
+        rob_select[16*s + 4*k +: 4] = {4{release_flight[s]}} & ((k == 0) ? flight_first_pair : flight_second_pair);
         live[2*s + k] = |lane_select[8*s + 4*k +: 4] | release_flight[s] | clear_half[2*s + k];
       end
       complete[s] = busy[s] & (have_fields[s] | arriving[s]) & ((flits_left[2*s +: 2] == 2'd0) | ((flits_left[2*s +: 2] == 2'd1) & lane_any[s]));
@@ -385,7 +408,7 @@ module frg_response_queue (
     for (gs = 0; gs < 4; gs = gs + 1) begin : g_slot
       for (gk = 0; gk < 2; gk = gk + 1) begin : g_half
         wire [3:0] select_lane;
-        wire [1:0] select_rob;
+        wire [3:0] select_rob;
         wire [2:0] select_queue;
         wire       enable;
         wire       half_clk;
@@ -399,12 +422,12 @@ module frg_response_queue (
           // early is overwritten by the one in the load cycle.
           wire [2:0] queue_live = {live[4 + gk], live[2 + gk], live[gk]};
           assign select_lane = head_select ? lane_select[8*queue_head + 4*gk +: 4] : lane_select[24 + 4*gk +: 4];
-          assign select_rob = head_select ? rob_select[4*queue_head + 2*gk +: 2] : rob_select[12 + 2*gk +: 2];
+          assign select_rob = head_select ? rob_select[16*queue_head + 4*gk +: 4] : rob_select[48 + 4*gk +: 4];
           assign select_queue = {3{head_select}} & (3'b001 << queue_head) & ~queue_live;
           assign enable = loadable | live[2*3 + gk];
         end else begin : g_queue
           assign select_lane = lane_select[8*gs + 4*gk +: 4];
-          assign select_rob = rob_select[4*gs + 2*gk +: 2];
+          assign select_rob = rob_select[16*gs + 4*gk +: 4];
           assign select_queue = 3'd0;
           assign enable = live[2*gs + gk];
         end
@@ -421,8 +444,10 @@ module frg_response_queue (
                 | ({128{select_lane[1]}} & lane_flit[255:128])
                 | ({128{select_lane[2]}} & lane_flit[383:256])
                 | ({128{select_lane[3]}} & lane_flit[511:384])
-                | ({128{select_rob[0]}} & rob_rdata[128*gk +: 128])
-                | ({128{select_rob[1]}} & rob_rdata[256 + 128*gk +: 128])
+                | ({128{select_rob[0]}} & rob_rdata[127:0])
+                | ({128{select_rob[1]}} & rob_rdata[255:128])
+                | ({128{select_rob[2]}} & rob_rdata[383:256])
+                | ({128{select_rob[3]}} & rob_rdata[511:384])
                 | ({128{select_queue[0]}} & slot_data[128*gk +: 128])
                 | ({128{select_queue[1]}} & slot_data[256 + 128*gk +: 128])
                 | ({128{select_queue[2]}} & slot_data[512 + 128*gk +: 128]);
@@ -450,28 +475,22 @@ module frg_response_queue (
   reg [1:0] retire_head;
   reg [8:0] retire_order;
   reg [3:0] read_behind;
-  reg [3:0] release_behind;
 
-  // A read stays pending where an older read of the same bank goes first,
-  // and a release read also where its bank is not read at all. retire_head
-  // is a copy of queue_head for this pick alone.
+  // A read stays pending where an older read of the same bank goes first.
+  // retire_head is a copy of queue_head for this pick alone.
   always @(*) begin
     for (j = 0; j < 3; j = j + 1)
       for (i = 0; i < 3; i = i + 1)
         retire_order[3*j + i] = age_order(retire_head, j, i);
     for (i = 0; i < 4; i = i + 1) begin
       read_behind[i] = 1'b0;
-      release_behind[i] = 1'b0;
       for (j = 0; j < 4; j = j + 1)
-        if (j != i && i != 3) begin
+        if (j != i && i != 3)
           read_behind[i] = read_behind[i] | (read_pending[j] & (slot_bank[j] == slot_bank[i]) & ((j == 3) | retire_order[3*j + i]));
-          release_behind[i] = release_behind[i] | (release_pending[j] & (release_bank[j] == release_bank[i]) & ((j == 3) | retire_order[3*j + i]));
-        end
     end
   end
 
-  wire [3:0] release_blocked = {4{~release_issue[1]}} & release_bank | {4{~release_issue[0]}} & ~release_bank;
-  wire [3:0] still_pending = (read_pending & read_behind) | (release_pending & (release_behind | release_blocked));
+  wire [3:0] still_pending = (read_pending & read_behind) | (release_pending & ~release_start);
   wire [3:0] pick_next = oldest(retire_pending & ~retire_pick, retire_order) & ~still_pending;
 
   always @(posedge clk) begin
@@ -510,7 +529,6 @@ module frg_response_queue (
       flits_left <= 8'd0;
       clear_half <= 8'd0;
       retire_pending <= 4'd0;
-      age <= 24'd0;
       queue_head <= 2'd0;
       retire_head <= 2'd0;
     end else begin
@@ -525,12 +543,6 @@ module frg_response_queue (
           have_fields[n] <= 1'b1;
         if (lane_any[n])
           flits_left[2*n +: 2] <= flits_left[2*n +: 2] - 2'd1;
-        // The age is read only while the release waits, so it may also count
-        // in the cycle that the release starts
-        if (~busy[n])
-          age[6*n +: 6] <= reserve_age[6*n +: 6];
-        else if (release_pending[n] & ~aged[n])
-          age[6*n +: 6] <= age[6*n +: 6] + 6'd1;
         if (reserve[n]) begin
           busy[n] <= 1'b1;
           free_busy[n] <= 1'b1;
@@ -588,6 +600,7 @@ module frg_response_queue (
         queue_bank[n] <= reserve_tag[8*n];
         queue_release_bank[n] <= reserve_tag[8*n];
         queue_status[4*n +: 4] <= reserve_status[4*n +: 4];
+        queue_pairs[4*n +: 4] <= reserve_pairs[4*n +: 4];
       end
       if (arriving[n])
         queue_fields[25*n +: 25] <= fields_in[25*n +: 25];
@@ -627,6 +640,7 @@ module frg_response_queue (
     response_bank <= queue_busy ? slot_bank[queue_head] : reserve_tag[24];
     response_release_bank <= queue_busy ? release_bank[queue_head] : reserve_tag[24];
     response_status <= queue_busy ? slot_status[4*queue_head +: 4] : reserve_status[15:12];
+    response_pairs <= queue_busy ? slot_pairs[4*queue_head +: 4] : reserve_pairs[15:12];
   end
 
   always @(posedge response_fields_clk)
@@ -684,6 +698,31 @@ module frg_response_queue (
     input [27:0] addrs;
     begin
       select_addr = ({7{pick[0]}} & addrs[6:0]) | ({7{pick[1]}} & addrs[13:7]) | ({7{pick[2]}} & addrs[20:14]) | ({7{pick[3]}} & addrs[27:21]);
+    end
+  endfunction
+
+  function [3:0] select_pairs;
+    input [3:0]  pick;
+    input [15:0] pairs;
+    begin
+      select_pairs = ({4{pick[0]}} & pairs[3:0]) | ({4{pick[1]}} & pairs[7:4]) | ({4{pick[2]}} & pairs[11:8]) | ({4{pick[3]}} & pairs[15:12]);
+    end
+  endfunction
+
+  function [1:0] select_flits;
+    input [3:0] pick;
+    input [7:0] flits;
+    begin
+      select_flits = ({2{pick[0]}} & flits[1:0]) | ({2{pick[1]}} & flits[3:2]) | ({2{pick[2]}} & flits[5:4]) | ({2{pick[3]}} & flits[7:6]);
+    end
+  endfunction
+
+  // Pairs read for a completion of the given flit count
+  function [3:0] pair_mask;
+    input [3:0] pairs;
+    input [1:0] flits;
+    begin
+      pair_mask = ({4{flits != 2'd0}} & (4'b0001 << pairs[1:0])) | ({4{flits == 2'd2}} & (4'b0001 << pairs[3:2]));
     end
   endfunction
 
