@@ -57,6 +57,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and the chains stitched after the floorplan, and the RTL ties scan_out low"
 
+# Scan lockup latches, added by the layout at the end of each chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_out_*"]
+reason = "a lockup latch ends each chain ahead of scan_out, open while clk is low, so that a shifted bit cannot skip a stage across the clock skew to the next slice or the top's segment"
+
 # Reserved response header bits, driven low as the interface specification defines
 [[allow]]
 what = "constant_output"

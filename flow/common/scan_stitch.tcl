@@ -9,12 +9,15 @@
 # the longer side of their spread, and each band is walked in strips of
 # SCAN_STRIP um, back and forth, so that a chain's wires stay short.
 #
-# Where scan_in[k] already has loads (at the top: the first slice's chain
-# input), the top's segment goes between the port and those loads, ended by
-# a lockup latch. Where a hardened block's scan output drives another
-# block's scan input, a lockup latch goes between them too. The latch
-# (SCAN_LOCKUP_CELL, open while the clock is low) holds the launched bit for
-# half a cycle, so skew between the two sides can't make a bit skip a stage.
+# With SCAN_OUT_LOCKUP set (the slice), each chain ends on a lockup latch
+# ahead of its scan_out port. The latch (SCAN_LOCKUP_CELL, open while the
+# clock is low) holds the launched bit for half a cycle, so skew between this
+# block and whatever follows it at the next level can't make a bit skip a
+# stage, and the next level joins the chains as its netlist does.
+#
+# Where scan_out[k] is driven by a hardened block's scan output (at the top:
+# the last slice's), the top's own segment follows that block, so the
+# slices' scan inputs keep the drivers that the RTL gives them.
 #
 # Flops without a scan twin (the synchronizers and the reset synchronizers'
 # asynchronous flops) were never swapped and stay off the chains, so no
@@ -220,14 +223,23 @@ foreach {domain first count} $::env(SCAN_DOMAINS) {
       set in_net [scan_new_net "scan_in_$k"]
       $in_bterm connect $in_net
     }
-    # Loads already on the scan input: a block's chain that follows
-    set loads {}
-    foreach iterm [$in_net getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend loads $iterm
+
+    # A block's chain that ends on the scan output: our segment follows it
+    set block_end ""
+    set old_out [$out_bterm getNet]
+    if { $old_out ne "NULL" } {
+      foreach iterm [$old_out getITerms] {
+        if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock] } {
+          set block_end $iterm
+        }
       }
     }
     set previous $in_net
+    if { $block_end ne "" } {
+      $out_bterm disconnect
+      set previous $old_out
+      lappend report [list $k - block [[$block_end getInst] getName] [[$block_end getMTerm] getName]]
+    }
     set position 0
     foreach inst [lindex $chains $c] {
       set si [$inst findITerm SI]
@@ -243,80 +255,48 @@ foreach {domain first count} $::env(SCAN_DOMAINS) {
       set previous $out
       incr position
     }
-    if { [llength $loads] > 0 } {
-      set xy [scan_pin_xy [lindex $loads 0]]
-      set latch_net [scan_lockup "scan_lockup_top_$k" $previous $clock_net {*}$xy]
-      incr latches
-      lappend report [list $k $position lockup "scan_lockup_top_$k" $domain]
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $latch_net
-        lappend report [list $k [incr position] block [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-      }
-    } else {
-      # The scan output's present driver is the RTL's constant. The chain's
-      # last net also feeds logic, so the port gets a buffer of its own.
-      set old_net [$out_bterm getNet]
-      $out_bterm disconnect
-      set port_net [scan_new_net "scan_out_$k"]
-      $out_bterm connect $port_net
-      set buffer [odb::dbInst_create $::scan_block $::scan_port_buffer_master "scan_out_buffer_$k"]
-      [$buffer findITerm A] connect $previous
-      [$buffer findITerm Y] connect $port_net
+    if { [info exists ::env(SCAN_OUT_LOCKUP)] && $::env(SCAN_OUT_LOCKUP) } {
       set box [$out_bterm getBBox]
-      $buffer setLocation [$box xMin] [$box yMin]
-      $buffer setPlacementStatus PLACED
-      if { $old_net ne "NULL" } {
-        foreach iterm [$old_net getITerms] {
-          set inst [$iterm getInst]
-          if { [$iterm isOutputSignal] && [regexp {^(BUF|TIE)} [[$inst getMaster] getName]] } {
-            odb::dbInst_destroy $inst
-          } else {
-            utl::error FLW 967 "scan_out\[$k\] also reaches [$inst getName]/[[$iterm getMTerm] getName]."
-          }
+      set name "scan_lockup_out_$k"
+      set previous [scan_lockup $name $previous $clock_net \
+        [expr {[$box xMin] / double($::scan_dbu)}] [expr {[$box yMin] / double($::scan_dbu)}]]
+      incr latches
+      lappend report [list $k $position lockup $name $domain]
+      incr position
+    }
+
+    # The scan output's present driver is the RTL's constant or the block
+    # ahead of us. The chain's last net also feeds logic, so the port gets a
+    # buffer of its own.
+    set old_net [$out_bterm getNet]
+    if { $old_net ne "NULL" } {
+      $out_bterm disconnect
+    }
+    set port_net [scan_new_net "scan_out_$k"]
+    $out_bterm connect $port_net
+    set buffer [odb::dbInst_create $::scan_block $::scan_port_buffer_master "scan_out_buffer_$k"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    set box [$out_bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    if { $old_net ne "NULL" } {
+      foreach iterm [$old_net getITerms] {
+        set inst [$iterm getInst]
+        if { [$iterm isOutputSignal] && [regexp {^(BUF|TIE)} [[$inst getMaster] getName]] } {
+          odb::dbInst_destroy $inst
+        } else {
+          utl::error FLW 967 "scan_out\[$k\] also reaches [$inst getName]/[[$iterm getMTerm] getName]."
         }
-        odb::dbNet_destroy $old_net
       }
+      odb::dbNet_destroy $old_net
     }
     utl::info FLW 968 "Chain $k on $domain: $position elements."
   }
 }
 
-# Lockup latches between hardened blocks: a block's scan output into the next one's scan input
-foreach net [$::scan_block getNets] {
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if { ![$master isBlock] } {
-      continue
-    }
-    set pin [[$iterm getMTerm] getName]
-    if { [$iterm isOutputSignal] && [regexp {^scan_out\[(\d+)\]$} $pin -> k] } {
-      set driver $iterm
-      set chain $k
-    } elseif { [$iterm isInputSignal] && [regexp {^scan_in\[\d+\]$} $pin] } {
-      lappend loads $iterm
-    }
-  }
-  if { $driver eq "" || [llength $loads] == 0 } {
-    continue
-  }
-  set from [scan_pin_xy $driver]
-  set to [scan_pin_xy [lindex $loads 0]]
-  set x [expr {([lindex $from 0] + [lindex $to 0]) / 2.0}]
-  set y [expr {([lindex $from 1] + [lindex $to 1]) / 2.0}]
-  set name "scan_lockup_[[$driver getInst] getName]_$chain"
-  regsub -all {[^A-Za-z0-9_]} $name _ name
-  set clock_net [[scan_bterm_net clk] getNet]
-  set latch_net [scan_lockup $name $net $clock_net $x $y]
-  incr latches
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $latch_net
-  }
-  lappend report [list $chain - lockup $name [[$driver getInst] getName]]
-}
+# The new cells get their supply now, so the placed database is complete
+global_connect
 
 utl::info FLW 969 "Stitched [dict size $domain_flops] clock domains, $latches lockup latches."
 
