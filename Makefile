@@ -49,7 +49,7 @@ early: slice-place synth-top
 
 # Every level from the sources to GDS, then the whole sign-off run of each,
 # the slice first, since the top's run reads the slice's verdict
-signoff: synth slice-finish slice-views top-finish
+signoff: synth slice-finish slice-views top-finish top-sources
 	$(SIGNOFF) run signoff/frg_slice.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/frg_top.toml -j $(SIGNOFF_JOBS)
 

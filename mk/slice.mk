@@ -167,7 +167,7 @@ SLICE_VIEW_STAGE ?= 6_final
 SLICE_VIEW_SPEF = $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),$(SLICE_RESULTS)/6_final.spef)
 slice_view = VIEW_LIBS="$(call slice_libs,$(1))" VIEW_DB=$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb \
   VIEW_SDC=$(SLICE_SDC) VIEW_RC=$(SLICE_RC) VIEW_SPEF=$(SLICE_VIEW_SPEF) \
-  VIEW_NAME=frg_slice_$(2) VIEW_LIB=$(SLICE_VIEWS)/frg_slice_$(2).lib VIEW_LEF=$(3) \
+  VIEW_NAME=frg_slice_$(2) VIEW_LIB=$(SLICE_VIEWS)/frg_slice_$(2).lib VIEW_LEF=$(3) VIEW_SUPPLY_PIECE=2.7 \
   FRG_NO_PORT_DRIVERS=1 $(PNR_RUN) flow/common/write_views.tcl > $(SLICE_VIEWS)/$(2).log 2>&1 \
   || { tail -20 $(SLICE_VIEWS)/$(2).log; exit 1; }
 
