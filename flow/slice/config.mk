@@ -20,9 +20,9 @@ export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Floorplan, sized for 54% at placement (runs/slice_place_1.rst)
-export DIE_AREA  = 0 0 97.848 270.000
-export CORE_AREA = 1.080 1.080 96.768 268.920
+# Floorplan, sized for 54% at placement with the pair choice (runs/slice_place_3.rst)
+export DIE_AREA  = 0 0 105.732 291.600
+export CORE_AREA = 1.080 1.080 104.652 290.520
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macro_place.tcl
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
@@ -46,6 +46,7 @@ export SKIP_REPORT_METRICS    = 1
 export POST_GLOBAL_PLACE_TCL = $(FRG_ROOT)/flow/common/scan_stitch.tcl
 export SCAN_DOMAINS          = clk 0 8
 export SCAN_LOCKUP_CELL      = DLLx1_ASAP7_75t_L
+export SCAN_OUT_LOCKUP       = 1
 export SCAN_REPORT           = $(REPORTS_DIR)/scan_chains.txt
 # The flow leaves scan_en and test_mode free, so that shift paths get hold repair
 export FRG_FREE_TEST_PINS    = 1
