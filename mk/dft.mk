@@ -8,7 +8,7 @@ SCAN_STDCELL = $(PLATFORM_COPY)/verilog/stdcell
 SCAN_CELL_MODELS = $(sort $(wildcard $(SCAN_STDCELL)/asap7sc7p5t_*_RVT_*.v)) $(SCAN_STDCELL)/empty.v
 SCAN_MODELS = rtl/models/fakeram7_128x64.v tb/models/ICGx2_ASAP7_75t_L.v
 SCAN_TIMEOUT ?= 1800
-SCAN_TOP_TIMEOUT ?= 10800
+SCAN_TOP_TIMEOUT ?= 2400
 
 # The routed netlist once it exists, else the one after the clock tree
 scan_stage = $(if $(wildcard $(1)/6_final.v),6_final,4_cts)
@@ -51,7 +51,7 @@ $(PYTHON) scripts/scan_shift/make_bench.py --report $(2) --netlist $(3) --module
     || { echo "scan shift: FAIL (exit status $$status), see $(1)/sim.log"; exit 1; }
 endef
 
-.PHONY: scan-shift-slice scan-shift-top scan-shift-test scan-shift-top-test
+.PHONY: scan-shift-slice scan-shift-top scan-shift-test scan-shift-top-test scan-order-test
 
 scan-shift-slice: $(PLATFORM_STAMP)
 	$(call scan_shift,$(SCAN_SLICE_DIR),$(SCAN_SLICE_REPORT),$(SCAN_SLICE_NETLIST),frg_slice,,,$(SCAN_TIMEOUT))
@@ -95,8 +95,41 @@ scan-shift-test: $(PLATFORM_STAMP)
 	done
 	@echo "scan-shift-test: PASS"
 
+# The top's chain order comes from its report: the top's segment ahead of
+# the first slice or behind the last. Both forms must give the order that
+# they describe, and a segment said to follow another slice must fail.
+SCAN_ORDER_CASES = tests/cases/scan
+SCAN_ORDER_DIR = $(DFT_DIR)/scan_order
+
+scan-order-test:
+	@mkdir -p $(SCAN_ORDER_DIR)
+	@for order in ahead:8:4:u_t behind:8:2:u_slice0; do \
+	  IFS=: read -r name flops latches first <<< "$$order"; \
+	  $(PYTHON) scripts/scan_shift/make_bench.py --report $(SCAN_ORDER_CASES)/chain_order_$$name.txt \
+	    --netlist $(SCAN_ORDER_CASES)/chain_order_top.v --module frg_top \
+	    --block-report $(SCAN_ORDER_CASES)/chain_order_slice.txt --bench $(SCAN_ORDER_DIR)/$$name.sv \
+	    --summary $(SCAN_ORDER_DIR)/$$name.txt > $(SCAN_ORDER_DIR)/$$name.log 2>&1 \
+	    || { cat $(SCAN_ORDER_DIR)/$$name.log; echo "scan-order-test: FAIL, $$name was refused"; exit 1; }; \
+	  grep -q "^chain 0: $$flops flops, $$latches lockup latches" $(SCAN_ORDER_DIR)/$$name.log \
+	    && grep -q "probe(0, 0, edges, dut\.\\\\\?$$first" $(SCAN_ORDER_DIR)/$$name.sv \
+	    || { cat $(SCAN_ORDER_DIR)/$$name.log; echo "scan-order-test: FAIL, $$name did not start chain 0 at $$first"; exit 1; }; \
+	  echo "scan-order-test: $$name gives chain 0 from $$first, $$flops flops and $$latches latches"; \
+	done
+	sed -f $(SCAN_ORDER_CASES)/chain_order_wrong_slice.sed $(SCAN_ORDER_CASES)/chain_order_behind.txt \
+	  > $(SCAN_ORDER_DIR)/wrong_slice.txt
+	@if $(PYTHON) scripts/scan_shift/make_bench.py --report $(SCAN_ORDER_DIR)/wrong_slice.txt \
+	    --netlist $(SCAN_ORDER_CASES)/chain_order_top.v --module frg_top \
+	    --block-report $(SCAN_ORDER_CASES)/chain_order_slice.txt --bench $(SCAN_ORDER_DIR)/wrong_slice.sv \
+	    --summary $(SCAN_ORDER_DIR)/wrong_slice_chains.txt > $(SCAN_ORDER_DIR)/wrong_slice.log 2>&1; then \
+	  cat $(SCAN_ORDER_DIR)/wrong_slice.log; echo "scan-order-test: FAIL, wrong_slice passed"; exit 1; \
+	fi
+	@grep "expected its segment to start at u_slice1" $(SCAN_ORDER_DIR)/wrong_slice.log \
+	  || { cat $(SCAN_ORDER_DIR)/wrong_slice.log; echo "scan-order-test: FAIL, wrong_slice gave another error"; exit 1; }
+	@echo "scan-order-test: PASS"
+
 # The same swap in the top's report must fail the top run. It takes as long
-# as scan-shift-top, so it stays out of scan-shift-test.
+# as scan-shift-top (about a quarter of an hour), so it stays out of
+# scan-shift-test.
 scan-shift-top-test: $(PLATFORM_STAMP)
 	@mkdir -p $(SCAN_TEST_DIR)
 	@test -f $(SCAN_TOP_REPORT) || { echo "scan-shift-top-test: $(SCAN_TOP_REPORT) is missing"; exit 1; }

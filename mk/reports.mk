@@ -19,35 +19,35 @@ report_expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "$@: FAIL, the 
 .PHONY: reports reports-test
 
 # Flat timing: the top's netlist with every slice copy, one corner a session.
-# A level's parasitics are extracted, an estimate or none, and the report says which.
-FLAT_TOP_STAGE ?= 6_final
-FLAT_SLICE_STAGE ?= 6_final
-FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/$(FLAT_TOP_STAGE).v
-FLAT_SLICE_NETLIST ?= $(SLICE_RESULTS)/$(FLAT_SLICE_STAGE).v
+# The inputs are what the sign-off run judged: each level's exported netlist
+# and its SPEF of the corner. A level's parasitics are extracted, an estimate
+# or none, and the report says which.
+FLAT_SIGNOFF ?= build/signoff
+FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF)/frg_top/layout/final.v
+FLAT_SLICE_NETLIST ?= $(FLAT_SIGNOFF)/frg_slice/layout/final.v
 FLAT_TOP_PARASITICS ?= extracted
 FLAT_SLICE_PARASITICS ?= extracted
 FLAT_PATHS ?= 200
-FLAT_REDUCE ?= 1
+FLAT_FAILING ?= 20000
+FLAT_REDUCE ?= 0
+FLAT_THREADS ?= $(REPORT_THREADS)
 
-# A session that outgrows this many kB stops, rather than the machine running short
-FLAT_MEMORY_KB ?= 8000000
+# A session that outgrows this many kB stops. All eight copies took 3.5 GB.
+FLAT_MEMORY_KB ?= 24000000
 
-# SPEF of a corner (SS or FF); one file serves both unless these are given with $(1)
-FLAT_TOP_SPEF ?= $(TOP_RESULTS)/$(FLAT_TOP_STAGE).spef
-FLAT_SLICE_SPEF ?= $(SLICE_RESULTS)/$(FLAT_SLICE_STAGE).spef
+# SPEF of a corner (SS or FF), called with the corner as $(1)
+FLAT_TOP_SPEF ?= $(FLAT_SIGNOFF)/frg_top/parasitics/$(1).spef
+FLAT_SLICE_SPEF ?= $(FLAT_SIGNOFF)/frg_slice/parasitics/$(1).spef
 FLAT_CORNERS ?= SS FF
 
 flat_spef = $(if $(filter none,$(2)),,$(call $(1),$(3)))
 
-FLAT_RUN = sta -threads $(REPORT_THREADS) -no_init -no_splash -exit scripts/reports/flat_timing.tcl
+# The router's timer takes about a minute a corner for the whole design
+# flat. sta took 20 minutes and 16 GB to time it, and then crashed while
+# sorting the paths.
+FLAT_RUN = $(PNR_RUN) scripts/reports/flat_timing.tcl
 
-# Copies linked flat: all, or a list (u_slice0 u_slice7) with the others as
-# the slice's timing view of the corner, for sessions that must stay smaller
-FLAT_COPIES ?= all
-FLAT_PARTIAL = $(filter-out all,$(FLAT_COPIES))
-FLAT_NAME = $(if $(FLAT_PARTIAL),$(subst $(eval) ,_,$(strip $(FLAT_PARTIAL))),all)
-FLAT_WORK = $(REPORTS)/flat/$(FLAT_NAME)
-flat_view_lib = $(TOP_SLICE_VIEWS)/frg_slice_$(if $(filter SS,$(1)),slow,fast).lib
+FLAT_WORK = $(REPORTS)/flat
 
 # The layout may be rebuilt while a session runs, so each session reads
 # copies of its netlists and SPEF taken at the start (dates kept)
@@ -55,24 +55,23 @@ FLAT_INPUTS = $(FLAT_WORK)/inputs
 flat_input_spef = $(if $(filter none,$(2)),,$(FLAT_INPUTS)/$(1)_$(3).spef)
 
 # One corner's session, its summary and verdict
-flat_corner = FLAT_LIBS="$(call slice_libs,$(1)) $(if $(FLAT_PARTIAL),$(call flat_view_lib,$(1)))" \
-  FLAT_CORNER=$(1) FLAT_TOP=frg_top FRG_MODE=func \
-  FLAT_BLOCK=$(if $(FLAT_PARTIAL),frg_slice_flat,frg_slice) FLAT_VIEW=$(if $(FLAT_PARTIAL),frg_slice) \
+flat_corner = FLAT_LIBS="$(call slice_libs,$(1))" FLAT_CORNER=$(1) FLAT_TOP=frg_top FLAT_BLOCK=frg_slice FRG_MODE=func \
   FLAT_TOP_NETLIST=$(FLAT_INPUTS)/frg_top.v FLAT_BLOCK_NETLIST=$(FLAT_INPUTS)/frg_slice.v \
   FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) FLAT_TOP_SPEF="$(call flat_input_spef,frg_top,$(FLAT_TOP_PARASITICS),$(1))" \
   FLAT_BLOCK_PARASITICS=$(FLAT_SLICE_PARASITICS) \
   FLAT_BLOCK_SPEF="$(call flat_input_spef,frg_slice,$(FLAT_SLICE_PARASITICS),$(1))" \
-  FLAT_SDC=$(TOP_SDC) FLAT_PATHS=$(FLAT_PATHS) FLAT_REDUCE=$(FLAT_REDUCE) FLAT_SOURCES=$(FLAT_INPUTS)/sources.txt \
-  FLAT_REPORT=$(FLAT_WORK)/$(1) \
-  bash -c 'ulimit -v $(FLAT_MEMORY_KB) && exec $(FLAT_RUN)' > $(FLAT_WORK)/$(1).log 2>&1 || status=1; \
-  grep '^flat_timing:' $(FLAT_WORK)/$(1).log; sed -n '1,/^hold/p' $(FLAT_WORK)/$(1).txt 2>/dev/null;
+  FLAT_SDC=$(TOP_SDC) FLAT_PATHS=$(FLAT_PATHS) FLAT_FAILING=$(FLAT_FAILING) FLAT_REDUCE=$(FLAT_REDUCE) \
+  FLAT_SOURCES=$(FLAT_INPUTS)/sources.txt FLAT_REPORT=$(FLAT_WORK)/$(1) \
+  /usr/bin/time -f 'flat_timing: $(1) took %e s and %M kB' bash -c 'ulimit -v $(FLAT_MEMORY_KB) && exec $(FLAT_RUN)' \
+  > $(FLAT_WORK)/$(1).log 2>&1 || status=1; \
+  grep '^flat_timing:' $(FLAT_WORK)/$(1).log; sed -n '/^check /,/^hold/p' $(FLAT_WORK)/$(1).txt 2>/dev/null;
 
 .PHONY: report-flat-timing
+report-flat-timing: PNR_THREADS = $(FLAT_THREADS)
 report-flat-timing:
 	@$(call report_require,$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) \
 	  $(foreach corner,$(FLAT_CORNERS),$(call flat_spef,FLAT_TOP_SPEF,$(FLAT_TOP_PARASITICS),$(corner)) \
-	  $(call flat_spef,FLAT_SLICE_SPEF,$(FLAT_SLICE_PARASITICS),$(corner)) \
-	  $(if $(FLAT_PARTIAL),$(call flat_view_lib,$(corner)))))
+	  $(call flat_spef,FLAT_SLICE_SPEF,$(FLAT_SLICE_PARASITICS),$(corner))))
 	rm -rf $(FLAT_INPUTS)
 	mkdir -p $(FLAT_INPUTS)
 	ls -l --time-style=+%Y-%m-%d.%H:%M:%S $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) \
@@ -83,25 +82,13 @@ report-flat-timing:
 	  cp -p $(call flat_spef,FLAT_TOP_SPEF,$(FLAT_TOP_PARASITICS),$(corner)) $(FLAT_INPUTS)/frg_top_$(corner).spef;) \
 	  $(if $(call flat_input_spef,frg_slice,$(FLAT_SLICE_PARASITICS),$(corner)),\
 	  cp -p $(call flat_spef,FLAT_SLICE_SPEF,$(FLAT_SLICE_PARASITICS),$(corner)) $(FLAT_INPUTS)/frg_slice_$(corner).spef;)) true
-ifeq ($(FLAT_PARTIAL),)
 	cp -p $(FLAT_TOP_NETLIST) $(FLAT_INPUTS)/frg_top.v
 	cp -p $(FLAT_SLICE_NETLIST) $(FLAT_INPUTS)/frg_slice.v
-else
-	sed 's/^module frg_slice\b/module frg_slice_flat/' $(FLAT_SLICE_NETLIST) > $(FLAT_INPUTS)/frg_slice.v
-	sed -E $(foreach copy,$(FLAT_PARTIAL),-e 's/^(\s*)frg_slice $(copy) /\1frg_slice_flat $(copy) /') \
-	  $(FLAT_TOP_NETLIST) > $(FLAT_INPUTS)/frg_top.v
-	touch -r $(FLAT_SLICE_NETLIST) $(FLAT_INPUTS)/frg_slice.v
-	touch -r $(FLAT_TOP_NETLIST) $(FLAT_INPUTS)/frg_top.v
-endif
+	@test ! $(FLAT_TOP_NETLIST) -ot $(TOP_RESULTS)/6_final.v \
+	  || echo "report-flat-timing: NOTE the top's layout is newer than $(FLAT_TOP_NETLIST)"
+	@test ! $(FLAT_SLICE_NETLIST) -ot $(SLICE_RESULTS)/6_final.v \
+	  || echo "report-flat-timing: NOTE the slice's layout is newer than $(FLAT_SLICE_NETLIST)"
 	@status=0; $(foreach corner,$(FLAT_CORNERS),$(call flat_corner,$(corner))) exit $$status
-
-# All copies in two sessions a corner, each within the memory limit
-.PHONY: report-flat-timing-halves
-report-flat-timing-halves:
-	@status=0; \
-	  $(MAKE) --no-print-directory report-flat-timing FLAT_COPIES="u_slice0 u_slice1 u_slice2 u_slice3" || status=1; \
-	  $(MAKE) --no-print-directory report-flat-timing FLAT_COPIES="u_slice4 u_slice5 u_slice6 u_slice7" || status=1; \
-	  exit $$status
 
 # Placement estimate of a stage's parasitics, for flat timing before routing
 $(REPORTS)/estimate/frg_top_%.spef:
@@ -114,14 +101,15 @@ $(REPORTS)/estimate/frg_top_%.spef:
 
 # The same script on two copies of a small block with a clock too fast for it
 .PHONY: report-flat-timing-test
+report-flat-timing-test: PNR_THREADS = 1
 report-flat-timing-test:
 	mkdir -p $(REPORTS)/tests
 	@$(call report_expect_failure,FLAT_LIBS="$(call slice_libs,SS)" FLAT_CORNER=SS FLAT_TOP=flat_top FLAT_BLOCK=flat_block \
 	  FLAT_TOP_NETLIST=$(REPORT_CASES)/flat_top.v FLAT_TOP_SPEF= FLAT_TOP_PARASITICS=none \
 	  FLAT_BLOCK_NETLIST=$(REPORT_CASES)/flat_block.v FLAT_BLOCK_SPEF= FLAT_BLOCK_PARASITICS=none \
-	  FLAT_SDC=$(REPORT_CASES)/flat_tight.sdc FLAT_PATHS=100 FLAT_REPORT=$(REPORTS)/tests/flat_tight $(FLAT_RUN), \
+	  FLAT_SDC=$(REPORT_CASES)/flat_tight.sdc FLAT_PATHS=100 FLAT_FAILING=100 FLAT_REPORT=$(REPORTS)/tests/flat_tight $(FLAT_RUN), \
 	  $(REPORTS)/tests/flat_tight.log,"flat_timing: FAIL negative slack")
-	@grep -A6 "^Worst setup path by class" $(REPORTS)/tests/flat_tight.txt
+	@grep -A11 "^setup by class" $(REPORTS)/tests/flat_tight.txt
 	@$(call report_expect_failure,$(MAKE) --no-print-directory report-flat-timing FLAT_CORNERS=SS REPORTS=$(REPORTS)/tests/missing \
 	  FLAT_TOP_NETLIST=$(REPORT_CASES)/no_such_netlist.v,$(REPORTS)/tests/flat_missing.log,"no_such_netlist.v is missing")
 
@@ -266,7 +254,7 @@ report-ir-test:
 
 # Every report on the layouts as they are, and every report's failing test
 reports:
-	@status=0; for report in report-flat-timing-halves report-utilization report-slvt report-skew \
+	@status=0; for report in report-flat-timing report-utilization report-slvt report-skew \
 	  report-macros-gds report-ir; do \
 	  echo "=== $$report"; $(MAKE) --no-print-directory $$report || { status=1; echo "=== $$report FAILED"; }; \
 	done; exit $$status

@@ -54,21 +54,14 @@ read_verilog $::env(FLAT_TOP_NETLIST)
 link_design $top
 progress linked
 
-# Every flat copy of the block gets the block's own parasitics. Copies left
-# as the block's timing view (FLAT_VIEW) still count as slices below.
+# Every copy of the block gets the block's own parasitics
 set copies [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $block"] { get_full_name $cell }]]
 if { [llength $copies] == 0 } {
   puts "flat_timing: FAIL $top holds no copy of $block"
   exit 1
 }
-set views {}
-if { [info exists ::env(FLAT_VIEW)] && $::env(FLAT_VIEW) ne "" } {
-  set views [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $::env(FLAT_VIEW)"] { get_full_name $cell }]]
-}
-set slices [concat $copies $views]
 
-# With FLAT_REDUCE=1 every net is reduced to a pi model with Elmore delays
-# as it is read, which keeps nine copies of the parasitics within memory.
+# FLAT_REDUCE=1 reduces every net to a pi model with Elmore delays as it is read
 set reduce [expr {[info exists ::env(FLAT_REDUCE)] && $::env(FLAT_REDUCE) ? "-reduce" : ""}]
 if { [dict get $spef_kinds $top] ne "none" } {
   read_spef {*}$reduce [dict get $spef_files $top]
@@ -85,57 +78,109 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 progress "read the SDC"
 
-# Paths are sorted by where they start and end
+# Paths are sorted by where they start and end: a top port, the top's own
+# cells (the band) or a copy of the block
 proc level_of { pin } {
   set name [get_full_name $pin]
-  foreach copy $::slices {
+  foreach copy $::copies {
     if { [string match "$copy/*" $name] } {
       return $copy
     }
   }
-  return top
+  if { [string first / $name] < 0 } {
+    return port
+  }
+  return band
 }
 
 proc path_class { path } {
   set from [level_of [get_property $path startpoint]]
   set to [level_of [get_property $path endpoint]]
-  if { $from eq "top" && $to eq "top" } {
-    return "top"
-  } elseif { $from eq "top" } {
-    return [expr {$to in $::views ? "top to view" : "top to slice"}]
-  } elseif { $to eq "top" } {
-    return [expr {$from in $::views ? "view to top" : "slice to top"}]
-  } elseif { $from eq $to } {
-    return "inside a slice"
+  set from_slice [expr {$from ni {port band}}]
+  set to_slice [expr {$to ni {port band}}]
+  if { $from_slice && $to_slice } {
+    return [expr {$from eq $to ? "inside a slice" : "slice to slice"}]
+  } elseif { $to_slice } {
+    return "$from to slice"
+  } elseif { $from_slice } {
+    return "slice to $to"
   }
-  return "slice to slice"
+  return "$from to $to"
 }
 
-set classes {"top" "inside a slice" "top to slice" "slice to top" "slice to slice" "top to view" "view to top"}
+set band_registers {}
+set slice_registers {}
+foreach cell [all_registers -cells] {
+  if { [string first / [get_full_name $cell]] < 0 } {
+    lappend band_registers $cell
+  } else {
+    lappend slice_registers $cell
+  }
+}
 
-# Path reports show the block pins that a path crosses
-sta::set_report_path_format full_clock_expanded
-sta::set_report_path_fields 0 1 0 1 1 1 0 0
-sta::set_report_path_digits 1
-sta::set_report_path_no_split 0
+set classes {"band to band" "port to band" "band to port" "port to port" "inside a slice"
+  "port to slice" "band to slice" "slice to band" "slice to port" "slice to slice"}
+set crossing {"port to slice" "band to slice" "slice to band" "slice to port" "slice to slice"}
 
-# Worst path of each class among the worst endpoints and among the paths
-# that enter or leave a flat copy
+# Path reports show the block pins that a path crosses, where the timer has the setting
+if { [info commands sta::set_report_path_format] ne "" } {
+  sta::set_report_path_format full_clock_expanded
+  sta::set_report_path_fields 0 1 0 1 1 1 0 0
+  sta::set_report_path_digits 1
+  sta::set_report_path_no_split 0
+}
+
+proc path_text { path } {
+  with_output_to_variable text [list sta::report_path_end $path]
+  return $text
+}
+
+# Every failing endpoint by class, with its worst path
+proc failing_by_class { delay } {
+  set table [dict create]
+  set count 0
+  set paths [find_timing_paths -path_delay $delay -slack_max 0 \
+    -group_path_count $::env(FLAT_FAILING) -endpoint_path_count 1]
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if { $slack >= 0 } {
+      continue
+    }
+    incr count
+    set class [path_class $path]
+    if { ![dict exists $table $class] } {
+      dict set table $class [list 0 0.0 $path]
+    }
+    lassign [dict get $table $class] listed total worst
+    if { $slack < [get_property $worst slack] } {
+      set worst $path
+    }
+    dict set table $class [list [expr {$listed + 1}] [expr {$total + $slack}] $worst]
+  }
+  return [list [llength $paths] $count $table]
+}
+
+# Worst path of each class among the worst endpoints overall, and of each
+# crossing class on its own: a class of many paths, such as the L2 inputs,
+# would otherwise crowd the others out of one list
 proc worst_by_class { delay } {
-  set worst [dict create]
+  set slice_inputs [get_pins -of_objects [get_cells $::copies] -filter "direction == input"]
+  set slice_outputs [get_pins -of_objects [get_cells $::copies] -filter "direction == output"]
   set scopes [list {} \
-    [list -through [get_pins -of_objects [get_cells $::copies] -filter "direction == input"]] \
-    [list -through [get_pins -of_objects [get_cells $::copies] -filter "direction == output"]]]
+    [list -from [all_inputs] -through $slice_inputs] \
+    [list -from $::band_registers -through $slice_inputs] \
+    [list -through $slice_outputs -to $::band_registers] \
+    [list -through $slice_outputs -to [all_outputs]] \
+    [list -through $slice_outputs -through $slice_inputs] \
+    [list -from $::slice_registers -to $::slice_registers]]
+  set worst [dict create]
   foreach scope $scopes {
     set paths [find_timing_paths -path_delay $delay {*}$scope \
       -group_path_count $::env(FLAT_PATHS) -endpoint_path_count 1]
     foreach path $paths {
       set class [path_class $path]
-      set slack [get_property $path slack]
-      if { ![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0] } {
-        with_output_to_variable text [list sta::report_path_end $path]
-        dict set worst $class [list $slack [get_full_name [get_property $path startpoint]] \
-          [get_full_name [get_property $path endpoint]] $text]
+      if { ![dict exists $worst $class] || [get_property $path slack] < [get_property [dict get $worst $class] slack] } {
+        dict set worst $class $path
       }
     }
   }
@@ -143,11 +188,7 @@ proc worst_by_class { delay } {
 }
 
 set out [open $report.txt w]
-puts $out "Flat timing of $top, corner $corner, [llength $copies] copies of $block"
-if { [llength $views] > 0 } {
-  puts $out "Linked flat: [join $copies {, }]. As the timing view $::env(FLAT_VIEW): [join $views {, }]."
-  puts $out "NOTE: paths into the view copies end at their Liberty arcs."
-}
+puts $out "Flat timing of $top, corner $corner, [llength $copies] copies of $block: [join $copies {, }]"
 puts $out ""
 puts $out [format "%-15s %-10s %-62s %s" level parasitics file written]
 puts $out [format "%-15s %-10s %-62s %s" $top netlist $::env(FLAT_TOP_NETLIST) [stamp $::env(FLAT_TOP_NETLIST)]]
@@ -191,27 +232,41 @@ foreach { check delay } {setup max hold min} {
 puts $out ""
 progress "timed"
 
-# Worst path by class
+# Failing endpoints and worst paths by class
 foreach { check delay } {setup max hold min} {
+  lassign [failing_by_class $delay] listed failing_count failing
   set worst [worst_by_class $delay]
-  puts $out "Worst $check path by class, among the $::env(FLAT_PATHS) worst endpoints overall and into and out of the flat copies"
-  puts $out [format "%-15s %10s  %s" class "slack (ps)" "startpoint -> endpoint"]
-  foreach class $::classes {
-    if { [dict exists $worst $class] } {
-      lassign [dict get $worst $class] slack from to
-      puts $out [format "%-15s %10.1f  %s -> %s" $class $slack $from $to]
-    } else {
-      if { $class in {"top to view" "view to top"} && [llength $::views] == 0 } {
-        continue
-      }
-      puts $out [format "%-15s %10s  %s" $class - "no path in the lists"]
+  puts $out "$check by class: $failing_count failing endpoints, and the worst path of each class"
+  puts $out [format "%-15s %8s %12s %10s  %s" class failing "TNS (ps)" "worst (ps)" "startpoint -> endpoint"]
+  dict for { class entry } $failing {
+    set path [lindex $entry 2]
+    if { ![dict exists $worst $class] || [get_property $path slack] < [get_property [dict get $worst $class] slack] } {
+      dict set worst $class $path
     }
   }
+  foreach class $::classes {
+    set count 0
+    set total 0.0
+    if { [dict exists $failing $class] } {
+      lassign [dict get $failing $class] count total
+    }
+    if { [dict exists $worst $class] } {
+      set path [dict get $worst $class]
+      puts $out [format "%-15s %8d %12s %10.1f  %s -> %s" $class $count \
+        [expr {$count > 0 ? [format %.1f $total] : "-"}] [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    } else {
+      puts $out [format "%-15s %8d %12s %10s  %s" $class 0 - - "no path in the lists"]
+    }
+  }
+  if { $listed >= $::env(FLAT_FAILING) } {
+    puts $out "NOTE: the failing endpoints were counted up to $::env(FLAT_FAILING), so the classes hold fewer than all."
+  }
   puts $out ""
-  foreach class {"top to slice" "slice to top" "slice to slice" "top to view" "view to top"} {
+  foreach class $::crossing {
     if { [dict exists $worst $class] } {
       puts $out "Worst $check path, $class"
-      puts $out [lindex [dict get $worst $class] 3]
+      puts $out [path_text [dict get $worst $class]]
     }
   }
 }
