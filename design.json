@@ -79,8 +79,8 @@
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
       "+test=ordering +seed=7",
       "+test=random +seed=3",
-      "+test=random +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=10 +next_seed=11",
+      "+test=reorder +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -169,6 +169,8 @@ package frg_ref_pkg;
     bit clear_port = 0;
     int arrival_link = -1;
     bit head_at_arrival = 0;
+    bit next_at_arrival = 0;
+    bit data_gap = 0;
     bit measured = 0;
 
     function new(int serial, int slice, bit [63:0] header, bit [127:0] data, bit [15:0] mask,
@@ -271,7 +273,7 @@ package frg_ref_pkg;
     int tokens = BUCKET_DEPTH;
     bit out_of_envelope = 0;
     int resolved_open = 0;
-    int reordered_open = 0;
+    int released_open = 0;
     frg_reorder_flit reorder_headers[$];
     frg_reorder_flit reorder_data[$];
     frg_reorder_flit behind_headers[$];
@@ -325,6 +327,11 @@ package frg_ref_pkg;
     int head_backlog_max = -1;
     int backlog_count = 0;
     int backlog_window = 8;
+
+    // Bound figures of the directed case that is running
+    int case_max = -1;
+    int case_count = 0;
+    bit case_check = 1;
 
     function new();
       for (int s = 0; s < SLICES; s++)
@@ -529,12 +536,21 @@ package frg_ref_pkg;
       request.status = status;
       completed_total++;
       slice.arrivals_now.push_back(request);
-      request.clear_port = slice.reordered_open == 0;
+      request.clear_port = slice.released_open == 0;
       request.head_at_arrival = slice.domain_of(request.domain).open[0] == request;
+      request.next_at_arrival = 1;
+      begin
+        frg_domain domain = slice.domain_of(request.domain);
+        foreach (domain.open[i]) begin
+          if (domain.open[i] == request)
+            break;
+          if (!domain.open[i].completed || domain.open[i].arrival_cycle >= now)
+            request.next_at_arrival = 0;
+        end
+      end
       resolve(slice, slice.domain_of(request.domain));
       if (!request.direct) begin
         frg_reorder_flit header = new(now, link, request.tag[0]);
-        slice.reordered_open++;
         slice.reorder_headers.push_back(header);
       end
       if (!request.head_at_arrival) begin
@@ -602,10 +618,49 @@ package frg_ref_pkg;
           if (previous != null)
             request.previous_arrival = previous.arrival_cycle;
           slice.resolved_open++;
+          if (!request.direct)
+            slice.released_open++;
           slice.events_now++;
         end
         previous = request;
       end
+    endfunction
+
+    // A next-in-domain completion inside the envelope counts for the bound
+    function void count_in_bound(frg_request request);
+      request.measured = 1;
+      latency_count++;
+      latency_sum += request.latency;
+      latency_histogram[request.latency > 32 ? 32 : request.latency]++;
+      if (request.latency > latency_max)
+        latency_max = request.latency;
+      case_count++;
+      if (request.latency > case_max)
+        case_max = request.latency;
+      if (check_latency && case_check && request.latency > LATENCY_BOUND)
+        fail($sformatf("%s next in its domain left %0d cycles after its completion header in cycle %0d, inside the arrival envelope (%s)",
+                       request.describe(), request.latency, request.arrival_cycle,
+                       request.previous_arrival < 0 ? "no older request open in its domain"
+                         : $sformatf("the older request's completion arrived in cycle %0d", request.previous_arrival)));
+    endfunction
+
+    // A completion that a directed case places next in its domain behind a release, which the measure
+    // above leaves out because its predecessor is not direct or still waits for the port
+    function void count_picked(frg_request request);
+      frg_slice_model slice = slices[request.slice];
+      if (!request.responded || request.measured)
+        return;
+      if (!request.next_at_arrival) begin
+        fail($sformatf("bench error: %s was picked for the bound but is not next in its domain", request.describe()));
+        return;
+      end
+      if (request.in_envelope && !request.data_gap && slice.last_ready_low < request.arrival_cycle)
+        count_in_bound(request);
+    endfunction
+
+    function void start_case();
+      case_max = -1;
+      case_count = 0;
     endfunction
 
     // Which earlier request a stray response belongs to, for the failure message
@@ -672,8 +727,8 @@ package frg_ref_pkg;
         slice.by_tag[request.tag] = null;
       if (request.resolved)
         slice.resolved_open--;
-      if (!request.direct)
-        slice.reordered_open--;
+      if (request.resolved && !request.direct)
+        slice.released_open--;
       slice.open_count--;
       slice.arrived_open--;
       responded_total++;
@@ -684,23 +739,13 @@ package frg_ref_pkg;
       begin
         request.latency = int'(now - request.arrival_cycle);
         if (request.direct && slice.last_ready_low < request.arrival_cycle) begin
-          if (request.in_envelope && behind_reorder_backlog(slice.reorder_headers, slice.reorder_data, request)) begin
-            backlog_count++;
-            if (request.latency > backlog_latency_max)
-              backlog_latency_max = request.latency;
-          end else if (request.in_envelope && request.clear_port) begin
-            request.measured = 1;
-            latency_count++;
-            latency_sum += request.latency;
-            latency_histogram[request.latency > 32 ? 32 : request.latency]++;
-            if (request.latency > latency_max)
-              latency_max = request.latency;
-
-            if (check_latency && request.latency > LATENCY_BOUND)
-              fail($sformatf("%s next in its domain left %0d cycles after its completion header in cycle %0d, inside the arrival envelope (%s)",
-                             request.describe(), request.latency, request.arrival_cycle,
-                             request.previous_arrival < 0 ? "no older request open in its domain"
-                               : $sformatf("the older request's completion arrived in cycle %0d", request.previous_arrival)));
+          if (request.in_envelope && request.clear_port && !request.data_gap) begin
+            if (behind_reorder_backlog(slice.reorder_headers, slice.reorder_data, request)) begin
+              backlog_count++;
+              if (request.latency > backlog_latency_max)
+                backlog_latency_max = request.latency;
+            end
+            count_in_bound(request);
           end else begin
             outside_count++;
             if (request.latency > outside_max)

@@ -724,6 +724,8 @@ module frg_tb;
     end
     for (int l = 0; l < LINKS; l++)
       $display("summary: link %0d carried %0d flits out and %0d in", l, fabric.tx_flits[l], fabric.rx_flits[l]);
+    if (model.latency_count > 0)
+      $display("FIGURE completion_latency_max %0d", model.latency_max);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
@@ -745,10 +747,15 @@ module frg_tb;
     wait_cycles(150);
     fabric.hold = 0;
     wait_cycles(150);
+    $display("FIGURE workload_window_start_ns %0d", longint'($realtime));
     fabric.open_window();
     wait_cycles(2000);
     fabric.close_window();
+    $display("FIGURE workload_window_end_ns %0d", longint'($realtime));
     drain(3000);
+
+    // The bank-conflict patterns, outside the rate window
+    reorder_cases(0, 0);
     final_registers(0);
     $display("FIGURE link_tx_rate %0.4f", fabric.lowest_rate(0));
     $display("FIGURE link_rx_rate %0.4f", fabric.lowest_rate(1));
@@ -757,12 +764,294 @@ module frg_tb;
                fabric.window_cycles);
     if (model.latency_count == 0)
       fail("no completion was measured for the completion bound");
-    $display("FIGURE completion_latency_max %0d", model.latency_max);
     $display("FIGURE completion_latency_max_head %0d", model.head_latency_max);
     $display("FIGURE completion_latency_max_backlog %0d", model.backlog_latency_max);
     $display("FIGURE completion_latency_max_head_backlog %0d", model.head_backlog_max);
     $display("FIGURE pass_latency_min %0d", xq_latency_min);
     $display("FIGURE pass_latency_max %0d", xq_latency_max);
+  endtask
+
+  // Reorder-buffer cases. Each starts on an idle slice, so its tags are taken lowest first from 0, and
+  // ends with a drain. The completions that the case names for the bound must all be measured.
+  localparam int REORDER_DOMAIN = 960;
+
+  frg_completion case_items[$];
+
+  task automatic reorder_push(int s, int domain, int count);
+    for (int k = 0; k < count; k++)
+      push_request(s, REORDER_DOMAIN + domain, 0, OP_LOAD, 5);
+  endtask
+
+  // Held completions of the case, in acceptance order, each at the tag the allocator must have given it
+  task automatic reorder_gather(int s, int count);
+    int waited = 0;
+    int found = 0;
+    case_items.delete();
+    while (waited < 3000) begin
+      found = 0;
+      foreach (fabric.pool[i])
+        if (fabric.pool[i].slice == s && fabric.pool[i].kind == KIND_REAL &&
+            fabric.pool[i].request.domain >= REORDER_DOMAIN)
+          found++;
+      if (found >= count)
+        break;
+      @(posedge clk);
+      waited++;
+    end
+    if (found < count)
+      fail($sformatf("only %0d of %0d requests of slice %0d reached the fabric", found, count, s));
+    for (int i = 0; i < fabric.pool.size(); i++)
+      if (fabric.pool[i].slice == s && fabric.pool[i].kind == KIND_REAL &&
+          fabric.pool[i].request.domain >= REORDER_DOMAIN) begin
+        case_items.push_back(fabric.pool[i]);
+        fabric.pool.delete(i);
+        i--;
+      end
+    case_items.sort(item) with (item.request.serial);
+    foreach (case_items[k])
+      if (case_items[k].tag != k) begin
+        fail($sformatf("%s took tag %0d on an idle slice, expected %0d (lowest free)",
+                       case_items[k].request.describe(), case_items[k].tag, k));
+        break;
+      end
+  endtask
+
+  task automatic reorder_wait(int limit);
+    int waited = 0;
+    bit all;
+    do begin
+      @(posedge clk);
+      waited++;
+      all = 1;
+      foreach (case_items[i])
+        if (!case_items[i].request.responded)
+          all = 0;
+    end while (!all && waited < limit);
+    if (!all)
+      fail($sformatf("reorder case: completions without a response after %0d cycles", limit));
+  endtask
+
+  // Four groups of four parked completions on all links, three cycles apart, and behind them on each
+  // link a completion of another domain that is next in it
+  task automatic park_groups(int parked[$], int probes[$], longint start);
+    longint behind = start + 3 * ((parked.size() + LINKS - 1) / LINKS);
+    foreach (parked[k])
+      fabric.schedule(case_items[parked[k]], k % LINKS, start + 3 * (k / LINKS));
+    foreach (probes[k])
+      fabric.schedule(case_items[probes[k]], k % LINKS, k < LINKS ? behind : behind + k - 1);
+  endtask
+
+  // Finish a case: its slow head, then every completion left, then the figures
+  task automatic reorder_finish(int s, string name, int head, int expected, frg_request picked[$]);
+    while (!fabric.scripts_empty())
+      @(posedge clk);
+    wait_cycles(16);
+    if (!case_items[head].started)
+      fabric.schedule(case_items[head], 0, now + 2);
+    foreach (case_items[k])
+      if (!case_items[k].started && k != head)
+        fabric.schedule(case_items[k], k % LINKS, now + 4 + k);
+    reorder_wait(2000);
+    foreach (picked[k])
+      model.count_picked(picked[k]);
+    if (model.case_count < expected)
+      fail($sformatf("reorder case %s: %0d completions counted for the bound, expected at least %0d",
+                     name, model.case_count, expected));
+    if (name != "")
+      $display("FIGURE reorder_%s_latency_max %0d", name, model.case_max);
+    begin
+      string line = "";
+      foreach (case_items[k])
+        if (case_items[k].request.measured)
+          line = {line, $sformatf(" %0d:%0d", case_items[k].tag, case_items[k].request.latency)};
+      note($sformatf("reorder case %s on slice %0d, tag:latency of the measured ones:%s", name, s, line));
+    end
+    fabric.hold = 0;
+    drain(3000);
+  endtask
+
+  // A lone out-of-order 32-byte read, released after its predecessor
+  task automatic reorder_lone(int s);
+    frg_request picked[$];
+    int release_cycles;
+    model.start_case();
+    fabric.hold = 1;
+    reorder_push(s, 0, 2);
+    reorder_gather(s, 2);
+    fabric.schedule(case_items[1], 2, now + 2);
+    wait_cycles(12);
+    fabric.schedule(case_items[0], 1, now + 2);
+    reorder_wait(200);
+    release_cycles = int'(case_items[1].request.response_cycle - case_items[0].request.arrival_cycle);
+    $display("FIGURE reorder_lone_release %0d", release_cycles);
+    reorder_finish(s, "lone", 0, 1, picked);
+  endtask
+
+  // Every tag in use, 254 completions parked one at a time behind a slow head, and another domain's
+  // completion behind the last of them
+  task automatic reorder_full(int s, bit groups);
+    frg_request picked[$];
+    longint start;
+    model.start_case();
+    fabric.hold = 1;
+    reorder_push(s, 0, TAGS - 1);
+    reorder_push(s, 1, 1);
+    reorder_gather(s, TAGS);
+    start = now + 4;
+    for (int k = 1; k < TAGS - 1; k++)
+      fabric.schedule(case_items[k], k % LINKS, start + 3 * k);
+    fabric.schedule(case_items[TAGS - 1], (TAGS - 2) % LINKS, start + 3 * (TAGS - 2));
+    reorder_finish(s, "full", 0, 1, picked);
+
+    // Every tag in use again, and tags 241 to 248 of a second domain park four at once on all links,
+    // in the checked run only.
+    // Four flits a cycle take all four pairs, so the lane that leads the write order in a second-flit
+    // cycle puts that flit in pair 0. The links turn by one each pass, so each of these tags is on
+    // the leading lane in some pass.
+    for (int pass = 0; pass < (groups ? LINKS : 0); pass++) begin
+      model.start_case();
+      fabric.hold = 1;
+      reorder_push(s, 0, TAGS - 16);
+      reorder_push(s, 1, 16);
+      reorder_gather(s, TAGS);
+      start = now + 4;
+      for (int k = 0; k < 8; k++)
+        fabric.schedule(case_items[TAGS - 15 + k], (k + pass) % LINKS, start + 3 * (k / LINKS));
+      reorder_finish(s, "", TAGS - 16, 0, picked);
+    end
+  endtask
+
+  // Requests alternate between domain A and four others, so A holds every even tag. A's head is slow
+  // and its later reads return first on all links, with each other domain's first completion behind
+  // them and the rest of those domains one a cycle after.
+  task automatic reorder_parity(int s);
+    frg_request picked[$];
+    int parked[$];
+    int probes[$];
+    model.start_case();
+    fabric.hold = 1;
+    for (int k = 0; k < 17; k++) begin
+      reorder_push(s, 0, 1);
+      reorder_push(s, 1 + k % 4, 1);
+    end
+    reorder_gather(s, 34);
+    for (int k = 1; k < 17; k++)
+      parked.push_back(2 * k);
+    for (int k = 0; k < 16; k++)
+      probes.push_back(2 * k + 1);
+    park_groups(parked, probes, now + 4);
+    reorder_finish(s, "parity", 0, 16, picked);
+  endtask
+
+  // Row siblings 2r and 2r + 1 of domain A return together, two rows a cycle
+  task automatic reorder_siblings(int s);
+    frg_request picked[$];
+    int parked[$];
+    int probes[$];
+    model.start_case();
+    fabric.hold = 1;
+    reorder_push(s, 0, 1);
+    reorder_push(s, 1, 1);
+    reorder_push(s, 0, 16);
+    for (int k = 0; k < 15; k++)
+      reorder_push(s, 1 + (k + 1) % 4, 1);
+    reorder_gather(s, 33);
+    for (int k = 2; k < 18; k++)
+      parked.push_back(k);
+    probes.push_back(1);
+    for (int k = 18; k < 33; k++)
+      probes.push_back(k);
+    park_groups(parked, probes, now + 4);
+    reorder_finish(s, "siblings", 0, 16, picked);
+  endtask
+
+  // One tag of each row parks first, one at a time, then the siblings return on all links
+  task automatic reorder_parking(int s);
+    frg_request picked[$];
+    int parked[$];
+    int probes[$];
+    longint start;
+    model.start_case();
+    model.case_check = 0;
+    fabric.hold = 1;
+    reorder_push(s, 0, 1);
+    reorder_push(s, 1, 1);
+    reorder_push(s, 0, 32);
+    for (int k = 0; k < 15; k++)
+      reorder_push(s, 1 + (k + 1) % 4, 1);
+    reorder_gather(s, 49);
+    start = now + 4;
+    for (int k = 0; k < 16; k++)
+      fabric.schedule(case_items[3 + 2 * k], k % LINKS, start + 3 * k);
+    for (int k = 0; k < 16; k++)
+      parked.push_back(2 + 2 * k);
+    probes.push_back(1);
+    for (int k = 34; k < 49; k++)
+      probes.push_back(k);
+    park_groups(parked, probes, start + 3 * 16 + 8);
+    reorder_finish(s, "parking", 0, 16, picked);
+    model.case_check = 1;
+  endtask
+
+  // Release reads under continuous lane writes: a slow domain's reads fill links 1 to 3 while A's
+  // second completion waits for release, and A's third, next in its domain, arrives behind it
+  task automatic reorder_reads(int s);
+    frg_request picked[$];
+    longint start;
+    int stream = 0;
+    model.start_case();
+    fabric.hold = 1;
+    reorder_push(s, 0, 3);
+    reorder_push(s, 1, 88);
+    reorder_gather(s, 91);
+    start = now + 4;
+    fabric.schedule(case_items[1], 0, start);
+    for (int tag = 5; tag < 91; tag += 2) begin
+      fabric.schedule(case_items[tag], 1 + stream % 3, start + 4 + 3 * (stream / 3));
+      stream++;
+    end
+    fabric.schedule(case_items[0], 0, start + 10);
+    fabric.schedule(case_items[2], 0, start + 14);
+    picked.push_back(case_items[2].request);
+    reorder_finish(s, "reads", 3, 2, picked);
+  endtask
+
+  // All links into one slice at rate one: parked completions, then on each link a completion of another
+  // domain, four at once and then one a cycle
+  task automatic reorder_edge(int s);
+    frg_request picked[$];
+    int parked[$];
+    int probes[$];
+    model.start_case();
+    fabric.hold = 1;
+    reorder_push(s, 0, 17);
+    for (int k = 0; k < 8; k++)
+      reorder_push(s, 1 + k, 1);
+    reorder_gather(s, 25);
+    for (int k = 1; k < 17; k++)
+      parked.push_back(k);
+    for (int k = 17; k < 25; k++)
+      probes.push_back(k);
+    park_groups(parked, probes, now + 4);
+    reorder_finish(s, "edge", 0, 8, picked);
+  endtask
+
+  task automatic reorder_cases(int s, bit check);
+    model.check_latency = check;
+    reorder_lone(s);
+    reorder_full(s, check);
+    reorder_parity(s);
+    reorder_siblings(s);
+    reorder_parking(s);
+    reorder_reads(s);
+    reorder_edge(s);
+    model.check_latency = 0;
+  endtask
+
+  task automatic test_reorder();
+    xq_mode = 2;
+    reorder_cases(0, 1);
+    final_registers(0);
   endtask
 
   // Directed completion bursts at the edge of the arrival envelope and beyond it
@@ -1703,7 +1992,21 @@ module frg_tb;
       "passthrough": test_pass_through();
       "resets": test_resets();
       "ordering": test_ordering();
-      "random": test_random();
+      "reorder": test_reorder();
+      "random": begin
+        test_random();
+        // A second seed in the same run, from the drained state
+        if ($value$plusargs("next_seed=%d", value)) begin
+          seed = longint'(value);
+          random = new(seed ^ 64'h7B7B_0000);
+          fabric.random = new(seed ^ 64'hFAB0_0000);
+          fabric.salt = mix64(seed ^ 64'hC0FF_EE00);
+          for (int s = 0; s < SLICES; s++)
+            driver[s] = new(s, seed);
+          note($sformatf("second part, seed %0d", seed));
+          test_random();
+        end
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -453,8 +453,12 @@ package frg_tb_pkg;
         item = current[l];
         if (item == null || rx_credits[l] == 0)
           continue;
-        if (current_index[l] > 0 && gap_percent > 0 && random.percent(gap_percent))
+        if (current_index[l] > 0 && gap_percent > 0 && random.percent(gap_percent)) begin
+          // The peer's own gap delays the completion, so it leaves the bound
+          if (item.taken)
+            item.request.data_gap = 1;
           continue;
+        end
         if (current_index[l] == 0) begin
           bit taken = model.completion_arrives(item.slice, item.tag, l, item.len, item.flits[1], item.flits[2],
                                                item.flits[0][23:20]);
