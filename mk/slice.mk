@@ -99,7 +99,11 @@ $(SLICE_RESULTS)/5_2_route_eco.log: $(SLICE_RESULTS)/5_1_grt.odb flow/common/eco
 	grep -E '^(before|after) ' $@.tmp
 	mv $@.tmp $@
 
+# The flow writes the stream step's layer file once, with LEF paths
+# relative to the work folder of that day; a moved checkout or work folder
+# then streams cells as empty boxes, so it is written afresh each time.
 slice-finish: slice-route
+	rm -f $(SLICE_WORK)/objects/asap7/frg_slice/base/klayout.lyt
 	$(SLICE_FLOW) finish
 
 # Saved stages come from the flow, which decides what to redo

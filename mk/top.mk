@@ -92,7 +92,7 @@ top-route: top-cts
 TOP_ECO_RUN = ECO_DB=$(TOP_RESULTS)/5_2_route.odb ECO_SDC=$(TOP_SDC) ECO_RC=$(TOP_RC) \
   ECO_SLOW_LIBS="$(call top_libs,SS)" ECO_FAST_LIBS="$(call top_libs,FF)" \
   ECO_RCX=$(TOP_PLATFORM)/rcx_patterns.rules ECO_SPEF=$(TOP_RESULTS)/5_2_route_eco.spef \
-  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_RECOVER_POWER=60 ECO_DRC_REPORT=$(TOP_RESULTS)/5_2_route_eco_drc.rpt \
+  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_TRIM_HOLD_MARGIN=10 ECO_RECOVER_POWER=60 ECO_DRC_REPORT=$(TOP_RESULTS)/5_2_route_eco_drc.rpt \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
   FRG_FREE_TEST_PINS=1 DONT_USE_CELLS='$(TOP_DONT_USE)' PLATFORM_DIR=$(TOP_PLATFORM) $(PNR_RUN) flow/common/eco_hold.tcl
 
@@ -101,7 +101,11 @@ $(TOP_RESULTS)/5_2_route_eco.log: $(TOP_RESULTS)/5_1_grt.odb flow/common/eco_hol
 	grep -E '^(before|after) ' $@.tmp
 	mv $@.tmp $@
 
+# The flow writes the stream step's layer file once, with LEF paths
+# relative to the work folder of that day; a moved checkout or work folder
+# then streams cells as empty boxes, so it is written afresh each time.
 top-finish: top-route
+	rm -f $(TOP_WORK)/objects/asap7/frg_top/base/klayout.lyt
 	$(TOP_FLOW) finish
 
 # DEF and netlist of a stage, for checks and pictures
