@@ -48,6 +48,68 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Hold buffers that a setup path can't afford
+# Hold repair before routing, on estimated wires, put more delay on some
+# inputs than their hold needs once the wires are extracted (up to 240 ps
+# on a pass-through input that needed 12), and those paths then miss setup.
+# On each failing setup path we take out hold buffers of a single load,
+# nearest the endpoint first, as long as the endpoint's hold at the fast
+# corner keeps ECO_TRIM_HOLD_MARGIN ps, until the setup deficit is covered.
+set trimmed {}
+set trimmed_nets {}
+if { [info exists ::env(ECO_TRIM_HOLD_MARGIN)] } {
+  set taken [dict create]
+  foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set need [expr {-[get_property $end slack] + 2.0}]
+    set points [get_property $end points]
+    set endpoint [get_property [lindex $points end] pin]
+    set hold_end [lindex [find_timing_paths -path_delay min -corner fast -to $endpoint] 0]
+    if { $hold_end eq "" } {
+      continue
+    }
+    set hold_room [expr {[get_property $hold_end slack] - $::env(ECO_TRIM_HOLD_MARGIN)}]
+    set fast_arrival [dict create]
+    foreach point [get_property $hold_end points] {
+      dict set fast_arrival [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    set slow_arrival [dict create]
+    foreach point $points {
+      dict set slow_arrival [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    foreach point [lreverse $points] {
+      if { $need <= 0 } {
+        break
+      }
+      set pin_name [get_full_name [get_property $point pin]]
+      if { ![regexp {^(hold\d+)/Y$} $pin_name -> name] || [dict exists $taken $name] } {
+        continue
+      }
+      set inst [$block findInst $name]
+      set out_net [[$inst findITerm Y] getNet]
+      if { [llength [$out_net getITerms]] != 2 || [llength [$out_net getBTerms]] != 0 } {
+        continue
+      }
+      if { ![dict exists $fast_arrival "$name/Y"] || ![dict exists $fast_arrival "$name/A"] } {
+        continue
+      }
+      set fast_delay [expr {[dict get $fast_arrival "$name/Y"] - [dict get $fast_arrival "$name/A"]}]
+      if { $fast_delay > $hold_room } {
+        break
+      }
+      set hold_room [expr {$hold_room - $fast_delay}]
+      set need [expr {$need - ([dict get $slow_arrival "$name/Y"] - [dict get $slow_arrival "$name/A"])}]
+      dict set taken $name 1
+      lappend trimmed $name
+      lappend trimmed_nets [[[$inst findITerm A] getNet] getName] [$out_net getName]
+    }
+  }
+  if { [llength $trimmed] > 0 } {
+    remove_buffers {*}$trimmed
+  }
+  utl::info FLW 992 "Took out [llength $trimmed] hold buffers that setup paths could not afford."
+}
+
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Cells off the critical paths back to LVT, where a level's SLVT share
@@ -69,6 +131,12 @@ foreach inst [$block getInsts] {
     if { $net ne "NULL" && ![$net isSpecial] } {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach name $trimmed_nets {
+  set net [$block findNet $name]
+  if { $net ne "NULL" } {
+    dict set touched $name $net
   }
 }
 foreach net [dict values $touched] {
