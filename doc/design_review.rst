@@ -202,7 +202,7 @@ Second review
        arrival, the free one of its row with the most free slots, and the
        choice is kept per flit for the release read (R11 to R15 and the
        specification, section *Reorder-buffer pair choice*).
-     - fixed when ``test=reorder`` passes
+     - fixed, ``test=reorder`` passes in every case
      - ``test=reorder`` cases ``parity`` and ``edge``, and the directed case
        in ``test=ordering``, whose ``latency_backlog_max`` went from 17 to 5
        cycles with the change (seed 7)
@@ -276,10 +276,12 @@ bench run. The runs are cases of ``test=reorder``.
      - The release that reads next has its pairs kept out of the lanes'
        choice one cycle ahead, so lane writes hold it for at most one cycle
        and the lanes keep the other two pairs. The 32-cycle preemption of
-       lane writes is removed.
-     - wait fixed in the RTL, run pending. A's next completion still misses
-       eight, because a completion behind a waiting release is not taken as
-       next in its domain (see the specification)
+       lane writes is removed. A release entry now names its successor, and
+       a successor whose predecessor a retire has just made domain head in
+       the reorder buffer is held at its lane head until that release has
+       its slot, so it is taken as next in its domain behind it.
+     - fixed. A's next completion leaves after 8 cycles, against 13 with
+       the pair choice alone
      - ``reads``, with the latency of A's next completion measured
    * - R15
      - A 9-bit pointer per flit in a store with four write ports costs about

@@ -343,8 +343,35 @@ hold one cycle behind a predecessor, each queue entry keeps the successor of
 its completion (the next tag of its domain, when it has one) until it
 retires, and an arriving header whose tag is named by an entry, by a parked
 header or by the head that the tracker is advancing is taken as next in its
-domain. Tags retire in queue order, so the tracker always advances the head
-that it matched.
+domain. A release entry names its successor as well. The tracker looks it up
+for the release candidate, whose tag is a register, on a lookup port of its
+own beside the four of the lane heads. Tags retire in queue order, so the
+tracker always advances the head that it matched.
+
+A retire can also make the domain head a completion that is done in the
+reorder buffer. Its successor must not take an entry before the release
+does, and would otherwise go to the reorder buffer behind it. So when the
+retiring entry names a successor that is done, the tracker looks up that
+successor's own next tag (the lookup is indexed by a copy of the named tag
+registered with the retire), and the completion unit holds the header of
+that tag at its lane head. A held header is neither taken nor sent to the
+reorder buffer. The hold ends in the cycle after the release takes its slot,
+when the release entry names the held header and it is taken as next in its
+domain. One such tag is held at a time, and a later retire of the same kind
+replaces it. The replaced header then goes through the usual checks. No
+header is held while the L2 held the port in the previous cycle, so
+back-pressure still goes to the reorder buffer and not to the links.
+
+For example, domain A's second read waits in the reorder buffer, its first
+arrives on link 0 and its third on link 0 four cycles later. The first takes
+an entry that names the second and retires two cycles later. The third
+reaches its lane head as the tracker moves the head to the second and is
+held for two cycles, while the second becomes the candidate and takes an
+entry. The third then takes the entry behind it and leaves 8 cycles after
+its header (``test=reorder``, case ``reads``). Before the hold it went to
+the reorder buffer and left after 13 cycles. Note that while other releases
+wait ahead of the held header's predecessor the hold lasts as long, and the
+link backs up behind the held header as it does behind a parked one.
 
 A next-in-domain header that finds no free queue entry parks at its lane
 head and asks again each cycle, oldest first with ties by lane number. It
@@ -410,6 +437,11 @@ These are all the stalls and forwards in the slice's pipelines.
        writes hold it for at most one cycle.
    * - Queue slots in one cycle
      - Aged release, lanes 0 to 3, then a release that has not aged.
+   * - Lane head
+     - The successor of a completion that a retire made domain head while it
+       was done in the reorder buffer waits at its lane head until that
+       release has its slot, unless the L2 held the port in the previous
+       cycle.
    * - Response port
      - Slots in reservation order.
    * - Tracker
@@ -818,16 +850,23 @@ Remaining pattern.
    miss.
 
 Completions behind a release.
-   A release slot names no successor, unlike a slot taken by a lane. A
-   completion whose predecessor is still in the reorder buffer when its
-   header reaches the lane head is therefore not taken as next in its
-   domain. It goes to the reorder buffer itself and is released only after
-   its predecessor has retired and the tracker has moved the domain head,
-   about 11 cycles after its header or more when the lanes write the pairs
-   it needs. This case misses the bound of eight (``test=reorder``, case
-   ``reads``). Naming the successor of a release needs a next-tag lookup
-   for the release candidate in the tracker, which this change does not
-   add.
+   With the pair choice alone a release slot named no successor. A
+   completion whose predecessor was still in the reorder buffer when its
+   header reached the lane head went to the reorder buffer itself and left
+   13 cycles after its header (``test=reorder``, case ``reads``). The
+   release now names its successor, and the successor is held at its lane
+   head until the release has a slot (see `Completion path`_), so this case
+   leaves after 8 cycles. A completion whose header reaches the lane head
+   before the retire that makes its predecessor the domain head still goes
+   to the reorder buffer, because nothing names it yet.
+
+   The three lookups (the release candidate's successor, the successor's
+   own next tag and the done bit of the named tag) bring slice synthesis to
+   75,668 cells and 14,230 registers, 3,663 cells and 26 registers more
+   than the 72,005 cells of the pair choice. Synthesis estimates the 943 ps
+   clock met after layout with 1 ps to spare. By ideal clocks before repair
+   the worst path misses by 18 ps, from a lane's occupancy into another
+   lane's header register. The slice has not been placed with the change.
 
 Resets, crossings and test
 --------------------------
@@ -1438,9 +1477,12 @@ The models leave out the following:
   stream of lower tags is not covered.
 * The message model leaves the rotating pointer free, so a new pin may go to
   any enabled link.
-* The pipeline model has no link side and no link choice, two lanes instead
-  of four, and one reorder-buffer write a cycle per bank instead of one per
-  half.
+* The pipeline model has no link side and no link choice, and two lanes
+  instead of four. Its reorder buffer has the four macro pairs of the RTL,
+  with a pair chosen for each data flit.
+* The pipeline model has no successor of a release entry and no hold of
+  that successor at its lane head. There the successor goes to the reorder
+  buffer, as the RTL did before.
 * Neither has resets, ``LINK_STATUS`` or timing beyond the completion
   pipeline.
 

@@ -27,6 +27,12 @@ module frg_completion (
   output [31:0]  follow_lookup,
   input  [31:0]  follow_tag,
   input  [3:0]   follow_valid,
+  output [7:0]   release_lookup,
+  input  [7:0]   release_follow_tag,
+  input          release_follow_valid,
+  output [7:0]   second_lookup,
+  input  [7:0]   second_tag,
+  input          second_valid,
   input          advance_valid,
   input  [7:0]   advance_tag,
   output         retire_valid,
@@ -154,6 +160,17 @@ module frg_completion (
   wire [8:0]  named_valid = {advance_valid, park_follow_valid & waiting, slot_follow_valid};
   wire [71:0] named_tag = {advance_tag, park_follow_tag, slot_follow_tag};
 
+  // Successor of a release to come
+  // When a retire makes a completion that is done in the reorder buffer the
+  // head of its domain, that completion's successor is held at its lane head
+  // until the release has its slot, and the release slot then names it.
+  // Sent to the reorder buffer instead, it would leave some 13 cycles after
+  // its header. Nothing is held while the L2 holds the port.
+  reg        behind_valid;
+  reg  [7:0] behind_tag;
+  reg  [7:0] behind_head;
+  wire [3:0] hold;
+
   always @(*) begin : lookups
     integer g;
     integer a;
@@ -190,8 +207,8 @@ module frg_completion (
       duplicate[l] = 1'b0;
       for (i = 0; i < l; i = i + 1)
         duplicate[l] = duplicate[l] | (is_header[i] & (header_tag[8*i +: 8] == header_tag[8*l +: 8]));
-      accept[l] = is_header[l] & header_acceptable[l] & ~duplicate[l] & ~arrived_last[l];
-      lane_request[l] = is_header[l] & header_acceptable[l] & (header_head[l] | follows[l]) & ~duplicate[l] & ~arrived_last[l];
+      accept[l] = is_header[l] & header_acceptable[l] & ~duplicate[l] & ~arrived_last[l] & ~hold[l];
+      lane_request[l] = is_header[l] & header_acceptable[l] & (header_head[l] | follows[l]) & ~duplicate[l] & ~arrived_last[l] & ~hold[l];
     end
   end
 
@@ -256,7 +273,7 @@ module frg_completion (
   // Lane moves
   wire [3:0] lane_grant;
   wire [7:0] lane_slot;
-  wire [3:0] header_pop = is_header & (accept | {4{drop_ok}});
+  wire [3:0] header_pop = is_header & ~hold & (accept | {4{drop_ok}});
   wire [3:0] data_pop = is_data & (~rob_request | rob_grant);
   wire [3:0] lane_write = is_data & route_is(route, ROUTE_QUEUE);
 
@@ -474,6 +491,43 @@ module frg_completion (
     end
   end
 
+  // Held successor
+  // The retiring slot's successor is looked up from a register, in the done
+  // bits here and in the tracker's next tags. The hold ends once that
+  // head's release has its slot.
+  wire [255:0] retire_follow_mask;
+
+  frg_decode256 u_retire_follow (
+    .enable (retire_follow_valid),
+    .index  (retire_follow_tag),
+    .onehot (retire_follow_mask)
+  );
+
+  wire follow_done = |(done & retire_follow_mask);
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      behind_valid <= 1'b0;
+    else if (retire_valid & follow_done & second_valid)
+      behind_valid <= 1'b1;
+    else if (release_grant & (candidate_tag == behind_head))
+      behind_valid <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (retire_valid & follow_done & second_valid) begin
+      behind_tag <= second_tag;
+      behind_head <= retire_follow_tag;
+    end
+  end
+
+  genvar gh;
+  generate
+    for (gh = 0; gh < 4; gh = gh + 1) begin : g_hold
+      assign hold[gh] = behind_valid & ~port_held & (behind_tag == head_tag_copy[8*gh +: 8]);
+    end
+  endgenerate
+
   // Per-tag updates
   // Lanes set arrived and done for their own tags, which never collide, and
   // the status and length of a completion bound for the reorder buffer are
@@ -612,13 +666,18 @@ module frg_completion (
       rotate <= {rotate[2:0], rotate[3]};
   end
 
-  // Successor reads for the lane heads
+  // Successor reads for the lane heads, the release candidate and the
+  // retiring slot's successor
   assign follow_lookup = head_tag_copy;
+  assign release_lookup = candidate_tag;
+  assign second_lookup = retire_follow_tag;
 
   // Response queue
   // A parked lane asks with its packet fields, and with its successor as
   // read when it parked.
 
+  wire         retire_follow_valid;
+  wire [7:0]   retire_follow_tag;
   wire [1:0]   state_read;
   wire [13:0]  read_addr;
   wire [127:0] state_rdata;
@@ -650,6 +709,8 @@ module frg_completion (
     .release_status  (candidate_info[5:2]),
     .release_flits   (candidate_info[1:0]),
     .release_pairs   (candidate_pairs),
+    .release_follow_tag   (release_follow_tag),
+    .release_follow_valid (release_follow_valid),
     .release_grant   (release_grant),
     .lane_write      (lane_write),
     .lane_write_slot (packet_slot),
@@ -669,6 +730,8 @@ module frg_completion (
     .retire_free_tag (retire_free_tag),
     .slot_follow_valid (slot_follow_valid),
     .slot_follow_tag   (slot_follow_tag),
+    .retire_follow_valid (retire_follow_valid),
+    .retire_follow_tag   (retire_follow_tag),
     .l2_rsp_valid    (l2_rsp_valid),
     .l2_rsp_ready    (l2_rsp_ready),
     .l2_rsp_header   (l2_rsp_header),

@@ -31,6 +31,12 @@ module frg_domain_tracker #(
   input  [31:0]  follow_lookup,
   output [31:0]  follow_tag,
   output [3:0]   follow_valid,
+  input  [7:0]   release_lookup,
+  output [7:0]   release_follow_tag,
+  output         release_follow_valid,
+  input  [7:0]   second_lookup,
+  output [7:0]   second_tag,
+  output         second_valid,
   output         advance_valid,
   output [7:0]   advance_tag
 );
@@ -372,6 +378,40 @@ module frg_domain_tracker #(
 
   assign follow_tag = {follow[34:27], follow[25:18], follow[16:9], follow[7:0]};
   assign follow_valid = {follow[35], follow[26], follow[17], follow[8]};
+
+  // Successor of the release candidate
+  reg [8:0]  release_follow;
+  reg [15:0] release_high;
+  reg [15:0] release_low;
+  integer    r;
+
+  always @(*) begin
+    release_high = 16'd1 << release_lookup[7:4];
+    release_low = 16'd1 << release_lookup[3:0];
+    release_follow = 9'd0;
+    for (r = 0; r < 256; r = r + 1)
+      release_follow = release_follow | ({9{release_high[r/16] & release_low[r%16]}} & {has_next[r], next_tag[8*r +: 8]});
+  end
+
+  assign release_follow_tag = release_follow[7:0];
+  assign release_follow_valid = release_follow[8];
+
+  // Successor of the tag that a retire makes head
+  reg [8:0]  second;
+  reg [15:0] second_high;
+  reg [15:0] second_low;
+  integer    q;
+
+  always @(*) begin
+    second_high = 16'd1 << second_lookup[7:4];
+    second_low = 16'd1 << second_lookup[3:0];
+    second = 9'd0;
+    for (q = 0; q < 256; q = q + 1)
+      second = second | ({9{second_high[q/16] & second_low[q%16]}} & {has_next[q], next_tag[8*q +: 8]});
+  end
+
+  assign second_tag = second[7:0];
+  assign second_valid = second[8];
 
   // The head that moves in the retire stage, until is_head shows it
   assign advance_valid = retire_stage_valid & retire_more;

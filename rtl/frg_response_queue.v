@@ -35,6 +35,8 @@ module frg_response_queue (
   input  [3:0]   release_status,
   input  [1:0]   release_flits,
   input  [3:0]   release_pairs,
+  input  [7:0]   release_follow_tag,
+  input          release_follow_valid,
   output         release_grant,
 
   input  [3:0]   lane_write,
@@ -62,6 +64,8 @@ module frg_response_queue (
 
   output [3:0]   slot_follow_valid,
   output [31:0]  slot_follow_tag,
+  output reg     retire_follow_valid,
+  output reg [7:0] retire_follow_tag,
 
   output         l2_rsp_valid,
   input          l2_rsp_ready,
@@ -274,8 +278,8 @@ module frg_response_queue (
       reserve_flits[2*s +: 2] = {2{release_to_slot[s]}} & release_flits;
       reserve_pairs[4*s +: 4] = {4{release_to_slot[s]}} & release_pairs;
       reserve_clear[2*s +: 2] = 2'd0;
-      reserve_follow_tag[8*s +: 8] = 8'd0;
-      reserve_follow_valid[s] = 1'b0;
+      reserve_follow_tag[8*s +: 8] = {8{release_to_slot[s]}} & release_follow_tag;
+      reserve_follow_valid[s] = release_to_slot[s] & release_follow_valid;
       for (l = 0; l < 4; l = l + 1) begin
         reserve_follow_tag[8*s +: 8] = reserve_follow_tag[8*s +: 8] | ({8{lane_to_slot[4*s + l]}} & lane_follow_tag[8*l +: 8])
                                      | ({8{park_to_slot[4*s + l]}} & park_follow_tag[8*l +: 8]);
@@ -508,6 +512,17 @@ module frg_response_queue (
     retire_pick_copy <= select_tag(pick_next, slot_tag);
     retire_free_copy <= select_tag(pick_next, slot_tag);
   end
+
+  // Successor named by the retiring slot, for the hold behind a release
+  always @(posedge clk) begin
+    if (!rst_n)
+      retire_follow_valid <= 1'b0;
+    else
+      retire_follow_valid <= |(pick_next & {response_follow_valid, queue_follow_valid});
+  end
+
+  always @(posedge clk)
+    retire_follow_tag <= select_tag(pick_next, {response_follow_tag, queue_follow_tag});
 
   assign retire_valid = |retire_pick;
   assign retire_tag = retire_pick_tag;

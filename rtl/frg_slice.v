@@ -61,6 +61,12 @@ module frg_slice #(
   wire [31:0]  follow_lookup;
   wire [31:0]  follow_tag;
   wire [3:0]   follow_valid;
+  wire [7:0]   release_lookup;
+  wire [7:0]   release_follow_tag;
+  wire         release_follow_valid;
+  wire [7:0]   second_lookup;
+  wire [7:0]   second_tag;
+  wire         second_valid;
   wire         advance_valid;
   wire [7:0]   advance_tag;
 
@@ -111,6 +117,12 @@ module frg_slice #(
     .follow_lookup  (follow_lookup),
     .follow_tag     (follow_tag),
     .follow_valid   (follow_valid),
+    .release_lookup       (release_lookup),
+    .release_follow_tag   (release_follow_tag),
+    .release_follow_valid (release_follow_valid),
+    .second_lookup        (second_lookup),
+    .second_tag           (second_tag),
+    .second_valid         (second_valid),
     .advance_valid  (advance_valid),
     .advance_tag    (advance_tag)
   );
@@ -156,6 +168,12 @@ module frg_slice #(
     .follow_lookup     (follow_lookup),
     .follow_tag        (follow_tag),
     .follow_valid      (follow_valid),
+    .release_lookup       (release_lookup),
+    .release_follow_tag   (release_follow_tag),
+    .release_follow_valid (release_follow_valid),
+    .second_lookup        (second_lookup),
+    .second_tag           (second_tag),
+    .second_valid         (second_valid),
     .advance_valid     (advance_valid),
     .advance_tag       (advance_tag),
     .retire_valid      (retire_valid),
