@@ -54,10 +54,13 @@ source /opt/signoff/sdc.tcl
 set reference [at_mean_arrival clk]
 
 # Inputs are held 30 ps before the mean arrival. In the top the slice's
-# registers clock up to about 30 ps after the top's at the fast corner, and
-# a hold buffer there finds no row near the south pins, so the slice keeps
-# that delay itself, next to its pins.
+# registers clock up to about 30 ps after the top's at the fast corner, so
+# the slice keeps that delay itself, next to its pins.
 set ::frg_input_hold_reserve 30
+
+# The top puts a port buffer in its south strip on every L2 wire, so the L2
+# budget outside the slice is the specification's 375 ps plus that buffer.
+set ::frg_l2_top_buffer 25
 
 proc frg_port_budget {direction reference outside ports} {
     set_${direction}_delay {*}$reference -max $outside $ports
@@ -69,7 +72,7 @@ proc frg_port_budget {direction reference outside ports} {
 }
 
 if {$mode eq "func"} {
-    set l2_outside 375
+    set l2_outside [expr {375 + $::frg_l2_top_buffer}]
     set band_in_outside [expr {0.70 * $period}]
     set band_out_outside [expr {0.65 * $period}]
     set default_outside [expr {0.45 * $period}]
