@@ -618,8 +618,9 @@ Pass-through bus
 ~~~~~~~~~~~~~~~~
 
 The bus belongs to the neighbouring quadrants and has no stall, so ``rst_n``
-does not touch it. The two stages sit at about one and two thirds of the die
-width, on the band's northern tracks. Their valid flops load every cycle and
+does not touch it. The two stages sit at about a quarter and three quarters
+of the die width, on the band's northern tracks, so that the middle segment,
+which has a whole period, takes half the wire. Their valid flops load every cycle and
 need no reset. Only the 512 data flops of each stage are clock-gated by
 valid, because a gated valid flop would never load the 0 that follows a
 beat. Each edge segment is about 270 µm long and has 943 − 470 − 30 = 443 ps
@@ -1063,20 +1064,22 @@ Scan and test
 ~~~~~~~~~~~~~
 
 Every flop except the synchronizers is on a scan chain. Each slice has
-eight chains. Top chain k (0 to 7) runs through the top's own ``clk``
-segment and then through slices 0 to 7 in turn, with a lockup latch in the
-band at each boundary, because the slices' clock arrival differs by the
-top's skew. Chain 8 holds the ``pclk`` flops. In ``shift`` both clocks run
+eight chains, each ended by a lockup latch inside the slice ahead of its
+``scan_out`` (open while ``clk`` is low), because the next slice's or the
+top's clock arrival differs by the top's skew. Top chain k (0 to 7) runs
+from ``scan_in[k]`` through slices 0 to 7 in turn, joined as the RTL joins
+them, and then through the top's own ``clk`` segment to ``scan_out[k]``. Chain 8 holds the ``pclk`` flops. In ``shift`` both clocks run
 at 10 ns with ``scan_en`` and ``test_mode`` high. ``test_mode`` bypasses the
-reset synchronizers and holds the SRAM enables off. Clock gates are
+core reset synchronizer (the APB one has no bypass, so ``presetn`` reaches
+only its first stage) and holds the SRAM enables off. Clock gates are
 ``ICGx*`` cells behind ``frg_clock_gate``, with ``scan_en`` on the test
 enable, 32 in each slice and 98 in the top. The macros are not tested by
 scan. ``scan_out`` is 0 in the RTL. The layout swaps every flop for its scan
 flop after the floorplan and stitches the chains by location after global
-placement (``flow/common/scan_stitch.tcl``): eight chains of about 1,505
-flops in each slice, and at the top a segment of about 2,130 band flops
-ahead of each chain's eight slice segments, 64 lockup latches in all, and
-53 ``pclk`` flops on chain 8. The synchronizers' flops were never swapped,
+placement (``flow/common/scan_stitch.tcl``): eight chains of about 1,780
+flops and a lockup latch in each slice, and at the top a segment of about
+2,130 band flops behind each chain's eight slice segments, with no latch of
+the top's own, and 53 ``pclk`` flops on chain 8. The synchronizers' flops were never swapped,
 so no chain ends on a synchronizer's first stage.
 
 Floorplan and clocking
@@ -1087,8 +1090,8 @@ The eight slices stand in one row along the south edge, at a pitch of
 shared logic fills a band along the north edge. In the band, each staging
 FIFO and slice edge register sits above its slice, the allocator, the
 descriptor queues, the link input buffers and the link output registers sit
-at the centre below the link pins, the pass-through stages sit at one and
-two thirds of the width, and the APB bridge and the register file sit at the
+at the centre below the link pins, the pass-through stages sit at a quarter
+and three quarters of the width, and the APB bridge and the register file sit at the
 west end. The layout holds these places with placement guides.
 
 .. list-table::
@@ -1216,8 +1219,9 @@ run that gave it.
      - macro abstract
    * - Slice outline
      - 79 × 210 µm
-     - 97.848 × 270.0 µm
-     - ``slice_place_2``
+     - 105.732 × 291.6 µm (30,831 µm², goal 32,500), 97.848 × 270.0 µm
+       before the pair choice
+     - ``slice_place_3``
    * - Top's own cells
      - 16,000
      - 32,871, of them 16,933 registers
@@ -1228,16 +1232,17 @@ run that gave it.
      - ``top_place_2``
    * - Channels
      - 6 µm
-     - 6.264 µm
-     - ``top_place_2``
+     - 6.156 µm
+     - ``flow/top/README.rst``
    * - Band
      - 80 µm
      - 79.92 µm
      - ``top_place_2``
    * - Die
      - 680 × 295 µm, 2.3:1
-     - 829.224 × 354.240 µm, 2.34:1
-     - ``top_place_2``
+     - 891.756 × 386.640 µm (344,789 µm², goal 350,000), 2.31:1, with a
+       10.8 µm strip of rows under the slices for the L2 port buffers
+     - ``flow/top/README.rst``
 
 The first synthesis (see `Slice`_) came before two RTL changes: a timing
 restructure, which removed the tracker's per-entry counts (432 flops) and
@@ -1496,8 +1501,12 @@ completion bound in the testbench, and was not kept. From there an RTL
 change needs a reason from a report, a review finding or a failing test,
 given in its commit message.
 
-The RTL changed after the freeze for review finding S5, at commit this
-change: the reorder-buffer pair choice (see `Reorder-buffer pair choice`_).
+The RTL changed after the freeze for review finding S5, at commit
+``836af5e``: the reorder-buffer pair choice (see `Reorder-buffer pair choice`_).
 It changes the completion unit and the response queue and adds the pair
-chooser (``frg_pair_chooser``). The lanes, the tracker and the slice ports
-are as they were.
+chooser (``frg_pair_chooser``). At ``993937b`` a release names its
+successor, for the bench's ``reorder`` run (``reads`` case, 13 cycles
+against 8), which adds two lookup ports to the tracker. At ``27d0b45`` the
+top ties the reserved response header bits itself and the APB reset
+synchronizer lost its test bypass, for the top's crossings and constrained
+checks. The slice ports are as they were.
