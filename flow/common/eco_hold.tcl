@@ -110,6 +110,52 @@ if { [info exists ::env(ECO_TRIM_HOLD_MARGIN)] } {
   utl::info FLW 992 "Took out [llength $trimmed] hold buffers that setup paths could not afford."
 }
 
+# Port buffers that repair took out
+# Earlier repair may rebuild the logic behind an input port without its
+# buffer. A port may meet registers, buffers and inverters but no other
+# logic, so a port whose net reaches other logic gets a buffer again, next
+# to its pin.
+if { [info exists ::env(ECO_PORT_BUFFERS)] && $::env(ECO_PORT_BUFFERS) } {
+  set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT" } {
+      continue
+    }
+    set loads [$net getITerms]
+    if { [llength $loads] == 0 || [get_property [get_ports [$bterm getName]] is_clock] } {
+      continue
+    }
+    set logic 0
+    foreach iterm $loads {
+      if { ![regexp {^(BUF|INV|SDF|DFF|DLL|ICG)} [[[$iterm getInst] getMaster] getName]] } {
+        set logic 1
+      }
+    }
+    if { !$logic || ([llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]) } {
+      continue
+    }
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    set buffer [odb::dbInst_create $block $buffer_master "eco_port_buffer_$name"]
+    set inner [odb::dbNet_create $block "eco_port_$name"]
+    $inner setSigType SIGNAL
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {min(max([$box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - 1000)}] \
+      [expr {min(max([$box yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - 1000)}]
+    $buffer setPlacementStatus PLACED
+    lappend trimmed_nets [$net getName] [$inner getName]
+    incr added
+  }
+  utl::info FLW 993 "$added input ports got their buffer again."
+}
+
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Cells off the critical paths back to LVT, where a level's SLVT share
