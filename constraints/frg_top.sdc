@@ -28,12 +28,11 @@ set_timing_derate -late 1.05 -net_delay
 
 # Test pins
 # FRG_FREE_TEST_PINS=1 leaves scan_en free in func, so that layout also
-# repairs the shift paths. test_mode stays tied there: free, it joins clk
-# to the APB outputs through the reset bypass, which no mode has.
+# repairs the shift paths. test_mode stays tied there, as in every mode.
 if {$mode eq "shift"} {
     # Shift loads every chain through its scan muxes and opens the clock gates.
     set_case_analysis 1 [get_ports scan_en]
-    # Test mode bypasses the reset synchronizers and holds the memory enables off.
+    # Test mode holds the memory enables off.
     set_case_analysis 1 [get_ports test_mode]
 } else {
     # Functional use ties test mode off.
@@ -106,9 +105,8 @@ frg_port_budget input $apb_reference $apb_default [get_ports {scan_in[8]}]
 frg_port_budget output $apb_reference $apb_default [get_ports {scan_out[8]}]
 
 # Asynchronous resets
-# rst_n and presetn assert the reset synchronizers directly and, in shift, drive the reset nets
-# through the bypass. Their edges come at any time, so each keeps a bound of one period of its
-# own clock and has no hold check.
+# rst_n and presetn assert the reset synchronizers directly. Their edges come at any time, so
+# each keeps a bound of one period of its own clock and has no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports presetn]

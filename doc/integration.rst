@@ -243,8 +243,7 @@ The scan pins are on the west edge.
    * - ``scan_en``
      - 1 while shifting.
    * - ``test_mode``
-     - 1 throughout scan test. Bypasses the core reset synchronizer and
-       holds the SRAM enables off.
+     - 1 throughout scan test. Holds the SRAM enables off.
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - Chains in ``clk``, each through slices 0 to 7 and then the top's own
        flops. Each slice ends its chains on a lockup latch.

@@ -31,8 +31,8 @@ Clocks, resets and modes
        synchronized to ``pclk``. Minimum pulse: 4 ``pclk`` cycles.
    * - ``test_mode``
      - in
-     - 0 in functional use. 1 during scan test (reset synchronizers
-       bypassed, SRAM enables held off).
+     - 0 in functional use. 1 during scan test (SRAM enables held off).
+       Both resets are held high during scan test.
    * - ``scan_en``
      - in
      - 0 in functional use. 1 shifts the scan chains.

@@ -1069,9 +1069,10 @@ eight chains, each ended by a lockup latch inside the slice ahead of its
 top's clock arrival differs by the top's skew. Top chain k (0 to 7) runs
 from ``scan_in[k]`` through slices 0 to 7 in turn, joined as the RTL joins
 them, and then through the top's own ``clk`` segment to ``scan_out[k]``. Chain 8 holds the ``pclk`` flops. In ``shift`` both clocks run
-at 10 ns with ``scan_en`` and ``test_mode`` high. ``test_mode`` bypasses the
-core reset synchronizer (the APB one has no bypass, so ``presetn`` reaches
-only its first stage) and holds the SRAM enables off. Clock gates are
+at 10 ns with ``scan_en`` and ``test_mode`` high. ``test_mode`` holds the SRAM enables
+off. The reset synchronizers have no test bypass, so each reset input
+reaches only its synchronizer's first stage, and scan holds both resets
+high. Clock gates are
 ``ICGx*`` cells behind ``frg_clock_gate``, with ``scan_en`` on the test
 enable, 32 in each slice and 98 in the top. The macros are not tested by
 scan. ``scan_out`` is 0 in the RTL. The layout swaps every flop for its scan

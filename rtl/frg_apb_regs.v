@@ -2,7 +2,6 @@
 module frg_apb_regs (
     input  wire        pclk,
     input  wire        presetn,
-    input  wire        test_mode,
     input  wire        apb_psel,
     input  wire        apb_penable,
     input  wire        apb_pwrite,
@@ -28,12 +27,9 @@ module frg_apb_regs (
     wire        acknowledge;
     wire [31:0] read_data;
 
-    frg_reset_sync #(
-        .TEST_BYPASS (0)
-    ) u_apb_reset_sync (
+    frg_reset_sync u_apb_reset_sync (
         .clk         (pclk),
         .reset_in_n  (presetn),
-        .test_mode   (test_mode),
         .reset_out_n (apb_reset_n)
     );
 

@@ -1,10 +1,7 @@
 // Reset synchronizer: asynchronous assertion, release after two clock edges
-module frg_reset_sync #(
-    parameter TEST_BYPASS = 1
-) (
+module frg_reset_sync (
     input  wire clk,
     input  wire reset_in_n,
-    input  wire test_mode,
     output wire reset_out_n
 );
 
@@ -21,19 +18,8 @@ module frg_reset_sync #(
         end
     end
 
-    // Scan drives the reset pin directly, so the flops are bypassed in test
-    // mode. The APB side goes without the bypass, because its reset input must
-    // reach nothing but the first stage.
-    generate
-        if (TEST_BYPASS) begin : g_bypass
-            assign reset_out_n = test_mode ? reset_in_n : stable;
-        end else begin : g_direct
-            assign reset_out_n = stable;
-
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire unused_test_mode = test_mode;
-            /* verilator lint_on UNUSEDSIGNAL */
-        end
-    endgenerate
+    // No test bypass: a reset input must reach nothing but the first stage,
+    // and scan holds both resets high, so the synchronizers stay released.
+    assign reset_out_n = stable;
 
 endmodule

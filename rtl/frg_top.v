@@ -48,7 +48,6 @@ module frg_top (
     frg_reset_sync u_core_reset_sync (
         .clk         (clk),
         .reset_in_n  (rst_n),
-        .test_mode   (test_mode),
         .reset_out_n (core_reset_n)
     );
 
@@ -444,7 +443,6 @@ module frg_top (
     frg_apb_regs u_apb_regs (
         .pclk        (pclk),
         .presetn     (presetn),
-        .test_mode   (test_mode),
         .apb_psel    (apb_psel),
         .apb_penable (apb_penable),
         .apb_pwrite  (apb_pwrite),

@@ -39,21 +39,9 @@ reason = "the scan flops are swapped in and the chains stitched after the floorp
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "outside pin; it asserts its two-flop reset synchronizer directly and is released through it"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
+from = ["rst_n", "presetn"]
 modes = ["func", "shift"]
-reason = "outside pin; it asserts its two-flop reset synchronizer directly and is released through it, in test mode too, since the APB synchronizer has no bypass"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the core reset synchronizer, so the tester drives the core reset net directly"
+reason = "outside pins; each asserts its two-flop reset synchronizer directly and is released through it, in test mode too, since neither synchronizer has a bypass"
 
 # APB handshake
 [[crossing]]

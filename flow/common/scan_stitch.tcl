@@ -224,14 +224,29 @@ foreach {domain first count} $::env(SCAN_DOMAINS) {
       $in_bterm connect $in_net
     }
 
-    # A block's chain that ends on the scan output: our segment follows it
+    # A block's chain that ends on the scan output: our segment follows it.
+    # Timing-driven placement may already have buffered that wire, so the
+    # driver is followed back through buffers.
     set block_end ""
     set old_out [$out_bterm getNet]
-    if { $old_out ne "NULL" } {
-      foreach iterm [$old_out getITerms] {
-        if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock] } {
-          set block_end $iterm
+    set walk $old_out
+    while { $walk ne "NULL" && $block_end eq "" } {
+      set driver ""
+      foreach iterm [$walk getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver $iterm
         }
+      }
+      if { $driver eq "" } {
+        break
+      }
+      set master [[$driver getInst] getMaster]
+      if { [$master isBlock] } {
+        set block_end $driver
+      } elseif { [regexp {^BUF} [$master getName]] } {
+        set walk [[[$driver getInst] findITerm A] getNet]
+      } else {
+        break
       }
     }
     set previous $in_net
