@@ -110,6 +110,57 @@ estimates. Hold at placement is with ideal clocks.
      - IR 18.6%
      - `top_signoff_1.rst`_
 
+   * - slice_place_3
+     - ``frg_slice``
+     - routed, timing ECO
+     - -7.7 at placement, +2.9 after the ECO
+     - 0
+     - +5.1
+     - 0 (router)
+     - 0
+     - 30,831 µm² die, 50% at placement
+     - `slice_place_3.rst`_
+   * - top_drc_1
+     - ``frg_top``
+     - drc alone, first pass's layout
+     - not run
+     - not run
+     - not run
+     - not read
+     - 0 judged (311,167 in stock rules)
+     - 598 of 2,988 windows
+     - `top_drc_1.rst`_
+   * - ir_top_3
+     - ``frg_top``
+     - ir alone, first strip layout
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - IR 1.47% VDD, 1.73% VSS
+     - `top_ir_1.rst`_
+   * - slice_signoff_2
+     - ``frg_slice``
+     - whole sign-off, PASS
+     - +4.9 SS
+     - 0
+     - +5.8 FF
+     - 0
+     - 0 judged
+     - IR 0.73%, 58.6%
+     - `slice_signoff_2.rst`_
+   * - top_route_5
+     - ``frg_top``
+     - GDS, timing ECO (own view)
+     - -299.5 (617 ends, receive broadcast)
+     - not read
+     - +9.3
+     - 0 after repair
+     - not run
+     - 344,789 µm² die
+     - `top_setup_1.rst`_
+
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
 .. _slice_place_2.rst: slice_place_2.rst
@@ -119,3 +170,8 @@ estimates. Hold at placement is with ideal clocks.
 .. _slice_signoff_1.rst: slice_signoff_1.rst
 .. _top_route_1.rst: top_route_1.rst
 .. _top_signoff_1.rst: top_signoff_1.rst
+.. _slice_place_3.rst: slice_place_3.rst
+.. _top_drc_1.rst: top_drc_1.rst
+.. _top_ir_1.rst: top_ir_1.rst
+.. _slice_signoff_2.rst: slice_signoff_2.rst
+.. _top_setup_1.rst: top_setup_1.rst
