@@ -467,8 +467,11 @@ Top
        the centre, and the link output registers.
    * - ``frg_link_rx``
      - Per link (``frg_band_rx_link``), the link input register, an input
-       buffer of eight flits, the credit return, the slice decode and the
-       broadcast along the band. The lane credits of every slice.
+       buffer of eight flits with its head in a register of its own (loaded
+       with the entry behind it as the head leaves, so that the broadcast
+       starts at a register and a 2:1 choice with the bypass), the credit
+       return, the slice decode and the broadcast along the band. The lane
+       credits of every slice.
    * - ``frg_xq_pipe``
      - The two pass-through register stages (``frg_band_xq_stage``).
    * - ``frg_apb_regs``
@@ -1511,3 +1514,11 @@ against 8), which adds two lookup ports to the tracker. At ``27d0b45`` the
 top ties the reserved response header bits itself and the APB reset
 synchronizer lost its test bypass, for the top's crossings and constrained
 checks. The slice ports are as they were.
+
+The receive broadcast to the outer slices then missed setup at SS by about
+300 ps on the top's layout (the launch was the link buffer's read pointer,
+through the 8:1 read of the buffer and the whole band's wire). The link
+buffer's head now stands in a register of its own, loaded with the entry
+behind it as the head leaves (``frg_band_rx_link``). No cycle changes:
+every flit reaches the slice pins in the same cycle as before, and the
+testbench's runs give the same figures.

@@ -3,6 +3,9 @@
 // field or, for a data flit, from the header that opened its packet. The head flit is offered
 // to every slice and leaves when its slice's lane has a credit. With the buffer empty the port
 // register bypasses it, so a header on the link reaches the slice pins one cycle later.
+// The buffer's head is kept in a register of its own, loaded with the entry behind it as it
+// leaves, so the broadcast to the slices starts at a register and a 2:1 choice rather than
+// behind the 8:1 read of the buffer.
 module frg_band_rx_link (
     input  wire         clk,
     input  wire         reset_n,
@@ -54,7 +57,8 @@ module frg_band_rx_link (
     wire       buffer_empty = count == 4'd0;
 
     wire [131*8-1:0] entries;
-    wire [130:0]     head_entry = entries[read_pointer*131 +: 131];
+    wire [130:0]     arriving = {input_slice, input_flit};
+    reg  [130:0]     head_entry;
 
     genvar entry;
     generate
@@ -72,7 +76,7 @@ module frg_band_rx_link (
             );
 
             always @(posedge entry_clk) begin
-                stored <= {input_slice, input_flit};
+                stored <= arriving;
             end
 
             assign entries[entry*131 +: 131] = stored;
@@ -89,6 +93,25 @@ module frg_band_rx_link (
 
     assign slice_flit = buffer_empty ? input_flit : head_entry[127:0];
     assign slice_valid = {7'd0, head_leaves} << head_slice;
+
+    // Head register: it holds the entry at the read pointer while the buffer is not empty. An
+    // arrival into the empty buffer is the new head; as the head leaves, the entry behind it
+    // (or the arrival written there in the same cycle) takes its place.
+    wire [2:0]   next_pointer = read_pointer + 3'd1;
+    wire [130:0] behind_head = (input_valid & (write_pointer == next_pointer))
+                                ? arriving : entries[next_pointer*131 +: 131];
+    wire         head_clk;
+
+    frg_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (pop | (buffer_empty & input_valid)),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
+
+    always @(posedge head_clk) begin
+        head_entry <= pop ? behind_head : arriving;
+    end
 
     always @(posedge clk) begin
         if (!reset_n) begin
