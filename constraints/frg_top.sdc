@@ -48,6 +48,10 @@ if {$mode eq "shift"} {
         # the shift clock starts, and shift times it at 10 ns. Its hold
         # stays timed, which is what the shift paths need.
         set_false_path -setup -from [get_ports scan_en]
+        # With scan_en free, the func period would time the chains' shift
+        # paths too. In use scan_en is 0 in func, and shift times these paths
+        # at its own period; their hold stays timed here, as shift needs it.
+        set_false_path -setup -to [get_pins -hierarchical */SI]
     }
 }
 
@@ -134,6 +138,14 @@ set_false_path -hold -from [get_pins *u_register_file.read_data*/CLK] -to [get_c
 # Scan outputs carry the last bit of each chain, which the tester reads only
 # in shift. In func they follow functional registers that nothing outside
 # samples, so they are left untimed there.
+# A slice's scan input starts the slice's chains behind the lockup latch at
+# the end of the chain before it. In func the slice holds scan_en at 0 on
+# every scan flop, so nothing on scan_in reaches a register there; the
+# slice's timing view still carries the arc, unconditioned, as a half-cycle
+# path from the latch. Shift times these paths at its own period. The flat
+# timing report shows, with the slices' netlists, that in func no path
+# through a slice's scan input reaches a register (doc/flow.rst).
 if {$mode eq "func"} {
     set_false_path -to [get_ports scan_out*]
+    set_false_path -setup -to [get_pins {u_slice*/scan_in*}]
 }

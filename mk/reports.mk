@@ -39,6 +39,8 @@ FLAT_MEMORY_KB ?= 24000000
 FLAT_TOP_SPEF ?= $(FLAT_SIGNOFF)/frg_top/parasitics/$(1).spef
 FLAT_SLICE_SPEF ?= $(FLAT_SIGNOFF)/frg_slice/parasitics/$(1).spef
 FLAT_CORNERS ?= SS FF
+# The slice's scan inputs, which the top's SDC leaves without setup in func
+FLAT_SCAN_INPUTS ?= scan_in*
 
 flat_spef = $(if $(filter none,$(2)),,$(call $(1),$(3)))
 
@@ -56,6 +58,7 @@ flat_input_spef = $(if $(filter none,$(2)),,$(FLAT_INPUTS)/$(1)_$(3).spef)
 
 # One corner's session, its summary and verdict
 flat_corner = FLAT_LIBS="$(call slice_libs,$(1))" FLAT_CORNER=$(1) FLAT_TOP=frg_top FLAT_BLOCK=frg_slice FRG_MODE=func \
+  FLAT_SCAN_INPUTS='$(FLAT_SCAN_INPUTS)' \
   FLAT_TOP_NETLIST=$(FLAT_INPUTS)/frg_top.v FLAT_BLOCK_NETLIST=$(FLAT_INPUTS)/frg_slice.v \
   FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) FLAT_TOP_SPEF="$(call flat_input_spef,frg_top,$(FLAT_TOP_PARASITICS),$(1))" \
   FLAT_BLOCK_PARASITICS=$(FLAT_SLICE_PARASITICS) \

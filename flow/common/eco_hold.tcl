@@ -159,9 +159,11 @@ if { [info exists ::env(ECO_PORT_BUFFERS)] && $::env(ECO_PORT_BUFFERS) } {
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Cells off the critical paths back to LVT, where a level's SLVT share
-# runs near the specification's 32%
+# runs near the specification's 32%. The recovery keeps the setup margin:
+# without it, it took the pass-through outputs down to the estimate's last
+# picosecond, and the routed extraction then read them 26 ps short.
 if { $::env(ECO_RECOVER_POWER) > 0 } {
-  repair_timing -recover_power $::env(ECO_RECOVER_POWER)
+  repair_timing -recover_power $::env(ECO_RECOVER_POWER) -setup_margin $::env(ECO_SETUP_MARGIN)
 }
 detailed_placement
 

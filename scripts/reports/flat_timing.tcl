@@ -273,6 +273,68 @@ foreach { check delay } {setup max hold min} {
 
 progress "sorted the paths"
 
+# Scan inputs of the block in func. The top's SDC takes the setup of the
+# block's scan inputs out in func, since the block's timing view carries
+# them unconditioned. That holds only if nothing on a scan input reaches a
+# register in func: every endpoint behind a copy's scan inputs must be the
+# scan input (SI) of a flop whose scan enable (SE) the SDC's case analysis
+# holds at 0. FLAT_SCAN_INPUTS names the block's scan input pins; empty
+# skips the check and says so.
+set scan_failures 0
+if { [info exists ::env(FLAT_SCAN_INPUTS)] && $::env(FLAT_SCAN_INPUTS) ne "" } {
+  set scan_pins {}
+  foreach copy $copies {
+    foreach name $::env(FLAT_SCAN_INPUTS) {
+      set found [get_pins -quiet $copy/$name]
+      if { [llength $found] == 0 } {
+        puts $out "scan inputs: FAIL $copy has no pin $name"
+        incr scan_failures
+      }
+      lappend scan_pins {*}$found
+    }
+  }
+  # The search follows every arc, held ones included (-trace_arcs all), since
+  # case analysis would already have cut the graph at the held scan muxes.
+  set checked 0
+  set held_ends 0
+  foreach pin $scan_pins {
+    foreach load [all_fanout -from $pin -endpoints_only -flat -trace_arcs all] {
+      set load_name [get_full_name $load]
+      if { [string first / $load_name] < 0 } {
+        puts $out "scan inputs: FAIL [get_full_name $pin] reaches the port $load_name"
+        incr scan_failures
+        continue
+      }
+      incr checked
+      set cell [get_cells -of_objects $load]
+      set master [get_property $cell ref_name]
+      set pin_name [get_property $load lib_pin_name]
+      set se [get_pins -quiet [get_full_name $cell]/SE]
+      if { $pin_name ne "SI" || [llength $se] == 0 } {
+        puts $out "scan inputs: FAIL [get_full_name $pin] reaches $load_name ($master), not a scan flop's SI"
+        incr scan_failures
+        continue
+      }
+      set value [sta::pin_sim_logic_value $se]
+      if { $value ne "0" } {
+        puts $out "scan inputs: FAIL [get_full_name $pin] reaches $load_name, whose SE is '$value', not held at 0"
+        incr scan_failures
+        continue
+      }
+      incr held_ends
+    }
+  }
+  if { $checked == 0 } {
+    puts $out "scan inputs: FAIL no load found behind the [llength $scan_pins] scan input pins"
+    incr scan_failures
+  }
+  puts $out "scan inputs: [llength $scan_pins] pins of the copies reach $checked loads; $held_ends are scan flops' SI with SE held at 0 by case analysis"
+  puts $out ""
+} else {
+  puts $out "scan inputs: not checked (FLAT_SCAN_INPUTS is empty)"
+  puts $out ""
+}
+
 # Annotation, so that a missing SPEF shows
 with_output_to_variable annotation { report_parasitic_annotation }
 puts $out $annotation
@@ -283,6 +345,10 @@ puts [read $stream]
 close $stream
 if { $failures > 0 } {
   puts "flat_timing: FAIL negative slack at $corner"
+  exit 1
+}
+if { $scan_failures > 0 } {
+  puts "flat_timing: FAIL a scan input of $block reaches a register in this mode"
   exit 1
 }
 puts "flat_timing: PASS at $corner"
