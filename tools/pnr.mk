@@ -12,6 +12,7 @@ PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS)
 # its band has several times its cells' area free
 PNR_TOP_ENV = PNR_AREA_PER_PERIOD=20
 
-# The top's clock tree may skew registers where a data path gains by it: the
-# receive broadcast from the band centre to the outer slices needs it
-PNR_TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -useful_skew 80
+# The top's clock tree balances every register: the port budgets count from
+# the registers' mean arrival, which a skewed tree (80 ps of useful skew
+# before the link buffer's head register) left between two groups 87 ps apart
+PNR_TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets
