@@ -355,6 +355,38 @@ faults on the RTL. They have not had a review of their own.
      - fixed; 1.000 in both runs
      - ``link_tx_rate`` from ``test=workload``, ``loads_tx_rate`` from
        ``test=loads``
+   * - F7
+     - A completion follows the previous one of its domain by one cycle on
+       another link, and the previous one's link buffer holds a standing
+       one-flit backlog (normal at the full link rate). Both headers reach
+       their lane heads in the same cycle. The lane head only knows a
+       predecessor that already holds a queue slot, so the successor goes
+       to the reorder buffer and leaves after 10 or 11 cycles, inside the
+       envelope.
+     - high
+     - Not fixed. The lane head should also recognize a predecessor that
+       is granted at another lane head in the same cycle: follow it in the
+       same cycle where the predecessor's lane is lower, and wait one cycle
+       at the head (as a hold does) where it is higher. The same-cycle
+       compare lies on the lane-pop path that the specification already
+       lists as tight, so the hold-only form (one cycle more) is the
+       safer one. It needs a directed run that the bench does not have.
+     - open (four completions in ``test=links`` seed 6 and ``test=stray``
+       seed 1)
+     - ``completion_latency_max`` of those runs (11)
+   * - F8
+     - A completion queued behind another whose peer pauses between the
+       data flits of its packet waits for those flits, since the queue
+       empties in the order of reservation. The bench leaves the paused
+       completion out of the bound but counts the ones behind it (9
+       cycles in ``test=stray`` seed 1 and ``test=random`` seed 11).
+     - low
+     - Not fixed. The interface specification should state that the bound
+       assumes the peer sends a packet's flits in consecutive cycles, and
+       the reference model should leave out completions that arrive while
+       a paused completion of their slice still waits.
+     - open
+     - ``completion_latency_max`` of those runs (9)
 
 Two changes since the plan came from the unit benches of the top and have
 not been reviewed either. The allocator rule of F6 replaced an earlier
