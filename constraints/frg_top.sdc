@@ -48,10 +48,6 @@ if {$mode eq "shift"} {
         # the shift clock starts, and shift times it at 10 ns. Its hold
         # stays timed, which is what the shift paths need.
         set_false_path -setup -from [get_ports scan_en]
-        # With scan_en free, the func period would time the chains' shift
-        # paths too. In use scan_en is 0 in func, and shift times these paths
-        # at its own period; their hold stays timed here, as shift needs it.
-        set_false_path -setup -to [get_pins -hierarchical */SI]
     }
 }
 

@@ -5,7 +5,8 @@
 #    clocked with its registers.
 # 2. The SDC is read again with ::clock_tree_built set, so that the port
 #    budgets count from the mean clock arrival at the registers.
-# 3. Setup and hold repair, then legal placement.
+# 3. Hardened blocks' clock pins set by the port reference (FRG_BLOCK_CLOCK_LEAD).
+# 4. Setup and hold repair, then legal placement.
 #
 # FRG_SDC names the SDC: the flow's own variable is unset by now.
 
@@ -112,6 +113,43 @@ set ::clock_tree_built 1
 source $::env(FRG_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Hardened blocks' clock pins, set by the port reference
+# The tree builder balances a block by the insertion in its timing view,
+# which left the slices' pins 25 ps apart at SS, and the earliest slices'
+# registers ahead of the top's: their L2 inputs missed setup by up to 22 ps.
+# A block's registers clock on average FRG_BLOCK_CLOCK_LEAD ps after its
+# pin, less the margin that its inputs want, so each block pin should reach
+# that long before the port reference register. A pin that is more than
+# half a buffer early gets delay buffers.
+if { [info exists ::env(FRG_BLOCK_CLOCK_LEAD)] } {
+  set reference_pin [lindex [at_mean_arrival clk] end]
+  set reference [get_property $reference_pin arrival_max_rise]
+  set target [expr {$reference - $::env(FRG_BLOCK_CLOCK_LEAD)}]
+  utl::info FLW 974 "Port reference [get_full_name $reference_pin] at [format %.1f $reference] ps: block clock pins at [format %.1f $target] ps."
+  set added 0
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set owner [$inst getName]
+    set pin [get_pins $owner/clk]
+    set before [get_property $pin arrival_max_rise]
+    for { set step 0 } { $step < 4 } { incr step } {
+      if { $target - [get_property $pin arrival_max_rise] < 12.0 } {
+        break
+      }
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $owner/clk] \
+        -buffer_name clkdly_${owner}_$step -net_name clknet_dly_${owner}_$step
+      [[$inst findITerm clk] getNet] setSigType CLOCK
+      estimate_parasitics -placement
+      incr added
+    }
+    utl::info FLW 975 "$owner/clk at [format %.1f $before] ps, now [format %.1f [get_property $pin arrival_max_rise]] ps."
+  }
+  utl::info FLW 976 "$added delay buffers on hardened blocks' clock pins."
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -17,7 +17,9 @@
 #
 # Where scan_out[k] is driven by a hardened block's scan output (at the top:
 # the last slice's), the top's own segment follows that block, so the
-# slices' scan inputs keep the drivers that the RTL gives them.
+# slices' scan inputs keep the drivers that the RTL gives them. SCAN_FROM_END
+# ("clk high") then starts every segment of that domain at the block's end
+# of the die.
 #
 # Flops without a scan twin (the synchronizers and the reset synchronizers'
 # asynchronous flops) were never swapped and stay off the chains, so no
@@ -175,6 +177,43 @@ proc scan_order { flops count } {
   return $chains
 }
 
+# Order for a segment that follows a hardened block's chain end: cut into
+# stripes across the shorter side, and walk every stripe along the longer
+# side from the given end (low or high). All chains then start near that
+# end, where the last block's scan outputs are, since that first hop starts
+# on the block's lockup latch and has half a cycle in func.
+proc scan_order_from_end { flops count end } {
+  set xs {}
+  set ys {}
+  foreach entry $flops {
+    lappend xs [lindex $entry 1]
+    lappend ys [lindex $entry 2]
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  if { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] } {
+    set long 1
+    set short 2
+  } else {
+    set long 2
+    set short 1
+  }
+  set direction [expr {$end eq "high" ? "-decreasing" : "-increasing"}]
+  set sorted [lsort -real -index $short $flops]
+  set total [llength $sorted]
+  set chains {}
+  for { set c 0 } { $c < $count } { incr c } {
+    set first [expr {($c * $total) / $count}]
+    set last [expr {(($c + 1) * $total) / $count - 1}]
+    set order {}
+    foreach entry [lsort -real $direction -index $long [lrange $sorted $first $last]] {
+      lappend order [lindex $entry 0]
+    }
+    lappend chains $order
+  }
+  return $chains
+}
+
 # Scan flops by clock port
 set domain_flops [dict create]
 set domain_of_net [dict create]
@@ -213,7 +252,13 @@ foreach {domain first count} $::env(SCAN_DOMAINS) {
     utl::error FLW 966 "No scan flops on clock $domain."
   }
   set clock_net [[scan_bterm_net $domain] getNet]
-  set chains [scan_order [dict get $domain_flops $domain] $count]
+  # SCAN_FROM_END lists domains whose segments follow a block, with the end
+  # (low or high along the longer side) where that block's chains end
+  if { [info exists ::env(SCAN_FROM_END)] && [dict exists $::env(SCAN_FROM_END) $domain] } {
+    set chains [scan_order_from_end [dict get $domain_flops $domain] $count [dict get $::env(SCAN_FROM_END) $domain]]
+  } else {
+    set chains [scan_order [dict get $domain_flops $domain] $count]
+  }
   for { set c 0 } { $c < $count } { incr c } {
     set k [expr {$first + $c}]
     set in_bterm [scan_bterm_net "scan_in\[$k\]"]

@@ -58,6 +58,9 @@ export SKIP_REPORT_METRICS    = 1
 # Scan: chains 0 to 7 through the slices and then the band, chain 8 on pclk
 export SCAN_DOMAINS          = clk 0 8 pclk 8 1
 export SCAN_LOCKUP_CELL      = DLLx1_ASAP7_75t_L
+# The last slice (u_slice7) sits at the east end, and its chains end on
+# lockup latches: the band's segments start there and run west.
+export SCAN_FROM_END         = clk high
 export SCAN_REPORT           = $(REPORTS_DIR)/scan_chains.txt
 export FRG_FREE_TEST_PINS    = 1
 
@@ -69,6 +72,9 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW)/set_rc.tcl
 export FRG_SDC                = $(FRG_ROOT)/constraints/frg_top.sdc
 export POST_CTS_TCL           = $(FRG_ROOT)/flow/common/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# A slice's registers clock about 285 ps after its pin at SS (its view's
+# tree paths run from 253 to 316 ps); its L2 inputs want 20 ps in hand
+export FRG_BLOCK_CLOCK_LEAD   = 265
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 5
