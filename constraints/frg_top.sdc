@@ -60,7 +60,13 @@ set_load 10 [all_outputs]
 
 # Port budgets, from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
-set core_reference [at_mean_arrival clk]
+# Flat timing with the slices' netlists names the reference itself
+# (::frg_port_reference), from the top's own registers as here
+if {[info exists ::frg_port_reference]} {
+    set core_reference $::frg_port_reference
+} else {
+    set core_reference [at_mean_arrival clk]
+}
 set apb_reference [at_mean_arrival pclk]
 
 proc frg_port_budget {direction reference outside ports} {

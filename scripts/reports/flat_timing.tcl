@@ -76,6 +76,54 @@ progress "read the parasitics"
 # The helper that the SDC sources takes the port reference from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
+
+# Port budgets count from the top's own registers, as they do where the
+# blocks are read by their timing views. Flat, the helper would take the
+# mean over every block register too, 20 ps or so later at SS. The SDC
+# takes the reference from ::frg_port_reference where it is set.
+set top_clock_pins {}
+set arrival_sum 0.0
+set clock_pins {}
+if { [llength [get_clocks -quiet clk]] > 0 } {
+  set clock_pins [all_registers -clock_pins -clock clk]
+}
+foreach pin $clock_pins {
+  set name [get_full_name $pin]
+  if { [string first / [string range $name 0 [expr {[string last / $name] - 1}]]] >= 0 } {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  lappend top_clock_pins [list $pin $arrival]
+  set arrival_sum [expr {$arrival_sum + $arrival}]
+}
+if { [llength $top_clock_pins] == 0 } {
+  set port_reference_note "Port reference: the SDC's own (no clock clk with registers of $top)."
+} else {
+  set top_mean [expr {$arrival_sum / [llength $top_clock_pins]}]
+  set nearest ""
+  foreach entry $top_clock_pins {
+    lassign $entry pin arrival
+    if { $nearest eq "" || abs($arrival - $top_mean) < abs([lindex $nearest 1] - $top_mean) } {
+      set nearest $entry
+    }
+  }
+  set ::frg_port_reference [list -clock clk -reference_pin [lindex $nearest 0]]
+  read_sdc $::env(FLAT_SDC)
+  set port_reference_note "Port reference: [get_full_name [lindex $nearest 0]] at [format %.1f [lindex $nearest 1]] ps, nearest the mean of the top's [llength $top_clock_pins] register clock pins ([format %.1f $top_mean] ps)."
+}
+
+# The SDC takes the setup of the blocks' scan inputs out in func on the
+# timing views' pins; flat, the same paths pass the copies' pins
+if { [info exists ::env(FLAT_SCAN_INPUTS)] && $::env(FLAT_SCAN_INPUTS) ne "" && $::env(FRG_MODE) eq "func" } {
+  foreach copy $copies {
+    foreach name $::env(FLAT_SCAN_INPUTS) {
+      set found [get_pins -quiet $copy/$name]
+      if { [llength $found] > 0 } {
+        set_false_path -setup -through $found
+      }
+    }
+  }
+}
 progress "read the SDC"
 
 # Paths are sorted by where they start and end: a top port, the top's own
@@ -209,6 +257,7 @@ if { [info exists ::env(FLAT_SOURCES)] && [file isfile $::env(FLAT_SOURCES)] } {
   }
   close $stream
 }
+puts $out $port_reference_note
 if { $reduce ne "" } {
   puts $out "Parasitics were reduced to pi models with Elmore delays as they were read."
 }
@@ -298,8 +347,11 @@ if { [info exists ::env(FLAT_SCAN_INPUTS)] && $::env(FLAT_SCAN_INPUTS) ne "" } {
   set checked 0
   set held_ends 0
   foreach pin $scan_pins {
-    foreach load [all_fanout -from $pin -endpoints_only -flat -trace_arcs all] {
+    foreach load [get_fanout -from $pin -endpoints_only -trace_arcs all] {
       set load_name [get_full_name $load]
+      if { $load_name eq [get_full_name $pin] } {
+        continue
+      }
       if { [string first / $load_name] < 0 } {
         puts $out "scan inputs: FAIL [get_full_name $pin] reaches the port $load_name"
         incr scan_failures
