@@ -160,6 +160,36 @@ estimates. Hold at placement is with ideal clocks.
      - not run
      - 344,789 µm² die
      - `top_setup_1.rst`_
+   * - top_route_6
+     - ``frg_top``
+     - GDS, timing ECO (own view)
+     - -141.3 (14 ends, a band scan hop)
+     - not read
+     - +8.0
+     - 0 after repair
+     - not run
+     - link buffer head register
+     - `top_setup_2.rst`_
+   * - top_route_8
+     - ``frg_top``
+     - GDS, timing ECO (own view)
+     - -23.2 (7 ends, ``l2_rsp_ready``)
+     - not read
+     - +8.9
+     - 0 after repair
+     - not run
+     - balanced tree, scan from the east
+     - `top_setup_2.rst`_
+   * - top_route_10
+     - ``frg_top``
+     - GDS, timing ECO (own view)
+     - +22.4
+     - 0
+     - +8.9
+     - 0 after repair
+     - not run
+     - slices' clock pins set from the reference
+     - `top_setup_2.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
@@ -175,3 +205,4 @@ estimates. Hold at placement is with ideal clocks.
 .. _top_ir_1.rst: top_ir_1.rst
 .. _slice_signoff_2.rst: slice_signoff_2.rst
 .. _top_setup_1.rst: top_setup_1.rst
+.. _top_setup_2.rst: top_setup_2.rst
