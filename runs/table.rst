@@ -160,6 +160,16 @@ estimates. Hold at placement is with ideal clocks.
      - not run
      - 344,789 µm² die
      - `top_setup_1.rst`_
+   * - slice_signoff_3
+     - ``frg_slice``
+     - whole sign-off, PASS, rebuilt from an empty build
+     - +4.9 SS
+     - 0
+     - +5.8 FF
+     - 0
+     - 0 judged
+     - IR within 2% of the record
+     - `slice_signoff_3.rst`_
    * - top_route_6
      - ``frg_top``
      - GDS, timing ECO (own view)
@@ -206,3 +216,4 @@ estimates. Hold at placement is with ideal clocks.
 .. _slice_signoff_2.rst: slice_signoff_2.rst
 .. _top_setup_1.rst: top_setup_1.rst
 .. _top_setup_2.rst: top_setup_2.rst
+.. _slice_signoff_3.rst: slice_signoff_3.rst
