@@ -149,5 +149,6 @@ set_false_path -hold -from [get_pins *u_register_file.read_data*/CLK] -to [get_c
 # through a slice's scan input reaches a register (doc/flow.rst).
 if {$mode eq "func"} {
     set_false_path -to [get_ports scan_out*]
+    # Scan inputs of the slices: setup only, held by scan_en in func (above)
     set_false_path -setup -to [get_pins {u_slice*/scan_in*}]
 }
