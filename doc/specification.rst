@@ -1082,8 +1082,11 @@ scan. ``scan_out`` is 0 in the RTL. The layout swaps every flop for its scan
 flop after the floorplan and stitches the chains by location after global
 placement (``flow/common/scan_stitch.tcl``): eight chains of about 1,780
 flops and a lockup latch in each slice, and at the top a segment of about
-2,130 band flops behind each chain's eight slice segments, with no latch of
-the top's own, and 53 ``pclk`` flops on chain 8. The synchronizers' flops were never swapped,
+2,190 band flops behind each chain's eight slice segments. The band's
+segments are cut across the band and each runs west from the east end, next
+to ``u_slice7``, whose lockup latches give the first hop only half a period
+in ``func``. The top adds no latch of its own, and chain 8 holds the 53
+``pclk`` flops. The synchronizers' flops were never swapped,
 so no chain ends on a synchronizer's first stage.
 
 Floorplan and clocking
@@ -1178,9 +1181,14 @@ In the slice the memories' clock pins are taken off before the tree is
 built, so that the tree builder does not give them a tree of their own, and
 each is then driven by a copy of the nearest register leaf buffer of its own
 clock (``flow/common/cts_pre.tcl``, ``cts_post.tcl``). The slice's insertion
-delay is about 315 ps at SS and 193 ps at FF. At the top, registers may be
-skewed by up to 80 ps where a path gains by it, which the receive broadcast
-to the outer slices needs. The two delays do not scale alike between
+delay is about 315 ps at SS and 193 ps at FF at its latest registers, and
+its registers clock on average about 285 ps after the pin at SS. The top's
+tree balances every register of its own, with no useful skew. After the
+tree, each slice's pin is set from the port reference (the top's register
+nearest the mean arrival): a pin more than half a buffer earlier than the
+reference less 265 ps gets delay buffers, since the tree builder's own
+balance left the pins 25 ps apart and the earliest slices' L2 inputs short
+(``flow/common/cts_post.tcl``). The two delays do not scale alike between
 corners: balanced at SS, the slices' registers clock up to about 40 ps after
 the band's at FF, so the slice holds its inputs 30 ps before its own mean
 arrival and the top's L2 wires, which have no row for a hold buffer, are

@@ -128,8 +128,10 @@ if { [info exists ::env(ECO_PORT_BUFFERS)] && $::env(ECO_PORT_BUFFERS) } {
       continue
     }
     set logic 0
+    # A register's asynchronous reset or set counts as logic too
     foreach iterm $loads {
-      if { ![regexp {^(BUF|INV|SDF|DFF|DLL|ICG)} [[[$iterm getInst] getMaster] getName]] } {
+      if { ![regexp {^(BUF|INV|SDF|DFF|DLL|ICG)} [[[$iterm getInst] getMaster] getName]]
+           || [[$iterm getMTerm] getName] in {RESETN SETN} } {
         set logic 1
       }
     }
