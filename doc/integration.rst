@@ -172,11 +172,11 @@ A completion that is next in its domain reaches the response port within
 eight cycles of its header on the link only while the L2 holds
 ``l2_rsp_ready`` high and the completions that become ready to leave a slice
 stay within the arrival envelope (at most four at once, one a cycle on
-average). One pattern inside the envelope is known to take longer (the
-specification, section *Reorder-buffer bank conflicts*). Outside these
-conditions the order and the data are still correct. The committed RTL does
-not yet meet the bound at the edge of the envelope, and a fix is in
-progress (the specification, section *The completion bound*).
+average). Outside these conditions the order and the data are still
+correct. One pattern inside the envelope is known to take longer: a
+completion that follows the previous one of its domain by one cycle on
+another link, while that link's input buffer holds a flit, can leave after
+10 or 11 cycles (review finding F7, open).
 
 Fabric side
 -----------
@@ -199,8 +199,8 @@ The link ports sit at the centre of the north edge. The fabric must:
 Whether the completion bound holds also depends on the peers, since the
 timing of their completions sets the arrival envelope. The block sends a
 request's header 11 cycles after the L2 port accepts it when it is idle. The
-transmit rate does not yet reach one flit per link per cycle (0.926 in the
-workload run and 0.824 with loads alone).
+transmit rate is one flit per link per cycle in the bench's workload run and
+with loads alone.
 
 Pass-through bus
 ----------------
