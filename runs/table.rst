@@ -200,6 +200,16 @@ estimates. Hold at placement is with ideal clocks.
      - not run
      - slices' clock pins set from the reference
      - `top_setup_2.rst`_
+   * - flat_timing_2
+     - both, flat
+     - routed, signed-off extractions
+     - +38.6 SS
+     - 0
+     - +23.6 SS, +9.7 FF
+     - -
+     - -
+     - 8 slice copies
+     - `flat_timing_2.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
@@ -217,3 +227,4 @@ estimates. Hold at placement is with ideal clocks.
 .. _top_setup_1.rst: top_setup_1.rst
 .. _top_setup_2.rst: top_setup_2.rst
 .. _slice_signoff_3.rst: slice_signoff_3.rst
+.. _flat_timing_2.rst: flat_timing_2.rst
