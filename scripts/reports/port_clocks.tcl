@@ -80,6 +80,10 @@ proc walk { ports direction } {
   while { [llength $nets] > 0 } {
     set next {}
     foreach net $nets {
+      # An output pin left open has no net
+      if { $net eq "NULL" } {
+        continue
+      }
       if { [dict exists $seen [get_full_name $net]] } {
         continue
       }
