@@ -265,3 +265,35 @@ reports:
 reports-test: report-flat-timing-test report-utilization-test report-slvt-test report-skew-test \
   report-macros-gds-test report-ir-test
 	@echo "reports-test: every report fails on its bad inputs"
+
+# Known risks of the requirements on the routed layouts: the allocator and
+# the link masks, the reorder-buffer read, the band's tracks, IR drop against
+# the 3%, and the macros as placed. The slice runs first, because the top
+# moves the slice's list of macros to each slice's place.
+KNOWN_RISKS_STAGE ?= 6_final
+KNOWN_RISKS_SPEF_STAGE ?= 5_2_route_eco
+KNOWN_RISKS_PATHS ?= 10
+KNOWN_RISKS_SIGNOFF ?= build/signoff
+KNOWN_RISKS_WORK = $(REPORTS)/known_risks
+
+KNOWN_RISKS_RUN = $(PNR_RUN) scripts/reports/known_risks.tcl
+
+# One level's session: design, Liberty, results folder, SDC
+known_risks_level = KNOWN_RISKS_LEVEL=$(1) KNOWN_RISKS_LIBS="$(2)" KNOWN_RISKS_DB=$(3)/$(KNOWN_RISKS_STAGE).odb \
+  KNOWN_RISKS_SPEF=$(3)/$(KNOWN_RISKS_SPEF_STAGE).spef KNOWN_RISKS_SDC=$(4) KNOWN_RISKS_PATHS=$(KNOWN_RISKS_PATHS) \
+  KNOWN_RISKS_SIGNOFF=$(KNOWN_RISKS_SIGNOFF)/$(1) KNOWN_RISKS_SLICE_SIGNOFF=$(KNOWN_RISKS_SIGNOFF)/frg_slice \
+  KNOWN_RISKS_REPORT=$(KNOWN_RISKS_WORK) FRG_MODE=func \
+  $(KNOWN_RISKS_RUN) > $(KNOWN_RISKS_WORK)/$(1).log 2>&1 || status=1; \
+  $(call report_show,Known risks on,known_risks,$(KNOWN_RISKS_WORK)/$(1).log);
+
+.PHONY: report-known-risks
+report-known-risks: PNR_THREADS = $(REPORT_THREADS)
+report-known-risks:
+	@$(call report_require,$(foreach level,$(SLICE_RESULTS) $(TOP_RESULTS),\
+	  $(level)/$(KNOWN_RISKS_STAGE).odb $(level)/$(KNOWN_RISKS_SPEF_STAGE).spef))
+	mkdir -p $(KNOWN_RISKS_WORK)
+	rm -f $(KNOWN_RISKS_WORK)/frg_slice_macros.txt $(KNOWN_RISKS_WORK)/macros.txt
+	@status=0; \
+	  $(call known_risks_level,frg_slice,$(call slice_libs,SS),$(SLICE_RESULTS),$(SLICE_SDC)) \
+	  $(call known_risks_level,frg_top,$(call top_libs,SS),$(TOP_RESULTS),$(TOP_SDC)) \
+	  exit $$status
