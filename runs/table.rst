@@ -210,6 +210,16 @@ estimates. Hold at placement is with ideal clocks.
      - -
      - 8 slice copies
      - `flat_timing_2.rst`_
+   * - top_signoff_2
+     - ``frg_top``
+     - whole sign-off, PASS
+     - +32.4 SS
+     - 0
+     - +9.7 FF
+     - 0
+     - 0 judged (702 windows)
+     - IR 1.37% VDD, 1.50% VSS; 344,790 µm² die
+     - `top_signoff_2.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
@@ -228,3 +238,4 @@ estimates. Hold at placement is with ideal clocks.
 .. _top_setup_2.rst: top_setup_2.rst
 .. _slice_signoff_3.rst: slice_signoff_3.rst
 .. _flat_timing_2.rst: flat_timing_2.rst
+.. _top_signoff_2.rst: top_signoff_2.rst
