@@ -12,6 +12,7 @@ include mk/sim.mk
 include mk/reports.mk
 include mk/dft.mk
 -include mk/model.mk
+-include mk/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
@@ -34,6 +35,7 @@ help:
 	@echo "make reports-test    each report on its bad inputs"
 	@echo "make test            the landing checks that CI runs"
 	@echo "make signoff         every level, then the sign-off command"
+	@echo "make handoff         hand-off views of both levels in build/handoff; handoff-check checks them"
 
 all: synth slice-place top-place
 
