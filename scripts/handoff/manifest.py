@@ -32,7 +32,7 @@ def main():
     dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
                            capture_output=True, text=True, check=True).stdout.strip()
 
-    lines = ["# Trinidad-FRG hand-off views",
+    lines = ["# Trinidad-FRG hand-off views, written by scripts/handoff/manifest.py (make handoff)",
              "# built at commit %s%s" % (head, " with local changes" if dirty else ""),
              "# sha256 bytes run layout_commit file"]
     for name in sorted(args.files):
