@@ -31,26 +31,27 @@ build tree of a checkout (``build/``).
      - State
    * - GDS
      - The routed slice, and the routed top merged with its eight slices.
-     - not built
+     - built by ``make handoff`` from the signed-off layouts
    * - LEF abstracts
-     - The slice, as the top places it
-       (``build/frg_slice/views/frg_slice.lef``, 94.284 × 259.2 µm), and the
-       top, for placement in the quadrant.
-     - slice from placement (``make slice-views``), top not built
+     - The slice, as the top places it (105.732 × 291.6 µm), and the top
+       (891.756 × 386.64 µm), for placement in the quadrant.
+     - built, checked against the GDS outlines and netlist ports
    * - Netlists
      - The slice and the top after routing, with scan chains stitched.
-     - not built. Synthesized netlists only, without scan chains.
+     - built
    * - Liberty
-     - Timing views of the slice
-       (``build/frg_slice/views/frg_slice_slow.lib`` and
-       ``frg_slice_fast.lib``) and of the top, at the slow and fast corners.
-     - slice from placement, estimates. Top not built.
+     - Timing views of the slice and of the top at the slow, typical and
+       fast corners, each written in a session of its own.
+     - built, each within 15 ps of the routed layout at its corner on every
+       port arc (``runs/handoff_1.rst``)
    * - SPEF
-     - Extracted parasitics of the slice and the top.
-     - not built
+     - Extracted parasitics of the slice and the top (one extraction serves
+       all three corners on this kit).
+     - built
    * - SDC
      - Constraints of both levels for the modes ``func`` and ``shift``
-       (``constraints/frg_slice.sdc``, ``constraints/frg_top.sdc``).
+       (``constraints/frg_slice.sdc``, ``constraints/frg_top.sdc``, and the
+       effective SDC of each mode in the hand-off folder).
      - written
    * - Pin order files
      - The order of the pins along each edge, in ``flow/slice/pins/``
@@ -62,12 +63,11 @@ build tree of a checkout (``build/``).
        the eight slices in the top (below).
      - from the placed layouts
 
-The slice views were written from the placed slice with placement
-parasitics, ideal clocks and the SRAM's typical-only model, and from the SDC
-without port drivers, so every figure in them is an estimate. They were
-placed from the slice netlist before its timing restructure, whose
-interface is the same. The SRAM macros have typical Liberty only, so timing
-through them, and the 1.5 mW per macro used for IR analysis, are estimates.
+The views come from the routed layouts of the sign-off runs
+``slice_signoff_3`` and ``top_signoff_2`` and are listed, with their
+checksums, in ``runs/handoff/MANIFEST.txt``. The SRAM macros have typical
+Liberty only, so timing through them, and the 1.5 mW per macro used for IR
+analysis, are estimates.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -130,6 +130,11 @@ Clocks and resets
    * - ``presetn``
      - west
      - Low for at least 4 ``pclk`` cycles. Assertion may be asynchronous.
+
+The top's view gives ``clk`` an insertion delay from the pin to the
+registers of 456 to 601 ps at SS, 347 to 458 ps at TT and 285 to 379 ps at
+FF (the latest are the slices' registers). Inside the top the registers
+behind the ports clock within 35 ps of each other at SS and 30 ps at FF.
 
 Both clocks must run while their resets are asserted, because the block's
 registers reset synchronously. Either reset can be used alone. The pins'
@@ -250,7 +255,10 @@ The scan pins are on the west edge.
    * - ``scan_in[8]``, ``scan_out[8]``
      - The chain of ``pclk`` flops.
 
-Shift runs both clocks at 10 ns. The layout swaps every flop for its scan
-flop, but the chains are not stitched yet and ``scan_out`` is 0, so chain
-lengths are to be measured after stitching. The SRAM macros are not covered by scan, the block has no memory
+Shift runs both clocks at 10 ns. Chains 0 to 7 each hold 16,426 elements
+(eight slice segments of about 1,780 flops, each ending on a lockup latch,
+then about 2,190 band flops), and chain 8 holds the 53 ``pclk`` flops. A
+full load of the longest chain takes 16,426 shift cycles. ``make
+scan-shift-top`` shifts a pattern through every chain of the routed
+netlist. The SRAM macros are not covered by scan, the block has no memory
 test logic, and test patterns are not part of the hand-off.
