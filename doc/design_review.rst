@@ -371,6 +371,14 @@ faults on the RTL. They have not had a review of their own.
        compare lies on the lane-pop path that the specification already
        lists as tight, so the hold-only form (one cycle more) is the
        safer one. It needs a directed run that the bench does not have.
+       Tried on a copy of the RTL, not committed: a header whose
+       predecessor requests a slot at another lane head in the same cycle
+       waits there one cycle (about 160 cells a slice, about six logic
+       levels more before ``header_pop``). All twelve runs passed,
+       ``test=links`` seed 6 fell from 11 to 8 and ``test=stray`` seed 1
+       from 11 to 9 (not an F7 case), and the workload kept
+       ``link_rx_rate`` 1.0 and 8 cycles. Its timing on the lane-pop path
+       at SS was not measured.
      - open (four completions in ``test=links`` seed 6 and ``test=stray``
        seed 1)
      - ``completion_latency_max`` of those runs (11)
