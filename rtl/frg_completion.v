@@ -207,8 +207,27 @@ module frg_completion (
       duplicate[l] = 1'b0;
       for (i = 0; i < l; i = i + 1)
         duplicate[l] = duplicate[l] | (is_header[i] & (header_tag[8*i +: 8] == header_tag[8*l +: 8]));
-      accept[l] = is_header[l] & header_acceptable[l] & ~duplicate[l] & ~arrived_last[l] & ~hold[l];
       lane_request[l] = is_header[l] & header_acceptable[l] & (header_head[l] | follows[l]) & ~duplicate[l] & ~arrived_last[l] & ~hold[l];
+    end
+  end
+
+  // Successor of a header that asks in the same cycle
+  // A header whose predecessor asks for a slot at another lane head waits
+  // there for one cycle, when the predecessor's slot or park names it. Sent
+  // on, it would go to the reorder buffer and leave some 11 cycles after its
+  // header. The match uses the request, not the grant, to stay off the
+  // grant path, and nothing waits while the L2 holds the port.
+  reg [3:0] follow_wait;
+
+  always @(*) begin : same_cycle_follow
+    integer p;
+    for (l = 0; l < 4; l = l + 1) begin
+      follow_wait[l] = 1'b0;
+      for (p = 0; p < 4; p = p + 1)
+        if (p != l)
+          follow_wait[l] = follow_wait[l] | (lane_request[p] & follow_valid[p] & (follow_tag[8*p +: 8] == head_tag_copy[8*l +: 8]));
+      follow_wait[l] = follow_wait[l] & ~lane_request[l] & ~port_held;
+      accept[l] = is_header[l] & header_acceptable[l] & ~duplicate[l] & ~arrived_last[l] & ~hold[l] & ~follow_wait[l];
     end
   end
 
@@ -273,7 +292,7 @@ module frg_completion (
   // Lane moves
   wire [3:0] lane_grant;
   wire [7:0] lane_slot;
-  wire [3:0] header_pop = is_header & ~hold & (accept | {4{drop_ok}});
+  wire [3:0] header_pop = is_header & ~hold & ~follow_wait & (accept | {4{drop_ok}});
   wire [3:0] data_pop = is_data & (~rob_request | rob_grant);
   wire [3:0] lane_write = is_data & route_is(route, ROUTE_QUEUE);
 
