@@ -62,10 +62,13 @@ set ::frg_input_hold_reserve 30
 # budget outside the slice is the specification's 375 ps plus that buffer.
 set ::frg_l2_top_buffer 25
 
-proc frg_port_budget {direction reference outside ports} {
+proc frg_port_budget {direction reference outside ports {hold_reserve {}}} {
+    if {$hold_reserve eq ""} {
+        set hold_reserve $::frg_input_hold_reserve
+    }
     set_${direction}_delay {*}$reference -max $outside $ports
     if {$direction eq "input"} {
-        set_input_delay {*}$reference -min [expr {-$::frg_input_hold_reserve}] $ports
+        set_input_delay {*}$reference -min [expr {-$hold_reserve}] $ports
     } else {
         set_output_delay {*}$reference -min 0 $ports
     }
@@ -88,7 +91,11 @@ frg_port_budget input $reference $l2_outside [get_ports {l2_req_valid l2_req_hea
 frg_port_budget output $reference $l2_outside [get_ports {l2_req_ready l2_rsp_valid l2_rsp_header* l2_rsp_data*}]
 
 # Band, north edge
-frg_port_budget input $reference $band_in_outside [get_ports {rx_valid* rx_flit*}]
+# The receive flits reach every slice over the band's broadcast wires,
+# which leave the top 77 ps or more of hold at the slice pins at FF with
+# the 30 ps reserve (top_signoff_2). They keep no reserve in the slice,
+# since its hold buffers there cost the same paths their setup margin.
+frg_port_budget input $reference $band_in_outside [get_ports {rx_valid* rx_flit*}] 0
 frg_port_budget output $reference $band_out_outside [get_ports {tx_valid tx_flit* tx_links* tx_last rx_credit* stat_*}]
 frg_port_budget input $reference $default_outside [get_ports {tx_credit link_enable* rst_n}]
 
