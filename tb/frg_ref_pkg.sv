@@ -171,6 +171,7 @@ package frg_ref_pkg;
     bit head_at_arrival = 0;
     bit next_at_arrival = 0;
     bit data_gap = 0;
+    bit behind_gap = 0;
     bit measured = 0;
 
     function new(int serial, int slice, bit [63:0] header, bit [127:0] data, bit [15:0] mask,
@@ -280,6 +281,8 @@ package frg_ref_pkg;
     frg_reorder_flit behind_data[$];
     int events_now = 0;
     frg_request arrivals_now[$];
+    // Completions holding a response-queue slot whose data flits came with a gap, still waiting
+    int paused_open = 0;
 
     function new(int index);
       this.index = index;
@@ -315,7 +318,6 @@ package frg_ref_pkg;
     int trace_slice = -1;
 
     // Completion bound
-    bit check_latency = 0;
     int latency_max = -1;
     int latency_count = 0;
     longint latency_sum = 0;
@@ -327,6 +329,8 @@ package frg_ref_pkg;
     int head_backlog_max = -1;
     int backlog_count = 0;
     int backlog_window = 8;
+    int paused_max = -1;
+    int paused_count = 0;
 
     // Bound figures of the directed case that is running
     int case_max = -1;
@@ -537,6 +541,7 @@ package frg_ref_pkg;
       completed_total++;
       slice.arrivals_now.push_back(request);
       request.clear_port = slice.released_open == 0;
+      request.behind_gap = slice.paused_open > 0;
       request.head_at_arrival = slice.domain_of(request.domain).open[0] == request;
       request.next_at_arrival = 1;
       begin
@@ -575,6 +580,27 @@ package frg_ref_pkg;
         if (!request.head_at_arrival)
           slices[s].behind_data.push_back(flit);
       end
+    endfunction
+
+    // The peer paused between the data flits of a taken completion. One that holds a response-queue slot
+    // holds back every completion of the slice that arrived with or after it, since the queue empties in
+    // the order of reservation.
+    function void data_paused(frg_request request);
+      frg_slice_model slice = slices[request.slice];
+      if (request.data_gap)
+        return;
+      request.data_gap = 1;
+      if (!request.direct)
+        return;
+      slice.paused_open++;
+      foreach (slice.domains[d])
+        foreach (slice.domains[d].open[i]) begin
+          frg_request other = slice.domains[d].open[i];
+          if (other != request && other.completed && !other.data_gap && !other.behind_gap &&
+              other.arrival_cycle >= request.arrival_cycle) begin
+            other.behind_gap = 1;
+          end
+        end
     endfunction
 
     // Reorder-buffer writes of one tag parity on three or more links at once back up the lanes. A completion
@@ -628,6 +654,12 @@ package frg_ref_pkg;
 
     // A next-in-domain completion inside the envelope counts for the bound
     function void count_in_bound(frg_request request);
+      if (request.behind_gap) begin
+        paused_count++;
+        if (request.latency > paused_max)
+          paused_max = request.latency;
+        return;
+      end
       request.measured = 1;
       latency_count++;
       latency_sum += request.latency;
@@ -637,9 +669,9 @@ package frg_ref_pkg;
       case_count++;
       if (request.latency > case_max)
         case_max = request.latency;
-      if (check_latency && case_check && request.latency > LATENCY_BOUND)
-        fail($sformatf("%s next in its domain left %0d cycles after its completion header in cycle %0d, inside the arrival envelope (%s)",
-                       request.describe(), request.latency, request.arrival_cycle,
+      if (case_check && request.latency > LATENCY_BOUND)
+        fail($sformatf("%s next in its domain left %0d cycles after its completion header on link %0d in cycle %0d, inside the arrival envelope (%s)",
+                       request.describe(), request.latency, request.arrival_link, request.arrival_cycle,
                        request.previous_arrival < 0 ? "no older request open in its domain"
                          : $sformatf("the older request's completion arrived in cycle %0d", request.previous_arrival)));
     endfunction
@@ -729,6 +761,8 @@ package frg_ref_pkg;
         slice.resolved_open--;
       if (request.resolved && !request.direct)
         slice.released_open--;
+      if (request.data_gap && request.direct)
+        slice.paused_open--;
       slice.open_count--;
       slice.arrived_open--;
       responded_total++;

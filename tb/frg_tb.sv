@@ -722,6 +722,9 @@ module frg_tb;
         $display("summary: %0d completions behind a reorder-buffer backlog on their link, latency max %0d",
                  model.backlog_count, model.backlog_latency_max);
     end
+    if (model.paused_count > 0)
+      $display("summary: %0d completions queued behind one whose data flits came with a gap, left out of the bound, latency max %0d",
+               model.paused_count, model.paused_max);
     for (int l = 0; l < LINKS; l++)
       $display("summary: link %0d carried %0d flits out and %0d in", l, fabric.tx_flits[l], fabric.rx_flits[l]);
     if (model.latency_count > 0)
@@ -1036,8 +1039,58 @@ module frg_tb;
     reorder_finish(s, "edge", 0, 8, picked);
   endtask
 
+  // Row fill order. One tag of each of 16 * stride rows parks, one at a time, so the balanced choice puts
+  // every second one in pairs 0 and 1 and the rest in pairs 2 and 3. The siblings of every stride-th
+  // parked tag then return on all links with other domains' completions behind them. With stride 2 each
+  // sibling has only pairs 2 and 3 left, the specification's listed miss, so that case is reported only.
+  // With stride 3 the siblings alternate between the two halves and the bound holds.
+  // The first base tags go to held requests of a domain of their own, which moves the case up the tags.
+  localparam int FILLER_DOMAIN = 40;
+
+  task automatic reorder_rows(int s, string name, int base, int stride);
+    frg_request picked[$];
+    int parked[$];
+    int probes[$];
+    int rows = 16 * stride;
+    int first = base + 2;
+    longint start;
+    model.start_case();
+    model.case_check = stride != 2;
+    fabric.hold = 1;
+    reorder_push(s, FILLER_DOMAIN, base);
+    reorder_push(s, 0, 1);
+    reorder_push(s, 1, 1);
+    reorder_push(s, 0, 2 * rows);
+    for (int k = 0; k < 15; k++)
+      reorder_push(s, 1 + (k + 1) % 4, 1);
+    reorder_gather(s, first + 2 * rows + 15);
+    start = now + 4;
+    for (int k = 0; k < rows; k++)
+      fabric.schedule(case_items[first + 1 + 2 * k], k % LINKS, start + 3 * k);
+    for (int k = 0; k < rows; k += stride)
+      parked.push_back(first + 2 * k);
+    probes.push_back(base + 1);
+    for (int k = first + 2 * rows; k < first + 2 * rows + 15; k++)
+      probes.push_back(k);
+    park_groups(parked, probes, start + 3 * rows + 8);
+    reorder_finish(s, name, base, 16, picked);
+    model.case_check = 1;
+  endtask
+
+  // The row cases on slices 1, 3 and 5, placed for faults that only a port can show there:
+  //   slice 5, base 64: the sibling on link 3 in row 39 must take pair 2 last;
+  //   slice 3, base 64: the other domains' headers on link 3 carry tags 132 to 140 and pop from
+  //   behind backed-up lanes;
+  //   slice 3, base 140: tag 205 parks with its second flit outside pair 0;
+  //   slice 1, base 0: a choice that favours pair 3 would leave the stride-3 siblings two pairs.
+  task automatic reorder_other_slices();
+    reorder_rows(5, "pairs_slice5", 64, 2);
+    reorder_rows(3, "pairs_slice3", 64, 2);
+    reorder_rows(3, "spread_slice3", 140, 3);
+    reorder_rows(1, "spread_slice1", 0, 3);
+  endtask
+
   task automatic reorder_cases(int s, bit check);
-    model.check_latency = check;
     reorder_lone(s);
     reorder_full(s, check);
     reorder_parity(s);
@@ -1045,12 +1098,13 @@ module frg_tb;
     reorder_parking(s);
     reorder_reads(s);
     reorder_edge(s);
-    model.check_latency = 0;
+    reorder_rows(s, "pairs", 0, 2);
   endtask
 
   task automatic test_reorder();
     xq_mode = 2;
     reorder_cases(0, 1);
+    reorder_other_slices();
     final_registers(0);
   endtask
 
@@ -1083,7 +1137,6 @@ module frg_tb;
     int edge_max = -1;
     int edge_measured = 0;
     int beyond_max = -1;
-    model.check_latency = 1;
     fabric.hold = 1;
     xq_mode = 2;
 
@@ -1170,7 +1223,6 @@ module frg_tb;
   // One slice holds its response port while the others are measured
   task automatic test_backpressure();
     int held = 2;
-    model.check_latency = 1;
     profile_all(25, 40, 55, 3, 16, 25, 0, 5, 100000);
     fabric.order = ORDER_OLDEST;
     fabric.latency_min = 6;
@@ -1270,6 +1322,65 @@ module frg_tb;
       fail($sformatf("only %0d duplicates and %0d strays were sent", fabric.duplicates_sent, fabric.strays_sent));
   endtask
 
+  // Two completions of one domain one cycle apart on two links, where the first one's link holds a
+  // standing one-flit backlog, so both headers reach their lane heads in the same cycle. The backlog
+  // comes from a header that parks for one cycle behind a four-completion burst, with one-flit strays
+  // keeping its link at full rate until the first of the pair.
+  task automatic same_cycle_followers();
+    int first[12] = '{0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3};
+    int second[12] = '{1, 0, 3, 2, 2, 3, 0, 1, 3, 2, 1, 0};
+    int follower_max = -1;
+    int measured = 0;
+    fabric.hold = 1;
+    for (int q = 0; q < 12; q++) begin
+      int s = q % SLICES;
+      int domain_base = 700 + 8 * q;
+      longint start;
+      frg_request leader;
+      frg_request follower;
+
+      // Burst of four, the parking header, then the pair
+      for (int k = 0; k < 5; k++)
+        push_request(s, domain_base + k, 0, OP_STORE, 3);
+      push_request(s, domain_base + 5, 0, OP_STORE, 3);
+      push_request(s, domain_base + 5, 0, OP_STORE, 3);
+      gather(s, 7, domain_base);
+      gathered.sort(item) with (item.request.serial);
+      leader = gathered[5].request;
+      follower = gathered[6].request;
+
+      start = now + 4;
+      for (int l = 0; l < LINKS; l++)
+        fabric.schedule(gathered[l], l, start);
+      fabric.schedule(gathered[4], first[q], start + 3);
+      for (int k = 0; k < 6; k++) begin
+        frg_completion stray = new(s, 200 + k, KIND_STRAY, null);
+        fabric.fill(stray, 1, 4'(k), fabric.salt ^ 64'h5757_0000);
+        fabric.schedule(stray, first[q], start + 4);
+      end
+      fabric.schedule(gathered[5], first[q], start + 4);
+      fabric.schedule(gathered[6], second[q], start + 11);
+      wait_responded(200);
+
+      if (leader.arrival_cycle != start + 10 || follower.arrival_cycle != start + 11)
+        fail($sformatf("bench error: the pair on links %0d and %0d of slice %0d arrived in cycles %0d and %0d, expected %0d and %0d",
+                       first[q], second[q], s, leader.arrival_cycle, follower.arrival_cycle, start + 10, start + 11));
+      if (!follower.measured)
+        fail($sformatf("bench error: %s was not counted for the bound", follower.describe()));
+      else
+        measured++;
+      if (follower.latency > follower_max)
+        follower_max = follower.latency;
+      note($sformatf("same-cycle follower on slice %0d, links %0d then %0d: leader %0d cycles, follower %0d cycles",
+                     s, first[q], second[q], leader.latency, follower.latency));
+      wait_cycles(12);
+    end
+    fabric.hold = 0;
+    $display("FIGURE links_follower_latency_max %0d", follower_max);
+    if (measured < 12)
+      fail($sformatf("only %0d of 12 same-cycle followers were counted for the bound", measured));
+  endtask
+
   // Links disabled and enabled again in mid-traffic
   task automatic test_links();
     int answered;
@@ -1322,6 +1433,8 @@ module frg_tb;
     reg_write(REG_LINK_ENABLE, 32'hF);
     wait_cycles(300);
     drain(3000);
+    same_cycle_followers();
+    drain(1000);
     final_registers(0);
   endtask
 
@@ -1564,9 +1677,7 @@ module frg_tb;
           remaining--;
         end
       end
-    model.check_latency = 1;
     sweep_wait(pass, 3000);
-    model.check_latency = 0;
   endtask
 
   // Burst: each slice in turn gets 16 completions of its domains in order, four a cycle on all links, so

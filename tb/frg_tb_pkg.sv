@@ -456,7 +456,7 @@ package frg_tb_pkg;
         if (current_index[l] > 0 && gap_percent > 0 && random.percent(gap_percent)) begin
           // The peer's own gap delays the completion, so it leaves the bound
           if (item.taken)
-            item.request.data_gap = 1;
+            model.data_paused(item.request);
           continue;
         end
         if (current_index[l] == 0) begin
