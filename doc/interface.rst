@@ -262,9 +262,12 @@ its header flit is on ``link_rx_*``: header in cycle 0, ``l2_rsp_valid``
 high in cycle 5. The bound is eight cycles for traffic that the response
 port can carry: ``l2_rsp_ready`` is high, and the completions that become
 next in their domain at a slice are never more than four at once and one a
-cycle on average (a token bucket of depth four and rate one). Beyond that
-envelope the latency grows with the backlog, and the order and data rules
-still hold.
+cycle on average (a token bucket of depth four and rate one). The bound
+also assumes that the peer sends the data flits of a completion in the
+cycles right after its header. A gap between them delays that completion
+and every completion of its slice that arrives while it waits for its
+response. Beyond that envelope the latency grows with the backlog, and the
+order and data rules still hold.
 
 One case inside the envelope is a known limitation of the design.
 Reorder-buffer writes of one bank take two data flits a cycle, so when many
