@@ -16,6 +16,7 @@ include mk/dft.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 .PHONY: help all test ci early signoff-quick signoff
 
@@ -35,6 +36,7 @@ help:
 	@echo "make reports-test    each report on its bad inputs"
 	@echo "make test            the landing checks that CI runs"
 	@echo "make signoff         every level, then the sign-off command"
+	@echo "                     (SIGNOFF_FLAGS=--release for the release bars, --record to renew runs/signoff.csv)"
 	@echo "make handoff         hand-off views of both levels in build/handoff; handoff-check checks them"
 
 all: synth slice-place top-place
@@ -52,8 +54,8 @@ early: slice-place synth-top
 # Every level from the sources to GDS, then the whole sign-off run of each,
 # the slice first, since the top's run reads the slice's verdict
 signoff: synth slice-finish slice-views top-finish top-sources
-	$(SIGNOFF) run signoff/frg_slice.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/frg_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/frg_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/frg_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 test:
 	bash scripts/landing_checks.sh
