@@ -48,9 +48,9 @@ First review
      - high
      - A descriptor queue per slice beside the counters, filled as packets
        enter the staging FIFO and popped on a grant, eight deep.
-     - open, under investigation. ``test=loads`` measures 0.824 and
-       ``test=workload`` 0.926 flits per link per cycle against the limit
-       of 1.0.
+     - fixed by the allocator rule of F6. ``test=loads`` and
+       ``test=workload`` measure 1.000 flits per link per cycle, 0.824 and
+       0.926 before.
      - ``loads_tx_rate`` from ``test=loads``, ``link_tx_rate`` from
        ``test=workload``, and the check in every run that each strict
        domain leaves on one link in acceptance order

@@ -4,107 +4,194 @@ Trinidad-FRG integration notes
 Trinidad-FRG sits between one L2 quadrant and four fabric links, so the GPU
 carries four instances and 16 links. The block is delivered as a hardened
 top, ``frg_top``, that contains eight placed copies of the hardened slice
-``frg_slice``, each with ten SRAM macros. The ports, formats and registers
-are defined in the interface specification, and the design in the
-specification. These notes cover what chip integration receives and what it
-must provide.
-
-The slice has been placed and has its first views. The top has been placed
-with the eight slices as hard macros. Neither level has a clock tree or
-routing yet, so GDS, routed netlists and SPEF are not built, and the figures
-below are targets or estimates until those views and their sign-off results
-replace them.
+``frg_slice``, each with ten SRAM macros. Both levels are routed and signed
+off, the slice by ``slice_signoff_3`` and the top by ``top_signoff_2``, and
+the hand-off views below were built from those two layouts (``handoff_1``).
+The ports, formats and registers are defined in the interface
+specification, and the design in the specification. These notes cover what
+chip integration receives and what it must provide.
 
 Hand-off
 --------
 
-The project's Makefile is to build every view below, and a script checks
-that no netlist, abstract or GDS contains a 256-word macro. Paths are in the
-build tree of a checkout (``build/``).
+``make handoff`` collects the views under ``build/handoff/`` and lists them
+with their checksums, run and layout commit in ``runs/handoff/MANIFEST.txt``
+(30 files). ``make handoff-check`` compared them with the routed layouts
+(``handoff_1``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 20 50 30
 
    * - View
      - Contents
-     - State
+     - Check in ``handoff_1``
    * - GDS
      - The routed slice, and the routed top merged with its eight slices.
-     - built by ``make handoff`` from the signed-off layouts
+     - equal to the GDS that sign-off read
    * - LEF abstracts
-     - The slice, as the top places it (105.732 × 291.6 µm), and the top
-       (891.756 × 386.64 µm), for placement in the quadrant.
-     - built, checked against the GDS outlines and netlist ports
+     - The slice (105.732 × 291.6 µm) and the top (891.756 × 386.64 µm).
+     - outline equal to the GDS top cell, every signal pin a netlist port
    * - Netlists
-     - The slice and the top after routing, with scan chains stitched.
-     - built
+     - Both levels after routing and the timing ECO, with the scan chains
+       stitched.
+     - ports match the LEF pins
    * - Liberty
-     - Timing views of the slice and of the top at the slow, typical and
-       fast corners, each written in a session of its own.
-     - built, each within 15 ps of the routed layout at its corner on every
-       port arc (``runs/handoff_1.rst``)
-   * - SPEF
-     - Extracted parasitics of the slice and the top (one extraction serves
-       all three corners on this kit).
-     - built
+     - Both levels at the slow, typical and fast corners.
+     - every port arc within 15 ps of the routed layout (slice 12.8 ps,
+       top 1.5 ps at worst)
+   * - SPEF, DEF
+     - The extraction of each level (one extraction serves all three
+       corners on this kit, so the three SPEF files are the same), and the
+       routed DEF.
+     - DEF equal to the one that sign-off read
    * - SDC
-     - Constraints of both levels for the modes ``func`` and ``shift``
-       (``constraints/frg_slice.sdc``, ``constraints/frg_top.sdc``, and the
-       effective SDC of each mode in the hand-off folder).
-     - written
+     - The effective constraints of each level in modes ``func`` and
+       ``shift``, written from ``constraints/frg_slice.sdc`` and
+       ``constraints/frg_top.sdc``.
+     - present, checksum only
    * - Pin order files
-     - The order of the pins along each edge, in ``flow/slice/pins/``
-       (``north.txt``, ``south.txt``) and ``flow/top/pins/`` (``north.txt``,
-       ``south.txt``, ``west.txt``, ``east.txt``).
-     - written, used by both placements
-   * - Macro placement note
-     - The position and orientation of the ten macros in the slice, and of
-       the eight slices in the top (below).
-     - from the placed layouts
+     - ``pins/*.txt`` of each level, copied from ``flow/top/pins/`` and
+       ``flow/slice/pins/``.
+     - present, checksum only
 
-The views come from the routed layouts of the sign-off runs
-``slice_signoff_3`` and ``top_signoff_2`` and are listed, with their
-checksums, in ``runs/handoff/MANIFEST.txt``. The SRAM macros have typical
-Liberty only, so timing through them, and the 1.5 mW per macro used for IR
-analysis, are estimates.
+The macro placement note is the section `Floorplan and macros`_ below.
+The memory check found no 256-word macro in the routed DEF, netlist and GDS
+of both levels or in the slice's LEF and slow Liberty (``known_risks_1``).
+The SRAM macros have typical Liberty only, so timing through them and every
+power and IR figure that includes them are estimates.
 
-Macro placement
-~~~~~~~~~~~~~~~
+The top's Liberty views leave out the timing exceptions written with
+``-through`` or ``-to``, because the timing model writer cannot express
+them, so they can be tighter than the layout on those paths. ``handoff_1``
+did not compare ports whose worst path is a path-delay bound or
+unconstrained (``rst_n``, and ``scan_out`` in ``func``).
 
-The slice's macros are placed by ``flow/slice/macro_place.tcl``, which finds
-them by master and name and works their positions out from the core. Every
-macro's bottom edge sits on a 2.16 µm grid, so its pins land on M4 tracks.
+Floorplan and macros
+--------------------
+
+The die is 891.756 × 386.64 µm (2.31:1). The eight slices stand in one row,
+all at R0 with their origins at y = 12.96 µm, 111.888 µm apart, so the
+channels between them are 6.156 µm wide. Under the slices a 10.8 µm strip of
+rows holds the L2 port buffers. The band holds the top's own logic and runs
+along the north edge from the slices' top edge (y = 304.56 µm) to the core's
+north edge. The positions are from the top's hand-off DEF (``top_signoff_2``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 14 20 12 14
+   :widths: 30 40 30
 
-   * - Macros
+   * - Instance
+     - Origin x (µm)
+     - Orientation
+   * - ``u_slice0`` to ``u_slice3``
+     - 1.296, 113.184, 225.072, 336.960
+     - R0
+   * - ``u_slice4`` to ``u_slice7``
+     - 448.848, 560.736, 672.624, 784.512
+     - R0
+
+Each slice holds ten ``fakeram7_128x64`` (16.72 × 21.6 µm), placed by
+``flow/slice/macro_place.tcl`` in three columns above a strip along the
+slice's south edge that is left for ingress and the response queue. The
+reorder-buffer pair ``p`` is ``u_rob_ram(2p)`` with ``u_rob_ram(2p+1)``. The
+positions are the lower left corners in the slice's hand-off DEF
+(``slice_signoff_3``). On the die, add the slice's origin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 24 12 16
+
+   * - Macros (``u_completion.``)
      - x (µm)
-     - y (µm)
+     - y (µm), first to last
      - Orientation
      - Pins face
-   * - ``u_rob_ram0`` to ``u_rob_ram3`` (bank 0, word 0 lowest)
+   * - ``u_rob_ram0`` to ``u_rob_ram3`` (pairs 0 and 1)
      - 1.080
-     - 41.04 to 105.84
+     - 45.36, 69.12, 92.88, 116.64
      - MY
      - east
-   * - ``u_rob_ram4`` to ``u_rob_ram7`` (bank 1)
-     - 43.504
-     - 41.04 to 105.84
+   * - ``u_rob_ram4`` to ``u_rob_ram7`` (pairs 2 and 3)
+     - 54.952
+     - 45.36, 69.12, 92.88, 116.64
      - R0
      - west
-   * - ``u_tag_ram0``, ``u_tag_ram1``
-     - 76.484
-     - 41.04, 62.64
+   * - ``u_tag_ram0``, ``u_tag_ram1`` (tag state, banks 0 and 1)
+     - 87.932
+     - 45.36, 69.12
      - R0
      - west
 
-The top places ``u_slice0`` to ``u_slice7`` at R0 in one row, at a pitch of
-100.656 µm from x = 1.296 µm and at y = 2.16 µm, which leaves channels of
-6.372 µm. The die is 801.468 × 343.440 µm (2.33:1), with the 79.92 µm band
-along its north edge.
+Pins
+----
+
+The top's signal pins lie on M5 along the south and north edges and on M4
+along the west and east edges. Each group below is listed in the order of
+its pin file, from the end named in the table, and every bus runs from
+bit 0 upwards. The full lists are ``flow/top/pins/*.txt``. The positions are
+pin centres in the top's hand-off LEF (``handoff_1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 50 28
+
+   * - Edge
+     - Pins
+     - Groups, in order
+     - Position (µm)
+   * - South, from the west
+     - 4,001
+     - Eight groups of 500, one per slice in slice order, each directly
+       under its slice: ``l2_rsp_valid``, ``l2_rsp_ready``,
+       ``l2_rsp_header``, ``l2_rsp_data``, ``l2_req_valid``,
+       ``l2_req_ready``, ``l2_req_header``, ``l2_req_mask``,
+       ``l2_req_data``. ``l2_up`` stands alone at the foot of the channel
+       between ``u_slice3`` and ``u_slice4``.
+     - Slice ``s`` from its origin + 1.21 to + 104.51. ``l2_up`` at
+       x = 445.788.
+   * - North, from the west
+     - 1,043
+     - Link 0, link 1, then ``link_up``, ``clk`` and ``rst_n``, then links
+       2 and 3. Each link is ``link_rx_valid``, ``link_rx_credit``,
+       ``link_rx_flit``, ``link_tx_valid``, ``link_tx_credit``,
+       ``link_tx_flit`` (260 pins). The pins are three M5 tracks
+       (0.144 µm) apart.
+     - x = 370.860 to 520.908. ``clk`` at 445.884.
+   * - West, from the south
+     - 616
+     - ``test_mode``, ``scan_en``, ``scan_in[0:8]``, ``scan_out[0:8]``,
+       ``pclk``, ``presetn``, the APB port, ``xq_in_valid``,
+       ``xq_in_data``. The pins are two M4 tracks (0.096 µm) apart.
+     - Scan y = 325.500 to 327.324, APB 327.420 to 335.292, pass-through
+       335.388 to 384.540.
+   * - East, from the south
+     - 513
+     - ``xq_out_valid``, ``xq_out_data``, two M4 tracks apart.
+     - y = 335.388 to 384.540.
+
+The slice's own pins are in ``flow/slice/pins/north.txt`` and
+``south.txt``. The L2 pins of the top follow the slice's south pins, so
+each top L2 pin is straight below the slice pin that it feeds.
+
+Pass-through bus between instances
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The east edge carries the bus out at the same heights at which the west
+edge takes it in. We compared the two edges in the top's hand-off LEF: each
+of the 513 pins ``xq_out_valid`` and ``xq_out_data[i]`` has exactly the y of
+``xq_in_valid`` and ``xq_in_data[i]`` (from 335.388 to 384.540 µm, all on
+M4). The pin script packs both edges down from the same M4 track below the
+top of the core, and the 103 scan and APB pins of the west edge stand below
+the bus, so the two buses start on the same track.
+
+Two instances placed side by side, unmirrored and at the same y, therefore
+join each ``xq_out`` pin of the western instance to the ``xq_in`` pin of
+the eastern one with a straight M4 wire. For timing, the western
+instance's outputs settle at most 943 − 470 − 30 = 443 ps after its port
+reference, while the eastern instance assumes its inputs 470 ps after its
+own. A direct joint thus leaves about 27 ps for the wire and for any
+difference in clock arrival between the two instances.
 
 Clocks and resets
 -----------------
@@ -125,22 +212,87 @@ Clocks and resets
    * - ``rst_n``
      - north, centre
      - Low for at least 64 ``clk`` cycles. Assertion may be asynchronous.
-       ``l2_up`` and ``link_up`` fall 2 cycles after it falls and rise 11
-       cycles after it rises.
    * - ``presetn``
      - west
      - Low for at least 4 ``pclk`` cycles. Assertion may be asynchronous.
 
-The top's view gives ``clk`` an insertion delay from the pin to the
-registers of 456 to 601 ps at SS, 347 to 458 ps at TT and 285 to 379 ps at
-FF (the latest are the slices' registers). Inside the top the registers
-behind the ports clock within 35 ps of each other at SS and 30 ps at FF.
+Both clocks must run while their resets are asserted, because every
+functional register resets synchronously. Either reset can be used alone.
 
-Both clocks must run while their resets are asserted, because the block's
-registers reset synchronously. Either reset can be used alone. The pins'
-timing budgets are in the top's SDC, each taking the stated part of the
-cycle outside the block, with a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load
-at every pin.
+The insertion delay of each clock pin comes from the top's hand-off Liberty
+(``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge, with an
+ideal input edge). The earliest registers are the band's and the latest
+are the slices'. The spread of the top's own registers is from ``make
+report-skew`` on the layout of ``top_signoff_2``, where the registers behind
+the ports are within 27.4 ps of each other at SS and 26.2 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` insertion (ps)
+     - ``pclk`` insertion (ps)
+     - Spread of the top's 17,558 ``clk`` registers (ps)
+   * - SS
+     - 456 to 601
+     - 47 to 52
+     - 34.8
+   * - TT
+     - 347 to 458
+     - 36 to 40
+     - not measured
+   * - FF
+     - 285 to 379
+     - 30 to 33
+     - 29.2
+
+The core reset asserts at once and is released through a synchronizer, a
+delay counter and a register tree in the band. The design values below
+are in the specification (section *Resets, crossings and test*), and the
+interface specification gives the bounds that the chip can rely on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Event, in ``clk`` cycles from the edge of ``rst_n``
+     - Design
+     - Interface bound
+   * - ``rst_n`` falls
+     - 0
+     -
+   * - ``l2_up`` and ``link_up`` low, every port quiet
+     - 2
+     - at most 4
+   * - ``rst_n`` rises
+     - 0
+     -
+   * - Slices and band leave reset
+     - 10
+     -
+   * - ``l2_up`` and ``link_up`` high
+     - 11, or 12 if the synchronizer misses the first edge
+     - 8 to 16
+   * - Eight ``link_rx_credit`` pulses on every link
+     - 12 to 19
+     -
+
+With ``rst_n`` low for its minimum of 64 cycles, ``l2_up`` and ``link_up``
+stay low for at least 73 cycles. An APB access ends with ``apb_pslverr``
+and no effect from the fall of ``rst_n`` until up to 4 ``pclk`` cycles after
+``link_up`` rises, unless its acknowledge was already on its way when
+``rst_n`` fell. ``presetn`` clears the APB bridge only, and
+``apb_pready`` stays low while it is low.
+
+Port budgets
+------------
+
+The top's SDC gives the part of the cycle outside the block below, with a
+``BUFx4_ASAP7_75t_L`` driver and a 10 fF load at every pin. The budgets
+count from the port reference, which is the mean clock arrival at the top's
+registers, not from the clock pin. On the layout of ``top_signoff_2`` that
+mean is 500.4 ps after ``clk`` at SS and 310.3 ps at FF (``make
+report-skew``).
 
 .. list-table::
    :header-rows: 1
@@ -156,32 +308,37 @@ at every pin.
      - 470 ps
    * - APB
      - 4.5 ns
+   * - Scan, and every port in ``shift``
+     - 45% of the period of the port's clock
+
+``rst_n`` and ``presetn`` have a bound of one period of their own clock to
+the synchronizer and no hold check.
 
 L2 side
 -------
 
 Each slice has its own request and response port on the south edge, in slice
 order, and the L2 must treat them as eight independent ports. ``l2_up`` is
-one output for all of them, placed at the foot of the channel between slices
-3 and 4. When it falls, every request that the block has accepted and not
-answered is ended without a response, and the L2 must free their request
-ids. No request is accepted while it is low. With ``rst_n`` at its minimum,
-``l2_up`` is low for at least 73 ``clk`` cycles. A request accepted in the
-one or two cycles between the fall of ``rst_n`` and the fall of ``l2_up`` is
-also ended. When ``rst_n`` falls close to a clock edge, one slice can still
-show ``l2_req_ready`` high in the first cycle in which ``l2_up`` is low (the
-specification, section *Resets, crossings and test*), so the L2 should not
-offer requests once it has asserted ``rst_n``.
+one output for all of them. When it falls, every request that the block has
+accepted and not answered is ended without a response, and the L2 must free
+their request ids. No request is accepted while it is low. A request
+accepted in the one or two cycles between the fall of ``rst_n`` and the
+fall of ``l2_up`` is also ended, so the L2 should not offer requests once
+it has asserted ``rst_n``.
 
-A completion that is next in its domain reaches the response port within
-eight cycles of its header on the link only while the L2 holds
-``l2_rsp_ready`` high and the completions that become ready to leave a slice
-stay within the arrival envelope (at most four at once, one a cycle on
-average). Outside these conditions the order and the data are still
-correct. One pattern inside the envelope is known to take longer: a
-completion that follows the previous one of its domain by one cycle on
-another link, while that link's input buffer holds a flit, can leave after
-10 or 11 cycles (review finding F7, open).
+``l2_rsp_header`` and ``l2_rsp_data`` are not reset and are unknown until a
+slice's first response, so they must be qualified by ``l2_rsp_valid``.
+
+The completion bound is the one that the interface specification defines
+(section *Completion bound*). A completion that is next in its domain
+leaves the response port at most eight cycles after its header flit is on
+``link_rx_*``, as long as the L2 holds ``l2_rsp_ready`` high and the
+completions that become next in their domain at a slice are never more than
+four at once and one a cycle on average (a token bucket of depth four and
+rate one). A lone completion leaves after five cycles. Beyond that envelope
+the latency grows with the backlog, and the order and data rules still
+hold. The bound also assumes that each peer sends the data flits of a
+packet in consecutive cycles after its header.
 
 Fabric side
 -----------
@@ -193,7 +350,11 @@ The link ports sit at the centre of the north edge. The fabric must:
   while it holds at least two credits of the link.
 * Send on ``link_rx_*`` only while it holds a credit. The block has eight
   entries a link and returns eight credits after ``link_up`` rises.
-* Keep the flits of one packet together on one link, in order.
+* Keep the flits of one packet together on one link, in order. The protocol
+  allows gaps inside a packet, but the completion bound assumes that a
+  completion's data flits follow its header in consecutive cycles. The
+  block takes a completion's length from its ``len`` field and does not
+  check it against the request.
 * While ``link_up`` is low, send nothing, drop the credits it holds for the
   block and end every transaction of the block without a completion. Start
   again from zero credits when ``link_up`` rises.
@@ -201,11 +362,12 @@ The link ports sit at the centre of the north edge. The fabric must:
   ``link_up`` fall, before ``link_up`` rises again (at least 73 ``clk``
   cycles later).
 
-Whether the completion bound holds also depends on the peers, since the
-timing of their completions sets the arrival envelope. The block sends a
-request's header 11 cycles after the L2 port accepts it when it is idle. The
-transmit rate is one flit per link per cycle in the bench's workload run and
-with loads alone.
+The timing of the peers' completions sets the arrival envelope of the
+completion bound. The block sends a request's header 11 cycles after the L2
+port accepts it when it is idle, a figure added up from the pipeline tables
+of the specification and not measured by itself. The transmit and receive
+rates are one flit per link per cycle in the workload run, and the transmit
+rate also with loads alone (bench of ``top_signoff_2``).
 
 Pass-through bus
 ----------------
@@ -213,52 +375,234 @@ Pass-through bus
 The 512-bit cross-quadrant bus belongs to the two neighbouring L2 quadrants.
 The western quadrant drives ``xq_in_valid`` and ``xq_in_data`` at the west
 edge, and the eastern quadrant receives ``xq_out_valid`` and ``xq_out_data``
-at the east edge. Both sets of pins lie in the band, at the north end of
-their edge. Every beat
-arrives exactly two cycles later, with no stall and no reset, and
-``rst_n`` does not affect the bus. ``xq_out_valid`` is defined from the third
-``clk`` cycle after power-up and ``xq_out_data`` holds the last beat while
-it is low. In scan test the stages are on the chains and the bus carries no
-traffic.
+at the east edge. Every beat arrives exactly two cycles later, with no
+stall and no reset, and ``rst_n`` does not affect the bus. ``xq_out_valid``
+is defined from the third ``clk`` cycle after power-up. ``xq_out_data``
+holds the last beat while ``xq_out_valid`` is low and is unknown before the
+first beat. In scan test the stages are on the chains and the bus carries
+no traffic.
+
+APB registers
+-------------
+
+The APB port is APB3 in the ``pclk`` domain on the west edge. An access
+takes about 4 to 8 ``pclk`` cycles, because it crosses into the ``clk``
+domain. An unlisted address, or one with ``apb_paddr[1:0]`` not 0, reads 0
+and ignores writes without an error. The interface specification defines
+the fields and reset values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 10 55
+
+   * - Offset
+     - Name
+     - Access
+     - Meaning
+   * - 0x000
+     - ``ID``
+     - RO
+     - Block identifier, 0x46524701.
+   * - 0x004
+     - ``LINK_ENABLE``
+     - RW
+     - Links that new requests may use (bits ``[3:0]``).
+   * - 0x008
+     - ``LINK_STATUS``
+     - RO
+     - Link ``l`` has nothing queued or in transfer (bits ``[3:0]``), and
+       ``link_up`` (bit 4).
+   * - 0x010 + 4s
+     - ``DROP_COUNT[s]``
+     - RO
+     - Stray and duplicate completions dropped by slice ``s``, saturating.
+   * - 0x030 + 4l
+     - ``TX_CREDIT[l]``
+     - RO
+     - Transmit credits of link ``l`` that the block holds.
 
 Power
 -----
 
-The top carries power on an M8 and M9 mesh, to be fed from a bump grid of
-50 µm per rail. The M9 straps are the top's supply pins. Each slice brings its supply up to M7 straps, where the top's
-mesh connects. Static IR drop is held within 3% per rail from the mesh to
-the cells, 1% in the slice and 2% at the top. The
-macros are taken at 1.5 mW each (120 mW for the 80). The first estimate of
-the top's static drop, with each slice taken at 38 mW and no clock tree, is
-1.04% on VDD and 1.01% on VSS against the top's 2%. The slice's own drop has
-not been analysed. The block's total power, from the activity of the
-workload run, is to be measured.
+The top's supply pins are its M9 straps, 36 for VDD and 36 for VSS, each
+1.6 µm wide and running the full height of the die (y = 2.151 to
+385.569 µm). Each rail's straps are 25 µm apart, from x = 9.88 µm for VDD
+and x = 6.28 µm for VSS, so each VSS strap lies 2 µm west of its VDD
+strap, edge to edge. Under them, M8 straps of 1.2 µm run east to west,
+21.6 µm apart for each rail, and take up the band's M7 straps and the M7
+straps of every slice.
+
+The mesh is meant to be fed from a bump grid of 50 µm per rail, with each
+bump landing on an M9 strap of its own net. The sign-off IR analysis of
+``top_signoff_2`` modelled it as VSS bumps offset half a pitch from the VDD
+bumps in both directions, each bump column moved onto the nearest strap of
+its net and each bump feeding its strap over a 16 µm pad
+(``scripts/power_sources.py``). That gives 144 VDD and 119 VSS bumps over the
+die.
+
+The current per rail below is the total power that the IR logs report,
+divided by the 0.7 V supply. The power analysis used the activity of the
+bench's workload run and gave each macro 4.48 mW, three times the
+requirements' 1.5 mW estimate. As a check, the currents of the M7 to M8
+vias in ``top_signoff_2``'s ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
+add up to 1.016 A and 1.018 A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Current per rail (mA)
+     - Run, file
+   * - Whole block
+     - 704.2
+     - 1,006
+     - ``top_signoff_2``, ``ir/VDD.log`` and ``ir/VSS.log``
+   * - Each slice
+     - 80.1
+     - 114.5
+     - ``slice_signoff_3``, ``ir/VDD.log`` (``top_signoff_2`` takes the same
+       figure)
+   * - The ten macros of a slice
+     - 44.8
+     - 64.1
+     - ``slice_signoff_3``
+   * - Band and channels
+     - 63.0
+     - 90.0
+     - ``top_signoff_2``, the block less eight slices
+
+The drops of the two levels add, so the 3% static IR-drop limit per rail is
+shared out as 1% in the slice and 2% at the top. The sums below add the two
+worst nodes, which lie at different places, so they are upper bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - VDD
+     - VSS
+     - Share
+   * - ``frg_slice``
+     - ``slice_signoff_3``
+     - 4.85 mV (0.69%)
+     - 5.12 mV (0.73%)
+     - 1%
+   * - ``frg_top``
+     - ``top_signoff_2``
+     - 9.61 mV (1.37%), in the band at (365.69, 315.09)
+     - 10.50 mV (1.50%)
+     - 2%
+   * - Sum
+     -
+     - 2.07%
+     - 2.23%
+     - 3%
 
 Scan
 ----
 
-The scan pins are on the west edge.
+The scan pins are on the west edge. In ``shift`` both clocks run at 10 ns
+with ``scan_en`` and ``test_mode`` at 1. ``test_mode`` holds the SRAM
+enables off, and both resets must be held high, because the reset
+synchronizers have no test bypass. In functional use ``scan_en`` and
+``test_mode`` are 0.
+
+Every flop except the synchronizers is on a chain. Chain ``k`` (0 to 7)
+runs from ``scan_in[k]`` through ``u_slice0`` to ``u_slice7`` in turn and
+then through a segment of the band's flops to ``scan_out[k]``. Each slice
+segment ends on a ``DLLx1`` lockup latch inside the slice, open while
+``clk`` is low, and the top adds no latch of its own. The band's segments
+start next to ``u_slice7`` and run west. A lockup latch takes no shift
+cycle, so a full load of the longest chain takes 16,426 cycles, or
+164.3 µs at 100 MHz.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
 
-   * - Pin
-     - Use
-   * - ``scan_en``
-     - 1 while shifting.
-   * - ``test_mode``
-     - 1 throughout scan test. Holds the SRAM enables off.
-   * - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - Chains in ``clk``, each through slices 0 to 7 and then the top's own
-       flops. Each slice ends its chains on a lockup latch.
-   * - ``scan_in[8]``, ``scan_out[8]``
-     - The chain of ``pclk`` flops.
+   * - Chain
+     - Clock
+     - Flops in each slice
+     - Flops in the band
+     - Flops in all
+     - Lockup latches
+   * - 0 and 4
+     - ``clk``
+     - 1,778
+     - 2,194
+     - 16,418
+     - 8
+   * - 1 to 3, 5 to 7
+     - ``clk``
+     - 1,779
+     - 2,194
+     - 16,426
+     - 8
+   * - 8
+     - ``pclk``
+     -
+     - 53
+     - 53
+     - 0
 
-Shift runs both clocks at 10 ns. Chains 0 to 7 each hold 16,426 elements
-(eight slice segments of about 1,780 flops, each ending on a lockup latch,
-then about 2,190 band flops), and chain 8 holds the 53 ``pclk`` flops. A
-full load of the longest chain takes 16,426 shift cycles. ``make
-scan-shift-top`` shifts a pattern through every chain of the routed
-netlist. The SRAM macros are not covered by scan, the block has no memory
-test logic, and test patterns are not part of the hand-off.
+The lengths are those that ``make scan-shift-top`` reported when it shifted
+a pattern through every chain of ``top_signoff_2``'s netlist (PASS, 16,554
+shift cycles), and we counted the same segments along the hand-off netlists
+of both levels. Chains 0 to 7 return the bits shifted in, and chain 8
+returns their complement. In ``shift``, ``top_signoff_2`` has +4.51 ns of
+setup at SS and +9.7 ps of hold at FF. The SRAM macros are not covered by
+scan, the block has no memory test logic, and test patterns are not part of
+the hand-off.
+
+Known limitations
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Case
+     - What integration sees
+     - Where it is stated
+   * - A peer pauses between the data flits of a completion
+     - Completions queued behind it in the same slice wait for those flits,
+       since the queue empties in order. The bench measured 9 cycles for
+       them (``test=stray`` seed 1, ``test=random`` seed 11).
+     - Review finding F8, open
+   * - A reorder-buffer parking order that fills two pairs first
+     - 32-byte reads that park one at a time into an idle buffer, with the
+       siblings of every second parked tag returning together on four
+       links, can write only two pairs. A next-in-domain completion behind
+       16 of them is expected to leave after 11 cycles, and one more for
+       each further group of four. Order and data are kept. The bench's
+       ``parking`` case gives 8 cycles (``top_signoff_2``) but does not
+       drive this order, so the 11 cycles are not measured.
+     - Specification, *Reorder-buffer pair choice*, review R13
+   * - ``rst_n`` falls close to a ``clk`` edge
+     - One slice can still show ``l2_req_ready`` high in the first cycle in
+       which ``l2_up`` is low. No run has aimed ``rst_n`` at that window.
+     - Specification, *Resets, crossings and test*
+   * - A stray or duplicate completion for an allocated tag
+     - A duplicate that arrives after its tag has been allocated again, or
+       a stray for a tag whose request has not yet left, is taken as that
+       request's completion.
+     - Interface specification, *Inbound completion flits*
+   * - All-strict traffic
+     - The transmit rate was 0.78 to 0.81 flits per link per cycle in the
+       top's unit bench, because a strict packet holds its slice's queue.
+       A link also idles while it holds exactly one credit.
+     - Specification, *Ordering rules* and *Verification figures*
+   * - SRAM models
+     - Typical Liberty only, so the reorder-buffer read (+350.8 ps of slack
+       at SS, ``known_risks_1``), the power and the IR figures are
+       estimates. The macros are not cleared by reset.
+     - Specification, *Memories*
+   * - Top DRC
+     - The sign-off command checked 702 of the die's 3,510 windows. The
+       338,605 markers that it found lie in 16 rules that stock blocks
+       break too.
+     - ``top_signoff_2``
+   * - Mutant survivors
+     - The top's survivors could not be tried for equivalence.
+     - ``top_signoff_2``, ``tb/README.rst``

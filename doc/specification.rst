@@ -348,6 +348,17 @@ for the release candidate, whose tag is a register, on a lookup port of its
 own beside the four of the lane heads. Tags retire in queue order, so the
 tracker always advances the head that it matched.
 
+Two headers of one domain can reach their lane heads in the same cycle, when
+the predecessor waited a cycle longer in its link buffer. The successor is not
+yet named by any entry in that cycle, since its predecessor only asks for a
+queue slot at the same time. So a header waits one cycle at its lane head when
+another lane head asks for a slot and names it as its successor, unless it
+asks for a slot itself (review finding F7). In the next cycle the predecessor's entry names it and it is
+taken as next in its domain. Without the wait it went to the reorder buffer
+and left 10 or 11 cycles after its header. The match uses the other lanes'
+requests rather than their grants, to stay off the grant path, and no header
+waits while the L2 held the port in the previous cycle.
+
 A retire can also make the domain head a completion that is done in the
 reorder buffer. Its successor must not take an entry before the release
 does, and would otherwise go to the reorder buffer behind it. So when the
@@ -441,7 +452,8 @@ These are all the stalls and forwards in the slice's pipelines.
      - The successor of a completion that a retire made domain head while it
        was done in the reorder buffer waits at its lane head until that
        release has its slot, unless the L2 held the port in the previous
-       cycle.
+       cycle. A header that another lane head's request names as its
+       successor waits one cycle, with the same exception.
    * - Response port
      - Slots in reservation order.
    * - Tracker
@@ -826,12 +838,13 @@ Cost.
    12,114 µm² before, so 11,647 cells, 2,163 registers and 1,651 µm² more.
    Scan flops for the new registers (2,163 × 0.073 µm²) and repair at the
    measured 6.5% bring that to about 1,920 µm² more as placed, inside the
-   3,100 µm² that the slice outline allows for the change. The slice has not
-   been placed with it yet. Synthesis estimates the 943 ps clock met after
-   layout with no time to spare, against 1 ps before the change. By ideal
-   clocks before repair the worst path now runs from a lane head through
-   the pair choice into the lane's pop and misses by 37 ps, where the worst
-   before the change missed by 18 ps on another path.
+   3,100 µm² that the slice outline allows for the change. The slice was
+   then placed with it on an outline of 105.732 × 291.6 µm, where its cells
+   took 50% of the core (``slice_place_3``). Synthesis estimates the 943 ps
+   clock met after layout with no time to spare, against 1 ps before the
+   change. By ideal clocks before repair the worst path now runs from a lane
+   head through the pair choice into the lane's pop and misses by 37 ps,
+   where the worst before the change missed by 18 ps on another path.
 
 Remaining pattern.
    The row is fixed by the tag, so the two tags of a row share its four
@@ -849,9 +862,10 @@ Remaining pattern.
    cycles instead of eight, and each further group of four adds a cycle.
    Siblings that return in row order instead meet pairs 0 and 1 and pairs 2
    and 3 in turn and are not slowed. Order and data are not affected in
-   either case. The bench drives the parking order (``test=reorder``, case
-   ``parking``), and a latency above eight in this pattern is a listed
-   miss.
+   either case. The bench's ``parking`` case (``test=reorder``) gives 8
+   cycles in ``top_signoff_2`` but does not drive this order, so the 11
+   cycles are not measured. A latency above eight in this pattern is a
+   listed miss.
 
 Completions behind a release.
    With the pair choice alone a release slot named no successor. A
@@ -870,7 +884,8 @@ Completions behind a release.
    than the 72,005 cells of the pair choice. Synthesis estimates the 943 ps
    clock met after layout with 1 ps to spare. By ideal clocks before repair
    the worst path misses by 18 ps, from a lane's occupancy into another
-   lane's header register. The slice has not been placed with the change.
+   lane's header register. The slice was laid out with the change and
+   signed off with +4.9 ps of setup at SS (``slice_signoff_3``).
 
 Resets, crossings and test
 --------------------------
@@ -1077,7 +1092,7 @@ off. The reset synchronizers have no test bypass, so each reset input
 reaches only its synchronizer's first stage, and scan holds both resets
 high. Clock gates are
 ``ICGx*`` cells behind ``frg_clock_gate``, with ``scan_en`` on the test
-enable, 32 in each slice and 98 in the top. The macros are not tested by
+enable, 33 in each slice and 102 in the top. The macros are not tested by
 scan. ``scan_out`` is 0 in the RTL. The layout swaps every flop for its scan
 flop after the floorplan and stitches the chains by location after global
 placement (``flow/common/scan_stitch.tcl``): eight chains of about 1,780
@@ -1092,8 +1107,10 @@ so no chain ends on a synchronizer's first stage.
 Floorplan and clocking
 ----------------------
 
-The eight slices stand in one row along the south edge, at a pitch of
-100.656 µm with 6.372 µm channels between them (the limit is 12 µm). The
+The die is 891.756 × 386.64 µm (2.31:1). The eight slices stand in one row
+along the south edge, all at R0, 111.888 µm apart with 6.156 µm channels
+between them (the limit is 12 µm), and a 10.8 µm strip of rows under them
+holds the L2 port buffers (``flow/top/README.rst``, ``top_signoff_2``). The
 shared logic fills a band along the north edge. In the band, each staging
 FIFO and slice edge register sits above its slice, the allocator, the
 descriptor queues, the link input buffers and the link output registers sit
@@ -1119,16 +1136,19 @@ west end. The layout holds these places with placement guides.
      - The pass-through output (in the band).
 
 In a slice the eight reorder-buffer macros form two columns of four, pairs 0
-and 1 in one and pairs 2 and 3 in the other, with word 0 at the bottom. The
-west column is mirrored so that both columns turn their pins to a 25.7 µm channel between them. The two tag-state
-macros stand in a third column on the east edge with their pins facing
-west, across a 16.3 µm channel. A strip 40 µm high along the south edge is
-left for ingress, the response queue and the response register next to the
-L2 pins. The slice's L2 pins are on its south edge and all others on its
-north edge. The plan put the lanes, the packetizer and the tracker in the
-north part next to the band. In the first placement the placer left the
-lanes and the packetizer in the south half, so the band ports cross the
-slice, and they are the first paths to watch once the clock tree is in.
+and 1 in the west column and pairs 2 and 3 in the east, with pairs 0 and 2
+at the bottom. The west column is mirrored so that both columns turn their
+pins to a 37.152 µm channel between them. The two tag-state macros stand in
+a third column on the east edge with their pins facing west, across a
+16.26 µm channel. The macros start 45.36 µm above the slice's south edge,
+and the strip below them is left for ingress, the response queue and the
+response register next to the L2 pins (``flow/slice/macro_place.tcl``,
+positions in ``slice_signoff_3``). The slice's L2 pins are on its south edge
+and all others on its north edge. The plan put the lanes, the packetizer and
+the tracker in the north part next to the band. In the first placement the
+placer left the lanes and the packetizer in the south half, so the band
+ports cross the slice, and they are the first paths to watch once the clock
+tree is in.
 
 Slices route signals on M1 to M6 and bring their supply up to M7 straps.
 The top routes on M1 to M7 and carries power on an M8 and M9 mesh, fed from
@@ -1163,7 +1183,8 @@ In the band's 79.92 µm, M4 (48 nm pitch) gives 1,665 tracks and M6 (64 nm
 pitch) 1,248, of which the M6 supply straps take about 7%. That is about
 2,820 tracks, so the cut is 60% full. The pass-through bus takes the
 northern tracks and the crossbars the southern ones. The band's cells fill
-15.5% of its rows.
+20.2% of its rows on the routed top of ``top_signoff_2`` (15.5% at the first
+placement, on the narrower die of ``top_place_1``).
 
 Clock tree
 ~~~~~~~~~~
@@ -1181,7 +1202,8 @@ In the slice the memories' clock pins are taken off before the tree is
 built, so that the tree builder does not give them a tree of their own, and
 each is then driven by a copy of the nearest register leaf buffer of its own
 clock (``flow/common/cts_pre.tcl``, ``cts_post.tcl``). The slice's insertion
-delay is about 315 ps at SS and 193 ps at FF at its latest registers, and
+delay is about 315 ps at SS and 188 ps at FF at its latest registers
+(hand-off Liberty of ``slice_signoff_3``, ideal input edge), and
 its registers clock on average about 285 ps after the pin at SS. The top's
 tree balances every register of its own, with no useful skew. After the
 tree, each slice's pin is set from the port reference (the top's register
@@ -1305,12 +1327,19 @@ and taps included.
 At 54% that needs 23,650 µm² of core. We chose the width that keeps the top
 near 2.3:1, giving a core of 92.124 × 257.04 µm (53.9%) inside a slice of
 94.284 × 259.2 µm. The restructured netlist is smaller (7,567 µm² against
-7,660), so the outline still holds for it. The top's die follows from the
-slice. The slice pitch is the slice plus the planned channel, rounded up to
-a 0.432 µm grid that both the site and the M5 pitch divide. Eight slices and
-seven channels make 798.876 µm, and 1.296 µm at each end give 801.468 µm.
-The height is 2.16 µm of south margin, the slice, a 1.08 µm halo, the
-79.92 µm band and a 1.08 µm top margin, 343.44 µm in all.
+7,660), so the outline still holds for it. The completion-bound fixes grew
+the slice to 97.848 × 270.0 µm and the pair choice to 105.732 × 291.6 µm,
+each time keeping the aspect ratio and the 2.16 µm macro grid
+(``slice_place_3``).
+
+The top's die follows from the slice. The slice pitch is the slice plus the
+planned 6 µm channel, rounded up to a 0.432 µm grid that both the site and
+the M5 pitch divide, which gives 111.888 µm and 6.156 µm channels. Eight
+slices and seven channels make 888.948 µm, and 1.296 µm at the west end and
+1.512 µm at the east end give 891.756 µm. The height is 2.16 µm of south
+margin, the 10.8 µm strip for the L2 port buffers, the slice, a 1.08 µm
+halo, the 79.92 µm band and a 1.08 µm top margin, 386.64 µm in all
+(``flow/top/README.rst``).
 
 With eight placed slices (65,887 cells each, ``slice_place_2``) and the
 placed top (52,846, ``top_place_2``), the block holds about 580,000
@@ -1321,7 +1350,7 @@ Verification figures
 --------------------
 
 The top-level workload run prints these lines, and the top's limits hold
-them. The last column is from the latest bench run.
+them. The last column is from the bench at the commit of ``top_signoff_2``.
 
 .. list-table::
    :header-rows: 1
@@ -1344,17 +1373,18 @@ them. The last column is from the latest bench run.
      - Cycles from the header on ``link_rx_*`` to ``l2_rsp_valid``, over
        next-in-domain completions inside the arrival envelope
      - at most 8
-     - 6
+     - 8
    * - ``FIGURE pass_latency_min``, ``pass_latency_max``
      - Cycles from ``xq_in_*`` to ``xq_out_*``
      - exactly 2
      - 2 and 2
 
-``test=loads`` measures 0.824 flits per link per cycle for loads alone. Under
-saturated relaxed traffic the transmit side gave 1.0 on every link in the
-top's own unit bench, and all-strict traffic 0.78 to 0.81, because strict
-packets block their slice's queue behind them. Why the workload and the
-loads run fall short is open.
+``test=loads`` also measures 1.000 flits per link per cycle for loads alone.
+Before the allocator rule of review finding F6 (see `Link transmit`_) the
+workload gave 0.926 and the loads run 0.824. Under saturated relaxed
+traffic the transmit side gave 1.0 on every link in the top's own unit
+bench, and all-strict traffic 0.78 to 0.81, because strict packets block
+their slice's queue behind them.
 
 Ordering models
 ---------------

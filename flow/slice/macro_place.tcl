@@ -1,7 +1,8 @@
 # Reorder-buffer and tag-state SRAMs of frg_slice
 #
-# The eight reorder-buffer macros form two columns, one per bank, with word 0
-# at the bottom. The west column is mirrored so that both columns turn their
+# The eight reorder-buffer macros form two columns of two pairs, pairs 0 and
+# 1 in the west column and pairs 2 and 3 in the east, with pairs 0 and 2 at
+# the bottom. The west column is mirrored so that both columns turn their
 # pins to the channel between them. The two tag-state macros stand in a third
 # column on the east edge, pins to the west, level with the bottom of the
 # reorder buffer. Below the macros a strip along the south edge is left for
