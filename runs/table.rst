@@ -221,6 +221,17 @@ estimates. Hold at placement is with ideal clocks.
      - IR 1.37% VDD, 1.50% VSS; 344,790 µm² die
      - `top_signoff_2.rst`_
 
+   * - f7_timing_1
+     - both
+     - timing group on the layouts with the F7 wait
+     - +24.4 slice, +53.6 top (SS)
+     - 0
+     - +9.8 slice, +8.6 top (FF)
+     - 0
+     - not run
+     - outlines unchanged
+     - `f7_timing_1.rst`_
+
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
 .. _slice_place_2.rst: slice_place_2.rst
@@ -239,3 +250,4 @@ estimates. Hold at placement is with ideal clocks.
 .. _slice_signoff_3.rst: slice_signoff_3.rst
 .. _flat_timing_2.rst: flat_timing_2.rst
 .. _top_signoff_2.rst: top_signoff_2.rst
+.. _f7_timing_1.rst: f7_timing_1.rst
