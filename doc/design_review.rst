@@ -264,9 +264,10 @@ bench run. The runs are cases of ``test=reorder``.
      - The balancing choice of R12. The return order that still fills two
        pairs of many rows first is stated in the specification, and a
        latency above eight there is a listed miss.
-     - fixed in the RTL, run pending; the stated pattern stays a miss
-     - ``parity`` (S5's burst), ``siblings`` (a row-sibling burst) and
-       ``parking`` (the stated pattern)
+     - fixed in the RTL; the stated pattern stays a miss (11 cycles, F9)
+     - ``parity`` (S5's burst), ``siblings`` (a row-sibling burst),
+       ``parking``, and ``pairs`` (the stated pattern, driven since
+       ``b3dda12``)
    * - R14
      - Links 1 to 3 bring a slow domain's reads at two flits a cycle into
        pairs 0 and 1 while domain A's parked completion waits there to be
@@ -359,42 +360,45 @@ faults on the RTL. They have not had a review of their own.
      - A completion follows the previous one of its domain by one cycle on
        another link, and the previous one's link buffer holds a standing
        one-flit backlog (normal at the full link rate). Both headers reach
-       their lane heads in the same cycle. The lane head only knows a
-       predecessor that already holds a queue slot, so the successor goes
-       to the reorder buffer and leaves after 10 or 11 cycles, inside the
+       their lane heads in the same cycle. The lane head only knew a
+       predecessor that already held a queue slot, so the successor went
+       to the reorder buffer and left after 10 or 11 cycles, inside the
        envelope.
      - high
-     - Not fixed. The lane head should also recognize a predecessor that
-       is granted at another lane head in the same cycle: follow it in the
-       same cycle where the predecessor's lane is lower, and wait one cycle
-       at the head (as a hold does) where it is higher. The same-cycle
-       compare lies on the lane-pop path that the specification already
-       lists as tight, so the hold-only form (one cycle more) is the
-       safer one. It needs a directed run that the bench does not have.
-       Tried on a copy of the RTL, not committed: a header whose
-       predecessor requests a slot at another lane head in the same cycle
-       waits there one cycle (about 160 cells a slice, about six logic
-       levels more before ``header_pop``). All twelve runs passed,
-       ``test=links`` seed 6 fell from 11 to 8 and ``test=stray`` seed 1
-       from 11 to 9 (not an F7 case), and the workload kept
-       ``link_rx_rate`` 1.0 and 8 cycles. Its timing on the lane-pop path
-       at SS was not measured.
-     - open (four completions in ``test=links`` seed 6 and ``test=stray``
-       seed 1)
-     - ``completion_latency_max`` of those runs (11)
+     - A header that another lane head's request names as its successor
+       waits one cycle at its head, unless it asks for a slot itself or the
+       L2 held the port (commit ``f12b66e``). The match uses the request,
+       not the grant, to stay off the grant path. On the routed slice the
+       lane-pop path has +54 ps at SS (``f7_timing_1``).
+     - fixed. The directed case fails at 10 cycles on the RTL without the
+       wait and gives 6 with it; ``test=links`` falls from 11 to 8.
+     - ``test=links``, case of same-cycle successors on all twelve ordered
+       link pairs
    * - F8
      - A completion queued behind another whose peer pauses between the
        data flits of its packet waits for those flits, since the queue
-       empties in the order of reservation. The bench leaves the paused
-       completion out of the bound but counts the ones behind it (9
-       cycles in ``test=stray`` seed 1 and ``test=random`` seed 11).
+       empties in the order of reservation (9 and 10 cycles in
+       ``test=stray`` seed 1 and ``test=random`` seed 3).
      - low
-     - Not fixed. The interface specification should state that the bound
-       assumes the peer sends a packet's flits in consecutive cycles, and
-       the reference model should leave out completions that arrive while
-       a paused completion of their slice still waits.
+     - The interface specification states that the bound assumes a
+       packet's data flits follow its header in consecutive cycles. The
+       reference model reports apart every completion that arrives while
+       a paused completion holding a queue slot still waits.
+     - fixed in the specification and the bench
+     - every run prints the completions left out and their latency
+   * - F9
+     - The parking order that fills pairs 0 and 1 of many rows first
+       leaves the row siblings only pairs 2 and 3. Four siblings arriving
+       at once then write two flits a cycle, the lanes back up, and the
+       next-in-domain completions of other domains behind them leave
+       after 11 cycles.
+     - high
+     - Not fixed. The pair choice is made when a flit arrives and cannot
+       see later siblings; the row mapping of the reorder buffer limits
+       it (R13). Listed in ``signoff/pending``.
      - open
-     - ``completion_latency_max`` of those runs (9)
+     - ``reorder`` case ``pairs`` on slices 0, 3 and 5 (11 cycles, reported
+       and counted in ``completion_latency_max``)
 
 Two changes since the plan came from the unit benches of the top and have
 not been reviewed either. The allocator rule of F6 replaced an earlier

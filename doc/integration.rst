@@ -567,18 +567,18 @@ Known limitations
      - Where it is stated
    * - A peer pauses between the data flits of a completion
      - Completions queued behind it in the same slice wait for those flits,
-       since the queue empties in order. The bench measured 9 cycles for
-       them (``test=stray`` seed 1, ``test=random`` seed 11).
-     - Review finding F8, open
+       since the queue empties in order. The bench reports them apart from
+       the bound, up to 10 cycles (``test=random`` seed 3).
+     - Interface specification, *Completion bound*; review F8
    * - A reorder-buffer parking order that fills two pairs first
      - 32-byte reads that park one at a time into an idle buffer, with the
        siblings of every second parked tag returning together on four
        links, can write only two pairs. A next-in-domain completion behind
        16 of them is expected to leave after 11 cycles, and one more for
        each further group of four. Order and data are kept. The bench's
-       ``parking`` case gives 8 cycles (``top_signoff_2``) but does not
-       drive this order, so the 11 cycles are not measured.
-     - Specification, *Reorder-buffer pair choice*, review R13
+       ``pairs`` case drives this order and measures 11 cycles (commit
+       ``b3dda12``).
+     - Specification, *Reorder-buffer pair choice*, review R13 and F9
    * - ``rst_n`` falls close to a ``clk`` edge
      - One slice can still show ``l2_req_ready`` high in the first cycle in
        which ``l2_up`` is low. No run has aimed ``rst_n`` at that window.

@@ -862,10 +862,9 @@ Remaining pattern.
    cycles instead of eight, and each further group of four adds a cycle.
    Siblings that return in row order instead meet pairs 0 and 1 and pairs 2
    and 3 in turn and are not slowed. Order and data are not affected in
-   either case. The bench's ``parking`` case (``test=reorder``) gives 8
-   cycles in ``top_signoff_2`` but does not drive this order, so the 11
-   cycles are not measured. A latency above eight in this pattern is a
-   listed miss.
+   either case. The bench's ``pairs`` case (``test=reorder`` and the
+   workload) drives this order and measures 11 cycles, the listed miss of
+   review finding F9.
 
 Completions behind a release.
    With the pair choice alone a release slot named no successor. A
