@@ -36,8 +36,10 @@ First review
        is stated for traffic the port can carry (``l2_rsp_ready`` high,
        token bucket of depth 4 and rate 1). A response queue holds
        next-in-domain completions ahead of reorder-buffer releases.
-     - fixed. All twelve bench runs pass; the envelope's edge leaves
-       within 8 cycles and ``completion_latency_max`` is 6.
+     - fixed. All twelve bench runs pass; at the envelope's edge
+       ``test=latency`` measures ``latency_edge_max`` 8. The bench's
+       ``completion_latency_max`` is 11, from the reorder case ``pairs``
+       (row F9, open); every other run measures 8 at most.
      - ``test=latency`` at the envelope's edge and beyond it,
        ``completion_latency_max`` from ``test=workload``
    * - R2
@@ -71,8 +73,9 @@ First review
      - high
      - Arriving headers take a queue slot in cycle 2, whose tag-state read
        in cycle 3 goes ahead of releases and ingress writes, which stall. Both memories are banked on tag bit 0.
-     - fixed. All twelve bench runs pass; the envelope's edge leaves
-       within 8 cycles and ``completion_latency_max`` is 6.
+     - fixed. All twelve bench runs pass; ``test=latency`` at full
+       request rate into one slice measures ``latency_edge_max`` 8. The
+       reorder case ``pairs`` measures 11 (row F9, open).
      - ``test=latency`` with requests at full rate into the same slice, and
        coverage of the ingress stall
    * - R5
@@ -129,8 +132,12 @@ First review
      - Floorplan recomputed from the first synthesis before any pin was
        placed: slice 94.284 × 259.2 µm, die 801.468 × 343.440 µm (2.33:1),
        channels 6.372 µm. ``DOMAINS`` is 48, the value nearest the plan.
-     - closed. The plan's 21,000 cells could not hold. The slice has 51,624
-       cells at 48 domains (see the specification, section *Sizes*).
+     - closed. The plan's 21,000 cells could not hold. The first synthesis
+       at 48 domains gave 51,624 cells; with the completion-bound fixes and
+       the pair choice (R11 to R15) the slice synthesizes to 75,338 cells,
+       and the outline grew twice at 54% utilization to 105.732 × 291.6 µm,
+       the die to 891.756 × 386.640 µm (2.31:1) with 6.156 µm channels (the
+       specification, section *Sizes*).
      - First synthesis at 48, 64 and 72 domains, the floorplan check in CI,
        and exactly 48 domain entries in ``test=ordering``
 
@@ -324,8 +331,10 @@ faults on the RTL. They have not had a review of their own.
        older completion of the domain had its header on the link in an
        earlier cycle). Each queue entry keeps the successor of its
        completion, so the next one counts as next at once.
-     - fixed. All twelve bench runs pass; the envelope's edge leaves
-       within 8 cycles and ``completion_latency_max`` is 6.
+     - fixed. All twelve bench runs pass; completions that follow their
+       predecessor by one to four cycles leave within 8 cycles in every
+       run but the reorder case ``pairs`` (11, row F9, open).
+       ``completion_latency_max_head`` is 6 in ``test=workload``.
      - ``test=backpressure``, ``completion_latency_max`` from
        ``test=workload``
    * - F3

@@ -1232,20 +1232,24 @@ run that gave it.
      - Run
    * - Slice cells
      - 21,000
-     - 60,358
-     - synthesis of the RTL with the completion-bound fixes
+     - 75,338
+     - synthesis of the RTL at ``f12b66e`` (the pair choice and the F7 wait)
    * - Slice registers
      - 9,500
-     - 12,041
+     - 14,230
      - the same synthesis
    * - Slice cell and macro area
      - 5,300 µm² of cells with scan and repair
-     - 12,114 µm² with the macros, before scan and repair
+     - 14,205 µm² with the macros, before scan and repair
      - the same synthesis
    * - Slice cells as placed
      -
-     - 65,887 and 3,886 taps, 53.9% utilization
-     - ``slice_place_2``
+     - 87,742 instances with taps and macros, 54.2% utilization
+     - placement of the layout at ``82df347``
+   * - Slice cells as routed
+     -
+     - 93,713 and 4,560 taps
+     - the final slice of ``f7_timing_1`` (``82df347``)
    * - Slice macro area
      - 3,611 µm²
      - 3,612 µm²
@@ -1257,12 +1261,12 @@ run that gave it.
      - ``slice_place_3``
    * - Top's own cells
      - 16,000
-     - 32,871, of them 16,933 registers
-     - synthesis of the top
-   * - Top's own cells as placed
+     - 35,141, of them 17,617 registers
+     - synthesis of the top at ``f12b66e``
+   * - Top's own cells as routed
      -
-     - 52,846 and 19,565 taps, 9,788 µm²
-     - ``top_place_2``
+     - 106,834 and 21,776 taps, with the L2 port and hold buffers
+     - the final top of ``f7_timing_1`` (``82df347``)
    * - Channels
      - 6 µm
      - 6.156 µm
@@ -1285,8 +1289,9 @@ with the second change to keep 54% utilization.
 
 Neither of the plan's estimates could hold, for these reasons:
 
-* The registers alone are 11,631 in a slice, against the 9,500 planned, and
-  16,933 in the top, more than the 16,000 cells planned for all of it.
+* The registers alone are 14,230 in a slice at ``f12b66e`` (11,631 before
+  the pair choice), against the 9,500 planned, and 17,617 in the top, more
+  than the 16,000 cells planned for all of it.
 * The kit's flop (``DFFHQN``) gives only an inverted output, so most flops
   carry an inverter. The restructured slice has about 9,970 inverters, and
   the placed one had inverters behind 7,074 of its 11,386 registers.
@@ -1340,16 +1345,18 @@ margin, the 10.8 µm strip for the L2 port buffers, the slice, a 1.08 µm
 halo, the 79.92 µm band and a 1.08 µm top margin, 386.64 µm in all
 (``flow/top/README.rst``).
 
-With eight placed slices (65,887 cells each, ``slice_place_2``) and the
-placed top (52,846, ``top_place_2``), the block holds about 580,000
-standard cells and 80 macros, without taps. The requirement's figure was
-about 184,000.
+With eight routed slices (93,713 cells each) and the routed top (106,834),
+the final layouts of ``f7_timing_1`` hold about 856,000 standard cells and
+80 macros, without taps, fill and decap cells. The requirement's figure
+was about 184,000; the locked cell limits (130,000 a slice, 66,000 for the
+top) count synthesized cells, 75,338 and 35,141.
 
 Verification figures
 --------------------
 
 The top-level workload run prints these lines, and the top's limits hold
-them. The last column is from the bench at the commit of ``top_signoff_2``.
+them. The last column is from the bench at commit ``b3dda12``, whose
+workload drives the reorder cases as well.
 
 .. list-table::
    :header-rows: 1
@@ -1372,7 +1379,8 @@ them. The last column is from the bench at the commit of ``top_signoff_2``.
      - Cycles from the header on ``link_rx_*`` to ``l2_rsp_valid``, over
        next-in-domain completions inside the arrival envelope
      - at most 8
-     - 8
+     - 11, from the reorder case ``pairs`` (review F9, open); 8 at most in
+       every other case
    * - ``FIGURE pass_latency_min``, ``pass_latency_max``
      - Cycles from ``xq_in_*`` to ``xq_out_*``
      - exactly 2

@@ -231,6 +231,16 @@ estimates. Hold at placement is with ideal clocks.
      - not run
      - outlines unchanged
      - `f7_timing_1.rst`_
+   * - flat_timing_3
+     - both, flat
+     - routed, the extractions of ``f7_timing_1``
+     - +49.5 SS
+     - 0
+     - +16.7 SS, +8.6 FF
+     - -
+     - -
+     - 8 slice copies
+     - `flat_timing_3.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
@@ -251,3 +261,4 @@ estimates. Hold at placement is with ideal clocks.
 .. _flat_timing_2.rst: flat_timing_2.rst
 .. _top_signoff_2.rst: top_signoff_2.rst
 .. _f7_timing_1.rst: f7_timing_1.rst
+.. _flat_timing_3.rst: flat_timing_3.rst

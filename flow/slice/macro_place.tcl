@@ -98,7 +98,10 @@ set west_x $core_llx
 set east_x [expr {$core_llx + $macro_width + $central_channel}]
 set tag_x [expr {$core_urx - $macro_width}]
 
-# Reorder buffer: index = bank * 4 + word
+# Reorder buffer: macros 2k and 2k+1 hold the low and high halves of pair
+# k's flits. Pairs 0 and 1 stack on the west side (macros 0 to 3, south to
+# north), pairs 2 and 3 on the east side (macros 4 to 7). Below, bank is
+# the side and word the place in its stack.
 for { set index 0 } { $index < 8 } { incr index } {
   set bank [expr {$index / 4}]
   set word [expr {$index % 4}]
