@@ -29,6 +29,23 @@ below is from the make target's own output.
      - setup +49.5 ps, hold +16.7 ps at SS; hold +8.6 ps at FF; no failing
        endpoint (``flat_timing_3.rst``)
      - ``make report-flat-timing``
+   * - Utilization and channels
+     - slice: logic cells 51.2% of the core less macros (target 54% within
+       3 points), PASS; top: seven channels of 6.156 µm (limit 12), die
+       891.756 × 386.640 µm, 2.31:1, band of 79.920 µm, PASS
+     - ``make report-utilization``
+   * - SLVT share
+     - slice 9.9% of 93,713 cells, top 21.2% of 106,834 (limit 32%), PASS
+     - ``make report-slvt``
+   * - Clock arrival behind the ports at SS
+     - slice: 14,230 registers from 283.4 to 320.8 ps (spread 37.4);
+       inputs' registers +5.7 ps and outputs' +9.6 ps from the mean. Top:
+       17,558 registers from 502.0 to 541.8 ps; inputs' +0.3, outputs'
+       -10.7 ps. PASS
+     - ``make report-skew``
+   * - No 256-word memory in the GDS
+     - both levels' GDS, no withdrawn name or outline, PASS
+     - ``make report-macros-gds``
    * - Four-state reset check, both levels
      - PASS on the RTL of ``f12b66e`` (previous session's run, not
        repeated)
