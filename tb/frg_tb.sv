@@ -1077,6 +1077,167 @@ module frg_tb;
     model.case_check = 1;
   endtask
 
+  // Successor holds over every tag. Domain A's head, at tag 0, waits while A's next completion, at tag
+  // t, parks in the reorder buffer. The head's completion then retires and makes t the head of A, and
+  // the tracker names t's successor, at tag 255, for the hold at the lane heads. That successor arrives
+  // four cycles behind the head on the same link and must leave within the bound. Tag 255 has every
+  // bit set, so each step reads one tag's successor term with all its bits high.
+  // Four slices sweep a quarter of the tags each, side by side, each on a link of its own, so t runs
+  // from 1 to 254 over the four. A low filler domain holds the tags below the first t and a high one
+  // those above. Each step completes the oldest high filler, which frees the tag above t, and pushes
+  // A's head, a low filler, A's next and A's successor, which take tags 0, t, t + 1 and 255, the
+  // lowest free in turn.
+  localparam int HOLD_SUCCESSOR = TAGS - 1;
+  localparam int HOLD_SWEEPS = 4;
+
+  frg_request hold_picked[$];
+  int hold_steps[HOLD_SWEEPS];
+
+  task automatic holds_gather(int s, int count, output frg_completion items[$]);
+    int waited = 0;
+    int found;
+    items.delete();
+    do begin
+      @(posedge clk);
+      waited++;
+      found = 0;
+      foreach (fabric.pool[i])
+        if (fabric.pool[i].slice == s && fabric.pool[i].kind == KIND_REAL &&
+            fabric.pool[i].request.domain >= REORDER_DOMAIN)
+          found++;
+    end while (found < count && waited < 1000);
+    if (found < count)
+      fail($sformatf("holds: only %0d of %0d requests of slice %0d reached the fabric", found, count, s));
+    for (int i = 0; i < fabric.pool.size(); i++)
+      if (fabric.pool[i].slice == s && fabric.pool[i].kind == KIND_REAL &&
+          fabric.pool[i].request.domain >= REORDER_DOMAIN) begin
+        items.push_back(fabric.pool[i]);
+        fabric.pool.delete(i);
+        i--;
+      end
+    items.sort(item) with (item.request.serial);
+  endtask
+
+  task automatic holds_wait(frg_completion items[$], int limit);
+    int waited = 0;
+    bit all;
+    do begin
+      @(posedge clk);
+      waited++;
+      all = 1;
+      foreach (items[i])
+        if (!items[i].request.responded)
+          all = 0;
+    end while (!all && waited < limit);
+    if (!all)
+      fail($sformatf("holds: completions without a response after %0d cycles", limit));
+  endtask
+
+  // One slice's sweep over t = first to last, on one link; domains A, low and high are base to base + 2
+  task automatic holds_sweep(int s, int link, int first, int last, int base, int sweep);
+    frg_completion low[$];
+    frg_completion high[$];
+    frg_completion items[$];
+    frg_completion head, parked, successor;
+    longint start;
+    reorder_push(s, base, 1);
+    reorder_push(s, base + 1, first - 1);
+    reorder_push(s, base, 1);
+    reorder_push(s, base + 2, HOLD_SUCCESSOR - 1 - first);
+    reorder_push(s, base, 1);
+    holds_gather(s, TAGS, items);
+    foreach (items[k])
+      if (items[k].tag != k) begin
+        fail($sformatf("holds: %s took tag %0d on an idle slice, expected %0d (lowest free)",
+                       items[k].request.describe(), items[k].tag, k));
+        return;
+      end
+    head = items[0];
+    parked = items[first];
+    successor = items[HOLD_SUCCESSOR];
+    for (int k = 1; k < first; k++)
+      low.push_back(items[k]);
+    for (int k = first + 1; k < HOLD_SUCCESSOR; k++)
+      high.push_back(items[k]);
+    for (int t = first; t <= last; t++) begin
+      frg_completion step[$];
+      if (head.tag != 0 || parked.tag != t || successor.tag != HOLD_SUCCESSOR) begin
+        fail($sformatf("holds: step %0d on slice %0d has tags %0d, %0d and %0d, expected 0, %0d and %0d", t, s,
+                       head.tag, parked.tag, successor.tag, t, HOLD_SUCCESSOR));
+        return;
+      end
+      start = now + 2;
+      step = {head, parked, successor};
+      if (t < last) begin
+        step.push_back(high[0]);
+        fabric.schedule(high.pop_front(), link, start);
+        start += 4;
+      end
+      fabric.schedule(parked, link, start);
+      fabric.schedule(head, link, start + 10);
+      fabric.schedule(successor, link, start + 14);
+      hold_picked.push_back(successor.request);
+      holds_wait(step, 300);
+      hold_steps[sweep]++;
+      if (t == last)
+        break;
+      reorder_push(s, base, 1);
+      reorder_push(s, base + 1, 1);
+      reorder_push(s, base, 2);
+      holds_gather(s, 4, items);
+      head = items[0];
+      low.push_back(items[1]);
+      parked = items[2];
+      successor = items[3];
+      if (items[1].tag != t) begin
+        fail($sformatf("holds: the low filler after step %0d on slice %0d took tag %0d, expected %0d", t, s,
+                       items[1].tag, t));
+        return;
+      end
+    end
+    foreach (low[k])
+      fabric.schedule(low[k], link, now + 4);
+    foreach (high[k])
+      fabric.schedule(high[k], link, now + 4);
+    holds_wait(low, 3000);
+    holds_wait(high, 3000);
+  endtask
+
+  task automatic reorder_holds();
+    int total = 0;
+    model.start_case();
+    hold_picked.delete();
+    foreach (hold_steps[k])
+      hold_steps[k] = 0;
+    fabric.hold = 1;
+    // The outer fork keeps the wait to the sweeps, away from the clocks that run beside the test
+    fork
+      begin
+        for (int k = 0; k < HOLD_SWEEPS; k++) begin
+          automatic int j = k;
+          fork
+            holds_sweep(4 + j, j, 1 + j * 64, j == HOLD_SWEEPS - 1 ? HOLD_SUCCESSOR - 1 : j * 64 + 64, 3 * j, j);
+          join_none
+        end
+        wait fork;
+      end
+    join
+    foreach (hold_picked[k])
+      model.count_picked(hold_picked[k]);
+    foreach (hold_steps[k])
+      total += hold_steps[k];
+    if (total != HOLD_SUCCESSOR - 1)
+      fail($sformatf("reorder case holds: %0d steps, expected %0d", total, HOLD_SUCCESSOR - 1));
+    if (model.case_count < HOLD_SUCCESSOR - 1)
+      fail($sformatf("reorder case holds: %0d completions counted for the bound, expected %0d",
+                     model.case_count, HOLD_SUCCESSOR - 1));
+    $display("FIGURE reorder_holds_latency_max %0d", model.case_max);
+    note($sformatf("reorder case holds on slices 4 to 7: %0d steps, tags 1 to %0d parked in turn", total,
+                   HOLD_SUCCESSOR - 1));
+    fabric.hold = 0;
+    drain(3000);
+  endtask
+
   // The row cases on slices 1, 3 and 5, placed for faults that only a port can show there:
   //   slice 5, base 64: the sibling on link 3 in row 39 must take pair 2 last;
   //   slice 3, base 64: the other domains' headers on link 3 carry tags 132 to 140 and pop from
@@ -1105,6 +1266,7 @@ module frg_tb;
     xq_mode = 2;
     reorder_cases(0, 1);
     reorder_other_slices();
+    reorder_holds();
     final_registers(0);
   endtask
 
