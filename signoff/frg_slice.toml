@@ -1,5 +1,8 @@
 include = "signoff/frg_slice.limits.toml"
 design = "designs/frg_slice.json"
+# The timing audit of a routed level runs on one thread for 35 to 70 minutes,
+# past the default time-out when the machine is loaded
+patience = 6
 
 [files]
 synth = "build/frg_slice/synth/frg_slice.v"

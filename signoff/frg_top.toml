@@ -1,5 +1,8 @@
 include = ["signoff/frg_top.limits.toml", "signoff/frg_top.sources.toml"]
 design = "design.json"
+# The timing audit of a routed level runs on one thread for 35 to 70 minutes,
+# past the default time-out when the machine is loaded
+patience = 6
 
 [files]
 synth = "build/frg_top/synth/frg_top.v"
