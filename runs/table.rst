@@ -241,6 +241,36 @@ estimates. Hold at placement is with ideal clocks.
      - -
      - 8 slice copies
      - `flat_timing_3.rst`_
+   * - slice_signoff_4
+     - ``frg_slice``
+     - whole run, clean checkout of ``69e35ee``
+     - +24.4 SS
+     - 0
+     - +9.8 FF
+     - 0
+     - clean, 66 of 330 windows
+     - 30,831 µm² die
+     - `slice_signoff_4.rst`_
+   * - slice_signoff_5
+     - ``frg_slice``
+     - whole run, clean checkout of ``1d17f4b``, ``SIGNOFF PASS``
+     - +24.4 SS
+     - 0
+     - +9.8 FF
+     - 0
+     - clean, 66 of 330 windows
+     - 30,831 µm² die
+     - `slice_signoff_5.rst`_
+   * - clean_checkout_1
+     - both
+     - clean checkout against the README (top: ``slack``, ``ir``)
+     - +24.4 slice, +53.6 top (SS)
+     - 0
+     - +9.8 slice, +8.6 top (FF)
+     - -
+     - -
+     - outlines unchanged
+     - `clean_checkout_1.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
@@ -262,3 +292,6 @@ estimates. Hold at placement is with ideal clocks.
 .. _top_signoff_2.rst: top_signoff_2.rst
 .. _f7_timing_1.rst: f7_timing_1.rst
 .. _flat_timing_3.rst: flat_timing_3.rst
+.. _slice_signoff_4.rst: slice_signoff_4.rst
+.. _slice_signoff_5.rst: slice_signoff_5.rst
+.. _clean_checkout_1.rst: clean_checkout_1.rst
