@@ -21,6 +21,40 @@ Liberty, which is the only one the release has. A session takes under ten
 seconds. The layouts measured are the slice of 02:53 and the top of 05:18
 on 24 December.
 
+On the release candidate's layouts
+----------------------------------
+
+The same report ran again as ``known_risks_2`` on the layouts of commit
+``82df347``, rebuilt from a clean checkout of ``1d17f4b``, with the IR
+figures of ``slice_signoff_5`` and of the top's ``ir`` group in
+``clean_checkout_1``. Its tables are committed in ``runs/known_risks_2/``.
+The sections below keep the figures of ``known_risks_1`` on the earlier
+layouts; where they differ, ``known_risks_2`` gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Risk
+     - ``known_risks_2``
+   * - Link allocator
+     - Worst setup into the allocator's registers +73.5 ps at SS (the
+       credit return from its port buffer), the worst path from the
+       allocator's own state +82.9 ps with 24 cells. Mask registers 50.6
+       to 349.6 µm from the staging registers to the centre.
+   * - Reorder-buffer read
+     - Worst setup from a reorder macro's read data +384.0 ps at SS, 3 cells
+       and 159.5 µm of wire (``u_rob_ram1`` to the response queue), on the
+       macro's typical-only model with the 5% derate; from the tag macros
+       +480.5 ps.
+   * - Band tracks
+     - Busiest cut at x = 498.0 µm: 2,376 of 4,661 free tracks used (51.0%),
+       M6 65.2% and M4 54.3%; at the quarter cuts 30.0% and 28.7%.
+   * - IR drop
+     - Slice 0.693% VDD and 0.703% VSS, top 1.337% VDD and 1.557% VSS;
+       together 2.030% and 2.260% of the 3%.
+   * - Macros
+     - The ten macros of each slice at the places listed below, unchanged.
+
 Link allocator
 --------------
 
