@@ -4,9 +4,14 @@ Trinidad-FRG integration notes
 Trinidad-FRG sits between one L2 quadrant and four fabric links, so the GPU
 carries four instances and 16 links. The block is delivered as a hardened
 top, ``frg_top``, that contains eight placed copies of the hardened slice
-``frg_slice``, each with ten SRAM macros. Both levels are routed and signed
-off, the slice by ``slice_signoff_3`` and the top by ``top_signoff_2``, and
-the hand-off views below were built from those two layouts (``handoff_1``).
+``frg_slice``, each with ten SRAM macros. The figures below are those of
+the layouts signed off on the previous RTL, the slice by
+``slice_signoff_3`` and the top by ``top_signoff_2``, with the hand-off views
+of ``handoff_1``. The release candidate's layouts (commit ``82df347``) keep
+both outlines, pin orders and macro places; their slice is signed off by
+``slice_signoff_5``, their views are those of ``handoff_2``, their timing
+and IR are in the README and ``doc/known_risks.rst``, and the top has no
+whole run yet.
 The ports, formats and registers are defined in the interface
 specification, and the design in the specification. These notes cover what
 chip integration receives and what it must provide.

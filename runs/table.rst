@@ -271,6 +271,16 @@ estimates. Hold at placement is with ideal clocks.
      - -
      - outlines unchanged
      - `clean_checkout_1.rst`_
+   * - handoff_2
+     - both
+     - hand-off views of the candidate layouts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - LEF outlines equal to GDS
+     - `handoff_2.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
@@ -295,3 +305,4 @@ estimates. Hold at placement is with ideal clocks.
 .. _slice_signoff_4.rst: slice_signoff_4.rst
 .. _slice_signoff_5.rst: slice_signoff_5.rst
 .. _clean_checkout_1.rst: clean_checkout_1.rst
+.. _handoff_2.rst: handoff_2.rst
