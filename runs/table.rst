@@ -281,6 +281,46 @@ estimates. Hold at placement is with ideal clocks.
      - -
      - LEF outlines equal to GDS
      - `handoff_2.rst`_
+   * - slice_signoff_6
+     - ``frg_slice``
+     - release run (``--release``), clean checkout of ``1d17f4b``, ``SIGNOFF PASS``, record 49 of 49
+     - +24.4 SS
+     - 0
+     - +9.8 FF
+     - 0
+     - clean, 66 of 330 windows
+     - 30,831 µm² die
+     - `slice_signoff_6.rst`_
+   * - top_record_1
+     - ``frg_top``
+     - ``--only`` bench, size, placement, routing, power, slack with ``--record``
+     - +53.6 SS
+     - 0
+     - +8.6 FF
+     - 0 router violations
+     - -
+     - 344,789 µm² die
+     - `top_record_1.rst`_
+   * - clock_arrival_1
+     - both
+     - clock arrival at SS, TT and FF (``make report-skew``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `clock_arrival_1.rst`_
+   * - planted_mutants_1
+     - ``frg_slice``
+     - every planted fault of ``tests/cases/mutants``, 5 of 5 caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `planted_mutants_1.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
@@ -306,3 +346,7 @@ estimates. Hold at placement is with ideal clocks.
 .. _slice_signoff_5.rst: slice_signoff_5.rst
 .. _clean_checkout_1.rst: clean_checkout_1.rst
 .. _handoff_2.rst: handoff_2.rst
+.. _slice_signoff_6.rst: slice_signoff_6.rst
+.. _top_record_1.rst: top_record_1.rst
+.. _clock_arrival_1.rst: clock_arrival_1.rst
+.. _planted_mutants_1.rst: planted_mutants_1.rst

@@ -1,0 +1,23 @@
+Planted faults, every patch
+===========================
+
+``bash tests/cases/mutants/run.sh`` (four build jobs, ``test=reorder
++seed=5``, 300 s a run) in the clean checkout of ``1d17f4b`` at
+``74cb657``, over the five patches of ``tests/cases/mutants/``. Each patch
+plants its fault in a copy of ``rtl/``, the bench is built on the copy and
+the run must fail or hang. The script's output, each line cut after
+110 characters:
+
+::
+
+  flit_pairs_tag205: caught: BENCH FAIL cycle 2500: slice 0 response data of slice 0 tag 205 domain 960 relaxed 
+  free_count_pair3_bit3: caught: BENCH FAIL cycle 9085: slice 3 tag 240 domain 964 relaxed load size 5 reqid 240
+  next_high_bit8: caught: BENCH FAIL cycle 5045: reorder case: completions without a response after 2000 cycles
+  row_busy_lane3_pair2: caught: BENCH FAIL cycle 60001: watchdog: test reorder still running after 60000 cycles
+  second_tag211_bit2: caught: BENCH FAIL cycle 14250: slice 7 tag 255 domain 969 relaxed load size 5 reqid 205 (
+  mutants: PASS
+
+Every patch was caught, each at the cycle that ``tb/README.rst`` gives.
+The script's bad-input case, ``tests/cases/mutants/survivor/route_rob_bit1.patch``
+(which must make it fail), was not run again here; it failed as it should
+when the script was written.
