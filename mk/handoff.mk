@@ -109,8 +109,11 @@ handoff: handoff-views
 # extracted wires, within HANDOFF_TOLERANCE ps.
 HANDOFF_TOLERANCE ?= 15
 HANDOFF_CHECK = $(HANDOFF)/check
+# Sign-off report of each level whose GDS and DEF the views must be, as
+# LEVEL=PATH; by default build/signoff/LEVEL/report.json
+HANDOFF_REPORTS ?=
 HANDOFF_VIEWS_CHECK = $(PYTHON_EXE) scripts/handoff/check_views.py views --root $(HANDOFF) \
-  --manifest $(HANDOFF)/MANIFEST.txt --level frg_slice --level frg_top
+  --manifest $(HANDOFF)/MANIFEST.txt --level frg_slice --level frg_top $(addprefix --report ,$(HANDOFF_REPORTS))
 
 # Timing view against the layout: $(call handoff_timing,LEVEL,RESULTS,LIBS,RC,CORNER)
 define handoff_timing

@@ -145,8 +145,9 @@ def check_views(args):
                   % (level, len(pins), len(ports)))
 
     # The layouts that the sign-off runs checked
+    reports = dict(item.split("=", 1) for item in args.reports)
     for level in args.levels:
-        report = os.path.join(args.signoff, level, "report.json")
+        report = reports.get(level, os.path.join(args.signoff, level, "report.json"))
         with open(report) as stream:
             inputs = json.load(stream)["inputs"]
         for view, suffix in (("gds", ".gds"), ("def", ".def")):
@@ -176,6 +177,8 @@ def main():
     views.add_argument("--root", required=True)
     views.add_argument("--manifest", required=True)
     views.add_argument("--signoff", default="build/signoff")
+    views.add_argument("--report", dest="reports", action="append", default=[],
+                       help="LEVEL=PATH of the sign-off report in place of SIGNOFF/LEVEL/report.json")
     views.add_argument("--level", dest="levels", action="append", required=True)
     views.add_argument("--lef", action="append", default=[], help="LEVEL=PATH in place of the hand-off LEF")
     views.add_argument("--no-hashes", dest="hashes", action="store_false")
