@@ -18,6 +18,14 @@ the run must fail or hang. The script's output, each line cut after
   mutants: PASS
 
 Every patch was caught, each at the cycle that ``tb/README.rst`` gives.
-The script's bad-input case, ``tests/cases/mutants/survivor/route_rob_bit1.patch``
-(which must make it fail), was not run again here; it failed as it should
-when the script was written.
+The script's bad-input case was run after it in the same checkout,
+``MUTANT_DIR=build/mutants_survivor bash tests/cases/mutants/run.sh
+tests/cases/mutants/survivor/route_rob_bit1.patch`` (the ``ROUTE_ROB``
+survivor, which no port can show), and the script failed on it as it
+should:
+
+::
+
+  route_rob_bit1: FAIL, the run passed with the fault in place
+  mutants: FAIL, 1 not caught
+  exit 1
