@@ -29,3 +29,18 @@ should:
   route_rob_bit1: FAIL, the run passed with the fault in place
   mutants: FAIL, 1 not caught
   exit 1
+
+The top's release run ``top_signoff_3`` then kept two survivors in the
+response queue that a port can show (``tb/README.rst``). Each was planted
+in every slice and run by the same script (three build jobs):
+
+::
+
+  release_pick_unmasked: FAIL, the run passed with the fault in place
+  follow_busy_slot0: FAIL, the run passed with the fault in place
+  mutants: FAIL, 2 not caught
+  exit 1
+
+Both patches stay in ``tests/cases/mutants/`` as listed misses: the bench
+has no case that reaches either fault, and ``run.sh`` over every patch
+fails until it has.
