@@ -321,6 +321,26 @@ estimates. Hold at placement is with ideal clocks.
      - -
      - -
      - `planted_mutants_1.rst`_
+   * - top_signoff_3
+     - ``frg_top``
+     - release run (``--release``), clean checkout of ``1d17f4b``; ``SIGNOFF FAIL`` on the open goal alone, record 50 of 50
+     - +53.6 SS
+     - 0
+     - +8.6 FF
+     - 0 router violations
+     - clean, 702 of 3,510 windows
+     - 344,789 µm² die
+     - `top_signoff_3.rst`_
+   * - handoff_3
+     - both
+     - hand-off views against the release runs' GDS and DEF, 0 failures
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `handoff_3.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
@@ -350,3 +370,5 @@ estimates. Hold at placement is with ideal clocks.
 .. _top_record_1.rst: top_record_1.rst
 .. _clock_arrival_1.rst: clock_arrival_1.rst
 .. _planted_mutants_1.rst: planted_mutants_1.rst
+.. _top_signoff_3.rst: top_signoff_3.rst
+.. _handoff_3.rst: handoff_3.rst
