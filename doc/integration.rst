@@ -5,13 +5,11 @@ Trinidad-FRG sits between one L2 quadrant and four fabric links, so the GPU
 carries four instances and 16 links. The block is delivered as a hardened
 top, ``frg_top``, that contains eight placed copies of the hardened slice
 ``frg_slice``, each with ten SRAM macros. The figures below are those of
-the layouts signed off on the previous RTL, the slice by
-``slice_signoff_3`` and the top by ``top_signoff_2``, with the hand-off views
-of ``handoff_1``. The release candidate's layouts (commit ``82df347``) keep
-both outlines, pin orders and macro places; their slice is signed off by
-``slice_signoff_5``, their views are those of ``handoff_2``, their timing
-and IR are in the README and ``doc/known_risks.rst``, and the top has no
-whole run yet.
+the release candidate's layouts (commit ``82df347``, rebuilt by the clean
+checkout of ``1d17f4b``): the slice's whole runs ``slice_signoff_5`` and
+``slice_signoff_6``, the top's whole run ``top_signoff_3``, the hand-off
+views of ``handoff_2`` and the clock reports of ``clock_arrival_1``. Each
+figure names its run.
 The ports, formats and registers are defined in the interface
 specification, and the design in the specification. These notes cover what
 chip integration receives and what it must provide.
@@ -22,7 +20,7 @@ Hand-off
 ``make handoff`` collects the views under ``build/handoff/`` and lists them
 with their checksums, run and layout commit in ``runs/handoff/MANIFEST.txt``
 (30 files). ``make handoff-check`` compared them with the routed layouts
-(``handoff_1``).
+(``handoff_2``).
 
 .. list-table::
    :header-rows: 1
@@ -30,10 +28,10 @@ with their checksums, run and layout commit in ``runs/handoff/MANIFEST.txt``
 
    * - View
      - Contents
-     - Check in ``handoff_1``
+     - Check in ``handoff_2``
    * - GDS
      - The routed slice, and the routed top merged with its eight slices.
-     - equal to the GDS that sign-off read
+     - equal to the GDS that the release runs read (``handoff_3``)
    * - LEF abstracts
      - The slice (105.732 × 291.6 µm) and the top (891.756 × 386.64 µm).
      - outline equal to the GDS top cell, every signal pin a netlist port
@@ -43,13 +41,15 @@ with their checksums, run and layout commit in ``runs/handoff/MANIFEST.txt``
      - ports match the LEF pins
    * - Liberty
      - Both levels at the slow, typical and fast corners.
-     - every port arc within 15 ps of the routed layout (slice 12.8 ps,
-       top 1.5 ps at worst)
+     - every port arc of the top within 1.5 ps of the routed layout, and
+       of the slice within 12.3 ps, except two arcs of ``scan_in[0]`` in
+       the slice's slow view, 16.1 ps away against the tolerance of 15 ps
+       (listed in the README)
    * - SPEF, DEF
      - The extraction of each level (one extraction serves all three
        corners on this kit, so the three SPEF files are the same), and the
        routed DEF.
-     - DEF equal to the one that sign-off read
+     - DEF equal to the one that the release runs read (``handoff_3``)
    * - SDC
      - The effective constraints of each level in modes ``func`` and
        ``shift``, written from ``constraints/frg_slice.sdc`` and
@@ -62,13 +62,14 @@ with their checksums, run and layout commit in ``runs/handoff/MANIFEST.txt``
 
 The macro placement note is the section `Floorplan and macros`_ below.
 The memory check found no 256-word macro in the routed DEF, netlist and GDS
-of both levels or in the slice's LEF and slow Liberty (``known_risks_1``).
+of both levels or in the slice's LEF and slow Liberty
+(``doc/known_risks.rst``, *Memory release*).
 The SRAM macros have typical Liberty only, so timing through them and every
 power and IR figure that includes them are estimates.
 
 The top's Liberty views leave out the timing exceptions written with
 ``-through`` or ``-to``, because the timing model writer cannot express
-them, so they can be tighter than the layout on those paths. ``handoff_1``
+them, so they can be tighter than the layout on those paths. ``handoff_2``
 did not compare ports whose worst path is a path-delay bound or
 unconstrained (``rst_n``, and ``scan_out`` in ``func``).
 
@@ -80,7 +81,7 @@ all at R0 with their origins at y = 12.96 µm, 111.888 µm apart, so the
 channels between them are 6.156 µm wide. Under the slices a 10.8 µm strip of
 rows holds the L2 port buffers. The band holds the top's own logic and runs
 along the north edge from the slices' top edge (y = 304.56 µm) to the core's
-north edge. The positions are from the top's hand-off DEF (``top_signoff_2``).
+north edge. The positions are from the top's hand-off DEF (``handoff_2``).
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +102,7 @@ Each slice holds ten ``fakeram7_128x64`` (16.72 × 21.6 µm), placed by
 slice's south edge that is left for ingress and the response queue. The
 reorder-buffer pair ``p`` is ``u_rob_ram(2p)`` with ``u_rob_ram(2p+1)``. The
 positions are the lower left corners in the slice's hand-off DEF
-(``slice_signoff_3``). On the die, add the slice's origin.
+(``handoff_2``). On the die, add the slice's origin.
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +136,7 @@ The top's signal pins lie on M5 along the south and north edges and on M4
 along the west and east edges. Each group below is listed in the order of
 its pin file, from the end named in the table, and every bus runs from
 bit 0 upwards. The full lists are ``flow/top/pins/*.txt``. The positions are
-pin centres in the top's hand-off LEF (``handoff_1``).
+pin centres in the top's hand-off LEF (``handoff_2``).
 
 .. list-table::
    :header-rows: 1
@@ -225,11 +226,13 @@ Both clocks must run while their resets are asserted, because every
 functional register resets synchronously. Either reset can be used alone.
 
 The insertion delay of each clock pin comes from the top's hand-off Liberty
-(``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge, with an
-ideal input edge). The earliest registers are the band's and the latest
-are the slices'. The spread of the top's own registers is from ``make
-report-skew`` on the layout of ``top_signoff_2``, where the registers behind
-the ports are within 27.4 ps of each other at SS and 26.2 ps at FF.
+of ``handoff_2`` (``min_clock_tree_path`` and ``max_clock_tree_path``,
+rising edge, with an ideal input edge). The earliest registers are the
+band's and the latest are the slices'. The spread of the top's own
+registers is from ``make report-skew`` at each corner on the same layout
+(``clock_arrival_1``), where the registers that capture an input directly
+are within 33.0 ps of each other at SS and 12.9 ps at FF, and those that
+launch an output within 28.1 and 10.6 ps.
 
 .. list-table::
    :header-rows: 1
@@ -239,17 +242,17 @@ the ports are within 27.4 ps of each other at SS and 26.2 ps at FF.
      - ``pclk`` insertion (ps)
      - Spread of the top's 17,558 ``clk`` registers (ps)
    * - SS
-     - 456 to 601
-     - 47 to 52
-     - 34.8
+     - 509 to 640
+     - 46 to 50
+     - 39.8
    * - TT
-     - 347 to 458
-     - 36 to 40
-     - not measured
+     - 389 to 493
+     - 35 to 39
+     - 26.2
    * - FF
-     - 285 to 379
-     - 30 to 33
-     - 29.2
+     - 320 to 411
+     - 29 to 32
+     - 22.0
 
 The core reset asserts at once and is released through a synchronizer, a
 delay counter and a register tree in the band. The design values below
@@ -295,9 +298,9 @@ Port budgets
 The top's SDC gives the part of the cycle outside the block below, with a
 ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load at every pin. The budgets
 count from the port reference, which is the mean clock arrival at the top's
-registers, not from the clock pin. On the layout of ``top_signoff_2`` that
-mean is 500.4 ps after ``clk`` at SS and 310.3 ps at FF (``make
-report-skew``).
+registers, not from the clock pin. On the candidate layout that mean is
+520.2 ps after ``clk`` at SS, 398.5 ps at TT and 329.3 ps at FF
+(``clock_arrival_1``).
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +375,7 @@ completion bound. The block sends a request's header 11 cycles after the L2
 port accepts it when it is idle, a figure added up from the pipeline tables
 of the specification and not measured by itself. The transmit and receive
 rates are one flit per link per cycle in the workload run, and the transmit
-rate also with loads alone (bench of ``top_signoff_2``).
+rate also with loads alone (bench of ``top_signoff_3``).
 
 Pass-through bus
 ----------------
@@ -439,18 +442,19 @@ straps of every slice.
 
 The mesh is meant to be fed from a bump grid of 50 µm per rail, with each
 bump landing on an M9 strap of its own net. The sign-off IR analysis of
-``top_signoff_2`` modelled it as VSS bumps offset half a pitch from the VDD
+``top_signoff_3`` modelled it as VSS bumps offset half a pitch from the VDD
 bumps in both directions, each bump column moved onto the nearest strap of
 its net and each bump feeding its strap over a 16 µm pad
 (``scripts/power_sources.py``). That gives 144 VDD and 119 VSS bumps over the
-die.
+die, which the IR analysis of ``top_signoff_3`` takes as 1,296 VDD and
+1,071 VSS source points.
 
 The current per rail below is the total power that the IR logs report,
 divided by the 0.7 V supply. The power analysis used the activity of the
 bench's workload run and gave each macro 4.48 mW, three times the
 requirements' 1.5 mW estimate. As a check, the currents of the M7 to M8
-vias in ``top_signoff_2``'s ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
-add up to 1.016 A and 1.018 A.
+vias in ``top_signoff_3``'s ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
+add up to 1.009 A and 1.011 A.
 
 .. list-table::
    :header-rows: 1
@@ -460,22 +464,22 @@ add up to 1.016 A and 1.018 A.
      - Current per rail (mA)
      - Run, file
    * - Whole block
-     - 704.2
-     - 1,006
-     - ``top_signoff_2``, ``ir/VDD.log`` and ``ir/VSS.log``
+     - 699.6
+     - 999
+     - ``top_signoff_3``, ``power_mw`` (the IR logs print 0.700 W)
    * - Each slice
-     - 80.1
-     - 114.5
-     - ``slice_signoff_3``, ``ir/VDD.log`` (``top_signoff_2`` takes the same
+     - 79.2
+     - 113.1
+     - ``slice_signoff_6``, ``power_mw`` (``top_signoff_3`` takes the same
        figure)
    * - The ten macros of a slice
      - 44.8
      - 64.1
-     - ``slice_signoff_3``
+     - ``slice_signoff_6``, ``macro_power_mw``
    * - Band and channels
-     - 63.0
-     - 90.0
-     - ``top_signoff_2``, the block less eight slices
+     - 66.3
+     - 94.7
+     - ``top_signoff_3``, the block less eight slices
 
 The drops of the two levels add, so the 3% static IR-drop limit per rail is
 shared out as 1% in the slice and 2% at the top. The sums below add the two
@@ -490,19 +494,19 @@ worst nodes, which lie at different places, so they are upper bounds.
      - VSS
      - Share
    * - ``frg_slice``
-     - ``slice_signoff_3``
+     - ``slice_signoff_6``
      - 4.85 mV (0.69%)
-     - 5.12 mV (0.73%)
+     - 4.92 mV (0.70%)
      - 1%
    * - ``frg_top``
-     - ``top_signoff_2``
-     - 9.61 mV (1.37%), in the band at (365.69, 315.09)
-     - 10.50 mV (1.50%)
+     - ``top_signoff_3``
+     - 10.40 mV (1.49%), in the band at (399.71, 315.09)
+     - 11.04 mV (1.58%), at the band's north edge at (479.47, 385.02)
      - 2%
    * - Sum
      -
-     - 2.07%
-     - 2.23%
+     - 2.18%
+     - 2.28%
      - 3%
 
 Scan
@@ -552,11 +556,12 @@ cycle, so a full load of the longest chain takes 16,426 cycles, or
      - 0
 
 The lengths are those that ``make scan-shift-top`` reported when it shifted
-a pattern through every chain of ``top_signoff_2``'s netlist (PASS, 16,554
-shift cycles), and we counted the same segments along the hand-off netlists
-of both levels. Chains 0 to 7 return the bits shifted in, and chain 8
-returns their complement. In ``shift``, ``top_signoff_2`` has +4.51 ns of
-setup at SS and +9.7 ps of hold at FF. The SRAM macros are not covered by
+a pattern through every chain of the candidate's routed netlists (PASS,
+16,554 shift cycles, ``runs/own_checks_f7.rst``), the same as on the
+previous layouts, where the segments were also counted along the hand-off
+netlists of both levels. Chains 0 to 7 return the bits shifted in, and
+chain 8 returns their complement. In ``shift``, ``top_signoff_3`` has
++4.52 ns of setup at SS and +8.6 ps of hold at FF. The SRAM macros are not covered by
 scan, the block has no memory test logic, and test patterns are not part of
 the hand-off.
 
@@ -599,15 +604,19 @@ Known limitations
        A link also idles while it holds exactly one credit.
      - Specification, *Ordering rules* and *Verification figures*
    * - SRAM models
-     - Typical Liberty only, so the reorder-buffer read (+350.8 ps of slack
-       at SS, ``known_risks_1``), the power and the IR figures are
+     - Typical Liberty only, so the reorder-buffer read (+384.0 ps of slack
+       at SS, ``known_risks_2``), the power and the IR figures are
        estimates. The macros are not cleared by reset.
      - Specification, *Memories*
    * - Top DRC
      - The sign-off command checked 702 of the die's 3,510 windows. The
-       338,605 markers that it found lie in 16 rules that stock blocks
+       342,316 markers that it found lie in 16 rules that stock blocks
        break too.
-     - ``top_signoff_2``
+     - ``top_signoff_3``
    * - Mutant survivors
-     - The top's survivors could not be tried for equivalence.
-     - ``top_signoff_2``, ``tb/README.rst``
+     - The top's release run kept four: two that no port can show, and two
+       in the response queue that a port can show and the bench does not
+       reach yet (a release pick holding two releases, and queue slot 0
+       losing its successor's name). The sign-off command could not try
+       any survivor for equivalence.
+     - ``top_signoff_3``, ``tb/README.rst``

@@ -55,6 +55,15 @@ layouts; where they differ, ``known_risks_2`` gives:
    * - Macros
      - The ten macros of each slice at the places listed below, unchanged.
 
+The top's IR figures of ``known_risks_2`` are too low. The ``ir`` group of
+``clean_checkout_1`` ran without the ``power`` check, and its analysis
+counted only the top's own 66.3 mW, not the eight slices' 79.16 mW each.
+The top's whole run ``top_signoff_3`` counts the block's 699.6 mW and gives
+1.49% on VDD (10.40 mV, in the band at (399.71, 315.09)) and 1.58% on VSS
+(11.04 mV); with the slice's 0.69% and 0.70% that is 2.18% and 2.28% of the
+3%. The tables in ``runs/known_risks_2/`` keep the run's figures as it
+printed them.
+
 Link allocator
 --------------
 
