@@ -66,12 +66,27 @@ endef
 $(eval $(call handoff_level,frg_slice,$(SLICE_RESULTS),slice,slice_libs))
 $(eval $(call handoff_level,frg_top,$(TOP_RESULTS),top,top_libs))
 
-# The slice's abstract and timing views as the top used them
+# The slice's abstract as the top used it
 $(HANDOFF)/frg_slice/frg_slice.lef: $(SLICE_VIEWS)/frg_slice.lef
 	$(handoff_copy)
 
-$(HANDOFF)/frg_slice/frg_slice_%.lib: $(SLICE_VIEWS)/frg_slice_%.lib
-	$(handoff_copy)
+# The slice's timing views, one corner a session, from the sign-off run's
+# extracted wires. The views that the top was built with came from the
+# flow's own extraction and timed scan_in[0] 16 ps away from the sign-off
+# wires at the slow corner.
+define handoff_slice_view
+$(HANDOFF)/frg_slice/frg_slice_$(call view_of,$(1)).lib: $(SLICE_RESULTS)/6_final.odb \
+    $(call handoff_spef,frg_slice,$(1)) $(SLICE_SDC) flow/common/write_views.tcl
+	mkdir -p $(HANDOFF)/frg_slice $(HANDOFF)/logs
+	VIEW_LIBS="$$(call slice_libs,$(1))" VIEW_DB=$(SLICE_RESULTS)/6_final.odb VIEW_SDC=$(SLICE_SDC) VIEW_RC=$(SLICE_RC) \
+	  VIEW_SPEF=$(call handoff_spef,frg_slice,$(1)) VIEW_NAME=frg_slice_$(call view_of,$(1)) VIEW_LIB=$$@.tmp \
+	  FRG_MODE=func FRG_NO_PORT_DRIVERS=1 $$(PNR_RUN) flow/common/write_views.tcl \
+	  > $(HANDOFF)/logs/frg_slice_$(call view_of,$(1)).log 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/frg_slice_$(call view_of,$(1)).log; exit 1; }
+	mv $$@.tmp $$@
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_slice_view,$(corner))))
 
 # The top's timing views, one corner a session, and its abstract with the
 # slow one. The SDC is read in func without port drivers, as for the slice.
