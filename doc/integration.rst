@@ -42,9 +42,8 @@ with their checksums, run and layout commit in ``runs/handoff/MANIFEST.txt``
    * - Liberty
      - Both levels at the slow, typical and fast corners.
      - every port arc of the top within 1.5 ps of the routed layout, and
-       of the slice within 12.3 ps, except two arcs of ``scan_in[0]`` in
-       the slice's slow view, 16.1 ps away against the tolerance of 15 ps
-       (listed in the README)
+       of the slice within 10.5 ps (``handoff_4``), against the tolerance
+       of 15 ps
    * - SPEF, DEF
      - The extraction of each level (one extraction serves all three
        corners on this kit, so the three SPEF files are the same), and the

@@ -341,6 +341,16 @@ estimates. Hold at placement is with ideal clocks.
      - -
      - -
      - `handoff_3.rst`_
+   * - handoff_4
+     - both
+     - slice timing views from the sign-off SPEF; every port arc within 15 ps (slice 10.5, top 1.5 at SS)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `handoff_4.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
@@ -372,3 +382,4 @@ estimates. Hold at placement is with ideal clocks.
 .. _planted_mutants_1.rst: planted_mutants_1.rst
 .. _top_signoff_3.rst: top_signoff_3.rst
 .. _handoff_3.rst: handoff_3.rst
+.. _handoff_4.rst: handoff_4.rst
