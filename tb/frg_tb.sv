@@ -1077,6 +1077,59 @@ module frg_tb;
     model.case_check = 1;
   endtask
 
+  // Two releases in consecutive cycles, the first into the empty response register. A's and B's second
+  // reads (tags 2 and 3, one row) park, then both heads arrive together, so A's release takes the
+  // register as the queue empties and B's release a queue slot one cycle later. Domain C's reads park
+  // on all four links meanwhile, and the four flits written in A's reservation cycle take every pair,
+  // which holds A's read for a cycle while B's release waits too. Each must still read its own row.
+  task automatic reorder_releases(int s);
+    frg_request picked[$];
+    longint start;
+    model.start_case();
+    fabric.hold = 1;
+    reorder_push(s, 0, 1);
+    reorder_push(s, 1, 1);
+    reorder_push(s, 0, 1);
+    reorder_push(s, 1, 1);
+    reorder_push(s, 2, 7);
+    reorder_gather(s, 11);
+    start = now + 4;
+    fabric.schedule(case_items[2], 2, start);
+    fabric.schedule(case_items[3], 3, start + 3);
+    start += 12;
+    fabric.schedule(case_items[0], 0, start);
+    fabric.schedule(case_items[1], 1, start);
+    fabric.schedule(case_items[5], 2, start + 1);
+    fabric.schedule(case_items[6], 3, start + 1);
+    fabric.schedule(case_items[7], 0, start + 3);
+    fabric.schedule(case_items[8], 1, start + 3);
+    fabric.schedule(case_items[9], 2, start + 4);
+    fabric.schedule(case_items[10], 3, start + 4);
+    reorder_finish(s, "releases", 4, 1, picked);
+  endtask
+
+  // B takes a queue slot beside A's completion in the response register, and B's successor C arrives
+  // two cycles behind it on another link, when only B's slot names C. The queue head moves by two each
+  // round, so over three rounds B takes every queue slot.
+  task automatic reorder_slots(int s);
+    frg_request picked[$];
+    longint start;
+    model.start_case();
+    fabric.hold = 1;
+    for (int round = 0; round < 3; round++) begin
+      reorder_push(s, 0, 1);
+      reorder_push(s, 1, 2);
+    end
+    reorder_gather(s, 9);
+    start = now + 4;
+    for (int round = 0; round < 3; round++) begin
+      fabric.schedule(case_items[3 * round], 0, start + 12 * round);
+      fabric.schedule(case_items[3 * round + 1], 1, start + 12 * round);
+      fabric.schedule(case_items[3 * round + 2], 2, start + 12 * round + 2);
+    end
+    reorder_finish(s, "slots", 0, 9, picked);
+  endtask
+
   // Successor holds over every tag. Domain A's head, at tag 0, waits while A's next completion, at tag
   // t, parks in the reorder buffer. The head's completion then retires and makes t the head of A, and
   // the tracker names t's successor, at tag 255, for the hold at the lane heads. That successor arrives
@@ -1260,6 +1313,8 @@ module frg_tb;
     reorder_reads(s);
     reorder_edge(s);
     reorder_rows(s, "pairs", 0, 2);
+    reorder_releases(s);
+    reorder_slots(s);
   endtask
 
   task automatic test_reorder();
