@@ -6,7 +6,7 @@ frg_slice,bench_completion_latency_max,11
 frg_slice,bench_completion_latency_max_backlog,11
 frg_slice,bench_completion_latency_max_head,6
 frg_slice,bench_completion_latency_max_head_backlog,11
-frg_slice,bench_cycles,7711
+frg_slice,bench_cycles,7891
 frg_slice,bench_latency_backlog_max,5
 frg_slice,bench_latency_beyond_max,11
 frg_slice,bench_latency_edge_max,8
@@ -29,7 +29,9 @@ frg_slice,bench_reorder_pairs_slice5_latency_max,11
 frg_slice,bench_reorder_parity_latency_max,8
 frg_slice,bench_reorder_parking_latency_max,8
 frg_slice,bench_reorder_reads_latency_max,8
+frg_slice,bench_reorder_releases_latency_max,5
 frg_slice,bench_reorder_siblings_latency_max,8
+frg_slice,bench_reorder_slots_latency_max,6
 frg_slice,bench_reorder_spread_slice1_latency_max,8
 frg_slice,bench_reorder_spread_slice3_latency_max,8
 frg_slice,bench_workload_window_end_ns,2500
@@ -41,7 +43,7 @@ frg_slice,excepted_endpoints,8
 frg_slice,exceptions,5
 frg_slice,hold_slack_ns,0.009784
 frg_slice,period_ns,0.943
-frg_slice,power_mw,79.16
+frg_slice,power_mw,79.1518
 frg_slice,setup_slack_ns,0.02442
 frg_slice,synth_cells,75328
 frg_slice,timed_endpoints,59300
