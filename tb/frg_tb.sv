@@ -1105,7 +1105,7 @@ module frg_tb;
     fabric.schedule(case_items[8], 1, start + 3);
     fabric.schedule(case_items[9], 2, start + 4);
     fabric.schedule(case_items[10], 3, start + 4);
-    reorder_finish(s, "releases", 4, 1, picked);
+    reorder_finish(s, s == 0 ? "releases" : "", 4, 1, picked);
   endtask
 
   // B takes a queue slot beside A's completion in the response register, and B's successor C arrives
@@ -1127,7 +1127,7 @@ module frg_tb;
       fabric.schedule(case_items[3 * round + 1], 1, start + 12 * round);
       fabric.schedule(case_items[3 * round + 2], 2, start + 12 * round + 2);
     end
-    reorder_finish(s, "slots", 0, 9, picked);
+    reorder_finish(s, s == 0 ? "slots" : "", 0, 9, picked);
   endtask
 
   // Successor holds over every tag. Domain A's head, at tag 0, waits while A's next completion, at tag
@@ -1317,11 +1317,21 @@ module frg_tb;
     reorder_slots(s);
   endtask
 
+  // The response-queue cases on the other seven slices. Each slice has its own queue, so a fault in one
+  // slice's queue shows only in a case on that slice. Only slice 0's cases print figures.
+  task automatic reorder_queue_slices();
+    for (int s = 1; s < SLICES; s++) begin
+      reorder_releases(s);
+      reorder_slots(s);
+    end
+  endtask
+
   task automatic test_reorder();
     xq_mode = 2;
     reorder_cases(0, 1);
     reorder_other_slices();
     reorder_holds();
+    reorder_queue_slices();
     final_registers(0);
   endtask
 
