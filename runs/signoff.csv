@@ -55,7 +55,7 @@ frg_top,bench_completion_latency_max,11
 frg_top,bench_completion_latency_max_backlog,11
 frg_top,bench_completion_latency_max_head,6
 frg_top,bench_completion_latency_max_head_backlog,11
-frg_top,bench_cycles,7711
+frg_top,bench_cycles,7891
 frg_top,bench_latency_backlog_max,5
 frg_top,bench_latency_beyond_max,11
 frg_top,bench_latency_edge_max,8
@@ -78,7 +78,9 @@ frg_top,bench_reorder_pairs_slice5_latency_max,11
 frg_top,bench_reorder_parity_latency_max,8
 frg_top,bench_reorder_parking_latency_max,8
 frg_top,bench_reorder_reads_latency_max,8
+frg_top,bench_reorder_releases_latency_max,5
 frg_top,bench_reorder_siblings_latency_max,8
+frg_top,bench_reorder_slots_latency_max,6
 frg_top,bench_reorder_spread_slice1_latency_max,8
 frg_top,bench_reorder_spread_slice3_latency_max,8
 frg_top,bench_workload_window_end_ns,2500
@@ -91,7 +93,7 @@ frg_top,exceptions,18
 frg_top,hold_slack_ns,0.008572
 frg_top,max_delays_ns,10.943
 frg_top,period_ns,0.943
-frg_top,power_mw,699.603
+frg_top,power_mw,699.482
 frg_top,setup_slack_ns,0.053576
 frg_top,synth_cells,35133
 frg_top,timed_endpoints,89167
