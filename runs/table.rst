@@ -351,6 +351,36 @@ estimates. Hold at placement is with ideal clocks.
      - -
      - -
      - `handoff_4.rst`_
+   * - planted_mutants_2
+     - ``frg_slice``
+     - every planted fault with the cases releases and slots, 7 of 7 caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `planted_mutants_2.rst`_
+   * - slice_signoff_7
+     - ``frg_slice``
+     - whole run with the cases releases and slots; ``SIGNOFF PASS``, record 51 of 51
+     - +24.4 SS
+     - 0
+     - +9.8 FF
+     - 0 router violations
+     - clean, 66 of 330 windows
+     - 30,831 µm² die
+     - `slice_signoff_7.rst`_
+   * - top_record_2
+     - ``frg_top``
+     - bench, coverage, gatesim, power, mutants; survivors 27 and 91 kept (cases on slice 0 only)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `top_record_2.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
@@ -383,3 +413,6 @@ estimates. Hold at placement is with ideal clocks.
 .. _top_signoff_3.rst: top_signoff_3.rst
 .. _handoff_3.rst: handoff_3.rst
 .. _handoff_4.rst: handoff_4.rst
+.. _planted_mutants_2.rst: planted_mutants_2.rst
+.. _slice_signoff_7.rst: slice_signoff_7.rst
+.. _top_record_2.rst: top_record_2.rst
