@@ -381,6 +381,16 @@ estimates. Hold at placement is with ideal clocks.
      - -
      - -
      - `top_record_2.rst`_
+   * - top_record_3
+     - both
+     - bench, coverage, gatesim, mutants with the cases on every slice; top mutants 28 of 30 and 20 of 20, survivors 27 and 91 caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `top_record_3.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
@@ -416,3 +426,4 @@ estimates. Hold at placement is with ideal clocks.
 .. _planted_mutants_2.rst: planted_mutants_2.rst
 .. _slice_signoff_7.rst: slice_signoff_7.rst
 .. _top_record_2.rst: top_record_2.rst
+.. _top_record_3.rst: top_record_3.rst
