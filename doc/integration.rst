@@ -613,9 +613,10 @@ Known limitations
        break too.
      - ``top_signoff_3``
    * - Mutant survivors
-     - The top's release run kept four: two that no port can show, and two
-       in the response queue that a port can show and the bench does not
-       reach yet (a release pick holding two releases, and queue slot 0
-       losing its successor's name). The sign-off command could not try
-       any survivor for equivalence.
-     - ``top_signoff_3``, ``tb/README.rst``
+     - Two at each level, none of which a port can show. The two in the
+       response queue that the top's release run also kept (a release pick
+       holding two releases, and queue slot 0 losing its successor's name)
+       are caught since the bench runs the cases ``releases`` and ``slots``
+       on every slice. The sign-off command could not try any survivor for
+       equivalence.
+     - ``top_record_3``, ``tb/README.rst``

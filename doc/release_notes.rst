@@ -1,6 +1,32 @@
 Trinidad-FRG release notes
 ==========================
 
+After 1.0
+---------
+
+These changes follow the tag ``v1.0`` on the same RTL, constraints and
+layouts. They are not a release.
+
+* The bench has two reorder cases aimed at the response queue,
+  ``releases`` (a release held in the response register while a second
+  one is reserved) and ``slots`` (a successor that only a queue slot names),
+  on every slice in ``test=reorder``. The top's mutants check now catches
+  the two response-queue survivors of ``top_signoff_3`` (``top_record_3``,
+  28 of 30 and 20 of 20), and every planted fault is caught
+  (``runs/planted_mutants_2.rst``).
+* ``frg_slice`` passed a whole run again with the cases on slice 0
+  (``slice_signoff_7``, ``SIGNOFF PASS``, record 51 of 51). With the cases
+  on every slice, its bench-dependent checks passed in ``slice_record_3``.
+* The top's bench-dependent checks passed on the new bench
+  (``top_record_2``, ``top_record_3``); no whole top run was made.
+* The slice's hand-off timing views are written from the sign-off SPEF.
+  Every port arc of both levels is within the 15 ps tolerance, 10.5 ps at
+  most for the slice (``runs/handoff_4.rst``), which closes the hand-off
+  item below.
+* Still open: the completion bound of ``pairs``, the survivors' proof of
+  the sign-off command, and the bench's run time, now 41 to 51 s in the
+  sign-off runs.
+
 Release 1.0
 -----------
 
