@@ -400,14 +400,20 @@ faults on the RTL. They have not had a review of their own.
        leaves the row siblings only pairs 2 and 3. Four siblings arriving
        at once then write two flits a cycle, the lanes back up, and the
        next-in-domain completions of other domains behind them leave
-       after 11 cycles.
+       after 11 cycles. With 32 or more siblings they leave after 14.
      - high
      - Not fixed. The pair choice is made when a flit arrives and cannot
        see later siblings; the row mapping of the reorder buffer limits
-       it (R13). Listed in ``signoff/pending``.
+       it (R13). Listed in ``signoff/pending``. A write buffer for the
+       pattern (32 entries, about 1,610 µm² of flops against about 900 µm²
+       left under the area goal), a fifth pair (96 macros against 80) and
+       rows chosen on arrival (R15) were costed and not built
+       (specification, *Reorder-buffer pair choice*).
      - open
      - ``reorder`` case ``pairs`` on slices 0, 3 and 5 (11 cycles, reported
-       and counted in ``completion_latency_max``)
+       and counted in ``completion_latency_max``);
+       ``tests/cases/pairs_growth`` for 4 to 56 siblings (8 to 14 cycles,
+       ``runs/pairs_growth_1.rst``)
 
 Two changes since the plan came from the unit benches of the top and have
 not been reviewed either. The allocator rule of F6 replaced an earlier

@@ -23,6 +23,10 @@ layouts. They are not a release.
   Every port arc of both levels is within the 15 ps tolerance, 10.5 ps at
   most for the slice (``runs/handoff_4.rst``), which closes the hand-off
   item below.
+* The completion bound's miss was measured for more row siblings than the
+  bench's 16 (``runs/pairs_growth_1.rst``): 8 to 14 cycles for 4 to 56,
+  14 from 32 on. Three further structures were costed and not built
+  (specification, *Reorder-buffer pair choice*).
 * Still open: the completion bound of ``pairs``, the survivors' proof of
   the sign-off command, and the bench's run time, now 41 to 51 s in the
   sign-off runs.

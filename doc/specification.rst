@@ -864,7 +864,34 @@ Remaining pattern.
    and 3 in turn and are not slowed. Order and data are not affected in
    either case. The bench's ``pairs`` case (``test=reorder`` and the
    workload) drives this order and measures 11 cycles, the listed miss of
-   review finding F9.
+   review finding F9. The same case with 4 to 56 siblings
+   (``tests/cases/pairs_growth``, ``runs/pairs_growth_1.rst``) measures 8
+   cycles for one group and one more for each further group up to 14
+   cycles at 32 siblings, and 14 from there on: the lanes' four entries and
+   the band's credits are then full, and the rest of the backlog waits on
+   the links before the headers' cycle 0.
+
+Structures that were costed and not built.
+   A fix must take the siblings' flits off the lanes faster than two a
+   cycle, or give them more than two pairs.
+
+   * A write buffer between the lanes and the pairs, so that a lane pops a
+     flit that finds no eligible pair. The pattern leaves two flits behind
+     for each group of four siblings, and one tag of each of the 128 rows
+     can park first, so up to 64 siblings find only pairs 2 and 3: 32
+     entries of the write register's 138 bits, 4,416 scan flops or about
+     1,610 µm² before the selects into the four write registers and the
+     release read's forward from the buffer. The slice's outline has about
+     900 µm² of cells left under its 32,500 µm² goal at 54% utilization
+     (30,831 µm² now). A smaller buffer moves only the number of siblings
+     at which the bound is missed.
+   * A fifth pair, so that a row has five slots for its four flits: two
+     more macros a slice, 96 in the block against the 80 of the
+     requirements.
+   * Rows chosen on arrival as well as pairs: a 9-bit pointer per flit,
+     about 29,000 cells (review R15), and with a slot for every flit and
+     none spare a tag's second flit could find the only free slots of its
+     rows in the pair that holds its first.
 
 Completions behind a release.
    With the pair choice alone a release slot named no successor. A

@@ -391,6 +391,16 @@ estimates. Hold at placement is with ideal clocks.
      - -
      - -
      - `top_record_3.rst`_
+   * - pairs_growth_1
+     - ``frg_slice`` (RTL)
+     - bench runs of the reorder case ``pairs`` with 4 to 56 row siblings: 8 to 14 cycles, 14 from 32 siblings on
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `pairs_growth_1.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
@@ -427,3 +437,4 @@ estimates. Hold at placement is with ideal clocks.
 .. _slice_signoff_7.rst: slice_signoff_7.rst
 .. _top_record_2.rst: top_record_2.rst
 .. _top_record_3.rst: top_record_3.rst
+.. _pairs_growth_1.rst: pairs_growth_1.rst
