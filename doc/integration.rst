@@ -586,7 +586,9 @@ Known limitations
        16 of them is expected to leave after 11 cycles, and one more for
        each further group of four. Order and data are kept. The bench's
        ``pairs`` case drives this order and measures 11 cycles (commit
-       ``b3dda12``).
+       ``b3dda12``). With 32 to 56 siblings it measures 14 cycles, where
+       the lanes and the band's credits are full and the rest of the
+       backlog waits on the links (``runs/pairs_growth_1.rst``).
      - Specification, *Reorder-buffer pair choice*, review R13 and F9
    * - ``rst_n`` falls close to a ``clk`` edge
      - One slice can still show ``l2_req_ready`` high in the first cycle in
