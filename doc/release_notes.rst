@@ -18,7 +18,10 @@ layouts. They are not a release.
   (``slice_signoff_7``, ``SIGNOFF PASS``, record 51 of 51). With the cases
   on every slice, its bench-dependent checks passed in ``slice_record_3``.
 * The top's bench-dependent checks passed on the new bench
-  (``top_record_2``, ``top_record_3``); no whole top run was made.
+  (``top_record_2``, ``top_record_3``), and its whole run
+  ``top_signoff_4`` (commit ``7bdf292``) ends ``SIGNOFF OPEN`` on the
+  completion bound alone, every other check passing with the figures of
+  release 1.0.
 * The slice's hand-off timing views are written from the sign-off SPEF.
   Every port arc of both levels is within the 15 ps tolerance, 10.5 ps at
   most for the slice (``runs/handoff_4.rst``), which closes the hand-off
@@ -28,7 +31,7 @@ layouts. They are not a release.
   14 from 32 on. Three further structures were costed and not built
   (specification, *Reorder-buffer pair choice*).
 * Still open: the completion bound of ``pairs``, the survivors' proof of
-  the sign-off command, and the bench's run time, now 41 to 51 s in the
+  the sign-off command, and the bench's run time, now 41 to 52 s in the
   sign-off runs.
 
 Release 1.0

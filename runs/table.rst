@@ -401,6 +401,16 @@ estimates. Hold at placement is with ideal clocks.
      - -
      - -
      - `pairs_growth_1.rst`_
+   * - top_signoff_4
+     - ``frg_top``
+     - whole run on the bench with the reorder cases on every slice; ``SIGNOFF OPEN`` on the completion bound alone, record 52 of 52
+     - +53.6 SS
+     - 0
+     - +8.6 FF
+     - 0 router violations
+     - clean, 702 of 3,510 windows
+     - 344,789 µm² die
+     - `top_signoff_4.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
@@ -438,3 +448,4 @@ estimates. Hold at placement is with ideal clocks.
 .. _top_record_2.rst: top_record_2.rst
 .. _top_record_3.rst: top_record_3.rst
 .. _pairs_growth_1.rst: pairs_growth_1.rst
+.. _top_signoff_4.rst: top_signoff_4.rst
