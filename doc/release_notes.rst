@@ -15,8 +15,9 @@ layouts. They are not a release.
   28 of 30 and 20 of 20), and every planted fault is caught
   (``runs/planted_mutants_2.rst``).
 * ``frg_slice`` passed a whole run again with the cases on slice 0
-  (``slice_signoff_7``, ``SIGNOFF PASS``, record 51 of 51). With the cases
-  on every slice, its bench-dependent checks passed in ``slice_record_3``.
+  (``slice_signoff_7``, ``SIGNOFF PASS``, record 51 of 51) and with the
+  cases on every slice (``slice_signoff_8``, commit ``7885233``,
+  ``SIGNOFF PASS``, record 51 of 51).
 * The top's bench-dependent checks passed on the new bench
   (``top_record_2``, ``top_record_3``), and its whole run
   ``top_signoff_4`` (commit ``7bdf292``) ends ``SIGNOFF OPEN`` on the

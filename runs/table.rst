@@ -411,6 +411,16 @@ estimates. Hold at placement is with ideal clocks.
      - clean, 702 of 3,510 windows
      - 344,789 µm² die
      - `top_signoff_4.rst`_
+   * - slice_signoff_8
+     - ``frg_slice``
+     - whole run on the bench with the reorder cases on every slice; ``SIGNOFF PASS``, record 51 of 51
+     - +24.4 SS
+     - 0
+     - +9.8 FF
+     - 0 router violations
+     - clean, 66 of 330 windows
+     - 30,831 µm² die
+     - `slice_signoff_8.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
@@ -449,3 +459,4 @@ estimates. Hold at placement is with ideal clocks.
 .. _top_record_3.rst: top_record_3.rst
 .. _pairs_growth_1.rst: pairs_growth_1.rst
 .. _top_signoff_4.rst: top_signoff_4.rst
+.. _slice_signoff_8.rst: slice_signoff_8.rst
