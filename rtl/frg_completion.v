@@ -1,10 +1,10 @@
 // Completion unit: four inbound lanes, the reorder buffer and the response queue.
 // A completion header is checked in the cycle it reaches the head of its lane.
-// One that is next in its domain takes a queue slot, or is parked at its lane
-// until a slot frees, and goes to the reorder buffer only while the L2 holds the
-// response port, so back-pressure never reaches the links. Other completions go
-// to the reorder buffer or are dropped. Completions that are done in the reorder
-// buffer and next in their domain are read back into the queue.
+// One that is next in its domain takes a queue slot, and goes to the reorder
+// buffer when it finds none, so a header never waits at its lane for a slot.
+// Other completions go to the reorder buffer or are dropped. Completions that
+// are done in the reorder buffer and next in their domain are read back into
+// the queue.
 module frg_completion (
   input          clk,
   input          rst_n,
@@ -30,9 +30,6 @@ module frg_completion (
   output [7:0]   release_lookup,
   input  [7:0]   release_follow_tag,
   input          release_follow_valid,
-  output [7:0]   second_lookup,
-  input  [7:0]   second_tag,
-  input          second_valid,
   input          advance_valid,
   input  [7:0]   advance_tag,
   output         retire_valid,
@@ -49,6 +46,10 @@ module frg_completion (
   localparam [1:0] ROUTE_DROP = 2'd0;
   localparam [1:0] ROUTE_QUEUE = 2'd1;
   localparam [1:0] ROUTE_ROB = 2'd2;
+
+  // Build slots of the response queue. With the response register they hold
+  // the completions of the pipeline and the backlog of the arrival envelope.
+  localparam SLOTS = 6;
 
   integer l;
   integer i;
@@ -97,11 +98,10 @@ module frg_completion (
   reg [3:0]  in_packet;
   reg [3:0]  rob_packet;
   reg [7:0]  route;
-  reg [7:0]  packet_slot;
+  reg [11:0] packet_slot;
   reg [31:0] packet_tag;
   reg [3:0]  packet_half;
   reg [7:0]  packet_left;
-  reg [15:0] packet_status;
 
   // Headers accepted last cycle, not yet in the arrived vector. Their tags
   // are kept as the lanes' one-hot halves, the high half cleared for a lane
@@ -139,37 +139,17 @@ module frg_completion (
   reg [3:0]  header_head;
   reg [3:0]  follows;
 
-  // Parked headers
-  // A next-in-domain header that finds no free slot while the response port
-  // moves is parked: its lane holds the packet's data flits and its next
-  // header, and the header asks again in every cycle from these registers.
-  reg [3:0]  waiting;
-  reg [3:0]  park_asking;
-  reg [3:0]  park_select;
-  wire [3:0] park_grant;
-  reg [31:0] park_follow_tag;
-  reg [3:0]  park_follow_valid;
-  reg [15:0] park_older;
   reg        port_held;
 
-  // Committed completions and parked headers name their successors, which
-  // are then next in their domain. So does the head that the tracker is
-  // moving, until is_head shows it.
-  wire [3:0]  slot_follow_valid;
-  wire [31:0] slot_follow_tag;
-  wire [8:0]  named_valid = {advance_valid, park_follow_valid & waiting, slot_follow_valid};
-  wire [71:0] named_tag = {advance_tag, park_follow_tag, slot_follow_tag};
+  // Committed completions name their successors, which are then next in
+  // their domain. So does the head that the tracker is moving, until is_head
+  // shows it.
+  localparam NAMED = SLOTS + 2;
 
-  // Successor of a release to come
-  // When a retire makes a completion that is done in the reorder buffer the
-  // head of its domain, that completion's successor is held at its lane head
-  // until the release has its slot, and the release slot then names it.
-  // Sent to the reorder buffer instead, it would leave some 13 cycles after
-  // its header. Nothing is held while the L2 holds the port.
-  reg        behind_valid;
-  reg  [7:0] behind_tag;
-  reg  [7:0] behind_head;
-  wire [3:0] hold;
+  wire [SLOTS:0]        slot_follow_valid;
+  wire [8*SLOTS+7:0]    slot_follow_tag;
+  wire [NAMED-1:0]      named_valid = {advance_valid, slot_follow_valid};
+  wire [8*NAMED-1:0]    named_tag = {advance_tag, slot_follow_tag};
 
   always @(*) begin : lookups
     integer g;
@@ -184,7 +164,7 @@ module frg_completion (
       header_acceptable[l] = |(group_acceptable & lookup_high[16*l +: 16]);
       header_head[l] = |(group_next & lookup_high[16*l +: 16]);
       follows[l] = 1'b0;
-      for (a = 0; a < 9; a = a + 1)
+      for (a = 0; a < NAMED; a = a + 1)
         follows[l] = follows[l] | (named_valid[a] & (named_tag[8*a +: 8] == head_tag_copy[8*l +: 8]));
       arrived_last[l] = 1'b0;
       for (a = 0; a < 4; a = a + 1)
@@ -194,8 +174,8 @@ module frg_completion (
 
   always @(*) begin
     for (l = 0; l < 4; l = l + 1) begin
-      is_header[l] = head_valid[l] & ~in_packet[l] & ~waiting[l];
-      is_data[l] = head_valid[l] & in_packet[l] & ~waiting[l];
+      is_header[l] = head_valid[l] & ~in_packet[l];
+      is_data[l] = head_valid[l] & in_packet[l];
       case (header_len[2*l +: 2])
         2'd3: header_flits[2*l +: 2] = 2'd2;
         2'd2: header_flits[2*l +: 2] = 2'd1;
@@ -207,13 +187,13 @@ module frg_completion (
       duplicate[l] = 1'b0;
       for (i = 0; i < l; i = i + 1)
         duplicate[l] = duplicate[l] | (is_header[i] & (header_tag[8*i +: 8] == header_tag[8*l +: 8]));
-      lane_request[l] = is_header[l] & header_acceptable[l] & (header_head[l] | follows[l]) & ~duplicate[l] & ~arrived_last[l] & ~hold[l];
+      lane_request[l] = is_header[l] & header_acceptable[l] & (header_head[l] | follows[l]) & ~duplicate[l] & ~arrived_last[l];
     end
   end
 
   // Successor of a header that asks in the same cycle
   // A header whose predecessor asks for a slot at another lane head waits
-  // there for one cycle, when the predecessor's slot or park names it. Sent
+  // there for one cycle, when the predecessor's slot names it. Sent
   // on, it would go to the reorder buffer and leave some 11 cycles after its
   // header. The match uses the request, not the grant, to stay off the
   // grant path, and nothing waits while the L2 holds the port.
@@ -227,7 +207,7 @@ module frg_completion (
         if (p != l)
           follow_wait[l] = follow_wait[l] | (lane_request[p] & follow_valid[p] & (follow_tag[8*p +: 8] == head_tag_copy[8*l +: 8]));
       follow_wait[l] = follow_wait[l] & ~lane_request[l] & ~port_held;
-      accept[l] = is_header[l] & header_acceptable[l] & ~duplicate[l] & ~arrived_last[l] & ~hold[l] & ~follow_wait[l];
+      accept[l] = is_header[l] & header_acceptable[l] & ~duplicate[l] & ~arrived_last[l] & ~follow_wait[l];
     end
   end
 
@@ -252,7 +232,7 @@ module frg_completion (
 
   // Row of each lane's packet in the next cycle: the header's while the lane
   // is between packets, as packet_tag loads then
-  wire [3:0] row_load = ~in_packet & ~waiting;
+  wire [3:0] row_load = ~in_packet;
   reg  [27:0] next_row;
   reg  [63:0] next_row_high;
   reg  [31:0] next_row_low;
@@ -290,64 +270,22 @@ module frg_completion (
   );
 
   // Lane moves
-  wire [3:0] lane_grant;
-  wire [7:0] lane_slot;
-  wire [3:0] header_pop = is_header & ~hold & ~follow_wait & (accept | {4{drop_ok}});
+  wire [3:0]  lane_grant;
+  wire [11:0] lane_slot;
+  wire [3:0]  header_pop = is_header & ~follow_wait & (accept | {4{drop_ok}});
   wire [3:0] data_pop = is_data & (~rob_request | rob_grant);
   wire [3:0] lane_write = is_data & route_is(route, ROUTE_QUEUE);
 
   assign lane_pop = header_pop | data_pop;
 
-  // Where a header that asked for a slot goes when it gets none
-  // park_asking and park_select are copies of waiting for the queue and for
-  // the field selects, to keep the load on each small.
-  wire [3:0] park = lane_request & ~lane_grant & {4{~port_held}};
-  wire [3:0] park_rob = waiting & ~park_grant & {4{port_held}};
-  wire [3:0] unpark = park_grant | park_rob;
-  wire [3:0] to_rob = (accept & ~lane_grant & ~park) | park_rob;
-  wire [3:0] waiting_next = (waiting & ~unpark) | park;
+  // A header that asked for a slot and got none goes to the reorder buffer
+  wire [3:0] to_rob = accept & ~lane_grant;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      waiting <= 4'd0;
-      park_asking <= 4'd0;
-      park_select <= 4'd0;
+    if (!rst_n)
       port_held <= 1'b0;
-    end else begin
-      waiting <= waiting_next;
-      park_asking <= waiting_next;
-      park_select <= waiting_next;
+    else
       port_held <= l2_rsp_valid & ~l2_rsp_ready;
-    end
-  end
-
-  always @(posedge clk) begin : park_fields
-    integer n;
-    for (n = 0; n < 4; n = n + 1) begin
-      if (~waiting[n]) begin
-        park_follow_tag[8*n +: 8] <= follow_tag[8*n +: 8];
-        park_follow_valid[n] <= follow_valid[n];
-      end
-    end
-  end
-
-  // Age order of the parked headers: park_older[4*o + l] when lane o's
-  // header reached its lane head before lane l's, ties by lane number. It
-  // follows every header at a lane head, so that it is ready from registers
-  // when one of them parks.
-  always @(posedge clk) begin : park_order
-    integer n;
-    integer m;
-    for (n = 0; n < 4; n = n + 1)
-      for (m = 0; m < 4; m = m + 1)
-        if (n == m)
-          park_older[4*n + m] <= 1'b0;
-        else if (is_header[n] & is_header[m])
-          park_older[4*n + m] <= (n < m);
-        else if (is_header[m])
-          park_older[4*n + m] <= 1'b1;
-        else if (is_header[n])
-          park_older[4*n + m] <= 1'b0;
   end
 
   // rob_packet marks a lane whose packet goes to the reorder buffer, so
@@ -362,8 +300,6 @@ module frg_completion (
         if (header_pop[n]) begin
           in_packet[n] <= (header_flits[2*n +: 2] != 2'd0);
           rob_packet[n] <= (header_flits[2*n +: 2] != 2'd0) & to_rob[n];
-        end else if (waiting[n]) begin
-          rob_packet[n] <= (packet_left[2*n +: 2] != 2'd0) & to_rob[n];
         end else if (data_pop[n] & (packet_left[2*n +: 2] == 2'd1)) begin
           in_packet[n] <= 1'b0;
           rob_packet[n] <= 1'b0;
@@ -374,19 +310,14 @@ module frg_completion (
 
   // The fields load in every cycle between packets, header or not, because
   // they are read only once a header has left. This keeps the header checks
-  // and the pop off their enables. A parked header keeps its fields, and
-  // only its route and slot load.
+  // and the pop off their enables.
   always @(posedge clk) begin : packet_fields
     integer n;
     for (n = 0; n < 4; n = n + 1) begin
-      if (waiting[n]) begin
-        route[2*n +: 2] <= park_grant[n] ? ROUTE_QUEUE : ROUTE_ROB;
-        packet_slot[2*n +: 2] <= lane_slot[2*n +: 2];
-      end else if (~in_packet[n]) begin
+      if (~in_packet[n]) begin
         route[2*n +: 2] <= ~accept[n] ? ROUTE_DROP : lane_grant[n] ? ROUTE_QUEUE : ROUTE_ROB;
-        packet_slot[2*n +: 2] <= lane_slot[2*n +: 2];
+        packet_slot[3*n +: 3] <= lane_slot[3*n +: 3];
         packet_tag[8*n +: 8] <= header_tag[8*n +: 8];
-        packet_status[4*n +: 4] <= header_status[4*n +: 4];
         packet_half[n] <= 1'b0;
         packet_left[2*n +: 2] <= header_flits[2*n +: 2];
       end else if (data_pop[n]) begin
@@ -396,20 +327,6 @@ module frg_completion (
     end
   end
 
-  // A parked header that goes to the reorder buffer is entered as if it
-  // had just been accepted, so that its status, length and done bit are set
-  // as for any other.
-  wire [63:0] park_high;
-  wire [63:0] park_low;
-
-  genvar gp;
-  generate
-    for (gp = 0; gp < 4; gp = gp + 1) begin : g_park_tag
-      assign park_high[16*gp +: 16] = 16'd1 << packet_tag[8*gp + 4 +: 4];
-      assign park_low[16*gp +: 16] = 16'd1 << packet_tag[8*gp +: 4];
-    end
-  endgenerate
-
   // Lane events, applied to the per-tag state a cycle later
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -418,7 +335,7 @@ module frg_completion (
       dropped <= 4'd0;
     end else begin
       for (l = 0; l < 4; l = l + 1)
-        accepted_high[16*l +: 16] <= ({16{accept[l]}} & lookup_high[16*l +: 16]) | ({16{park_rob[l]}} & park_high[16*l +: 16]);
+        accepted_high[16*l +: 16] <= {16{accept[l]}} & lookup_high[16*l +: 16];
       rob_last <= data_pop & rob_request & left_is_one(packet_left);
       dropped <= header_pop & ~accept;
     end
@@ -426,17 +343,21 @@ module frg_completion (
 
   always @(posedge clk) begin
     for (l = 0; l < 4; l = l + 1) begin
-      accepted_low[16*l +: 16] <= park_select[l] ? park_low[16*l +: 16] : lookup_low[32*l +: 16];
-      accepted_status[4*l +: 4] <= park_select[l] ? packet_status[4*l +: 4] : header_status[4*l +: 4];
-      accepted_flits[2*l +: 2] <= park_select[l] ? packet_left[2*l +: 2] : header_flits[2*l +: 2];
+      accepted_low[16*l +: 16] <= lookup_low[32*l +: 16];
+      accepted_status[4*l +: 4] <= header_status[4*l +: 4];
+      accepted_flits[2*l +: 2] <= header_flits[2*l +: 2];
     end
     accepted_rob <= to_rob;
     rob_last_tag <= packet_tag;
   end
 
   // Release candidate
-  // The lowest tag that is done and next in its domain waits here for a queue
-  // slot. Once it has aged 32 cycles it is served ahead of the lanes.
+  // A tag that is done and next in its domain waits here for a queue slot:
+  // one that a slot names as its successor first, else the lowest domain
+  // head. Taking the named ones at once lets a chain of releases of one
+  // domain leave one every two cycles, where waiting for each retire to move
+  // the domain head took five. Once it has aged 32 cycles it is served ahead
+  // of the lanes.
   reg       candidate_valid;
   reg [7:0] candidate_tag;
   reg [5:0] candidate_age;
@@ -477,12 +398,46 @@ module frg_completion (
     .index (ready_tag)
   );
 
+  // Named successors that are done
+  wire [SLOTS:0] named_done;
+  reg            chain_found;
+  reg  [7:0]     chain_tag;
+
+  genvar gn;
+  generate
+    for (gn = 0; gn <= SLOTS; gn = gn + 1) begin : g_named
+      wire [7:0] tag = slot_follow_tag[8*gn +: 8];
+      wire       tag_done;
+
+      frg_select256 #(
+        .WIDTH (1)
+      ) u_done (
+        .entries (done),
+        .index   (tag),
+        .value   (tag_done)
+      );
+
+      assign named_done[gn] = slot_follow_valid[gn] & tag_done & ~(candidate_valid & (candidate_tag == tag));
+    end
+  endgenerate
+
+  always @(*) begin : chain_pick
+    integer n;
+    chain_found = 1'b0;
+    chain_tag = 8'd0;
+    for (n = SLOTS; n >= 0; n = n - 1)
+      if (named_done[n]) begin
+        chain_found = 1'b1;
+        chain_tag = slot_follow_tag[8*n +: 8];
+      end
+  end
+
   // Age of the release backlog
   // A new candidate starts at the time that other ready tags have waited
   // behind the last one, at most one cycle short of aged, so that a backlog
-  // shares the free slots with the parked headers one for one. Parked
-  // headers can keep every slot taken, and without this each release of a
-  // backlog would wait its own 32 cycles. Cycles in which the L2 holds the
+  // shares the free slots with the lane headers one for one. Lane headers
+  // beyond the envelope can keep every slot taken, and without this each
+  // release of a backlog would wait its own 32 cycles. Cycles in which the L2 holds the
   // port do not count, because nothing overtakes a release then, and a
   // backlog built up behind a held port must not shut out the lanes.
   reg [5:0] backlog_age;
@@ -490,7 +445,7 @@ module frg_completion (
   always @(posedge clk) begin
     if (!rst_n)
       backlog_age <= 6'd0;
-    else if (~ready_found)
+    else if (~ready_found & ~chain_found)
       backlog_age <= 6'd0;
     else if (~port_held & (backlog_age != 6'd31))
       backlog_age <= backlog_age + 6'd1;
@@ -502,50 +457,13 @@ module frg_completion (
       candidate_tag <= 8'd0;
       candidate_age <= 6'd0;
     end else if (~candidate_valid | release_grant) begin
-      candidate_valid <= ready_found;
-      candidate_tag <= ready_tag;
+      candidate_valid <= chain_found | ready_found;
+      candidate_tag <= chain_found ? chain_tag : ready_tag;
       candidate_age <= backlog_age;
     end else if (~candidate_age[5]) begin
       candidate_age <= candidate_age + 6'd1;
     end
   end
-
-  // Held successor
-  // The retiring slot's successor is looked up from a register, in the done
-  // bits here and in the tracker's next tags. The hold ends once that
-  // head's release has its slot.
-  wire [255:0] retire_follow_mask;
-
-  frg_decode256 u_retire_follow (
-    .enable (retire_follow_valid),
-    .index  (retire_follow_tag),
-    .onehot (retire_follow_mask)
-  );
-
-  wire follow_done = |(done & retire_follow_mask);
-
-  always @(posedge clk) begin
-    if (!rst_n)
-      behind_valid <= 1'b0;
-    else if (retire_valid & follow_done & second_valid)
-      behind_valid <= 1'b1;
-    else if (release_grant & (candidate_tag == behind_head))
-      behind_valid <= 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (retire_valid & follow_done & second_valid) begin
-      behind_tag <= second_tag;
-      behind_head <= retire_follow_tag;
-    end
-  end
-
-  genvar gh;
-  generate
-    for (gh = 0; gh < 4; gh = gh + 1) begin : g_hold
-      assign hold[gh] = behind_valid & ~port_held & (behind_tag == head_tag_copy[8*gh +: 8]);
-    end
-  endgenerate
 
   // Per-tag updates
   // Lanes set arrived and done for their own tags, which never collide, and
@@ -685,24 +603,19 @@ module frg_completion (
       rotate <= {rotate[2:0], rotate[3]};
   end
 
-  // Successor reads for the lane heads, the release candidate and the
-  // retiring slot's successor
+  // Successor reads for the lane heads and the release candidate
   assign follow_lookup = head_tag_copy;
   assign release_lookup = candidate_tag;
-  assign second_lookup = retire_follow_tag;
 
   // Response queue
-  // A parked lane asks with its packet fields, and with its successor as
-  // read when it parked.
-
-  wire         retire_follow_valid;
-  wire [7:0]   retire_follow_tag;
   wire [1:0]   state_read;
   wire [13:0]  read_addr;
   wire [127:0] state_rdata;
   wire [511:0] rob_rdata;
 
-  frg_response_queue u_queue (
+  frg_response_queue #(
+    .SLOTS (SLOTS)
+  ) u_queue (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
@@ -713,14 +626,6 @@ module frg_completion (
     .lane_status     (header_status),
     .lane_flits      (header_flits),
     .lane_grant      (lane_grant),
-    .park_request    (park_asking),
-    .park_older      (park_older),
-    .park_tag        (packet_tag),
-    .park_follow_tag   (park_follow_tag),
-    .park_follow_valid (park_follow_valid),
-    .park_status     (packet_status),
-    .park_flits      (packet_left),
-    .park_grant      (park_grant),
     .lane_slot       (lane_slot),
     .release_request (candidate_valid),
     .release_aged    (candidate_age[5]),
@@ -749,8 +654,6 @@ module frg_completion (
     .retire_free_tag (retire_free_tag),
     .slot_follow_valid (slot_follow_valid),
     .slot_follow_tag   (slot_follow_tag),
-    .retire_follow_valid (retire_follow_valid),
-    .retire_follow_tag   (retire_follow_tag),
     .l2_rsp_valid    (l2_rsp_valid),
     .l2_rsp_ready    (l2_rsp_ready),
     .l2_rsp_header   (l2_rsp_header),

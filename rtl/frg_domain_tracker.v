@@ -34,9 +34,6 @@ module frg_domain_tracker #(
   input  [7:0]   release_lookup,
   output [7:0]   release_follow_tag,
   output         release_follow_valid,
-  input  [7:0]   second_lookup,
-  output [7:0]   second_tag,
-  output         second_valid,
   output         advance_valid,
   output [7:0]   advance_tag
 );
@@ -395,23 +392,6 @@ module frg_domain_tracker #(
 
   assign release_follow_tag = release_follow[7:0];
   assign release_follow_valid = release_follow[8];
-
-  // Successor of the tag that a retire makes head
-  reg [8:0]  second;
-  reg [15:0] second_high;
-  reg [15:0] second_low;
-  integer    q;
-
-  always @(*) begin
-    second_high = 16'd1 << second_lookup[7:4];
-    second_low = 16'd1 << second_lookup[3:0];
-    second = 9'd0;
-    for (q = 0; q < 256; q = q + 1)
-      second = second | ({9{second_high[q/16] & second_low[q%16]}} & {has_next[q], next_tag[8*q +: 8]});
-  end
-
-  assign second_tag = second[7:0];
-  assign second_valid = second[8];
 
   // The head that moves in the retire stage, until is_head shows it
   assign advance_valid = retire_stage_valid & retire_more;

@@ -1,12 +1,14 @@
-// Response queue: three build slots and the response register, which is the
-// fourth. Completions reserve slots in queue order and are assembled in place
+// Response queue: six build slots and the response register, which is the
+// seventh. Completions reserve slots in queue order and are assembled in place
 // from their lane's data flits or the reorder buffer, and from their tag state.
 // The response register takes the oldest slot as it completes, with whatever
 // arrives in that cycle, and builds a completion itself when the queue is empty.
 // Slots retire their tags to the tracker in queue order once their reads are
 // issued. Until then a slot also names its completion's successor in the
-// domain, which the lanes treat as next in its domain.
-module frg_response_queue (
+// domain, which the lanes and the release candidate treat as next in its domain.
+module frg_response_queue #(
+  parameter SLOTS = 6
+) (
   input          clk,
   input          rst_n,
   input          scan_en,
@@ -18,16 +20,7 @@ module frg_response_queue (
   input  [15:0]  lane_status,
   input  [7:0]   lane_flits,
   output [3:0]   lane_grant,
-
-  input  [3:0]   park_request,
-  input  [15:0]  park_older,
-  input  [31:0]  park_tag,
-  input  [31:0]  park_follow_tag,
-  input  [3:0]   park_follow_valid,
-  input  [15:0]  park_status,
-  input  [7:0]   park_flits,
-  output [3:0]   park_grant,
-  output [7:0]   lane_slot,
+  output [11:0]  lane_slot,
 
   input          release_request,
   input          release_aged,
@@ -40,7 +33,7 @@ module frg_response_queue (
   output         release_grant,
 
   input  [3:0]   lane_write,
-  input  [7:0]   lane_write_slot,
+  input  [11:0]  lane_write_slot,
   input  [3:0]   lane_write_half,
   input  [511:0] lane_flit,
 
@@ -62,10 +55,8 @@ module frg_response_queue (
   output [7:0]   retire_read_tag,
   output [7:0]   retire_free_tag,
 
-  output [3:0]   slot_follow_valid,
-  output [31:0]  slot_follow_tag,
-  output reg     retire_follow_valid,
-  output reg [7:0] retire_follow_tag,
+  output [SLOTS:0]       slot_follow_valid,
+  output [8*SLOTS+7:0]   slot_follow_tag,
 
   output         l2_rsp_valid,
   input          l2_rsp_ready,
@@ -73,133 +64,116 @@ module frg_response_queue (
   output [255:0] l2_rsp_data
 );
 
-  // Slot state, slots 0 to 2 in the queue and 3 for the response register.
-  // slot_bank and release_bank copy bit 0 of each slot_tag for the read
-  // picks. A release keeps the pairs that hold its flits, flit 0 in the low
-  // two bits. The response register's header fields are kept apart, behind
+  localparam ENTRIES = SLOTS + 1;
+  localparam RESPONSE = SLOTS;
+  localparam [2:0] RING = SLOTS;
+
+  // Slot state, slots 0 to SLOTS - 1 in the queue and SLOTS for the response
+  // register. slot_bank and release_bank copy bit 0 of each slot_tag for the
+  // read picks. A release keeps the pairs that hold its flits, flit 0 in the
+  // low two bits. The response register's header fields are kept apart, behind
   // clock gates of their own.
-  reg [3:0]  busy;
-  reg        response_valid;
-  reg [23:0] queue_tag;
-  reg [23:0] queue_follow_tag;
-  reg [2:0]  queue_follow_valid;
-  reg [2:0]  follow_busy;
-  reg [2:0]  queue_bank;
-  reg [2:0]  queue_release_bank;
-  reg [11:0] queue_status;
-  reg [11:0] queue_pairs;
-  reg [74:0] queue_fields;
-  reg [7:0]  response_tag;
-  reg [7:0]  response_follow_tag;
-  reg        response_follow_valid;
-  reg        response_bank;
-  reg        response_release_bank;
-  reg [3:0]  response_status;
-  reg [3:0]  response_pairs;
-  reg [24:0] response_fields;
+  reg [ENTRIES-1:0]    busy;
+  reg                  response_valid;
+  reg [8*SLOTS-1:0]    queue_tag;
+  reg [8*SLOTS-1:0]    queue_follow_tag;
+  reg [SLOTS-1:0]      queue_follow_valid;
+  reg [SLOTS-1:0]      follow_busy;
+  reg [SLOTS-1:0]      queue_bank;
+  reg [SLOTS-1:0]      queue_release_bank;
+  reg [4*SLOTS-1:0]    queue_status;
+  reg [4*SLOTS-1:0]    queue_pairs;
+  reg [25*SLOTS-1:0]   queue_fields;
+  reg [7:0]            response_tag;
+  reg [7:0]            response_follow_tag;
+  reg                  response_follow_valid;
+  reg                  response_bank;
+  reg                  response_release_bank;
+  reg [3:0]            response_status;
+  reg [3:0]            response_pairs;
+  reg [24:0]           response_fields;
 
-  wire [31:0] slot_tag = {response_tag, queue_tag};
-  wire [3:0]  slot_bank = {response_bank, queue_bank};
-  wire [3:0]  release_bank = {response_release_bank, queue_release_bank};
-  wire [15:0] slot_status = {response_status, queue_status};
-  wire [15:0] slot_pairs = {response_pairs, queue_pairs};
-  wire [99:0] slot_fields = {response_fields, queue_fields};
-  reg [3:0]  have_fields;
-  reg [3:0]  read_pending;
-  reg [3:0]  read_flight;
-  reg [3:0]  release_pending;
-  reg [3:0]  release_flight;
-  reg [7:0]  data_flits;
-  reg [7:0]  flits_left;
-  reg [7:0]  clear_half;
-  reg [3:0]  retire_pending;
-  reg [3:0]  flight_first_pair;
-  reg [3:0]  flight_second_pair;
-  reg [1:0]  queue_head;
+  wire [8*ENTRIES-1:0]  slot_tag = {response_tag, queue_tag};
+  wire [ENTRIES-1:0]    slot_bank = {response_bank, queue_bank};
+  wire [ENTRIES-1:0]    release_bank = {response_release_bank, queue_release_bank};
+  wire [4*ENTRIES-1:0]  slot_pairs = {response_pairs, queue_pairs};
+  reg [ENTRIES-1:0]    have_fields;
+  reg [ENTRIES-1:0]    read_pending;
+  reg [ENTRIES-1:0]    read_flight;
+  reg [ENTRIES-1:0]    release_pending;
+  reg [ENTRIES-1:0]    release_flight;
+  reg [2*ENTRIES-1:0]  data_flits;
+  reg [2*ENTRIES-1:0]  flits_left;
+  reg [2*ENTRIES-1:0]  clear_half;
+  reg [ENTRIES-1:0]    retire_pending;
+  reg [3:0]            flight_first_pair;
+  reg [3:0]            flight_second_pair;
+  reg [2:0]            queue_head;
 
-  wire [1023:0] slot_data;
+  wire [256*ENTRIES-1:0] slot_data;
 
   integer s;
   integer l;
   integer i;
+  integer j;
 
-  // Age order of the queue slots: older[3*j + i] when slot j is older than
-  // slot i
-  reg [8:0] older;
-  integer   j;
+  // Age order of the queue slots: older[SLOTS*j + i] when slot j is older
+  // than slot i
+  reg [SLOTS*SLOTS-1:0] older;
 
   always @(*) begin
-    for (j = 0; j < 3; j = j + 1)
-      for (i = 0; i < 3; i = i + 1)
-        older[3*j + i] = age_order(queue_head, j, i);
+    for (j = 0; j < SLOTS; j = j + 1)
+      for (i = 0; i < SLOTS; i = i + 1)
+        older[SLOTS*j + i] = age_order(queue_head, j, i);
   end
 
   // Free positions in queue order
   // The busy queue slots always run on from the head, so a free slot's place
   // among the free ones is the number of free slots older than it. The
-  // response register comes first when the whole queue is empty.
-  // free_busy is a copy of busy for this alone, because busy itself has a
-  // large load.
-  reg [3:0]  free_busy;
-  wire       queue_busy = |busy[2:0];
-  wire       response_open = ~free_busy[3] & ~|free_busy[2:0];
-  reg [15:0] free_rank;
-  reg [3:0]  free_position;
-  reg [1:0]  free_before;
+  // response register comes first when the whole queue is empty. Five
+  // positions are enough, for a release and four lanes. free_busy is a copy
+  // of busy for this alone, because busy itself has a large load.
+  reg [ENTRIES-1:0]   free_busy;
+  wire                queue_busy = |busy[SLOTS-1:0];
+  wire                response_open = ~free_busy[RESPONSE] & ~|free_busy[SLOTS-1:0];
+  reg [5*ENTRIES-1:0] free_rank;
+  reg [4:0]           free_position;
+  reg [3:0]           free_before;
 
   always @(*) begin
-    free_rank = 16'd0;
-    free_rank[12] = response_open;
-    for (i = 0; i < 3; i = i + 1) begin
-      free_before = 2'd0;
-      for (j = 0; j < 3; j = j + 1)
-        free_before = free_before + {1'b0, ~free_busy[j] & older[3*j + i]};
-      free_rank[4*i +: 4] = {4{~free_busy[i]}} & (response_open ? (4'b0010 << free_before) : (4'b0001 << free_before));
+    free_rank = {5*ENTRIES{1'b0}};
+    free_rank[5*RESPONSE] = response_open;
+    for (i = 0; i < SLOTS; i = i + 1) begin
+      free_before = 4'd0;
+      for (j = 0; j < SLOTS; j = j + 1)
+        free_before = free_before + {3'd0, ~free_busy[j] & older[SLOTS*j + i]};
+      free_rank[5*i +: 5] = {5{~free_busy[i]}} & (response_open ? (5'b00010 << free_before) : (5'b00001 << free_before));
     end
-    free_position = free_rank[3:0] | free_rank[7:4] | free_rank[11:8] | free_rank[15:12];
+    free_position = 5'd0;
+    for (i = 0; i < ENTRIES; i = i + 1)
+      free_position = free_position | free_rank[5*i +: 5];
   end
 
   // Reservations
-  // Requests rank as an aged release, then the headers parked at their lanes,
-  // then the new headers of lanes 0 to 3, then a release that has not yet
-  // aged. The n-th granted request takes the n-th free position. The new lane
-  // requests come last in the cycle, so everything else is worked out first:
-  // each slot's free position, and from it the number of lane requests that
-  // reaches the slot. The lane requests then only count.
-  wire       aged_request = release_request & release_aged;
-  wire       young_request = release_request & ~release_aged;
+  // Requests rank as an aged release, then the headers of lanes 0 to 3, then
+  // a release that has not yet aged. The n-th request takes the n-th free
+  // position, and a lane header that finds none goes to the reorder buffer.
+  // The new lane requests come last in the cycle, so everything else is
+  // worked out first: each slot's free position, and from it the number of
+  // lane requests that reaches the slot. The lane requests then only count.
+  wire aged_request = release_request & release_aged;
+  wire young_request = release_request & ~release_aged;
 
-  // Parked headers
-  // A header parks only when every position is taken, and a load frees at
-  // most one queue slot a cycle, so while any header is parked at most one
-  // queue slot is free and the response register never is. That slot goes to
-  // an aged release, else to the oldest parked header, and new requests wait.
-  wire       any_park = |park_request;
-  wire [3:0] park_slot = {1'b0, free_rank[8], free_rank[4], free_rank[0]};
-  reg  [3:0] park_first;
-
-  always @(*) begin
-    for (l = 0; l < 4; l = l + 1) begin
-      park_first[l] = park_request[l];
-      for (i = 0; i < 4; i = i + 1)
-        if (i != l)
-          park_first[l] = park_first[l] & ~(park_request[i] & park_older[4*i + l]);
-    end
-  end
-
-  assign park_grant = park_first & {4{~aged_request & |park_slot}};
-
-  reg [19:0] lane_rank;
-  reg [4:0]  at_least;
-  reg [15:0] lane_target;
-  reg [3:0]  lane_free;
-  reg [15:0] park_to_slot;
-  reg [19:0] reach;
-  reg [15:0] lane_to_slot;
-  reg [3:0]  release_to_slot;
-  reg [3:0]  reserve;
-  reg [3:0]  lane_grant_any;
-  reg [7:0]  lane_slot_any;
+  reg [19:0]          lane_rank;
+  reg [4:0]           at_least;
+  reg [4*ENTRIES-1:0] lane_target;
+  reg [3:0]           lane_free;
+  reg [5*ENTRIES-1:0] reach;
+  reg [4*ENTRIES-1:0] lane_to_slot;
+  reg [ENTRIES-1:0]   release_to_slot;
+  reg [ENTRIES-1:0]   reserve;
+  reg [3:0]           lane_grant_any;
+  reg [11:0]          lane_slot_any;
 
   always @(*) begin
     // lane_rank[4*l + c] is high when c lanes below lane l request, and
@@ -231,26 +205,24 @@ module frg_response_queue (
 
     // lane_target[4*s + c]: slot s goes to a lane with c requests below it.
     // lane_free[c]: a lane with c requests below it finds a free position.
-    for (s = 0; s < 4; s = s + 1)
-      lane_target[4*s +: 4] = {4{~any_park}} & (aged_request ? {1'b0, free_rank[4*s + 1 +: 3]} : free_rank[4*s +: 4]);
-    lane_free = {4{~any_park}} & (aged_request ? {1'b0, free_position[3:1]} : free_position);
+    for (s = 0; s < ENTRIES; s = s + 1)
+      lane_target[4*s +: 4] = aged_request ? free_rank[5*s + 1 +: 4] : free_rank[5*s +: 4];
+    lane_free = aged_request ? free_position[4:1] : free_position[3:0];
 
     // reach[5*s + c]: slot s is reserved when c or more lanes request. A
-    // release of either kind counts as one request more, and while a header
-    // is parked only the first free position is taken.
-    for (s = 0; s < 4; s = s + 1)
-      reach[5*s +: 5] = any_park ? {4'd0, free_rank[4*s] & (aged_request | park_slot[s])}
-                      : release_request ? {1'b0, free_rank[4*s +: 4]} : {free_rank[4*s +: 4], 1'b0};
+    // release of either kind counts as one request more.
+    for (s = 0; s < ENTRIES; s = s + 1)
+      reach[5*s +: 5] = release_request ? free_rank[5*s +: 5] : {free_rank[5*s +: 4], 1'b0};
 
     lane_grant_any = 4'd0;
-    lane_slot_any = 8'd0;
-    for (s = 0; s < 4; s = s + 1) begin
+    lane_slot_any = 12'd0;
+    for (s = 0; s < ENTRIES; s = s + 1) begin
       reserve[s] = |(reach[5*s +: 5] & at_least);
-      release_to_slot[s] = (aged_request & free_rank[4*s]) | (young_request & ~any_park & |(lane_rank[16 +: 4] & free_rank[4*s +: 4]));
+      release_to_slot[s] = (aged_request & free_rank[5*s]) | (young_request & |(lane_rank[16 +: 4] & free_rank[5*s +: 4]))
+                         | (young_request & at_least[4] & free_rank[5*s + 4]);
       for (l = 0; l < 4; l = l + 1) begin
-        park_to_slot[4*s + l] = park_first[l] & ~aged_request & park_slot[s];
         lane_to_slot[4*s + l] = lane_request[l] & |(lane_rank[4*l +: 4] & lane_target[4*s +: 4]);
-        lane_slot_any[2*l +: 2] = lane_slot_any[2*l +: 2] | ({2{lane_to_slot[4*s + l] | park_to_slot[4*s + l]}} & s[1:0]);
+        lane_slot_any[3*l +: 3] = lane_slot_any[3*l +: 3] | ({3{lane_to_slot[4*s + l]}} & s[2:0]);
       end
     end
     for (l = 0; l < 4; l = l + 1)
@@ -259,19 +231,20 @@ module frg_response_queue (
 
   assign lane_grant = lane_grant_any;
   assign lane_slot = lane_slot_any;
-  assign release_grant = (aged_request & free_position[0]) | (young_request & ~any_park & |(lane_rank[16 +: 4] & free_position));
+  assign release_grant = (aged_request & free_position[0])
+                       | (young_request & (|(lane_rank[16 +: 4] & free_position[3:0]) | (at_least[4] & free_position[4])));
 
-  reg [3:0]  reserve_release;
-  reg [7:0]  reserve_clear;
-  reg [31:0] reserve_tag;
-  reg [15:0] reserve_status;
-  reg [7:0]  reserve_flits;
-  reg [15:0] reserve_pairs;
-  reg [31:0] reserve_follow_tag;
-  reg [3:0]  reserve_follow_valid;
+  reg [ENTRIES-1:0]    reserve_release;
+  reg [2*ENTRIES-1:0]  reserve_clear;
+  reg [8*ENTRIES-1:0]  reserve_tag;
+  reg [4*ENTRIES-1:0]  reserve_status;
+  reg [2*ENTRIES-1:0]  reserve_flits;
+  reg [4*ENTRIES-1:0]  reserve_pairs;
+  reg [8*ENTRIES-1:0]  reserve_follow_tag;
+  reg [ENTRIES-1:0]    reserve_follow_valid;
 
   always @(*) begin
-    for (s = 0; s < 4; s = s + 1) begin
+    for (s = 0; s < ENTRIES; s = s + 1) begin
       reserve_release[s] = release_to_slot[s];
       reserve_tag[8*s +: 8] = {8{release_to_slot[s]}} & release_tag;
       reserve_status[4*s +: 4] = {4{release_to_slot[s]}} & release_status;
@@ -281,21 +254,14 @@ module frg_response_queue (
       reserve_follow_tag[8*s +: 8] = {8{release_to_slot[s]}} & release_follow_tag;
       reserve_follow_valid[s] = release_to_slot[s] & release_follow_valid;
       for (l = 0; l < 4; l = l + 1) begin
-        reserve_follow_tag[8*s +: 8] = reserve_follow_tag[8*s +: 8] | ({8{lane_to_slot[4*s + l]}} & lane_follow_tag[8*l +: 8])
-                                     | ({8{park_to_slot[4*s + l]}} & park_follow_tag[8*l +: 8]);
-        reserve_follow_valid[s] = reserve_follow_valid[s] | (lane_to_slot[4*s + l] & lane_follow_valid[l])
-                                | (park_to_slot[4*s + l] & park_follow_valid[l]);
+        reserve_follow_tag[8*s +: 8] = reserve_follow_tag[8*s +: 8] | ({8{lane_to_slot[4*s + l]}} & lane_follow_tag[8*l +: 8]);
+        reserve_follow_valid[s] = reserve_follow_valid[s] | (lane_to_slot[4*s + l] & lane_follow_valid[l]);
         // Halves that no data flit of the lane will fill are cleared
-        reserve_clear[2*s] = reserve_clear[2*s] | (lane_to_slot[4*s + l] & (lane_flits[2*l +: 2] == 2'd0))
-                           | (park_to_slot[4*s + l] & (park_flits[2*l +: 2] == 2'd0));
-        reserve_clear[2*s + 1] = reserve_clear[2*s + 1] | (lane_to_slot[4*s + l] & (lane_flits[2*l +: 2] != 2'd2))
-                               | (park_to_slot[4*s + l] & (park_flits[2*l +: 2] != 2'd2));
-        reserve_tag[8*s +: 8] = reserve_tag[8*s +: 8] | ({8{lane_to_slot[4*s + l]}} & lane_tag[8*l +: 8])
-                              | ({8{park_to_slot[4*s + l]}} & park_tag[8*l +: 8]);
-        reserve_status[4*s +: 4] = reserve_status[4*s +: 4] | ({4{lane_to_slot[4*s + l]}} & lane_status[4*l +: 4])
-                                 | ({4{park_to_slot[4*s + l]}} & park_status[4*l +: 4]);
-        reserve_flits[2*s +: 2] = reserve_flits[2*s +: 2] | ({2{lane_to_slot[4*s + l]}} & lane_flits[2*l +: 2])
-                                | ({2{park_to_slot[4*s + l]}} & park_flits[2*l +: 2]);
+        reserve_clear[2*s] = reserve_clear[2*s] | (lane_to_slot[4*s + l] & (lane_flits[2*l +: 2] == 2'd0));
+        reserve_clear[2*s + 1] = reserve_clear[2*s + 1] | (lane_to_slot[4*s + l] & (lane_flits[2*l +: 2] != 2'd2));
+        reserve_tag[8*s +: 8] = reserve_tag[8*s +: 8] | ({8{lane_to_slot[4*s + l]}} & lane_tag[8*l +: 8]);
+        reserve_status[4*s +: 4] = reserve_status[4*s +: 4] | ({4{lane_to_slot[4*s + l]}} & lane_status[4*l +: 4]);
+        reserve_flits[2*s +: 2] = reserve_flits[2*s +: 2] | ({2{lane_to_slot[4*s + l]}} & lane_flits[2*l +: 2]);
       end
     end
   end
@@ -308,35 +274,42 @@ module frg_response_queue (
   // that reads next has its pairs reserved a cycle ahead, so the lanes choose
   // other pairs for the writes of the next cycle, and lane writes never hold
   // it for more than a cycle.
-  wire [3:0] in_bank1 = {slot_tag[24], slot_tag[16], slot_tag[8], slot_tag[0]};
-
-  wire [3:0] header_wait0 = read_pending & ~slot_bank;
-  wire [3:0] header_wait1 = read_pending & slot_bank;
-  wire [3:0] header_pick0 = oldest(header_wait0, older);
-  wire [3:0] header_pick1 = oldest(header_wait1, older);
-  wire [1:0] header_any = {|header_wait1, |header_wait0};
-
-  reg [15:0] slot_uses;
+  reg [ENTRIES-1:0] in_bank1;
+  reg [7*ENTRIES-1:0] slot_addr;
 
   always @(*) begin
-    for (s = 0; s < 4; s = s + 1)
+    for (s = 0; s < ENTRIES; s = s + 1) begin
+      in_bank1[s] = slot_tag[8*s];
+      slot_addr[7*s +: 7] = slot_tag[8*s + 1 +: 7];
+    end
+  end
+
+  wire [ENTRIES-1:0] header_wait0 = read_pending & ~slot_bank;
+  wire [ENTRIES-1:0] header_wait1 = read_pending & slot_bank;
+  wire [ENTRIES-1:0] header_pick0 = oldest(header_wait0, older);
+  wire [ENTRIES-1:0] header_pick1 = oldest(header_wait1, older);
+  wire [1:0]         header_any = {|header_wait1, |header_wait0};
+
+  reg [4*ENTRIES-1:0] slot_uses;
+
+  always @(*) begin
+    for (s = 0; s < ENTRIES; s = s + 1)
       slot_uses[4*s +: 4] = pair_mask(slot_pairs[4*s +: 4], data_flits[2*s +: 2]);
   end
 
-  wire [3:0] release_pick = oldest(release_pending, older);
-  wire       release_in_bank1 = |(release_pick & release_bank);
-  wire [3:0] release_uses = select_pairs(release_pick, slot_uses);
-  wire [3:0] release_pairs_picked = select_pairs(release_pick, slot_pairs);
-  wire [1:0] release_flits_picked = select_flits(release_pick, data_flits);
-  wire       release_bank_free = release_in_bank1 ? ~header_any[1] : ~header_any[0];
-  wire       release_go = |release_pending & release_bank_free & ~|(release_uses & pair_write);
-  wire [1:0] release_issue = {2{release_go}} & {release_in_bank1, ~release_in_bank1};
+  wire [ENTRIES-1:0] release_pick = oldest(release_pending, older);
+  wire               release_in_bank1 = |(release_pick & release_bank);
+  wire [3:0]         release_uses = select_pairs(release_pick, slot_uses);
+  wire [3:0]         release_pairs_picked = select_pairs(release_pick, slot_pairs);
+  wire [1:0]         release_flits_picked = select_flits(release_pick, data_flits);
+  wire               release_bank_free = release_in_bank1 ? ~header_any[1] : ~header_any[0];
+  wire               release_go = |release_pending & release_bank_free & ~|(release_uses & pair_write);
+  wire [1:0]         release_issue = {2{release_go}} & {release_in_bank1, ~release_in_bank1};
 
-  wire [3:0] read_issue = header_pick0 | header_pick1;
-  wire [3:0] release_start = {4{release_go}} & release_pick;
-  wire [3:0] read_pick0 = header_any[0] ? header_pick0 : release_pick;
-  wire [3:0] read_pick1 = header_any[1] ? header_pick1 : release_pick;
-  wire [27:0] slot_addr = {slot_tag[31:25], slot_tag[23:17], slot_tag[15:9], slot_tag[7:1]};
+  wire [ENTRIES-1:0] read_issue = header_pick0 | header_pick1;
+  wire [ENTRIES-1:0] release_start = {ENTRIES{release_go}} & release_pick;
+  wire [ENTRIES-1:0] read_pick0 = header_any[0] ? header_pick0 : release_pick;
+  wire [ENTRIES-1:0] read_pick1 = header_any[1] ? header_pick1 : release_pick;
 
   assign state_read = header_any | release_issue;
   assign read_addr = {select_addr(read_pick1, slot_addr), select_addr(read_pick0, slot_addr)};
@@ -346,10 +319,10 @@ module frg_response_queue (
   // Pairs reserved for the next cycle's lane choice: those of the oldest
   // release still waiting after this cycle, or else the candidate's while a
   // queue slot is free
-  wire [3:0] release_left = release_pending & ~release_start;
-  wire [3:0] release_next = oldest(release_left, older);
-  wire       candidate_room = release_request & ~&free_busy[2:0] & ~any_park;
-  wire [3:0] candidate_uses = {4{candidate_room}} & pair_mask(release_pairs, release_flits);
+  wire [ENTRIES-1:0] release_left = release_pending & ~release_start;
+  wire [ENTRIES-1:0] release_next = oldest(release_left, older);
+  wire               candidate_room = release_request & ~&free_busy[SLOTS-1:0];
+  wire [3:0]         candidate_uses = {4{candidate_room}} & pair_mask(release_pairs, release_flits);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -364,28 +337,28 @@ module frg_response_queue (
   end
 
   // Tag-state fields as the response header orders them: domain, size, opcode, reqid
-  wire [24:0] bank_fields0 = {state_rdata[55:46], state_rdata[59:57], state_rdata[61:60], state_rdata[45:36]};
-  wire [24:0] bank_fields1 = {state_rdata[119:110], state_rdata[123:121], state_rdata[125:124], state_rdata[109:100]};
-  wire [3:0]  arriving = read_flight | release_flight;
+  wire [24:0]        bank_fields0 = {state_rdata[55:46], state_rdata[59:57], state_rdata[61:60], state_rdata[45:36]};
+  wire [24:0]        bank_fields1 = {state_rdata[119:110], state_rdata[123:121], state_rdata[125:124], state_rdata[109:100]};
+  wire [ENTRIES-1:0] arriving = read_flight | release_flight;
 
   // Lane writes, reorder-buffer data and completion
-  reg [31:0] lane_select;
-  reg [63:0] rob_select;
-  reg [7:0]  live;
-  reg [3:0]  lane_any;
-  reg [3:0]  complete;
-  reg [99:0] fields_in;
-  integer    k;
+  reg [8*ENTRIES-1:0]  lane_select;
+  reg [8*ENTRIES-1:0]  rob_select;
+  reg [2*ENTRIES-1:0]  live;
+  reg [ENTRIES-1:0]    lane_any;
+  reg [ENTRIES-1:0]    complete;
+  reg [25*ENTRIES-1:0] fields_in;
+  integer              k;
 
   always @(*) begin
-    for (s = 0; s < 4; s = s + 1) begin
+    for (s = 0; s < ENTRIES; s = s + 1) begin
       lane_any[s] = 1'b0;
       for (k = 0; k < 2; k = k + 1) begin
         for (l = 0; l < 4; l = l + 1) begin
-          lane_select[8*s + 4*k + l] = lane_write[l] & (lane_write_slot[2*l +: 2] == s[1:0]) & (lane_write_half[l] == k[0]);
+          lane_select[8*s + 4*k + l] = lane_write[l] & (lane_write_slot[3*l +: 3] == s[2:0]) & (lane_write_half[l] == k[0]);
           lane_any[s] = lane_any[s] | lane_select[8*s + 4*k + l];
         end
-        rob_select[16*s + 4*k +: 4] = {4{release_flight[s]}} & ((k == 0) ? flight_first_pair : flight_second_pair);
+        rob_select[8*s + 4*k +: 4] = {4{release_flight[s]}} & ((k == 0) ? flight_first_pair : flight_second_pair);
         live[2*s + k] = |lane_select[8*s + 4*k +: 4] | release_flight[s] | clear_half[2*s + k];
       end
       complete[s] = busy[s] & (have_fields[s] | arriving[s]) & ((flits_left[2*s +: 2] == 2'd0) | ((flits_left[2*s +: 2] == 2'd1) & lane_any[s]));
@@ -394,45 +367,62 @@ module frg_response_queue (
   end
 
   // Response register load
-  wire taken = response_valid & l2_rsp_ready;
-  wire response_free = ~busy[3] | taken;
-  wire loadable = response_free & queue_busy;
-  wire load = loadable & complete[queue_head];
+  wire             taken = response_valid & l2_rsp_ready;
+  wire             response_free = ~busy[RESPONSE] | taken;
+  wire             loadable = response_free & queue_busy;
+  wire [SLOTS-1:0] head_onehot = head_select_of(queue_head);
+  wire             load = loadable & |(complete[SLOTS-1:0] & head_onehot);
 
   // The data selects take the head whenever the response register is not
   // building a completion of its own. l2_rsp_ready then reaches only the
   // clock enable and not the 256 selects.
-  wire head_select = (~busy[3] | response_valid) & queue_busy;
-  wire [1:0] queue_next = wrap3({1'b0, queue_head} + 3'd1);
+  wire       head_select = (~busy[RESPONSE] | response_valid) & queue_busy;
+  wire [2:0] queue_next = (queue_head == SLOTS - 1) ? 3'd0 : queue_head + 3'd1;
 
   // Slot data, half k of slot s
   genvar gs;
   genvar gk;
   generate
-    for (gs = 0; gs < 4; gs = gs + 1) begin : g_slot
+    for (gs = 0; gs < ENTRIES; gs = gs + 1) begin : g_slot
       for (gk = 0; gk < 2; gk = gk + 1) begin : g_half
-        wire [3:0] select_lane;
-        wire [3:0] select_rob;
-        wire [2:0] select_queue;
-        wire       enable;
-        wire       half_clk;
-        reg [127:0] data;
+        wire [3:0]       select_lane;
+        wire [3:0]       select_rob;
+        wire [SLOTS-1:0] select_queue;
+        wire             enable;
+        wire             half_clk;
+        reg [127:0]      data;
+        reg [127:0]      queue_data;
+        integer          q;
 
-        if (gs == 3) begin : g_response
+        if (gs == RESPONSE) begin : g_response
           // The response register takes the queue head, with whatever reaches
           // the head in this cycle taken straight from its source. It copies
           // the head in every cycle that it is free, complete or not, so that
           // the completion check stays off these 256 flops. A copy taken
           // early is overwritten by the one in the load cycle.
-          wire [2:0] queue_live = {live[4 + gk], live[2 + gk], live[gk]};
-          assign select_lane = head_select ? lane_select[8*queue_head + 4*gk +: 4] : lane_select[24 + 4*gk +: 4];
-          assign select_rob = head_select ? rob_select[16*queue_head + 4*gk +: 4] : rob_select[48 + 4*gk +: 4];
-          assign select_queue = {3{head_select}} & (3'b001 << queue_head) & ~queue_live;
-          assign enable = loadable | live[2*3 + gk];
+          reg [SLOTS-1:0] queue_live;
+          reg [3:0]       head_lane;
+          reg [3:0]       head_rob;
+          integer         h;
+
+          always @(*) begin
+            head_lane = 4'd0;
+            head_rob = 4'd0;
+            for (h = 0; h < SLOTS; h = h + 1) begin
+              queue_live[h] = live[2*h + gk];
+              head_lane = head_lane | ({4{head_onehot[h]}} & lane_select[8*h + 4*gk +: 4]);
+              head_rob = head_rob | ({4{head_onehot[h]}} & rob_select[8*h + 4*gk +: 4]);
+            end
+          end
+
+          assign select_lane = head_select ? head_lane : lane_select[8*RESPONSE + 4*gk +: 4];
+          assign select_rob = head_select ? head_rob : rob_select[8*RESPONSE + 4*gk +: 4];
+          assign select_queue = {SLOTS{head_select}} & head_onehot & ~queue_live;
+          assign enable = loadable | live[2*RESPONSE + gk];
         end else begin : g_queue
           assign select_lane = lane_select[8*gs + 4*gk +: 4];
-          assign select_rob = rob_select[16*gs + 4*gk +: 4];
-          assign select_queue = 3'd0;
+          assign select_rob = rob_select[8*gs + 4*gk +: 4];
+          assign select_queue = {SLOTS{1'b0}};
           assign enable = live[2*gs + gk];
         end
 
@@ -443,6 +433,12 @@ module frg_response_queue (
           .gated_clk   (half_clk)
         );
 
+        always @(*) begin
+          queue_data = 128'd0;
+          for (q = 0; q < SLOTS; q = q + 1)
+            queue_data = queue_data | ({128{select_queue[q]}} & slot_data[256*q + 128*gk +: 128]);
+        end
+
         always @(posedge half_clk)
           data <= ({128{select_lane[0]}} & lane_flit[127:0])
                 | ({128{select_lane[1]}} & lane_flit[255:128])
@@ -452,9 +448,7 @@ module frg_response_queue (
                 | ({128{select_rob[1]}} & rob_rdata[255:128])
                 | ({128{select_rob[2]}} & rob_rdata[383:256])
                 | ({128{select_rob[3]}} & rob_rdata[511:384])
-                | ({128{select_queue[0]}} & slot_data[128*gk +: 128])
-                | ({128{select_queue[1]}} & slot_data[256 + 128*gk +: 128])
-                | ({128{select_queue[2]}} & slot_data[512 + 128*gk +: 128]);
+                | queue_data;
 
         assign slot_data[256*gs + 128*gk +: 128] = data;
       end
@@ -472,34 +466,35 @@ module frg_response_queue (
   // read to issue, and the head that a load moves on has always retired by
   // then, as has the response register that it replaces, so the order of
   // the slots that can retire is the same either way.
-  reg [3:0] retire_pick;
-  reg [7:0] retire_pick_tag;
-  reg [7:0] retire_pick_copy;
-  reg [7:0] retire_free_copy;
-  reg [1:0] retire_head;
-  reg [8:0] retire_order;
-  reg [3:0] read_behind;
+  reg [ENTRIES-1:0]     retire_pick;
+  reg [7:0]             retire_pick_tag;
+  reg [7:0]             retire_pick_copy;
+  reg [7:0]             retire_free_copy;
+  reg [2:0]             retire_head;
+  reg [SLOTS*SLOTS-1:0] retire_order;
+  reg [ENTRIES-1:0]     read_behind;
 
   // A read stays pending where an older read of the same bank goes first.
   // retire_head is a copy of queue_head for this pick alone.
   always @(*) begin
-    for (j = 0; j < 3; j = j + 1)
-      for (i = 0; i < 3; i = i + 1)
-        retire_order[3*j + i] = age_order(retire_head, j, i);
-    for (i = 0; i < 4; i = i + 1) begin
+    for (j = 0; j < SLOTS; j = j + 1)
+      for (i = 0; i < SLOTS; i = i + 1)
+        retire_order[SLOTS*j + i] = age_order(retire_head, j, i);
+    for (i = 0; i < ENTRIES; i = i + 1) begin
       read_behind[i] = 1'b0;
-      for (j = 0; j < 4; j = j + 1)
-        if (j != i && i != 3)
-          read_behind[i] = read_behind[i] | (read_pending[j] & (slot_bank[j] == slot_bank[i]) & ((j == 3) | retire_order[3*j + i]));
+      for (j = 0; j < ENTRIES; j = j + 1)
+        if (j != i && i != RESPONSE)
+          read_behind[i] = read_behind[i] | (read_pending[j] & (slot_bank[j] == slot_bank[i])
+                                             & ((j == RESPONSE) | retire_order[SLOTS*(j % SLOTS) + i]));
     end
   end
 
-  wire [3:0] still_pending = (read_pending & read_behind) | (release_pending & ~release_start);
-  wire [3:0] pick_next = oldest(retire_pending & ~retire_pick, retire_order) & ~still_pending;
+  wire [ENTRIES-1:0] still_pending = (read_pending & read_behind) | (release_pending & ~release_start);
+  wire [ENTRIES-1:0] pick_next = oldest(retire_pending & ~retire_pick, retire_order) & ~still_pending;
 
   always @(posedge clk) begin
     if (!rst_n)
-      retire_pick <= 4'd0;
+      retire_pick <= {ENTRIES{1'b0}};
     else
       retire_pick <= pick_next;
   end
@@ -513,17 +508,6 @@ module frg_response_queue (
     retire_free_copy <= select_tag(pick_next, slot_tag);
   end
 
-  // Successor named by the retiring slot, for the hold behind a release
-  always @(posedge clk) begin
-    if (!rst_n)
-      retire_follow_valid <= 1'b0;
-    else
-      retire_follow_valid <= |(pick_next & {response_follow_valid, queue_follow_valid});
-  end
-
-  always @(posedge clk)
-    retire_follow_tag <= select_tag(pick_next, {response_follow_tag, queue_follow_tag});
-
   assign retire_valid = |retire_pick;
   assign retire_tag = retire_pick_tag;
   assign retire_read_tag = retire_pick_copy;
@@ -533,27 +517,27 @@ module frg_response_queue (
   always @(posedge clk) begin : slot_control
     integer n;
     if (!rst_n) begin
-      busy <= 4'd0;
-      free_busy <= 4'd0;
+      busy <= {ENTRIES{1'b0}};
+      free_busy <= {ENTRIES{1'b0}};
       response_valid <= 1'b0;
-      have_fields <= 4'd0;
-      read_pending <= 4'd0;
-      read_flight <= 4'd0;
-      release_pending <= 4'd0;
-      release_flight <= 4'd0;
-      flits_left <= 8'd0;
-      clear_half <= 8'd0;
-      retire_pending <= 4'd0;
-      queue_head <= 2'd0;
-      retire_head <= 2'd0;
+      have_fields <= {ENTRIES{1'b0}};
+      read_pending <= {ENTRIES{1'b0}};
+      read_flight <= {ENTRIES{1'b0}};
+      release_pending <= {ENTRIES{1'b0}};
+      release_flight <= {ENTRIES{1'b0}};
+      flits_left <= {2*ENTRIES{1'b0}};
+      clear_half <= {2*ENTRIES{1'b0}};
+      retire_pending <= {ENTRIES{1'b0}};
+      queue_head <= 3'd0;
+      retire_head <= 3'd0;
     end else begin
       read_flight <= read_issue;
       release_flight <= release_start;
       read_pending <= read_pending & ~read_issue;
       release_pending <= release_pending & ~release_start;
       retire_pending <= retire_pending & ~retire_pick;
-      clear_half <= 8'd0;
-      for (n = 0; n < 4; n = n + 1) begin
+      clear_half <= {2*ENTRIES{1'b0}};
+      for (n = 0; n < ENTRIES; n = n + 1) begin
         if (arriving[n])
           have_fields[n] <= 1'b1;
         if (lane_any[n])
@@ -571,21 +555,24 @@ module frg_response_queue (
         end
       end
       if (load) begin
-        busy[queue_head] <= 1'b0;
-        free_busy[queue_head] <= 1'b0;
+        for (n = 0; n < SLOTS; n = n + 1)
+          if (head_onehot[n]) begin
+            busy[n] <= 1'b0;
+            free_busy[n] <= 1'b0;
+          end
         queue_head <= queue_next;
         retire_head <= queue_next;
-        busy[3] <= 1'b1;
-        free_busy[3] <= 1'b1;
+        busy[RESPONSE] <= 1'b1;
+        free_busy[RESPONSE] <= 1'b1;
         response_valid <= 1'b1;
-        have_fields[3] <= 1'b1;
-        flits_left[7:6] <= 2'd0;
-        retire_pending[3] <= retire_pending[queue_head] & ~retire_pick[queue_head];
+        have_fields[RESPONSE] <= 1'b1;
+        flits_left[2*RESPONSE +: 2] <= 2'd0;
+        retire_pending[RESPONSE] <= |(retire_pending[SLOTS-1:0] & ~retire_pick[SLOTS-1:0] & head_onehot);
       end else if (taken) begin
-        busy[3] <= 1'b0;
-        free_busy[3] <= 1'b0;
+        busy[RESPONSE] <= 1'b0;
+        free_busy[RESPONSE] <= 1'b0;
         response_valid <= 1'b0;
-      end else if (busy[3] & ~response_valid & complete[3]) begin
+      end else if (busy[RESPONSE] & ~response_valid & complete[RESPONSE]) begin
         response_valid <= 1'b1;
       end
     end
@@ -595,9 +582,9 @@ module frg_response_queue (
   // busy itself
   always @(posedge clk) begin
     if (!rst_n)
-      follow_busy <= 3'd0;
+      follow_busy <= {SLOTS{1'b0}};
     else
-      follow_busy <= (follow_busy | reserve[2:0]) & ~({3{load}} & (3'b001 << queue_head));
+      follow_busy <= (follow_busy | reserve[SLOTS-1:0]) & ~({SLOTS{load}} & head_onehot);
   end
 
   // Slot contents
@@ -605,11 +592,11 @@ module frg_response_queue (
   // it gets none, so the late grant selects the data but not the enable.
   always @(posedge clk) begin : slot_contents
     integer n;
-    for (n = 0; n < 4; n = n + 1) begin
+    for (n = 0; n < ENTRIES; n = n + 1) begin
       if (~busy[n])
         data_flits[2*n +: 2] <= reserve_flits[2*n +: 2];
     end
-    for (n = 0; n < 3; n = n + 1) begin
+    for (n = 0; n < SLOTS; n = n + 1) begin
       if (~busy[n]) begin
         queue_tag[8*n +: 8] <= reserve_tag[8*n +: 8];
         queue_bank[n] <= reserve_tag[8*n];
@@ -643,23 +630,59 @@ module frg_response_queue (
 
   frg_clock_gate u_fields_gate (
     .clk         (clk),
-    .enable      (response_free | arriving[3]),
+    .enable      (response_free | arriving[RESPONSE]),
     .test_enable (scan_en),
     .gated_clk   (response_fields_clk)
   );
 
+  reg [7:0]  head_tag;
+  reg [7:0]  head_follow_tag;
+  reg        head_follow_valid;
+  reg        head_bank;
+  reg        head_release_bank;
+  reg [3:0]  head_status;
+  reg [3:0]  head_pairs;
+  reg [24:0] head_fields;
+  reg        head_arriving;
+  reg [24:0] head_fields_in;
+
+  always @(*) begin
+    head_tag = 8'd0;
+    head_follow_tag = 8'd0;
+    head_follow_valid = 1'b0;
+    head_bank = 1'b0;
+    head_release_bank = 1'b0;
+    head_status = 4'd0;
+    head_pairs = 4'd0;
+    head_fields = 25'd0;
+    head_arriving = 1'b0;
+    head_fields_in = 25'd0;
+    for (s = 0; s < SLOTS; s = s + 1) begin
+      head_tag = head_tag | ({8{head_onehot[s]}} & queue_tag[8*s +: 8]);
+      head_follow_tag = head_follow_tag | ({8{head_onehot[s]}} & queue_follow_tag[8*s +: 8]);
+      head_follow_valid = head_follow_valid | (head_onehot[s] & queue_follow_valid[s]);
+      head_bank = head_bank | (head_onehot[s] & queue_bank[s]);
+      head_release_bank = head_release_bank | (head_onehot[s] & queue_release_bank[s]);
+      head_status = head_status | ({4{head_onehot[s]}} & queue_status[4*s +: 4]);
+      head_pairs = head_pairs | ({4{head_onehot[s]}} & queue_pairs[4*s +: 4]);
+      head_fields = head_fields | ({25{head_onehot[s]}} & queue_fields[25*s +: 25]);
+      head_arriving = head_arriving | (head_onehot[s] & arriving[s]);
+      head_fields_in = head_fields_in | ({25{head_onehot[s]}} & fields_in[25*s +: 25]);
+    end
+  end
+
   always @(posedge response_header_clk) begin
-    response_tag <= queue_busy ? slot_tag[8*queue_head +: 8] : reserve_tag[31:24];
-    response_follow_tag <= queue_busy ? queue_follow_tag[8*queue_head +: 8] : reserve_follow_tag[31:24];
-    response_follow_valid <= queue_busy ? queue_follow_valid[queue_head] : reserve_follow_valid[3];
-    response_bank <= queue_busy ? slot_bank[queue_head] : reserve_tag[24];
-    response_release_bank <= queue_busy ? release_bank[queue_head] : reserve_tag[24];
-    response_status <= queue_busy ? slot_status[4*queue_head +: 4] : reserve_status[15:12];
-    response_pairs <= queue_busy ? slot_pairs[4*queue_head +: 4] : reserve_pairs[15:12];
+    response_tag <= queue_busy ? head_tag : reserve_tag[8*RESPONSE +: 8];
+    response_follow_tag <= queue_busy ? head_follow_tag : reserve_follow_tag[8*RESPONSE +: 8];
+    response_follow_valid <= queue_busy ? head_follow_valid : reserve_follow_valid[RESPONSE];
+    response_bank <= queue_busy ? head_bank : reserve_tag[8*RESPONSE];
+    response_release_bank <= queue_busy ? head_release_bank : reserve_tag[8*RESPONSE];
+    response_status <= queue_busy ? head_status : reserve_status[4*RESPONSE +: 4];
+    response_pairs <= queue_busy ? head_pairs : reserve_pairs[4*RESPONSE +: 4];
   end
 
   always @(posedge response_fields_clk)
-    response_fields <= arriving[3] ? fields_in[99:75] : arriving[queue_head] ? fields_in[25*queue_head +: 25] : slot_fields[25*queue_head +: 25];
+    response_fields <= arriving[RESPONSE] ? fields_in[25*RESPONSE +: 25] : head_arriving ? head_fields_in : head_fields;
 
   // Successors of the committed completions
   // A slot names its successor only until it retires, because the successor
@@ -670,65 +693,84 @@ module frg_response_queue (
 
   // Response port
   assign l2_rsp_valid = response_valid;
-  assign l2_rsp_header = {2'd0, slot_fields[99:90], slot_status[15:12], 1'b0, slot_fields[89:75]};
-  assign l2_rsp_data = slot_data[1023:768];
+  assign l2_rsp_header = {2'd0, response_fields[24:15], response_status, 1'b0, response_fields[14:0]};
+  assign l2_rsp_data = slot_data[256*RESPONSE +: 256];
 
-  // Slot first is older than slot second behind the given head: the head is
-  // oldest, and otherwise a slot is older than the one after it
+  // Slot first is older than slot second behind the given head: the nearer
+  // to the head, the older
   function age_order;
-    input [1:0]   head;
+    input [2:0]   head;
     input integer first;
     input integer second;
     begin
-      age_order = (first != second) & ((head == first[1:0]) | ((head != second[1:0]) & (second == (first + 1) % 3)));
+      age_order = (first != second) & (distance(head, first) < distance(head, second));
     end
   endfunction
 
-  function [1:0] wrap3;
-    input [2:0] value;
+  function [2:0] distance;
+    input [2:0]   head;
+    input integer slot;
     begin
-      wrap3 = (value >= 3'd3) ? value[1:0] - 2'd3 : value[1:0];
+      distance = (slot[2:0] >= head) ? slot[2:0] - head : slot[2:0] + RING - head;
+    end
+  endfunction
+
+  function [SLOTS-1:0] head_select_of;
+    input [2:0] head;
+    integer     m;
+    begin
+      for (m = 0; m < SLOTS; m = m + 1)
+        head_select_of[m] = (head == m[2:0]);
     end
   endfunction
 
   // One-hot pick of the oldest candidate: the response register, then the
   // queue in age order
-  function [3:0] oldest;
-    input [3:0] candidates;
-    input [8:0] order;
-    integer     m;
-    integer     n;
+  function [ENTRIES-1:0] oldest;
+    input [ENTRIES-1:0]     candidates;
+    input [SLOTS*SLOTS-1:0] order;
+    integer                 m;
+    integer                 n;
     begin
       oldest = candidates;
-      for (m = 0; m < 3; m = m + 1) begin
-        oldest[m] = oldest[m] & ~candidates[3];
-        for (n = 0; n < 3; n = n + 1)
-          oldest[m] = oldest[m] & ~(candidates[n] & order[3*n + m]);
+      for (m = 0; m < SLOTS; m = m + 1) begin
+        oldest[m] = oldest[m] & ~candidates[RESPONSE];
+        for (n = 0; n < SLOTS; n = n + 1)
+          oldest[m] = oldest[m] & ~(candidates[n] & order[SLOTS*n + m]);
       end
     end
   endfunction
 
   function [6:0] select_addr;
-    input [3:0]  pick;
-    input [27:0] addrs;
+    input [ENTRIES-1:0]   pick;
+    input [7*ENTRIES-1:0] addrs;
+    integer               m;
     begin
-      select_addr = ({7{pick[0]}} & addrs[6:0]) | ({7{pick[1]}} & addrs[13:7]) | ({7{pick[2]}} & addrs[20:14]) | ({7{pick[3]}} & addrs[27:21]);
+      select_addr = 7'd0;
+      for (m = 0; m < ENTRIES; m = m + 1)
+        select_addr = select_addr | ({7{pick[m]}} & addrs[7*m +: 7]);
     end
   endfunction
 
   function [3:0] select_pairs;
-    input [3:0]  pick;
-    input [15:0] pairs;
+    input [ENTRIES-1:0]   pick;
+    input [4*ENTRIES-1:0] pairs;
+    integer               m;
     begin
-      select_pairs = ({4{pick[0]}} & pairs[3:0]) | ({4{pick[1]}} & pairs[7:4]) | ({4{pick[2]}} & pairs[11:8]) | ({4{pick[3]}} & pairs[15:12]);
+      select_pairs = 4'd0;
+      for (m = 0; m < ENTRIES; m = m + 1)
+        select_pairs = select_pairs | ({4{pick[m]}} & pairs[4*m +: 4]);
     end
   endfunction
 
   function [1:0] select_flits;
-    input [3:0] pick;
-    input [7:0] flits;
+    input [ENTRIES-1:0]   pick;
+    input [2*ENTRIES-1:0] flits;
+    integer               m;
     begin
-      select_flits = ({2{pick[0]}} & flits[1:0]) | ({2{pick[1]}} & flits[3:2]) | ({2{pick[2]}} & flits[5:4]) | ({2{pick[3]}} & flits[7:6]);
+      select_flits = 2'd0;
+      for (m = 0; m < ENTRIES; m = m + 1)
+        select_flits = select_flits | ({2{pick[m]}} & flits[2*m +: 2]);
     end
   endfunction
 
@@ -742,10 +784,13 @@ module frg_response_queue (
   endfunction
 
   function [7:0] select_tag;
-    input [3:0]  pick;
-    input [31:0] tags;
+    input [ENTRIES-1:0]   pick;
+    input [8*ENTRIES-1:0] tags;
+    integer               m;
     begin
-      select_tag = ({8{pick[0]}} & tags[7:0]) | ({8{pick[1]}} & tags[15:8]) | ({8{pick[2]}} & tags[23:16]) | ({8{pick[3]}} & tags[31:24]);
+      select_tag = 8'd0;
+      for (m = 0; m < ENTRIES; m = m + 1)
+        select_tag = select_tag | ({8{pick[m]}} & tags[8*m +: 8]);
     end
   endfunction
 

@@ -64,9 +64,6 @@ module frg_slice #(
   wire [7:0]   release_lookup;
   wire [7:0]   release_follow_tag;
   wire         release_follow_valid;
-  wire [7:0]   second_lookup;
-  wire [7:0]   second_tag;
-  wire         second_valid;
   wire         advance_valid;
   wire [7:0]   advance_tag;
 
@@ -120,9 +117,6 @@ module frg_slice #(
     .release_lookup       (release_lookup),
     .release_follow_tag   (release_follow_tag),
     .release_follow_valid (release_follow_valid),
-    .second_lookup        (second_lookup),
-    .second_tag           (second_tag),
-    .second_valid         (second_valid),
     .advance_valid  (advance_valid),
     .advance_tag    (advance_tag)
   );
@@ -171,9 +165,6 @@ module frg_slice #(
     .release_lookup       (release_lookup),
     .release_follow_tag   (release_follow_tag),
     .release_follow_valid (release_follow_valid),
-    .second_lookup        (second_lookup),
-    .second_tag           (second_tag),
-    .second_valid         (second_valid),
     .advance_valid     (advance_valid),
     .advance_tag       (advance_tag),
     .retire_valid      (retire_valid),
