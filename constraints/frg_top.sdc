@@ -118,6 +118,12 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
+# The core reset tree (release_n into band_reset_n and the eight slice edge
+# registers) leaves from registers in u_reset_control, so it is timed as
+# ordinary clk paths with no exception, and all nine registers take the
+# reset at the same edge. Its worst path is listed as reset_tree in the
+# top's path report.
+
 # APB handshake between pclk and clk
 # The request, the APB reset, the acknowledge and the core up flag cross into the first stage
 # (metastable) of two-flop synchronizers. Each such path is bounded by one core period, so a

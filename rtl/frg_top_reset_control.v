@@ -1,7 +1,8 @@
 // Core reset release and the up flags.
 // The synchronized reset reaches the band and every slice through one register stage, and that
 // stage is held for a few cycles after the synchronizer lets go. The up flags follow one cycle
-// later, so l2_up and link_up rise 11 or 12 cycles after rst_n, once every slice is running.
+// later, so l2_up and link_up rise 11 or 12 cycles after rst_n, once every slice is running,
+// and fall three cycles after it.
 module frg_top_reset_control (
     input  wire clk,
     input  wire core_reset_n,
@@ -33,8 +34,9 @@ module frg_top_reset_control (
         end
     end
 
-    // Assertion bypasses the delay so every slice stops within two cycles
-    assign release_n = core_reset_n & released;
+    // The assertion skips the release delay but still leaves from registers, so the band and
+    // every slice edge take it at the same clock edge however far apart they are
+    assign release_n = root_reset_n & released;
 
     always @(posedge clk) begin
         band_reset_n <= release_n;

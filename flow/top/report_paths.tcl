@@ -55,6 +55,7 @@ set kinds {
   lane_credit        {}                                  {u_slice*/rx_credit*}   {u_link_rx.*}
   slice_status       {}                                  {u_slice*/stat_*}       {}
   slice_reset_enable {u_edge*/CLK}                       {}                      {u_slice*/rst_n u_slice*/link_enable*}
+  reset_tree         {u_reset_control.*/CLK}             {}                      {u_edge*.* u_reset_control.band_reset_n*}
   link_rx_port       {link_rx_* link_tx_credit*}         {}                      {}
   link_tx_port       {}                                  {}                      {link_tx_* link_rx_credit* link_up}
   xq_in_to_stage1    {xq_in_*}                           {}                      {u_xq_pipe.u_stage1.*}
