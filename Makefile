@@ -11,6 +11,7 @@ include mk/top.mk
 include mk/sim.mk
 include mk/reports.mk
 include mk/dft.mk
+include mk/lint.mk
 -include mk/model.mk
 -include mk/handoff.mk
 

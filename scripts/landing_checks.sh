@@ -41,6 +41,11 @@ step() {
 step platform make platform test-platform
 step memory-check-test make test-check-macros
 
+# Strict parse of the RTL, and the slice's L2 budget in the SDC and the sign-off configuration
+step lint-strict make lint-strict
+step lint-strict-test make lint-strict-test
+step budget-check make budget-check budget-check-test
+
 # Sources: lock, design, bench and mutants at both levels
 step signoff-slice-sources signoff run signoff/frg_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_frg_slice
 step signoff-top-sources signoff run signoff/frg_top.toml --only lock,design,bench,mutants --out build/signoff/ci_frg_top
