@@ -11,7 +11,9 @@ module frg_xq_pipe (
     wire         middle_valid;
     wire [511:0] middle_data;
 
-    // Placed at about one third of the die width
+    // Placed at about a quarter of the die width. The input and output
+    // segments have the period less the 470 ps port budget, so the middle
+    // segment takes half the wire.
     frg_band_xq_stage u_stage1 (
         .clk       (clk),
         .scan_en   (scan_en),
@@ -21,7 +23,7 @@ module frg_xq_pipe (
         .out_data  (middle_data)
     );
 
-    // Placed at about two thirds of the die width
+    // Placed at about three quarters of the die width
     frg_band_xq_stage u_stage2 (
         .clk       (clk),
         .scan_en   (scan_en),

@@ -9,12 +9,13 @@ synth = "build/frg_slice/synth/frg_slice.v"
 def = "build/frg_slice/results/asap7/frg_slice/base/6_final.def"
 gds = "build/frg_slice/results/asap7/frg_slice/base/6_final.gds"
 
-# Port budgets of the slice, derived in constraints/README.rst
+# Port budgets of the slice, derived in constraints/README.rst. The L2
+# budget includes the top's 25 ps port buffer, as in the slice's SDC.
 [[timing.port]]
 name = ["l2_*"]
 modes = ["func"]
-input_ns = [0.0, 0.375]
-output_ns = [0.0, 0.375]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
