@@ -64,3 +64,38 @@ sim-4state: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 	  fi; \
 	done < $(SIM_DIR)/four_state/runs.txt; \
 	test $$failed -eq 0
+
+# Reset tree in four states: rst_n pulses that fall at several points of the clk cycle in
+# mid-traffic, with release_n moving only at clock edges and the L2 ports quiet while l2_up is low
+RESET_TREE_RTL ?= rtl
+RESET_TREE_DIR ?= build/reset_tree
+RESET_TREE_TIMEOUT ?= 900
+
+.PHONY: reset-tree
+
+reset-tree:
+	@mkdir -p $(RESET_TREE_DIR)
+	@test -n '$(call FOUR_STATE_SIM,x,x,1,)' || { echo "reset-tree: no four-state simulator is set"; exit 1; }
+	@printf '%s\n' $(RESET_TREE_RTL)/*.v $(SIM_MODELS) tb/frg_reset_tree_tb.sv > $(RESET_TREE_DIR)/files.f
+	@timeout $(RESET_TREE_TIMEOUT) $(call FOUR_STATE_SIM,$(RESET_TREE_DIR)/files.f,frg_reset_tree_tb,1,) \
+	  > $(RESET_TREE_DIR)/sim.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(pulse|RESET TREE)' $(RESET_TREE_DIR)/sim.log; \
+	  test $$status -eq 0 && ! grep -q 'RESET TREE FAIL' $(RESET_TREE_DIR)/sim.log \
+	    && grep -q '^RESET TREE PASS frg_top,' $(RESET_TREE_DIR)/sim.log \
+	    || { echo "reset-tree: FAIL (exit status $$status), see $(RESET_TREE_DIR)/sim.log"; exit 1; }
+
+# The reset tree bench must fail on RTL whose tree source follows the synchronizer's asynchronous fall
+.PHONY: reset-tree-test
+
+reset-tree-test:
+	@rm -rf build/reset_tree_test && mkdir -p build/reset_tree_test/rtl
+	@cp rtl/*.v build/reset_tree_test/rtl/
+	@sed -i -f tests/cases/reset_tree/async_release.sed build/reset_tree_test/rtl/frg_top_reset_control.v
+	@! cmp -s rtl/frg_top_reset_control.v build/reset_tree_test/rtl/frg_top_reset_control.v \
+	  || { echo "reset-tree-test: the bad input changed nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory reset-tree RESET_TREE_RTL=build/reset_tree_test/rtl \
+	  RESET_TREE_DIR=build/reset_tree_test/run > build/reset_tree_test/run.out 2>&1; then \
+	  cat build/reset_tree_test/run.out; echo "reset-tree-test: FAIL, the bench passed the asynchronous tree source"; exit 1; fi
+	@grep 'RESET TREE FAIL' build/reset_tree_test/run.out | head -n 3
+	@echo "reset-tree-test: the bad input fails as it should"
