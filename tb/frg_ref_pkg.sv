@@ -7,7 +7,7 @@ package frg_ref_pkg;
   localparam int LINKS = 4;
   localparam int TAGS = 256;
   localparam int ACCEPT_LIMIT = TAGS + 2;
-  localparam int QUEUE_ENTRIES = 4;
+  localparam int QUEUE_ENTRIES = 7;
   localparam int DOMAINS = 48;
   localparam int RX_BUFFER = 8;
   localparam int TX_CREDIT_LIMIT = 32;

@@ -759,6 +759,7 @@ module frg_tb;
 
     // The bank-conflict patterns, outside the rate window
     reorder_cases(0, 0);
+    envelope_cases();
     final_registers(0);
     $display("FIGURE link_tx_rate %0.4f", fabric.lowest_rate(0));
     $display("FIGURE link_rx_rate %0.4f", fabric.lowest_rate(1));
@@ -1332,6 +1333,251 @@ module frg_tb;
     reorder_other_slices();
     reorder_holds();
     reorder_queue_slices();
+    final_registers(0);
+  endtask
+
+  // Arrival envelope cases. Cycle 0 of a case is the cycle of its first header on link_rx.
+  localparam int ENVELOPE_DOMAIN = 100;
+  localparam int UNPLANNED = -1000;
+
+  // Request by completion length
+  task automatic envelope_push(int s, int domain, int flits);
+    case (flits)
+      1: push_request(s, domain, 0, OP_STORE, 3);
+      2: push_request(s, domain, 0, OP_LOAD, 4);
+      default: push_request(s, domain, 0, OP_LOAD, 5);
+    endcase
+  endtask
+
+  task automatic envelope_take(int s, int count, int domain_base, output frg_completion items[$]);
+    gather(s, count, domain_base);
+    gathered.sort(item) with (item.request.serial);
+    items = gathered;
+  endtask
+
+  // Case end: arrivals, bound and figures
+  task automatic envelope_finish(string name, longint start, frg_completion items[$], int planned[$],
+                                 frg_completion named[$]);
+    int waited = 0;
+    int latency_max = -1;
+    int late_count = 0;
+    int late_max = 0;
+    string late_first;
+    bit all;
+    string line = "";
+    do begin
+      @(posedge clk);
+      waited++;
+      all = 1;
+      foreach (items[k])
+        if (!items[k].request.responded)
+          all = 0;
+    end while (!all && waited < 1000);
+    if (!all)
+      fail($sformatf("envelope case %s: completions without a response after %0d cycles", name, waited));
+
+    // A header can only be late for want of a receive credit, since no case plans two packets on a
+    // link at once
+    foreach (items[k]) begin
+      longint delay = items[k].request.arrival_cycle - start - planned[k];
+      if (planned[k] == UNPLANNED || delay == 0)
+        continue;
+      if (delay < 0) begin
+        fail($sformatf("bench error: envelope case %s: %s arrived in cycle %0d of the case, planned for %0d", name,
+                       items[k].request.describe(), items[k].request.arrival_cycle - start, planned[k]));
+        continue;
+      end
+      if (late_count == 0)
+        late_first = $sformatf("%s on link %0d in cycle %0d, planned for %0d", items[k].request.describe(),
+                               items[k].request.arrival_link, items[k].request.arrival_cycle - start, planned[k]);
+      late_count++;
+      if (delay > late_max)
+        late_max = int'(delay);
+    end
+    if (late_count > 0)
+      fail($sformatf("envelope case %s: %0d headers held back by receive credits, up to %0d cycles, the first %s",
+                     name, late_count, late_max, late_first));
+
+    foreach (named[k]) begin
+      frg_request request = named[k].request;
+      model.count_picked(request);
+      if (!request.measured)
+        fail($sformatf("bench error: envelope case %s: %s was not counted for the bound", name,
+                       request.describe()));
+      if (request.latency > latency_max)
+        latency_max = request.latency;
+      line = {line, $sformatf(" %0d:%0d", request.tag, request.latency)};
+    end
+    note($sformatf("envelope case %s, tag:latency of the named completions:%s", name, line));
+    line = "";
+    foreach (items[k])
+      line = {line, $sformatf(" %0d:%0d-%0d", items[k].tag, items[k].request.arrival_cycle - start,
+                              items[k].request.response_cycle - start)};
+    note($sformatf("envelope case %s, tag:header-response cycles:%s", name, line));
+    $display("FIGURE envelope_%s_latency_max %0d", name, latency_max);
+    fabric.hold = 0;
+    drain(3000);
+  endtask
+
+  // Case a, edge of the envelope
+  task automatic envelope_edge(int s);
+    int at[14] = '{0, 0, 0, 0, 3, 3, 3, 4, 6, 6, 7, 8, 9, 10};
+    int on[14] = '{3, 0, 1, 2, 3, 0, 1, 0, 3, 1, 3, 3, 0, 3};
+    int flits[14] = '{1, 2, 1, 2, 2, 1, 1, 3, 1, 2, 1, 2, 3, 2};
+    frg_completion items[$];
+    int planned[$];
+    longint start;
+    model.start_case();
+    fabric.hold = 1;
+    foreach (at[k])
+      envelope_push(s, ENVELOPE_DOMAIN + k, flits[k]);
+    envelope_take(s, 14, ENVELOPE_DOMAIN, items);
+    start = now + 4;
+    foreach (items[k]) begin
+      fabric.schedule(items[k], on[k], start + at[k]);
+      planned.push_back(at[k]);
+    end
+    envelope_finish("a", start, items, planned, items);
+  endtask
+
+  // Case b, full rate on link 0. Only 48 domains may have requests out, so the requests after the
+  // first ENVELOPE_FIRST are scheduled as they reach the fabric.
+  localparam int ENVELOPE_GROUPS = 12;
+  localparam int ENVELOPE_FIRST = 40;
+
+  task automatic envelope_stream(int s);
+    int on[$];
+    int at[$];
+    int flits[$];
+    frg_completion items[$];
+    frg_completion next[$];
+    int planned[$];
+    longint start;
+    for (int group = 0; group < ENVELOPE_GROUPS; group++)
+      for (int read = 0; read < 4; read++) begin
+        on.push_back(0);
+        at.push_back(12 * group + 3 * read);
+        flits.push_back(3);
+        for (int l = 1; l < LINKS && read == 0; l++) begin
+          on.push_back(l);
+          at.push_back(12 * group);
+          flits.push_back(1);
+        end
+      end
+    model.start_case();
+    fabric.hold = 1;
+    foreach (at[k])
+      envelope_push(s, ENVELOPE_DOMAIN + k, flits[k]);
+    envelope_take(s, ENVELOPE_FIRST, ENVELOPE_DOMAIN, items);
+    start = now + 4;
+    foreach (items[k])
+      fabric.schedule(items[k], on[k], start + at[k]);
+    for (int k = ENVELOPE_FIRST; k < at.size(); k++) begin
+      envelope_take(s, 1, ENVELOPE_DOMAIN + k, next);
+      if (now >= start + at[k])
+        fail($sformatf("bench error: envelope case b: %s reached the fabric in cycle %0d of the case, after its slot %0d",
+                       next[0].request.describe(), now - start, at[k]));
+      fabric.schedule(next[0], on[k], start + at[k]);
+      items.push_back(next[0]);
+    end
+    foreach (at[k])
+      planned.push_back(at[k]);
+    envelope_finish("b", start, items, planned, items);
+  endtask
+
+  // Case c, slice b beyond its envelope beside slice a
+  task automatic envelope_other_slice(int a, int b);
+    int rounds = 8;
+    frg_completion reads[$];
+    frg_completion probes[$];
+    frg_completion items[$];
+    int planned[$];
+    longint start;
+    model.start_case();
+    fabric.hold = 1;
+    for (int k = 0; k < LINKS * rounds; k++)
+      envelope_push(b, ENVELOPE_DOMAIN + k, 3);
+    for (int k = 0; k < rounds / 2; k++)
+      envelope_push(a, ENVELOPE_DOMAIN + 40 + k, 1);
+    envelope_take(b, LINKS * rounds, ENVELOPE_DOMAIN, reads);
+    envelope_take(a, rounds / 2, ENVELOPE_DOMAIN + 40, probes);
+    start = now + 4;
+    for (int round = 0; round < rounds; round++) begin
+      for (int l = 0; l < LINKS; l++) begin
+        fabric.schedule(reads[LINKS * round + l], l, start + 3 * round);
+        items.push_back(reads[LINKS * round + l]);
+        planned.push_back(UNPLANNED);
+      end
+      if (round % 2 == 0) begin
+        fabric.schedule(probes[round / 2], 0, start + 3 * round + 3);
+        items.push_back(probes[round / 2]);
+        planned.push_back(UNPLANNED);
+      end
+    end
+    envelope_finish("c", start, items, planned, probes);
+  endtask
+
+  // Case d, successor behind one release
+  task automatic envelope_release(int s, string name, int third_at);
+    frg_completion items[$];
+    frg_completion named[$];
+    int planned[$];
+    longint start;
+    model.start_case();
+    fabric.hold = 1;
+    for (int k = 0; k < 3; k++)
+      envelope_push(s, ENVELOPE_DOMAIN, 3);
+    envelope_take(s, 3, ENVELOPE_DOMAIN, items);
+    start = now + 4 + 13;
+    fabric.schedule(items[1], 2, start - 13);
+    fabric.schedule(items[0], 0, start);
+    fabric.schedule(items[2], 1, start + third_at);
+    planned = {0, -13, third_at};
+    named = {items[0], items[2]};
+    envelope_finish(name, start, items, planned, named);
+    $display("FIGURE envelope_%s_release %0d", name, items[1].request.response_cycle - start);
+  endtask
+
+  // Case e, successor behind two releases
+  task automatic envelope_chain(int s, string name, int last_link, int last_at);
+    frg_completion items[$];
+    frg_completion named[$];
+    int planned[$];
+    longint start;
+    model.start_case();
+    fabric.hold = 1;
+    for (int k = 0; k < 4; k++)
+      envelope_push(s, ENVELOPE_DOMAIN, 3);
+    envelope_take(s, 4, ENVELOPE_DOMAIN, items);
+    start = now + 4 + 13;
+    fabric.schedule(items[1], 2, start - 13);
+    fabric.schedule(items[2], 3, start - 10);
+    fabric.schedule(items[0], 0, start);
+    fabric.schedule(items[3], last_link, start + last_at);
+    planned = {0, -13, -10, last_at};
+    named = {items[0], items[3]};
+    envelope_finish(name, start, items, planned, named);
+  endtask
+
+  // Cases d, d_late and e_early are listed misses of the bound: they are counted and reported, and
+  // the goal on completion_latency_max fails on them, but they do not stop the run.
+  task automatic envelope_cases();
+    envelope_edge(0);
+    envelope_stream(1);
+    envelope_other_slice(3, 2);
+    model.case_check = 0;
+    envelope_release(4, "d", 1);
+    envelope_release(4, "d_late", 2);
+    model.case_check = 1;
+    envelope_chain(5, "e", 0, 6);
+    model.case_check = 0;
+    envelope_chain(5, "e_early", 1, 1);
+    model.case_check = 1;
+  endtask
+
+  task automatic test_envelope();
+    xq_mode = 2;
+    envelope_cases();
     final_registers(0);
   endtask
 
@@ -2331,6 +2577,7 @@ module frg_tb;
       "resets": test_resets();
       "ordering": test_ordering();
       "reorder": test_reorder();
+      "envelope": test_envelope();
       "random": begin
         test_random();
         // A second seed in the same run, from the drained state
