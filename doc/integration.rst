@@ -285,7 +285,7 @@ interface specification gives the bounds that the chip can rely on.
      -
 
 With ``rst_n`` low for its minimum of 64 cycles, ``l2_up`` and ``link_up``
-stay low for at least 73 cycles. An APB access ends with ``apb_pslverr``
+stay low for at least 72 cycles. An APB access ends with ``apb_pslverr``
 and no effect from the fall of ``rst_n`` until up to 4 ``pclk`` cycles after
 ``link_up`` rises, unless its acknowledge was already on its way when
 ``rst_n`` fell. ``presetn`` clears the APB bridge only, and
@@ -366,13 +366,14 @@ The link ports sit at the centre of the north edge. The fabric must:
   block and end every transaction of the block without a completion. Start
   again from zero credits when ``link_up`` rises.
 * Deliver or discard every flit and credit pulse that it sent before it saw
-  ``link_up`` fall, before ``link_up`` rises again (at least 73 ``clk``
+  ``link_up`` fall, before ``link_up`` rises again (at least 72 ``clk``
   cycles later).
 
 The timing of the peers' completions sets the arrival envelope of the
-completion bound. The block sends a request's header 11 cycles after the L2
-port accepts it when it is idle, a figure added up from the pipeline tables
-of the specification and not measured by itself. The transmit and receive
+completion bound. When it is idle, the block sends a request's header 11
+cycles after the L2 port accepts it for a load and 12 for a store or an
+atomic, figures added up from the pipeline tables of the specification and
+not measured by themselves. The transmit and receive
 rates are one flit per link per cycle in the workload run, and the transmit
 rate also with loads alone (bench of ``top_signoff_3``).
 
@@ -590,10 +591,6 @@ Known limitations
        the lanes and the band's credits are full and the rest of the
        backlog waits on the links (``runs/pairs_growth_1.rst``).
      - Specification, *Reorder-buffer pair choice*, review R13 and F9
-   * - ``rst_n`` falls close to a ``clk`` edge
-     - One slice can still show ``l2_req_ready`` high in the first cycle in
-       which ``l2_up`` is low. No run has aimed ``rst_n`` at that window.
-     - Specification, *Resets, crossings and test*
    * - A stray or duplicate completion for an allocated tag
      - A duplicate that arrives after its tag has been allocated again, or
        a stray for a tag whose request has not yet left, is taken as that

@@ -89,7 +89,7 @@ Slice ``s`` (0 to 7) owns bits ``[s]`` of the one-bit signals and the
    * - ``l2_req_valid[7:0]``
      - in
      - 1
-     - Request offered.
+     - Request offered. May fall or change before the request is accepted.
    * - ``l2_req_ready[7:0]``
      - out
      - 1
@@ -157,11 +157,13 @@ links in acceptance order, subject to these rules.
 * Each slice has 256 tags and a request buffer of two entries in front of
   the tag allocator. With every tag in use it accepts two more requests,
   which wait in the buffer, and then holds ``l2_req_ready`` low until a tag
-  is freed. Tags are allocated lowest first. A tag is freed when its
-  completion enters the response queue, before its response leaves, and
-  can be allocated again from the next cycle.
-* A domain's outstanding count falls when a completion of the domain
-  enters the response queue. A completion is next in its domain when the
+  is freed. Tags are allocated lowest first. A tag is freed two cycles
+  after its completion's tag-state or reorder-buffer read, and at the
+  latest in the cycle in which its response becomes valid, and can be
+  allocated again from the next cycle.
+* A domain's outstanding count falls in that same cycle for a completion of
+  the domain. A strict request of the domain decided until then still goes
+  to the pinned link. A completion is next in its domain when the
   completions of all older requests of its domain in the slice had their
   header flits on ``link_rx_*`` in earlier cycles.
 * Each slice tracks ``DOMAINS`` = 48 ordering domains at once. A domain
@@ -269,14 +271,22 @@ and every completion of its slice that arrives while it waits for its
 response. Beyond that envelope the latency grows with the backlog, and the
 order and data rules still hold.
 
-One case inside the envelope is a known limitation of the design.
-Reorder-buffer writes of one bank take two data flits a cycle, so when many
-completions that are not next in their domain, all with tags of one
-parity, arrive on every link together, the lanes back up, and a
-next-in-domain completion behind them on the same link waits beyond the
-bound (24 cycles in the testbench's directed case). Such completions
-are measured and reported separately and are not counted in
-``completion_latency_max``.
+Two cases inside the envelope are known limitations of the design. Both
+are counted in ``completion_latency_max`` and listed as misses.
+
+* Many 32-byte reads that are not next in their domain arrive one at a time,
+  and then their siblings (the tags one above, which share their rows in
+  the reorder buffer) return four at once on every link. The siblings can
+  then write only two of the four macro pairs, the lanes back up, and a
+  next-in-domain completion behind them leaves after 11 cycles with 16
+  siblings and after 14 with 32 or more (the testbench's ``pairs`` case).
+* A completion arrives one or two cycles after an older completion of its
+  domain whose arrival made a completion that waited in the reorder buffer
+  next in the domain, and it is the successor of that waiting completion
+  or of the one behind it. It leaves 10 to 13 cycles after its header (the
+  testbench's envelope cases ``d``, ``d_late`` and ``e_early``). One that
+  arrived four or six cycles after the older one left after 5 cycles in
+  the testbench (cases ``reads`` and ``e``).
 
 Link ports (north edge, centre)
 -------------------------------
@@ -565,8 +575,9 @@ Where requests meet
      - All are taken, one lane each. Responses of different domains leave
        in an order that the design chooses. Next-in-domain completions go
        ahead of reorder-buffer releases, except that a release that has
-       waited 32 cycles takes the next free response-queue entry ahead of
-       arriving completions. It never passes a response already queued.
+       waited 32 cycles in which the L2 did not hold the port (a release
+       behind older waiting ones starts at their age) takes the next free
+       response-queue entry ahead of arriving completions. It never passes a response already queued.
    * - Same tag twice (duplicate completion)
      - The first is used, the second dropped and counted, while the tag is
        outstanding.

@@ -44,7 +44,7 @@ layouts; where they differ, ``known_risks_2`` gives:
    * - Reorder-buffer read
      - Worst setup from a reorder macro's read data +384.0 ps at SS, 3 cells
        and 159.5 µm of wire (``u_rob_ram1`` to the response queue), on the
-       macro's typical-only model with the 5% derate; from the tag macros
+       macro's typical-only model with the 10% derate; from the tag macros
        +480.5 ps.
    * - Band tracks
      - Busiest cut at x = 498.0 µm: 2,376 of 4,661 free tracks used (51.0%),

@@ -161,8 +161,10 @@ is registered with the request and the decision is made in the next cycle.
        for a store or an atomic.
 
 With the top's transmit pipeline (`Link transmit`_), an idle block puts the
-header on ``link_tx_*`` 11 cycles after the request is accepted. That figure
-is added up from the two tables and has not been measured by itself.
+header on ``link_tx_*`` 11 cycles after the request is accepted for a load,
+and 12 for a store or an atomic, since the staging FIFO sends a packet's
+descriptor once its last flit is in. These figures are added up from the two
+tables and have not been measured by themselves.
 
 The tag-state write is made in the hand-off cycle, so the tag state is in the
 macro before the packet can leave the slice. Ingress writes lose their bank
@@ -274,12 +276,23 @@ so drops are counted and paid out one a cycle. A lane holds its header while
 The header's tag is also looked up in the 256 head bits of the tracker,
 which mark the tag at the head of every domain. A completion that is next in
 its domain reserves a slot of the response queue in that cycle. The queue
-has three slots and the response register, four entries in all, filled and
+has six slots and the response register, seven entries in all, filled and
 emptied in the order of reservation. Any other accepted completion, and one
-that finds no slot, is written to the reorder buffer and marked done. A lane
-holds a flit only until it is written to a slot or to the reorder buffer,
-never while a completion waits for the port, so L2 back-pressure fills the
-reorder buffer and not the links.
+that finds no slot, is written to the reorder buffer and marked done. A
+header never waits at its lane head for a slot, and a lane holds a flit
+only until it is written to a slot or to the reorder buffer, so L2
+back-pressure fills the reorder buffer and not the links.
+
+The seven entries are sized for the arrival envelope of the completion
+bound. An entry is reserved in cycle 2 and given up when its completion
+moves into the response register, so with four completions at once and one
+a cycle after them, each leaving 8 cycles after its header, five slots are
+busy in every cycle while a sixth is reserved. With the four entries of an
+earlier version a next-in-domain header found none at the edge of the
+envelope, waited at its lane head, and stopped its lane. At the full link
+rate the band's link buffer then kept that cycle for every later flit on
+the link, and, since the buffer is shared by the slices, for the other
+slices behind it.
 
 Each lane has four entries and the band holds four credits for it. The band
 registers the slice's ``rx_credit`` pulse and can use it in the next cycle,
@@ -341,9 +354,8 @@ the completions of all older requests of its domain have had their headers on
 ``link_rx_*`` in earlier cycles (section *Request ordering*). To make that
 hold one cycle behind a predecessor, each queue entry keeps the successor of
 its completion (the next tag of its domain, when it has one) until it
-retires, and an arriving header whose tag is named by an entry, by a parked
-header or by the head that the tracker is advancing is taken as next in its
-domain. A release entry names its successor as well. The tracker looks it up
+retires, and an arriving header whose tag is named by an entry or by the
+head that the tracker is advancing is taken as next in its domain. A release entry names its successor as well. The tracker looks it up
 for the release candidate, whose tag is a register, on a lookup port of its
 own beside the four of the lane heads. Tags retire in queue order, so the
 tracker always advances the head that it matched.
@@ -357,42 +369,32 @@ asks for a slot itself (review finding F7). In the next cycle the predecessor's 
 taken as next in its domain. Without the wait it went to the reorder buffer
 and left 10 or 11 cycles after its header. The match uses the other lanes'
 requests rather than their grants, to stay off the grant path, and no header
-waits while the L2 held the port in the previous cycle.
+waits while the L2 held the port in the previous cycle. This is the only
+wait of a header at its lane head. At the full link rate the cycle stays in
+the band's link buffer for the flits behind it (see `The completion
+bound`_).
 
-A retire can also make the domain head a completion that is done in the
-reorder buffer. Its successor must not take an entry before the release
-does, and would otherwise go to the reorder buffer behind it. So when the
-retiring entry names a successor that is done, the tracker looks up that
-successor's own next tag (the lookup is indexed by a copy of the named tag
-registered with the retire), and the completion unit holds the header of
-that tag at its lane head. A held header is neither taken nor sent to the
-reorder buffer. The hold ends in the cycle after the release takes its slot,
-when the release entry names the held header and it is taken as next in its
-domain. One such tag is held at a time, and a later retire of the same kind
-replaces it. The replaced header then goes through the usual checks. No
-header is held while the L2 held the port in the previous cycle, so
-back-pressure still goes to the reorder buffer and not to the links.
+An entry can also name a successor that is done in the reorder buffer.
+That completion is next in its domain from then on, and becomes the release
+candidate at once, without waiting for the retire that makes it the domain
+head. Each entry's named tag is looked up in the done bits (one 256-to-1
+select an entry), and a named tag that is done goes ahead of the domain
+heads. A release entry names its own successor in turn, so a chain of
+releases of one domain leaves one every two cycles, where waiting for each
+retire and head move took five.
 
 For example, domain A's second read waits in the reorder buffer, its first
-arrives on link 0 and its third on link 0 four cycles later. The first takes
-an entry that names the second and retires two cycles later. The third
-reaches its lane head as the tracker moves the head to the second and is
-held for two cycles, while the second becomes the candidate and takes an
-entry. The third then takes the entry behind it and leaves 8 cycles after
-its header (``test=reorder``, case ``reads``). Before the hold it went to
-the reorder buffer and left after 13 cycles. Note that while other releases
-wait ahead of the held header's predecessor the hold lasts as long, and the
-link backs up behind the held header as it does behind a parked one.
+arrives on link 0 and its third on link 0 four cycles later. The first
+takes an entry that names the second, which becomes the candidate in the
+next cycle and takes an entry that names the third. The third then finds
+itself named at its lane head and takes an entry directly (``test=reorder``,
+case ``reads``). A header that reaches its lane head before its
+predecessor's release has an entry is not named by anything yet. It goes to
+the reorder buffer and is released in the chain behind its predecessor.
 
-A next-in-domain header that finds no free queue entry parks at its lane
-head and asks again each cycle, oldest first with ties by lane number. It
-goes to the reorder buffer only when the L2 held the port in the previous
-cycle (``l2_rsp_valid`` high and ``l2_rsp_ready`` low), so back-pressure
-from the L2 still fills the reorder buffer and not the links.
-
-A reorder-buffer release starts from a candidate register, which holds the
-lowest tag that is done and next in its domain until it gets a slot. A new
-candidate starts at the age of the waiting release backlog, counting only
+A reorder-buffer release starts from a candidate register, which holds a
+tag that is done and next in its domain until it gets a slot: a successor
+named by an entry, else the lowest domain head. A new candidate starts at the age of the waiting release backlog, counting only
 cycles in which the port was not held, capped at 31. It reserves a slot after the lanes of the
 cycle, or ahead of them once it has waited 32 cycles. The slot then reads
 the tag state and the one or two macro pairs that hold its data flits in one
@@ -417,10 +419,58 @@ four more at cycle 3 exceed the envelope, and the last of them leaves after
 nine cycles. Beyond the envelope the latency grows with the backlog while
 order and data stay correct.
 
-With parked headers the edge of the envelope is met: four completions at
-once leave in cycles 5 to 8 and each later one, one a cycle, after exactly
-8 cycles (``test=latency``). One return pattern inside the envelope can
-still miss the bound (see `Reorder-buffer pair choice`_).
+The edge of the envelope is met: four completions at once leave in cycles
+5 to 8 and each later one, one a cycle, after exactly 8 cycles
+(``test=latency``). The workload's envelope cases give these figures, the
+largest latency of the completions that each case names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 10
+
+   * - Case
+     - Pattern
+     - Cycles
+   * - ``a``
+     - Fourteen completions at the edge of the envelope on four links. They
+       leave one a cycle in arrival order, in cycles 5 to 18.
+     - 8
+   * - ``b``
+     - 32-byte reads back to back on link 0 and three one-flit completions
+       on links 1 to 3 every 12 cycles, for 84 completions.
+     - 8
+   * - ``c``
+     - One-flit completions of one slice behind another slice's reads,
+       which exceed that slice's own envelope, on the same link.
+     - 5
+   * - ``d``, ``d_late``
+     - R2 done in the reorder buffer, R1 in cycle 0 and R3 in cycle 1 or 2.
+     - 11, 10
+   * - ``e``
+     - R2 and R3 done in the reorder buffer, R1 in cycle 0 and R4 in cycle
+       6.
+     - 5
+   * - ``e_early``
+     - As ``e``, with R4 in cycle 1 on link 1.
+     - 13
+
+Two patterns inside the envelope still miss the bound. In ``d``,
+``d_late`` and ``e_early`` a completion reaches its lane head in the cycle
+after its predecessor became next in its domain while done in the reorder
+buffer. That predecessor becomes the release candidate only in the next
+cycle, from the entry that names it, so nothing names the completion yet,
+and it goes to the reorder buffer and leaves in the release chain behind
+its predecessor, 10 to 13 cycles after its header. Naming it in time would
+take the tracker's successor read of the candidate onto the lane's slot
+request, the slice's critical path, and holding it at the lane head would
+stop the lane as parking did. The other is the parking order ``pairs`` of
+`Reorder-buffer pair choice`_ (11 cycles). Both are listed in
+``signoff/pending``.
+
+The one wait left at a lane head, the one cycle of a same-cycle successor,
+is also not caught up at the full link rate: the band's link buffer then
+keeps that cycle for the flits behind it until the link pauses. No case
+measures it at the full rate.
 
 Stalls and priorities
 ~~~~~~~~~~~~~~~~~~~~~
@@ -449,11 +499,9 @@ These are all the stalls and forwards in the slice's pipelines.
    * - Queue slots in one cycle
      - Aged release, lanes 0 to 3, then a release that has not aged.
    * - Lane head
-     - The successor of a completion that a retire made domain head while it
-       was done in the reorder buffer waits at its lane head until that
-       release has its slot, unless the L2 held the port in the previous
-       cycle. A header that another lane head's request names as its
-       successor waits one cycle, with the same exception.
+     - A header that another lane head's request names as its successor
+       waits one cycle, unless the L2 held the port in the previous cycle.
+       No header waits for a queue slot.
    * - Response port
      - Slots in reservation order.
    * - Tracker
@@ -894,24 +942,14 @@ Structures that were costed and not built.
      rows in the pair that holds its first.
 
 Completions behind a release.
-   With the pair choice alone a release slot named no successor. A
-   completion whose predecessor was still in the reorder buffer when its
-   header reached the lane head went to the reorder buffer itself and left
-   13 cycles after its header (``test=reorder``, case ``reads``). The
-   release now names its successor, and the successor is held at its lane
-   head until the release has a slot (see `Completion path`_), so this case
-   leaves after 8 cycles. A completion whose header reaches the lane head
-   before the retire that makes its predecessor the domain head still goes
-   to the reorder buffer, because nothing names it yet.
-
-   The three lookups (the release candidate's successor, the successor's
-   own next tag and the done bit of the named tag) bring slice synthesis to
-   75,668 cells and 14,230 registers, 3,663 cells and 26 registers more
-   than the 72,005 cells of the pair choice. Synthesis estimates the 943 ps
-   clock met after layout with 1 ps to spare. By ideal clocks before repair
-   the worst path misses by 18 ps, from a lane's occupancy into another
-   lane's header register. The slice was laid out with the change and
-   signed off with +4.9 ps of setup at SS (``slice_signoff_3``).
+   A release entry names its successor, and a named successor that is done
+   becomes the candidate from the entry that names it (see `Completion
+   path`_), so a chain of releases of one domain leaves one every two
+   cycles and a successor that arrives after its predecessor's release has
+   an entry is taken from its lane (``reads``: 5 cycles). A successor that
+   arrives one or two cycles earlier still goes to the reorder buffer and
+   leaves in the chain (`The completion bound`_). The seven named tags are
+   looked up in the done bits, seven 256-to-1 selects.
 
 Resets, crossings and test
 --------------------------
@@ -919,9 +957,11 @@ Resets, crossings and test
 ``rst_n`` enters at the north edge centre and goes to ``frg_reset_sync``
 there, which asserts asynchronously and releases after two ``clk`` edges.
 The release then passes a delay counter in ``frg_top_reset_control``, while
-the assertion bypasses it. One register stage follows, one register in the
-band above each slice (``u_edge0`` to ``u_edge7``) and one for the band,
-whose outputs are the slices' ``rst_n`` and the band's reset. ``l2_up`` and
+the assertion bypasses it. Both leave the control from registers: the
+assertion through a register at the root (``root_reset_n``), so the tree's
+source ``release_n`` changes only at clock edges. One register stage
+follows, one register in the band above each slice (``u_edge0`` to
+``u_edge7``) and one for the band, whose outputs are the slices' ``rst_n`` and the band's reset. ``l2_up`` and
 ``link_up`` are registered from the band's reset. They are two registers
 with the same input, because their pins are on opposite edges, and
 synthesis must keep both, as it must keep the nine tree registers.
@@ -934,10 +974,12 @@ synthesis must keep both, as it must keep the nine tree registers.
      - Cycle
    * - ``rst_n`` falls during cycle 0, synchronizer output low at once
      - 0
-   * - Tree registers low, slices and band in reset
+   * - Root register low, ``release_n`` low
      - 1
-   * - Every core register reset, ports quiet, ``l2_up`` and ``link_up`` low
+   * - Tree registers low, slices and band in reset
      - 2
+   * - Every core register reset, ports quiet, ``l2_up`` and ``link_up`` low
+     - 3
    * - ``rst_n`` rises during cycle 0
      - 0
    * - Synchronizer output high
@@ -957,19 +999,23 @@ synthesis must keep both, as it must keep the nine tree registers.
 misses the first edge, inside the 8 to 16 of the interface specification.
 The slices leave reset one cycle before it, because a slice has no ``l2_up``
 input and would otherwise raise ``l2_req_ready`` before ``l2_up``. Slices,
-band and register file leave reset at the same edge. ``l2_up`` falls two
+band and register file leave reset at the same edge. ``l2_up`` falls three
 cycles after ``rst_n`` falls, together with the ports. A transfer in the
-one or two cycles before that can still be accepted and is then lost to the
-reset, which is why the interface specification counts from the fall of
+two or three cycles before that can still be accepted and is then lost to
+the reset, which is why the interface specification counts from the fall of
 ``l2_up``.
 
-One weakness of the tree is known. Its nine registers sample the
-synchronizer's asynchronous fall over wires of different length, so when
-``rst_n`` falls close to a clock edge a slice register can catch it one edge
-later than the band's. That slice's ``l2_req_ready`` is then still high in
-the first cycle in which ``l2_up`` is low. The plan was to let ``l2_up`` fall
-only once all nine registers show reset. The RTL does not do this yet, and
-no run has aimed ``rst_n`` at the setup window of the tree.
+The nine tree registers lie up to 440 µm from the root, so the tree is
+driven from a register and timed like any other ``clk`` path. Driven
+straight from the synchronizer's asynchronous fall, as it once was, a slice
+register could catch a fall close to a clock edge one edge later than the
+band's, and that slice's ``l2_req_ready`` was then still high in the first
+cycle with ``l2_up`` low. From the root register all nine take the fall at
+the same edge once setup is met, and the top's path report lists the tree's
+worst path (``reset_tree``). The register adds one cycle to the fall.
+``tb/frg_reset_tree_tb.sv`` drops ``rst_n`` inside the clock cycle and
+checks that ``release_n`` changes only at clock edges and that no slice
+shows ``l2_req_ready`` or ``l2_rsp_valid`` high while ``l2_up`` is low.
 
 Every functional register uses synchronous reset, because the scan flop
 (``SDFHx*``) has no asynchronous reset. Only the two reset synchronizers
@@ -1022,7 +1068,7 @@ reset then starts at once.
    * - Step after ``rst_n`` falls, worst case
      - ``clk`` cycles
    * - ``link_up`` low at the bridge's synchronizer
-     - 2
+     - 3
    * - Synchronized into ``pclk`` (one period to align, two flops)
      - 32
    * - Bridge ends the access and drops its request (one ``pclk`` cycle)
@@ -1030,16 +1076,16 @@ reset then starts at once.
    * - Request low through the register file's synchronizer
      - 3
    * - Total
-     - 48
+     - 49
    * - Less the time the register file stays in reset after ``rst_n``
        rises
      - −10
    * - Shortest ``rst_n`` that covers it
-     - 38
+     - 39
 
-The interface specification sets 64 ``clk`` cycles, which leaves 26 cycles,
+The interface specification sets 64 ``clk`` cycles, which leaves 25 cycles,
 more than two ``pclk`` periods, for the crossing to come out late. At 64
-cycles ``l2_up`` and ``link_up`` are low for at least 64 − 2 + 11 = 73
+cycles ``l2_up`` and ``link_up`` are low for at least 64 − 3 + 11 = 72
 cycles, which is ample for the L2 and the fabric to see them. The fabric must
 also have delivered or discarded, within that time, every flit and credit
 pulse that it sent before it saw ``link_up`` fall.
