@@ -37,9 +37,10 @@ First review
        token bucket of depth 4 and rate 1). A response queue holds
        next-in-domain completions ahead of reorder-buffer releases.
      - fixed. All twelve bench runs pass; at the envelope's edge
-       ``test=latency`` measures ``latency_edge_max`` 8. The bench's
-       ``completion_latency_max`` is 11, from the reorder case ``pairs``
-       (row F9, open); every other run measures 8 at most.
+       ``test=latency`` measures ``latency_edge_max`` 8. The workload's
+       ``completion_latency_max`` is 13, from the envelope case
+       ``e_early`` (row F11, open), and ``pairs`` gives 11 (row F9,
+       open); every other case and run measures 8 at most.
      - ``test=latency`` at the envelope's edge and beyond it,
        ``completion_latency_max`` from ``test=workload``
    * - R2
@@ -333,8 +334,9 @@ faults on the RTL. They have not had a review of their own.
        completion, so the next one counts as next at once.
      - fixed. All twelve bench runs pass; completions that follow their
        predecessor by one to four cycles leave within 8 cycles in every
-       run but the reorder case ``pairs`` (11, row F9, open).
-       ``completion_latency_max_head`` is 6 in ``test=workload``.
+       run but the reorder case ``pairs`` (11, row F9, open) and the
+       successors of releases (row F11, open).
+       ``completion_latency_max_head`` is 8 in ``test=workload``.
      - ``test=backpressure``, ``completion_latency_max`` from
        ``test=workload``
    * - F3
@@ -342,10 +344,11 @@ faults on the RTL. They have not had a review of their own.
        reorder-buffer completion before it, leaves after 11 cycles behind
        one whose header came five cycles later.
      - high
-     - A next-in-domain header that finds no queue entry waits at its
-       lane head, oldest first, instead of going to the reorder buffer.
+     - The response queue has seven entries, enough for the arrival
+       envelope, so a next-in-domain header finds one (F10). A header that
+       finds none goes to the reorder buffer.
      - fixed
-     - ``completion_latency_max_head`` from ``test=workload`` (6)
+     - ``completion_latency_max_head`` from ``test=workload`` (8)
    * - F5
      - With every tag in use, a slice accepts two more requests.
      - low
@@ -414,6 +417,67 @@ faults on the RTL. They have not had a review of their own.
        and counted in ``completion_latency_max``);
        ``tests/cases/pairs_growth`` for 4 to 56 siblings (8 to 14 cycles,
        ``runs/pairs_growth_1.rst``)
+   * - F10
+     - A next-in-domain header that found none of the queue's four entries
+       waited at its lane head and stopped the lane. At the full link rate
+       the band's link buffer kept each such cycle for every later flit of
+       the link, and of the other slices on it: 9 cycles at the edge of
+       the envelope, 10 to 12 with reads back to back on one link, 10 for
+       another slice's completions behind a slice beyond its envelope.
+     - high
+     - Six queue slots and the response register, sized for the envelope,
+       and a header that finds no slot goes to the reorder buffer, so no
+       header waits for a slot (commit ``4cab8f1``).
+     - fixed. Envelope cases ``a``, ``b``, ``c``: 8, 8 and 5 cycles. The
+       one-cycle wait of F7 is the only lane wait left and is not caught
+       up at the full link rate; no case measures it there.
+     - workload envelope cases ``a``, ``b``, ``c``
+   * - F11
+     - A chain of reorder-buffer releases of one domain left one every five
+       cycles, since each waited for the retire that made it domain head,
+       and a successor that reached its lane head before that retire went
+       to the reorder buffer behind the chain (14 cycles for the last of
+       four reads with two done, 18 when it arrives one cycle behind the
+       first).
+     - high
+     - A successor that an entry names and that is done becomes the
+       release candidate at once, so a chain leaves one every two cycles
+       (commit ``4cab8f1``). The hold of a release's successor at its lane
+       head is removed, because it stopped the lane as F10 did.
+     - partly fixed. Case ``e``: 5 cycles. A successor that arrives one or
+       two cycles after the first read still goes to the reorder buffer,
+       because the candidate learns of its predecessor a cycle later:
+       ``d`` 11, ``d_late`` 10, ``e_early`` 13. Open, listed in
+       ``signoff/pending``.
+     - workload envelope cases ``d``, ``d_late``, ``e``, ``e_early``
+   * - F12
+     - The core reset tree was driven from the synchronizer's asynchronous
+       fall, so its nine registers, up to 440 µm apart, could take a fall
+       close to a clock edge at different edges, and an outer slice showed
+       ``l2_req_ready`` high in the first cycle with ``l2_up`` low.
+     - high
+     - ``release_n`` leaves from registers (``root_reset_n & released``),
+       and the tree is timed as an ordinary path (commit ``4ed0f2b``).
+       ``l2_up`` falls one cycle later, three cycles after ``rst_n``.
+     - fixed
+     - ``make reset-tree`` and ``reset-tree-test``
+   * - F13
+     - Two nets of the completion unit were read before their declaration,
+       which a simulator that keeps to the standard refuses.
+     - low
+     - The nets went with the hold of F11, and CI elaborates the RTL in
+       Icarus Verilog 13 (``make lint-strict``).
+     - fixed
+     - ``make lint-strict`` and ``lint-strict-test``
+   * - F14
+     - The slice's sign-off configuration checked a 375 ps L2 budget while
+       its SDC budgets 400 ps with the top's port buffer, and the
+       pass-through comments placed its stages at thirds of the width.
+     - low
+     - The configuration gives 400 ps, ``make budget-check`` compares the
+       two files, and the comments follow the placement (quarters).
+     - fixed
+     - ``make budget-check`` and ``budget-check-test``
 
 Two changes since the plan came from the unit benches of the top and have
 not been reviewed either. The allocator rule of F6 replaced an earlier

@@ -591,6 +591,14 @@ Known limitations
        the lanes and the band's credits are full and the rest of the
        backlog waits on the links (``runs/pairs_growth_1.rst``).
      - Specification, *Reorder-buffer pair choice*, review R13 and F9
+   * - A completion one or two cycles behind the arrival that releases its
+       predecessor from the reorder buffer
+     - It goes to the reorder buffer and leaves in the release chain behind
+       its predecessor, 10 to 13 cycles after its header (envelope cases
+       ``d``, ``d_late`` and ``e_early``). Order and data are kept. One that
+       arrives four or more cycles later leaves within the bound in the
+       bench (5 cycles).
+     - Interface specification, *Completion bound*; review F11
    * - A stray or duplicate completion for an allocated tag
      - A duplicate that arrives after its tag has been allocated again, or
        a stray for a tag whose request has not yet left, is taken as that
