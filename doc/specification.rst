@@ -287,12 +287,11 @@ The seven entries are sized for the arrival envelope of the completion
 bound. An entry is reserved in cycle 2 and given up when its completion
 moves into the response register, so with four completions at once and one
 a cycle after them, each leaving 8 cycles after its header, five slots are
-busy in every cycle while a sixth is reserved. With the four entries of an
-earlier version a next-in-domain header found none at the edge of the
-envelope, waited at its lane head, and stopped its lane. At the full link
-rate the band's link buffer then kept that cycle for every later flit on
-the link, and, since the buffer is shared by the slices, for the other
-slices behind it.
+busy in every cycle while a sixth is reserved. A header that had to wait at
+its lane head for an entry would stop its lane, and at the full link rate
+the band's link buffer would keep that cycle for every later flit on the
+link and, since the buffer is shared by the slices, for the other slices
+behind it.
 
 Each lane has four entries and the band holds four credits for it. The band
 registers the slice's ``rx_credit`` pulse and can use it in the next cycle,
@@ -1007,10 +1006,10 @@ the reset, which is why the interface specification counts from the fall of
 
 The nine tree registers lie up to 440 µm from the root, so the tree is
 driven from a register and timed like any other ``clk`` path. Driven
-straight from the synchronizer's asynchronous fall, as it once was, a slice
-register could catch a fall close to a clock edge one edge later than the
-band's, and that slice's ``l2_req_ready`` was then still high in the first
-cycle with ``l2_up`` low. From the root register all nine take the fall at
+straight from the synchronizer's asynchronous fall, a slice register could
+catch a fall close to a clock edge one edge later than the band's, and that
+slice's ``l2_req_ready`` would still be high in the first cycle with
+``l2_up`` low. From the root register all nine take the fall at
 the same edge once setup is met, and the top's path report lists the tree's
 worst path (``reset_tree``). The register adds one cycle to the fall.
 ``tb/frg_reset_tree_tb.sv`` drops ``rst_n`` inside the clock cycle and
