@@ -4,36 +4,43 @@ Trinidad-FRG release notes
 After 1.0
 ---------
 
-These changes follow the tag ``v1.0`` on the same RTL, constraints and
-layouts. They are not a release.
+These changes follow the tag ``v1.0`` and are not a release. The RTL, the
+bench and both layouts changed, so the figures of release 1.0 below belong
+to the layouts of ``82df347`` only.
 
-* The bench has two reorder cases aimed at the response queue,
-  ``releases`` (a release held in the response register while a second
-  one is reserved) and ``slots`` (a successor that only a queue slot names),
-  on every slice in ``test=reorder``. The top's mutants check now catches
-  the two response-queue survivors of ``top_signoff_3`` (``top_record_3``,
-  28 of 30 and 20 of 20), and every planted fault is caught
-  (``runs/planted_mutants_2.rst``).
-* ``frg_slice`` passed a whole run again with the cases on slice 0
-  (``slice_signoff_7``, ``SIGNOFF PASS``, record 51 of 51) and with the
-  cases on every slice (``slice_signoff_8``, commit ``7885233``,
-  ``SIGNOFF PASS``, record 51 of 51).
-* The top's bench-dependent checks passed on the new bench
-  (``top_record_2``, ``top_record_3``), and its whole run
-  ``top_signoff_4`` (commit ``7bdf292``) ends ``SIGNOFF OPEN`` on the
-  completion bound alone, every other check passing with the figures of
-  release 1.0.
-* The slice's hand-off timing views are written from the sign-off SPEF.
-  Every port arc of both levels is within the 15 ps tolerance, 10.5 ps at
-  most for the slice (``runs/handoff_4.rst``), which closes the hand-off
-  item below.
-* The completion bound's miss was measured for more row siblings than the
-  bench's 16 (``runs/pairs_growth_1.rst``): 8 to 14 cycles for 4 to 56,
-  14 from 32 on. Three further structures were costed and not built
-  (specification, *Reorder-buffer pair choice*).
-* Still open: the completion bound of ``pairs``, the survivors' proof of
-  the sign-off command, and the bench's run time, now 41 to 52 s in the
-  sign-off runs.
+* Completion path (commit ``4cab8f1``): the response queue has six slots
+  and the response register, sized for the arrival envelope, and a header
+  that finds no slot goes to the reorder buffer instead of waiting at its
+  lane head. A reorder-buffer completion that a queue entry names as its
+  successor becomes the release candidate at once, so a release chain of
+  one domain leaves one every two cycles. The hold of a release's successor
+  at its lane head is removed.
+* Reset tree (``4ed0f2b``): ``release_n`` leaves from registers, so the
+  band and the eight slice edges take the core reset at the same edge.
+  ``l2_up`` falls three cycles after ``rst_n`` instead of two.
+* Bench: the envelope cases run in the workload (``runs/envelope_1.rst``).
+  At the edge of the envelope, at the full link rate and behind a slice
+  beyond its envelope they measure 8, 8 and 5 cycles, against 9, 12 and 10
+  before. The reorder cases ``releases`` and ``slots`` run on every slice.
+  ``make reset-tree`` checks the reset tree, ``make lint-strict``
+  elaborates the RTL in a second, strict front end, and ``make
+  budget-check`` compares the slice's L2 budget in its SDC and its sign-off
+  configuration, which now checks 400 ps.
+* ``frg_slice``: ``SIGNOFF PASS`` in the whole run ``slice_signoff_9``
+  (``--record``), setup +17.8 ps and hold +9.5 ps.
+* ``frg_top``: not signed off. No whole run fitted the session beside the
+  slice's; its DRC, timing and ``levels`` checks pass in ``--only`` runs on
+  these layouts (``runs/top_signoff_5.rst``), setup +35.4 ps and hold
+  +8.2 ps, and the run of its remaining checks had not finished when this
+  was written.
+* The slice's hand-off timing views are written from the sign-off SPEF
+  (``runs/handoff_4.rst``, on the layouts of release 1.0); the views of
+  the new layouts were not written or checked again.
+* Still open: the completion bound, 13 cycles in the workload, from
+  successors of releases (10 to 13 cycles) and the parking order ``pairs``
+  (11, 14 with 32 or more siblings); the top's whole run; four new slice
+  mutant survivors without a bench case; the sign-off command's proof of
+  survivors.
 
 Release 1.0
 -----------

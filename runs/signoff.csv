@@ -99,11 +99,11 @@ frg_top,core_area_um2,341071
 frg_top,die_area_um2,344789
 frg_top,excepted_endpoints,337
 frg_top,exceptions,18
-frg_top,hold_slack_ns,0.008572
+frg_top,hold_slack_ns,0.008163
 frg_top,max_delays_ns,10.943
 frg_top,period_ns,0.943
 frg_top,power_mw,699.482
-frg_top,setup_slack_ns,0.053576
+frg_top,setup_slack_ns,0.035379
 frg_top,synth_cells,35133
 frg_top,timed_endpoints,89167
 frg_top,wire_length_um,1.77999e+06
