@@ -12,6 +12,11 @@ December). Each line is from the make target's own output.
    * - Check
      - Result
      - Target
+   * - Equivalence of the slice's placed netlist with the RTL
+     - ``Verdict: EQUIVALENT (exit 0)``, registers free, ``scan_en`` held
+       at 0, ten macros compared at their pins; on its changed-gate case
+       ``Verdict: NOT-EQUIVALENT (exit 1)``
+     - ``make equiv-slice``, ``make equiv-slice-test``
    * - Flat timing, all eight slices with the top, SS and FF
      - setup +35.0 ps, hold +23.9 ps at SS; hold +8.2 ps at FF; no failing
        endpoint (``runs/flat_timing_4.rst``)
@@ -25,8 +30,7 @@ December). Each line is from the make target's own output.
      - slice 10.5% of 104,879 cells, top 18.5% of 115,958 (limit 32%), PASS
      - ``make report-slvt``
 
-Not run on these layouts: the scan shift of the routed top, the equivalence
-proof of the placed slice, the clock arrival behind the ports, the GDS
-memory check and the IR split (``runs/own_checks_f7.rst`` has them on the
+Not run on these layouts: the scan shift of the routed top, the clock
+arrival behind the ports, the GDS memory check and the IR split (``runs/own_checks_f7.rst`` has them on the
 layouts of release 1.0). The sign-off runs check equivalence of the RTL
 with the netlists themselves (``equiv``, ``slice_signoff_9``).
