@@ -4,12 +4,13 @@ Trinidad-FRG integration notes
 Trinidad-FRG sits between one L2 quadrant and four fabric links, so the GPU
 carries four instances and 16 links. The block is delivered as a hardened
 top, ``frg_top``, that contains eight placed copies of the hardened slice
-``frg_slice``, each with ten SRAM macros. The figures below are those of
-the release candidate's layouts (commit ``82df347``, rebuilt by the clean
-checkout of ``1d17f4b``): the slice's whole runs ``slice_signoff_5`` and
-``slice_signoff_6``, the top's whole run ``top_signoff_3``, the hand-off
-views of ``handoff_2`` and the clock reports of ``clock_arrival_1``. Each
-figure names its run.
+``frg_slice``, each with ten SRAM macros. Each figure below names its run.
+The power, IR and hand-off figures are those of the layouts built from the
+sources of ``4757a60`` (``slice_signoff_9``, the top's runs of
+``top_signoff_5`` and ``handoff_5``). The clock reports
+(``clock_arrival_1``) and the scan figures come from the layouts of release
+1.0 (commit ``82df347``, runs ``slice_signoff_6`` and ``top_signoff_3``)
+and were not measured again on the new ones.
 The ports, formats and registers are defined in the interface
 specification, and the design in the specification. These notes cover what
 chip integration receives and what it must provide.
@@ -42,7 +43,7 @@ with their checksums, run and layout commit in ``runs/handoff/MANIFEST.txt``
    * - Liberty
      - Both levels at the slow, typical and fast corners.
      - every port arc of the top within 1.5 ps of the routed layout, and
-       of the slice within 10.5 ps (``handoff_4``), against the tolerance
+       of the slice within 1.0 ps (``handoff_5``), against the tolerance
        of 15 ps
    * - SPEF, DEF
      - The extraction of each level (one extraction serves all three
@@ -464,22 +465,22 @@ add up to 1.009 A and 1.011 A.
      - Current per rail (mA)
      - Run, file
    * - Whole block
-     - 699.6
-     - 999
-     - ``top_signoff_3``, ``power_mw`` (the IR logs print 0.700 W)
+     - 711.4
+     - 1,016
+     - ``frg_top_7h`` (``top_signoff_5``), ``power_mw``
    * - Each slice
-     - 79.2
-     - 113.1
-     - ``slice_signoff_6``, ``power_mw`` (``top_signoff_3`` takes the same
+     - 80.6
+     - 115.1
+     - ``slice_signoff_9``, ``power_mw`` (the top's run takes the same
        figure)
    * - The ten macros of a slice
-     - 44.8
+     - 44.9
      - 64.1
-     - ``slice_signoff_6``, ``macro_power_mw``
+     - ``slice_signoff_9``, ``macro_power_mw``
    * - Band and channels
-     - 66.3
-     - 94.7
-     - ``top_signoff_3``, the block less eight slices
+     - 66.9
+     - 95.5
+     - ``frg_top_7h``, the block less eight slices
 
 The drops of the two levels add, so the 3% static IR-drop limit per rail is
 shared out as 1% in the slice and 2% at the top. The sums below add the two
@@ -494,19 +495,19 @@ worst nodes, which lie at different places, so they are upper bounds.
      - VSS
      - Share
    * - ``frg_slice``
-     - ``slice_signoff_6``
+     - ``slice_signoff_9``
      - 4.85 mV (0.69%)
-     - 4.92 mV (0.70%)
+     - 4.76 mV (0.68%)
      - 1%
    * - ``frg_top``
-     - ``top_signoff_3``
-     - 10.40 mV (1.49%), in the band at (399.71, 315.09)
-     - 11.04 mV (1.58%), at the band's north edge at (479.47, 385.02)
+     - ``frg_top_7h`` (``top_signoff_5``)
+     - 10.1 mV (1.44%), in the band at (414.88, 315.09)
+     - 10.5 mV (1.50%), at the band's north edge at (388.50, 385.02)
      - 2%
    * - Sum
      -
+     - 2.13%
      - 2.18%
-     - 2.28%
      - 3%
 
 Scan

@@ -28,14 +28,14 @@ to the layouts of ``82df347`` only.
   configuration, which now checks 400 ps.
 * ``frg_slice``: ``SIGNOFF PASS`` in the whole run ``slice_signoff_9``
   (``--record``), setup +17.8 ps and hold +9.5 ps.
-* ``frg_top``: not signed off. No whole run fitted the session beside the
-  slice's; its DRC, timing and ``levels`` checks pass in ``--only`` runs on
-  these layouts (``runs/top_signoff_5.rst``), setup +35.4 ps and hold
-  +8.2 ps, and the run of its remaining checks had not finished when this
-  was written.
-* The slice's hand-off timing views are written from the sign-off SPEF
-  (``runs/handoff_4.rst``, on the layouts of release 1.0); the views of
-  the new layouts were not written or checked again.
+* ``frg_top``: not signed off. No whole run fitted beside the slice's in
+  the machine's memory; in four ``--only`` runs on these layouts
+  (``runs/top_signoff_5.rst``) every check passes but the goal
+  ``bench_completion_latency_max`` (13 against 8), with setup +35.4 ps,
+  hold +8.2 ps, IR 1.44% and 1.50%, and 711.4 mW.
+* Hand-off views of the new layouts: every port arc within 1.5 ps of the
+  layout, and the GDS and DEF of both levels those that their sign-off runs
+  checked (``runs/handoff_5.rst``).
 * Still open: the completion bound, 13 cycles in the workload, from
   successors of releases (10 to 13 cycles) and the parking order ``pairs``
   (11, 14 with 32 or more siblings); the top's whole run; four new slice

@@ -36,10 +36,8 @@ then split so that the memory-heavy ones ran with less beside them.
    * - ``frg_top_7h``
      - ``--only lock,size,design,structure,bench,crossings,placement,equiv,coverage,grid,macros,gatesim,rtl,power,lvs,ir,routing,mutants,goals --record -j 4``
      - clean checkout at ``4757a60``
-     - had passed lock, size, design, structure, placement, crossings, equiv,
-       bench, grid, coverage, rtl, macros, power and lvs, and was still
-       running (gatesim, ir, routing, mutants, goals) when this was
-       written
+     - 18 passed, goals open on the row of ``signoff/pending``, 4,394 s
+       (``mutants`` the last)
 
 Timing (``frg_top_6t``):
 
@@ -59,8 +57,45 @@ Timing (``frg_top_6t``):
      -
      - 89,167, 18 (337 endpoints)
 
-The top's verdict needs ``frg_top_7h``'s goals and mutants. The goal
-``bench_completion_latency_max`` is 13 in the slice's run of the same bench
-(``slice_signoff_9``), against 8, and is the open row of
-``signoff/pending``, so the top cannot be signed off on these layouts
-either way.
+Every check of the top passed in one of the four runs but the goal
+``bench_completion_latency_max`` (13 against 8), which is the open row of
+``signoff/pending``: ``drc``, ``levels`` and the eight timing checks each in
+a run of their own, and the 18 others with the goals in ``frg_top_7h``. A
+whole run on the same layouts would therefore end ``SIGNOFF OPEN`` on that
+row alone, as ``top_signoff_4`` did on release 1.0's, but no such run was
+made: the top is not signed off. Excerpt of all four runs:
+``runs/signoff/frg_top_5.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top_signoff_4``
+     - ``frg_top_7h``
+   * - Power (``test=workload``, TT, slices at their own runs' figure)
+     - 699.4 mW
+     - 711.4 mW
+   * - IR drop VDD, VSS (at most 2%)
+     - 1.48%, 1.57%
+     - 1.44%, 1.50%
+   * - Die (goal at most 350,000 µm²)
+     - 344,789 µm²
+     - 344,789 µm²
+   * - Top cells (synthesis), cell area
+     - 35,133, 15,113 µm²
+     - 35,022, 15,865 µm²
+   * - Mutants, control mutants
+     - 28 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - ``bench_completion_latency_max``
+     - 11
+     - 13
+
+The mutants check kept one survivor, ``release_count[1]`` stuck at 0 in the
+reset control's release delay, the survivor that ``top_signoff_4`` kept
+too and that no port can show: it acts where ``released`` is set, which
+then stays high until the next reset whatever the count does
+(``tb/README.rst``, *Mutant survivors*); the command's proof of survivors did not run (its mapper
+asserts). ``frg_top_7h``'s ``--record`` and ``frg_top_6t``'s renewed every
+top row of ``runs/signoff.csv``, so neither run compared figures (``record``
+N/A).
