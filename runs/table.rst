@@ -421,6 +421,56 @@ estimates. Hold at placement is with ideal clocks.
      - clean, 66 of 330 windows
      - 30,831 µm² die
      - `slice_signoff_8.rst`_
+   * - envelope_1
+     - ``frg_slice`` (RTL)
+     - the envelope cases before and after the seven-entry queue: a, b, c 9, 12, 10 to 8, 8, 5; d, d_late, e_early 11, 10, 13 listed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `envelope_1.rst`_
+   * - slice_signoff_9
+     - ``frg_slice``
+     - whole run with ``--record`` on the layouts of the seven-entry queue (clean checkout, ``4757a60``); ``SIGNOFF PASS``
+     - +17.8 SS
+     - 0
+     - +9.5 FF
+     - 0 router violations
+     - clean, 66 of 330 windows
+     - 30,831 µm² die, 61.8%
+     - `slice_signoff_9.rst`_
+   * - flat_timing_4
+     - all eight slices with the top
+     - flat timing of the new layouts from the sign-off SPEF
+     - +35.0 SS
+     - 0
+     - +8.2 FF
+     - -
+     - -
+     - -
+     - `flat_timing_4.rst`_
+   * - top_signoff_5
+     - ``frg_top``
+     - four ``--only`` runs on the new layouts (no whole run); every check passes but the goal on the completion bound
+     - +35.4 SS
+     - 0
+     - +8.2 FF
+     - 0 router violations
+     - clean, 702 of 3,510 windows
+     - 344,789 µm² die
+     - `top_signoff_5.rst`_
+   * - handoff_5
+     - both levels
+     - hand-off views of the new layouts and their check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `handoff_5.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
@@ -460,3 +510,8 @@ estimates. Hold at placement is with ideal clocks.
 .. _pairs_growth_1.rst: pairs_growth_1.rst
 .. _top_signoff_4.rst: top_signoff_4.rst
 .. _slice_signoff_8.rst: slice_signoff_8.rst
+.. _envelope_1.rst: envelope_1.rst
+.. _slice_signoff_9.rst: slice_signoff_9.rst
+.. _flat_timing_4.rst: flat_timing_4.rst
+.. _top_signoff_5.rst: top_signoff_5.rst
+.. _handoff_5.rst: handoff_5.rst
