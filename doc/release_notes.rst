@@ -38,7 +38,9 @@ to the layouts of ``82df347`` only.
   checked (``runs/handoff_5.rst``).
 * Still open: the completion bound, 13 cycles in the workload, from
   successors of releases (10 to 13 cycles) and the parking order ``pairs``
-  (11, 14 with 32 or more siblings); the top's whole run; four new slice
+  (11, 14 with 32 or more siblings); the slice's placed utilization of
+  57.7% against the floorplan check's 54% within 3 points; the top's whole
+  run; four new slice
   mutant survivors without a bench case; the sign-off command's proof of
   survivors.
 

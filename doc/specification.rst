@@ -1379,7 +1379,11 @@ Neither of the plan's estimates could hold, for these reasons:
   and inverters.
 
 The slice outline was sized from its synthesis for 54% utilization, macros
-and taps included.
+and taps included. The seven-entry response queue added about 1,300 µm² of
+cells, so the placed slice now fills 57.7% of its core, above the 3 points
+that the floorplan check allows (listed in ``signoff/pending``). The
+outline is kept: at 54% the die would be about 32,900 µm², past the
+32,500 µm² goal, and the top would exceed its own area goal.
 
 .. list-table::
    :header-rows: 1

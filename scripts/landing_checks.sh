@@ -59,7 +59,8 @@ step slice-global-place make slice-global-place
 step equivalence make equiv-slice
 step equivalence-test make equiv-slice-test
 step slice-place make slice-place
-step floorplan-check make check-floorplan-slice check-floorplan-slice-test
+step floorplan-check make check-floorplan-slice
+step floorplan-check-test make check-floorplan-slice-test
 
 # Early sign-off of every level
 step early-slice signoff run signoff/frg_slice.toml -j 4 --early build/frg_slice/results/asap7/frg_slice/base/3_place.def --out build/signoff/ci_early_frg_slice
