@@ -1011,7 +1011,9 @@ catch a fall close to a clock edge one edge later than the band's, and that
 slice's ``l2_req_ready`` would still be high in the first cycle with
 ``l2_up`` low. From the root register all nine take the fall at
 the same edge once setup is met, and the top's path report lists the tree's
-worst path (``reset_tree``). The register adds one cycle to the fall.
+worst path (``reset_tree``): +315.8 ps of setup at SS on the routed top
+with estimated wires, 382 µm from the root to ``u_edge7``
+(``runs/own_checks_2.rst``). The register adds one cycle to the fall.
 ``tb/frg_reset_tree_tb.sv`` drops ``rst_n`` inside the clock cycle and
 checks that ``release_n`` changes only at clock edges and that no slice
 shows ``l2_req_ready`` or ``l2_rsp_valid`` high while ``l2_up`` is low.

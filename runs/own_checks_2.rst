@@ -21,6 +21,12 @@ December). Each line is from the make target's own output.
      - setup +35.0 ps, hold +23.9 ps at SS; hold +8.2 ps at FF; no failing
        endpoint (``runs/flat_timing_4.rst``)
      - ``make report-flat-timing``
+   * - Reset tree, worst path from ``u_reset_control`` to the nine tree
+       registers, routed top at SS with placement-estimated wires
+     - +315.8 ps of setup, ``root_reset_n`` to ``u_edge7.slice_reset_n``,
+       12 cells (11 buffers), 381.6 µm of wire; every kind of the path
+       report met (setup +27.9 ps, hold +28.9 ps on this estimate)
+     - ``make top-timing TOP_TIMING_STAGE=6_final`` (``reset_tree``)
    * - Utilization and channels
      - slice: logic cells 56.1% of the core less macros (target 54% within
        3 points), PASS; top: seven channels of 6.156 µm (limit 12), die
