@@ -151,6 +151,12 @@ module frg_completion (
   wire [NAMED-1:0]      named_valid = {advance_valid, slot_follow_valid};
   wire [8*NAMED-1:0]    named_tag = {advance_tag, slot_follow_tag};
 
+  // A release candidate that ranks ahead of the lanes names its successor as
+  // well, since it takes its slot before any lane header of the cycle.
+  reg       candidate_valid;
+  reg       candidate_first;
+  wire      release_named = candidate_valid & candidate_first & release_follow_valid;
+
   always @(*) begin : lookups
     integer g;
     integer a;
@@ -163,7 +169,7 @@ module frg_completion (
       end
       header_acceptable[l] = |(group_acceptable & lookup_high[16*l +: 16]);
       header_head[l] = |(group_next & lookup_high[16*l +: 16]);
-      follows[l] = 1'b0;
+      follows[l] = release_named & (release_follow_tag == head_tag_copy[8*l +: 8]);
       for (a = 0; a < NAMED; a = a + 1)
         follows[l] = follows[l] | (named_valid[a] & (named_tag[8*a +: 8] == head_tag_copy[8*l +: 8]));
       arrived_last[l] = 1'b0;
@@ -353,12 +359,13 @@ module frg_completion (
 
   // Release candidate
   // A tag that is done and next in its domain waits here for a queue slot:
-  // one that a slot names as its successor first, else the lowest domain
-  // head. Taking the named ones at once lets a chain of releases of one
-  // domain leave one every two cycles, where waiting for each retire to move
-  // the domain head took five. Once it has aged 32 cycles it is served ahead
-  // of the lanes.
-  reg       candidate_valid;
+  // the successor of a slot granted in this cycle first, then one that a
+  // slot names as its successor, else the lowest domain head. Such a chain
+  // candidate is next in its domain because its predecessor holds a slot, and
+  // it takes its slot ahead of the lanes (candidate_first), so a chain of
+  // releases of one domain leaves one a cycle and a lane header that follows
+  // it can take the slot behind it in the same cycle. A domain head takes its
+  // slot after the lanes until it has aged 32 cycles.
   reg [7:0] candidate_tag;
   reg [5:0] candidate_age;
 
@@ -432,6 +439,49 @@ module frg_completion (
       end
   end
 
+  // Successors of this cycle's grants that are done
+  // A slot granted now names its successor only from the next cycle, so a
+  // successor that is done is taken as candidate straight from the grant:
+  // the granted release's successor first, then that of the lowest granted
+  // lane. A chain of releases then leaves one a cycle.
+  wire       release_next_done;
+  wire [3:0] lane_next_done;
+
+  frg_select256 #(
+    .WIDTH (1)
+  ) u_release_next_done (
+    .entries (done),
+    .index   (release_follow_tag),
+    .value   (release_next_done)
+  );
+
+  generate
+    for (gn = 0; gn < 4; gn = gn + 1) begin : g_lane_next
+      frg_select256 #(
+        .WIDTH (1)
+      ) u_done (
+        .entries (done),
+        .index   (follow_tag[8*gn +: 8]),
+        .value   (lane_next_done[gn])
+      );
+    end
+  endgenerate
+
+  wire       release_chain = release_grant & release_follow_valid & release_next_done;
+  wire [3:0] lane_chain = lane_grant & follow_valid & lane_next_done;
+  reg        grant_chain_found;
+  reg  [7:0] grant_chain_tag;
+
+  always @(*) begin : grant_chain_pick
+    integer n;
+    grant_chain_found = release_chain | (|lane_chain);
+    grant_chain_tag = release_follow_tag;
+    if (~release_chain)
+      for (n = 3; n >= 0; n = n - 1)
+        if (lane_chain[n])
+          grant_chain_tag = follow_tag[8*n +: 8];
+  end
+
   // Age of the release backlog
   // A new candidate starts at the time that other ready tags have waited
   // behind the last one, at most one cycle short of aged, so that a backlog
@@ -454,11 +504,13 @@ module frg_completion (
   always @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
+      candidate_first <= 1'b0;
       candidate_tag <= 8'd0;
       candidate_age <= 6'd0;
     end else if (~candidate_valid | release_grant) begin
-      candidate_valid <= chain_found | ready_found;
-      candidate_tag <= chain_found ? chain_tag : ready_tag;
+      candidate_valid <= grant_chain_found | chain_found | ready_found;
+      candidate_first <= grant_chain_found | chain_found;
+      candidate_tag <= grant_chain_found ? grant_chain_tag : chain_found ? chain_tag : ready_tag;
       candidate_age <= backlog_age;
     end else if (~candidate_age[5]) begin
       candidate_age <= candidate_age + 6'd1;
@@ -628,7 +680,7 @@ module frg_completion (
     .lane_grant      (lane_grant),
     .lane_slot       (lane_slot),
     .release_request (candidate_valid),
-    .release_aged    (candidate_age[5]),
+    .release_aged    (candidate_age[5] | candidate_first),
     .release_tag     (candidate_tag),
     .release_status  (candidate_info[5:2]),
     .release_flits   (candidate_info[1:0]),
