@@ -1559,20 +1559,47 @@ module frg_tb;
     envelope_finish(name, start, items, planned, named);
   endtask
 
-  // Cases d, d_late and e_early are listed misses of the bound: they are counted and reported, and
-  // the goal on completion_latency_max fails on them, but they do not stop the run.
+  // Case f, three releases behind their head: the four become next in their domain at once, at the
+  // edge of the envelope, and leave one a cycle
+  task automatic envelope_drain(int s, string name);
+    int at[4] = '{0, -13, -10, -7};
+    int on[4] = '{0, 2, 3, 1};
+    frg_completion items[$];
+    int planned[$];
+    longint start;
+    model.start_case();
+    fabric.hold = 1;
+    for (int k = 0; k < 4; k++)
+      envelope_push(s, ENVELOPE_DOMAIN, 3);
+    envelope_take(s, 4, ENVELOPE_DOMAIN, items);
+    start = now + 4 + 13;
+    foreach (items[k]) begin
+      fabric.schedule(items[k], on[k], start + at[k]);
+      planned.push_back(at[k]);
+    end
+    envelope_finish(name, start, items, planned, items[0:0]);
+    // The three releases become next in their domain with the header of cycle 0, so they too have
+    // until cycle 8
+    for (int k = 1; k < 4; k++)
+      if (items[k].request.response_cycle - start > 8)
+        fail($sformatf("envelope case %s: %s, next in its domain from cycle 0, responds in cycle %0d",
+                       name, items[k].request.describe(), items[k].request.response_cycle - start));
+    $display("FIGURE envelope_%s_last_response %0d", name, items[3].request.response_cycle - start);
+  endtask
+
+  // Case e_early is a listed miss of the bound: it is counted and reported, and the goal on
+  // completion_latency_max fails on it, but it does not stop the run.
   task automatic envelope_cases();
     envelope_edge(0);
     envelope_stream(1);
     envelope_other_slice(3, 2);
-    model.case_check = 0;
     envelope_release(4, "d", 1);
     envelope_release(4, "d_late", 2);
-    model.case_check = 1;
     envelope_chain(5, "e", 0, 6);
     model.case_check = 0;
     envelope_chain(5, "e_early", 1, 1);
     model.case_check = 1;
+    envelope_drain(6, "f");
   endtask
 
   task automatic test_envelope();
