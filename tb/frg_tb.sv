@@ -1824,47 +1824,59 @@ module frg_tb;
 
   // Two completions of one domain one cycle apart on two links, where the first one's link holds a
   // standing one-flit backlog, so both headers reach their lane heads in the same cycle. The backlog
-  // comes from a header that parks for one cycle behind a four-completion burst, with one-flit strays
-  // keeping its link at full rate until the first of the pair.
+  // comes from one cycle in which the lanes hold a stray's header while 16 drop pulses are owed. One-flit
+  // strays on the leader's link and on a third link raise the debt by one a cycle (two drops, one
+  // pulse). After a gap of one cycle on both, one more stray on the leader's link reaches its lane head
+  // as the debt reaches 16, and with no drop of the gap cycle to come, it is held for exactly one cycle.
+  // Both are 32-byte reads, so a follower sent to the reorder buffer is done only after its data
+  // flits. The leader follows that stray, so it leaves after 6 cycles, one more than alone, and the follower
+  // arrives in the next cycle. The bench fails when the leader does not take 6 cycles.
+  localparam int FOLLOW_STRAYS = 15;
+
   task automatic same_cycle_followers();
     int first[12] = '{0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3};
     int second[12] = '{1, 0, 3, 2, 2, 3, 0, 1, 3, 2, 1, 0};
     int follower_max = -1;
     int measured = 0;
+    int strays = FOLLOW_STRAYS;
+    void'($value$plusargs("follow_strays=%d", strays));
     fabric.hold = 1;
     for (int q = 0; q < 12; q++) begin
       int s = q % SLICES;
       int domain_base = 700 + 8 * q;
+      int third = 0;
       longint start;
       frg_request leader;
       frg_request follower;
 
-      // Burst of four, the parking header, then the pair
-      for (int k = 0; k < 5; k++)
-        push_request(s, domain_base + k, 0, OP_STORE, 3);
-      push_request(s, domain_base + 5, 0, OP_STORE, 3);
-      push_request(s, domain_base + 5, 0, OP_STORE, 3);
-      gather(s, 7, domain_base);
+      while (third == first[q] || third == second[q])
+        third++;
+      push_request(s, domain_base, 0, OP_LOAD, 5);
+      push_request(s, domain_base, 0, OP_LOAD, 5);
+      gather(s, 2, domain_base);
       gathered.sort(item) with (item.request.serial);
-      leader = gathered[5].request;
-      follower = gathered[6].request;
+      leader = gathered[0].request;
+      follower = gathered[1].request;
 
       start = now + 4;
-      for (int l = 0; l < LINKS; l++)
-        fabric.schedule(gathered[l], l, start);
-      fabric.schedule(gathered[4], first[q], start + 3);
-      for (int k = 0; k < 6; k++) begin
-        frg_completion stray = new(s, 200 + k, KIND_STRAY, null);
-        fabric.fill(stray, 1, 4'(k), fabric.salt ^ 64'h5757_0000);
-        fabric.schedule(stray, first[q], start + 4);
-      end
-      fabric.schedule(gathered[5], first[q], start + 4);
-      fabric.schedule(gathered[6], second[q], start + 11);
+      for (int k = 0; k <= strays; k++)
+        for (int i = 0; i < 2; i++)
+          if (k < strays || i == 0) begin
+            frg_completion stray = new(s, 200 + k, KIND_STRAY, null);
+            fabric.fill(stray, 1, 4'(k), fabric.salt ^ 64'h5757_0000);
+            fabric.schedule(stray, i == 0 ? first[q] : third, k < strays ? start : start + strays + 1);
+          end
+      fabric.schedule(gathered[0], first[q], start + strays + 1);
+      fabric.schedule(gathered[1], second[q], start + strays + 3);
       wait_responded(200);
 
-      if (leader.arrival_cycle != start + 10 || follower.arrival_cycle != start + 11)
+      if (leader.arrival_cycle != start + strays + 2 || follower.arrival_cycle != start + strays + 3)
         fail($sformatf("bench error: the pair on links %0d and %0d of slice %0d arrived in cycles %0d and %0d, expected %0d and %0d",
-                       first[q], second[q], s, leader.arrival_cycle, follower.arrival_cycle, start + 10, start + 11));
+                       first[q], second[q], s, leader.arrival_cycle, follower.arrival_cycle, start + strays + 2,
+                       start + strays + 3));
+      if (leader.latency != 6)
+        fail($sformatf("bench error: the leader on link %0d of slice %0d left after %0d cycles, not 6, so its link held no backlog",
+                       first[q], s, leader.latency));
       if (!follower.measured)
         fail($sformatf("bench error: %s was not counted for the bound", follower.describe()));
       else
@@ -1873,7 +1885,7 @@ module frg_tb;
         follower_max = follower.latency;
       note($sformatf("same-cycle follower on slice %0d, links %0d then %0d: leader %0d cycles, follower %0d cycles",
                      s, first[q], second[q], leader.latency, follower.latency));
-      wait_cycles(12);
+      wait_cycles(40);
     end
     fabric.hold = 0;
     $display("FIGURE links_follower_latency_max %0d", follower_max);
