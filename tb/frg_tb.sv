@@ -1078,57 +1078,67 @@ module frg_tb;
     model.case_check = 1;
   endtask
 
-  // Two releases in consecutive cycles, the first into the empty response register. A's and B's second
-  // reads (tags 2 and 3, one row) park, then both heads arrive together, so A's release takes the
-  // register as the queue empties and B's release a queue slot one cycle later. Domain C's reads park
-  // on all four links meanwhile, and the four flits written in A's reservation cycle take every pair,
-  // which holds A's read for a cycle while B's release waits too. Each must still read its own row.
+  // Two releases pending together, the first in the empty response register. Domain A's third read
+  // Rb waits done in the reorder buffer. Its second read Ra reaches its lane head one cycle before
+  // the first, R0, so Ra goes to the reorder buffer, and R0 takes the empty response register. Ra is
+  // done after its data flits, once R0 has left, so its release takes the empty register, and Rb,
+  // done, becomes the candidate at Ra's grant and takes a queue slot in the next cycle. Four reads of
+  // domain C, whose head stays out, reach the lane heads meanwhile, and their first data flits,
+  // chosen in Ra's reservation cycle, take every pair, which holds Ra's read for a cycle while Rb's
+  // release waits as well. Each must still read its own row.
+  localparam int RELEASES_C_AT = 5;
+
   task automatic reorder_releases(int s);
     frg_request picked[$];
     longint start;
+    int c_at = RELEASES_C_AT;
+    void'($value$plusargs("releases_c_at=%d", c_at));
     model.start_case();
     fabric.hold = 1;
-    reorder_push(s, 0, 1);
-    reorder_push(s, 1, 1);
-    reorder_push(s, 0, 1);
-    reorder_push(s, 1, 1);
-    reorder_push(s, 2, 7);
-    reorder_gather(s, 11);
-    start = now + 4;
-    fabric.schedule(case_items[2], 2, start);
-    fabric.schedule(case_items[3], 3, start + 3);
-    start += 12;
-    fabric.schedule(case_items[0], 0, start);
+    reorder_push(s, 0, 3);
+    reorder_push(s, 2, 5);
+    reorder_gather(s, 8);
+    start = now + 4 + 12;
+    fabric.schedule(case_items[2], 3, start - 12);
     fabric.schedule(case_items[1], 1, start);
-    fabric.schedule(case_items[5], 2, start + 1);
-    fabric.schedule(case_items[6], 3, start + 1);
-    fabric.schedule(case_items[7], 0, start + 3);
-    fabric.schedule(case_items[8], 1, start + 3);
-    fabric.schedule(case_items[9], 2, start + 4);
-    fabric.schedule(case_items[10], 3, start + 4);
-    reorder_finish(s, s == 0 ? "releases" : "", 4, 1, picked);
+    fabric.schedule(case_items[0], 0, start + 1);
+    for (int l = 0; l < LINKS; l++)
+      fabric.schedule(case_items[4 + l], l, start + c_at);
+    reorder_finish(s, s == 0 ? "releases" : "", 3, 1, picked);
   endtask
 
   // B takes a queue slot beside A's completion in the response register, and B's successor C arrives
-  // two cycles behind it on another link, when only B's slot names C. The queue head moves by two each
-  // round, so over three rounds B takes every queue slot.
+  // two cycles behind it on another link, when only B's slot names C. All are 32-byte reads, so a C
+  // that is not named goes to the reorder buffer and is done only after its data flits. The queue
+  // head moves by two each round, B and C, and by three in round 2, where E of a third domain takes a
+  // slot behind B, so over six rounds B takes each of the six queue slots.
+  localparam int SLOTS_ROUNDS = 6;
+
   task automatic reorder_slots(int s);
     frg_request picked[$];
     longint start;
+    int k = 0;
     model.start_case();
     fabric.hold = 1;
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < SLOTS_ROUNDS; round++) begin
       reorder_push(s, 0, 1);
       reorder_push(s, 1, 2);
+      if (round == 2)
+        reorder_push(s, 2, 1);
     end
-    reorder_gather(s, 9);
+    reorder_gather(s, 3 * SLOTS_ROUNDS + 1);
     start = now + 4;
-    for (int round = 0; round < 3; round++) begin
-      fabric.schedule(case_items[3 * round], 0, start + 12 * round);
-      fabric.schedule(case_items[3 * round + 1], 1, start + 12 * round);
-      fabric.schedule(case_items[3 * round + 2], 2, start + 12 * round + 2);
+    for (int round = 0; round < SLOTS_ROUNDS; round++) begin
+      fabric.schedule(case_items[k], 0, start + 12 * round);
+      fabric.schedule(case_items[k + 1], 1, start + 12 * round);
+      fabric.schedule(case_items[k + 2], 2, start + 12 * round + 2);
+      k += 3;
+      if (round == 2) begin
+        fabric.schedule(case_items[k], 3, start + 12 * round);
+        k++;
+      end
     end
-    reorder_finish(s, s == 0 ? "slots" : "", 0, 9, picked);
+    reorder_finish(s, s == 0 ? "slots" : "", 0, 3 * SLOTS_ROUNDS + 1, picked);
   endtask
 
   // Successor holds over every tag. Domain A's head, at tag 0, waits while A's next completion, at tag
