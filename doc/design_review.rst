@@ -383,7 +383,15 @@ faults on the RTL. They have not had a review of their own.
        not the grant, to stay off the grant path. On the routed slice the
        lane-pop path has +54 ps at SS (``f7_timing_1``).
      - fixed. The directed case fails at 10 cycles on the RTL without the
-       wait and gives 6 with it; ``test=links`` falls from 11 to 8.
+       wait and gives 6 with it; ``test=links`` falls from 11 to 8. With
+       the seven-entry queue no header parks, so from commit ``4cab8f1``
+       the case no longer brought the pair to the lane heads in one cycle
+       (5 and 5) and no run reached the wait; from ``da948bc`` a one-cycle
+       hold for owed drop pulses makes the backlog, with 32-byte reads,
+       and the case again fails at 10 cycles without the wait and gives 6
+       with it (four-state simulator). At the full link rate the wait's
+       cycle stays in the successor's link buffer, which no case measures
+       (F10).
      - ``test=links``, case of same-cycle successors on all twelve ordered
        link pairs
    * - F8
@@ -441,15 +449,20 @@ faults on the RTL. They have not had a review of their own.
        first).
      - high
      - A successor that an entry names and that is done becomes the
-       release candidate at once, so a chain leaves one every two cycles
-       (commit ``4cab8f1``). The hold of a release's successor at its lane
-       head is removed, because it stopped the lane as F10 did.
-     - partly fixed. Case ``e``: 5 cycles. A successor that arrives one or
-       two cycles after the first read still goes to the reorder buffer,
-       because the candidate learns of its predecessor a cycle later:
-       ``d`` 11, ``d_late`` 10, ``e_early`` 13. Open, listed in
-       ``signoff/pending``.
-     - workload envelope cases ``d``, ``d_late``, ``e``, ``e_early``
+       release candidate at once (commit ``4cab8f1``), and from commit
+       ``5fda9e2`` already at its predecessor's grant. Such a chain
+       candidate takes its slot ahead of the lanes and names its own
+       successor to the lane heads, so a chain leaves one a cycle and a
+       header that follows the candidate takes the slot behind it. The
+       hold of a release's successor at its lane head is removed, because
+       it stopped the lane as F10 did.
+     - partly fixed. Cases ``d``, ``d_late``, ``e`` and ``f`` meet the
+       bound (6, 5, 5, and the three releases of ``f`` in cycles 6 to 8),
+       each a check. A successor whose predecessor is two releases ahead
+       and not yet the candidate still goes to the reorder buffer:
+       ``e_early`` 11. Open, listed in ``signoff/pending``.
+     - workload envelope cases ``d``, ``d_late``, ``e``, ``e_early``,
+       ``f``
    * - F12
      - The core reset tree was driven from the synchronizer's asynchronous
        fall, so its nine registers, up to 440 µm apart, could take a fall

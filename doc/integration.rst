@@ -592,14 +592,23 @@ Known limitations
        the lanes and the band's credits are full and the rest of the
        backlog waits on the links (``runs/pairs_growth_1.rst``).
      - Specification, *Reorder-buffer pair choice*, review R13 and F9
-   * - A completion one or two cycles behind the arrival that releases its
-       predecessor from the reorder buffer
+   * - A completion one cycle behind the arrival that releases two
+       completions of its domain from the reorder buffer, whose successor
+       it is
      - It goes to the reorder buffer and leaves in the release chain behind
-       its predecessor, 10 to 13 cycles after its header (envelope cases
-       ``d``, ``d_late`` and ``e_early``). Order and data are kept. One that
-       arrives four or more cycles later leaves within the bound in the
-       bench (5 cycles).
+       its predecessor, 11 cycles after its header (envelope case
+       ``e_early``). Order and data are kept. Behind a single release it
+       leaves within the bound (cases ``d`` and ``d_late``: 6 and 5
+       cycles), and so does one that arrives six cycles later (case ``e``:
+       5).
      - Interface specification, *Completion bound*; review F11
+   * - Two completions of one domain at their lane heads in the same cycle
+     - The younger waits one cycle at its lane head and leaves one cycle
+       after the older (6 cycles in the bench's same-cycle follower case).
+       If its link runs at one flit a cycle, that cycle stays in the band's
+       link buffer for the flits behind it until the link pauses. Not
+       measured.
+     - Interface specification, *Completion bound*; review F7, F10
    * - A stray or duplicate completion for an allocated tag
      - A duplicate that arrives after its tag has been allocated again, or
        a stray for a tag whose request has not yet left, is taken as that

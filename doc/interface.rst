@@ -280,13 +280,22 @@ are counted in ``completion_latency_max`` and listed as misses.
   then write only two of the four macro pairs, the lanes back up, and a
   next-in-domain completion behind them leaves after 11 cycles with 16
   siblings and after 14 with 32 or more (the testbench's ``pairs`` case).
-* A completion arrives one or two cycles after an older completion of its
-  domain whose arrival made a completion that waited in the reorder buffer
-  next in the domain, and it is the successor of that waiting completion
-  or of the one behind it. It leaves 10 to 13 cycles after its header (the
-  testbench's envelope cases ``d``, ``d_late`` and ``e_early``). One that
-  arrived four or six cycles after the older one left after 5 cycles in
-  the testbench (cases ``reads`` and ``e``).
+* A completion arrives one cycle after an older completion of its domain
+  whose arrival made two completions that waited in the reorder buffer
+  next in the domain, and it is the successor of the second of them. It
+  leaves 11 cycles after its header (the testbench's envelope case
+  ``e_early``). The successor of a single waiting completion leaves after
+  5 or 6 cycles (cases ``d`` and ``d_late``), and one that arrives six
+  cycles after the older one after 5 (case ``e``).
+
+Not measured: when two completions of one domain reach their slice's lane
+heads in the same cycle, because the older one waited a cycle longer in
+the band's link buffer, the younger waits one cycle at its lane head and
+leaves one cycle after the older (6 cycles in the testbench's same-cycle
+follower case). If the younger's link then runs at one flit a cycle, that
+cycle stays in the link buffer for the flits behind it until the link
+pauses; no testbench case measures the latency of those later
+completions.
 
 Link ports (north edge, centre)
 -------------------------------

@@ -373,29 +373,39 @@ wait of a header at its lane head. At the full link rate the cycle stays in
 the band's link buffer for the flits behind it (see `The completion
 bound`_).
 
-An entry can also name a successor that is done in the reorder buffer.
-That completion is next in its domain from then on, and becomes the release
+A successor can also be done in the reorder buffer. It is next in its
+domain as soon as its predecessor holds a slot, and becomes the release
 candidate at once, without waiting for the retire that makes it the domain
-head. Each entry's named tag is looked up in the done bits (one 256-to-1
-select an entry), and a named tag that is done goes ahead of the domain
-heads. A release entry names its own successor in turn, so a chain of
-releases of one domain leaves one every two cycles, where waiting for each
-retire and head move took five.
+head: in the cycle of the predecessor's grant, from the tracker's successor
+read of the granted lane header or release and the successor's done bit
+(five 256-to-1 selects of the done bits), or in a later cycle from the entry
+that names it (one select an entry). Such a chain candidate goes ahead of
+the domain heads, and takes its slot ahead of the lanes. Its own successor,
+read by the tracker from the candidate register, is then named to the lane
+heads as well: a header that follows it takes the slot behind it in the
+same cycle, and one that is done becomes the next candidate at the grant.
+A chain of releases of one domain therefore leaves one a cycle, where
+waiting for each retire and head move took five.
 
 For example, domain A's second read waits in the reorder buffer, its first
-arrives on link 0 and its third on link 0 four cycles later. The first
-takes an entry that names the second, which becomes the candidate in the
-next cycle and takes an entry that names the third. The third then finds
-itself named at its lane head and takes an entry directly (``test=reorder``,
-case ``reads``). A header that reaches its lane head before its
-predecessor's release has an entry is not named by anything yet. It goes to
-the reorder buffer and is released in the chain behind its predecessor.
+arrives on link 0 in cycle 0 and its third on link 1 in cycle 1. The first
+takes an entry in cycle 2, and its successor, the second, is done, so the
+second is the candidate in cycle 3 and names the third. The third reaches
+its lane head in cycle 3, finds itself named and takes the slot behind the
+second's, and the three leave in cycles 5, 6 and 7 (envelope case ``d``).
+A header whose predecessor is two or more releases ahead of it, and not
+yet the candidate, is not named by anything. It goes to the reorder buffer
+and is released in the chain behind its predecessor (case ``e_early``,
+`The completion bound`_).
 
 A reorder-buffer release starts from a candidate register, which holds a
-tag that is done and next in its domain until it gets a slot: a successor
-named by an entry, else the lowest domain head. A new candidate starts at the age of the waiting release backlog, counting only
-cycles in which the port was not held, capped at 31. It reserves a slot after the lanes of the
-cycle, or ahead of them once it has waited 32 cycles. The slot then reads
+tag that is done and next in its domain until it gets a slot: the successor
+of this cycle's grant or one named by an entry (a chain candidate), else the
+lowest domain head. A new candidate starts at the age of the waiting release
+backlog, counting only cycles in which the port was not held, capped at 31.
+A domain head reserves a slot after the lanes of the cycle, or ahead of
+them once it has waited 32 cycles; a chain candidate always ahead of them.
+The slot then reads
 the tag state and the one or two macro pairs that hold its data flits in one
 cycle (see `Reorder-buffer pair choice`_). The read is registered in the
 macros, and in the next cycle each half of the slot takes its pair through a
@@ -444,27 +454,30 @@ largest latency of the completions that each case names.
      - 5
    * - ``d``, ``d_late``
      - R2 done in the reorder buffer, R1 in cycle 0 and R3 in cycle 1 or 2.
-     - 11, 10
+       R1, R2 and R3 leave in cycles 5, 6 and 7.
+     - 6, 5
    * - ``e``
      - R2 and R3 done in the reorder buffer, R1 in cycle 0 and R4 in cycle
        6.
      - 5
    * - ``e_early``
      - As ``e``, with R4 in cycle 1 on link 1.
-     - 13
+     - 11
+   * - ``f``
+     - R2, R3 and R4 done in the reorder buffer and R1 in cycle 0, so four
+       become next in their domain at once. They leave in cycles 5 to 8.
+     - 5 (R1)
 
-Two patterns inside the envelope still miss the bound. In ``d``,
-``d_late`` and ``e_early`` a completion reaches its lane head in the cycle
-after its predecessor became next in its domain while done in the reorder
-buffer. That predecessor becomes the release candidate only in the next
-cycle, from the entry that names it, so nothing names the completion yet,
-and it goes to the reorder buffer and leaves in the release chain behind
-its predecessor, 10 to 13 cycles after its header. Naming it in time would
-take the tracker's successor read of the candidate onto the lane's slot
-request, the slice's critical path, and holding it at the lane head would
-stop the lane as parking did. The other is the parking order ``pairs`` of
-`Reorder-buffer pair choice`_ (11 cycles). Both are listed in
-``signoff/pending``.
+Two patterns inside the envelope still miss the bound. In ``e_early`` R4
+reaches its lane head in cycle 3, when R2 is the release candidate and R3,
+done, is R2's successor. Nothing names R4 until R3 is the candidate in
+cycle 4, so it goes to the reorder buffer, is done after its data flits and
+leaves in the chain 11 cycles after its header. Naming it in time would
+take a second successor read, of the candidate's successor, onto the lanes'
+slot request, and a second release in the same cycle; holding it at the
+lane head would stop the lane as parking did. The other is the parking
+order ``pairs`` of `Reorder-buffer pair choice`_ (11 cycles). Both are
+listed in ``signoff/pending``.
 
 The one wait left at a lane head, the one cycle of a same-cycle successor,
 is also not caught up at the full link rate: the band's link buffer then
@@ -496,7 +509,8 @@ These are all the stalls and forwards in the slice's pipelines.
        reads next are kept out of the lanes' choice one cycle ahead, so lane
        writes hold it for at most one cycle.
    * - Queue slots in one cycle
-     - Aged release, lanes 0 to 3, then a release that has not aged.
+     - A chain release or an aged one, lanes 0 to 3, then a domain head's
+       release that has not aged.
    * - Lane head
      - A header that another lane head's request names as its successor
        waits one cycle, unless the L2 held the port in the previous cycle.
@@ -941,14 +955,16 @@ Structures that were costed and not built.
      rows in the pair that holds its first.
 
 Completions behind a release.
-   A release entry names its successor, and a named successor that is done
-   becomes the candidate from the entry that names it (see `Completion
-   path`_), so a chain of releases of one domain leaves one every two
-   cycles and a successor that arrives after its predecessor's release has
-   an entry is taken from its lane (``reads``: 5 cycles). A successor that
-   arrives one or two cycles earlier still goes to the reorder buffer and
-   leaves in the chain (`The completion bound`_). The seven named tags are
-   looked up in the done bits, seven 256-to-1 selects.
+   A successor that is done becomes the candidate at its predecessor's
+   grant, and the chain candidate takes its slot ahead of the lanes and
+   names its own successor to them (see `Completion path`_), so a chain of
+   releases of one domain leaves one a cycle and a successor that arrives
+   while its predecessor is the candidate or holds an entry is taken from
+   its lane (``reads``: 5 cycles; envelope ``d``: 6). A successor whose
+   predecessor is two releases ahead and not yet the candidate still goes
+   to the reorder buffer and leaves in the chain (`The completion bound`_).
+   The seven named tags and the successors of the five grants are looked
+   up in the done bits, twelve 256-to-1 selects.
 
 Resets, crossings and test
 --------------------------
