@@ -626,8 +626,11 @@ module frg_tb;
       @(posedge clk);
       waited++;
     end
-    if (found < count)
+    // A case cannot run without its requests, and the later cases would index missing ones
+    if (found < count) begin
       fail($sformatf("only %0d of %0d requests of slice %0d reached the fabric", found, count, s));
+      finish_run();
+    end
     for (int i = 0; i < fabric.pool.size(); i++)
       if (wanted(fabric.pool[i], s, count, domain_base) && gathered.size() < count) begin
         gathered.push_back(fabric.pool[i]);
@@ -802,8 +805,11 @@ module frg_tb;
       @(posedge clk);
       waited++;
     end
-    if (found < count)
+    // A case cannot run without its requests, and the later cases would index missing ones
+    if (found < count) begin
       fail($sformatf("only %0d of %0d requests of slice %0d reached the fabric", found, count, s));
+      finish_run();
+    end
     for (int i = 0; i < fabric.pool.size(); i++)
       if (fabric.pool[i].slice == s && fabric.pool[i].kind == KIND_REAL &&
           fabric.pool[i].request.domain >= REORDER_DOMAIN) begin
@@ -1141,6 +1147,56 @@ module frg_tb;
     reorder_finish(s, s == 0 ? "slots" : "", 0, 3 * SLOTS_ROUNDS + 1, picked);
   endtask
 
+  // Late duplicates of every tag. Domain A's 256 reads, tags 0 to 255, complete in order, one every
+  // three cycles, so each is next in its domain, and a one-flit duplicate of each follows three cycles
+  // after it on another link. That is later than the cycle after its original, which the lane heads
+  // compare directly, and it reaches its lane head in the last cycle before the tag is freed, while
+  // the tag is still its domain's head. Only the arrived bit can drop it.
+  task automatic reorder_late_duplicates(int s);
+    frg_request picked[$];
+    longint start;
+    model.start_case();
+    fabric.hold = 1;
+    reorder_push(s, 0, TAGS);
+    reorder_gather(s, TAGS);
+    start = now + 4;
+    foreach (case_items[k]) begin
+      frg_completion duplicate = fabric.duplicate_of(case_items[k]);
+      fabric.fill(duplicate, 1, 4'(k), fabric.salt ^ 64'hD0D0_0000);
+      fabric.schedule(case_items[k], k % LINKS, start + 3 * k);
+      fabric.schedule(duplicate, (k + 2) % LINKS, start + 3 * k + 3);
+    end
+    reorder_finish(s, "", 0, 0, picked);
+  endtask
+
+  // A domain head released through the lowest-ready pick. Domain A holds tags 0 to 227, its head held
+  // back, and eight other domains' heads get tags 228 to 235. With the L2 port held, the heads of tags
+  // 229 to 235 fill the response register and the six queue slots, and tag 228's, the last, finds no
+  // slot and goes to the reorder buffer. It is done and the head of its domain, and no entry names it,
+  // so once the port is free again the candidate takes it from the pick of the lowest done head, which
+  // must give tag 228 with tags 229 to 231 of the same group of four no longer waiting.
+  task automatic reorder_ready(int s);
+    frg_request picked[$];
+    longint start;
+    model.start_case();
+    fabric.hold = 1;
+    reorder_push(s, 0, 228);
+    for (int d = 1; d <= 8; d++)
+      reorder_push(s, d, 1);
+    reorder_gather(s, 236);
+    foreach (case_items[k])
+      if (case_items[k].tag != k)
+        fail($sformatf("bench error: reorder case ready on slice %0d: item %0d has tag %0d", s, k, case_items[k].tag));
+    ready_forced_low[s] = 1;
+    start = now + 4;
+    for (int k = 0; k < 7; k++)
+      fabric.schedule(case_items[229 + k], k % LINKS, start + k / LINKS);
+    fabric.schedule(case_items[228], 3, start + 4);
+    wait_cycles(20);
+    ready_forced_low[s] = 0;
+    reorder_finish(s, "", 0, 0, picked);
+  endtask
+
   // Successor holds over every tag. Domain A's head, at tag 0, waits while A's next completion, at tag
   // t, parks in the reorder buffer. The head's completion then retires and makes t the head of A, and
   // the tracker names t's successor, at tag 255, for the hold at the lane heads. That successor arrives
@@ -1326,6 +1382,10 @@ module frg_tb;
     reorder_rows(s, "pairs", 0, 2);
     reorder_releases(s);
     reorder_slots(s);
+    if (check) begin
+      reorder_ready(s);
+      reorder_late_duplicates(s);
+    end
   endtask
 
   // The response-queue cases on the other seven slices. Each slice has its own queue, so a fault in one
@@ -1334,6 +1394,7 @@ module frg_tb;
     for (int s = 1; s < SLICES; s++) begin
       reorder_releases(s);
       reorder_slots(s);
+      reorder_ready(s);
     end
   endtask
 
