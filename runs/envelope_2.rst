@@ -13,7 +13,7 @@ two completion units:
   its slot ahead of the lanes and names its successor to the lane heads).
 
 Runs: ``+test=envelope +seed=1`` and ``+test=links +seed=6`` in the
-four-state simulator (``poppy sim ... --seed 1 --threads 1``, about 2 s
+four-state simulator (``FOUR_STATE_SIM`` of ``tools/``, seed 1, one thread, about 2 s
 each), and the whole bench of ``design.json`` in the sign-off command's
 bench check of ``slice_signoff_10`` (``bench``: 15 of 15 items passed,
 805 s), which compiles the RTL of ``da948bc`` with Verilator and runs the
