@@ -11,38 +11,46 @@ to the layouts of ``82df347`` only.
 * Completion path (commit ``4cab8f1``): the response queue has six slots
   and the response register, sized for the arrival envelope, and a header
   that finds no slot goes to the reorder buffer instead of waiting at its
-  lane head. A reorder-buffer completion that a queue entry names as its
-  successor becomes the release candidate at once, so a release chain of
-  one domain leaves one every two cycles. The hold of a release's successor
-  at its lane head is removed.
+  lane head. The hold of a release's successor at its lane head is removed.
+* Release chains (``5fda9e2``): a reorder-buffer completion that is done
+  becomes the release candidate at its predecessor's grant, a chain
+  candidate takes its slot ahead of the lanes, and its successor is named
+  to the lane heads, so a release chain of one domain leaves one a cycle
+  (it took five, then two after ``4cab8f1``) and a successor behind a
+  single release meets the bound (``runs/envelope_2.rst``).
 * Reset tree (``4ed0f2b``): ``release_n`` leaves from registers, so the
   band and the eight slice edges take the core reset at the same edge.
   ``l2_up`` falls three cycles after ``rst_n`` instead of two.
-* Bench: the envelope cases run in the workload (``runs/envelope_1.rst``).
-  At the edge of the envelope, at the full link rate and behind a slice
-  beyond its envelope they measure 8, 8 and 5 cycles, against 9, 12 and 10
-  before. The reorder cases ``releases`` and ``slots`` run on every slice.
-  ``make reset-tree`` checks the reset tree, ``make lint-strict``
-  elaborates the RTL in a second, strict front end, and ``make
-  budget-check`` compares the slice's L2 budget in its SDC and its sign-off
-  configuration, which now checks 400 ps.
-* ``frg_slice``: ``SIGNOFF PASS`` in the whole run ``slice_signoff_9``
-  (``--record``), setup +17.8 ps and hold +9.5 ps.
-* ``frg_top``: not signed off. No whole run fitted beside the slice's in
-  the machine's memory; in four ``--only`` runs on these layouts
-  (``runs/top_signoff_5.rst``) every check passes but the goal
-  ``bench_completion_latency_max`` (13 against 8), with setup +35.4 ps,
-  hold +8.2 ps, IR 1.44% and 1.50%, and 711.4 mW.
+* Bench: the envelope cases run in the workload (``runs/envelope_1.rst``,
+  ``runs/envelope_2.rst``). At the edge of the envelope, at the full link
+  rate and behind a slice beyond its envelope they measure 8, 8 and 5
+  cycles, against 9, 12 and 10 before; behind one release 6 and 5, three
+  releases at once in cycles 6 to 8. The same-cycle follower case reaches
+  the one-cycle wait again (``da948bc``), the reorder cases ``releases``
+  and ``slots`` were rebuilt for the new queue (``ed5cb93``), and
+  ``ready`` and ``late duplicates`` were added for two mutant survivors
+  (``de2cf9c``). ``make reset-tree`` checks the reset tree, ``make
+  lint-strict`` elaborates the RTL in a second, strict front end, and
+  ``make budget-check`` compares the slice's L2 budget in its SDC and its
+  sign-off configuration, which now checks 400 ps.
+* ``frg_slice``: ``SIGNOFF PASS`` in the whole run ``slice_signoff_10``
+  (``--record``, layouts of ``66a9cc0``), setup +12.5 ps and hold +9.6 ps.
+* ``frg_top``: not signed off. Its whole run ``top_signoff_8`` on the same
+  layouts (``--record``) passes every check but the goal
+  ``bench_completion_latency_max`` (11 against 8) and ends ``SIGNOFF
+  OPEN``, with setup +19.1 ps, hold +6.0 ps, IR 1.46% and 1.67%, and
+  704.8 mW. Flat timing gives +19.6 ps of setup and +6.0 ps of hold
+  (``runs/flat_timing_5.rst``).
 * Hand-off views of the new layouts: every port arc within 1.5 ps of the
   layout, and the GDS and DEF of both levels those that their sign-off runs
-  checked (``runs/handoff_5.rst``).
-* Still open: the completion bound, 13 cycles in the workload, from
-  successors of releases (10 to 13 cycles) and the parking order ``pairs``
-  (11, 14 with 32 or more siblings); the slice's placed utilization of
-  57.7% against the floorplan check's 54% within 3 points; the top's whole
-  run; four new slice
-  mutant survivors without a bench case; the sign-off command's proof of
-  survivors.
+  checked (``runs/handoff_6.rst``).
+* Still open: the completion bound, 11 cycles in the workload, from a
+  successor two releases behind (``e_early``, 11) and the parking order
+  ``pairs`` (11, 14 with 32 or more siblings); the same-cycle successor's
+  wait at the full link rate, not measured; the slice's placed utilization
+  of 57.9% against the floorplan check's 54% within 3 points; a top mutant survivor
+  without a bench case; the sign-off command's proof of survivors; the
+  planted-fault script's own Verilator runs on the new bench.
 
 Release 1.0
 -----------

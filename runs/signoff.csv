@@ -1,27 +1,29 @@
 name,figure,value
 frg_slice,bench_backpressure_latency_max,7
 frg_slice,bench_backpressure_latency_max_head,7
-frg_slice,bench_backpressure_rx_rate,0.7533
-frg_slice,bench_completion_latency_max,13
+frg_slice,bench_backpressure_rx_rate,0.7708
+frg_slice,bench_completion_latency_max,11
 frg_slice,bench_completion_latency_max_backlog,11
 frg_slice,bench_completion_latency_max_head,8
 frg_slice,bench_completion_latency_max_head_backlog,11
-frg_slice,bench_cycles,7012
+frg_slice,bench_cycles,6578
 frg_slice,bench_envelope_a_latency_max,8
 frg_slice,bench_envelope_b_latency_max,8
 frg_slice,bench_envelope_c_latency_max,5
-frg_slice,bench_envelope_d_late_latency_max,10
-frg_slice,bench_envelope_d_late_release,7
-frg_slice,bench_envelope_d_latency_max,11
-frg_slice,bench_envelope_d_release,7
-frg_slice,bench_envelope_e_early_latency_max,13
+frg_slice,bench_envelope_d_late_latency_max,5
+frg_slice,bench_envelope_d_late_release,6
+frg_slice,bench_envelope_d_latency_max,6
+frg_slice,bench_envelope_d_release,6
+frg_slice,bench_envelope_e_early_latency_max,11
 frg_slice,bench_envelope_e_latency_max,5
+frg_slice,bench_envelope_f_last_response,8
+frg_slice,bench_envelope_f_latency_max,5
 frg_slice,bench_latency_backlog_max,5
 frg_slice,bench_latency_beyond_max,12
 frg_slice,bench_latency_edge_max,8
 frg_slice,bench_link_rx_rate,1
 frg_slice,bench_link_tx_rate,1
-frg_slice,bench_links_follower_latency_max,5
+frg_slice,bench_links_follower_latency_max,6
 frg_slice,bench_loads_tx_rate,1
 frg_slice,bench_pass_latency_max,2
 frg_slice,bench_pass_latency_min,2
@@ -31,7 +33,7 @@ frg_slice,bench_reorder_edge_latency_max,8
 frg_slice,bench_reorder_full_latency_max,5
 frg_slice,bench_reorder_holds_latency_max,5
 frg_slice,bench_reorder_lone_latency_max,5
-frg_slice,bench_reorder_lone_release,7
+frg_slice,bench_reorder_lone_release,6
 frg_slice,bench_reorder_pairs_latency_max,11
 frg_slice,bench_reorder_pairs_slice3_latency_max,11
 frg_slice,bench_reorder_pairs_slice5_latency_max,11
@@ -45,41 +47,43 @@ frg_slice,bench_reorder_spread_slice1_latency_max,8
 frg_slice,bench_reorder_spread_slice3_latency_max,8
 frg_slice,bench_workload_window_end_ns,2500
 frg_slice,bench_workload_window_start_ns,612
-frg_slice,cell_area_um2,14793.3
+frg_slice,cell_area_um2,14716.7
 frg_slice,core_area_um2,29977.9
 frg_slice,die_area_um2,30831.5
 frg_slice,excepted_endpoints,8
 frg_slice,exceptions,5
-frg_slice,hold_slack_ns,0.009516
+frg_slice,hold_slack_ns,0.009646
 frg_slice,period_ns,0.943
-frg_slice,power_mw,80.5636
-frg_slice,setup_slack_ns,0.017798
-frg_slice,synth_cells,82669
-frg_slice,timed_endpoints,62816
-frg_slice,wire_length_um,923996
+frg_slice,power_mw,79.6564
+frg_slice,setup_slack_ns,0.012453
+frg_slice,synth_cells,83475
+frg_slice,timed_endpoints,62820
+frg_slice,wire_length_um,913089
 frg_top,bench_backpressure_latency_max,7
 frg_top,bench_backpressure_latency_max_head,7
-frg_top,bench_backpressure_rx_rate,0.7533
-frg_top,bench_completion_latency_max,13
+frg_top,bench_backpressure_rx_rate,0.7708
+frg_top,bench_completion_latency_max,11
 frg_top,bench_completion_latency_max_backlog,11
 frg_top,bench_completion_latency_max_head,8
 frg_top,bench_completion_latency_max_head_backlog,11
-frg_top,bench_cycles,7012
+frg_top,bench_cycles,6620
 frg_top,bench_envelope_a_latency_max,8
 frg_top,bench_envelope_b_latency_max,8
 frg_top,bench_envelope_c_latency_max,5
-frg_top,bench_envelope_d_late_latency_max,10
-frg_top,bench_envelope_d_late_release,7
-frg_top,bench_envelope_d_latency_max,11
-frg_top,bench_envelope_d_release,7
-frg_top,bench_envelope_e_early_latency_max,13
+frg_top,bench_envelope_d_late_latency_max,5
+frg_top,bench_envelope_d_late_release,6
+frg_top,bench_envelope_d_latency_max,6
+frg_top,bench_envelope_d_release,6
+frg_top,bench_envelope_e_early_latency_max,11
 frg_top,bench_envelope_e_latency_max,5
+frg_top,bench_envelope_f_last_response,8
+frg_top,bench_envelope_f_latency_max,5
 frg_top,bench_latency_backlog_max,5
 frg_top,bench_latency_beyond_max,12
 frg_top,bench_latency_edge_max,8
 frg_top,bench_link_rx_rate,1
 frg_top,bench_link_tx_rate,1
-frg_top,bench_links_follower_latency_max,5
+frg_top,bench_links_follower_latency_max,6
 frg_top,bench_loads_tx_rate,1
 frg_top,bench_pass_latency_max,2
 frg_top,bench_pass_latency_min,2
@@ -89,7 +93,7 @@ frg_top,bench_reorder_edge_latency_max,8
 frg_top,bench_reorder_full_latency_max,5
 frg_top,bench_reorder_holds_latency_max,5
 frg_top,bench_reorder_lone_latency_max,5
-frg_top,bench_reorder_lone_release,7
+frg_top,bench_reorder_lone_release,6
 frg_top,bench_reorder_pairs_latency_max,11
 frg_top,bench_reorder_pairs_slice3_latency_max,11
 frg_top,bench_reorder_pairs_slice5_latency_max,11
@@ -98,21 +102,21 @@ frg_top,bench_reorder_parking_latency_max,8
 frg_top,bench_reorder_reads_latency_max,5
 frg_top,bench_reorder_releases_latency_max,5
 frg_top,bench_reorder_siblings_latency_max,8
-frg_top,bench_reorder_slots_latency_max,6
+frg_top,bench_reorder_slots_latency_max,7
 frg_top,bench_reorder_spread_slice1_latency_max,8
 frg_top,bench_reorder_spread_slice3_latency_max,8
 frg_top,bench_workload_window_end_ns,2500
 frg_top,bench_workload_window_start_ns,612
-frg_top,cell_area_um2,15864.5
+frg_top,cell_area_um2,16304
 frg_top,core_area_um2,341071
 frg_top,die_area_um2,344789
 frg_top,excepted_endpoints,337
 frg_top,exceptions,18
-frg_top,hold_slack_ns,0.008163
+frg_top,hold_slack_ns,0.006009
 frg_top,max_delays_ns,10.943
 frg_top,period_ns,0.943
-frg_top,power_mw,711.356
-frg_top,setup_slack_ns,0.035379
+frg_top,power_mw,704.839
+frg_top,setup_slack_ns,0.019096
 frg_top,synth_cells,35022
 frg_top,timed_endpoints,89167
-frg_top,wire_length_um,1.79468e+06
+frg_top,wire_length_um,1.79334e+06

@@ -471,6 +471,76 @@ estimates. Hold at placement is with ideal clocks.
      - -
      - -
      - `handoff_5.rst`_
+   * - envelope_2
+     - ``frg_slice`` (RTL)
+     - the envelope cases before and after the release candidate taken at the grant: d, d_late 11, 10 to 6, 5; new case f within the bound; e_early 13 to 11 listed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `envelope_2.rst`_
+   * - slice_signoff_10
+     - ``frg_slice``
+     - whole run with ``--record`` on the layouts of ``66a9cc0`` (clean checkout); ``SIGNOFF PASS``
+     - +12.5 SS
+     - 0
+     - +9.6 FF
+     - 0 router violations
+     - clean, 66 of 330 windows
+     - 30,831 µm² die, 61.6%
+     - `slice_signoff_10.rst`_
+   * - own_checks_3
+     - both levels
+     - own checks on the layouts of ``66a9cc0``: equivalence, scan shift, clock arrival, GDS memories, channels, SLVT pass; floorplan check 57.9% (listed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `own_checks_3.rst`_
+   * - flat_timing_5
+     - all eight slices with the top
+     - flat timing of the layouts of ``66a9cc0`` from the sign-off SPEF
+     - +19.6 SS
+     - 0
+     - +6.0 FF
+     - -
+     - -
+     - -
+     - `flat_timing_5.rst`_
+   * - top_signoff_8
+     - ``frg_top``
+     - whole run with ``--record`` on the layouts of ``66a9cc0``; ``SIGNOFF OPEN`` on the goal of the completion bound (11 against 8)
+     - +19.1 SS
+     - 0
+     - +6.0 FF
+     - 0 router violations
+     - clean, 702 of 3,510 windows
+     - 344,789 µm² die
+     - `top_signoff_8.rst`_
+   * - handoff_6
+     - both levels
+     - hand-off views of the layouts of ``66a9cc0`` and their check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `handoff_6.rst`_
+   * - planted_mutants_3
+     - ``frg_slice`` (RTL)
+     - the eight planted faults on the RTL of ``5fda9e2`` with the bench of ``de2cf9c``, four-state simulator: all fail the run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `planted_mutants_3.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
@@ -515,3 +585,10 @@ estimates. Hold at placement is with ideal clocks.
 .. _flat_timing_4.rst: flat_timing_4.rst
 .. _top_signoff_5.rst: top_signoff_5.rst
 .. _handoff_5.rst: handoff_5.rst
+.. _envelope_2.rst: envelope_2.rst
+.. _slice_signoff_10.rst: slice_signoff_10.rst
+.. _own_checks_3.rst: own_checks_3.rst
+.. _flat_timing_5.rst: flat_timing_5.rst
+.. _top_signoff_8.rst: top_signoff_8.rst
+.. _handoff_6.rst: handoff_6.rst
+.. _planted_mutants_3.rst: planted_mutants_3.rst
