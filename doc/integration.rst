@@ -5,12 +5,15 @@ Trinidad-FRG sits between one L2 quadrant and four fabric links, so the GPU
 carries four instances and 16 links. The block is delivered as a hardened
 top, ``frg_top``, that contains eight placed copies of the hardened slice
 ``frg_slice``, each with ten SRAM macros. Each figure below names its run.
-The power, IR and hand-off figures are those of the layouts built from the
-sources of ``4757a60`` (``slice_signoff_9``, the top's runs of
-``top_signoff_5`` and ``handoff_5``). The clock reports
-(``clock_arrival_1``) and the scan figures come from the layouts of release
-1.0 (commit ``82df347``, runs ``slice_signoff_6`` and ``top_signoff_3``)
-and were not measured again on the new ones.
+The power, IR, hand-off and scan figures are those of the layouts built
+from the sources of ``66a9cc0`` (``slice_signoff_10``, ``top_signoff_8``,
+``handoff_6`` and ``own_checks_3``). The clock insertion and arrival tables
+(``clock_arrival_1``) come from the layouts of release 1.0 (commit
+``82df347``, runs ``slice_signoff_6`` and ``top_signoff_3``); on the new
+layouts only the SS arrival at the registers behind the ports was measured
+again (``own_checks_3``: the top's 17,558 ``clk`` registers at 473.7 to
+501.1 ps, those that capture an input 5.8 ps and those that launch an
+output 0.6 ps before the mean).
 The ports, formats and registers are defined in the interface
 specification, and the design in the specification. These notes cover what
 chip integration receives and what it must provide.
@@ -43,7 +46,7 @@ with their checksums, run and layout commit in ``runs/handoff/MANIFEST.txt``
    * - Liberty
      - Both levels at the slow, typical and fast corners.
      - every port arc of the top within 1.5 ps of the routed layout, and
-       of the slice within 1.0 ps (``handoff_5``), against the tolerance
+       of the slice within 1.0 ps (``handoff_6``), against the tolerance
        of 15 ps
    * - SPEF, DEF
      - The extraction of each level (one extraction serves all three
@@ -465,22 +468,22 @@ add up to 1.009 A and 1.011 A.
      - Current per rail (mA)
      - Run, file
    * - Whole block
-     - 711.4
-     - 1,016
-     - ``frg_top_7h`` (``top_signoff_5``), ``power_mw``
+     - 704.8
+     - 1,007
+     - ``top_signoff_8``, ``power_mw``
    * - Each slice
-     - 80.6
-     - 115.1
-     - ``slice_signoff_9``, ``power_mw`` (the top's run takes the same
+     - 79.7
+     - 113.8
+     - ``slice_signoff_10``, ``power_mw`` (the top's run takes the same
        figure)
    * - The ten macros of a slice
      - 44.9
      - 64.1
-     - ``slice_signoff_9``, ``macro_power_mw``
+     - ``slice_signoff_10``, ``macro_power_mw``
    * - Band and channels
-     - 66.9
-     - 95.5
-     - ``frg_top_7h``, the block less eight slices
+     - 67.5
+     - 96.4
+     - ``top_signoff_8``, the block less eight slices
 
 The drops of the two levels add, so the 3% static IR-drop limit per rail is
 shared out as 1% in the slice and 2% at the top. The sums below add the two
@@ -495,19 +498,19 @@ worst nodes, which lie at different places, so they are upper bounds.
      - VSS
      - Share
    * - ``frg_slice``
-     - ``slice_signoff_9``
+     - ``slice_signoff_10``
      - 4.85 mV (0.69%)
-     - 4.76 mV (0.68%)
+     - 4.85 mV (0.69%)
      - 1%
    * - ``frg_top``
-     - ``frg_top_7h`` (``top_signoff_5``)
-     - 10.1 mV (1.44%), in the band at (414.88, 315.09)
-     - 10.5 mV (1.50%), at the band's north edge at (388.50, 385.02)
+     - ``top_signoff_8``
+     - 10.2 mV (1.46%), in the band at (501.39, 315.63)
+     - 11.7 mV (1.67%), at the band's north edge at (484.30, 385.02)
      - 2%
    * - Sum
      -
-     - 2.13%
-     - 2.18%
+     - 2.15%
+     - 2.36%
      - 3%
 
 Scan
@@ -525,8 +528,8 @@ then through a segment of the band's flops to ``scan_out[k]``. Each slice
 segment ends on a ``DLLx1`` lockup latch inside the slice, open while
 ``clk`` is low, and the top adds no latch of its own. The band's segments
 start next to ``u_slice7`` and run west. A lockup latch takes no shift
-cycle, so a full load of the longest chain takes 16,426 cycles, or
-164.3 µs at 100 MHz.
+cycle, so a full load of the longest chain takes 17,306 cycles, or
+173.1 µs at 100 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -537,17 +540,17 @@ cycle, so a full load of the longest chain takes 16,426 cycles, or
      - Flops in the band
      - Flops in all
      - Lockup latches
-   * - 0 and 4
+   * - 0, 1, 3, 4 and 6
      - ``clk``
-     - 1,778
+     - 1,888
      - 2,194
-     - 16,418
+     - 17,298
      - 8
-   * - 1 to 3, 5 to 7
+   * - 2, 5 and 7
      - ``clk``
-     - 1,779
+     - 1,889
      - 2,194
-     - 16,426
+     - 17,306
      - 8
    * - 8
      - ``pclk``
@@ -557,12 +560,11 @@ cycle, so a full load of the longest chain takes 16,426 cycles, or
      - 0
 
 The lengths are those that ``make scan-shift-top`` reported when it shifted
-a pattern through every chain of the candidate's routed netlists (PASS,
-16,554 shift cycles, ``runs/own_checks_f7.rst``), the same as on the
-previous layouts, where the segments were also counted along the hand-off
-netlists of both levels. Chains 0 to 7 return the bits shifted in, and
-chain 8 returns their complement. In ``shift``, ``top_signoff_3`` has
-+4.52 ns of setup at SS and +8.6 ps of hold at FF. The SRAM macros are not covered by
+a pattern through every chain of the routed netlists of ``66a9cc0`` (PASS,
+17,434 shift cycles, ``runs/own_checks_3.rst``). The RTL changes since
+release 1.0 added 110 flops to each slice's segment. Chains 0 to 7 return the bits
+shifted in, and chain 8 returns their complement. In ``shift``,
+``top_signoff_8`` has +4.50 ns of setup at SS and +6.0 ps of hold at FF. The SRAM macros are not covered by
 scan, the block has no memory test logic, and test patterns are not part of
 the hand-off.
 
