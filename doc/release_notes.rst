@@ -33,8 +33,10 @@ to the layouts of ``82df347`` only.
   lint-strict`` elaborates the RTL in a second, strict front end, and
   ``make budget-check`` compares the slice's L2 budget in its SDC and its
   sign-off configuration, which now checks 400 ps.
-* ``frg_slice``: ``SIGNOFF PASS`` in the whole run ``slice_signoff_10``
-  (``--record``, layouts of ``66a9cc0``), setup +12.5 ps and hold +9.6 ps.
+* ``frg_slice``: ``SIGNOFF PASS`` in the whole runs ``slice_signoff_10``
+  and ``slice_signoff_11`` (``--record``, layouts of ``66a9cc0``, the
+  second on the final bench), setup +12.5 ps and hold +9.6 ps, mutants 30
+  of 30 and 18 of 20.
 * ``frg_top``: not signed off. Its whole run ``top_signoff_8`` on the same
   layouts (``--record``) passes every check but the goal
   ``bench_completion_latency_max`` (11 against 8) and ends ``SIGNOFF

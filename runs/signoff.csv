@@ -6,7 +6,7 @@ frg_slice,bench_completion_latency_max,11
 frg_slice,bench_completion_latency_max_backlog,11
 frg_slice,bench_completion_latency_max_head,8
 frg_slice,bench_completion_latency_max_head_backlog,11
-frg_slice,bench_cycles,6578
+frg_slice,bench_cycles,6620
 frg_slice,bench_envelope_a_latency_max,8
 frg_slice,bench_envelope_b_latency_max,8
 frg_slice,bench_envelope_c_latency_max,5
@@ -42,7 +42,7 @@ frg_slice,bench_reorder_parking_latency_max,8
 frg_slice,bench_reorder_reads_latency_max,5
 frg_slice,bench_reorder_releases_latency_max,5
 frg_slice,bench_reorder_siblings_latency_max,8
-frg_slice,bench_reorder_slots_latency_max,6
+frg_slice,bench_reorder_slots_latency_max,7
 frg_slice,bench_reorder_spread_slice1_latency_max,8
 frg_slice,bench_reorder_spread_slice3_latency_max,8
 frg_slice,bench_workload_window_end_ns,2500
@@ -54,7 +54,7 @@ frg_slice,excepted_endpoints,8
 frg_slice,exceptions,5
 frg_slice,hold_slack_ns,0.009646
 frg_slice,period_ns,0.943
-frg_slice,power_mw,79.6564
+frg_slice,power_mw,79.6646
 frg_slice,setup_slack_ns,0.012453
 frg_slice,synth_cells,83475
 frg_slice,timed_endpoints,62820

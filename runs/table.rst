@@ -541,6 +541,16 @@ estimates. Hold at placement is with ideal clocks.
      - -
      - -
      - `planted_mutants_3.rst`_
+   * - slice_signoff_11
+     - ``frg_slice``
+     - whole run with ``--record`` on the same layouts with the bench of ``de2cf9c``; ``SIGNOFF PASS``, mutants 30 of 30
+     - +12.5 SS
+     - 0
+     - +9.6 FF
+     - 0 router violations
+     - clean, 66 of 330 windows
+     - 30,831 µm² die, 61.6%
+     - `slice_signoff_11.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
@@ -592,3 +602,4 @@ estimates. Hold at placement is with ideal clocks.
 .. _top_signoff_8.rst: top_signoff_8.rst
 .. _handoff_6.rst: handoff_6.rst
 .. _planted_mutants_3.rst: planted_mutants_3.rst
+.. _slice_signoff_11.rst: slice_signoff_11.rst
