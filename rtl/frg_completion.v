@@ -91,6 +91,7 @@ module frg_completion (
   // Per-tag state
   reg [255:0]  arrived;
   reg [255:0]  done;
+  reg [255:0]  parked;
   reg [1535:0] tag_info;
   reg [1023:0] flit_pairs;
 
@@ -109,6 +110,7 @@ module frg_completion (
   reg [63:0] accepted_low;
   reg [63:0] accepted_high;
   reg [3:0]  accepted_rob;
+  reg [31:0] accepted_tag;
   reg [15:0] accepted_status;
   reg [7:0]  accepted_flits;
 
@@ -197,24 +199,9 @@ module frg_completion (
     end
   end
 
-  // Successor of a header that asks in the same cycle
-  // A header whose predecessor asks for a slot at another lane head waits
-  // there for one cycle, when the predecessor's slot names it. Sent
-  // on, it would go to the reorder buffer and leave some 11 cycles after its
-  // header. The match uses the request, not the grant, to stay off the
-  // grant path, and nothing waits while the L2 holds the port.
-  reg [3:0] follow_wait;
-
-  always @(*) begin : same_cycle_follow
-    integer p;
-    for (l = 0; l < 4; l = l + 1) begin
-      follow_wait[l] = 1'b0;
-      for (p = 0; p < 4; p = p + 1)
-        if (p != l)
-          follow_wait[l] = follow_wait[l] | (lane_request[p] & follow_valid[p] & (follow_tag[8*p +: 8] == head_tag_copy[8*l +: 8]));
-      follow_wait[l] = follow_wait[l] & ~lane_request[l] & ~port_held;
-      accept[l] = is_header[l] & header_acceptable[l] & ~duplicate[l] & ~arrived_last[l] & ~follow_wait[l];
-    end
+  always @(*) begin
+    for (l = 0; l < 4; l = l + 1)
+      accept[l] = is_header[l] & header_acceptable[l] & ~duplicate[l] & ~arrived_last[l];
   end
 
   // Reorder-buffer writes
@@ -222,8 +209,10 @@ module frg_completion (
   // holds the lane for a cycle. The lane pops in the cycle of the choice, so
   // the credit loop is unchanged.
   wire [3:0]   rob_read_pairs;
+  wire [3:0]   done_claimed;
   wire [6:0]   rob_read_row;
   wire [3:0]   read_reserve;
+  wire [3:0]   read_avoid;
   wire [3:0]   rob_grant;
   wire [3:0]   pair_write;
   wire [27:0]  pair_write_row;
@@ -265,6 +254,7 @@ module frg_completion (
     .flit_index       (packet_half),
     .flit             (head_flit),
     .read_reserve     (read_reserve),
+    .read_avoid       (read_avoid),
     .read_row         (rob_read_row),
     .read_pairs       (rob_read_pairs),
     .grant            (rob_grant),
@@ -278,7 +268,7 @@ module frg_completion (
   // Lane moves
   wire [3:0]  lane_grant;
   wire [11:0] lane_slot;
-  wire [3:0]  header_pop = is_header & ~follow_wait & (accept | {4{drop_ok}});
+  wire [3:0]  header_pop = is_header & (accept | {4{drop_ok}});
   wire [3:0] data_pop = is_data & (~rob_request | rob_grant);
   wire [3:0] lane_write = is_data & route_is(route, ROUTE_QUEUE);
 
@@ -354,20 +344,29 @@ module frg_completion (
       accepted_flits[2*l +: 2] <= header_flits[2*l +: 2];
     end
     accepted_rob <= to_rob;
+    accepted_tag <= header_tag;
     rob_last_tag <= packet_tag;
   end
 
   // Release candidate
-  // A tag that is done and next in its domain waits here for a queue slot:
-  // the successor of a slot granted in this cycle first, then one that a
-  // slot names as its successor, else the lowest domain head. Such a chain
-  // candidate is next in its domain because its predecessor holds a slot, and
-  // it takes its slot ahead of the lanes (candidate_first), so a chain of
-  // releases of one domain leaves one a cycle and a lane header that follows
-  // it can take the slot behind it in the same cycle. A domain head takes its
-  // slot after the lanes until it has aged 32 cycles.
+  // A tag in the reorder buffer that is next in its domain waits here for a
+  // queue slot: the successor of a slot granted in this cycle first, then one
+  // that a slot names as its successor, else the lowest domain head that is
+  // done. Such a chain candidate is next in its domain because its
+  // predecessor holds a slot, and it takes its slot ahead of the lanes
+  // (candidate_first), so a chain of releases of one domain leaves one a
+  // cycle and a lane header that follows it can take the slot behind it in
+  // the same cycle. A chain candidate need not be done: its slot waits for
+  // the last flit before the release reads. A domain head takes its slot
+  // after the lanes until it has aged 32 cycles.
   reg [7:0] candidate_tag;
   reg [5:0] candidate_age;
+  reg       candidate_written;
+
+  // Tags in the reorder buffer that are not yet taken: done, parked with
+  // flits still to come, or accepted in the last cycle
+  wire [255:0] info_now;
+  wire [255:0] releasable = done | parked | info_now;
 
   wire         release_grant;
   wire [255:0] candidate_mask;
@@ -419,7 +418,7 @@ module frg_completion (
       frg_select256 #(
         .WIDTH (1)
       ) u_done (
-        .entries (done),
+        .entries (releasable),
         .index   (tag),
         .value   (tag_done)
       );
@@ -439,18 +438,18 @@ module frg_completion (
       end
   end
 
-  // Successors of this cycle's grants that are done
+  // Successors of this cycle's grants in the reorder buffer
   // A slot granted now names its successor only from the next cycle, so a
-  // successor that is done is taken as candidate straight from the grant:
-  // the granted release's successor first, then that of the lowest granted
-  // lane. A chain of releases then leaves one a cycle.
+  // successor in the reorder buffer is taken as candidate straight from the
+  // grant: the granted release's successor first, then that of the lowest
+  // granted lane. A chain of releases then leaves one a cycle.
   wire       release_next_done;
   wire [3:0] lane_next_done;
 
   frg_select256 #(
     .WIDTH (1)
   ) u_release_next_done (
-    .entries (done),
+    .entries (releasable),
     .index   (release_follow_tag),
     .value   (release_next_done)
   );
@@ -460,7 +459,7 @@ module frg_completion (
       frg_select256 #(
         .WIDTH (1)
       ) u_done (
-        .entries (done),
+        .entries (releasable),
         .index   (follow_tag[8*gn +: 8]),
         .value   (lane_next_done[gn])
       );
@@ -468,6 +467,81 @@ module frg_completion (
   endgenerate
 
   wire       release_chain = release_grant & release_follow_valid & release_next_done;
+
+  // Pairs of the next candidates
+  // A candidate taken from this cycle's grants can read in the cycle after
+  // next, so the lanes choose its pairs last from the next cycle on. The
+  // grant comes too late for that choice, so the pairs are those of the
+  // candidate's successor and, while no candidate waits, of the successor
+  // of the lowest lane header.
+  reg  [7:0] lane_hint_tag;
+  wire [5:0] follow_info;
+  wire [3:0] follow_pairs;
+  wire [5:0] hint_info;
+  wire [3:0] hint_pairs;
+
+  always @(*) begin : lane_hint
+    integer n;
+    lane_hint_tag = 8'd0;
+    for (n = 3; n >= 0; n = n - 1)
+      if (is_header[n] & follow_valid[n])
+        lane_hint_tag = follow_tag[8*n +: 8];
+  end
+
+  frg_select256 #(
+    .WIDTH (6)
+  ) u_follow_info (
+    .entries (tag_info),
+    .index   (release_follow_tag),
+    .value   (follow_info)
+  );
+
+  frg_select256 #(
+    .WIDTH (4)
+  ) u_follow_pairs (
+    .entries (flit_pairs),
+    .index   (release_follow_tag),
+    .value   (follow_pairs)
+  );
+
+  frg_select256 #(
+    .WIDTH (6)
+  ) u_hint_info (
+    .entries (tag_info),
+    .index   (lane_hint_tag),
+    .value   (hint_info)
+  );
+
+  frg_select256 #(
+    .WIDTH (4)
+  ) u_hint_pairs (
+    .entries (flit_pairs),
+    .index   (lane_hint_tag),
+    .value   (hint_pairs)
+  );
+
+  // Only a done tag has its pairs and length stored
+  wire follow_done;
+  wire hint_done;
+
+  frg_select256 #(
+    .WIDTH (1)
+  ) u_follow_done (
+    .entries (done),
+    .index   (release_follow_tag),
+    .value   (follow_done)
+  );
+
+  frg_select256 #(
+    .WIDTH (1)
+  ) u_hint_done (
+    .entries (done),
+    .index   (lane_hint_tag),
+    .value   (hint_done)
+  );
+
+  wire [3:0] follow_uses = {4{follow_done}} & uses_of(follow_pairs, follow_info[1:0]);
+  wire [3:0] hint_uses = {4{hint_done}} & uses_of(hint_pairs, hint_info[1:0]);
   wire [3:0] lane_chain = lane_grant & follow_valid & lane_next_done;
   reg        grant_chain_found;
   reg  [7:0] grant_chain_tag;
@@ -481,6 +555,8 @@ module frg_completion (
         if (lane_chain[n])
           grant_chain_tag = follow_tag[8*n +: 8];
   end
+
+  wire [3:0] next_candidate_uses = ({4{release_follow_valid}} & follow_uses) | ({4{~candidate_valid}} & hint_uses);
 
   // Age of the release backlog
   // A new candidate starts at the time that other ready tags have waited
@@ -517,6 +593,52 @@ module frg_completion (
     end
   end
 
+  // Candidate's flits
+  // The candidate is written once its tag was done when it was taken, its
+  // last flit goes into the macros, or it has no data flits. Its status and
+  // length come from the lane that accepted it while they are being stored,
+  // and its pairs include this cycle's macro writes.
+  wire       candidate_was_done;
+  reg  [3:0] candidate_event;
+  reg  [3:0] candidate_accepted;
+  reg  [5:0] candidate_fields;
+  reg  [3:0] candidate_pairs_now;
+
+  frg_select256 #(
+    .WIDTH (1)
+  ) u_candidate_done (
+    .entries (done),
+    .index   (candidate_tag),
+    .value   (candidate_was_done)
+  );
+
+  always @(*) begin : candidate_flits
+    integer n;
+    candidate_fields = candidate_info;
+    candidate_pairs_now = candidate_pairs;
+    for (n = 0; n < 4; n = n + 1) begin
+      candidate_event[n] = candidate_valid & rob_last[n] & (rob_last_tag[8*n +: 8] == candidate_tag);
+      candidate_accepted[n] = accepted_rob[n] & (accepted_tag[8*n +: 8] == candidate_tag);
+      if (candidate_accepted[n])
+        candidate_fields = {accepted_status[4*n +: 4], accepted_flits[2*n +: 2]};
+      if (pair_write[n] & (pair_write_row[7*n +: 7] == candidate_tag[7:1]) & (pair_write_tag[n] == candidate_tag[0])) begin
+        if (pair_write_flit[n])
+          candidate_pairs_now[3:2] = n[1:0];
+        else
+          candidate_pairs_now[1:0] = n[1:0];
+      end
+    end
+  end
+
+  wire candidate_written_now = candidate_written | candidate_was_done | (|candidate_event) | (candidate_fields[1:0] == 2'd0);
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      candidate_written <= 1'b0;
+    else
+      candidate_written <= candidate_valid & ~release_grant & candidate_written_now;
+  end
+
   // Per-tag updates
   // Lanes set arrived and done for their own tags, which never collide, and
   // the status and length of a completion bound for the reorder buffer are
@@ -550,7 +672,7 @@ module frg_completion (
       end
 
       frg_decode256 u_last (
-        .enable (rob_last[gt]),
+        .enable (rob_last[gt] & ~candidate_event[gt] & ~done_claimed[gt]),
         .index  (rob_last_tag[8*gt +: 8]),
         .onehot (last_written[256*gt +: 256])
       );
@@ -581,14 +703,22 @@ module frg_completion (
   assign arrive_any = arrive_set[255:0] | arrive_set[511:256] | arrive_set[767:512] | arrive_set[1023:768];
   wire [255:0] done_any = last_written[255:0] | last_written[511:256] | last_written[767:512] | last_written[1023:768]
                         | empty_done[255:0] | empty_done[511:256] | empty_done[767:512] | empty_done[1023:768];
+  wire [255:0] parked_set = (info_write[255:0] & ~empty_done[255:0]) | (info_write[511:256] & ~empty_done[511:256])
+                          | (info_write[767:512] & ~empty_done[767:512]) | (info_write[1023:768] & ~empty_done[1023:768]);
 
+  assign info_now = info_write[255:0] | info_write[511:256] | info_write[767:512] | info_write[1023:768];
+
+  // A tag taken as candidate before it was done is not marked done when its
+  // last flit is written, because the candidate or its slot claims the event.
   always @(posedge clk) begin
     if (!rst_n) begin
       arrived <= 256'd0;
       done <= 256'd0;
+      parked <= 256'd0;
     end else begin
       arrived <= (arrived & ~freed) | arrive_any;
       done <= (done & ~candidate_mask) | done_any;
+      parked <= (parked | parked_set) & ~candidate_mask & ~done_any;
     end
   end
 
@@ -682,9 +812,11 @@ module frg_completion (
     .release_request (candidate_valid),
     .release_aged    (candidate_age[5] | candidate_first),
     .release_tag     (candidate_tag),
-    .release_status  (candidate_info[5:2]),
-    .release_flits   (candidate_info[1:0]),
-    .release_pairs   (candidate_pairs),
+    .release_status  (candidate_fields[5:2]),
+    .release_flits   (candidate_fields[1:0]),
+    .release_pairs   (candidate_pairs_now),
+    .release_written (candidate_written_now),
+    .release_next_uses (next_candidate_uses),
     .release_follow_tag   (release_follow_tag),
     .release_follow_valid (release_follow_valid),
     .release_grant   (release_grant),
@@ -695,7 +827,14 @@ module frg_completion (
     .state_read      (state_read),
     .read_addr       (read_addr),
     .read_reserve    (read_reserve),
+    .read_avoid      (read_avoid),
     .pair_write      (pair_write),
+    .pair_write_row  (pair_write_row),
+    .pair_write_tag  (pair_write_tag),
+    .pair_write_flit (pair_write_flit),
+    .done_event      (rob_last),
+    .done_event_tag  (rob_last_tag),
+    .done_claimed    (done_claimed),
     .rob_read_pairs  (rob_read_pairs),
     .rob_read_row    (rob_read_row),
     .state_rdata     (state_rdata),
@@ -856,6 +995,14 @@ module frg_completion (
     input [1:0] value;
     begin
       route_is = {routes[7:6] == value, routes[5:4] == value, routes[3:2] == value, routes[1:0] == value};
+    end
+  endfunction
+
+  function [3:0] uses_of;
+    input [3:0] pairs;
+    input [1:0] flits;
+    begin
+      uses_of = ({4{flits != 2'd0}} & (4'b0001 << pairs[1:0])) | ({4{flits == 2'd2}} & (4'b0001 << pairs[3:2]));
     end
   endfunction
 

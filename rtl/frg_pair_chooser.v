@@ -3,7 +3,7 @@
 // is written from a per-pair register in the next cycle. A pair is eligible
 // when its slot in the flit's row is free, no release read has reserved it and
 // no lane ahead in the rotation has taken it. The eligible pair with the most
-// free slots wins.
+// free slots wins, after those that no release is about to read.
 module frg_pair_chooser (
   input          clk,
   input          rst_n,
@@ -19,6 +19,7 @@ module frg_pair_chooser (
   input  [3:0]   flit_index,
   input  [511:0] flit,
   input  [3:0]   read_reserve,
+  input  [3:0]   read_avoid,
 
   input  [6:0]   read_row,
   input  [3:0]   read_pairs,
@@ -99,14 +100,23 @@ module frg_pair_chooser (
   reg [63:0] start_pick;
   reg [3:0]  taken;
   reg [3:0]  pair_taken;
+  reg [15:0] rank;
   integer    lane;
+
+  // Pairs that a release is about to read rank last, so the release
+  // seldom finds its pairs written
+  always @(*) begin
+    for (q = 0; q < 4; q = q + 1)
+      for (p = 0; p < 4; p = p + 1)
+        rank[4*q + p] = (q != p) & ((~read_avoid[q] & read_avoid[p]) | ((read_avoid[q] == read_avoid[p]) & pair_ahead[4*q + p]));
+  end
 
   always @(*) begin
     for (t = 0; t < 4; t = t + 1) begin
       taken = 4'd0;
       for (l = 0; l < 4; l = l + 1) begin
         lane = (t + l) % 4;
-        start_pick[16*t + 4*lane +: 4] = best(eligible[4*lane +: 4] & ~taken, pair_ahead);
+        start_pick[16*t + 4*lane +: 4] = best(eligible[4*lane +: 4] & ~taken, rank);
         taken = taken | start_pick[16*t + 4*lane +: 4];
       end
     end

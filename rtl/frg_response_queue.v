@@ -28,6 +28,8 @@ module frg_response_queue #(
   input  [3:0]   release_status,
   input  [1:0]   release_flits,
   input  [3:0]   release_pairs,
+  input          release_written,
+  input  [3:0]   release_next_uses,
   input  [7:0]   release_follow_tag,
   input          release_follow_valid,
   output         release_grant,
@@ -40,7 +42,14 @@ module frg_response_queue #(
   output [1:0]   state_read,
   output [13:0]  read_addr,
   output reg [3:0] read_reserve,
+  output reg [3:0] read_avoid,
   input  [3:0]   pair_write,
+  input  [27:0]  pair_write_row,
+  input  [3:0]   pair_write_tag,
+  input  [3:0]   pair_write_flit,
+  input  [3:0]   done_event,
+  input  [31:0]  done_event_tag,
+  output [3:0]   done_claimed,
   output [3:0]   rob_read_pairs,
   output [6:0]   rob_read_row,
   // The tag state holds the whole request header, of which the response
@@ -267,13 +276,12 @@ module frg_response_queue #(
   end
 
   // Tag-state and reorder-buffer reads
-  // Reads for completions from the lanes go first, oldest first, one per
-  // tag-state bank. Releases read one at a time in queue order, each with its
-  // tag-state bank and the pairs that hold its flits, all at the row of its
-  // tag, in a cycle in which no write register writes those pairs. The release
-  // that reads next has its pairs reserved a cycle ahead, so the lanes choose
-  // other pairs for the writes of the next cycle, and lane writes never hold
-  // it for more than a cycle.
+  // Reads go in queue order within each tag-state bank: a header read of a
+  // slot and the read of the oldest release, whichever slot is older. The
+  // release also needs its flits written and its pairs free of the write
+  // registers, and a header behind it takes the bank while it waits for
+  // those. Releases read one at a time, each with its tag-state bank and the
+  // pairs that hold its flits, all at the row of its tag.
   reg [ENTRIES-1:0] in_bank1;
   reg [7*ENTRIES-1:0] slot_addr;
 
@@ -290,6 +298,32 @@ module frg_response_queue #(
   wire [ENTRIES-1:0] header_pick1 = oldest(header_wait1, older);
   wire [1:0]         header_any = {|header_wait1, |header_wait0};
 
+  // Releases that were granted before their last flit was written wait for
+  // it in the slot. Their pairs are filled in from the write registers as
+  // the flits go into the macros, and the done event of the last flit marks
+  // them written. The event is claimed here, so the done bit is not set
+  // for a tag that already holds a slot.
+  reg [ENTRIES-1:0]   written;
+  reg [4*ENTRIES-1:0] pairs_now;
+  reg [ENTRIES-1:0]   written_now;
+  reg [3:0]           claimed;
+
+  always @(*) begin : pair_fill
+    integer p;
+    claimed = 4'd0;
+    for (s = 0; s < ENTRIES; s = s + 1) begin
+      pairs_now[4*s +: 4] = fill_pairs(slot_pairs[4*s +: 4], slot_tag[8*s +: 8]);
+      written_now[s] = written[s];
+      for (p = 0; p < 4; p = p + 1)
+        if (done_event[p] & (done_event_tag[8*p +: 8] == slot_tag[8*s +: 8]) & release_pending[s] & ~written[s]) begin
+          written_now[s] = 1'b1;
+          claimed[p] = 1'b1;
+        end
+    end
+  end
+
+  assign done_claimed = claimed;
+
   reg [4*ENTRIES-1:0] slot_uses;
 
   always @(*) begin
@@ -302,35 +336,72 @@ module frg_response_queue #(
   wire [3:0]         release_uses = select_pairs(release_pick, slot_uses);
   wire [3:0]         release_pairs_picked = select_pairs(release_pick, slot_pairs);
   wire [1:0]         release_flits_picked = select_flits(release_pick, data_flits);
-  wire               release_bank_free = release_in_bank1 ? ~header_any[1] : ~header_any[0];
-  wire               release_go = |release_pending & release_bank_free & ~|(release_uses & pair_write);
+
+  // Slots that the oldest release is older than. The response register is
+  // older than every queue slot.
+  reg [ENTRIES-1:0] release_ahead;
+
+  always @(*) begin
+    release_ahead[RESPONSE] = 1'b0;
+    for (i = 0; i < SLOTS; i = i + 1) begin
+      release_ahead[i] = release_pick[RESPONSE];
+      for (j = 0; j < SLOTS; j = j + 1)
+        release_ahead[i] = release_ahead[i] | (release_pick[j] & older[SLOTS*j + i]);
+    end
+  end
+
+  wire [ENTRIES-1:0] header_wait_release = release_in_bank1 ? header_wait1 : header_wait0;
+  wire               release_first = ~|(header_wait_release & ~release_ahead);
+  wire               release_go = |(release_pick & written) & release_first & ~|(release_uses & pair_write);
   wire [1:0]         release_issue = {2{release_go}} & {release_in_bank1, ~release_in_bank1};
+  wire [1:0]         header_go = header_any & ~release_issue;
 
-  wire [ENTRIES-1:0] read_issue = header_pick0 | header_pick1;
+  wire [ENTRIES-1:0] read_issue = ({ENTRIES{header_go[0]}} & header_pick0) | ({ENTRIES{header_go[1]}} & header_pick1);
   wire [ENTRIES-1:0] release_start = {ENTRIES{release_go}} & release_pick;
-  wire [ENTRIES-1:0] read_pick0 = header_any[0] ? header_pick0 : release_pick;
-  wire [ENTRIES-1:0] read_pick1 = header_any[1] ? header_pick1 : release_pick;
+  wire [ENTRIES-1:0] read_pick0 = header_go[0] ? header_pick0 : release_pick;
+  wire [ENTRIES-1:0] read_pick1 = header_go[1] ? header_pick1 : release_pick;
 
-  assign state_read = header_any | release_issue;
+  assign state_read = header_go | release_issue;
   assign read_addr = {select_addr(read_pick1, slot_addr), select_addr(read_pick0, slot_addr)};
   assign rob_read_pairs = {4{release_go}} & release_uses;
   assign rob_read_row = select_addr(release_pick, slot_addr);
 
   // Pairs reserved for the next cycle's lane choice: those of the oldest
-  // release still waiting after this cycle, or else the candidate's while a
-  // queue slot is free
+  // release when write registers held it in this cycle, unless they are
+  // reserved already, as the writes of the next cycle then leave them free.
+  // A release is therefore held by lane writes for two cycles at most, and
+  // the lanes keep every pair while releases read freely.
+  wire [3:0] release_blocked = {4{|(release_pick & written) & release_first}} & release_uses & pair_write;
+
+  // Pairs of the releases expected to read in the cycle after next, which
+  // the lanes choose last: those waiting behind the oldest, the candidate
+  // and, with none waiting, the next candidates. When that is every pair,
+  // a candidate that goes ahead of the lanes now is left out, because it
+  // reads in the next cycle unless its bank holds it.
   wire [ENTRIES-1:0] release_left = release_pending & ~release_start;
-  wire [ENTRIES-1:0] release_next = oldest(release_left, older);
-  wire               candidate_room = release_request & ~&free_busy[SLOTS-1:0];
-  wire [3:0]         candidate_uses = {4{candidate_room}} & pair_mask(release_pairs, release_flits);
+  wire [ENTRIES-1:0] release_later = release_left & ~oldest(release_left, older);
+  wire [3:0]         candidate_uses = {4{release_request & release_written}} & pair_mask(release_pairs, release_flits);
+  reg  [3:0]         later_uses;
+
+  always @(*) begin
+    later_uses = 4'd0;
+    for (s = 0; s < ENTRIES; s = s + 1)
+      later_uses = later_uses | ({4{release_later[s] & written_now[s]}} & pair_mask(pairs_now[4*s +: 4], data_flits[2*s +: 2]));
+  end
+
+  wire [3:0] next_uses = {4{~|release_left}} & release_next_uses;
+  wire       candidate_reads_next = aged_request & ~|release_left & (&(candidate_uses | next_uses));
+  wire [3:0] avoid_next = later_uses | ({4{~candidate_reads_next}} & candidate_uses) | next_uses;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       read_reserve <= 4'd0;
+      read_avoid <= 4'd0;
       flight_first_pair <= 4'd0;
       flight_second_pair <= 4'd0;
     end else begin
-      read_reserve <= |release_left ? select_pairs(release_next, slot_uses) : candidate_uses;
+      read_reserve <= {4{|release_blocked & ~|read_reserve}} & release_uses;
+      read_avoid <= avoid_next;
       flight_first_pair <= {4{release_go & (release_flits_picked != 2'd0)}} & (4'b0001 << release_pairs_picked[1:0]);
       flight_second_pair <= {4{release_go & (release_flits_picked == 2'd2)}} & (4'b0001 << release_pairs_picked[3:2]);
     end
@@ -486,6 +557,7 @@ module frg_response_queue #(
         if (j != i && i != RESPONSE)
           read_behind[i] = read_behind[i] | (read_pending[j] & (slot_bank[j] == slot_bank[i])
                                              & ((j == RESPONSE) | retire_order[SLOTS*(j % SLOTS) + i]));
+      read_behind[i] = read_behind[i] | (|(release_pick & written) & release_ahead[i] & (release_in_bank1 == slot_bank[i]));
     end
   end
 
@@ -525,6 +597,7 @@ module frg_response_queue #(
       read_flight <= {ENTRIES{1'b0}};
       release_pending <= {ENTRIES{1'b0}};
       release_flight <= {ENTRIES{1'b0}};
+      written <= {ENTRIES{1'b0}};
       flits_left <= {2*ENTRIES{1'b0}};
       clear_half <= {2*ENTRIES{1'b0}};
       retire_pending <= {ENTRIES{1'b0}};
@@ -535,6 +608,7 @@ module frg_response_queue #(
       release_flight <= release_start;
       read_pending <= read_pending & ~read_issue;
       release_pending <= release_pending & ~release_start;
+      written <= written_now;
       retire_pending <= retire_pending & ~retire_pick;
       clear_half <= {2*ENTRIES{1'b0}};
       for (n = 0; n < ENTRIES; n = n + 1) begin
@@ -548,6 +622,7 @@ module frg_response_queue #(
           have_fields[n] <= 1'b0;
           read_pending[n] <= ~reserve_release[n];
           release_pending[n] <= reserve_release[n];
+          written[n] <= ~reserve_release[n] | release_written;
           flits_left[2*n +: 2] <= reserve_release[n] ? 2'd0 : reserve_flits[2*n +: 2];
           clear_half[2*n] <= reserve_clear[2*n];
           clear_half[2*n + 1] <= reserve_clear[2*n + 1];
@@ -566,6 +641,7 @@ module frg_response_queue #(
         free_busy[RESPONSE] <= 1'b1;
         response_valid <= 1'b1;
         have_fields[RESPONSE] <= 1'b1;
+        written[RESPONSE] <= 1'b1;
         flits_left[2*RESPONSE +: 2] <= 2'd0;
         retire_pending[RESPONSE] <= |(retire_pending[SLOTS-1:0] & ~retire_pick[SLOTS-1:0] & head_onehot);
       end else if (taken) begin
@@ -603,6 +679,8 @@ module frg_response_queue #(
         queue_release_bank[n] <= reserve_tag[8*n];
         queue_status[4*n +: 4] <= reserve_status[4*n +: 4];
         queue_pairs[4*n +: 4] <= reserve_pairs[4*n +: 4];
+      end else begin
+        queue_pairs[4*n +: 4] <= pairs_now[4*n +: 4];
       end
       if (arriving[n])
         queue_fields[25*n +: 25] <= fields_in[25*n +: 25];
@@ -678,8 +756,23 @@ module frg_response_queue #(
     response_bank <= queue_busy ? head_bank : reserve_tag[8*RESPONSE];
     response_release_bank <= queue_busy ? head_release_bank : reserve_tag[8*RESPONSE];
     response_status <= queue_busy ? head_status : reserve_status[4*RESPONSE +: 4];
-    response_pairs <= queue_busy ? head_pairs : reserve_pairs[4*RESPONSE +: 4];
   end
+
+  // A release built in the response register fills in its pairs while its
+  // flits are written, and the register is busy then, so l2_rsp_ready
+  // reaches only the clock enable here as well.
+  wire response_filling = release_pending[RESPONSE] & ~written[RESPONSE];
+  wire response_pairs_clk;
+
+  frg_clock_gate u_pairs_gate (
+    .clk         (clk),
+    .enable      (response_free | response_filling),
+    .test_enable (scan_en),
+    .gated_clk   (response_pairs_clk)
+  );
+
+  always @(posedge response_pairs_clk)
+    response_pairs <= response_filling ? pairs_now[4*RESPONSE +: 4] : queue_busy ? head_pairs : reserve_pairs[4*RESPONSE +: 4];
 
   always @(posedge response_fields_clk)
     response_fields <= arriving[RESPONSE] ? fields_in[25*RESPONSE +: 25] : head_arriving ? head_fields_in : head_fields;
@@ -771,6 +864,23 @@ module frg_response_queue #(
       select_flits = 2'd0;
       for (m = 0; m < ENTRIES; m = m + 1)
         select_flits = select_flits | ({2{pick[m]}} & flits[2*m +: 2]);
+    end
+  endfunction
+
+  // Pairs of a release with this cycle's macro writes of its flits
+  function [3:0] fill_pairs;
+    input [3:0] pairs;
+    input [7:0] tag;
+    integer     p;
+    begin
+      fill_pairs = pairs;
+      for (p = 0; p < 4; p = p + 1)
+        if (pair_write[p] & (pair_write_row[7*p +: 7] == tag[7:1]) & (pair_write_tag[p] == tag[0])) begin
+          if (pair_write_flit[p])
+            fill_pairs[3:2] = p[1:0];
+          else
+            fill_pairs[1:0] = p[1:0];
+        end
     end
   endfunction
 
