@@ -1658,19 +1658,326 @@ module frg_tb;
     $display("FIGURE envelope_%s_last_response %0d", name, items[3].request.response_cycle - start);
   endtask
 
-  // Case e_early is a listed miss of the bound: it is counted and reported, and the goal on
-  // completion_latency_max fails on it, but it does not stop the run.
+  // Cases run alone with +envelope_case=NAME; a group name runs the whole grid
+  string envelope_only = "";
+  int envelope_run = 0;
+
+  function automatic bit envelope_wanted(string name, string group = "");
+    if (envelope_only != "" && envelope_only != name && envelope_only != group)
+      return 0;
+    envelope_run++;
+    return 1;
+  endfunction
+
+  // Tags of an idle slice, lowest first in acceptance order
+  function automatic void envelope_tags(string name, frg_completion items[$]);
+    foreach (items[k])
+      if (items[k].tag != k) begin
+        fail($sformatf("bench error: envelope case %s: %s took tag %0d on an idle slice, expected %0d (lowest free)",
+                       name, items[k].request.describe(), items[k].tag, k));
+        return;
+      end
+  endfunction
+
+  // A release that became next in its domain in cycle from_cycle has until 8 cycles later
+  function automatic void envelope_due(string name, frg_completion item, longint start, int from_cycle);
+    if (!item.request.responded || item.request.response_cycle - start > from_cycle + LATENCY_BOUND)
+      fail($sformatf("envelope case %s: %s, next in its domain from cycle %0d, responds in cycle %0d",
+                     name, item.request.describe(), from_cycle,
+                     item.request.responded ? item.request.response_cycle - start : -1));
+  endfunction
+
+  // Case f_early, four next in their domain at once and a fifth, the last release's successor, a
+  // cycle later
+  task automatic envelope_drain_early(int s);
+    int at[5] = '{0, -13, -10, -7, 1};
+    int on[5] = '{0, 2, 3, 1, 1};
+    frg_completion items[$];
+    frg_completion named[$];
+    int planned[$];
+    longint start;
+    model.start_case();
+    fabric.hold = 1;
+    for (int k = 0; k < 5; k++)
+      envelope_push(s, ENVELOPE_DOMAIN, 3);
+    envelope_take(s, 5, ENVELOPE_DOMAIN, items);
+    envelope_tags("f_early", items);
+    start = now + 4 + 13;
+    for (int k = 1; k < 4; k++)
+      fabric.schedule(items[k], on[k], start + at[k]);
+    fabric.schedule(items[0], on[0], start + at[0]);
+    fabric.schedule(items[4], on[4], start + at[4]);
+    foreach (at[k])
+      planned.push_back(at[k]);
+    named = {items[0], items[4]};
+    envelope_finish("f_early", start, items, planned, named);
+    for (int k = 1; k < 4; k++)
+      envelope_due("f_early", items[k], start, 0);
+    $display("FIGURE envelope_f_early_last_response %0d", items[4].request.response_cycle - start);
+  endtask
+
+  // Case single, one release between R1 and R3: R2 on link 2 in cycle -ahead, R1 on link 0 in cycle 0
+  // and R3 on link 1 in cycle third_at
+  task automatic envelope_single(int s, int ahead, int third_at, output int third_latency,
+                                 output int release_cycle);
+    string name = $sformatf("single_d%0d_k%0d", ahead, third_at);
+    frg_completion items[$];
+    frg_completion named[$];
+    int planned[$];
+    longint start;
+    model.start_case();
+    fabric.hold = 1;
+    for (int k = 0; k < 3; k++)
+      envelope_push(s, ENVELOPE_DOMAIN, 3);
+    envelope_take(s, 3, ENVELOPE_DOMAIN, items);
+    envelope_tags(name, items);
+    start = now + 4 + ahead;
+    fabric.schedule(items[1], 2, start - ahead);
+    fabric.schedule(items[0], 0, start);
+    fabric.schedule(items[2], 1, start + third_at);
+    planned = {0, -ahead, third_at};
+    named = {items[0], items[2]};
+    envelope_finish(name, start, items, planned, named);
+    third_latency = items[2].request.latency;
+    release_cycle = int'(items[1].request.response_cycle - start);
+    $display("FIGURE envelope_%s_release %0d", name, release_cycle);
+  endtask
+
+  // Case single over d and k, and its table
+  task automatic envelope_single_grid(int s);
+    int latency[4][4];
+    int release_cycle[4][4];
+    string line;
+    bit any = 0;
+    for (int d = 1; d <= 4; d++)
+      for (int k = 1; k <= 4; k++) begin
+        latency[d - 1][k - 1] = -1;
+        release_cycle[d - 1][k - 1] = -1;
+        if (envelope_wanted($sformatf("single_d%0d_k%0d", d, k), "single")) begin
+          envelope_single(s, d, k, latency[d - 1][k - 1], release_cycle[d - 1][k - 1]);
+          any = 1;
+        end
+      end
+    if (!any)
+      return;
+    for (int d = 1; d <= 4; d++) begin
+      line = "";
+      for (int k = 1; k <= 4; k++)
+        line = {line, $sformatf(" k%0d %0d/%0d", k, latency[d - 1][k - 1], release_cycle[d - 1][k - 1])};
+      note($sformatf("envelope case single, R3 latency/R2 response cycle, d%0d:%s", d, line));
+    end
+  endtask
+
+  // Case bank, twelve one-flit completions of R2's tag-state bank, four at once and then one a cycle,
+  // while R2 waits done in the reorder buffer and becomes next in its domain with R1. The stores of the
+  // other bank follow after the case. With parity 0 the case sends the other bank's stores instead.
+  localparam int BANK_STORES = 24;
+
+  task automatic envelope_bank(int s, string name, int parity);
+    frg_completion items[$];
+    frg_completion named[$];
+    int probes[$];
+    int later[$];
+    int planned[$];
+    longint start;
+    model.start_case();
+    fabric.hold = 1;
+    envelope_push(s, ENVELOPE_DOMAIN, 3);
+    envelope_push(s, ENVELOPE_DOMAIN, 3);
+    for (int k = 0; k < BANK_STORES; k++)
+      envelope_push(s, ENVELOPE_DOMAIN + 1 + k, 1);
+    envelope_take(s, 2 + BANK_STORES, ENVELOPE_DOMAIN, items);
+    envelope_tags(name, items);
+    foreach (items[k])
+      planned.push_back(UNPLANNED);
+    for (int k = 2; k < 2 + BANK_STORES; k++)
+      if (k % 2 == parity)
+        probes.push_back(k);
+      else
+        later.push_back(k);
+    start = now + 4 + 16;
+
+    // R2 parks, then R1, C0 and C1 at once
+    fabric.schedule(items[1], 2, start - 16);
+    planned[1] = -16;
+    fabric.schedule(items[0], 0, start);
+    planned[0] = 0;
+    fabric.schedule(items[probes[0]], 1, start);
+    planned[probes[0]] = 0;
+    fabric.schedule(items[probes[1]], 3, start);
+    planned[probes[1]] = 0;
+    named = {items[0], items[probes[0]], items[probes[1]]};
+
+    // One a cycle, rotating over links 1 to 3
+    for (int i = 2; i < probes.size(); i++) begin
+      fabric.schedule(items[probes[i]], 1 + i % 3, start + i - 1);
+      planned[probes[i]] = i - 1;
+      named.push_back(items[probes[i]]);
+    end
+
+    // The other bank well after the case
+    foreach (later[k])
+      fabric.schedule(items[later[k]], k % LINKS, start + 32 + 3 * k);
+
+    envelope_finish(name, start, items, planned, named);
+    envelope_due(name, items[1], start, 0);
+    $display("FIGURE envelope_%s_release %0d", name, items[1].request.response_cycle - start);
+  endtask
+
+  // Case rate. Link 0 carries A0 to A15 back to back from cycle 0, and each Ai makes Ai and Bi next
+  // in their domain. Links 1 to 3 carry a packet every three cycles from cycle -24: the Bi, the Nk, and
+  // in every other slot the next of F's reads, which park because F's head H comes after the case.
+  localparam int RATE_PAIRS = 16;
+  localparam int RATE_PARKED = 60;
+  localparam int RATE_SINGLES = 6;
+  localparam int RATE_FIRST = -24;
+  localparam int RATE_PARKED_DOMAIN = ENVELOPE_DOMAIN + RATE_PAIRS;
+  localparam int RATE_SINGLE_DOMAIN = RATE_PARKED_DOMAIN + 1;
+
+  task automatic envelope_rate(int s);
+    int single_at[RATE_SINGLES];
+    int single_on[RATE_SINGLES];
+    int remaining = RATE_PAIRS + RATE_PARKED + RATE_SINGLES;
+    int parked_next = 0;
+    bit placed;
+    frg_completion items[$];
+    frg_completion first[RATE_PAIRS];
+    frg_completion second[RATE_PAIRS];
+    frg_completion parked[$];
+    frg_completion singles[$];
+    frg_completion head;
+    frg_completion named[$];
+    int planned[$];
+    string line[LINKS];
+    longint start;
+    model.start_case();
+    fabric.hold = 1;
+    for (int i = 0; i < RATE_PAIRS; i++) begin
+      envelope_push(s, ENVELOPE_DOMAIN + i, 3);
+      envelope_push(s, ENVELOPE_DOMAIN + i, 3);
+    end
+    for (int k = 0; k < 1 + RATE_PARKED; k++)
+      envelope_push(s, RATE_PARKED_DOMAIN, 3);
+    for (int k = 0; k < RATE_SINGLES; k++)
+      envelope_push(s, RATE_SINGLE_DOMAIN + k, 3);
+    envelope_take(s, 2 * RATE_PAIRS + 1 + RATE_PARKED + RATE_SINGLES, ENVELOPE_DOMAIN, items);
+    envelope_tags("rate", items);
+
+    // Roles by domain, oldest first within each
+    foreach (items[k]) begin
+      int domain = items[k].request.domain;
+      if (domain < RATE_PARKED_DOMAIN) begin
+        if (first[domain - ENVELOPE_DOMAIN] == null)
+          first[domain - ENVELOPE_DOMAIN] = items[k];
+        else
+          second[domain - ENVELOPE_DOMAIN] = items[k];
+      end else if (domain == RATE_PARKED_DOMAIN) begin
+        if (head == null)
+          head = items[k];
+        else
+          parked.push_back(items[k]);
+      end else begin
+        singles.push_back(items[k]);
+      end
+    end
+
+    // Nk's slot, moved on along its link past a Bi or an earlier Nk
+    for (int k = 0; k < RATE_SINGLES; k++) begin
+      single_on[k] = 1 + k % 3;
+      single_at[k] = 9 * k - 6;
+      do begin
+        placed = 1;
+        for (int i = 0; i < RATE_PAIRS; i++)
+          if (1 + i % 3 == single_on[k] && 3 * i - 12 == single_at[k])
+            placed = 0;
+        for (int j = 0; j < k; j++)
+          if (single_on[j] == single_on[k] && single_at[j] == single_at[k])
+            placed = 0;
+        if (!placed)
+          single_at[k] += 3;
+      end while (!placed);
+    end
+
+    start = now + 4 - RATE_FIRST;
+    for (int i = 0; i < RATE_PAIRS; i++) begin
+      fabric.schedule(first[i], 0, start + 3 * i);
+      named.push_back(first[i]);
+    end
+    for (int at = RATE_FIRST; remaining > 0 && at < 300; at += 3)
+      for (int l = 1; l < LINKS; l++) begin
+        frg_completion chosen = null;
+        string label;
+        for (int i = 0; i < RATE_PAIRS; i++)
+          if (1 + i % 3 == l && 3 * i - 12 == at) begin
+            chosen = second[i];
+            label = $sformatf("B%0d", i);
+          end
+        for (int k = 0; k < RATE_SINGLES; k++)
+          if (single_on[k] == l && single_at[k] == at) begin
+            chosen = singles[k];
+            label = $sformatf("N%0d", k);
+          end
+        if (chosen == null && parked_next < RATE_PARKED) begin
+          label = $sformatf("F%0d", parked_next);
+          chosen = parked[parked_next++];
+        end
+        if (chosen == null)
+          continue;
+        fabric.schedule(chosen, l, start + at);
+        remaining--;
+        line[l] = {line[l], $sformatf(" %s:%0d", label, at)};
+      end
+    foreach (singles[k])
+      named.push_back(singles[k]);
+    for (int l = 1; l < LINKS; l++)
+      note($sformatf("envelope case rate, link %0d packets and cycles:%s", l, line[l]));
+
+    // H after the case releases F's reads
+    foreach (items[k])
+      planned.push_back(items[k] == head ? UNPLANNED : int'(items[k].ready_cycle - start));
+    fabric.schedule(head, 0, start + 3 * RATE_PAIRS + 24);
+
+    envelope_finish("rate", start, items, planned, named);
+    for (int i = 0; i < RATE_PAIRS; i++)
+      envelope_due("rate", second[i], start, int'(first[i].request.arrival_cycle - start));
+    line[0] = "";
+    foreach (singles[k])
+      line[0] = {line[0], $sformatf(" N%0d:%0d", k, singles[k].request.latency)};
+    note($sformatf("envelope case rate, latency of the singles:%s", line[0]));
+    line[0] = "";
+    for (int i = 0; i < RATE_PAIRS; i++)
+      line[0] = {line[0], $sformatf(" B%0d:%0d", i, second[i].request.response_cycle - first[i].request.arrival_cycle)};
+    note($sformatf("envelope case rate, response of each Bi after its Ai:%s", line[0]));
+  endtask
+
   task automatic envelope_cases();
-    envelope_edge(0);
-    envelope_stream(1);
-    envelope_other_slice(3, 2);
-    envelope_release(4, "d", 1);
-    envelope_release(4, "d_late", 2);
-    envelope_chain(5, "e", 0, 6);
-    model.case_check = 0;
-    envelope_chain(5, "e_early", 1, 1);
-    model.case_check = 1;
-    envelope_drain(6, "f");
+    if (envelope_wanted("a"))
+      envelope_edge(0);
+    if (envelope_wanted("b"))
+      envelope_stream(1);
+    if (envelope_wanted("c"))
+      envelope_other_slice(3, 2);
+    if (envelope_wanted("d"))
+      envelope_release(4, "d", 1);
+    if (envelope_wanted("d_late"))
+      envelope_release(4, "d_late", 2);
+    if (envelope_wanted("e"))
+      envelope_chain(5, "e", 0, 6);
+    if (envelope_wanted("e_early"))
+      envelope_chain(5, "e_early", 1, 1);
+    if (envelope_wanted("f"))
+      envelope_drain(6, "f");
+    if (envelope_wanted("f_early"))
+      envelope_drain_early(6);
+    envelope_single_grid(4);
+    if (envelope_wanted("bank"))
+      envelope_bank(7, "bank", 1);
+    if (envelope_wanted("bank_even"))
+      envelope_bank(7, "bank_even", 0);
+    if (envelope_wanted("rate"))
+      envelope_rate(2);
+    if (envelope_run == 0)
+      fail($sformatf("no envelope case is named %s", envelope_only));
   endtask
 
   task automatic test_envelope();
@@ -2656,6 +2963,8 @@ module frg_tb;
       model.trace_slice = value;
     if ($value$plusargs("max_errors=%d", value))
       error_print_limit = value;
+    if ($value$plusargs("envelope_case=%s", text))
+      envelope_only = text;
     fabric = new(model, seed);
     random = new(seed ^ 64'h7B7B_0000);
     for (int s = 0; s < SLICES; s++) begin
