@@ -1111,6 +1111,41 @@ module frg_tb;
     for (int l = 0; l < LINKS; l++)
       fabric.schedule(case_items[4 + l], l, start + c_at);
     reorder_finish(s, s == 0 ? "releases" : "", 3, 1, picked);
+    reorder_register_release(s);
+  endtask
+
+  // A domain head's release in the empty response register, held there while its successor's release
+  // takes a queue slot. A chain candidate always finds an entry busy, so only a domain head that became
+  // done while the queue was empty reaches the register. Domain A's second read A1 waits done in the
+  // reorder buffer. Seven one-flit completions of seven domains, each next in its own, arrive four and
+  // then four with A's head A0 on link 3, so A0 finds the register and the six slots taken and goes to
+  // the reorder buffer. Its peer stalls after the header, and its data flits come once the queue has
+  // emptied, so A0 becomes the candidate with every entry free and takes the register. A1, done,
+  // becomes the candidate at A0's grant and takes a queue slot in the next cycle. Four reads of domain
+  // C, whose head stays out, reach their lane heads one cycle before A0's grant, and their first data
+  // flits, chosen in that cycle, take every pair, so A0's read waits a cycle beside A1's release.
+  localparam int REGISTER_FILL_AT = 8;
+  localparam int REGISTER_DATA_AT = 18;
+
+  task automatic reorder_register_release(int s);
+    frg_request picked[$];
+    longint start;
+    model.start_case();
+    fabric.hold = 1;
+    reorder_push(s, 0, 2);
+    reorder_push(s, 2, 5);
+    for (int d = 3; d < 10; d++)
+      push_request(s, REORDER_DOMAIN + d, 0, OP_STORE, 3);
+    reorder_gather(s, 14);
+    start = now + 4;
+    fabric.schedule(case_items[1], 0, start);
+    for (int k = 0; k < 7; k++)
+      fabric.schedule(case_items[7 + k], k % LINKS, start + REGISTER_FILL_AT + k / LINKS);
+    fabric.schedule(case_items[0], 3, start + REGISTER_FILL_AT + 1);
+    case_items[0].data_cycle = start + REGISTER_DATA_AT;
+    for (int l = 0; l < LINKS; l++)
+      fabric.schedule(case_items[3 + l], l, start + REGISTER_DATA_AT + 3);
+    reorder_finish(s, "", 2, 0, picked);
   endtask
 
   // B takes a queue slot beside A's completion in the response register, and B's successor C arrives

@@ -116,6 +116,8 @@ package frg_tb_pkg;
     int len;
     bit [127:0] flits[3];
     longint ready_cycle;
+    // A peer that stalls after the header sends the data flits from this cycle on
+    longint data_cycle = 0;
     bit duplicate_after = 0;
     bit taken = 0;
     bit started = 0;
@@ -453,7 +455,7 @@ package frg_tb_pkg;
         item = current[l];
         if (item == null || rx_credits[l] == 0)
           continue;
-        if (current_index[l] > 0 && gap_percent > 0 && random.percent(gap_percent)) begin
+        if (current_index[l] > 0 && (item.data_cycle > now || gap_percent > 0 && random.percent(gap_percent))) begin
           // The peer's own gap delays the completion, so it leaves the bound
           if (item.taken)
             model.data_paused(item.request);
