@@ -1752,7 +1752,7 @@ module frg_tb;
   endtask
 
   // Case single, one release between R1 and R3: R2 on link 2 in cycle -ahead, R1 on link 0 in cycle 0
-  // and R3 on link 1 in cycle third_at
+  // and R3 on link 1 in cycle third_at. R2 waits done and becomes next in its domain with R1.
   task automatic envelope_single(int s, int ahead, int third_at, output int third_latency,
                                  output int release_cycle);
     string name = $sformatf("single_d%0d_k%0d", ahead, third_at);
@@ -1773,6 +1773,7 @@ module frg_tb;
     planned = {0, -ahead, third_at};
     named = {items[0], items[2]};
     envelope_finish(name, start, items, planned, named);
+    envelope_due(name, items[1], start, 0);
     third_latency = items[2].request.latency;
     release_cycle = int'(items[1].request.response_cycle - start);
     $display("FIGURE envelope_%s_release %0d", name, release_cycle);
