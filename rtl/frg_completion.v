@@ -546,13 +546,17 @@ module frg_completion (
   reg        grant_chain_found;
   reg  [7:0] grant_chain_tag;
 
+  // The tag is picked without the grants, which come late. Lanes are granted
+  // lowest first, so the lowest lane that asks with its successor in the
+  // reorder buffer is the lowest lane chain whenever there is one, and the
+  // candidate register loads with a release only at its grant.
   always @(*) begin : grant_chain_pick
     integer n;
     grant_chain_found = release_chain | (|lane_chain);
     grant_chain_tag = release_follow_tag;
-    if (~release_chain)
+    if (~(candidate_valid & release_follow_valid & release_next_done))
       for (n = 3; n >= 0; n = n - 1)
-        if (lane_chain[n])
+        if (lane_request[n] & follow_valid[n] & lane_next_done[n])
           grant_chain_tag = follow_tag[8*n +: 8];
   end
 
