@@ -158,39 +158,63 @@ if { [info exists ::env(ECO_PORT_BUFFERS)] && $::env(ECO_PORT_BUFFERS) } {
   utl::info FLW 993 "$added input ports got their buffer again."
 }
 
-# Port registers that the tree clocks early
+# Registers that the tree clocks early
 # The port budgets count from the registers' mean clock arrival, and the
 # tree clocks some receive registers 40 to 50 ps before it, for the paths
-# that they launch. Where such a register's path from a port misses the
-# setup margin while the paths that it launches and its own hold at the
-# fast corner keep ECO_LATE_CLOCK_ROOM ps, it takes its clock from a buffer
-# of its own on the same leaf net, which comes about 20 ps later.
+# that they launch. Where a register's incoming path misses the setup
+# margin while the paths that it launches and its own hold at the fast
+# corner keep ECO_LATE_CLOCK_ROOM ps, it takes its clock from a buffer of
+# its own on the same leaf net, which comes about 20 ps later. With less
+# room, but ECO_LATE_CLOCK_SMALL_ROOM ps, the buffer is a small fast one
+# (ECO_LATE_CLOCK_SMALL_CELL), which delays the clock by about 8 ps. That
+# serves the paths from the ports in ECO_LATE_CLOCK_PORTS, or with
+# ECO_LATE_CLOCK_ALL every failing path.
 set late_clocked 0
 if { [info exists ::env(ECO_LATE_CLOCK_PORTS)] } {
-  set late_master [[ord::get_db] findMaster $::env(ECO_LATE_CLOCK_CELL)]
+  set late_masters [dict create big [[ord::get_db] findMaster $::env(ECO_LATE_CLOCK_CELL)] \
+                     small [[ord::get_db] findMaster $::env(ECO_LATE_CLOCK_SMALL_CELL)]]
   set room $::env(ECO_LATE_CLOCK_ROOM)
+  set small_room $::env(ECO_LATE_CLOCK_SMALL_ROOM)
   set groups [dict create]
-  foreach end [find_timing_paths -path_delay max -corner slow -from [get_ports $::env(ECO_LATE_CLOCK_PORTS)] \
+  set late_from [list -from [get_ports $::env(ECO_LATE_CLOCK_PORTS)]]
+  if { [info exists ::env(ECO_LATE_CLOCK_ALL)] && $::env(ECO_LATE_CLOCK_ALL) } {
+    set late_from {}
+  }
+  foreach end [find_timing_paths -path_delay max -corner slow {*}$late_from \
                  -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
     set data_pin [get_property [lindex [get_property $end points] end] pin]
     set name [get_full_name [get_cells -of_objects $data_pin]]
     set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      continue
+    }
     set clock_iterm [$inst findITerm CLK]
     if { $clock_iterm eq "NULL" } {
       continue
     }
-    set launched [lindex [find_timing_paths -path_delay max -corner slow -from [get_pins $name/CLK]] 0]
-    set held [lindex [find_timing_paths -path_delay min -corner fast -to $data_pin] 0]
-    if { $launched eq "" || $held eq "" || [get_property $launched slack] < $room || [get_property $held slack] < $room } {
+    set net_name [[$clock_iterm getNet] getName]
+    if { ([dict exists $groups [list $net_name big]] && $inst in [dict get $groups [list $net_name big]])
+         || ([dict exists $groups [list $net_name small]] && $inst in [dict get $groups [list $net_name small]]) } {
       continue
     }
-    dict lappend groups [[$clock_iterm getNet] getName] $inst
+    set launched [lindex [find_timing_paths -path_delay max -corner slow -from [get_pins $name/CLK]] 0]
+    set held [lindex [find_timing_paths -path_delay min -corner fast -to $data_pin] 0]
+    if { $launched eq "" || $held eq "" } {
+      continue
+    }
+    set free [expr {min([get_property $launched slack], [get_property $held slack])}]
+    if { $free >= $room } {
+      dict lappend groups [list $net_name big] $inst
+    } elseif { $free >= $small_room } {
+      dict lappend groups [list $net_name small] $inst
+    }
   }
-  foreach net_name [dict keys $groups] {
+  foreach key [dict keys $groups] {
+    lassign $key net_name size
     set leaf [$block findNet $net_name]
-    set insts [lsort -unique [dict get $groups $net_name]]
-    set tag [regsub -all {[^A-Za-z0-9_]} $net_name _]
-    set buffer [odb::dbInst_create $block $late_master "eco_late_clock_$tag"]
+    set insts [lsort -unique [dict get $groups $key]]
+    set tag [regsub -all {[^A-Za-z0-9_]} $net_name _]_$size
+    set buffer [odb::dbInst_create $block [dict get $late_masters $size] "eco_late_clock_$tag"]
     set late [odb::dbNet_create $block "eco_late_$tag"]
     $late setSigType CLOCK
     [$buffer findITerm A] connect $leaf
@@ -209,7 +233,7 @@ if { [info exists ::env(ECO_LATE_CLOCK_PORTS)] } {
     $buffer setPlacementStatus PLACED
     incr late_clocked [llength $insts]
   }
-  utl::info FLW 994 "$late_clocked port registers on [dict size $groups] later clock buffers."
+  utl::info FLW 994 "$late_clocked registers on [dict size $groups] later clock buffers."
 }
 
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
