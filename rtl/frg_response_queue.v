@@ -868,7 +868,7 @@ module frg_response_queue #(
   endfunction
 
   // Pairs of a release with this cycle's macro writes of its flits
-  function [3:0] fill_pairs;
+  function automatic [3:0] fill_pairs;
     input [3:0] pairs;
     input [7:0] tag;
     integer     p;
@@ -885,7 +885,7 @@ module frg_response_queue #(
   endfunction
 
   // Pairs read for a completion of the given flit count
-  function [3:0] pair_mask;
+  function automatic [3:0] pair_mask;
     input [3:0] pairs;
     input [1:0] flits;
     begin
