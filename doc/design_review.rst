@@ -38,9 +38,8 @@ First review
        next-in-domain completions ahead of reorder-buffer releases.
      - fixed. All twelve bench runs pass; at the envelope's edge
        ``test=latency`` measures ``latency_edge_max`` 8. The workload's
-       ``completion_latency_max`` is 13, from the envelope case
-       ``e_early`` (row F11, open), and ``pairs`` gives 11 (row F9,
-       open); every other case and run measures 8 at most.
+       ``completion_latency_max`` is 11, from ``pairs`` (row F9, open);
+       every other case and run measures 8 at most.
      - ``test=latency`` at the envelope's edge and beyond it,
        ``completion_latency_max`` from ``test=workload``
    * - R2
@@ -377,21 +376,13 @@ faults on the RTL. They have not had a review of their own.
        to the reorder buffer and left after 10 or 11 cycles, inside the
        envelope.
      - high
-     - A header that another lane head's request names as its successor
-       waits one cycle at its head, unless it asks for a slot itself or the
-       L2 held the port (commit ``f12b66e``). The match uses the request,
-       not the grant, to stay off the grant path. On the routed slice the
-       lane-pop path has +54 ps at SS (``f7_timing_1``).
-     - fixed. The directed case fails at 10 cycles on the RTL without the
-       wait and gives 6 with it; ``test=links`` falls from 11 to 8. With
-       the seven-entry queue no header parks, so from commit ``4cab8f1``
-       the case no longer brought the pair to the lane heads in one cycle
-       (5 and 5) and no run reached the wait; from ``da948bc`` a one-cycle
-       hold for owed drop pulses makes the backlog, with 32-byte reads,
-       and the case again fails at 10 cycles without the wait and gives 6
-       with it (four-state simulator). At the full link rate the wait's
-       cycle stays in the successor's link buffer, which no case measures
-       (F10).
+     - The successor goes to the reorder buffer, and in the next cycle
+       the predecessor's entry names it and it becomes the release
+       candidate while its data flits are written (commit ``e594c6f``).
+       Until then it waited one cycle at its lane head (``f12b66e``), and
+       at the full link rate that cycle stayed in its link buffer.
+     - fixed. The case gives 8 cycles for the successor with no wait at
+       the lane head (6 with the wait, 10 with neither).
      - ``test=links``, case of same-cycle successors on all twelve ordered
        link pairs
    * - F8
@@ -436,9 +427,9 @@ faults on the RTL. They have not had a review of their own.
      - Six queue slots and the response register, sized for the envelope,
        and a header that finds no slot goes to the reorder buffer, so no
        header waits for a slot (commit ``4cab8f1``).
-     - fixed. Envelope cases ``a``, ``b``, ``c``: 8, 8 and 5 cycles. The
-       one-cycle wait of F7 is the only lane wait left and is not caught
-       up at the full link rate; no case measures it there.
+     - fixed. Envelope cases ``a``, ``b``, ``c``: 8, 8 and 5 cycles. No
+       header waits at its lane head (F7). A data flit still waits when
+       no reorder-buffer pair is free for it (F15).
      - workload envelope cases ``a``, ``b``, ``c``
    * - F11
      - A chain of reorder-buffer releases of one domain left one every five
@@ -456,13 +447,17 @@ faults on the RTL. They have not had a review of their own.
        header that follows the candidate takes the slot behind it. The
        hold of a release's successor at its lane head is removed, because
        it stopped the lane as F10 did.
-     - partly fixed. Cases ``d``, ``d_late``, ``e`` and ``f`` meet the
-       bound (6, 5, 5, and the three releases of ``f`` in cycles 6 to 8),
-       each a check. A successor whose predecessor is two releases ahead
-       and not yet the candidate still goes to the reorder buffer:
-       ``e_early`` 11. Open, listed in ``signoff/pending``.
+       From commit ``e594c6f`` a successor in the reorder buffer is taken
+       as the candidate before its last data flit is written, and its slot
+       waits for that flit, so a successor that arrives just before its
+       predecessor becomes the candidate, or whose predecessor is still
+       being written, is released in the chain within the bound.
+     - fixed. Cases ``d``, ``d_late``, ``e``, ``e_early``, ``f``,
+       ``f_early`` and the sixteen ``single`` cases meet the bound (6, 5,
+       5, 8, 5, 8 and 7 at most), each a check. ``e_early`` gave 11 and
+       ``single`` 11 before.
      - workload envelope cases ``d``, ``d_late``, ``e``, ``e_early``,
-       ``f``
+       ``f``, ``f_early``, ``single``
    * - F12
      - The core reset tree was driven from the synchronizer's asynchronous
        fall, so its nine registers, up to 440 µm apart, could take a fall
@@ -491,6 +486,27 @@ faults on the RTL. They have not had a review of their own.
        two files, and the comments follow the placement (quarters).
      - fixed
      - ``make budget-check`` and ``budget-check-test``
+   * - F15
+     - A reorder-buffer release read its tag-state bank only in a cycle
+       with no header read waiting there, also those of younger slots. With
+       one header of its bank arriving a cycle, the release and the port
+       behind it waited, and the completions behind it left 12 or 13
+       cycles after their headers. At the full link rate, lanes also lost
+       reorder-buffer writes to the pairs reserved a cycle ahead for each
+       waiting release, about two in ten cycles on three links, and each
+       lost write stayed in the band's link buffer, up to 12 cycles for a
+       completion behind them.
+     - high
+     - Tag-state reads go in queue order between header reads and the
+       oldest release. A release's pairs are reserved only after write
+       registers held it, and a read preference makes the lanes choose
+       the pairs of the releases about to read last (commit ``e594c6f``).
+     - fixed for the two patterns: ``bank`` 8 (was 13, R2 in cycle 8
+       instead of 12), ``rate`` 8 (was 11, with 21 headers held back by
+       credits). Lanes still lose a write when two flits of different rows
+       have only the same pair free, about twice in a hundred cycles of
+       ``rate``, and the cycle then stays in the link buffer.
+     - workload envelope cases ``bank``, ``bank_even``, ``rate``
 
 Two changes since the plan came from the unit benches of the top and have
 not been reviewed either. The allocator rule of F6 replaced an earlier

@@ -271,31 +271,14 @@ and every completion of its slice that arrives while it waits for its
 response. Beyond that envelope the latency grows with the backlog, and the
 order and data rules still hold.
 
-Two cases inside the envelope are known limitations of the design. Both
-are counted in ``completion_latency_max`` and listed as misses.
-
-* Many 32-byte reads that are not next in their domain arrive one at a time,
-  and then their siblings (the tags one above, which share their rows in
-  the reorder buffer) return four at once on every link. The siblings can
-  then write only two of the four macro pairs, the lanes back up, and a
-  next-in-domain completion behind them leaves after 11 cycles with 16
-  siblings and after 14 with 32 or more (the testbench's ``pairs`` case).
-* A completion arrives one cycle after an older completion of its domain
-  whose arrival made two completions that waited in the reorder buffer
-  next in the domain, and it is the successor of the second of them. It
-  leaves 11 cycles after its header (the testbench's envelope case
-  ``e_early``). The successor of a single waiting completion leaves after
-  5 or 6 cycles (cases ``d`` and ``d_late``), and one that arrives six
-  cycles after the older one after 5 (case ``e``).
-
-Not measured: when two completions of one domain reach their slice's lane
-heads in the same cycle, because the older one waited a cycle longer in
-the band's link buffer, the younger waits one cycle at its lane head and
-leaves one cycle after the older (6 cycles in the testbench's same-cycle
-follower case). If the younger's link then runs at one flit a cycle, that
-cycle stays in the link buffer for the flits behind it until the link
-pauses; no testbench case measures the latency of those later
-completions.
+One case inside the envelope is a known limitation of the design. It is
+counted in ``completion_latency_max`` and listed as a miss: many 32-byte
+reads that are not next in their domain arrive one at a time, and then their
+siblings (the tags one above, which share their rows in the reorder buffer)
+return four at once on every link. The siblings can then write only two of
+the four macro pairs, the lanes back up, and a next-in-domain completion
+behind them leaves after 11 cycles with 16 siblings and after 14 with 32 or
+more (the testbench's ``pairs`` case).
 
 Link ports (north edge, centre)
 -------------------------------
@@ -601,10 +584,12 @@ Where requests meet
    * - One slice granted by two links in one cycle
      - Cannot happen: each slice's head packet is offered one link at most.
    * - Same SRAM bank (tag state or reorder buffer) in one cycle
-     - Arriving completion headers read tag state first, then
-       reorder-buffer releases (an aged release goes ahead of arriving
-       headers), then ingress writes, which wait. A lane that
-       loses a reorder-buffer write waits a cycle; order is unaffected.
+     - Tag-state reads of arriving completion headers and of
+       reorder-buffer releases go in the order of their response-queue
+       entries, so an older release reads before younger headers of its
+       bank. Ingress writes come last and wait. A lane that finds no free
+       reorder-buffer pair for a data flit waits a cycle, and order is
+       unaffected.
    * - Same address from two requests
      - The block does not look at addresses. Same-domain strict requests
        reach the peer in order; anything else is the peer's ordering.

@@ -362,51 +362,47 @@ tracker always advances the head that it matched.
 Two headers of one domain can reach their lane heads in the same cycle, when
 the predecessor waited a cycle longer in its link buffer. The successor is not
 yet named by any entry in that cycle, since its predecessor only asks for a
-queue slot at the same time. So a header waits one cycle at its lane head when
-another lane head asks for a slot and names it as its successor, unless it
-asks for a slot itself (review finding F7). In the next cycle the predecessor's entry names it and it is
-taken as next in its domain. Without the wait it went to the reorder buffer
-and left 10 or 11 cycles after its header. The match uses the other lanes'
-requests rather than their grants, to stay off the grant path, and no header
-waits while the L2 held the port in the previous cycle. This is the only
-wait of a header at its lane head. At the full link rate the cycle stays in
-the band's link buffer for the flits behind it (see `The completion
-bound`_).
+queue slot at the same time. It goes to the reorder buffer, and in the next
+cycle the predecessor's entry names it and it becomes the release candidate
+(below). No header waits at its lane head.
 
-A successor can also be done in the reorder buffer. It is next in its
-domain as soon as its predecessor holds a slot, and becomes the release
-candidate at once, without waiting for the retire that makes it the domain
-head: in the cycle of the predecessor's grant, from the tracker's successor
-read of the granted lane header or release and the successor's done bit
-(five 256-to-1 selects of the done bits), or in a later cycle from the entry
-that names it (one select an entry). Such a chain candidate goes ahead of
-the domain heads, and takes its slot ahead of the lanes. Its own successor,
-read by the tracker from the candidate register, is then named to the lane
-heads as well: a header that follows it takes the slot behind it in the
-same cycle, and one that is done becomes the next candidate at the grant.
-A chain of releases of one domain therefore leaves one a cycle, where
+A successor can also be in the reorder buffer. It is next in its domain as
+soon as its predecessor holds a slot, and becomes the release candidate at
+once, without waiting for the retire that makes it the domain head: in the
+cycle of the predecessor's grant, from the tracker's successor read of the
+granted lane header or release (five 256-to-1 selects), or in a later cycle
+from the entry that names it (one select an entry). The selects look at every
+tag in the reorder buffer that has not yet been taken: done, parked with data
+flits still to come, or accepted in the cycle before. Such a chain candidate
+goes ahead of the domain heads, and takes its slot ahead of the lanes even
+when its last data flit is not yet written. Its slot then waits for that flit
+before it reads (see `Reorder-buffer pair choice`_). Its own successor, read
+by the tracker from the candidate register, is named to the lane heads as
+well: a header that follows it takes the slot behind it in the same cycle,
+and one in the reorder buffer becomes the next candidate at the grant. A
+chain of releases of one domain therefore takes one slot a cycle, where
 waiting for each retire and head move took five.
 
-For example, domain A's second read waits in the reorder buffer, its first
-arrives on link 0 in cycle 0 and its third on link 1 in cycle 1. The first
-takes an entry in cycle 2, and its successor, the second, is done, so the
-second is the candidate in cycle 3 and names the third. The third reaches
-its lane head in cycle 3, finds itself named and takes the slot behind the
-second's, and the three leave in cycles 5, 6 and 7 (envelope case ``d``).
-A header whose predecessor is two or more releases ahead of it, and not
-yet the candidate, is not named by anything. It goes to the reorder buffer
-and is released in the chain behind its predecessor (case ``e_early``,
-`The completion bound`_).
+For example, domain A's second and third reads wait done in the reorder
+buffer, its first arrives on link 0 in cycle 0 and its fourth on link 1 in
+cycle 1. The first takes an entry in cycle 2 and the second is the candidate
+in cycle 3, the third in cycle 4. The fourth reaches its lane head in cycle 3,
+before anything names it, and goes to the reorder buffer. At the third's
+grant in cycle 4 it has just been accepted, so it is the candidate in cycle 5
+and takes its slot while its data flits are still being written. Its last
+flit goes into the macros in cycle 6 and it reads in cycle 7. The four leave
+in cycles 5, 6, 7 and 9, the fourth 8 cycles after its header (envelope case
+``e_early``).
 
 A reorder-buffer release starts from a candidate register, which holds a
-tag that is done and next in its domain until it gets a slot: the successor
-of this cycle's grant or one named by an entry (a chain candidate), else the
-lowest domain head. A new candidate starts at the age of the waiting release
+tag that is next in its domain until it gets a slot: the successor of this
+cycle's grant or one named by an entry (a chain candidate), else the lowest
+domain head that is done. A new candidate starts at the age of the waiting release
 backlog, counting only cycles in which the port was not held, capped at 31.
 A domain head reserves a slot after the lanes of the cycle, or ahead of
 them once it has waited 32 cycles; a chain candidate always ahead of them.
-The slot then reads
-the tag state and the one or two macro pairs that hold its data flits in one
+Once its data flits are written, the slot
+reads the tag state and the one or two macro pairs that hold them in one
 cycle (see `Reorder-buffer pair choice`_). The read is registered in the
 macros, and in the next cycle each half of the slot takes its pair through a
 select that was registered at the read, off the path above.
@@ -461,28 +457,39 @@ largest latency of the completions that each case names.
        6.
      - 5
    * - ``e_early``
-     - As ``e``, with R4 in cycle 1 on link 1.
-     - 11
+     - As ``e``, with R4 in cycle 1 on link 1. R4 is taken as the candidate
+       before its data flits are written (see `Completion path`_).
+     - 8
    * - ``f``
      - R2, R3 and R4 done in the reorder buffer and R1 in cycle 0, so four
        become next in their domain at once. They leave in cycles 5 to 8.
      - 5 (R1)
+   * - ``f_early``
+     - As ``f``, with R5 on link 1 in cycle 1. R1 to R4 leave by cycle 8.
+     - 8
+   * - ``single``
+     - R2 on link 2 *d* cycles before R1's header (*d* = 1 to 4), R3 on link
+       1 in cycle *k* (*k* = 1 to 4), sixteen cases. R2 may still be written
+       when R1 takes its slot.
+     - 7
+   * - ``bank``
+     - R2 done in the reorder buffer, R1 in cycle 0 and twelve stores of
+       R2's tag-state bank from cycle 0, one a cycle after the first two. R2
+       reads its bank in queue order and leaves in cycle 8.
+     - 8
+   * - ``rate``
+     - Links 1 to 3 at the full link rate, two of every three of their
+       packets bound for the reorder buffer, one release every three cycles
+       and six single reads among them.
+     - 8
 
-Two patterns inside the envelope still miss the bound. In ``e_early`` R4
-reaches its lane head in cycle 3, when R2 is the release candidate and R3,
-done, is R2's successor. Nothing names R4 until R3 is the candidate in
-cycle 4, so it goes to the reorder buffer, is done after its data flits and
-leaves in the chain 11 cycles after its header. Naming it in time would
-take a second successor read, of the candidate's successor, onto the lanes'
-slot request, and a second release in the same cycle; holding it at the
-lane head would stop the lane as parking did. The other is the parking
-order ``pairs`` of `Reorder-buffer pair choice`_ (11 cycles). Both are
-listed in ``signoff/pending``.
-
-The one wait left at a lane head, the one cycle of a same-cycle successor,
-is also not caught up at the full link rate: the band's link buffer then
-keeps that cycle for the flits behind it until the link pauses. No case
-measures it at the full rate.
+The workload runs every case, and a case fails the run when a completion
+that it names misses the bound. The one pattern inside the envelope that
+still misses is the parking order ``pairs`` of `Reorder-buffer pair
+choice`_ (11 cycles), listed in ``signoff/pending``. It comes from lanes
+that lose reorder-buffer writes to each other: a lane that finds no free
+pair in its flit's row waits a cycle, and at the full link rate the band's
+link buffer keeps that cycle for the flits behind it until the link pauses.
 
 Stalls and priorities
 ~~~~~~~~~~~~~~~~~~~~~
@@ -496,25 +503,27 @@ These are all the stalls and forwards in the slice's pipelines.
    * - Resource
      - Order
    * - Tag-state bank
-     - Header reads of the slots in reservation order, then the release
-       read, then the ingress write. An ingress write that loses holds the
+     - Reads in reservation order: the header reads of the slots and the
+       read of the oldest release, whichever slot is older. A release that
+       waits for its flits or for its pairs lets the younger header reads
+       go. Then the ingress write. An ingress write that loses holds the
        buffer head.
    * - Reorder-buffer pair, writes
      - One data flit a cycle per pair. Lanes choose in a rotating order that
-       moves every cycle, each the eligible pair with the most free slots. A
-       lane that finds no eligible pair waits a cycle, and order is not
-       affected.
+       moves every cycle, each the eligible pair with the most free slots,
+       after the pairs of the releases that are about to read. A lane that
+       finds no eligible pair waits a cycle, and order is not affected.
    * - Reorder-buffer pair, release read
-     - One release a cycle, in queue order. The pairs of the release that
-       reads next are kept out of the lanes' choice one cycle ahead, so lane
-       writes hold it for at most one cycle.
+     - One release a cycle, in queue order, once its data flits are written.
+       When write registers hold it, its pairs are kept out of the lanes'
+       choice in the next cycle, so lane writes hold it for two cycles at
+       most.
    * - Queue slots in one cycle
      - A chain release or an aged one, lanes 0 to 3, then a domain head's
        release that has not aged.
    * - Lane head
-     - A header that another lane head's request names as its successor
-       waits one cycle, unless the L2 held the port in the previous cycle.
-       No header waits for a queue slot.
+     - No header waits. A data flit bound for the reorder buffer waits while
+       no pair is eligible.
    * - Response port
      - Slots in reservation order.
    * - Tracker
@@ -828,18 +837,31 @@ cycles (review finding S5).
        length of each tag. Written with the macro.
    * - Slot pairs
      - 4 bits per queue slot
-     - The pairs of a release, copied from the flit pairs with its status.
+     - The pairs of a release, copied from the flit pairs with its status
+       and filled in from the write registers while its flits are written.
+   * - Written
+     - 1 bit per queue slot
+     - The release's data flits are all in the macros.
+   * - Parked
+     - 256 bits
+     - One bit per tag: accepted into the reorder buffer, data flits still
+       to come, not yet taken as candidate.
    * - Read reservation
      - 4 bits
-     - The pairs of the release that reads next.
+     - The pairs of the oldest release after write registers held it.
+   * - Read preference
+     - 4 bits
+     - The pairs of the releases expected to read two cycles on, which the
+       lanes choose last.
 
 Writes.
    In the cycle a lane's head is a data flit of a completion bound for the
    reorder buffer, a pair is eligible for it when its slot in the flit's
-   row is free, it is not reserved for a release read in the next cycle and
-   no lane ahead of it in the rotating order has taken it. The order starts
-   from a lane that moves every cycle. Among the eligible pairs the one with
-   the most free slots wins, ties to the lower pair. The ranking is
+   row is free, it is not reserved for a release read and no lane ahead of
+   it in the rotating order has taken it. The order starts from a lane that
+   moves every cycle. Among the eligible pairs the one with the most free
+   slots wins, ties to the lower pair, and the pairs of the read preference
+   rank after all others. The ranking is
    registered from the counters, so it does not yet count the choices of
    the cycle before. A lane with an eligible pair pops in that cycle, so its
    credit loop stays at four cycles. The flit, its row, tag bit 0 and flit
@@ -856,27 +878,42 @@ Busy slots.
    first flit's choice, and a release reads all of its flits in one cycle. A
    row has exactly as many slots as its two tags have flits, so a flit
    always has a free slot in its row and waits only for pairs that are taken
-   or reserved.
+   or reserved. At the full link rate on three links two flits of different
+   rows can each have one free slot, in the same pair. One of their lanes
+   then waits, which happens about twice in a hundred cycles of the ``rate``
+   case.
 
 Done bit.
    The done bit, the arrived bit, the status and length and the drop path
    keep their timing. The done bit of a completion is set at the same clock
    edge that writes its last flit into the macro, so its release read comes
-   at least a cycle after the write.
+   at least a cycle after the write. A completion that was taken as the
+   candidate before its last flit was written is not marked done. The
+   candidate or its slot compares the tag of each last-flit event with its
+   own, takes the event as its written flag and keeps it out of the done
+   bits, so the tag is never taken twice.
 
 Release reads.
    The candidate's two pair numbers are read from the flit pairs with its
-   status, and a slot keeps them with the release. Releases read one at a
-   time, oldest first. A release reads in a cycle in which its tag-state
-   bank has no header read and no write register writes its pairs, and it
-   takes the tag-state bank and its one or two pairs, all at the row of its
-   tag. At the end of each cycle the pairs of the oldest release still
-   waiting, or with none waiting those of the candidate while a queue slot
-   is free, are registered as the read reservation, and the lanes leave
-   them out of the next cycle's choice. A waiting release is therefore held
-   by lane writes for one cycle at most, and the lanes keep at least the
-   other two pairs. The 32-cycle preemption of lane writes has been
-   removed. The candidate's age still ranks an aged release ahead for a
+   status, together with the write registers' flits of its tag in that
+   cycle, and a slot keeps them with the release. A release whose flits are
+   still being written takes the pairs of the rest from the write
+   registers in the same way. Releases read one at a time, oldest first,
+   once their flits are written. A release reads when no older header read
+   waits for its tag-state bank and no write register writes its pairs, and
+   it takes the tag-state bank and its one or two pairs, all at the row of
+   its tag. When write registers hold it, its pairs are registered as the
+   read reservation and the lanes leave them out of the next cycle's
+   choice, so the writes of the cycle after leave them free and a release
+   is held by lane writes for two cycles at most. The lanes lose no pair to
+   a release that reads freely. The read preference keeps most writes off
+   the pairs of a release in the first place: at the end of each cycle it
+   takes the pairs of the waiting releases behind the oldest and of the
+   candidate, and with no release waiting those of the next candidates (the
+   successors of the candidate and of the lowest lane header, read from the
+   flit pairs of done tags). When that is all four pairs, a candidate that
+   goes ahead of the lanes in the cycle is left out, as it reads in the
+   next one. The candidate's age still ranks an aged release ahead for a
    queue slot.
 
 Read data and free slots.
@@ -955,16 +992,19 @@ Structures that were costed and not built.
      rows in the pair that holds its first.
 
 Completions behind a release.
-   A successor that is done becomes the candidate at its predecessor's
-   grant, and the chain candidate takes its slot ahead of the lanes and
-   names its own successor to them (see `Completion path`_), so a chain of
-   releases of one domain leaves one a cycle and a successor that arrives
-   while its predecessor is the candidate or holds an entry is taken from
-   its lane (``reads``: 5 cycles; envelope ``d``: 6). A successor whose
-   predecessor is two releases ahead and not yet the candidate still goes
-   to the reorder buffer and leaves in the chain (`The completion bound`_).
-   The seven named tags and the successors of the five grants are looked
-   up in the done bits, twelve 256-to-1 selects.
+   A successor in the reorder buffer becomes the candidate at its
+   predecessor's grant, done or not, and the chain candidate takes its slot
+   ahead of the lanes and names its own successor to them (see `Completion
+   path`_), so a chain of releases of one domain leaves one a cycle and a
+   successor that arrives while its predecessor is the candidate or holds
+   an entry is taken from its lane (``reads``: 5 cycles; envelope ``d``:
+   6). A successor that arrives just before its predecessor becomes the
+   candidate goes to the reorder buffer and is taken at that grant, while
+   its flits are written (``e_early``: 8). The seven named tags and the
+   successors of the five grants are looked up in the tags that are done,
+   parked or accepted in the cycle before, twelve 256-to-1 selects. Eight
+   more read the candidate's done bit and the done bits, lengths and pairs
+   of the two next candidates of the read preference.
 
 Resets, crossings and test
 --------------------------
@@ -1449,8 +1489,9 @@ Verification figures
 --------------------
 
 The top-level workload run prints these lines, and the top's limits hold
-them. The last column is from the bench at commit ``b3dda12``, whose
-workload drives the reorder cases as well.
+them. The last column is from the bench at commit ``449e20d`` on the RTL
+of ``139eaf4``, whose workload drives the reorder and envelope cases as
+well.
 
 .. list-table::
    :header-rows: 1

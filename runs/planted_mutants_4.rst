@@ -1,0 +1,46 @@
+Planted faults on the queue-order RTL
+=====================================
+
+The eight patches of ``tests/cases/mutants`` were applied, one at a time, to
+a copy of the RTL of ``139eaf4`` and run with the bench of ``449e20d``
+(``+test=reorder +seed=5``) in the four-state simulator (``FOUR_STATE_SIM``
+of ``tools/``, one thread, all eight side by side, about a minute). The
+unpatched RTL passes the same run in 19,537 cycles. Every patch fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - First failure
+   * - ``flit_pairs_tag205``
+     - cycle 1,676, slice 0: response data of tag 205 wrong
+   * - ``next_high_bit8``
+     - cycle 4,734: reorder case, completions without a response after 2,000
+       cycles
+   * - ``release_pick_unmasked``
+     - cycle 5,894, slice 0: response ``3c8d360c`` names domain 968, which
+       has no request outstanding
+   * - ``follow_busy_slot0``
+     - cycle 5,968, slice 0: tag 2 leaves 10 cycles after its header
+   * - ``freed_tag106``
+     - cycle 7,169, slice 0: response header ``3c0a50d2`` matches no
+       completed request of domain 960
+   * - ``release_select_group14``
+     - cycle 8,328: reorder case, completions without a response after
+       2,000 cycles
+   * - ``free_count_pair3_bit3``
+     - cycle 8,999, slice 3: tag 238 leaves 9 cycles after its header
+   * - ``row_busy_lane3_pair2``
+     - cycle 60,001: watchdog, the run still going after 60,000 cycles
+
+On the RTL of ``e594c6f`` with the bench of ``ea964c2``,
+``release_pick_unmasked`` passed: a chain candidate now takes its slot
+behind its predecessor's entry and never the empty response register, so
+the ``releases`` case no longer had a release in the register beside a
+queued one. The second part of ``releases`` (``8fde878``) puts a domain
+head's release there while a write register holds its pairs, and the patch
+fails again.
+
+Not run to a verdict: ``tests/cases/mutants/run.sh``, which builds each
+patch with Verilator. Its run on ``release_pick_unmasked`` was stopped after
+23 minutes of C++ compilation, so the script has no verdict on this RTL.
