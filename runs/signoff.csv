@@ -1,29 +1,68 @@
 name,figure,value
 frg_slice,bench_backpressure_latency_max,7
 frg_slice,bench_backpressure_latency_max_head,7
-frg_slice,bench_backpressure_rx_rate,0.7708
+frg_slice,bench_backpressure_rx_rate,0.7625
 frg_slice,bench_completion_latency_max,11
 frg_slice,bench_completion_latency_max_backlog,11
 frg_slice,bench_completion_latency_max_head,8
 frg_slice,bench_completion_latency_max_head_backlog,11
-frg_slice,bench_cycles,6620
+frg_slice,bench_cycles,7965
 frg_slice,bench_envelope_a_latency_max,8
 frg_slice,bench_envelope_b_latency_max,8
+frg_slice,bench_envelope_bank_even_latency_max,8
+frg_slice,bench_envelope_bank_even_release,8
+frg_slice,bench_envelope_bank_latency_max,8
+frg_slice,bench_envelope_bank_release,8
 frg_slice,bench_envelope_c_latency_max,5
 frg_slice,bench_envelope_d_late_latency_max,5
 frg_slice,bench_envelope_d_late_release,6
 frg_slice,bench_envelope_d_latency_max,6
 frg_slice,bench_envelope_d_release,6
-frg_slice,bench_envelope_e_early_latency_max,11
+frg_slice,bench_envelope_e_early_latency_max,8
 frg_slice,bench_envelope_e_latency_max,5
+frg_slice,bench_envelope_f_early_last_response,9
+frg_slice,bench_envelope_f_early_latency_max,8
 frg_slice,bench_envelope_f_last_response,8
 frg_slice,bench_envelope_f_latency_max,5
+frg_slice,bench_envelope_rate_latency_max,7
+frg_slice,bench_envelope_single_d1_k1_latency_max,7
+frg_slice,bench_envelope_single_d1_k1_release,7
+frg_slice,bench_envelope_single_d1_k2_latency_max,6
+frg_slice,bench_envelope_single_d1_k2_release,7
+frg_slice,bench_envelope_single_d1_k3_latency_max,5
+frg_slice,bench_envelope_single_d1_k3_release,7
+frg_slice,bench_envelope_single_d1_k4_latency_max,5
+frg_slice,bench_envelope_single_d1_k4_release,7
+frg_slice,bench_envelope_single_d2_k1_latency_max,6
+frg_slice,bench_envelope_single_d2_k1_release,6
+frg_slice,bench_envelope_single_d2_k2_latency_max,5
+frg_slice,bench_envelope_single_d2_k2_release,6
+frg_slice,bench_envelope_single_d2_k3_latency_max,5
+frg_slice,bench_envelope_single_d2_k3_release,6
+frg_slice,bench_envelope_single_d2_k4_latency_max,5
+frg_slice,bench_envelope_single_d2_k4_release,6
+frg_slice,bench_envelope_single_d3_k1_latency_max,6
+frg_slice,bench_envelope_single_d3_k1_release,6
+frg_slice,bench_envelope_single_d3_k2_latency_max,5
+frg_slice,bench_envelope_single_d3_k2_release,6
+frg_slice,bench_envelope_single_d3_k3_latency_max,5
+frg_slice,bench_envelope_single_d3_k3_release,6
+frg_slice,bench_envelope_single_d3_k4_latency_max,5
+frg_slice,bench_envelope_single_d3_k4_release,6
+frg_slice,bench_envelope_single_d4_k1_latency_max,6
+frg_slice,bench_envelope_single_d4_k1_release,6
+frg_slice,bench_envelope_single_d4_k2_latency_max,5
+frg_slice,bench_envelope_single_d4_k2_release,6
+frg_slice,bench_envelope_single_d4_k3_latency_max,5
+frg_slice,bench_envelope_single_d4_k3_release,6
+frg_slice,bench_envelope_single_d4_k4_latency_max,5
+frg_slice,bench_envelope_single_d4_k4_release,6
 frg_slice,bench_latency_backlog_max,5
 frg_slice,bench_latency_beyond_max,12
 frg_slice,bench_latency_edge_max,8
 frg_slice,bench_link_rx_rate,1
 frg_slice,bench_link_tx_rate,1
-frg_slice,bench_links_follower_latency_max,6
+frg_slice,bench_links_follower_latency_max,8
 frg_slice,bench_loads_tx_rate,1
 frg_slice,bench_pass_latency_max,2
 frg_slice,bench_pass_latency_min,2
@@ -47,18 +86,18 @@ frg_slice,bench_reorder_spread_slice1_latency_max,8
 frg_slice,bench_reorder_spread_slice3_latency_max,8
 frg_slice,bench_workload_window_end_ns,2500
 frg_slice,bench_workload_window_start_ns,612
-frg_slice,cell_area_um2,14716.7
+frg_slice,cell_area_um2,15586.5
 frg_slice,core_area_um2,29977.9
 frg_slice,die_area_um2,30831.5
 frg_slice,excepted_endpoints,8
 frg_slice,exceptions,5
-frg_slice,hold_slack_ns,0.009646
+frg_slice,hold_slack_ns,0.007188
 frg_slice,period_ns,0.943
-frg_slice,power_mw,79.6646
-frg_slice,setup_slack_ns,0.012453
-frg_slice,synth_cells,83475
-frg_slice,timed_endpoints,62820
-frg_slice,wire_length_um,913089
+frg_slice,power_mw,80.9868
+frg_slice,setup_slack_ns,0.010213
+frg_slice,synth_cells,88330
+frg_slice,timed_endpoints,64014
+frg_slice,wire_length_um,992856
 frg_top,bench_backpressure_latency_max,7
 frg_top,bench_backpressure_latency_max_head,7
 frg_top,bench_backpressure_rx_rate,0.7708
