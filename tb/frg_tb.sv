@@ -897,6 +897,27 @@ module frg_tb;
     reorder_finish(s, "lone", 0, 1, picked);
   endtask
 
+  // A chain candidate whose data flits are written after its grant. Domain A's second read A1 parks
+  // after its header, its peer stalling, and its head A0 arrives behind it, so A1 becomes the
+  // candidate at A0's grant and takes its slot before its flits. On the otherwise empty buffer they go
+  // into pairs 0 and 1, and the slot must fill in both from the write registers.
+  localparam int LATE_FLITS_AT = 16;
+
+  task automatic reorder_late_flits(int s);
+    frg_request picked[$];
+    longint start;
+    model.start_case();
+    fabric.hold = 1;
+    reorder_push(s, 0, 2);
+    reorder_gather(s, 2);
+    start = now + 2;
+    fabric.schedule(case_items[1], 1, start);
+    case_items[1].data_cycle = start + LATE_FLITS_AT;
+    fabric.schedule(case_items[0], 0, start + 4);
+    reorder_wait(200);
+    reorder_finish(s, "", 0, 0, picked);
+  endtask
+
   // Every tag in use, 254 completions parked one at a time behind a slow head, and another domain's
   // completion behind the last of them
   task automatic reorder_full(int s, bit groups);
@@ -1408,6 +1429,7 @@ module frg_tb;
 
   task automatic reorder_cases(int s, bit check);
     reorder_lone(s);
+    reorder_late_flits(s);
     reorder_full(s, check);
     reorder_parity(s);
     reorder_siblings(s);
@@ -1427,6 +1449,7 @@ module frg_tb;
   // slice's queue shows only in a case on that slice. Only slice 0's cases print figures.
   task automatic reorder_queue_slices();
     for (int s = 1; s < SLICES; s++) begin
+      reorder_late_flits(s);
       reorder_releases(s);
       reorder_slots(s);
       reorder_ready(s);
