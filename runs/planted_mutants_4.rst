@@ -41,6 +41,19 @@ queued one. The second part of ``releases`` (``8fde878``) puts a domain
 head's release there while a write register holds its pairs, and the patch
 fails again.
 
+The ninth patch, ``fill_pairs_second_bit1`` (``756caf7``), plants the
+survivor 0 of ``slice_signoff_12``: the pair filled in for a release's
+second data flit reads pair 2 or 3 where the flit went into pair 0 or 1.
+The bench of ``449e20d`` passes with it. The ``late flits`` case of
+``756caf7`` holds a chain candidate's data flits back until after its
+grant, in an empty buffer, so the second flit goes into pair 1, and the
+patch fails at cycle 448: ``slice 0 response header or data unknown:
+3c0c516c`` (the upper half of tag 1's data). Planted in ``u_slice7`` alone
+it fails at cycle 18,890 on slice 7. With that bench the unpatched RTL
+passes ``test=reorder`` in 20,035 cycles and ``test=workload`` in 8,029,
+and the other eight patches still fail (first failures at cycles 1,739 to
+9,081 and the watchdog).
+
 Not run to a verdict: ``tests/cases/mutants/run.sh``, which builds each
 patch with Verilator. Its run on ``release_pick_unmasked`` was stopped after
 23 minutes of C++ compilation, so the script has no verdict on this RTL.

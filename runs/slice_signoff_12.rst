@@ -75,8 +75,9 @@ run, since its mapper stopped on an assertion):
      - ``fill_pairs``: bit 1 of the pair filled in for a release's second
        data flit stuck at 1
      - The second half of a release whose second flit goes into pair 0 or 1
-       after its slot was granted. The bench has no such case yet; a
-       planted patch and a case for it are in progress.
+       after its slot was granted. The bench of this run had no such case;
+       ``late flits`` and the planted patch ``fill_pairs_second_bit1``
+       (``756caf7``) came after it.
    * - 20 (all)
      - ``later_uses``: one bit of the read preference stuck at 0
      - Only which pairs the lanes choose first, so latency within the
