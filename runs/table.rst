@@ -551,6 +551,66 @@ estimates. Hold at placement is with ideal clocks.
      - clean, 66 of 330 windows
      - 30,831 µm² die, 61.6%
      - `slice_signoff_11.rst`_
+   * - envelope_3
+     - ``frg_slice`` (RTL)
+     - the bench of ``449e20d`` on the RTL of ``4a5f597`` and of ``e594c6f``, four-state simulator: ``e_early``, ``f_early``, ``single``, ``bank`` and ``rate`` from 11, 10, 11, 13 and 11 to 8 at most
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `envelope_3.rst`_
+   * - planted_mutants_4
+     - ``frg_slice`` (RTL)
+     - the nine planted faults on the RTL of ``139eaf4``, four-state simulator: all fail the run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `planted_mutants_4.rst`_
+   * - slice_closure_1
+     - ``frg_slice``
+     - four ``--only slack`` runs from -7.2 ps (receive ports) to +10.2 ps: late-clock ECO, then the grant-chain tag off the grants
+     - +10.2 SS
+     - 0
+     - +7.2 FF
+     - -
+     - -
+     - -
+     - `slice_closure_1.rst`_
+   * - flat_timing_6
+     - both levels
+     - flat timing of all eight slices with the top on the layouts of ``6c39444``
+     - +4.1 SS
+     - 0
+     - +7.2 FF
+     - -
+     - -
+     - -
+     - `flat_timing_6.rst`_
+   * - own_checks_4
+     - both levels
+     - own reports on the layouts of ``6c39444``: clock arrival, memories and SLVT pass, utilization fails (listed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `own_checks_4.rst`_
+   * - slice_signoff_12
+     - ``frg_slice``
+     - whole run with ``--record`` on the layouts of ``139eaf4`` with the bench of ``449e20d``; ``SIGNOFF PASS``, mutants 28 of 30
+     - +10.2 SS
+     - 0
+     - +7.2 FF
+     - 0 router violations
+     - clean
+     - 30,831 µm² die, 64.5%
+     - `slice_signoff_12.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
@@ -603,3 +663,9 @@ estimates. Hold at placement is with ideal clocks.
 .. _handoff_6.rst: handoff_6.rst
 .. _planted_mutants_3.rst: planted_mutants_3.rst
 .. _slice_signoff_11.rst: slice_signoff_11.rst
+.. _envelope_3.rst: envelope_3.rst
+.. _planted_mutants_4.rst: planted_mutants_4.rst
+.. _slice_closure_1.rst: slice_closure_1.rst
+.. _flat_timing_6.rst: flat_timing_6.rst
+.. _own_checks_4.rst: own_checks_4.rst
+.. _slice_signoff_12.rst: slice_signoff_12.rst
