@@ -5,15 +5,17 @@ Trinidad-FRG sits between one L2 quadrant and four fabric links, so the GPU
 carries four instances and 16 links. The block is delivered as a hardened
 top, ``frg_top``, that contains eight placed copies of the hardened slice
 ``frg_slice``, each with ten SRAM macros. Each figure below names its run.
-The power, IR, hand-off and scan figures are those of the layouts built
-from the sources of ``66a9cc0`` (``slice_signoff_10``, ``top_signoff_8``,
-``handoff_6`` and ``own_checks_3``). The clock insertion and arrival tables
+The power, IR and scan chain figures are those of the layouts built from
+the sources of ``139eaf4`` (``slice_signoff_12``, ``top_partial_9`` and the
+layout's scan stitching). The hand-off views and their check
+(``handoff_6``) belong to the earlier layouts of ``66a9cc0`` and were not
+made again for these. The clock insertion and arrival tables
 (``clock_arrival_1``) come from the layouts of release 1.0 (commit
 ``82df347``, runs ``slice_signoff_6`` and ``top_signoff_3``); on the new
 layouts only the SS arrival at the registers behind the ports was measured
-again (``own_checks_3``: the top's 17,558 ``clk`` registers at 473.7 to
-501.1 ps, those that capture an input 5.8 ps and those that launch an
-output 0.6 ps before the mean).
+again (``own_checks_4``: the top's 17,558 ``clk`` registers at 483.6 to
+527.5 ps, those that capture an input 1.6 ps before and those that launch
+an output 6.5 ps after the mean).
 The ports, formats and registers are defined in the interface
 specification, and the design in the specification. These notes cover what
 chip integration receives and what it must provide.
@@ -468,22 +470,22 @@ add up to 1.009 A and 1.011 A.
      - Current per rail (mA)
      - Run, file
    * - Whole block
-     - 704.8
-     - 1,007
-     - ``top_signoff_8``, ``power_mw``
+     - 710.9
+     - 1,016
+     - ``top_partial_9``, ``power_mw``
    * - Each slice
-     - 79.7
-     - 113.8
-     - ``slice_signoff_10``, ``power_mw`` (the top's run takes the same
+     - 81.0
+     - 115.7
+     - ``slice_signoff_12``, ``power_mw`` (the top's run takes the same
        figure)
    * - The ten macros of a slice
-     - 44.9
+     - 44.8
      - 64.1
-     - ``slice_signoff_10``, ``macro_power_mw``
+     - ``slice_signoff_12``, ``macro_power_mw``
    * - Band and channels
-     - 67.5
-     - 96.4
-     - ``top_signoff_8``, the block less eight slices
+     - 63.0
+     - 90.0
+     - ``top_partial_9``, the block less eight slices
 
 The drops of the two levels add, so the 3% static IR-drop limit per rail is
 shared out as 1% in the slice and 2% at the top. The sums below add the two
@@ -498,19 +500,19 @@ worst nodes, which lie at different places, so they are upper bounds.
      - VSS
      - Share
    * - ``frg_slice``
-     - ``slice_signoff_10``
+     - ``slice_signoff_12``
      - 4.85 mV (0.69%)
-     - 4.85 mV (0.69%)
+     - 4.77 mV (0.68%)
      - 1%
    * - ``frg_top``
-     - ``top_signoff_8``
-     - 10.2 mV (1.46%), in the band at (501.39, 315.63)
-     - 11.7 mV (1.67%), at the band's north edge at (484.30, 385.02)
+     - ``top_partial_9``
+     - 9.72 mV (1.39%)
+     - 10.8 mV (1.55%)
      - 2%
    * - Sum
      -
-     - 2.15%
-     - 2.36%
+     - 2.08%
+     - 2.23%
      - 3%
 
 Scan
@@ -528,8 +530,8 @@ then through a segment of the band's flops to ``scan_out[k]``. Each slice
 segment ends on a ``DLLx1`` lockup latch inside the slice, open while
 ``clk`` is low, and the top adds no latch of its own. The band's segments
 start next to ``u_slice7`` and run west. A lockup latch takes no shift
-cycle, so a full load of the longest chain takes 17,306 cycles, or
-173.1 µs at 100 MHz.
+cycle, so a full load of the longest chain takes 17,602 cycles, or
+176.0 µs at 100 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -542,15 +544,15 @@ cycle, so a full load of the longest chain takes 17,306 cycles, or
      - Lockup latches
    * - 0, 1, 3, 4 and 6
      - ``clk``
-     - 1,888
+     - 1,925
      - 2,194
-     - 17,298
+     - 17,594
      - 8
    * - 2, 5 and 7
      - ``clk``
-     - 1,889
+     - 1,926
      - 2,194
-     - 17,306
+     - 17,602
      - 8
    * - 8
      - ``pclk``
@@ -559,12 +561,14 @@ cycle, so a full load of the longest chain takes 17,306 cycles, or
      - 53
      - 0
 
-The lengths are those that ``make scan-shift-top`` reported when it shifted
-a pattern through every chain of the routed netlists of ``66a9cc0`` (PASS,
-17,434 shift cycles, ``runs/own_checks_3.rst``). The RTL changes since
-release 1.0 added 110 flops to each slice's segment. Chains 0 to 7 return the bits
-shifted in, and chain 8 returns their complement. In ``shift``,
-``top_signoff_8`` has +4.50 ns of setup at SS and +6.0 ps of hold at FF. The SRAM macros are not covered by
+The lengths are those that the layout's stitching reported for the
+layouts of ``139eaf4`` (``FLW-0968`` in the slice and top logs), 37 flops
+more in each slice segment than on the layouts of ``66a9cc0``, where ``make
+scan-shift-top`` shifted a pattern through every chain (PASS,
+``runs/own_checks_3.rst``). The shift simulations were not run on the new
+layouts. Chains 0 to 7 return the bits shifted in, and chain 8 returns
+their complement. In ``shift``, the top has +4.52 ns of setup at SS and
++9.2 ps of hold at FF (``top_slack_try``, ``runs/slice_closure_1.rst``). The SRAM macros are not covered by
 scan, the block has no memory test logic, and test patterns are not part of
 the hand-off.
 
@@ -594,23 +598,6 @@ Known limitations
        the lanes and the band's credits are full and the rest of the
        backlog waits on the links (``runs/pairs_growth_1.rst``).
      - Specification, *Reorder-buffer pair choice*, review R13 and F9
-   * - A completion one cycle behind the arrival that releases two
-       completions of its domain from the reorder buffer, whose successor
-       it is
-     - It goes to the reorder buffer and leaves in the release chain behind
-       its predecessor, 11 cycles after its header (envelope case
-       ``e_early``). Order and data are kept. Behind a single release it
-       leaves within the bound (cases ``d`` and ``d_late``: 6 and 5
-       cycles), and so does one that arrives six cycles later (case ``e``:
-       5).
-     - Interface specification, *Completion bound*; review F11
-   * - Two completions of one domain at their lane heads in the same cycle
-     - The younger waits one cycle at its lane head and leaves one cycle
-       after the older (6 cycles in the bench's same-cycle follower case).
-       If its link runs at one flit a cycle, that cycle stays in the band's
-       link buffer for the flits behind it until the link pauses. Not
-       measured.
-     - Interface specification, *Completion bound*; review F7, F10
    * - A stray or duplicate completion for an allocated tag
      - A duplicate that arrives after its tag has been allocated again, or
        a stray for a tag whose request has not yet left, is taken as that

@@ -18,6 +18,22 @@ to the layouts of ``82df347`` only.
   to the lane heads, so a release chain of one domain leaves one a cycle
   (it took five, then two after ``4cab8f1``) and a successor behind a
   single release meets the bound (``runs/envelope_2.rst``).
+* Queue order and early chain candidates (``e594c6f``): releases read
+  their tag-state bank in queue order with the header reads, a successor in
+  the reorder buffer becomes the chain candidate before its last flit is
+  written and its slot waits for that flit, the same-cycle successor no
+  longer waits at its lane head, and a release's macro pairs are kept from
+  the lanes only after write registers held it. Envelope cases
+  ``e_early``, ``f_early``, ``single``, ``bank`` and ``rate`` meet the
+  bound (``runs/envelope_3.rst``).
+* The next candidate's tag is picked without the grants (``6e9c425``), and
+  two functions of the response queue are automatic (``139eaf4``), which
+  leaves synthesis unchanged.
+* Slice ECO (``5e6f090``, ``6c39444``): the routed slice's ECO gives
+  registers that the tree clocks early, and whose incoming paths miss, a
+  later clock buffer when their own paths and hold have room
+  (``runs/slice_closure_1.rst``). On the layouts of ``139eaf4`` it moves
+  none.
 * Reset tree (``4ed0f2b``): ``release_n`` leaves from registers, so the
   band and the eight slice edges take the core reset at the same edge.
   ``l2_up`` falls three cycles after ``rst_n`` instead of two.
@@ -29,30 +45,36 @@ to the layouts of ``82df347`` only.
   the one-cycle wait again (``da948bc``), the reorder cases ``releases``
   and ``slots`` were rebuilt for the new queue (``ed5cb93``), and
   ``ready`` and ``late duplicates`` were added for two mutant survivors
-  (``de2cf9c``). ``make reset-tree`` checks the reset tree, ``make
+  (``de2cf9c``). The envelope cases ``f_early``, ``single``, ``bank``,
+  ``bank_even`` and ``rate`` were added and ``e_early`` became a check
+  (``ea964c2``, ``449e20d``), and ``releases`` gained a release in the
+  response register beside a queued one (``8fde878``). ``make reset-tree`` checks the reset tree, ``make
   lint-strict`` elaborates the RTL in a second, strict front end, and
   ``make budget-check`` compares the slice's L2 budget in its SDC and its
   sign-off configuration, which now checks 400 ps.
-* ``frg_slice``: ``SIGNOFF PASS`` in the whole runs ``slice_signoff_10``
-  and ``slice_signoff_11`` (``--record``, layouts of ``66a9cc0``, the
-  second on the final bench), setup +12.5 ps and hold +9.6 ps, mutants 30
-  of 30 and 18 of 20.
-* ``frg_top``: not signed off. Its whole run ``top_signoff_8`` on the same
-  layouts (``--record``) passes every check but the goal
-  ``bench_completion_latency_max`` (11 against 8) and ends ``SIGNOFF
-  OPEN``, with setup +19.1 ps, hold +6.0 ps, IR 1.46% and 1.67%, and
-  704.8 mW. Flat timing gives +19.6 ps of setup and +6.0 ps of hold
-  (``runs/flat_timing_5.rst``).
-* Hand-off views of the new layouts: every port arc within 1.5 ps of the
-  layout, and the GDS and DEF of both levels those that their sign-off runs
-  checked (``runs/handoff_6.rst``).
-* Still open: the completion bound, 11 cycles in the workload, from a
-  successor two releases behind (``e_early``, 11) and the parking order
-  ``pairs`` (11, 14 with 32 or more siblings); the same-cycle successor's
-  wait at the full link rate, not measured; the slice's placed utilization
-  of 57.9% against the floorplan check's 54% within 3 points; a top mutant survivor
-  without a bench case; the sign-off command's proof of survivors; the
-  planted-fault script's own Verilator runs on the new bench.
+* ``frg_slice``: ``SIGNOFF PASS`` in the whole run ``slice_signoff_12``
+  (``--record``, layouts of ``139eaf4``, bench of ``449e20d``), setup
+  +10.2 ps and hold +7.2 ps, IR 0.69% and 0.68%, 80.99 mW, mutants 28 of
+  30 and 18 of 20. The earlier runs ``slice_signoff_10`` and
+  ``slice_signoff_11`` passed on the layouts of ``66a9cc0``.
+* ``frg_top``: not signed off. On the layouts of ``139eaf4`` only the run
+  ``top_partial_9`` was made, without ``drc``, ``mutants``, ``levels`` and
+  ``record``: every check that ran passed but the goal ``bench_completion_latency_max``
+  (11 against 8), with setup +4.2 ps, hold +9.2 ps, IR 1.39% and 1.55%, and
+  710.9 mW. Flat timing gives +4.1 ps of setup and +7.2
+  ps of hold (``runs/flat_timing_6.rst``). The whole run ``top_signoff_8``
+  (goal open, every other check passed) belongs to the layouts of
+  ``66a9cc0``.
+* Hand-off views were last made for the layouts of ``66a9cc0``
+  (``runs/handoff_6.rst``).
+* Still open: the completion bound in the parking order ``pairs`` (11
+  cycles, 14 with 32 or more siblings); the top's whole run on the new
+  layouts; the slice's placed utilization of 60.5% against the floorplan
+  check's 54% within 3 points; hand-off views, scan shift simulations and
+  known-risk reports of the new layouts; a slice mutant survivor in the
+  read preference without a bench case; the sign-off command's proof of
+  survivors; the planted-fault script's own Verilator runs on the new
+  bench.
 
 Release 1.0
 -----------

@@ -611,6 +611,16 @@ estimates. Hold at placement is with ideal clocks.
      - clean
      - 30,831 µm² die, 64.5%
      - `slice_signoff_12.rst`_
+   * - top_partial_9
+     - ``frg_top``
+     - every check but drc, mutants, levels and record on the layouts of ``139eaf4`` with the bench of ``449e20d``; ``SIGNOFF PARTIAL``, all passed but the goal (11 against 8)
+     - +4.2 SS
+     - 0
+     - +9.2 FF
+     - 0 router violations
+     - not run
+     - 344,789 µm² die
+     - `top_partial_9.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
@@ -669,3 +679,4 @@ estimates. Hold at placement is with ideal clocks.
 .. _flat_timing_6.rst: flat_timing_6.rst
 .. _own_checks_4.rst: own_checks_4.rst
 .. _slice_signoff_12.rst: slice_signoff_12.rst
+.. _top_partial_9.rst: top_partial_9.rst
