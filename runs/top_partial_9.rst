@@ -11,7 +11,7 @@ The bench is that of ``449e20d`` (built at 22:03, before ``late flits``
 came in). A first start at 20:52 beside the slice's whole run was stopped
 after five minutes, when the machine's free memory fell to 3.3 GB.
 
-Left out, for want of time in the session: ``drc`` (about three hours at
+Left out, for want of time: ``drc`` (about three hours at
 this level), ``mutants``, ``levels`` and ``record``. The top is therefore
 not signed off on these layouts, and its DRC was last judged on the
 layouts of ``66a9cc0`` (``top_signoff_8``). ``runs/signoff.csv`` keeps the
