@@ -110,7 +110,7 @@ $(eval $(call handoff_top_view,FF,))
 handoff-views: $(HANDOFF_FILES)
 
 # Sign-off run and layout commit of each level, for the manifest
-HANDOFF_SOURCES = frg_slice=slice_signoff_10:66a9cc0 frg_top=top_signoff_8:66a9cc0
+HANDOFF_SOURCES = frg_slice=slice_signoff_13:139eaf4 frg_top=top_signoff_10:139eaf4
 
 handoff: handoff-views
 	$(PYTHON_EXE) scripts/handoff/manifest.py --out $(HANDOFF)/MANIFEST.txt --root $(HANDOFF) \
