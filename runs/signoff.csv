@@ -6,7 +6,7 @@ frg_slice,bench_completion_latency_max,11
 frg_slice,bench_completion_latency_max_backlog,11
 frg_slice,bench_completion_latency_max_head,8
 frg_slice,bench_completion_latency_max_head_backlog,11
-frg_slice,bench_cycles,7965
+frg_slice,bench_cycles,8029
 frg_slice,bench_envelope_a_latency_max,8
 frg_slice,bench_envelope_b_latency_max,8
 frg_slice,bench_envelope_bank_even_latency_max,8
@@ -24,7 +24,7 @@ frg_slice,bench_envelope_f_early_last_response,9
 frg_slice,bench_envelope_f_early_latency_max,8
 frg_slice,bench_envelope_f_last_response,8
 frg_slice,bench_envelope_f_latency_max,5
-frg_slice,bench_envelope_rate_latency_max,7
+frg_slice,bench_envelope_rate_latency_max,8
 frg_slice,bench_envelope_single_d1_k1_latency_max,7
 frg_slice,bench_envelope_single_d1_k1_release,7
 frg_slice,bench_envelope_single_d1_k2_latency_max,6
@@ -93,7 +93,7 @@ frg_slice,excepted_endpoints,8
 frg_slice,exceptions,5
 frg_slice,hold_slack_ns,0.007188
 frg_slice,period_ns,0.943
-frg_slice,power_mw,80.9868
+frg_slice,power_mw,80.9971
 frg_slice,setup_slack_ns,0.010213
 frg_slice,synth_cells,88330
 frg_slice,timed_endpoints,64014
