@@ -916,6 +916,32 @@ module frg_tb;
     fabric.schedule(case_items[0], 0, start + 4);
     reorder_wait(200);
     reorder_finish(s, "", 0, 0, picked);
+    reorder_late_pair0(s);
+  endtask
+
+  // The same with A1's second flit in pair 0. B1, a 32-byte read, parks in pairs 0 and 1 and B2, a
+  // 16-byte read, in pair 2, behind their domain's head B0, which comes only after A1's flits. Pair 3
+  // then has the most free slots and takes A1's first flit, and its second goes to pair 0, the lowest
+  // of the three pairs left.
+  task automatic reorder_late_pair0(int s);
+    frg_request picked[$];
+    longint start;
+    model.start_case();
+    fabric.hold = 1;
+    reorder_push(s, 0, 2);
+    reorder_push(s, 1, 2);
+    push_request(s, REORDER_DOMAIN + 1, 0, OP_LOAD, 4);
+    reorder_gather(s, 5);
+
+    start = now + 2;
+    fabric.schedule(case_items[1], 1, start);
+    case_items[1].data_cycle = start + LATE_FLITS_AT;
+    fabric.schedule(case_items[3], 2, start);
+    fabric.schedule(case_items[4], 3, start + 4);
+    fabric.schedule(case_items[0], 0, start + 4);
+    fabric.schedule(case_items[2], 2, start + 4 + LATE_FLITS_AT);
+    reorder_wait(200);
+    reorder_finish(s, "", 0, 0, picked);
   endtask
 
   // Every tag in use, 254 completions parked one at a time behind a slow head, and another domain's
