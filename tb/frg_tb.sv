@@ -1440,6 +1440,71 @@ module frg_tb;
     drain(3000);
   endtask
 
+  // Each ordered pair of pairs as the two best of a choice. Domain A's reads park one at a time on one
+  // link, so the free counts follow a fixed sequence on any slice. In each step string a lower-case
+  // letter is the younger read of a row, the upper-case one the older read of that row, and a dash a
+  // one-flit read whose row mate stays out. The older read comes last, so a choice that takes two
+  // pairs leaves it no slot, and as the younger cannot release before it, the lane waits for good.
+  // The string runs four times, each one cycle later, so every step meets every start of the rotation.
+  localparam string ORDER_STEPS = "ab-cdB-eEAfC-DF-";
+  localparam int ORDER_PASSES = 4;
+  localparam int ORDER_LINK = 2;
+
+  task automatic reorder_pair_order(int s);
+    frg_request picked[$];
+    int rows = 0;
+    int fillers = 0;
+    int row_of[byte];
+    longint start;
+    foreach (ORDER_STEPS[k])
+      if (ORDER_STEPS[k] == "-")
+        fillers++;
+      else if (ORDER_STEPS[k] >= "a")
+        rows++;
+    model.start_case();
+    fabric.hold = 1;
+    reorder_push(s, 0, 2);
+    for (int pass = 0; pass < ORDER_PASSES; pass++) begin
+      reorder_push(s, 0, 2 * rows);
+      for (int k = 0; k < fillers; k++) begin
+        reorder_push(s, 0, 1);
+        push_request(s, REORDER_DOMAIN, 0, OP_LOAD, 4);
+      end
+    end
+    reorder_gather(s, 2 + ORDER_PASSES * 2 * (rows + fillers));
+
+    // Steps, each pass one cycle later against the rotation
+    start = now + 4;
+    for (int pass = 0; pass < ORDER_PASSES; pass++) begin
+      int first = 2 + pass * 2 * (rows + fillers);
+      int letter = 0;
+      int filler = 0;
+      row_of.delete();
+      foreach (ORDER_STEPS[k]) begin
+        byte step = ORDER_STEPS[k];
+        int tag;
+        if (step == "-") begin
+          tag = first + 2 * (rows + filler) + 1;
+          filler++;
+        end else if (step >= "a") begin
+          row_of[step] = letter++;
+          tag = first + 2 * row_of[step] + 1;
+        end else
+          tag = first + 2 * row_of[step + 8'd32];
+        fabric.schedule(case_items[tag], ORDER_LINK, start + pass * (3 * ORDER_STEPS.len() + 1) + 3 * k);
+      end
+    end
+
+    // A lane that waits for good keeps the rest of the link's flits
+    for (int waited = 0; waited < 400 && !fabric.scripts_empty(); waited++)
+      @(posedge clk);
+    if (!fabric.scripts_empty()) begin
+      fail($sformatf("reorder case pair order on slice %0d: link %0d still holds parked reads", s, ORDER_LINK));
+      finish_run();
+    end
+    reorder_finish(s, "", 0, 0, picked);
+  endtask
+
   // The row cases on slices 1, 3 and 5, placed for faults that only a port can show there:
   //   slice 5, base 64: the sibling on link 3 in row 39 must take pair 2 last;
   //   slice 3, base 64: the other domains' headers on link 3 carry tags 132 to 140 and pop from
@@ -1488,6 +1553,8 @@ module frg_tb;
     reorder_other_slices();
     reorder_holds();
     reorder_queue_slices();
+    for (int s = 1; s < SLICES; s++)
+      reorder_pair_order(s);
     final_registers(0);
   endtask
 
