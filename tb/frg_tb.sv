@@ -1448,61 +1448,123 @@ module frg_tb;
   // The string runs four times, each one cycle later, so every step meets every start of the rotation.
   localparam string ORDER_STEPS = "ab-cdB-eEAfC-DF-";
   localparam int ORDER_PASSES = 4;
-  localparam int ORDER_LINK = 2;
+  localparam int ORDER_BLOCK = ORDER_PASSES * (3 * ORDER_STEPS.len() + 1);
 
-  task automatic reorder_pair_order(int s);
-    frg_request picked[$];
-    int rows = 0;
-    int fillers = 0;
-    int row_of[byte];
-    longint start;
-    foreach (ORDER_STEPS[k])
-      if (ORDER_STEPS[k] == "-")
-        fillers++;
-      else if (ORDER_STEPS[k] >= "a")
-        rows++;
-    model.start_case();
-    fabric.hold = 1;
+  // Slots of one half. Slices 1 to 4 take slots 0 and 1 of the first half and slots 2 and 3 of the
+  // second, slices 5 to 7 the others, and slice s runs on link s + slot, so each slice meets every
+  // link once and no link carries two slices at a time.
+  function automatic bit order_active(int s, int half, int slot);
+    return ((s >= 5) ^ (half == 1)) == (slot >= 2);
+  endfunction
+
+  task automatic order_push(int s, int rows, int fillers);
     reorder_push(s, 0, 2);
-    for (int pass = 0; pass < ORDER_PASSES; pass++) begin
+    for (int pass = 0; pass < 2 * ORDER_PASSES; pass++) begin
       reorder_push(s, 0, 2 * rows);
       for (int k = 0; k < fillers; k++) begin
         reorder_push(s, 0, 1);
         push_request(s, REORDER_DOMAIN, 0, OP_LOAD, 4);
       end
     end
-    reorder_gather(s, 2 + ORDER_PASSES * 2 * (rows + fillers));
+  endtask
 
-    // Steps, each pass one cycle later against the rotation
-    start = now + 4;
-    for (int pass = 0; pass < ORDER_PASSES; pass++) begin
-      int first = 2 + pass * 2 * (rows + fillers);
-      int letter = 0;
-      int filler = 0;
-      row_of.delete();
-      foreach (ORDER_STEPS[k]) begin
-        byte step = ORDER_STEPS[k];
-        int tag;
-        if (step == "-") begin
-          tag = first + 2 * (rows + filler) + 1;
-          filler++;
-        end else if (step >= "a") begin
-          row_of[step] = letter++;
-          tag = first + 2 * row_of[step] + 1;
-        end else
-          tag = first + 2 * row_of[step + 8'd32];
-        fabric.schedule(case_items[tag], ORDER_LINK, start + pass * (3 * ORDER_STEPS.len() + 1) + 3 * k);
+  task automatic reorder_pair_order(int half);
+    frg_completion items[SLICES][$];
+    frg_completion rest[$];
+    int rows = 0;
+    int fillers = 0;
+    int row_of[byte];
+    int count;
+    longint begin_at;
+    longint end_at = 0;
+    foreach (ORDER_STEPS[k])
+      if (ORDER_STEPS[k] == "-")
+        fillers++;
+      else if (ORDER_STEPS[k] >= "a")
+        rows++;
+    count = 2 + 2 * ORDER_PASSES * 2 * (rows + fillers);
+    model.start_case();
+    fabric.hold = 1;
+
+    // Requests of the first slots, the others once those run
+    for (int s = 1; s < SLICES; s++)
+      if (order_active(s, half, 0))
+        order_push(s, rows, fillers);
+
+    for (int slot = 0; slot < LINKS; slot++) begin
+      for (int s = 1; s < SLICES; s++)
+        if (order_active(s, half, slot) && items[s].size() == 0) begin
+          reorder_gather(s, count);
+          items[s] = case_items;
+        end
+      begin_at = now + 4 > end_at ? now + 4 : end_at;
+      end_at = begin_at + ORDER_BLOCK;
+
+      for (int s = 1; s < SLICES; s++) begin
+        int link = (s + slot) % LINKS;
+        int block = slot % 2;
+        if (!order_active(s, half, slot))
+          continue;
+        for (int pass = 0; pass < ORDER_PASSES; pass++) begin
+          int first = 2 + (block * ORDER_PASSES + pass) * 2 * (rows + fillers);
+          int letter = 0;
+          int filler = 0;
+          row_of.delete();
+          foreach (ORDER_STEPS[k]) begin
+            byte step = ORDER_STEPS[k];
+            int tag;
+            if (step == "-") begin
+              tag = first + 2 * (rows + filler) + 1;
+              filler++;
+            end else if (step >= "a") begin
+              row_of[step] = letter++;
+              tag = first + 2 * row_of[step] + 1;
+            end else
+              tag = first + 2 * row_of[step + 8'd32];
+            fabric.schedule(items[s][tag], link, begin_at + pass * (3 * ORDER_STEPS.len() + 1) + 3 * k);
+          end
+        end
       end
+
+      if (slot == 0)
+        for (int s = 1; s < SLICES; s++)
+          if (!order_active(s, half, 0))
+            order_push(s, rows, fillers);
     end
 
-    // A lane that waits for good keeps the rest of the link's flits
-    for (int waited = 0; waited < 400 && !fabric.scripts_empty(); waited++)
+    // A lane that waits for good keeps the rest of its link's flits
+    while (!fabric.scripts_empty() && now < end_at + 200)
       @(posedge clk);
     if (!fabric.scripts_empty()) begin
-      fail($sformatf("reorder case pair order on slice %0d: link %0d still holds parked reads", s, ORDER_LINK));
+      for (int l = 0; l < LINKS; l++)
+        if (fabric.current[l] != null)
+          fail($sformatf("reorder case pair order: link %0d still holds parked reads of slice %0d", l,
+                         fabric.current[l].slice));
+        else if (fabric.script[l].items.size() > 0)
+          fail($sformatf("reorder case pair order: link %0d still holds parked reads of slice %0d", l,
+                         fabric.script[l].items[0].slice));
       finish_run();
     end
-    reorder_finish(s, "", 0, 0, picked);
+
+    // Heads first, then the row mates that stayed out
+    wait_cycles(16);
+    case_items.delete();
+    for (int s = 1; s < SLICES; s++) begin
+      case_items.push_back(items[s][0]);
+      rest.push_back(items[s][0]);
+    end
+    for (int k = 1; k < count; k++)
+      for (int s = 1; s < SLICES; s++) begin
+        case_items.push_back(items[s][k]);
+        if (!items[s][k].started)
+          rest.push_back(items[s][k]);
+      end
+    foreach (rest[i])
+      fabric.schedule(rest[i], i % LINKS, now + 2);
+    reorder_wait(2000);
+    note($sformatf("reorder case pair order, half %0d: %0d reads on each of slices 1 to 7", half, count));
+    fabric.hold = 0;
+    drain(3000);
   endtask
 
   // The row cases on slices 1, 3 and 5, placed for faults that only a port can show there:
@@ -1553,8 +1615,8 @@ module frg_tb;
     reorder_other_slices();
     reorder_holds();
     reorder_queue_slices();
-    for (int s = 1; s < SLICES; s++)
-      reorder_pair_order(s);
+    reorder_pair_order(0);
+    reorder_pair_order(1);
     final_registers(0);
   endtask
 
