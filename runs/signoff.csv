@@ -100,29 +100,68 @@ frg_slice,timed_endpoints,64014
 frg_slice,wire_length_um,992856
 frg_top,bench_backpressure_latency_max,7
 frg_top,bench_backpressure_latency_max_head,7
-frg_top,bench_backpressure_rx_rate,0.7708
+frg_top,bench_backpressure_rx_rate,0.7625
 frg_top,bench_completion_latency_max,11
 frg_top,bench_completion_latency_max_backlog,11
 frg_top,bench_completion_latency_max_head,8
 frg_top,bench_completion_latency_max_head_backlog,11
-frg_top,bench_cycles,6620
+frg_top,bench_cycles,8029
 frg_top,bench_envelope_a_latency_max,8
 frg_top,bench_envelope_b_latency_max,8
+frg_top,bench_envelope_bank_even_latency_max,8
+frg_top,bench_envelope_bank_even_release,8
+frg_top,bench_envelope_bank_latency_max,8
+frg_top,bench_envelope_bank_release,8
 frg_top,bench_envelope_c_latency_max,5
 frg_top,bench_envelope_d_late_latency_max,5
 frg_top,bench_envelope_d_late_release,6
 frg_top,bench_envelope_d_latency_max,6
 frg_top,bench_envelope_d_release,6
-frg_top,bench_envelope_e_early_latency_max,11
+frg_top,bench_envelope_e_early_latency_max,8
 frg_top,bench_envelope_e_latency_max,5
+frg_top,bench_envelope_f_early_last_response,9
+frg_top,bench_envelope_f_early_latency_max,8
 frg_top,bench_envelope_f_last_response,8
 frg_top,bench_envelope_f_latency_max,5
+frg_top,bench_envelope_rate_latency_max,8
+frg_top,bench_envelope_single_d1_k1_latency_max,7
+frg_top,bench_envelope_single_d1_k1_release,7
+frg_top,bench_envelope_single_d1_k2_latency_max,6
+frg_top,bench_envelope_single_d1_k2_release,7
+frg_top,bench_envelope_single_d1_k3_latency_max,5
+frg_top,bench_envelope_single_d1_k3_release,7
+frg_top,bench_envelope_single_d1_k4_latency_max,5
+frg_top,bench_envelope_single_d1_k4_release,7
+frg_top,bench_envelope_single_d2_k1_latency_max,6
+frg_top,bench_envelope_single_d2_k1_release,6
+frg_top,bench_envelope_single_d2_k2_latency_max,5
+frg_top,bench_envelope_single_d2_k2_release,6
+frg_top,bench_envelope_single_d2_k3_latency_max,5
+frg_top,bench_envelope_single_d2_k3_release,6
+frg_top,bench_envelope_single_d2_k4_latency_max,5
+frg_top,bench_envelope_single_d2_k4_release,6
+frg_top,bench_envelope_single_d3_k1_latency_max,6
+frg_top,bench_envelope_single_d3_k1_release,6
+frg_top,bench_envelope_single_d3_k2_latency_max,5
+frg_top,bench_envelope_single_d3_k2_release,6
+frg_top,bench_envelope_single_d3_k3_latency_max,5
+frg_top,bench_envelope_single_d3_k3_release,6
+frg_top,bench_envelope_single_d3_k4_latency_max,5
+frg_top,bench_envelope_single_d3_k4_release,6
+frg_top,bench_envelope_single_d4_k1_latency_max,6
+frg_top,bench_envelope_single_d4_k1_release,6
+frg_top,bench_envelope_single_d4_k2_latency_max,5
+frg_top,bench_envelope_single_d4_k2_release,6
+frg_top,bench_envelope_single_d4_k3_latency_max,5
+frg_top,bench_envelope_single_d4_k3_release,6
+frg_top,bench_envelope_single_d4_k4_latency_max,5
+frg_top,bench_envelope_single_d4_k4_release,6
 frg_top,bench_latency_backlog_max,5
 frg_top,bench_latency_beyond_max,12
 frg_top,bench_latency_edge_max,8
 frg_top,bench_link_rx_rate,1
 frg_top,bench_link_tx_rate,1
-frg_top,bench_links_follower_latency_max,6
+frg_top,bench_links_follower_latency_max,8
 frg_top,bench_loads_tx_rate,1
 frg_top,bench_pass_latency_max,2
 frg_top,bench_pass_latency_min,2
@@ -146,16 +185,16 @@ frg_top,bench_reorder_spread_slice1_latency_max,8
 frg_top,bench_reorder_spread_slice3_latency_max,8
 frg_top,bench_workload_window_end_ns,2500
 frg_top,bench_workload_window_start_ns,612
-frg_top,cell_area_um2,16304
+frg_top,cell_area_um2,14999.3
 frg_top,core_area_um2,341071
 frg_top,die_area_um2,344789
 frg_top,excepted_endpoints,337
 frg_top,exceptions,18
-frg_top,hold_slack_ns,0.006009
+frg_top,hold_slack_ns,0.009213
 frg_top,max_delays_ns,10.943
 frg_top,period_ns,0.943
-frg_top,power_mw,704.839
-frg_top,setup_slack_ns,0.019096
-frg_top,synth_cells,35022
+frg_top,power_mw,711.063
+frg_top,setup_slack_ns,0.004163
+frg_top,synth_cells,35069
 frg_top,timed_endpoints,89167
-frg_top,wire_length_um,1.79334e+06
+frg_top,wire_length_um,1.82097e+06
