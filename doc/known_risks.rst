@@ -64,6 +64,53 @@ The top's whole run ``top_signoff_3`` counts the block's 699.6 mW and gives
 3%. The tables in ``runs/known_risks_2/`` keep the run's figures as it
 printed them.
 
+On the layouts of 139eaf4
+-------------------------
+
+The report ran a third time as ``known_risks_3`` in a clean checkout of
+``b4fd0d8`` on the layouts of ``139eaf4`` (seven-entry response queue,
+releases in queue order), with the IR figures of ``slice_signoff_13`` and
+``top_signoff_10``. Its tables are committed in ``runs/known_risks_3/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Risk
+     - ``known_risks_2``
+     - ``known_risks_3``
+   * - Link allocator, worst setup into its registers at SS
+     - +73.5 ps (the credit return from its port buffer)
+     - +28.0 ps (the credit return, from a repair buffer after its port
+       buffer)
+   * - Link allocator, worst path from its own state
+     - +82.9 ps, 24 cells
+     - +28.3 ps, 22 cells
+   * - Link allocator, worst path from the centre mask registers
+     - +119.2 ps, 17 cells
+     - +198.4 ps, 14 cells
+   * - Reorder-buffer read, worst setup from a reorder macro
+     - +384.0 ps
+     - +273.6 ps, 4 cells and 181.2 µm of wire (``u_rob_ram5`` to slot 6
+       of the response queue)
+   * - Tag macros' read data
+     - +480.5 ps
+     - +456.9 ps
+   * - Band tracks, busiest cut
+     - 51.0% of the free tracks
+     - 51.3% at x = 495.0 µm (2,392 of 4,661), M6 62.3% and M4 60.5%;
+       at the quarter cuts 30.0% and 28.9%
+   * - IR drop, slice and top together
+     - 2.18% and 2.28% (from ``top_signoff_3``)
+     - 2.08% VDD and 2.23% VSS of the 3%
+   * - Macros
+     - 80, at the places listed below
+     - the same places
+
+The allocator keeps the least margin of the four, 28 ps at SS, and its
+worst paths no longer come from the mask registers but from its own state
+and the credit return. The reorder read lost 110 ps to the longer wire to
+the seven queue slots and still has more than a quarter of the cycle.
+
 Link allocator
 --------------
 
