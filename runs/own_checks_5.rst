@@ -60,6 +60,6 @@ the make target's own output. The IR split reads the reports of
      - ``known_risks_3`` (``doc/known_risks.rst``)
      - ``make report-known-risks``
 
-Every figure that ``own_checks_4`` also gives is the same here. Not run on
-these layouts: the failing-input tests of the reports (``make
-reports-test``), which do not read the layouts.
+Every figure that ``own_checks_4`` also gives is the same here. ``make
+reports-test`` ended ``reports-test: every report fails on its bad
+inputs``.
