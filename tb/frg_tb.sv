@@ -1617,6 +1617,7 @@ module frg_tb;
     reorder_queue_slices();
     reorder_pair_order(0);
     reorder_pair_order(1);
+    envelope_queued_slices();
     final_registers(0);
   endtask
 
@@ -1641,7 +1642,7 @@ module frg_tb;
 
   // Case end: arrivals, bound and figures
   task automatic envelope_finish(string name, longint start, frg_completion items[$], int planned[$],
-                                 frg_completion named[$]);
+                                 frg_completion named[$], bit figure = 1);
     int waited = 0;
     int latency_max = -1;
     int late_count = 0;
@@ -1698,7 +1699,8 @@ module frg_tb;
       line = {line, $sformatf(" %0d:%0d-%0d", items[k].tag, items[k].request.arrival_cycle - start,
                               items[k].request.response_cycle - start)};
     note($sformatf("envelope case %s, tag:header-response cycles:%s", name, line));
-    $display("FIGURE envelope_%s_latency_max %0d", name, latency_max);
+    if (figure)
+      $display("FIGURE envelope_%s_latency_max %0d", name, latency_max);
     fabric.hold = 0;
     drain(3000);
   endtask
@@ -2164,6 +2166,46 @@ module frg_tb;
     note($sformatf("envelope case rate, response of each Bi after its Ai:%s", line[0]));
   endtask
 
+  // Case queued, two releases of A in queue slots while B's reads park. A0 to A3 take tags 1, 2, 4 and
+  // 6, B0 to B3 tags 0, 3, 5 and 7. A1 and A2 wait done, the first to park on link 1 in cycle -24 and
+  // the other on link 3 in cycle -17. A0 arrives on link 3 in cycle 0 and A3 on link 0 in cycle 2, B2
+  // on link 1 in cycle 0 and B3 on link 2 in cycle 3. B0 and B1 come after the case.
+  task automatic envelope_queued(int s, string name, bit low, bit figure = 1);
+    int domain[8] = '{1, 0, 0, 1, 0, 1, 0, 1};
+    frg_completion items[$];
+    frg_completion named[$];
+    int planned[$];
+    longint start;
+    model.start_case();
+    fabric.hold = 1;
+    for (int k = 0; k < 8; k++)
+      envelope_push(s, ENVELOPE_DOMAIN + domain[k], 3);
+    envelope_take(s, 8, ENVELOPE_DOMAIN, items);
+    envelope_tags(name, items);
+    start = now + 4 + 24;
+
+    // With low, A2 parks first and takes the empty buffer's pairs 0 and 1
+    fabric.schedule(items[low ? 4 : 2], 1, start - 24);
+    fabric.schedule(items[low ? 2 : 4], 3, start - 17);
+    fabric.schedule(items[1], 3, start);
+    fabric.schedule(items[5], 1, start);
+    fabric.schedule(items[6], 0, start + 2);
+    fabric.schedule(items[7], 2, start + 3);
+    fabric.schedule(items[0], 2, start + 40);
+    fabric.schedule(items[3], 3, start + 40);
+    planned = {40, 0, low ? -17 : -24, 40, low ? -24 : -17, 0, 2, 3};
+    named = {items[1], items[6]};
+    envelope_finish(name, start, items, planned, named, figure);
+  endtask
+
+  // Case queued on every slice, for a fault in one slice's queue
+  task automatic envelope_queued_slices();
+    for (int s = 0; s < SLICES; s++) begin
+      envelope_queued(s, "queued_high", 0, 0);
+      envelope_queued(s, "queued_low", 1, 0);
+    end
+  endtask
+
   task automatic envelope_cases();
     if (envelope_wanted("a"))
       envelope_edge(0);
@@ -2190,6 +2232,10 @@ module frg_tb;
       envelope_bank(7, "bank_even", 0);
     if (envelope_wanted("rate"))
       envelope_rate(2);
+    if (envelope_wanted("queued_high", "queued"))
+      envelope_queued(3, "queued_high", 0);
+    if (envelope_wanted("queued_low", "queued"))
+      envelope_queued(3, "queued_low", 1);
     if (envelope_run == 0)
       fail($sformatf("no envelope case is named %s", envelope_only));
   endtask
