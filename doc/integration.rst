@@ -5,17 +5,10 @@ Trinidad-FRG sits between one L2 quadrant and four fabric links, so the GPU
 carries four instances and 16 links. The block is delivered as a hardened
 top, ``frg_top``, that contains eight placed copies of the hardened slice
 ``frg_slice``, each with ten SRAM macros. Each figure below names its run.
-The power, IR and scan chain figures are those of the layouts built from
-the sources of ``139eaf4`` (``slice_signoff_12``, ``top_partial_9`` and the
-layout's scan stitching). The hand-off views and their check
-(``handoff_6``) belong to the earlier layouts of ``66a9cc0`` and were not
-made again for these. The clock insertion and arrival tables
-(``clock_arrival_1``) come from the layouts of release 1.0 (commit
-``82df347``, runs ``slice_signoff_6`` and ``top_signoff_3``); on the new
-layouts only the SS arrival at the registers behind the ports was measured
-again (``own_checks_4``: the top's 17,558 ``clk`` registers at 483.6 to
-527.5 ps, those that capture an input 1.6 ps before and those that launch
-an output 6.5 ps after the mean).
+The figures are those of the layouts built from the sources of ``139eaf4``
+in a clean checkout: the sign-off runs ``slice_signoff_13`` and
+``top_signoff_10``, the hand-off views and their check (``handoff_7``) and
+the clock arrival at three corners (``clock_arrival_2``).
 The ports, formats and registers are defined in the interface
 specification, and the design in the specification. These notes cover what
 chip integration receives and what it must provide.
@@ -26,7 +19,7 @@ Hand-off
 ``make handoff`` collects the views under ``build/handoff/`` and lists them
 with their checksums, run and layout commit in ``runs/handoff/MANIFEST.txt``
 (30 files). ``make handoff-check`` compared them with the routed layouts
-(``handoff_2``).
+(``handoff_7``).
 
 .. list-table::
    :header-rows: 1
@@ -34,10 +27,10 @@ with their checksums, run and layout commit in ``runs/handoff/MANIFEST.txt``
 
    * - View
      - Contents
-     - Check in ``handoff_2``
+     - Check in ``handoff_7``
    * - GDS
      - The routed slice, and the routed top merged with its eight slices.
-     - equal to the GDS that the release runs read (``handoff_3``)
+     - equal to the GDS that the sign-off runs read
    * - LEF abstracts
      - The slice (105.732 × 291.6 µm) and the top (891.756 × 386.64 µm).
      - outline equal to the GDS top cell, every signal pin a netlist port
@@ -47,14 +40,13 @@ with their checksums, run and layout commit in ``runs/handoff/MANIFEST.txt``
      - ports match the LEF pins
    * - Liberty
      - Both levels at the slow, typical and fast corners.
-     - every port arc of the top within 1.5 ps of the routed layout, and
-       of the slice within 1.0 ps (``handoff_6``), against the tolerance
-       of 15 ps
+     - every port arc of the top within 1.8 ps of the routed layout, and
+       of the slice within 0.9 ps, against the tolerance of 15 ps
    * - SPEF, DEF
      - The extraction of each level (one extraction serves all three
        corners on this kit, so the three SPEF files are the same), and the
        routed DEF.
-     - DEF equal to the one that the release runs read (``handoff_3``)
+     - DEF equal to the one that the sign-off runs read
    * - SDC
      - The effective constraints of each level in modes ``func`` and
        ``shift``, written from ``constraints/frg_slice.sdc`` and
@@ -74,7 +66,7 @@ power and IR figure that includes them are estimates.
 
 The top's Liberty views leave out the timing exceptions written with
 ``-through`` or ``-to``, because the timing model writer cannot express
-them, so they can be tighter than the layout on those paths. ``handoff_2``
+them, so they can be tighter than the layout on those paths. ``handoff_7``
 did not compare ports whose worst path is a path-delay bound or
 unconstrained (``rst_n``, and ``scan_out`` in ``func``).
 
@@ -86,7 +78,7 @@ all at R0 with their origins at y = 12.96 µm, 111.888 µm apart, so the
 channels between them are 6.156 µm wide. Under the slices a 10.8 µm strip of
 rows holds the L2 port buffers. The band holds the top's own logic and runs
 along the north edge from the slices' top edge (y = 304.56 µm) to the core's
-north edge. The positions are from the top's hand-off DEF (``handoff_2``).
+north edge. The positions are from the top's hand-off DEF (``handoff_7``).
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +99,7 @@ Each slice holds ten ``fakeram7_128x64`` (16.72 × 21.6 µm), placed by
 slice's south edge that is left for ingress and the response queue. The
 reorder-buffer pair ``p`` is ``u_rob_ram(2p)`` with ``u_rob_ram(2p+1)``. The
 positions are the lower left corners in the slice's hand-off DEF
-(``handoff_2``). On the die, add the slice's origin.
+(``handoff_7``). On the die, add the slice's origin.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +133,7 @@ The top's signal pins lie on M5 along the south and north edges and on M4
 along the west and east edges. Each group below is listed in the order of
 its pin file, from the end named in the table, and every bus runs from
 bit 0 upwards. The full lists are ``flow/top/pins/*.txt``. The positions are
-pin centres in the top's hand-off LEF (``handoff_2``).
+pin centres in the top's hand-off LEF (``handoff_7``).
 
 .. list-table::
    :header-rows: 1
@@ -231,13 +223,13 @@ Both clocks must run while their resets are asserted, because every
 functional register resets synchronously. Either reset can be used alone.
 
 The insertion delay of each clock pin comes from the top's hand-off Liberty
-of ``handoff_2`` (``min_clock_tree_path`` and ``max_clock_tree_path``,
+of ``handoff_7`` (``min_clock_tree_path`` and ``max_clock_tree_path``,
 rising edge, with an ideal input edge). The earliest registers are the
 band's and the latest are the slices'. The spread of the top's own
 registers is from ``make report-skew`` at each corner on the same layout
-(``clock_arrival_1``), where the registers that capture an input directly
-are within 33.0 ps of each other at SS and 12.9 ps at FF, and those that
-launch an output within 28.1 and 10.6 ps.
+(``clock_arrival_2``), where the registers that capture an input directly
+are within 29.2 ps of each other at SS and 14.0 ps at FF, and those that
+launch an output within 22.9 and 11.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -247,17 +239,17 @@ launch an output within 28.1 and 10.6 ps.
      - ``pclk`` insertion (ps)
      - Spread of the top's 17,558 ``clk`` registers (ps)
    * - SS
-     - 509 to 640
-     - 46 to 50
-     - 39.8
+     - 481 to 622
+     - 44 to 49
+     - 43.9
    * - TT
-     - 389 to 493
-     - 35 to 39
-     - 26.2
+     - 369 to 468
+     - 34 to 37
+     - 30.5
    * - FF
-     - 320 to 411
-     - 29 to 32
-     - 22.0
+     - 302 to 382
+     - 28 to 31
+     - 27.0
 
 The core reset asserts at once and is released through a synchronizer, a
 delay counter and a register tree in the band. The design values below
@@ -304,8 +296,8 @@ The top's SDC gives the part of the cycle outside the block below, with a
 ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load at every pin. The budgets
 count from the port reference, which is the mean clock arrival at the top's
 registers, not from the clock pin. On the candidate layout that mean is
-520.2 ps after ``clk`` at SS, 398.5 ps at TT and 329.3 ps at FF
-(``clock_arrival_1``).
+507.7 ps after ``clk`` at SS, 385.4 ps at TT and 316.6 ps at FF
+(``clock_arrival_2``).
 
 .. list-table::
    :header-rows: 1
@@ -470,22 +462,22 @@ add up to 1.009 A and 1.011 A.
      - Current per rail (mA)
      - Run, file
    * - Whole block
-     - 710.9
+     - 711.1
      - 1,016
-     - ``top_partial_9``, ``power_mw``
+     - ``top_signoff_10``, ``power_mw``
    * - Each slice
      - 81.0
      - 115.7
-     - ``slice_signoff_12``, ``power_mw`` (the top's run takes the same
+     - ``slice_signoff_13``, ``power_mw`` (the top's run takes the same
        figure)
    * - The ten macros of a slice
      - 44.8
      - 64.1
-     - ``slice_signoff_12``, ``macro_power_mw``
+     - ``slice_signoff_13``, ``macro_power_mw``
    * - Band and channels
-     - 63.0
-     - 90.0
-     - ``top_partial_9``, the block less eight slices
+     - 63.1
+     - 90.1
+     - ``top_signoff_10``, the block less eight slices
 
 The drops of the two levels add, so the 3% static IR-drop limit per rail is
 shared out as 1% in the slice and 2% at the top. The sums below add the two
@@ -500,14 +492,14 @@ worst nodes, which lie at different places, so they are upper bounds.
      - VSS
      - Share
    * - ``frg_slice``
-     - ``slice_signoff_12``
+     - ``slice_signoff_13``
      - 4.85 mV (0.69%)
-     - 4.77 mV (0.68%)
+     - 4.76 mV (0.68%)
      - 1%
    * - ``frg_top``
-     - ``top_partial_9``
-     - 9.72 mV (1.39%)
-     - 10.8 mV (1.55%)
+     - ``top_signoff_10``
+     - 9.73 mV (1.39%)
+     - 10.85 mV (1.55%)
      - 2%
    * - Sum
      -
@@ -562,13 +554,13 @@ cycle, so a full load of the longest chain takes 17,602 cycles, or
      - 0
 
 The lengths are those that the layout's stitching reported for the
-layouts of ``139eaf4`` (``FLW-0968`` in the slice and top logs), 37 flops
-more in each slice segment than on the layouts of ``66a9cc0``, where ``make
-scan-shift-top`` shifted a pattern through every chain (PASS,
-``runs/own_checks_3.rst``). The shift simulations were not run on the new
-layouts. Chains 0 to 7 return the bits shifted in, and chain 8 returns
-their complement. In ``shift``, the top has +4.52 ns of setup at SS and
-+9.2 ps of hold at FF (``top_slack_try``, ``runs/slice_closure_1.rst``). The SRAM macros are not covered by
+layouts of ``139eaf4`` (``FLW-0968`` in the slice and top logs). ``make
+scan-shift-top`` shifted a pattern through every chain of the routed top
+with its eight slices, and ``make scan-shift-slice`` through the slice's
+eight segments (PASS, ``runs/own_checks_5.rst``). Chains 0 to 7 return the
+bits shifted in, and chain 8 returns their complement. In ``shift``, the
+top has +4.52 ns of setup at SS and +9.2 ps of hold at FF
+(``top_signoff_10``). The SRAM macros are not covered by
 scan, the block has no memory test logic, and test patterns are not part of
 the hand-off.
 

@@ -52,29 +52,32 @@ to the layouts of ``82df347`` only.
   lint-strict`` elaborates the RTL in a second, strict front end, and
   ``make budget-check`` compares the slice's L2 budget in its SDC and its
   sign-off configuration, which now checks 400 ps.
-* ``frg_slice``: ``SIGNOFF PASS`` in the whole run ``slice_signoff_12``
-  (``--record``, layouts of ``139eaf4``, bench of ``449e20d``), setup
-  +10.2 ps and hold +7.2 ps, IR 0.69% and 0.68%, 80.99 mW, mutants 28 of
-  30 and 18 of 20. The earlier runs ``slice_signoff_10`` and
-  ``slice_signoff_11`` passed on the layouts of ``66a9cc0``.
-* ``frg_top``: not signed off. On the layouts of ``139eaf4`` only the run
-  ``top_partial_9`` was made, without ``drc``, ``mutants``, ``levels`` and
-  ``record``: every check that ran passed but the goal ``bench_completion_latency_max``
-  (11 against 8), with setup +4.2 ps, hold +9.2 ps, IR 1.39% and 1.55%, and
-  710.9 mW. Flat timing gives +4.1 ps of setup and +7.2
-  ps of hold (``runs/flat_timing_6.rst``). The whole run ``top_signoff_8``
-  (goal open, every other check passed) belongs to the layouts of
-  ``66a9cc0``.
-* Hand-off views were last made for the layouts of ``66a9cc0``
-  (``runs/handoff_6.rst``).
+* Bench cases for the survivors of the whole runs on these layouts: the
+  envelope case ``queued`` (``ea12151``), the reorder case ``pair order``
+  on every link of slices 1 to 7 (``048aa4e``, ``de66238``) and a second
+  pass of ``late flits`` (``dd30a96``), each with a planted patch; all
+  twelve planted faults fail the bench (``runs/planted_mutants_5.rst``).
+* Both levels were rebuilt from a clean checkout of ``b4fd0d8`` (the RTL,
+  constraints and flow of ``139eaf4``) with an empty build folder, and gave
+  the same layouts as the working checkout.
+* ``frg_slice``: ``SIGNOFF PASS`` in the whole run ``slice_signoff_13``
+  (``--record``), setup +10.2 ps and hold +7.2 ps, IR 0.69% and 0.68%,
+  81.0 mW, mutants 28 of 30 and 18 of 20.
+* ``frg_top``: not signed off. The whole run ``top_signoff_10``
+  (``--record``) passed every check, DRC on 702 windows and levels among
+  them, but the goal ``bench_completion_latency_max`` (11 against 8), so it
+  ends ``SIGNOFF OPEN``: setup +4.2 ps, hold +9.2 ps, IR 1.39% and 1.55%,
+  711.1 mW, mutants 28 of 30 and 19 of 20. Flat timing gives +4.1 ps of
+  setup and +7.2 ps of hold (``runs/flat_timing_7.rst``).
+* Hand-off views of these layouts and their check (``runs/handoff_7.rst``),
+  the scan shift through both levels, the placed slice's equivalence
+  (``runs/own_checks_5.rst``), the clock arrival at three corners
+  (``runs/clock_arrival_2.rst``) and the known risks (``known_risks_3``).
 * Still open: the completion bound in the parking order ``pairs`` (11
-  cycles, 14 with 32 or more siblings); the top's whole run on the new
-  layouts; the slice's placed utilization of 60.5% against the floorplan
-  check's 54% within 3 points; hand-off views, scan shift simulations and
-  known-risk reports of the new layouts; a slice mutant survivor in the
-  read preference without a bench case; the sign-off command's proof of
-  survivors; the planted-fault script's own Verilator runs on the new
-  bench.
+  cycles, 14 with 32 or more siblings); the slice's placed utilization of
+  60.5% against the floorplan check's 54% within 3 points; mutant survivors
+  that no port shows, and the sign-off command's proof of survivors; the
+  planted-fault script's own two-state runs.
 
 Release 1.0
 -----------
