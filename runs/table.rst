@@ -621,6 +621,76 @@ estimates. Hold at placement is with ideal clocks.
      - not run
      - 344,789 µm² die
      - `top_partial_9.rst`_
+   * - slice_signoff_13
+     - ``frg_slice``
+     - whole run with ``--record`` on the layouts of ``139eaf4`` rebuilt from a clean checkout of ``b4fd0d8``; ``SIGNOFF PASS``, every layout figure as in ``slice_signoff_12``
+     - +10.2 SS
+     - 0
+     - +7.2 FF
+     - 0 router violations
+     - clean
+     - 30,831 µm² die, 64.5%
+     - `slice_signoff_13.rst`_
+   * - top_signoff_10
+     - ``frg_top``
+     - whole run with ``--record`` on the same layouts; ``SIGNOFF OPEN`` on the goal alone (11 against 8), drc and levels pass
+     - +4.2 SS
+     - 0
+     - +9.2 FF
+     - 0 router violations
+     - clean, 702 windows
+     - 344,789 µm² die
+     - `top_signoff_10.rst`_
+   * - flat_timing_7
+     - both levels
+     - flat timing of all eight slices with the top on the SPEF of both whole runs
+     - +4.1 SS
+     - 0
+     - +7.2 FF
+     - -
+     - -
+     - -
+     - `flat_timing_7.rst`_
+   * - clock_arrival_2
+     - both levels
+     - clock arrival at SS, TT and FF and the top's insertion delays on the rebuilt layouts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `clock_arrival_2.rst`_
+   * - handoff_7
+     - both levels
+     - hand-off views of the rebuilt layouts and their check: 30 files, every port arc within 1.8 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `handoff_7.rst`_
+   * - own_checks_5
+     - both levels
+     - own checks on the rebuilt layouts: placed equivalence, scan shift of both levels, IR split pass, utilization fails (listed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `own_checks_5.rst`_
+   * - planted_mutants_5
+     - ``frg_slice`` (RTL)
+     - the twelve planted faults, three of them for the whole runs' survivors, four-state simulator: all fail the run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `planted_mutants_5.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
@@ -680,3 +750,10 @@ estimates. Hold at placement is with ideal clocks.
 .. _own_checks_4.rst: own_checks_4.rst
 .. _slice_signoff_12.rst: slice_signoff_12.rst
 .. _top_partial_9.rst: top_partial_9.rst
+.. _slice_signoff_13.rst: slice_signoff_13.rst
+.. _top_signoff_10.rst: top_signoff_10.rst
+.. _flat_timing_7.rst: flat_timing_7.rst
+.. _clock_arrival_2.rst: clock_arrival_2.rst
+.. _handoff_7.rst: handoff_7.rst
+.. _own_checks_5.rst: own_checks_5.rst
+.. _planted_mutants_5.rst: planted_mutants_5.rst
