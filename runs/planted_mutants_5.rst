@@ -1,5 +1,5 @@
 Planted faults with the cases for the survivors of the sign-off runs
-===================================================================
+====================================================================
 
 The twelve patches of ``tests/cases/mutants`` were applied, one at a time,
 to a copy of the RTL of ``139eaf4`` and run with the bench of ``fc7f03f``
