@@ -46,10 +46,13 @@ RTL passes ``test=reorder`` in 24,632 cycles and ``test=workload`` in 8,315
      - cycle 60,001: watchdog, the run still going after 60,000 cycles
 
 The three new patches stand for the survivors of the sign-off runs on these
-layouts. ``later_uses_bit0`` is survivor 20 of ``slice_signoff_13``, and the
-envelope case ``queued`` (``ea12151``) kills it: a release queued behind a
-held one, while another domain's reads park, leaves after 10 cycles when a
-lane writes its pair in the cycle it reads. ``start_pick_term_stuck1``
+layouts. ``later_uses_bit0`` clears a whole bit of the read preference
+that survivor 20 of ``slice_signoff_13`` touches in one queue slot and for
+one flit only, and the envelope case ``queued`` (``ea12151``) kills it: a
+release queued behind a held one, while another domain's reads park, leaves
+after 10 cycles when a lane writes its pair in the cycle it reads. The
+command's own mutant is narrower and survived ``queued`` in
+``slice_mutants_14``. ``start_pick_term_stuck1``
 stands for survivor 2 of ``top_signoff_10`` (a term of the pair choice in
 ``u_slice4``), and the case ``pair order`` (``048aa4e``, ``de66238``) kills
 it on every lane's copy of the choice and on slices 1 to 7.
