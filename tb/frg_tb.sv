@@ -2170,19 +2170,28 @@ module frg_tb;
   // 6, B0 to B3 tags 0, 3, 5 and 7. A1 and A2 wait done, the first to park on link 1 in cycle -24 and
   // the other on link 3 in cycle -17. A0 arrives on link 3 in cycle 0 and A3 on link 0 in cycle 2, B2
   // on link 1 in cycle 0 and B3 on link 2 in cycle 3. B0 and B1 come after the case.
-  task automatic envelope_queued(int s, string name, bit low, bit figure = 1);
-    int domain[8] = '{1, 0, 0, 1, 0, 1, 0, 1};
+  // With turn, two stores C0 and C1 (tags 8 and 9) arrive together on links 0 and 2 in cycle -24.
+  // One goes to the response register and the other through the queue slot at the head, which moves
+  // the head on by one slot, and with it the slot of A2's release. B0 and B1 then come in cycle 16.
+  task automatic envelope_queued(int s, string name, bit low, bit figure = 1, bit turn = 0);
+    int domain[10] = '{1, 0, 0, 1, 0, 1, 0, 1, 2, 3};
+    int count = turn ? 10 : 8;
     frg_completion items[$];
     frg_completion named[$];
     int planned[$];
     longint start;
     model.start_case();
     fabric.hold = 1;
-    for (int k = 0; k < 8; k++)
-      envelope_push(s, ENVELOPE_DOMAIN + domain[k], 3);
-    envelope_take(s, 8, ENVELOPE_DOMAIN, items);
+    for (int k = 0; k < count; k++)
+      envelope_push(s, ENVELOPE_DOMAIN + domain[k], k < 8 ? 3 : 1);
+    envelope_take(s, count, ENVELOPE_DOMAIN, items);
     envelope_tags(name, items);
     start = now + 4 + 24;
+
+    if (turn) begin
+      fabric.schedule(items[8], 0, start - 24);
+      fabric.schedule(items[9], 2, start - 24);
+    end
 
     // With low, A2 parks first and takes the empty buffer's pairs 0 and 1
     fabric.schedule(items[low ? 4 : 2], 1, start - 24);
@@ -2191,11 +2200,23 @@ module frg_tb;
     fabric.schedule(items[5], 1, start);
     fabric.schedule(items[6], 0, start + 2);
     fabric.schedule(items[7], 2, start + 3);
-    fabric.schedule(items[0], 2, start + 40);
-    fabric.schedule(items[3], 3, start + 40);
-    planned = {40, 0, low ? -17 : -24, 40, low ? -24 : -17, 0, 2, 3};
+    fabric.schedule(items[0], 2, start + (turn ? 16 : 40));
+    fabric.schedule(items[3], 3, start + (turn ? 16 : 40));
+    planned = {turn ? 16 : 40, 0, low ? -17 : -24, turn ? 16 : 40, low ? -24 : -17, 0, 2, 3};
+    if (turn)
+      planned = {planned, -24, -24};
     named = {items[1], items[6]};
     envelope_finish(name, start, items, planned, named, figure);
+  endtask
+
+  // Case queued_low five times more, each with the queue's head one slot further on. A part of queued
+  // passes six completions through the queue slots and leaves the head where it found it, so across
+  // queued_low and the turns A2's release waits in each of the six slots once.
+  localparam int QUEUE_SLOTS = 6;
+
+  task automatic envelope_queued_turns(int s);
+    for (int k = 1; k < QUEUE_SLOTS; k++)
+      envelope_queued(s, $sformatf("queued_turn%0d", k), 1, 0, 1);
   endtask
 
   // Case queued on every slice, for a fault in one slice's queue
@@ -2203,6 +2224,7 @@ module frg_tb;
     for (int s = 0; s < SLICES; s++) begin
       envelope_queued(s, "queued_high", 0, 0);
       envelope_queued(s, "queued_low", 1, 0);
+      envelope_queued_turns(s);
     end
   endtask
 
@@ -2236,6 +2258,8 @@ module frg_tb;
       envelope_queued(3, "queued_high", 0);
     if (envelope_wanted("queued_low", "queued"))
       envelope_queued(3, "queued_low", 1);
+    if (envelope_wanted("queued_turns", "queued"))
+      envelope_queued_turns(3);
     if (envelope_run == 0)
       fail($sformatf("no envelope case is named %s", envelope_only));
   endtask
