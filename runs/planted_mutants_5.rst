@@ -1,14 +1,17 @@
 Planted faults with the cases for the survivors of the sign-off runs
 ====================================================================
 
-The twelve patches of ``tests/cases/mutants`` were applied, one at a time,
-to a copy of the RTL of ``139eaf4`` and run with the bench of ``fc7f03f``
-(``+test=reorder +seed=5``) in the four-state simulator (``FOUR_STATE_SIM``
-of ``tools/``, one thread, four side by side, 24 s in all). The script that
-ran them lived in the build folder and is not committed; it lists a patch's
-new files with the RTL, as ``release_select_group14`` needs. The unpatched
-RTL passes ``test=reorder`` in 24,632 cycles and ``test=workload`` in 8,315
-(``make sim-4state``, all twelve runs pass). Every patch fails.
+The thirteen patches of ``tests/cases/mutants`` were applied, one at a
+time, to a copy of the RTL of ``139eaf4`` and run with the bench of
+``1b06b02`` (``+test=reorder +seed=5``) in the four-state simulator
+(``FOUR_STATE_SIM`` of ``tools/``, one thread, three side by side, 33 s in
+all). The script that ran them lived in the build folder and is not
+committed; it lists a patch's new files with the RTL, as
+``release_select_group14`` needs, and gives the bench by absolute path. The
+unpatched RTL passes ``test=reorder`` in 28,117 cycles and
+``test=workload`` in 8,749 (``make sim-4state``, all twelve runs pass).
+Every patch fails. A first round with the twelve patches and the bench of
+``fc7f03f`` gave the same first failures.
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +45,9 @@ RTL passes ``test=reorder`` in 24,632 cycles and ``test=workload`` in 8,315
    * - ``later_uses_bit0`` (new)
      - cycle 22,821, slice 0: tag 6 leaves 10 cycles after its header
        (envelope case ``queued``)
+   * - ``later_uses_slot_pair1`` (new)
+     - cycle 23,302, slice 0: tag 6 leaves 10 cycles after its header
+       (``queued_turn5``)
    * - ``row_busy_lane3_pair2``
      - cycle 60,001: watchdog, the run still going after 60,000 cycles
 
@@ -51,8 +57,13 @@ that survivor 20 of ``slice_signoff_13`` touches in one queue slot and for
 one flit only, and the envelope case ``queued`` (``ea12151``) kills it: a
 release queued behind a held one, while another domain's reads park, leaves
 after 10 cycles when a lane writes its pair in the cycle it reads. The
-command's own mutant is narrower and survived ``queued`` in
-``slice_mutants_14``. ``start_pick_term_stuck1``
+command's own mutant is narrower: it acts in queue slot 3 alone, where
+``queued`` never put the waiting release, and it survived in
+``slice_mutants_14``. The five turns of ``queued_low`` (``7535503``) move
+the queue's head one slot a turn, so the release waits once in each of
+slots 0 to 5, and ``later_uses_slot_pair1`` (``1b06b02``), the exact
+mutant, fails at cycle 23,302. The command's mutated netlist with mutant
+20 switched on fails the same way. ``start_pick_term_stuck1``
 stands for survivor 2 of ``top_signoff_10`` (a term of the pair choice in
 ``u_slice4``), and the case ``pair order`` (``048aa4e``, ``de66238``) kills
 it on every lane's copy of the choice and on slices 1 to 7.
