@@ -33,4 +33,23 @@ into that slot. The planted patch ``later_uses_bit0``, which clears the
 whole bit, fails the bench. The control survivors 96 and 103 show at no
 port (``tb/README.rst``).
 
-The top's mutants were run alone as well (``top_mutants_11``).
+A second mutants-only run, ``slice_mutants_15`` (``--out
+build/signoff/slice_mutants_15``, 8 minutes), at ``b2f4074`` with the five
+turns of ``queued_low`` (``7535503``) caught survivor 20:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 454 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``slice_mutants_14``
+     - ``slice_mutants_15``
+   * - Mutants, control mutants
+     - 28 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+   * - Survivors
+     - 0, 20; 96, 103
+     - 0; 96, 103
