@@ -1,4 +1,4 @@
-Slice mutants with the cases for the survivors
+Mutants alone with the cases for the survivors
 ==============================================
 
 ``signoff run signoff/frg_slice.toml --only mutants -j 4 --out
@@ -53,3 +53,30 @@ turns of ``queued_low`` (``7535503``) caught survivor 20:
    * - Survivors
      - 0, 20; 96, 103
      - 0; 96, 103
+
+The top's mutants check alone, ``top_mutants_11`` (``signoff run
+signoff/frg_top.toml --only mutants -j 6 --out build/signoff/top_mutants_11``,
+29 minutes), ran at ``fc7f03f`` with ``pair order`` and ``queued``, before
+the turns of ``queued_low``. It drew the same mutants as
+``top_signoff_10`` and caught survivor 2, the pair-choice term in
+``u_slice4``:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 1721 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top_signoff_10``
+     - ``top_mutants_11``
+   * - Mutants, control mutants
+     - 28 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - Survivors
+     - 2, 19; 108
+     - 19; 108
+
+The bench of ``b2f4074`` passes the command's bench check at both levels
+(``make signoff-quick``: 15 of 15 and 16 of 16 items).
