@@ -53,10 +53,13 @@ to the layouts of ``82df347`` only.
   ``make budget-check`` compares the slice's L2 budget in its SDC and its
   sign-off configuration, which now checks 400 ps.
 * Bench cases for the survivors of the whole runs on these layouts: the
-  envelope case ``queued`` (``ea12151``), the reorder case ``pair order``
-  on every link of slices 1 to 7 (``048aa4e``, ``de66238``) and a second
-  pass of ``late flits`` (``dd30a96``), each with a planted patch; all
-  twelve planted faults fail the bench (``runs/planted_mutants_5.rst``).
+  envelope case ``queued`` with five turns through the queue slots
+  (``ea12151``, ``7535503``), the reorder case ``pair order`` on every link
+  of slices 1 to 7 (``048aa4e``, ``de66238``) and a second pass of ``late
+  flits`` (``dd30a96``), each with a planted patch. All thirteen planted
+  faults fail the bench (``runs/planted_mutants_5.rst``), and the mutants
+  checks alone catch 29 of 30 at both levels
+  (``runs/slice_mutants_14.rst``).
 * Both levels were rebuilt from a clean checkout of ``b4fd0d8`` (the RTL,
   constraints and flow of ``139eaf4``) with an empty build folder, and gave
   the same layouts as the working checkout.

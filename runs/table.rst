@@ -691,6 +691,36 @@ estimates. Hold at placement is with ideal clocks.
      - -
      - -
      - `planted_mutants_5.rst`_
+   * - slice_mutants_14
+     - ``frg_slice``
+     - mutants check alone with ``queued``, ``pair order`` and the second ``late flits`` pass: 28 of 30, survivor 20 not reached (runs ``slice_mutants_14`` and ``slice_mutants_15``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `slice_mutants_14.rst`_
+   * - slice_mutants_15
+     - ``frg_slice``
+     - mutants check alone with the turns of ``queued_low``: 29 of 30, survivor 20 caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `slice_mutants_14.rst`_
+   * - top_mutants_11
+     - ``frg_top``
+     - mutants check alone with ``pair order``: 29 of 30, survivor 2 caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `slice_mutants_14.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
@@ -757,3 +787,4 @@ estimates. Hold at placement is with ideal clocks.
 .. _handoff_7.rst: handoff_7.rst
 .. _own_checks_5.rst: own_checks_5.rst
 .. _planted_mutants_5.rst: planted_mutants_5.rst
+.. _slice_mutants_14.rst: slice_mutants_14.rst
