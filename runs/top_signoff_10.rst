@@ -10,9 +10,9 @@ in ``drc``. The bench is that of ``b4fd0d8``. ``levels`` read
 ``--record`` renewed the top's rows of ``runs/signoff.csv``, which were
 still those of ``top_signoff_8``. Excerpt: ``runs/signoff/frg_top_10.txt``.
 
-Helper builds of the bench in the two-state simulator ran beside it, and a
-memory guard stopped four of their compiles when free memory fell below
-5 GB. The run itself lost nothing to them.
+Builds of the bench in the two-state simulator for the new bench cases ran
+beside it, and a memory guard stopped four of their compiles when free
+memory fell below 5 GB. The run itself lost nothing to them.
 
 ::
 
