@@ -504,7 +504,7 @@ faults on the RTL. They have not had a review of their own.
      - fixed for the two patterns: ``bank`` 8 (was 13, R2 in cycle 8
        instead of 12), ``rate`` 8 (was 11, with 21 headers held back by
        credits). Lanes still lose a write when two flits of different rows
-       have only the same pair free, about twice in a hundred cycles of
+       have only the same pair free, once in the 82 cycles of
        ``rate``, and the cycle then stays in the link buffer.
      - workload envelope cases ``bank``, ``bank_even``, ``rate``
 

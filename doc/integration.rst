@@ -590,6 +590,14 @@ Known limitations
        the lanes and the band's credits are full and the rest of the
        backlog waits on the links (``runs/pairs_growth_1.rst``).
      - Specification, *Reorder-buffer pair choice*, review R13 and F9
+   * - Two reorder-buffer flits of different rows with one free pair
+     - When two lanes' flits bound for the reorder buffer find only the
+       same pair free in their rows, one lane waits a cycle. At the full
+       link rate that cycle stays in the band's link buffer until the link
+       pauses. Three links at the full rate with two of every three packets
+       parking saw it once in 82 cycles and met the bound (``rate``, 8
+       cycles).
+     - Specification, *Reorder-buffer pair choice*; ``runs/envelope_3.rst``
    * - A stray or duplicate completion for an allocated tag
      - A duplicate that arrives after its tag has been allocated again, or
        a stray for a tag whose request has not yet left, is taken as that
@@ -601,20 +609,21 @@ Known limitations
        A link also idles while it holds exactly one credit.
      - Specification, *Ordering rules* and *Verification figures*
    * - SRAM models
-     - Typical Liberty only, so the reorder-buffer read (+384.0 ps of slack
-       at SS, ``known_risks_2``), the power and the IR figures are
+     - Typical Liberty only, so the reorder-buffer read (+273.6 ps of slack
+       at SS, ``known_risks_3``), the power and the IR figures are
        estimates. The macros are not cleared by reset.
      - Specification, *Memories*
    * - Top DRC
      - The sign-off command checked 702 of the die's 3,510 windows. The
-       342,316 markers that it found lie in 16 rules that stock blocks
+       357,196 markers that it found lie in 16 rules that stock blocks
        break too.
-     - ``top_signoff_3``
+     - ``top_signoff_10``
    * - Mutant survivors
-     - Two at each level, none of which a port can show. The two in the
-       response queue that the top's release run also kept (a release pick
-       holding two releases, and queue slot 0 losing its successor's name)
-       are caught since the bench runs the cases ``releases`` and ``slots``
-       on every slice. The sign-off command could not try any survivor for
-       equivalence.
-     - ``top_record_3``, ``tb/README.rst``
+     - With the bench's cases for the whole runs' survivors, one of 30 at
+       each level: at the slice a step of the loop that fills in a late
+       flit's pair, which no port can show, and at the top a bit of the
+       reset release counter, which no port shows either. Of the control
+       mutants two at the slice show at no port, and one at the top only
+       moves an aged release's latency. The sign-off command could not try
+       any survivor for equivalence.
+     - ``runs/slice_mutants_14.rst``, ``tb/README.rst``

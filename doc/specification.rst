@@ -880,8 +880,8 @@ Busy slots.
    always has a free slot in its row and waits only for pairs that are taken
    or reserved. At the full link rate on three links two flits of different
    rows can each have one free slot, in the same pair. One of their lanes
-   then waits, which happens about twice in a hundred cycles of the ``rate``
-   case.
+   then waits, which happened once in the 82 cycles of the ``rate``
+   case (``runs/envelope_3.rst``).
 
 Done bit.
    The done bit, the arrived bit, the status and length and the drop path
