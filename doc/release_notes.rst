@@ -80,7 +80,11 @@ to the layouts of ``82df347`` only.
   cycles, 14 with 32 or more siblings); the slice's placed utilization of
   60.5% against the floorplan check's 54% within 3 points; mutant survivors
   that no port shows, and the sign-off command's proof of survivors; the
-  planted-fault script's own two-state runs.
+  planted-fault script's own two-state runs; the reorder cases
+  ``releases`` and ``slots``, which reach their faults through a cycle
+  order that no port confirms; a lane's lost reorder-buffer write when two
+  flits of different rows have only the same pair free, whose cycle stays
+  in the link buffer at the full link rate (``rate`` meets the bound).
 
 Release 1.0
 -----------
