@@ -1845,6 +1845,45 @@ module frg_tb;
     envelope_finish(name, start, items, planned, named);
   endtask
 
+  // Case e_parked, e_early with two parked reads of a second domain B. The tags go A0, B0, A1, B1, A2,
+  // A3 and B2. A1 and A2 wait done (link 2 in cycle -21, link 1 in cycle -17), A0 comes on link 3 in
+  // cycle 0 and A3 on link 0 in cycle 1. B1 and B2 park on links 1 and 2 in cycles 2 and 3, since B0
+  // comes after the case. A3 leaves 10 cycles after its header, a listed miss, so we turn the bound
+  // check off for the case and check A0 on its own. A3 still counts in completion_latency_max.
+  localparam int PARKED_B0_AT = 12;
+
+  task automatic envelope_parked(int s);
+    int domain[7] = '{0, 1, 0, 1, 0, 0, 1};
+    int at[7] = '{0, PARKED_B0_AT, -21, 2, -17, 1, 3};
+    int on[7] = '{3, 3, 2, 1, 1, 0, 2};
+    int order[7] = '{2, 4, 0, 5, 3, 6, 1};
+    frg_completion items[$];
+    frg_completion named[$];
+    int planned[$];
+    longint start;
+    model.start_case();
+    model.case_check = 0;
+    fabric.hold = 1;
+    foreach (domain[k])
+      envelope_push(s, ENVELOPE_DOMAIN + domain[k], 3);
+    envelope_take(s, 7, ENVELOPE_DOMAIN, items);
+    envelope_tags("e_parked", items);
+    start = now + 4 + 21;
+
+    // A link sends in the order of scheduling
+    foreach (order[i])
+      fabric.schedule(items[order[i]], on[order[i]], start + at[order[i]]);
+    foreach (at[k])
+      planned.push_back(at[k]);
+    named = {items[0], items[5]};
+    envelope_finish("e_parked", start, items, planned, named);
+    model.case_check = 1;
+    envelope_due("e_parked", items[0], start, 0);
+    if (items[5].request.latency > LATENCY_BOUND)
+      note($sformatf("envelope case e_parked: %s left %0d cycles after its header, listed miss of the bound",
+                     items[5].request.describe(), items[5].request.latency));
+  endtask
+
   // Case f, three releases behind their head: the four become next in their domain at once, at the
   // edge of the envelope, and leave one a cycle
   task automatic envelope_drain(int s, string name);
@@ -2243,6 +2282,8 @@ module frg_tb;
       envelope_chain(5, "e", 0, 6);
     if (envelope_wanted("e_early"))
       envelope_chain(5, "e_early", 1, 1);
+    if (envelope_wanted("e_parked"))
+      envelope_parked(5);
     if (envelope_wanted("f"))
       envelope_drain(6, "f");
     if (envelope_wanted("f_early"))
