@@ -507,6 +507,19 @@ faults on the RTL. They have not had a review of their own.
        have only the same pair free, once in the 82 cycles of
        ``rate``, and the cycle then stays in the link buffer.
      - workload envelope cases ``bank``, ``bank_even``, ``rate``
+   * - F16
+     - A domain's completions wait done in the reorder buffer, its head
+       arrives, its last read one cycle later, and another domain's reads
+       park on two other links in the next two cycles. The last read leaves
+       10 cycles after its header. A scripted search of 2,800 arrival
+       patterns inside the envelope found 253 such misses, of 9 to 14
+       cycles.
+     - high
+     - Not traced. Without the other domain's parking reads the pattern is
+       ``e_early`` and meets the bound.
+     - open
+     - envelope case ``e_parked`` (reported and counted in
+       ``completion_latency_max``, not failed)
 
 Two changes since the plan came from the unit benches of the top and have
 not been reviewed either. The allocator rule of F6 replaced an earlier

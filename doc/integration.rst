@@ -590,6 +590,12 @@ Known limitations
        the lanes and the band's credits are full and the rest of the
        backlog waits on the links (``runs/pairs_growth_1.rst``).
      - Specification, *Reorder-buffer pair choice*, review R13 and F9
+   * - Releases beside another domain's parking reads
+     - A domain's completions wait done in the reorder buffer and its head
+       and last read arrive while another domain's reads park. The last
+       read can leave after 9 to 14 cycles (10 in the testbench's
+       ``e_parked`` case). Order and data are kept.
+     - Interface specification, *Completion bound*; review F16
    * - Two reorder-buffer flits of different rows with one free pair
      - When two lanes' flits bound for the reorder buffer find only the
        same pair free in their rows, one lane waits a cycle. At the full

@@ -280,6 +280,13 @@ the four macro pairs, the lanes back up, and a next-in-domain completion
 behind them leaves after 11 cycles with 16 siblings and after 14 with 32 or
 more (the testbench's ``pairs`` case).
 
+A second case inside the envelope also misses the bound and is listed. A
+domain's completions wait done in the reorder buffer, its head and then its
+last read arrive, and another domain's reads park in the same cycles. The
+last read then leaves 10 cycles after its header (the testbench's
+``e_parked`` case), and a search of 2,800 such patterns found misses of 9
+to 14 cycles in 253 of them.
+
 Link ports (north edge, centre)
 -------------------------------
 

@@ -77,7 +77,9 @@ to the layouts of ``82df347`` only.
   (``runs/own_checks_5.rst``), the clock arrival at three corners
   (``runs/clock_arrival_2.rst``) and the known risks (``known_risks_3``).
 * Still open: the completion bound in the parking order ``pairs`` (11
-  cycles, 14 with 32 or more siblings); the slice's placed utilization of
+  cycles, 14 with 32 or more siblings) and beside another domain's parking
+  reads (``e_parked``, 10 cycles, and 9 to 14 in 253 of 2,800 patterns of
+  a search outside the bench); the slice's placed utilization of
   60.5% against the floorplan check's 54% within 3 points; mutant survivors
   that no port shows, and the sign-off command's proof of survivors; the
   planted-fault script's own two-state runs; the reorder cases

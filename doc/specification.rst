@@ -484,7 +484,11 @@ largest latency of the completions that each case names.
      - 8
 
 The workload runs every case, and a case fails the run when a completion
-that it names misses the bound. The one pattern inside the envelope that
+that it names misses the bound, but for ``e_parked``, which misses it with
+10 cycles and is reported (review F16): the ``e_early`` pattern with two
+reads of another domain parking on links 1 and 2 in cycles 2 and 3. A
+search of 2,800 patterns of that family found 253 misses of 9 to 14 cycles,
+whose cause has not been traced. The other pattern inside the envelope that
 still misses is the parking order ``pairs`` of `Reorder-buffer pair
 choice`_ (11 cycles), listed in ``signoff/pending``. It comes from lanes
 that lose reorder-buffer writes to each other: a lane that finds no free
@@ -1514,8 +1518,8 @@ well.
      - Cycles from the header on ``link_rx_*`` to ``l2_rsp_valid``, over
        next-in-domain completions inside the arrival envelope
      - at most 8
-     - 11, from the reorder case ``pairs`` (review F9, open); 8 at most in
-       every other case
+     - 11, from the reorder case ``pairs`` (review F9, open); 10 in
+       ``e_parked`` (F16, open); 8 at most in every other case
    * - ``FIGURE pass_latency_min``, ``pass_latency_max``
      - Cycles from ``xq_in_*`` to ``xq_out_*``
      - exactly 2
