@@ -721,6 +721,16 @@ estimates. Hold at placement is with ideal clocks.
      - -
      - -
      - `slice_mutants_14.rst`_
+   * - envelope_4
+     - ``frg_slice`` (RTL)
+     - a search of 2,800 envelope patterns outside the bench: 253 misses of 9 to 14 cycles; envelope case ``e_parked`` reported at 10, listed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `envelope_4.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
@@ -788,3 +798,4 @@ estimates. Hold at placement is with ideal clocks.
 .. _own_checks_5.rst: own_checks_5.rst
 .. _planted_mutants_5.rst: planted_mutants_5.rst
 .. _slice_mutants_14.rst: slice_mutants_14.rst
+.. _envelope_4.rst: envelope_4.rst
