@@ -79,4 +79,5 @@ the turns of ``queued_low``. It drew the same mutants as
      - 19; 108
 
 The bench of ``b2f4074`` passes the command's bench check at both levels
-(``make signoff-quick``: 15 of 15 and 16 of 16 items).
+(``make signoff-quick``: 15 of 15 and 16 of 16 items), and so does that of
+``07408f6`` with the reported case ``e_parked``.
