@@ -515,8 +515,14 @@ faults on the RTL. They have not had a review of their own.
        patterns inside the envelope found 253 such misses, of 9 to 14
        cycles.
      - high
-     - Not traced. Without the other domain's parking reads the pattern is
-       ``e_early`` and meets the bound.
+     - Not fixed. In ``e_parked`` the last read becomes the chain candidate
+       before its flits are written, and the read preference leaves out a
+       release that is still being written. The lanes then write the other
+       domain's flits into its pairs in the next two cycles, its read is
+       held for the two cycles that the read reservation allows, and it
+       leaves two cycles late. Without the parking reads the pattern is
+       ``e_early`` and meets the bound. The search's other misses were not
+       checked against this cause.
      - open
      - envelope case ``e_parked`` (reported and counted in
        ``completion_latency_max``, not failed)

@@ -487,8 +487,10 @@ The workload runs every case, and a case fails the run when a completion
 that it names misses the bound, but for ``e_parked``, which misses it with
 10 cycles and is reported (review F16): the ``e_early`` pattern with two
 reads of another domain parking on links 1 and 2 in cycles 2 and 3. A
-search of 2,800 patterns of that family found 253 misses of 9 to 14 cycles,
-whose cause has not been traced. The other pattern inside the envelope that
+search of 2,800 patterns of that family found 253 misses of 9 to 14 cycles.
+In ``e_parked`` a release whose data flits are still being written is left
+out of the read preference, so the lanes write its pairs and hold its read
+for two cycles (``runs/envelope_4.rst``). The other pattern inside the envelope that
 still misses is the parking order ``pairs`` of `Reorder-buffer pair
 choice`_ (11 cycles), listed in ``signoff/pending``. It comes from lanes
 that lose reorder-buffer writes to each other: a lane that finds no free

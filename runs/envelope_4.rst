@@ -69,6 +69,21 @@ A3 leaves after 8 cycles. Swapping the links of B1 and B2 gives 10 as well.
 the workload (8,813) and 74 to ``test=envelope`` (3,251), and the
 workload's ``completion_latency_max`` stays 11, from ``pairs``.
 
-Not done: the cause is not traced, and no other pattern of the search is in
-the bench. The miss is review F16 and is listed with the goal in
-``signoff/pending``.
+The cause in ``e_parked`` was traced by printing slice 5's response queue
+each cycle (a probe module outside the tree, ``+test=envelope
++envelope_case=e_parked``).
+A3 becomes the chain candidate at A2's grant before its data flits are
+written, and they go into pairs 0 and 1. A3's slot counts as written in the
+cycle after its last flit. Until then the read preference (``read_avoid``)
+leaves A3 out, because it takes only written releases, and it reads 0000 in
+that cycle. So the lanes put B's parked flits into pair 1 in the next cycle
+and into pair 0 in the one after. The first write holds A3's read and sets
+the read reservation (0011). The second was chosen before the reservation
+took effect and holds the read once more. A3 reads two cycles late, and
+``l2_rsp_valid`` idles for those two cycles behind A2. The specification
+allows exactly this hold of two cycles, so the envelope's edge gives A3 10
+cycles.
+
+Not done: no RTL change was made, the search's other misses were not checked
+against this cause, and no other pattern of the search is in the bench. The
+miss is review F16 and is listed with the goal in ``signoff/pending``.
