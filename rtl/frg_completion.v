@@ -114,8 +114,6 @@ module frg_completion (
   reg [15:0] accepted_status;
   reg [7:0]  accepted_flits;
 
-  reg [3:0]  rob_last;
-  reg [31:0] rob_last_tag;
   reg [3:0]  dropped;
   reg [4:0]  drops_pending;
 
@@ -215,6 +213,8 @@ module frg_completion (
   wire [3:0]   read_avoid;
   wire [3:0]   rob_grant;
   wire [3:0]   pair_write;
+  wire [3:0]   pair_write_last;
+  wire [3:0]   read_next;
   wire [27:0]  pair_write_row;
   wire [3:0]   pair_write_tag;
   wire [3:0]   pair_write_flit;
@@ -240,6 +240,11 @@ module frg_completion (
     end
   end
 
+  // Last flits as they go into the macros, with their tags
+  wire [3:0]  rob_last = pair_write & pair_write_last;
+  wire [31:0] rob_last_tag = {pair_write_row[27:21], pair_write_tag[3], pair_write_row[20:14], pair_write_tag[2],
+                              pair_write_row[13:7], pair_write_tag[1], pair_write_row[6:0], pair_write_tag[0]};
+
   frg_pair_chooser u_pairs (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -252,13 +257,16 @@ module frg_completion (
     .next_row_low     (next_row_low),
     .tag_low          (packet_tag_low),
     .flit_index       (packet_half),
+    .flit_last        (left_is_one(packet_left)),
     .flit             (head_flit),
     .read_reserve     (read_reserve),
     .read_avoid       (read_avoid),
+    .read_next        (read_next),
     .read_row         (rob_read_row),
     .read_pairs       (rob_read_pairs),
     .grant            (rob_grant),
     .write_valid      (pair_write),
+    .write_done       (pair_write_last),
     .write_row        (pair_write_row),
     .write_tag_low    (pair_write_tag),
     .write_flit_index (pair_write_flit),
@@ -327,12 +335,10 @@ module frg_completion (
   always @(posedge clk) begin
     if (!rst_n) begin
       accepted_high <= 64'd0;
-      rob_last <= 4'd0;
       dropped <= 4'd0;
     end else begin
       for (l = 0; l < 4; l = l + 1)
         accepted_high[16*l +: 16] <= {16{accept[l]}} & lookup_high[16*l +: 16];
-      rob_last <= data_pop & rob_request & left_is_one(packet_left);
       dropped <= header_pop & ~accept;
     end
   end
@@ -345,7 +351,6 @@ module frg_completion (
     end
     accepted_rob <= to_rob;
     accepted_tag <= header_tag;
-    rob_last_tag <= packet_tag;
   end
 
   // Release candidate
@@ -832,6 +837,7 @@ module frg_completion (
     .read_addr       (read_addr),
     .read_reserve    (read_reserve),
     .read_avoid      (read_avoid),
+    .read_next       (read_next),
     .pair_write      (pair_write),
     .pair_write_row  (pair_write_row),
     .pair_write_tag  (pair_write_tag),

@@ -1,9 +1,10 @@
 // Reorder-buffer pair choice: each data flit bound for the reorder buffer is
 // given one of the four macro pairs in the cycle it is at its lane head, and
 // is written from a per-pair register in the next cycle. A pair is eligible
-// when its slot in the flit's row is free, no release read has reserved it and
-// no lane ahead in the rotation has taken it. The eligible pair with the most
-// free slots wins, after those that no release is about to read.
+// when its slot in the flit's row is free, no release read has reserved it or
+// takes it first and no lane ahead in the rotation has taken it. The eligible
+// pair with the most free slots wins, after those that no release is about to
+// read.
 module frg_pair_chooser (
   input          clk,
   input          rst_n,
@@ -17,19 +18,22 @@ module frg_pair_chooser (
   input  [31:0]  next_row_low,
   input  [3:0]   tag_low,
   input  [3:0]   flit_index,
+  input  [3:0]   flit_last,
   input  [511:0] flit,
   input  [3:0]   read_reserve,
   input  [3:0]   read_avoid,
+  input  [3:0]   read_next,
 
   input  [6:0]   read_row,
   input  [3:0]   read_pairs,
 
   output [3:0]   grant,
 
-  output reg [3:0]   write_valid,
+  output     [3:0]   write_valid,
   output reg [27:0]  write_row,
   output reg [3:0]   write_tag_low,
   output reg [3:0]   write_flit_index,
+  output     [3:0]   write_done,
   output     [511:0] write_data
 );
 
@@ -45,6 +49,11 @@ module frg_pair_chooser (
   reg [15:0]  pair_ahead;
   reg [6:0]   freeing_row;
   reg [3:0]   freeing_pairs;
+
+  // Write registers that hold a flit, and those whose pair a release reads
+  // first in this cycle
+  reg [3:0]   write_staged;
+  reg [3:0]   read_first;
 
   // Pair given to each lane, index 4 * lane + pair
   reg [15:0]  lane_pick;
@@ -67,7 +76,7 @@ module frg_pair_chooser (
   always @(*) begin
     for (l = 0; l < 4; l = l + 1) begin
       for (p = 0; p < 4; p = p + 1) begin
-        row_busy_next[4*l + p] = write_valid[p] & (write_row[7*p +: 7] == next_row[7*l +: 7]);
+        row_busy_next[4*l + p] = write_staged[p] & (write_row[7*p +: 7] == next_row[7*l +: 7]);
         for (h = 0; h < 16; h = h + 1) begin
           for (q = 0; q < 8; q = q + 1)
             group_busy[q] = next_row_low[8*l + q] & slot_busy[4*(8*h + q) + p];
@@ -82,7 +91,7 @@ module frg_pair_chooser (
   always @(*) begin
     for (l = 0; l < 4; l = l + 1)
       for (p = 0; p < 4; p = p + 1)
-        eligible[4*l + p] = request[l] & ~row_busy[4*l + p] & ~read_reserve[p];
+        eligible[4*l + p] = request[l] & ~row_busy[4*l + p] & ~read_reserve[p] & ~read_first[p];
   end
 
   always @(posedge clk) begin
@@ -130,37 +139,76 @@ module frg_pair_chooser (
 
   // Write registers
   // The macros are written from these in the next cycle, so their pins are
-  // driven from flops.
+  // driven from flops. A register whose pair the release expected to read in
+  // that cycle will read (read_next, registered as read_first) keeps its flit
+  // for a cycle instead: the read goes first, and the lanes leave the pair
+  // out of that cycle's choice, so the register is free for the flit again.
+  // write_valid is the write into the macros.
+  wire [3:0] write_hold = write_staged & read_first;
+
+  assign write_valid = write_staged & ~read_first;
+
+  // The last flit of a completion marks it done as it is written, unless a
+  // register holds an earlier flit of the same tag: the mark then passes to
+  // that register and goes with its write.
+  reg [3:0] write_last;
+  reg [3:0] last_passed;
+  reg [3:0] last_taken;
+
+  always @(*) begin
+    for (p = 0; p < 4; p = p + 1) begin
+      last_passed[p] = 1'b0;
+      last_taken[p] = 1'b0;
+      for (q = 0; q < 4; q = q + 1)
+        if (q != p) begin
+          last_passed[p] = last_passed[p] | (write_hold[q] & (write_row[7*q +: 7] == write_row[7*p +: 7])
+                                             & (write_tag_low[q] == write_tag_low[p]));
+          last_taken[p] = last_taken[p] | (write_valid[q] & write_last[q] & (write_row[7*q +: 7] == write_row[7*p +: 7])
+                                           & (write_tag_low[q] == write_tag_low[p]));
+        end
+    end
+  end
+
+  assign write_done = write_last & ~last_passed;
+
   always @(posedge clk) begin
-    if (!rst_n)
-      write_valid <= 4'd0;
-    else
-      write_valid <= pair_taken;
+    if (!rst_n) begin
+      write_staged <= 4'd0;
+      read_first <= 4'd0;
+    end else begin
+      write_staged <= pair_taken | write_hold;
+      read_first <= read_next & (pair_taken | write_hold);
+    end
   end
 
   always @(posedge clk) begin
     for (p = 0; p < 4; p = p + 1) begin
-      write_row[7*p +: 7] <= write_row_of(lane_pick, row, p);
-      write_tag_low[p] <= |(pick_lanes(lane_pick, p) & tag_low);
-      write_flit_index[p] <= |(pick_lanes(lane_pick, p) & flit_index);
+      if (!write_hold[p]) begin
+        write_row[7*p +: 7] <= write_row_of(lane_pick, row, p);
+        write_tag_low[p] <= |(pick_lanes(lane_pick, p) & tag_low);
+        write_flit_index[p] <= |(pick_lanes(lane_pick, p) & flit_index);
+        write_last[p] <= |(pick_lanes(lane_pick, p) & flit_last);
+      end else begin
+        write_last[p] <= write_last[p] | last_taken[p];
+      end
     end
   end
 
-  wire data_clk;
   wire any_request = |request;
-
-  frg_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (any_request),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
 
   genvar gp;
   generate
     for (gp = 0; gp < 4; gp = gp + 1) begin : g_pair
       wire [3:0] lanes = {lane_pick[12 + gp], lane_pick[8 + gp], lane_pick[4 + gp], lane_pick[gp]};
+      wire       data_clk;
       reg [127:0] data;
+
+      frg_clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (any_request & ~write_hold[gp]),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+      );
 
       always @(posedge data_clk)
         data <= ({128{lanes[0]}} & flit[127:0])
@@ -193,7 +241,7 @@ module frg_pair_chooser (
     end else begin
       for (r = 0; r < 128; r = r + 1)
         for (p = 0; p < 4; p = p + 1)
-          if (write_valid[p] & (write_row[7*p +: 7] == r[6:0]))
+          if (write_staged[p] & (write_row[7*p +: 7] == r[6:0]))
             slot_busy[4*r + p] <= 1'b1;
           else if (freeing_pairs[p] & (freeing_row == r[6:0]))
             slot_busy[4*r + p] <= 1'b0;

@@ -43,6 +43,7 @@ module frg_response_queue #(
   output [13:0]  read_addr,
   output reg [3:0] read_reserve,
   output reg [3:0] read_avoid,
+  output     [3:0] read_next,
   input  [3:0]   pair_write,
   input  [27:0]  pair_write_row,
   input  [3:0]   pair_write_tag,
@@ -392,6 +393,21 @@ module frg_response_queue #(
   wire [3:0] next_uses = {4{~|release_left}} & release_next_uses;
   wire       candidate_reads_next = aged_request & ~|release_left & (&(candidate_uses | next_uses));
   wire [3:0] avoid_next = later_uses | ({4{~candidate_reads_next}} & candidate_uses) | next_uses;
+
+  // Pairs of the release expected to read in the next cycle: the oldest that
+  // waits, once its flits are written, or else the candidate that takes a
+  // slot now. Write registers that would write them then keep their flits for
+  // a cycle, and the read goes first.
+  reg [4*ENTRIES-1:0] slot_uses_now;
+
+  always @(*) begin
+    for (s = 0; s < ENTRIES; s = s + 1)
+      slot_uses_now[4*s +: 4] = pair_mask(pairs_now[4*s +: 4], data_flits[2*s +: 2]);
+  end
+
+  wire [ENTRIES-1:0] release_next = oldest(release_left, older) & written_now;
+  assign read_next = |release_left ? select_pairs(release_next, slot_uses_now)
+                                   : {4{release_grant}} & candidate_uses;
 
   always @(posedge clk) begin
     if (!rst_n) begin
