@@ -99,3 +99,27 @@ reset-tree-test:
 	  cat build/reset_tree_test/run.out; echo "reset-tree-test: FAIL, the bench passed the asynchronous tree source"; exit 1; fi
 	@grep 'RESET TREE FAIL' build/reset_tree_test/run.out | head -n 3
 	@echo "reset-tree-test: the bad input fails as it should"
+
+# Envelope search: generated arrival patterns inside and around the arrival envelope, each run as a
+# case in four states and judged by the reference model (tests/cases/envelope_search). It fails while
+# any pattern misses the completion bound.
+SEARCH_DIR ?= build/envelope_search
+SEARCH_RTL ?= rtl
+SEARCH_CHAINS ?= 1500
+SEARCH_MIXED ?= 1500
+SEARCH_SEED ?= 1
+SEARCH_JOBS ?= 12
+SEARCH_TIMEOUT ?= 1800
+
+.PHONY: envelope-search
+
+envelope-search:
+	@rm -rf $(SEARCH_DIR) && mkdir -p $(SEARCH_DIR)
+	@test -n '$(call FOUR_STATE_SIM,x,x,1,x)' || { echo "envelope-search: no four-state simulator is set"; exit 1; }
+	@$(PYTHON) tests/cases/envelope_search/gen.py $(SEARCH_CHAINS) $(SEARCH_MIXED) $(SEARCH_SEED) > $(SEARCH_DIR)/patterns.txt
+	@printf '%s\n' $(abspath $(wildcard $(SEARCH_RTL)/*.v) $(SIM_MODELS) $(SIM_BENCH)) > $(SEARCH_DIR)/files.f
+	@split -n l/$(SEARCH_JOBS) -d $(SEARCH_DIR)/patterns.txt $(SEARCH_DIR)/chunk
+	@ls $(abspath $(SEARCH_DIR))/chunk?? | xargs -P $(SEARCH_JOBS) -I{} sh -c \
+	  'timeout $(SEARCH_TIMEOUT) $(call FOUR_STATE_SIM,$(abspath $(SEARCH_DIR))/files.f,$(SIM_TOP),1,+test=envelope_search +envelope_patterns={} $(SIM_PERIOD)) > {}.log 2>&1 || true'
+	@$(PYTHON) tests/cases/envelope_search/summary.py $(SEARCH_DIR)/patterns.txt 8 $(SEARCH_DIR)/chunk??.log \
+	  | tee $(SEARCH_DIR)/summary.txt

@@ -1848,8 +1848,8 @@ module frg_tb;
   // Case e_parked, e_early with two parked reads of a second domain B. The tags go A0, B0, A1, B1, A2,
   // A3 and B2. A1 and A2 wait done (link 2 in cycle -21, link 1 in cycle -17), A0 comes on link 3 in
   // cycle 0 and A3 on link 0 in cycle 1. B1 and B2 park on links 1 and 2 in cycles 2 and 3, since B0
-  // comes after the case. A3 leaves 10 cycles after its header, a listed miss, so we turn the bound
-  // check off for the case and check A0 on its own. A3 still counts in completion_latency_max.
+  // comes after the case. Their flits go into the pairs that A3 reads while A3 waits to read them, so
+  // A3 is next in its domain at its header with the write registers in its way.
   localparam int PARKED_B0_AT = 12;
 
   task automatic envelope_parked(int s);
@@ -1862,7 +1862,6 @@ module frg_tb;
     int planned[$];
     longint start;
     model.start_case();
-    model.case_check = 0;
     fabric.hold = 1;
     foreach (domain[k])
       envelope_push(s, ENVELOPE_DOMAIN + domain[k], 3);
@@ -1877,11 +1876,39 @@ module frg_tb;
       planned.push_back(at[k]);
     named = {items[0], items[5]};
     envelope_finish("e_parked", start, items, planned, named);
-    model.case_check = 1;
-    envelope_due("e_parked", items[0], start, 0);
-    if (items[5].request.latency > LATENCY_BOUND)
-      note($sformatf("envelope case e_parked: %s left %0d cycles after its header, listed miss of the bound",
-                     items[5].request.describe(), items[5].request.latency));
+  endtask
+
+  // Case e_forced, a release held by the flits of its own row. The tags go A0, A1, B0, A2, B1, A3:
+  // A1 and A2 wait done (link 1 in cycle -18, link 3 in cycle -16), A0 comes on link 1 in cycle 0 and
+  // A3 on link 0 in cycle 1, while B1 parks on link 2 in cycle 0 (B0 comes after the case). B1 and A3
+  // share a row, so their flits have only the pairs left that A2 reads as it becomes the candidate.
+  task automatic envelope_forced(int s);
+    int domain[6] = '{0, 0, 1, 0, 1, 0};
+    int at[6] = '{0, -18, 15, -16, 0, 1};
+    int on[6] = '{1, 1, 1, 3, 2, 0};
+    int order[6] = '{1, 3, 0, 4, 5, 2};
+    frg_completion items[$];
+    frg_completion named[$];
+    int planned[$];
+    longint start;
+    model.start_case();
+    fabric.hold = 1;
+    foreach (domain[k])
+      envelope_push(s, ENVELOPE_DOMAIN + domain[k], 3);
+    envelope_take(s, 6, ENVELOPE_DOMAIN, items);
+    envelope_tags("e_forced", items);
+    start = now + 4 + 18;
+    foreach (order[i])
+      fabric.schedule(items[order[i]], on[order[i]], start + at[order[i]]);
+    foreach (at[k])
+      planned.push_back(at[k]);
+    named = {items[0], items[5]};
+    envelope_finish("e_forced", start, items, planned, named);
+    // A2 becomes next in its domain with A0's header in cycle 0 and reads third, after A0 and A1
+    if (items[3].request.response_cycle - start > 8)
+      fail($sformatf("envelope case e_forced: %s, next in its domain from cycle 0, responds in cycle %0d",
+                     items[3].request.describe(), items[3].request.response_cycle - start));
+    $display("FIGURE envelope_e_forced_release %0d", items[3].request.response_cycle - start);
   endtask
 
   // Case f, three releases behind their head: the four become next in their domain at once, at the
@@ -2284,6 +2311,8 @@ module frg_tb;
       envelope_chain(5, "e_early", 1, 1);
     if (envelope_wanted("e_parked"))
       envelope_parked(5);
+    if (envelope_wanted("e_forced"))
+      envelope_forced(5);
     if (envelope_wanted("f"))
       envelope_drain(6, "f");
     if (envelope_wanted("f_early"))
@@ -2303,6 +2332,104 @@ module frg_tb;
       envelope_queued_turns(3);
     if (envelope_run == 0)
       fail($sformatf("no envelope case is named %s", envelope_only));
+  endtask
+
+  // Envelope search: arrival patterns from a file, one a line, each run as a case and reported with
+  // the largest latency of its next-in-domain completions inside the envelope. A line is
+  //   NAME SLICE COUNT then COUNT groups of DOMAIN LINK CYCLE FLITS,
+  // in the order of acceptance, so that the first takes tag 0 of the idle slice. CYCLE counts from
+  // cycle 0 of the case; a link sends in the order of CYCLE. The bound is reported, not failed: the
+  // run is judged by make envelope-search.
+  task automatic envelope_search_case(string name, int s, int domain[$], int on[$], int at[$], int flits[$]);
+    frg_completion items[$];
+    int planned[$];
+    int order[$];
+    int earliest = 0;
+    int waited = 0;
+    bit all;
+    string line = "";
+    longint start;
+    model.start_case();
+    model.case_check = 0;
+    fabric.hold = 1;
+    foreach (domain[k])
+      envelope_push(s, ENVELOPE_DOMAIN + domain[k], flits[k]);
+    envelope_take(s, domain.size(), ENVELOPE_DOMAIN, items);
+    envelope_tags(name, items);
+    foreach (at[k])
+      if (at[k] < earliest)
+        earliest = at[k];
+    start = now + 4 - earliest;
+    foreach (at[k])
+      order.push_back(k);
+    order.sort(k) with (at[k] * 64 + k);
+    foreach (order[i])
+      fabric.schedule(items[order[i]], on[order[i]], start + at[order[i]]);
+    do begin
+      @(posedge clk);
+      waited++;
+      all = 1;
+      foreach (items[k])
+        if (!items[k].request.responded)
+          all = 0;
+    end while (!all && waited < 1000);
+    if (!all)
+      fail($sformatf("envelope search %s: completions without a response after %0d cycles", name, waited));
+    foreach (items[k]) begin
+      if (items[k].request.arrival_cycle - start != at[k])
+        line = {line, $sformatf(" late:%0d", items[k].tag)};
+      if (items[k].request.next_at_arrival)
+        model.count_picked(items[k].request);
+      line = {line, $sformatf(" %0d:%0d-%0d%s", items[k].tag, items[k].request.arrival_cycle - start,
+                              items[k].request.response_cycle - start, items[k].request.measured ? "m" : "")};
+    end
+    $display("SEARCH %s max %0d:%s", name, model.case_max, line);
+    model.case_check = 1;
+    fabric.hold = 0;
+    drain(3000);
+  endtask
+
+  task automatic test_envelope_search();
+    string path;
+    int file;
+    string name;
+    int s;
+    int count;
+    int cases = 0;
+    xq_mode = 2;
+    if (!$value$plusargs("envelope_patterns=%s", path)) begin
+      fail("test envelope_search needs +envelope_patterns=FILE");
+      return;
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("envelope search: cannot open %s", path));
+      return;
+    end
+    while ($fscanf(file, "%s %d %d", name, s, count) == 3) begin
+      int domain[$];
+      int on[$];
+      int at[$];
+      int flits[$];
+      for (int k = 0; k < count; k++) begin
+        int d, l, a, f;
+        if ($fscanf(file, "%d %d %d %d", d, l, a, f) != 4) begin
+          fail($sformatf("envelope search: pattern %s is cut short", name));
+          $fclose(file);
+          return;
+        end
+        domain.push_back(d);
+        on.push_back(l);
+        at.push_back(a);
+        flits.push_back(f);
+      end
+      envelope_search_case(name, s, domain, on, at, flits);
+      cases++;
+    end
+    $fclose(file);
+    $display("SEARCH END %0d patterns", cases);
+    if (cases == 0)
+      fail($sformatf("envelope search: no pattern in %s", path));
   endtask
 
   task automatic test_envelope();
@@ -3322,6 +3449,7 @@ module frg_tb;
       "ordering": test_ordering();
       "reorder": test_reorder();
       "envelope": test_envelope();
+      "envelope_search": test_envelope_search();
       "random": begin
         test_random();
         // A second seed in the same run, from the drained state
