@@ -1911,6 +1911,53 @@ module frg_tb;
     $display("FIGURE envelope_e_forced_release %0d", items[3].request.response_cycle - start);
   endtask
 
+  // Case e_waiting, a written release waiting behind an unwritten one while a lane writes. The tags go
+  // A0, A1, A2, B0, A3, A4, C0 and C1, then B1 with high. A1 and A3 park with their data flits held by
+  // the peer until cycles 2 and 4, and A2 parks done between them, in pairs 0 and 1, or in pairs 2 and
+  // 3 behind B1 with high. A0 comes on link 0 in cycle 0, so A1, A2 and A3 take queue slots one a cycle
+  // from its grant and A2 waits written behind A1. A3's second flit is chosen as A1 reads. Should it
+  // take one of A2's pairs, its write register keeps it while A2 reads and A3 reads a cycle late. A4
+  // follows on link 0 in cycle 4 and leaves right behind A3, 8 cycles after its header. B0 comes after
+  // the case. C0 and C1 in cycle -24 send one completion more through a queue slot, so the head moves
+  // back by one slot each low run and A2 waits in each of the six slots once.
+  localparam int WAITING_TURNS = 5;
+
+  task automatic envelope_waiting(int s, string name, bit high, bit figure);
+    int domain[9] = '{0, 0, 0, 1, 0, 0, 2, 3, 1};
+    int flits[9] = '{3, 3, 3, 1, 3, 1, 1, 1, 3};
+    int at[9] = '{0, -20, -15, 20, -10, 4, -24, -24, -22};
+    int on[9] = '{0, 1, 2, 2, 3, 0, 0, 2, 3};
+    int order[9] = '{6, 7, 8, 1, 2, 4, 0, 5, 3};
+    int count = high ? 9 : 8;
+    frg_completion items[$];
+    frg_completion named[$];
+    int planned[$];
+    longint start;
+    model.start_case();
+    fabric.hold = 1;
+    for (int k = 0; k < count; k++)
+      envelope_push(s, ENVELOPE_DOMAIN + domain[k], flits[k]);
+    envelope_take(s, count, ENVELOPE_DOMAIN, items);
+    envelope_tags(name, items);
+    start = now + 4 + 24;
+    items[1].data_cycle = start + 2;
+    items[4].data_cycle = start + 4;
+    foreach (order[i])
+      if (order[i] < count)
+        fabric.schedule(items[order[i]], on[order[i]], start + at[order[i]]);
+    for (int k = 0; k < count; k++)
+      planned.push_back(at[k]);
+    named = {items[0], items[5]};
+    envelope_finish(name, start, items, planned, named, figure);
+  endtask
+
+  task automatic envelope_waiting_runs(int s, bit figure);
+    envelope_waiting(s, "e_waiting", 0, figure);
+    envelope_waiting(s, "e_waiting_high", 1, figure);
+    for (int k = 1; k <= WAITING_TURNS; k++)
+      envelope_waiting(s, $sformatf("e_waiting_turn%0d", k), 0, 0);
+  endtask
+
   // Case f, three releases behind their head: the four become next in their domain at once, at the
   // edge of the envelope, and leave one a cycle
   task automatic envelope_drain(int s, string name);
@@ -2285,12 +2332,13 @@ module frg_tb;
       envelope_queued(s, $sformatf("queued_turn%0d", k), 1, 0, 1);
   endtask
 
-  // Case queued on every slice, for a fault in one slice's queue
+  // Cases queued and e_waiting on every slice, for a fault in one slice's queue
   task automatic envelope_queued_slices();
     for (int s = 0; s < SLICES; s++) begin
       envelope_queued(s, "queued_high", 0, 0);
       envelope_queued(s, "queued_low", 1, 0);
       envelope_queued_turns(s);
+      envelope_waiting_runs(s, 0);
     end
   endtask
 
@@ -2313,6 +2361,8 @@ module frg_tb;
       envelope_parked(5);
     if (envelope_wanted("e_forced"))
       envelope_forced(5);
+    if (envelope_wanted("e_waiting"))
+      envelope_waiting_runs(6, 1);
     if (envelope_wanted("f"))
       envelope_drain(6, "f");
     if (envelope_wanted("f_early"))
