@@ -515,17 +515,38 @@ faults on the RTL. They have not had a review of their own.
        patterns inside the envelope found 253 such misses, of 9 to 14
        cycles.
      - high
-     - Not fixed. In ``e_parked`` the last read becomes the chain candidate
-       before its flits are written, and the read preference leaves out a
-       release that is still being written. The lanes then write the other
-       domain's flits into its pairs in the next two cycles, its read is
-       held for the two cycles that the read reservation allows, and it
-       leaves two cycles late. Without the parking reads the pattern is
-       ``e_early`` and meets the bound. The search's other misses were not
-       checked against this cause.
+     - In ``e_parked`` the last read became the chain candidate before its
+       flits were written, the lanes wrote the other domain's flits into
+       its pairs in the next two cycles, and its read was held for the two
+       cycles that the read reservation allowed. The release expected to
+       read in a cycle now reads first: the write registers of its pairs
+       keep their flits for that cycle and the lanes leave those pairs out
+       of its choice, and a last-flit mark passes to a register that keeps
+       an earlier flit of its tag, so the done bit waits for it. The same
+       covers a release whose pairs the flits of its own row had to take
+       (``e_forced``).
+     - fixed for both cases: ``e_parked`` 8 (was 10), ``e_forced`` 8 (was
+       9, with A2 in cycle 7 instead of 9). The envelope search
+       (``make envelope-search``, 3,000 patterns) has 27 misses of 9 to 14
+       cycles, against 186 on the RTL before the change; in the one traced,
+       a lane lost a write to the rotating order (F17).
+     - workload envelope cases ``e_parked``, ``e_forced``
+   * - F17
+     - Three lanes hold reorder-buffer data flits in one cycle, and one of
+       them has only one free pair in its flit's row. A lane before it in
+       the rotating order takes that pair, although it had others, and the
+       lane waits a cycle; a release behind its flits reads a cycle later
+       and a next-in-domain completion leaves after 9 cycles. The envelope
+       search has 25 misses of 9 cycles and one each of 10 and 14.
+     - medium
+     - Not fixed. The lanes choose one after another from a registered
+       ranking, which keeps the choice to the cycle; choosing for the lanes
+       with the fewest free pairs first would lengthen the slice's worst
+       path, which runs through this choice. Only ``chain809`` was traced;
+       ``mixed576`` (10) and ``mixed871`` (14) measure the same on the RTL
+       before F16's change and were not traced.
      - open
-     - envelope case ``e_parked`` (reported and counted in
-       ``completion_latency_max``, not failed)
+     - ``make envelope-search`` (fails while any pattern misses)
 
 Two changes since the plan came from the unit benches of the top and have
 not been reviewed either. The allocator rule of F6 replaced an earlier

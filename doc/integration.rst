@@ -590,12 +590,15 @@ Known limitations
        the lanes and the band's credits are full and the rest of the
        backlog waits on the links (``runs/pairs_growth_1.rst``).
      - Specification, *Reorder-buffer pair choice*, review R13 and F9
-   * - Releases beside another domain's parking reads
-     - A domain's completions wait done in the reorder buffer and its head
-       and last read arrive while another domain's reads park. The last
-       read can leave after 9 to 14 cycles (10 in the testbench's
-       ``e_parked`` case). Order and data are kept.
-     - Interface specification, *Completion bound*; review F16
+   * - Lanes that lose a reorder-buffer write to the rotating order
+     - When three lanes hold reorder-buffer data flits in one cycle and one
+       of them has a single free pair in its row, a lane before it in the
+       rotating order can take that pair and the lane waits a cycle. A
+       release behind its flits then reads a cycle later. Among 3,000
+       generated envelope patterns 27 saw a next-in-domain completion leave
+       after 9 to 14 cycles (25 after 9, ``runs/envelope_5.rst``). Order and
+       data are kept.
+     - Interface specification, *Completion bound*; review F17
    * - Two reorder-buffer flits of different rows with one free pair
      - When two lanes' flits bound for the reorder buffer find only the
        same pair free in their rows, one lane waits a cycle. At the full

@@ -280,12 +280,13 @@ the four macro pairs, the lanes back up, and a next-in-domain completion
 behind them leaves after 11 cycles with 16 siblings and after 14 with 32 or
 more (the testbench's ``pairs`` case).
 
-A second case inside the envelope also misses the bound and is listed. A
-domain's completions wait done in the reorder buffer, its head and then its
-last read arrive, and another domain's reads park in the same cycles. The
-last read then leaves 10 cycles after its header (the testbench's
-``e_parked`` case), and a search of 2,800 such patterns found misses of 9
-to 14 cycles in 253 of them.
+Other patterns inside the envelope also miss the bound and are listed. A
+search of 3,000 generated patterns of two to four domains, among them a
+domain's completions waiting done in the reorder buffer while its head and
+last read arrive and another domain's reads park in the same cycles, found
+27 in which a next-in-domain completion leaves after 9 to 14 cycles (25 of
+them after 9). Where traced, a lane lost a reorder-buffer write to another
+lane in the same cycle, as in the ``pairs`` case.
 
 Link ports (north edge, centre)
 -------------------------------
@@ -594,9 +595,11 @@ Where requests meet
      - Tag-state reads of arriving completion headers and of
        reorder-buffer releases go in the order of their response-queue
        entries, so an older release reads before younger headers of its
-       bank. Ingress writes come last and wait. A lane that finds no free
-       reorder-buffer pair for a data flit waits a cycle, and order is
-       unaffected.
+       bank. Ingress writes come last and wait. The reorder-buffer release
+       expected to read in a cycle reads ahead of the data flits waiting to
+       be written into its pairs, which are written a cycle later. A lane
+       that finds no free reorder-buffer pair for a data flit waits a
+       cycle, and order is unaffected.
    * - Same address from two requests
      - The block does not look at addresses. Same-domain strict requests
        reach the peer in order; anything else is the peer's ordering.

@@ -460,6 +460,17 @@ largest latency of the completions that each case names.
      - As ``e``, with R4 in cycle 1 on link 1. R4 is taken as the candidate
        before its data flits are written (see `Completion path`_).
      - 8
+   * - ``e_parked``
+     - As ``e_early``, with two reads of a second domain parking on links 1
+       and 2 in cycles 2 and 3, whose flits go into R4's pairs while R4
+       waits to read.
+     - 8
+   * - ``e_forced``
+     - A1 and A2 done in the reorder buffer, A0 in cycle 0 and A3 in cycle
+       1, and a read of a second domain parking in cycle 0 in A3's row, so
+       that the flits of that row can only go into the pairs that A2 reads
+       as it becomes the candidate. A2 leaves by cycle 8.
+     - 8
    * - ``f``
      - R2, R3 and R4 done in the reorder buffer and R1 in cycle 0, so four
        become next in their domain at once. They leave in cycles 5 to 8.
@@ -484,18 +495,28 @@ largest latency of the completions that each case names.
      - 8
 
 The workload runs every case, and a case fails the run when a completion
-that it names misses the bound, but for ``e_parked``, which misses it with
-10 cycles and is reported (review F16): the ``e_early`` pattern with two
-reads of another domain parking on links 1 and 2 in cycles 2 and 3. A
-search of 2,800 patterns of that family found 253 misses of 9 to 14 cycles.
-In ``e_parked`` a release whose data flits are still being written is left
-out of the read preference, so the lanes write its pairs and hold its read
-for two cycles (``runs/envelope_4.rst``). The other pattern inside the envelope that
+that it names misses the bound.
+
+The envelope search (``make envelope-search``, ``tests/cases/envelope_search``)
+runs 3,000 generated arrival patterns in the four-state simulator, each
+judged by the bench's reference model: 1,500 of the shape of ``e_parked``
+(a domain's releases done in the reorder buffer, its head and last read,
+and another domain's reads parking beside them) and 1,500 of two to four
+domains with mixed lengths. In 27 of them a completion that is next in its
+domain inside the envelope leaves after 9 to 14 cycles
+(``runs/envelope_5.rst``). In the one that was traced (``chain809``, 9
+cycles) a lane loses a reorder-buffer write: three lanes hold data flits at
+once, the lanes choose one after another in the rotating order, and an
+earlier lane takes the only pair left to a later one, so that lane waits a
+cycle (see `Reorder-buffer pair choice`_) and the release behind its flits
+reads a cycle later. The other 26 were not traced; the two largest (10 and
+14 cycles, ``mixed576`` and ``mixed871``) give the same figures on the RTL
+before the read-first write registers, so their cause is another. The other pattern inside the envelope that
 still misses is the parking order ``pairs`` of `Reorder-buffer pair
-choice`_ (11 cycles), listed in ``signoff/pending``. It comes from lanes
-that lose reorder-buffer writes to each other: a lane that finds no free
-pair in its flit's row waits a cycle, and at the full link rate the band's
-link buffer keeps that cycle for the flits behind it until the link pauses.
+choice`_ (11 cycles), listed in ``signoff/pending``. It comes from the same
+lost writes: a lane that finds no free pair in its flit's row waits a
+cycle, and at the full link rate the band's link buffer keeps that cycle
+for the flits behind it until the link pauses.
 
 Stalls and priorities
 ~~~~~~~~~~~~~~~~~~~~~
@@ -521,15 +542,19 @@ These are all the stalls and forwards in the slice's pipelines.
        finds no eligible pair waits a cycle, and order is not affected.
    * - Reorder-buffer pair, release read
      - One release a cycle, in queue order, once its data flits are written.
-       When write registers hold it, its pairs are kept out of the lanes'
-       choice in the next cycle, so lane writes hold it for two cycles at
-       most.
+       The release expected to read in a cycle goes ahead of the write
+       registers of its pairs, which keep their flits for that cycle, and
+       the lanes leave those pairs out of that cycle's choice. Any other
+       release that write registers hold has its pairs kept out of the
+       lanes' choice in the next cycle, so lane writes hold it for two
+       cycles at most.
    * - Queue slots in one cycle
      - A chain release or an aged one, lanes 0 to 3, then a domain head's
        release that has not aged.
    * - Lane head
      - No header waits. A data flit bound for the reorder buffer waits while
-       no pair is eligible.
+       no pair is eligible, also when the lanes before it in the rotating
+       order took the pairs that another order would have left it.
    * - Response port
      - Slots in reservation order.
    * - Tracker
@@ -834,9 +859,9 @@ cycles (review finding S5).
      - 4 × 8 bits
      - Free slots of each pair, and the pair ranking registered from them.
    * - Write registers
-     - 4 × 138 bits
-     - Per pair: data flit, row, tag bit 0, flit number and valid. The
-       macros are written from them.
+     - 4 × 139 bits
+     - Per pair: data flit, row, tag bit 0, flit number, last flit and
+       valid. The macros are written from them.
    * - Flit pairs
      - 1,024 bits
      - Two bits per data flit (tag and flit number), beside the status and
@@ -852,6 +877,11 @@ cycles (review finding S5).
      - 256 bits
      - One bit per tag: accepted into the reorder buffer, data flits still
        to come, not yet taken as candidate.
+   * - Read first
+     - 4 bits
+     - The pairs of the release expected to read in this cycle whose write
+       registers hold a flit. Those registers keep their flits, and the
+       lanes leave the pairs out of this cycle's choice.
    * - Read reservation
      - 4 bits
      - The pairs of the oldest release after write registers held it.
@@ -864,7 +894,8 @@ Writes.
    In the cycle a lane's head is a data flit of a completion bound for the
    reorder buffer, a pair is eligible for it when its slot in the flit's
    row is free, it is not reserved for a release read and no lane ahead of
-   it in the rotating order has taken it. The order starts from a lane that
+   it in the rotating order has taken it, and its write register is not
+   kept for a release that reads first. The order starts from a lane that
    moves every cycle. Among the eligible pairs the one with the most free
    slots wins, ties to the lower pair, and the pairs of the read preference
    rank after all others. The ranking is
@@ -873,12 +904,16 @@ Writes.
    credit loop stays at four cycles. The flit, its row, tag bit 0 and flit
    number go into the pair's write register, and the macros are written
    from it in the next cycle. A lane with no eligible pair waits a cycle.
+   Each lane takes the best pair left by the lanes before it, so a lane
+   whose row leaves it one pair can find it taken by an earlier lane that
+   had others; it then waits although another order would have served all
+   of them.
 
 Busy slots.
    The chooser looks up the busy slots of each lane's row one cycle ahead,
    for the row that the lane will hold, so the choice starts from flops.
-   The flits still in the write registers and the choices of that cycle are
-   added by row compares. A slot freed by a release read counts as busy for
+   The flits in the write registers, also those kept for a release that
+   reads first, and the choices of that cycle are added by row compares. A slot freed by a release read counts as busy for
    one cycle more. A flit therefore never takes the pair that holds its
    tag's other flit, because that slot is busy from the cycle after the
    first flit's choice, and a release reads all of its flits in one cycle. A
@@ -893,7 +928,12 @@ Done bit.
    The done bit, the arrived bit, the status and length and the drop path
    keep their timing. The done bit of a completion is set at the same clock
    edge that writes its last flit into the macro, so its release read comes
-   at least a cycle after the write. A completion that was taken as the
+   at least a cycle after the write. The event comes from the write
+   register that writes the last flit. When a register still keeps an
+   earlier flit of the same tag for a release that reads first, the last
+   flit's mark passes to that register and the event comes with its write,
+   so a completion is never done before all of its flits are in the
+   macros. A completion that was taken as the
    candidate before its last flit was written is not marked done. The
    candidate or its slot compares the tag of each last-flit event with its
    own, takes the event as its written flag and keeps it out of the done
@@ -908,11 +948,28 @@ Release reads.
    once their flits are written. A release reads when no older header read
    waits for its tag-state bank and no write register writes its pairs, and
    it takes the tag-state bank and its one or two pairs, all at the row of
-   its tag. When write registers hold it, its pairs are registered as the
-   read reservation and the lanes leave them out of the next cycle's
-   choice, so the writes of the cycle after leave them free and a release
-   is held by lane writes for two cycles at most. The lanes lose no pair to
-   a release that reads freely. The read preference keeps most writes off
+   its tag.
+
+   At the end of each cycle the queue names the pairs of the release
+   expected to read in the next one: the oldest release that waits and
+   will not read in this cycle, once its flits are written, or with none
+   waiting the candidate that takes a slot in this cycle once its flits are
+   written. The write registers of those pairs that will hold a flit in the
+   next cycle are marked read first. In that cycle they keep their flits
+   and do not write, the release finds its pairs free and reads, and the
+   lanes leave those pairs out of their choice, so the registers are free
+   when they write in the cycle after. A write is thereby put off by a
+   cycle, and the lanes lose those pairs for a cycle, also when the release
+   is then held by its tag-state bank. This covers the release whose last
+   flits were still being written when it took its slot and the one whose
+   pairs the lanes had to fill, since the flits of its row had no other
+   free slot (envelope cases ``e_parked`` and ``e_forced``).
+
+   A release that write registers still hold, such as one that was not
+   expected, has its pairs registered as the read reservation and the
+   lanes leave them out of the next cycle's choice, so the writes of the
+   cycle after leave them free and a release is held by lane writes for two
+   cycles at most. The read preference keeps most writes off
    the pairs of a release in the first place: at the end of each cycle it
    takes the pairs of the waiting releases behind the oldest and of the
    candidate, and with no release waiting those of the next candidates (the
