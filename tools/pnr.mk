@@ -16,3 +16,6 @@ PNR_TOP_ENV = PNR_AREA_PER_PERIOD=20
 # the registers' mean arrival, which a skewed tree (80 ps of useful skew
 # before the link buffer's head register) left between two groups 87 ps apart
 PNR_TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets
+
+# Effort of the top's closing ECO passes on the routed layout (mk/top.mk)
+PNR_ECO_ENV = PNR_EFFORT=high PNR_AREA_PER_PERIOD=20
