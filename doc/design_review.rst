@@ -136,7 +136,7 @@ First review
        at 48 domains gave 51,624 cells; with the completion-bound fixes and
        the pair choice (R11 to R15) the slice synthesizes to 75,338 cells,
        and the outline grew twice at 54% utilization to 105.732 × 291.6 µm,
-       the die to 891.756 × 386.640 µm (2.31:1) with 6.156 µm channels (the
+       the die to 891.756 × 388.800 µm (2.29:1) with 6.156 µm channels (the
        specification, section *Sizes*).
      - First synthesis at 48, 64 and 72 domains, the floorplan check in CI,
        and exactly 48 domain entries in ``test=ordering``

@@ -32,7 +32,7 @@ with their checksums, run and layout commit in ``runs/handoff/MANIFEST.txt``
      - The routed slice, and the routed top merged with its eight slices.
      - equal to the GDS that the sign-off runs read
    * - LEF abstracts
-     - The slice (105.732 × 291.6 µm) and the top (891.756 × 386.64 µm).
+     - The slice (105.732 × 291.6 µm) and the top (891.756 × 388.8 µm).
      - outline equal to the GDS top cell, every signal pin a netlist port
    * - Netlists
      - Both levels after routing and the timing ECO, with the scan chains
@@ -73,11 +73,11 @@ unconstrained (``rst_n``, and ``scan_out`` in ``func``).
 Floorplan and macros
 --------------------
 
-The die is 891.756 × 386.64 µm (2.31:1). The eight slices stand in one row,
-all at R0 with their origins at y = 12.96 µm, 111.888 µm apart, so the
-channels between them are 6.156 µm wide. Under the slices a 10.8 µm strip of
+The die is 891.756 × 388.8 µm (2.29:1). The eight slices stand in one row,
+all at R0 with their origins at y = 15.12 µm, 111.888 µm apart, so the
+channels between them are 6.156 µm wide. Under the slices a 12.96 µm strip of
 rows holds the L2 port buffers. The band holds the top's own logic and runs
-along the north edge from the slices' top edge (y = 304.56 µm) to the core's
+along the north edge from the slices' top edge (y = 306.72 µm) to the core's
 north edge. The positions are from the top's hand-off DEF (``handoff_7``).
 
 .. list-table::

@@ -1299,9 +1299,9 @@ so no chain ends on a synchronizer's first stage.
 Floorplan and clocking
 ----------------------
 
-The die is 891.756 × 386.64 µm (2.31:1). The eight slices stand in one row
+The die is 891.756 × 388.8 µm (2.29:1). The eight slices stand in one row
 along the south edge, all at R0, 111.888 µm apart with 6.156 µm channels
-between them (the limit is 12 µm), and a 10.8 µm strip of rows under them
+between them (the limit is 12 µm), and a 12.96 µm strip of rows under them
 holds the L2 port buffers (``flow/top/README.rst``, ``top_signoff_2``). The
 shared logic fills a band along the north edge. In the band, each staging
 FIFO and slice edge register sits above its slice, the allocator, the
@@ -1470,8 +1470,8 @@ run that gave it.
      - ``top_place_2``
    * - Die
      - 680 × 295 µm, 2.3:1
-     - 891.756 × 386.640 µm (344,789 µm², goal 350,000), 2.31:1, with a
-       10.8 µm strip of rows under the slices for the L2 port buffers
+     - 891.756 × 388.800 µm (346,715 µm², goal 350,000), 2.29:1, with a
+       12.96 µm strip of rows under the slices for the L2 port buffers
      - ``flow/top/README.rst``
 
 The first synthesis (see `Slice`_) came before two RTL changes: a timing
@@ -1538,8 +1538,8 @@ planned 6 µm channel, rounded up to a 0.432 µm grid that both the site and
 the M5 pitch divide, which gives 111.888 µm and 6.156 µm channels. Eight
 slices and seven channels make 888.948 µm, and 1.296 µm at the west end and
 1.512 µm at the east end give 891.756 µm. The height is 2.16 µm of south
-margin, the 10.8 µm strip for the L2 port buffers, the slice, a 1.08 µm
-halo, the 79.92 µm band and a 1.08 µm top margin, 386.64 µm in all
+margin, the 12.96 µm strip for the L2 port buffers, the slice, a 1.08 µm
+halo, the 79.92 µm band and a 1.08 µm top margin, 388.8 µm in all
 (``flow/top/README.rst``).
 
 With eight routed slices (93,713 cells each) and the routed top (106,834),

@@ -31,7 +31,7 @@ TOP_FLOW = $(PNR_TOP_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # Floorplan inputs that the flow does not track itself
-TOP_FLOORPLAN_INPUTS = flow/top/scan_swap.tcl flow/top/slice_place.tcl flow/top/pins.tcl \
+TOP_FLOORPLAN_INPUTS = flow/top/config.mk flow/top/scan_swap.tcl flow/top/slice_place.tcl flow/top/pins.tcl \
   flow/top/pdn.tcl flow/common/pin_order.tcl $(wildcard flow/top/pins/*.txt) \
   $(TOP_SLICE_VIEWS)/frg_slice.lef
 TOP_PLACE_INPUTS = flow/top/post_global_place.tcl flow/top/place_port_buffers.tcl flow/common/scan_stitch.tcl flow/top/set_rc.tcl flow/top/place_guides.tcl flow/top/place_guides_release.tcl \
@@ -96,8 +96,26 @@ TOP_ECO_RUN = ECO_DB=$(TOP_RESULTS)/5_2_route.odb ECO_SDC=$(TOP_SDC) ECO_RC=$(TO
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
   FRG_FREE_TEST_PINS=1 DONT_USE_CELLS='$(TOP_DONT_USE)' PLATFORM_DIR=$(TOP_PLATFORM) $(PNR_RUN) flow/common/eco_hold.tcl
 
+# Closing passes after it: setup only, aiming 30 ps over, since the ECO's
+# own extraction read the receive broadcast up to 10 ps slower than
+# sign-off (top_route_2), and with no power recovery, which spends slack
+TOP_ECO_CLOSE_PASSES ?= 2
+
+# A last pass puts one delay buffer on the clock pin of the west slice. Its
+# receive inputs, at the far end of the broadcast from the band centre,
+# still missed after the closing passes while its own outputs kept 12.9 ps
+# at SS and its inputs 39 ps of hold at FF (top_route_2).
+TOP_ECO_CLOCK_DELAY_PINS ?= u_slice0/clk
+TOP_ECO_CLOSE_RUN = $(subst ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5 ECO_TRIM_HOLD_MARGIN=10 ECO_RECOVER_POWER=60 ECO_PORT_BUFFERS=1,\
+  ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=5 ECO_TRIM_HOLD_MARGIN=10 ECO_RECOVER_POWER=0 ECO_PORT_BUFFERS=0,$(TOP_ECO_RUN))
+
 $(TOP_RESULTS)/5_2_route_eco.log: $(TOP_RESULTS)/5_1_grt.odb flow/common/eco_hold.tcl
 	$(TOP_ECO_RUN) > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	for pass in $$(seq $(TOP_ECO_CLOSE_PASSES)); do \
+	  $(PNR_ECO_ENV) $(TOP_ECO_CLOSE_RUN) >> $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }; \
+	done
+	$(PNR_ECO_ENV) ECO_CLOCK_DELAY_PINS='$(TOP_ECO_CLOCK_DELAY_PINS)' ECO_CLOCK_DELAY_CELL=BUFx2_ASAP7_75t_SL \
+	  $(TOP_ECO_CLOSE_RUN) >> $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
 	grep -E '^(before|after) ' $@.tmp
 	mv $@.tmp $@
 

@@ -169,6 +169,26 @@ if { [info exists ::env(ECO_PORT_BUFFERS)] && $::env(ECO_PORT_BUFFERS) } {
 # (ECO_LATE_CLOCK_SMALL_CELL), which delays the clock by about 8 ps. That
 # serves the paths from the ports in ECO_LATE_CLOCK_PORTS, or with
 # ECO_LATE_CLOCK_ALL every failing path.
+# Hardened blocks whose receive inputs still miss while their outputs have
+# room get their clock pin one delay buffer later (ECO_CLOCK_DELAY_PINS)
+if { [info exists ::env(ECO_CLOCK_DELAY_PINS)] } {
+  set delayed 0
+  foreach pin_name $::env(ECO_CLOCK_DELAY_PINS) {
+    set owner [lindex [split $pin_name /] 0]
+    if { [$block findInst eco_clkdly_$owner] ne "NULL" } {
+      continue
+    }
+    if { [llength [get_pins -quiet $pin_name]] != 1 } {
+      utl::error FLW 995 "No clock pin $pin_name for a delay buffer."
+    }
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_DELAY_CELL) -load_pins [list $pin_name] \
+      -buffer_name eco_clkdly_$owner -net_name eco_clknet_dly_$owner
+    [[[$block findInst $owner] findITerm [lindex [split $pin_name /] 1]] getNet] setSigType CLOCK
+    incr delayed
+  }
+  utl::info FLW 996 "$delayed delay buffers on block clock pins."
+}
+
 set late_clocked 0
 if { [info exists ::env(ECO_LATE_CLOCK_PORTS)] } {
   set late_masters [dict create big [[ord::get_db] findMaster $::env(ECO_LATE_CLOCK_CELL)] \

@@ -22,10 +22,10 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(FRG_SLICE_VIEWS)/frg_slice_slow.
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(FRG_SLICE_VIEWS)/frg_slice_fast.lib
 
 # Floorplan, derived in README.rst
-export DIE_AREA  = 0 0 891.756 386.640
-export CORE_AREA = 1.080 2.160 890.676 385.560
+export DIE_AREA  = 0 0 891.756 388.800
+export CORE_AREA = 1.080 2.160 890.676 387.720
 export TOP_CHANNEL = 6.0
-export TOP_SOUTH_STRIP = 10.8
+export TOP_SOUTH_STRIP = 12.96
 export TOP_BAND    = 79.920
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/slice_place.tcl
 export MACRO_ROWS_HALO_X   = 0.540
