@@ -68,6 +68,14 @@ top-inputs: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 	  fi; \
 	done
 
+# The layout repeats exactly only at the thread counts that it was made
+# with: the stages and the first ECO pass at six, the closing passes at
+# eight
+TOP_THREADS ?= 6
+TOP_ECO_CLOSE_THREADS ?= 8
+top-floorplan top-global-place top-place top-cts top-route top-finish \
+  $(TOP_RESULTS)/5_2_route_eco.log: PNR_THREADS = $(TOP_THREADS)
+
 .PHONY: top-floorplan top-global-place top-place
 top-floorplan: top-inputs
 	$(TOP_FLOW) floorplan
@@ -106,8 +114,9 @@ TOP_ECO_CLOSE_PASSES ?= 2
 # still missed after the closing passes while its own outputs kept 12.9 ps
 # at SS and its inputs 39 ps of hold at FF (top_route_2).
 TOP_ECO_CLOCK_DELAY_PINS ?= u_slice0/clk
-TOP_ECO_CLOSE_RUN = $(subst ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5 ECO_TRIM_HOLD_MARGIN=10 ECO_RECOVER_POWER=60 ECO_PORT_BUFFERS=1,\
-  ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=5 ECO_TRIM_HOLD_MARGIN=10 ECO_RECOVER_POWER=0 ECO_PORT_BUFFERS=0,$(TOP_ECO_RUN))
+TOP_ECO_CLOSE_RUN = $(subst -threads $(PNR_THREADS),-threads $(TOP_ECO_CLOSE_THREADS),\
+  $(subst ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5 ECO_TRIM_HOLD_MARGIN=10 ECO_RECOVER_POWER=60 ECO_PORT_BUFFERS=1,\
+  ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=5 ECO_TRIM_HOLD_MARGIN=10 ECO_RECOVER_POWER=0 ECO_PORT_BUFFERS=0,$(TOP_ECO_RUN)))
 
 $(TOP_RESULTS)/5_2_route_eco.log: $(TOP_RESULTS)/5_1_grt.odb flow/common/eco_hold.tcl
 	$(TOP_ECO_RUN) > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
