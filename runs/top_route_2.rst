@@ -103,6 +103,6 @@ passes at eight; ``mk/top.mk`` pins those counts, since the layout repeats
 exactly only at them.
 
 A rebuild of the top from its synthesized netlist in a separate work folder
-(``make top-finish TOP_WORK=...``, 8 min 30 s) gave the same ECO figures
+(``make top-finish TOP_WORK=...``, 7 min 13 s) gave the same ECO figures
 and a final DEF and netlist identical to those of the signed-off layout,
 apart from their date lines.
