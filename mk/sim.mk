@@ -109,6 +109,9 @@ SEARCH_CHAINS ?= 1500
 SEARCH_MIXED ?= 1500
 SEARCH_SEED ?= 1
 SEARCH_JOBS ?= 12
+# The patterns of a chunk run one after another, so the figures hold for this
+# count of chunks, whatever the count of jobs
+SEARCH_CHUNKS := 12
 SEARCH_TIMEOUT ?= 1800
 
 .PHONY: envelope-search
@@ -118,7 +121,7 @@ envelope-search:
 	@test -n '$(call FOUR_STATE_SIM,x,x,1,x)' || { echo "envelope-search: no four-state simulator is set"; exit 1; }
 	@$(PYTHON) tests/cases/envelope_search/gen.py $(SEARCH_CHAINS) $(SEARCH_MIXED) $(SEARCH_SEED) > $(SEARCH_DIR)/patterns.txt
 	@printf '%s\n' $(abspath $(wildcard $(SEARCH_RTL)/*.v) $(SIM_MODELS) $(SIM_BENCH)) > $(SEARCH_DIR)/files.f
-	@split -n l/$(SEARCH_JOBS) -d $(SEARCH_DIR)/patterns.txt $(SEARCH_DIR)/chunk
+	@split -n l/$(SEARCH_CHUNKS) -d $(SEARCH_DIR)/patterns.txt $(SEARCH_DIR)/chunk
 	@ls $(abspath $(SEARCH_DIR))/chunk?? | xargs -P $(SEARCH_JOBS) -I{} sh -c \
 	  'timeout $(SEARCH_TIMEOUT) $(call FOUR_STATE_SIM,$(abspath $(SEARCH_DIR))/files.f,$(SIM_TOP),1,+test=envelope_search +envelope_patterns={} $(SIM_PERIOD)) > {}.log 2>&1 || true'
 	@$(PYTHON) tests/cases/envelope_search/summary.py $(SEARCH_DIR)/patterns.txt 8 $(SEARCH_DIR)/chunk??.log \

@@ -1,0 +1,54 @@
+Envelope search before and after the read-first write registers
+===============================================================
+
+``make envelope-search`` (``tests/cases/envelope_search``, bench of
+``290a5a7``) runs 3,000 arrival patterns from seed 1 in the four-state
+simulator, in twelve chunks whose patterns run one after another on their
+slices, and judges each by the reference model. It ran on the RTL of
+``139eaf4`` (``SEARCH_RTL`` on a copy) and on that of ``b70e8fd``, in about
+30 s each with six jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Largest in-envelope latency of a pattern
+     - RTL of ``139eaf4``
+     - RTL of ``b70e8fd``
+   * - none inside the envelope
+     - 46
+     - 46
+   * - 5 to 8 cycles
+     - 2,768
+     - 2,927
+   * - 9 cycles
+     - 117
+     - 25
+   * - 10 cycles
+     - 54
+     - 1
+   * - 11, 12, 14 cycles
+     - 5, 9, 1
+     - 0, 0, 1
+   * - Patterns above 8 (chain shape, mixed)
+     - 186 (170, 16)
+     - 27 (14, 13)
+
+Every one of the 27 missed before as well, so the change added no miss
+and removed 159. The two largest, ``mixed871`` (14 cycles) and
+``mixed576`` (10), give the same figures on both RTLs and were not traced.
+
+The one traced after the change is ``chain809`` (9 cycles, slice 1 in the
+fourth chunk, after the patterns before it there): three lanes hold data
+flits for the reorder buffer in one cycle, and the last read's first flit,
+whose row leaves it pairs 0 and 3, finds both taken by the two lanes before
+it in the rotating order, which had other pairs. Its flits are written a
+cycle late, so it reads a cycle late (review F17). Alone on an idle slice
+the pattern meets the bound (8), so the pair counters and the rotation left
+by the earlier patterns decide it.
+
+Before the fix of the chunk count (``SEARCH_CHUNKS``), the chunks followed
+the job count, and a run with six jobs gave 185 and 29; the figures above
+are those of twelve chunks, which the target now always uses.
+
+Not done: the other 26 misses were not traced, and none of them is a case
+of the bench.
