@@ -122,6 +122,8 @@ envelope-search:
 	@$(PYTHON) tests/cases/envelope_search/gen.py $(SEARCH_CHAINS) $(SEARCH_MIXED) $(SEARCH_SEED) > $(SEARCH_DIR)/patterns.txt
 	@printf '%s\n' $(abspath $(wildcard $(SEARCH_RTL)/*.v) $(SIM_MODELS) $(SIM_BENCH)) > $(SEARCH_DIR)/files.f
 	@split -n l/$(SEARCH_CHUNKS) -d $(SEARCH_DIR)/patterns.txt $(SEARCH_DIR)/chunk
+	@cp tests/cases/envelope_search/cases.txt $(SEARCH_DIR)/chunk$(SEARCH_CHUNKS)
+	@cat tests/cases/envelope_search/cases.txt >> $(SEARCH_DIR)/patterns.txt
 	@ls $(abspath $(SEARCH_DIR))/chunk?? | xargs -P $(SEARCH_JOBS) -I{} sh -c \
 	  'timeout $(SEARCH_TIMEOUT) $(call FOUR_STATE_SIM,$(abspath $(SEARCH_DIR))/files.f,$(SIM_TOP),1,+test=envelope_search +envelope_patterns={} $(SIM_PERIOD)) > {}.log 2>&1 || true'
 	@$(PYTHON) tests/cases/envelope_search/summary.py $(SEARCH_DIR)/patterns.txt 8 $(SEARCH_DIR)/chunk??.log \
