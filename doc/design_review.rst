@@ -547,6 +547,32 @@ faults on the RTL. They have not had a review of their own.
        before F16's change and were not traced.
      - open
      - ``make envelope-search`` (fails while any pattern misses)
+   * - F18
+     - R1 and R2 of one domain arrive on links 0 and 1 in the same cycle,
+       with stores of other domains one or more a cycle from cycle 3,
+       inside the bucket. R2 leaves in cycle 8, the port idles in cycle 7,
+       and a store that finds the queue full leaves 12 cycles after its
+       header.
+     - high
+     - Not fixed. R2 reaches its lane head with R1, before anything names
+       it, goes to the reorder buffer and takes its slot as chain
+       candidate before its data flits are written there. One cycle ahead
+       of R1 it meets the bound since the read-first write registers (12
+       cycles before).
+     - open
+     - ``make envelope-search``, named case ``same_cycle_successor``
+   * - F19
+     - R2 to R4 wait done, R1 comes in cycle 0 and R5 in cycle 1, and one
+       store a cycle, each of a domain of its own, from cycle 2. R5 leaves
+       10 cycles after its header.
+     - high
+     - Not fixed. On the RTL of ``139eaf4``, whose figures are the same,
+       R5 reached its lane head while R2 was the candidate and R4 not, went
+       to the reorder buffer, and queued behind the stores that took the
+       slots behind each cycle's chain release. With R5 in cycle 2 and the
+       stores from cycle 3 it meets the bound.
+     - open
+     - ``make envelope-search``, named case ``chain_behind_headers``
 
 Two changes since the plan came from the unit benches of the top and have
 not been reviewed either. The allocator rule of F6 replaced an earlier

@@ -579,17 +579,20 @@ Known limitations
        since the queue empties in order. The bench reports them apart from
        the bound, up to 10 cycles (``test=random`` seed 3).
      - Interface specification, *Completion bound*; review F8
-   * - A reorder-buffer parking order that fills two pairs first
-     - 32-byte reads that park one at a time into an idle buffer, with the
-       siblings of every second parked tag returning together on four
-       links, can write only two pairs. A next-in-domain completion behind
-       16 of them is expected to leave after 11 cycles, and one more for
-       each further group of four. Order and data are kept. The bench's
-       ``pairs`` case drives this order and measures 11 cycles (commit
-       ``b3dda12``). With 32 to 56 siblings it measures 14 cycles, where
-       the lanes and the band's credits are full and the rest of the
-       backlog waits on the links (``runs/pairs_growth_1.rst``).
-     - Specification, *Reorder-buffer pair choice*, review R13 and F9
+   * - Both tags of reorder-buffer rows parked close together at or near the
+       full link rate
+     - The second tag of a row to park can write only the two macro pairs
+       that the first left. A lane whose data flit meets another lane's on
+       the one free pair waits a cycle, and at the full link rate the band's
+       link buffer keeps that cycle until the link pauses. A next-in-domain
+       completion behind them leaves after up to 14 cycles: 11 with 16 row
+       siblings returning four at once after parking one at a time (the
+       bench's ``pairs``), 14 with 32 to 56 (``runs/pairs_growth_1.rst``),
+       and 10 with 32-byte reads in tag order back to back on three links
+       (``rows_in_order_three_links``, ``runs/envelope_5.rst``). Order and
+       data are kept.
+     - Interface specification, *Completion bound*; specification,
+       *Reorder-buffer pair choice*; review R13 and F9
    * - Lanes that lose a reorder-buffer write to the rotating order
      - When three lanes hold reorder-buffer data flits in one cycle and one
        of them has a single free pair in its row, a lane before it in the
@@ -599,14 +602,18 @@ Known limitations
        after 9 to 14 cycles (25 after 9, ``runs/envelope_5.rst``). Order and
        data are kept.
      - Interface specification, *Completion bound*; review F17
-   * - Two reorder-buffer flits of different rows with one free pair
-     - When two lanes' flits bound for the reorder buffer find only the
-       same pair free in their rows, one lane waits a cycle. At the full
-       link rate that cycle stays in the band's link buffer until the link
-       pauses. Three links at the full rate with two of every three packets
-       parking saw it once in 82 cycles and met the bound (``rate``, 8
-       cycles).
-     - Specification, *Reorder-buffer pair choice*; ``runs/envelope_3.rst``
+   * - A successor whose header comes in the cycle of its predecessor's
+     - It goes through the reorder buffer and takes its response-queue entry
+       before its data flits are written, so the port waits a cycle for it,
+       and at the edge of the envelope later completions find the queue
+       full: 12 cycles (``same_cycle_successor``). One cycle earlier it
+       meets the bound.
+     - Specification, *The completion bound*; review F18
+   * - A successor one cycle behind its predecessor at the end of a chain of
+       releases, with other domains' completions behind it
+     - It goes through the reorder buffer and queues behind completions that
+       arrived after it: 10 cycles (``chain_behind_headers``).
+     - Specification, *The completion bound*; review F19
    * - A stray or duplicate completion for an allocated tag
      - A duplicate that arrives after its tag has been allocated again, or
        a stray for a tag whose request has not yet left, is taken as that

@@ -271,22 +271,34 @@ and every completion of its slice that arrives while it waits for its
 response. Beyond that envelope the latency grows with the backlog, and the
 order and data rules still hold.
 
-One case inside the envelope is a known limitation of the design. It is
-counted in ``completion_latency_max`` and listed as a miss: many 32-byte
-reads that are not next in their domain arrive one at a time, and then their
-siblings (the tags one above, which share their rows in the reorder buffer)
-return four at once on every link. The siblings can then write only two of
-the four macro pairs, the lanes back up, and a next-in-domain completion
-behind them leaves after 11 cycles with 16 siblings and after 14 with 32 or
-more (the testbench's ``pairs`` case).
+Patterns inside the envelope that miss the bound are known limitations of
+the design. They are counted in ``completion_latency_max`` and listed as
+misses; the listing repairs none of them.
 
-Other patterns inside the envelope also miss the bound and are listed. A
-search of 3,000 generated patterns of two to four domains, among them a
-domain's completions waiting done in the reorder buffer while its head and
-last read arrive and another domain's reads park in the same cycles, found
-27 in which a next-in-domain completion leaves after 9 to 14 cycles (25 of
-them after 9). Where traced, a lane lost a reorder-buffer write to another
-lane in the same cycle, as in the ``pairs`` case.
+* Both tags of reorder-buffer rows parked close together while the links
+  run at or near their full rate. Two tags share a row, and the second to
+  park can write only the two macro pairs that the first left. A lane whose
+  data flit meets another lane's on the one free pair waits a cycle, the
+  band's link buffer keeps that cycle for the flits behind it, and a
+  next-in-domain completion behind them leaves after up to 14 cycles. This
+  happens when many 32-byte reads that are not next in their domain park one
+  at a time and their siblings return four at once on every link (11 cycles
+  with 16 siblings, 14 with 32 or more, the testbench's ``pairs`` case), and
+  when 32-byte reads in tag order run back to back on three links, so that
+  both tags of each row park three cycles apart on one link (10 cycles,
+  ``rows_in_order_three_links`` of ``make envelope-search``).
+* A successor whose header is on ``link_rx_*`` in the same cycle as its
+  predecessor's goes through the reorder buffer and takes its response-queue
+  entry before its data flits are written there, so the port waits a cycle
+  for it and later completions find the queue full: 12 cycles
+  (``same_cycle_successor``).
+* A successor whose header comes one cycle after its predecessor's, while
+  the predecessor is a reorder-buffer release behind others of the chain,
+  queues behind completions of other domains that arrived after it: 10
+  cycles (``chain_behind_headers``).
+* Lanes that lose a reorder-buffer write to each other in the same cycle. Of
+  3,000 generated patterns of two to four domains, 27 leave a next-in-domain
+  completion 9 to 14 cycles after its header (25 of them after 9).
 
 Link ports (north edge, centre)
 -------------------------------

@@ -511,12 +511,38 @@ earlier lane takes the only pair left to a later one, so that lane waits a
 cycle (see `Reorder-buffer pair choice`_) and the release behind its flits
 reads a cycle later. The other 26 were not traced; the two largest (10 and
 14 cycles, ``mixed576`` and ``mixed871``) give the same figures on the RTL
-before the read-first write registers, so their cause is another. The other pattern inside the envelope that
-still misses is the parking order ``pairs`` of `Reorder-buffer pair
-choice`_ (11 cycles), listed in ``signoff/pending``. It comes from the same
-lost writes: a lane that finds no free pair in its flit's row waits a
-cycle, and at the full link rate the band's link buffer keeps that cycle
-for the flits behind it until the link pauses.
+before the read-first write registers, which therefore does not reach them.
+
+The search also runs named cases, of which three miss the bound, and all
+are listed in ``signoff/pending``:
+
+* ``same_cycle_successor`` (12 cycles). R1 and R2 of one domain arrive on
+  links 0 and 1 in cycle 0, stores of domains of their own arrive one or
+  more a cycle from cycle 3, inside the bucket. R2 reaches its lane head
+  with R1, so nothing names it yet and it goes to the reorder buffer (see
+  `Completion path`_). It becomes the chain candidate at R1's grant and
+  takes its slot before its data flits are in the macros, reads in cycle 6
+  and responds in cycle 8, so the port idles in cycle 7. The queue then
+  fills, and a store that finds no slot goes to the reorder buffer and
+  leaves after 12 cycles. With R2 one cycle ahead of R1 it meets the bound
+  (``successor_one_ahead``, 8).
+* ``chain_behind_headers`` (10 cycles). R2, R3 and R4 wait done, R1 comes
+  in cycle 0 and its successor R5 in cycle 1, and one store a cycle follows
+  from cycle 2. R5 reaches its lane head before anything names it, goes to
+  the reorder buffer and becomes the candidate at R4's grant, while the
+  stores take the slots behind each cycle's chain release, so R5 leaves 10
+  cycles after its header. With R5 in cycle 2 and the stores from cycle 3
+  it meets the bound (``chain_behind_headers_late``, 8). The figures equal
+  those on the RTL of ``139eaf4``; the cause was not traced again on the
+  present RTL.
+* ``rows_in_order_three_links`` (10 cycles), the lane wait of the parking
+  order in other traffic (`Reorder-buffer pair choice`_).
+
+The parking order ``pairs`` of `Reorder-buffer pair choice`_ (11 cycles in
+the workload) misses as well. It comes from lost writes: a lane that finds
+no free pair in its flit's row waits a cycle, and at the full link rate the
+band's link buffer keeps that cycle for the flits behind it until the link
+pauses.
 
 Stalls and priorities
 ~~~~~~~~~~~~~~~~~~~~~
@@ -921,8 +947,11 @@ Busy slots.
    always has a free slot in its row and waits only for pairs that are taken
    or reserved. At the full link rate on three links two flits of different
    rows can each have one free slot, in the same pair. One of their lanes
-   then waits, which happened once in the 82 cycles of the ``rate``
-   case (``runs/envelope_3.rst``).
+   then waits, and the band's link buffer keeps that cycle for the flits
+   behind it; this is the lane wait of the remaining pattern below (up to 14
+   cycles for a completion behind it). The ``rate`` case meets the bound
+   (6 cycles) with two of every three packets parking on rows whose other
+   tag is not parked.
 
 Done bit.
    The done bit, the arrived bit, the status and length and the drop path
@@ -1021,9 +1050,17 @@ Remaining pattern.
    such siblings in groups of four, three cycles apart, a next-in-domain
    completion behind them on the same link is expected to leave after 11
    cycles instead of eight, and each further group of four adds a cycle.
-   Siblings that return in row order instead meet pairs 0 and 1 and pairs 2
-   and 3 in turn and are not slowed. Order and data are not affected in
-   either case. The bench's ``pairs`` case (``test=reorder`` and the
+   Siblings that return in row order, a group of four at a time and no
+   faster than the link rate, meet pairs 0 and 1 and pairs 2 and 3 in turn
+   and are not slowed, as long as at most two of them have their data flits
+   at the lane heads in one cycle. Whenever both tags of rows park close
+   together while the links run at or near their full rate, two lanes can
+   meet on the one free pair of their rows, and one waits: 32-byte reads in
+   tag order back to back on three links, so that both tags of each of 30
+   rows park three cycles apart on one link, leave a next-in-domain
+   completion behind them 10 cycles after its header
+   (``rows_in_order_three_links`` of ``make envelope-search``,
+   ``runs/envelope_5.rst``). Order and data are not affected in any case. The bench's ``pairs`` case (``test=reorder`` and the
    workload) drives this order and measures 11 cycles, the listed miss of
    review finding F9. The same case with 4 to 56 siblings
    (``tests/cases/pairs_growth``, ``runs/pairs_growth_1.rst``) measures 8
