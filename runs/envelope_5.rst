@@ -50,5 +50,45 @@ Before the fix of the chunk count (``SEARCH_CHUNKS``), the chunks followed
 the job count, and a run with six jobs gave 185 and 29; the figures above
 are those of twelve chunks, which the target now always uses.
 
-Not done: the other 26 misses were not traced, and none of them is a case
-of the bench.
+Named cases
+-----------
+
+A thirteenth run of the target takes the named cases of
+``tests/cases/envelope_search/cases.txt`` on idle slices (``a7a6629``),
+each the largest in-envelope latency of its pattern:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - RTL of ``139eaf4``
+     - RTL of ``b70e8fd``
+   * - ``rows_in_order_three_links`` (first in its run)
+     - 13
+     - 10
+   * - ``same_cycle_successor``
+     - 12
+     - 12
+   * - ``successor_one_ahead``
+     - 12
+     - 8
+   * - ``chain_behind_headers``
+     - 10
+     - 10
+   * - ``chain_behind_headers_late``
+     - 8
+     - 8
+   * - ``e_parked``
+     - 10
+     - 8
+
+In ``same_cycle_successor`` on the present RTL, R2 is granted as the
+chain candidate in cycle 4 before its data flits are written, reads in
+cycle 6 and responds in cycle 8, and the port idles in cycle 7 (a probe in
+a scratch copy of the RTL). ``rows_in_order_three_links`` measures 7 when
+it runs after the other cases, since the lanes' rotating order of pair
+choice moves every cycle. With all cases the target reports 30 patterns
+above 8 cycles.
+
+Not done: the other 26 generated misses and ``chain_behind_headers`` were
+not traced on the present RTL, and none of them is a case of the bench.
