@@ -111,6 +111,44 @@ worst paths no longer come from the mask registers but from its own state
 and the credit return. The reorder read lost 110 ps to the longer wire to
 the seven queue slots and still has more than a quarter of the cycle.
 
+On the layouts of b70e8fd
+-------------------------
+
+The report ran a fourth time as ``known_risks_4`` on the layouts of
+``slice_signoff_14`` and ``top_signoff_11`` (read-first write registers, a
+12.96 µm south strip), with the IR figures of those runs. Its tables are
+committed in ``runs/known_risks_4/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Risk
+     - ``known_risks_3``
+     - ``known_risks_4``
+   * - Link allocator, worst setup into its registers at SS
+     - +28.0 ps (the credit return)
+     - +25.4 ps, 22 cells, from its own state (``single_names``)
+   * - Link allocator, worst path from the centre mask registers
+     - +198.4 ps, 14 cells
+     - +188.1 ps, 15 cells
+   * - Reorder-buffer read, worst setup from a reorder macro
+     - +273.6 ps
+     - +268.3 ps, 6 cells and 134.0 µm of wire (``u_rob_ram6`` to slot 6)
+   * - Tag macros' read data
+     - +456.9 ps
+     - +452.5 ps
+   * - Band tracks, busiest cut
+     - 51.3% at x = 495.0 µm
+     - 50.9% at the busiest cut, x = 492.0 µm (2,379 of 4,672); 30.6% and 28.7% at the quarter cuts
+   * - IR drop, slice and top together
+     - 2.08% VDD and 2.23% VSS of the 3%
+     - 2.34% VDD and 2.35% VSS
+   * - Macros
+     - 80, at the places listed below
+     - 80, the slices 2.16 µm higher on the die
+
+The allocator keeps the least margin, 25.4 ps at SS.
+
 Link allocator
 --------------
 

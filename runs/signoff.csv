@@ -112,7 +112,7 @@ frg_top,bench_completion_latency_max,11
 frg_top,bench_completion_latency_max_backlog,11
 frg_top,bench_completion_latency_max_head,8
 frg_top,bench_completion_latency_max_head_backlog,11
-frg_top,bench_cycles,8029
+frg_top,bench_cycles,9491
 frg_top,bench_envelope_a_latency_max,8
 frg_top,bench_envelope_b_latency_max,8
 frg_top,bench_envelope_bank_even_latency_max,8
@@ -125,12 +125,19 @@ frg_top,bench_envelope_d_late_release,6
 frg_top,bench_envelope_d_latency_max,6
 frg_top,bench_envelope_d_release,6
 frg_top,bench_envelope_e_early_latency_max,8
+frg_top,bench_envelope_e_forced_latency_max,8
+frg_top,bench_envelope_e_forced_release,7
 frg_top,bench_envelope_e_latency_max,5
+frg_top,bench_envelope_e_parked_latency_max,8
+frg_top,bench_envelope_e_waiting_high_latency_max,8
+frg_top,bench_envelope_e_waiting_latency_max,8
 frg_top,bench_envelope_f_early_last_response,9
 frg_top,bench_envelope_f_early_latency_max,8
 frg_top,bench_envelope_f_last_response,8
 frg_top,bench_envelope_f_latency_max,5
-frg_top,bench_envelope_rate_latency_max,8
+frg_top,bench_envelope_queued_high_latency_max,6
+frg_top,bench_envelope_queued_low_latency_max,6
+frg_top,bench_envelope_rate_latency_max,6
 frg_top,bench_envelope_single_d1_k1_latency_max,7
 frg_top,bench_envelope_single_d1_k1_release,7
 frg_top,bench_envelope_single_d1_k2_latency_max,6
@@ -192,16 +199,16 @@ frg_top,bench_reorder_spread_slice1_latency_max,8
 frg_top,bench_reorder_spread_slice3_latency_max,8
 frg_top,bench_workload_window_end_ns,2500
 frg_top,bench_workload_window_start_ns,612
-frg_top,cell_area_um2,14999.3
-frg_top,core_area_um2,341071
-frg_top,die_area_um2,344789
+frg_top,cell_area_um2,15800.6
+frg_top,core_area_um2,342993
+frg_top,die_area_um2,346715
 frg_top,excepted_endpoints,337
 frg_top,exceptions,18
-frg_top,hold_slack_ns,0.009213
+frg_top,hold_slack_ns,0.008685
 frg_top,max_delays_ns,10.943
 frg_top,period_ns,0.943
-frg_top,power_mw,711.063
-frg_top,setup_slack_ns,0.004163
-frg_top,synth_cells,35069
+frg_top,power_mw,710.037
+frg_top,setup_slack_ns,0.003824
+frg_top,synth_cells,35095
 frg_top,timed_endpoints,89167
-frg_top,wire_length_um,1.82097e+06
+frg_top,wire_length_um,1.82923e+06
