@@ -60,33 +60,48 @@ to the layouts of ``82df347`` only.
   faults fail the bench (``runs/planted_mutants_5.rst``), and the mutants
   checks alone catch 29 of 30 at both levels
   (``runs/slice_mutants_14.rst``).
-* Both levels were rebuilt from a clean checkout of ``b4fd0d8`` (the RTL,
-  constraints and flow of ``139eaf4``) with an empty build folder, and gave
-  the same layouts as the working checkout.
-* ``frg_slice``: ``SIGNOFF PASS`` in the whole run ``slice_signoff_13``
-  (``--record``), setup +10.2 ps and hold +7.2 ps, IR 0.69% and 0.68%,
-  81.0 mW, mutants 28 of 30 and 18 of 20.
-* ``frg_top``: not signed off. The whole run ``top_signoff_10``
+* Read-first write registers (``b70e8fd``): the reorder-buffer release
+  expected to read in a cycle goes ahead of the write registers of its
+  pairs, which keep their flits for that cycle, and a completion is done
+  only once all its flits are written. ``e_parked`` goes from 10 to 8
+  cycles and ``e_forced`` from 9 to 8, both now checks, and the misses of
+  3,000 generated envelope patterns from 186 to 27 (``runs/envelope_5.rst``).
+  The bench gained ``e_forced``, ``e_waiting`` and ``make envelope-search``.
+* Top layout (``268cfdb``, ``f9f2b37``): the south strip grew to 12.96 µm
+  (die 891.756 × 388.8 µm), the routed layout gets two closing ECO passes
+  and a delay buffer on the west slice's clock pin, and the thread counts
+  of the top's layout are pinned (``runs/top_route_2.rst``).
+* ``frg_slice``: ``SIGNOFF PASS`` in the whole run ``slice_signoff_14``
+  (``--record``), setup +4.0 ps and hold +9.9 ps, IR 0.70% and 0.68%,
+  80.9 mW, mutants 30 of 30 and 18 of 20.
+* ``frg_top``: not signed off. The whole run ``top_signoff_11``
   (``--record``) passed every check, DRC on 702 windows and levels among
   them, but the goal ``bench_completion_latency_max`` (11 against 8), so it
-  ends ``SIGNOFF OPEN``: setup +4.2 ps, hold +9.2 ps, IR 1.39% and 1.55%,
-  711.1 mW, mutants 28 of 30 and 19 of 20. Flat timing gives +4.1 ps of
-  setup and +7.2 ps of hold (``runs/flat_timing_7.rst``).
-* Hand-off views of these layouts and their check (``runs/handoff_7.rst``),
+  ends ``SIGNOFF OPEN``: setup +3.8 ps, hold +8.7 ps, IR 1.64% and 1.67%,
+  710.0 mW, mutants 29 of 30 and 19 of 20. Flat timing gives -1.2 ps of
+  setup at SS on one pass-through output (listed) and +8.7 ps of hold
+  (``runs/flat_timing_8.rst``).
+* Hand-off views of these layouts and their check (``runs/handoff_8.rst``),
   the scan shift through both levels, the placed slice's equivalence
-  (``runs/own_checks_5.rst``), the clock arrival at three corners
-  (``runs/clock_arrival_2.rst``) and the known risks (``known_risks_3``).
+  (``runs/own_checks_6.rst``), the clock arrival at three corners
+  (``runs/clock_arrival_3.rst``) and the known risks (``known_risks_4``).
+  Twelve of the thirteen planted faults fail the bench; the thirteenth,
+  ``release_pick_unmasked``, passes it, and a probe never saw its
+  condition since ``b70e8fd`` (``runs/planted_mutants_6.rst``).
 * Still open: the completion bound in the parking order ``pairs`` (11
-  cycles, 14 with 32 or more siblings) and beside another domain's parking
-  reads (``e_parked``, 10 cycles, and 9 to 14 in 253 of 2,800 patterns of
-  a search outside the bench); the slice's placed utilization of
-  60.5% against the floorplan check's 54% within 3 points; mutant survivors
-  that no port shows, and the sign-off command's proof of survivors; the
-  planted-fault script's own two-state runs; the reorder cases
+  cycles, 14 with 32 or more siblings) and wherever both tags of rows park
+  close together at the full link rate (10 cycles with reads in tag order
+  on three links), in 27 of 3,000 generated envelope patterns (9 to 14
+  cycles), and for a successor whose header comes with its predecessor's
+  (12) or at the end of a release chain with later completions behind it
+  (10); the slice's placed utilization of 60.5% against the floorplan
+  check's 54% within 3 points; flat timing's 1.2 ps at SS on one
+  pass-through output; mutant survivors that no port shows, the planted
+  fault ``release_pick_unmasked``, which passes the bench (no proof that
+  no port can show it), and the sign-off command's proof of survivors;
+  the planted-fault script's own two-state runs; the reorder cases
   ``releases`` and ``slots``, which reach their faults through a cycle
-  order that no port confirms; a lane's lost reorder-buffer write when two
-  flits of different rows have only the same pair free, whose cycle stays
-  in the link buffer at the full link rate (``rate`` meets the bound).
+  order that no port confirms.
 
 Release 1.0
 -----------
