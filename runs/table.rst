@@ -731,6 +731,116 @@ estimates. Hold at placement is with ideal clocks.
      - -
      - -
      - `envelope_4.rst`_
+   * - envelope_5
+     - ``frg_slice`` (RTL)
+     - ``make envelope-search`` on the RTL of ``139eaf4`` and ``b70e8fd``: 186 and 27 of 3,000 patterns above 8 cycles; named cases ``same_cycle_successor`` 12, ``chain_behind_headers`` 10, ``rows_in_order_three_links`` 10
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `envelope_5.rst`_
+   * - slice_signoff_14
+     - ``frg_slice``
+     - whole run with ``--record``, ``SIGNOFF PASS``; mutants 30 of 30
+     - +4.0
+     - 0
+     - +24.9 SS, +9.9 FF
+     - -
+     - 0
+     - die 30,831 um2, 64.5%
+     - `slice_signoff_14.rst`_
+   * - top_slack_12
+     - ``frg_top``
+     - ``--only slack`` on the top with a 12.96 um strip (the 10.8 um strip failed detailed routing, 1,307 markers): 121 receive inputs miss
+     - -14.4
+     - -499.5
+     - +8.7 FF
+     - -
+     - -
+     - -
+     - `top_route_2.rst`_
+   * - top_slack_13
+     - ``frg_top``
+     - ``--only slack,electrical`` after two closing ECO passes
+     - -2.3
+     - -6.5
+     - +8.7 FF
+     - -
+     - -
+     - -
+     - `top_route_2.rst`_
+   * - top_slack_14
+     - ``frg_top``
+     - ``--only slack,electrical`` after a delay buffer on ``u_slice0/clk``
+     - +3.8
+     - 0
+     - +8.7 FF
+     - -
+     - -
+     - -
+     - `top_route_2.rst`_
+   * - top_signoff_11
+     - ``frg_top``
+     - whole run with ``--record``, ``SIGNOFF OPEN`` on the listed goal alone; DRC and levels pass; mutants 29 of 30
+     - +3.8
+     - 0
+     - +24.8 SS, +8.7 FF
+     - -
+     - 0 (702 windows)
+     - die 346,715 um2
+     - `top_signoff_11.rst`_
+   * - planted_mutants_6
+     - ``frg_slice`` (RTL)
+     - thirteen planted patches in the four-state simulator: 12 fail, ``release_pick_unmasked`` passes (listed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `planted_mutants_6.rst`_
+   * - flat_timing_8
+     - both
+     - flat timing of the eight slices with the top: one pass-through output misses at SS (listed)
+     - -1.2
+     - -1.2
+     - +24.8 SS, +8.7 FF
+     - -
+     - -
+     - -
+     - `flat_timing_8.rst`_
+   * - clock_arrival_3
+     - both
+     - clock arrival at SS, TT and FF: ``port_clocks: PASS``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `clock_arrival_3.rst`_
+   * - handoff_8
+     - both
+     - hand-off views and their check: every port arc within 1.7 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `handoff_8.rst`_
+   * - own_checks_6
+     - both
+     - own checks on the layouts of ``b70e8fd``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `own_checks_6.rst`_
 
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
@@ -799,3 +909,12 @@ estimates. Hold at placement is with ideal clocks.
 .. _planted_mutants_5.rst: planted_mutants_5.rst
 .. _slice_mutants_14.rst: slice_mutants_14.rst
 .. _envelope_4.rst: envelope_4.rst
+.. _envelope_5.rst: envelope_5.rst
+.. _slice_signoff_14.rst: slice_signoff_14.rst
+.. _top_route_2.rst: top_route_2.rst
+.. _top_signoff_11.rst: top_signoff_11.rst
+.. _planted_mutants_6.rst: planted_mutants_6.rst
+.. _flat_timing_8.rst: flat_timing_8.rst
+.. _clock_arrival_3.rst: clock_arrival_3.rst
+.. _handoff_8.rst: handoff_8.rst
+.. _own_checks_6.rst: own_checks_6.rst
