@@ -18,7 +18,7 @@ output. The IR split reads the reports of both whole runs.
        scan_en held at 0, ten macros compared at their pins, four threads;
        ``equiv-slice-test`` found the changed gate (``NOT-EQUIVALENT (exit
        1)``)
-     - ``make equiv-slice EQCHECK_THREADS=4 EQCHECK_SLICE_BUILD=``
+     - ``make equiv-slice``, four threads, on the existing placement
    * - Scan shift through the routed slice
      - ``SCAN SHIFT PASS, 8 chains, 2050 cycles``, 1,921 or 1,922 flops
        and one lockup latch a chain, every flop value probed
