@@ -566,11 +566,11 @@ faults on the RTL. They have not had a review of their own.
        store a cycle, each of a domain of its own, from cycle 2. R5 leaves
        10 cycles after its header.
      - high
-     - Not fixed. On the RTL of ``139eaf4``, whose figures are the same,
-       R5 reached its lane head while R2 was the candidate and R4 not, went
-       to the reorder buffer, and queued behind the stores that took the
-       slots behind each cycle's chain release. With R5 in cycle 2 and the
-       stores from cycle 3 it meets the bound.
+     - Not fixed. R5 reaches its lane head while R2 is the candidate and
+       R4 not, goes to the reorder buffer, and queues behind the stores
+       that take the slots behind each cycle's chain release (queue order
+       R1, R2, R3, C0, R4, C1, R5). With R5 in cycle 2 and the stores from
+       cycle 3 it meets the bound.
      - open
      - ``make envelope-search``, named case ``chain_behind_headers``
 

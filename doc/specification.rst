@@ -532,9 +532,10 @@ are listed in ``signoff/pending``:
   the reorder buffer and becomes the candidate at R4's grant, while the
   stores take the slots behind each cycle's chain release, so R5 leaves 10
   cycles after its header. With R5 in cycle 2 and the stores from cycle 3
-  it meets the bound (``chain_behind_headers_late``, 8). The figures equal
-  those on the RTL of ``139eaf4``; the cause was not traced again on the
-  present RTL.
+  it meets the bound (``chain_behind_headers_late``, 8). R2 to R5 take
+  their slots in cycles 3 to 6, one a cycle, and from cycle 4 a store takes
+  the slot behind each, so the queue holds R1, R2, R3, C0, R4, C1, R5 and
+  C2 in that order.
 * ``rows_in_order_three_links`` (10 cycles), the lane wait of the parking
   order in other traffic (`Reorder-buffer pair choice`_).
 

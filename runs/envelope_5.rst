@@ -90,5 +90,14 @@ it runs after the other cases, since the lanes' rotating order of pair
 choice moves every cycle. With all cases the target reports 30 patterns
 above 8 cycles.
 
-Not done: the other 26 generated misses and ``chain_behind_headers`` were
-not traced on the present RTL, and none of them is a case of the bench.
+In ``chain_behind_headers`` on the present RTL (same probe), R2, R3, R4
+and R5 become the chain candidate in cycles 3, 4, 5 and 6 and take their
+slots there, while the stores C0, C1 and C2, whose headers reach their
+lane heads in cycles 4, 5 and 6, take the slot behind each cycle's chain
+release. The queue order is then R1, R2, R3, C0, R4, C1, R5, C2, and R5
+responds in cycle 11, 10 cycles after its header. R5 reached its lane head
+in cycle 3, when R2 was the candidate and nothing named R5, so it went to
+the reorder buffer.
+
+Not done: the other 26 generated misses were not traced, and none of the
+search's misses is a case of the bench.
