@@ -1,7 +1,8 @@
 // Completion unit: four inbound lanes, the reorder buffer and the response queue.
 // A completion header is checked in the cycle it reaches the head of its lane.
 // One that is next in its domain takes a queue slot, and goes to the reorder
-// buffer when it finds none, so a header never waits at its lane for a slot.
+// buffer when it finds none, so a header never waits at its lane for a slot;
+// it waits there only for the slot of its predecessor at another lane head.
 // Other completions go to the reorder buffer or are dropped. Completions that
 // are done in the reorder buffer and next in their domain are read back into
 // the queue.
@@ -197,9 +198,25 @@ module frg_completion (
     end
   end
 
-  always @(*) begin
-    for (l = 0; l < 4; l = l + 1)
-      accept[l] = is_header[l] & header_acceptable[l] & ~duplicate[l] & ~arrived_last[l];
+  // Successor of a header that asks in the same cycle
+  // A header whose predecessor asks for a slot at another lane head in the
+  // same cycle waits there until the predecessor's slot names it, and then
+  // takes a slot behind it with its flits. Sent on, it would go to the
+  // reorder buffer and hold the queue as a release until its flits were
+  // written. The match uses the request, not the grant, to stay off the
+  // grant path, and nothing waits while the L2 holds the port.
+  reg [3:0] follow_wait;
+
+  always @(*) begin : same_cycle_follow
+    integer p;
+    for (l = 0; l < 4; l = l + 1) begin
+      follow_wait[l] = 1'b0;
+      for (p = 0; p < 4; p = p + 1)
+        if (p != l)
+          follow_wait[l] = follow_wait[l] | (lane_request[p] & follow_valid[p] & (follow_tag[8*p +: 8] == head_tag_copy[8*l +: 8]));
+      follow_wait[l] = follow_wait[l] & ~lane_request[l] & ~port_held;
+      accept[l] = is_header[l] & header_acceptable[l] & ~duplicate[l] & ~arrived_last[l] & ~follow_wait[l];
+    end
   end
 
   // Reorder-buffer writes
@@ -276,7 +293,7 @@ module frg_completion (
   // Lane moves
   wire [3:0]  lane_grant;
   wire [11:0] lane_slot;
-  wire [3:0]  header_pop = is_header & (accept | {4{drop_ok}});
+  wire [3:0]  header_pop = is_header & ~follow_wait & (accept | {4{drop_ok}});
   wire [3:0] data_pop = is_data & (~rob_request | rob_grant);
   wire [3:0] lane_write = is_data & route_is(route, ROUTE_QUEUE);
 
