@@ -128,3 +128,28 @@ envelope-search:
 	  'timeout $(SEARCH_TIMEOUT) $(call FOUR_STATE_SIM,$(abspath $(SEARCH_DIR))/files.f,$(SIM_TOP),1,+test=envelope_search +envelope_patterns={} $(SIM_PERIOD)) > {}.log 2>&1 || true'
 	@$(PYTHON) tests/cases/envelope_search/summary.py $(SEARCH_DIR)/patterns.txt 8 $(SEARCH_DIR)/chunk??.log \
 	  | tee $(SEARCH_DIR)/summary.txt
+
+# Listed misses of the completion bound, each an envelope case of the bench that fails while the miss
+# stands (signoff/pending). The bench runs leave them out.
+ENVELOPE_LISTED ?= e_chain_headers
+ENVELOPE_LISTED_DIR ?= build/envelope_listed
+
+.PHONY: envelope-listed
+
+envelope-listed: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	@mkdir -p $(ENVELOPE_LISTED_DIR)
+	@test -n '$(call FOUR_STATE_SIM,x,x,1,x)' || { echo "envelope-listed: no four-state simulator is set"; exit 1; }
+	@printf '%s\n' $(abspath $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)) > $(ENVELOPE_LISTED_DIR)/files.f
+	@failed=0; \
+	for name in $(ENVELOPE_LISTED); do \
+	  log=$(ENVELOPE_LISTED_DIR)/$$name.log; \
+	  timeout $(SIM_TIMEOUT) $(call FOUR_STATE_SIM,$(abspath $(ENVELOPE_LISTED_DIR))/files.f,$(SIM_TOP),1,+test=envelope +envelope_case=$$name $(SIM_PERIOD)) \
+	    > $$log 2>&1; \
+	  grep -h '^FIGURE envelope_' $$log; \
+	  if $(call SIM_VERDICT,$$log); then \
+	    echo "PASS $$name"; \
+	  else \
+	    echo "FAIL $$name, see $$log"; grep -m 3 'BENCH FAIL' $$log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0

@@ -49,6 +49,9 @@ step budget-check make budget-check budget-check-test
 # The core reset tree takes the reset at clock edges only, and the L2 ports are quiet while l2_up is low
 step reset-tree make reset-tree reset-tree-test
 
+# Listed misses of the completion bound: envelope cases that fail while the miss stands
+step envelope-listed make envelope-listed
+
 # Sources: lock, design, bench and mutants at both levels
 step signoff-slice-sources signoff run signoff/frg_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_frg_slice
 step signoff-top-sources signoff run signoff/frg_top.toml --only lock,design,bench,mutants --out build/signoff/ci_frg_top

@@ -1911,6 +1911,85 @@ module frg_tb;
     $display("FIGURE envelope_e_forced_release %0d", items[3].request.response_cycle - start);
   endtask
 
+  // A case of listed arrivals in which every completion that becomes next in its domain inside the
+  // case is checked against the bound from the cycle given in due (UNPLANNED leaves one out). The
+  // requests are accepted in the listed order, so that item k takes tag k of the idle slice, and a
+  // link sends in the order of its cycles.
+  task automatic envelope_listed(int s, string name, int domain[$], int on[$], int at[$], int flits[$],
+                                 int due[$]);
+    frg_completion items[$];
+    frg_completion named[$];
+    int planned[$];
+    int order[$];
+    int earliest = 0;
+    int due_max = -1000;
+    longint start;
+    model.start_case();
+    fabric.hold = 1;
+    foreach (domain[k])
+      envelope_push(s, ENVELOPE_DOMAIN + domain[k], flits[k]);
+    envelope_take(s, domain.size(), ENVELOPE_DOMAIN, items);
+    envelope_tags(name, items);
+    foreach (at[k])
+      if (at[k] < earliest)
+        earliest = at[k];
+    start = now + 4 - earliest;
+    foreach (at[k])
+      order.push_back(k);
+    order.sort(k) with (at[k] * 64 + k);
+    foreach (order[i])
+      fabric.schedule(items[order[i]], on[order[i]], start + at[order[i]]);
+    foreach (at[k])
+      planned.push_back(at[k]);
+    named = {items[0]};
+    envelope_finish(name, start, items, planned, named);
+    foreach (due[k])
+      if (due[k] != UNPLANNED) begin
+        envelope_due(name, items[k], start, due[k]);
+        if (items[k].request.response_cycle - start - due[k] > due_max)
+          due_max = int'(items[k].request.response_cycle - start - due[k]);
+      end
+    // The most cycles from becoming next in its domain to the response, over the checked completions
+    $display("FIGURE envelope_%s_due_max %0d", name, due_max);
+  endtask
+
+  // Case e_successor: R1 and R2 of domain X come together on links 0 and 1 in cycle 0, so R2 is next
+  // in its domain from cycle 1. Y1 and Y2 of domain Y go to the reorder buffer (Y0 comes after the
+  // case), and S0 to S9, stores of domains of their own, come inside the token bucket.
+  task automatic envelope_successor(int s);
+    int domain[15] = '{0, 0, 1, 1, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11};
+    int on[15] = '{0, 1, 0, 2, 3, 3, 0, 2, 1, 2, 3, 2, 3, 0, 1};
+    int at[15] = '{0, 0, 20, 0, 1, 0, 3, 3, 4, 4, 4, 5, 6, 7, 8};
+    int flits[15] = '{3, 3, 3, 3, 3, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
+    int due[15] = '{0, 1, 20, UNPLANNED, UNPLANNED, 0, 3, 3, 4, 4, 4, 5, 6, 7, 8};
+    envelope_listed(s, "e_successor", domain, on, at, flits, due);
+  endtask
+
+  // Case e_chain_headers: R2, R3 and R4 of domain X wait done, R1 comes on link 0 in cycle 0 and R5
+  // on link 1 in cycle 1, so R2 to R5 are next in their domain from cycle 1. C0 to C11, stores of
+  // domains of their own, come one a cycle from cycle 2 on links 2 and 3 in turn: the edge of the
+  // token bucket.
+  task automatic envelope_chain_headers(int s);
+    int domain[$];
+    int on[$];
+    int at[$];
+    int flits[$];
+    int due[$];
+    domain = {0, 0, 0, 0, 0};
+    on = {0, 2, 3, 0, 1};
+    at = {0, -13, -10, -7, 1};
+    flits = {3, 3, 3, 3, 3};
+    due = {0, 1, 1, 1, 1};
+    for (int k = 0; k < 12; k++) begin
+      domain.push_back(1 + k);
+      on.push_back(2 + k % 2);
+      at.push_back(2 + k);
+      flits.push_back(1);
+      due.push_back(2 + k);
+    end
+    envelope_listed(s, "e_chain_headers", domain, on, at, flits, due);
+  endtask
+
   // Case e_waiting, a written release waiting behind an unwritten one while a lane writes. The tags go
   // A0, A1, A2, B0, A3, A4, C0 and C1, then B1 with high. A1 and A3 park with their data flits held by
   // the peer until cycles 2 and 4, and A2 parks done between them, in pairs 0 and 1, or in pairs 2 and
@@ -2363,6 +2442,12 @@ module frg_tb;
       envelope_forced(5);
     if (envelope_wanted("e_waiting"))
       envelope_waiting_runs(6, 1);
+    if (envelope_wanted("e_successor"))
+      envelope_successor(4);
+    // A listed miss of the bound, run only when named (make envelope-listed), so that the bench runs
+    // stay a verdict on the rest
+    if (envelope_only == "e_chain_headers" && envelope_wanted("e_chain_headers"))
+      envelope_chain_headers(5);
     if (envelope_wanted("f"))
       envelope_drain(6, "f");
     if (envelope_wanted("f_early"))
