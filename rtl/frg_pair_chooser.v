@@ -4,7 +4,7 @@
 // when its slot in the flit's row is free, no release read has reserved it or
 // takes it first and no lane ahead in the rotation has taken it. The eligible
 // pair with the most free slots wins, after those that no release is about to
-// read.
+// read and, for each lane, those that no other lane may take.
 module frg_pair_chooser (
   input          clk,
   input          rst_n,
@@ -109,15 +109,32 @@ module frg_pair_chooser (
   reg [63:0] start_pick;
   reg [3:0]  taken;
   reg [3:0]  pair_taken;
-  reg [15:0] rank;
   integer    lane;
 
   // Pairs that a release is about to read rank last, so the release
-  // seldom finds its pairs written
+  // seldom finds its pairs written. Then each lane ranks last the pairs that
+  // another lane may also take (contested), so that a lane ahead in the
+  // rotation leaves a later lane the one pair it can take where it has
+  // another.
+  reg [15:0] contested;
+  reg [63:0] lane_rank;
+
   always @(*) begin
-    for (q = 0; q < 4; q = q + 1)
-      for (p = 0; p < 4; p = p + 1)
-        rank[4*q + p] = (q != p) & ((~read_avoid[q] & read_avoid[p]) | ((read_avoid[q] == read_avoid[p]) & pair_ahead[4*q + p]));
+    for (l = 0; l < 4; l = l + 1)
+      for (p = 0; p < 4; p = p + 1) begin
+        contested[4*l + p] = 1'b0;
+        for (o = 0; o < 4; o = o + 1)
+          if (o != l)
+            contested[4*l + p] = contested[4*l + p] | eligible[4*o + p];
+      end
+    for (l = 0; l < 4; l = l + 1)
+      for (q = 0; q < 4; q = q + 1)
+        for (p = 0; p < 4; p = p + 1)
+          lane_rank[16*l + 4*q + p] = (q != p)
+            & ((~read_avoid[q] & read_avoid[p])
+               | ((read_avoid[q] == read_avoid[p])
+                  & ((~contested[4*l + q] & contested[4*l + p])
+                     | ((contested[4*l + q] == contested[4*l + p]) & pair_ahead[4*q + p]))));
   end
 
   always @(*) begin
@@ -125,7 +142,7 @@ module frg_pair_chooser (
       taken = 4'd0;
       for (l = 0; l < 4; l = l + 1) begin
         lane = (t + l) % 4;
-        start_pick[16*t + 4*lane +: 4] = best(eligible[4*lane +: 4] & ~taken, rank);
+        start_pick[16*t + 4*lane +: 4] = best(eligible[4*lane +: 4] & ~taken, lane_rank[16*lane +: 16]);
         taken = taken | start_pick[16*t + 4*lane +: 4];
       end
     end
