@@ -267,6 +267,7 @@ module frg_completion (
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .request          (rob_request),
+    .in_rob_packet    (rob_packet),
     .rotate           (rotate),
     .row              (packet_row),
     .next_row         (next_row),

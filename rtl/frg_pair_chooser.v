@@ -11,6 +11,7 @@ module frg_pair_chooser (
   input          scan_en,
 
   input  [3:0]   request,
+  input  [3:0]   in_rob_packet,
   input  [3:0]   rotate,
   input  [27:0]  row,
   input  [27:0]  next_row,
@@ -113,9 +114,11 @@ module frg_pair_chooser (
 
   // Pairs that a release is about to read rank last, so the release
   // seldom finds its pairs written. Then each lane ranks last the pairs that
-  // another lane may also take (contested), so that a lane ahead in the
-  // rotation leaves a later lane the one pair it can take where it has
-  // another.
+  // another lane in a reorder-buffer packet may also take (contested), so
+  // that a lane ahead in the rotation leaves a later lane the one pair it
+  // can take where it has another. The other lane counts whether or not its
+  // next flit is at its head yet, which keeps the ranking on flops and off
+  // the path from the lane heads to the grant.
   reg [15:0] contested;
   reg [63:0] lane_rank;
 
@@ -125,7 +128,8 @@ module frg_pair_chooser (
         contested[4*l + p] = 1'b0;
         for (o = 0; o < 4; o = o + 1)
           if (o != l)
-            contested[4*l + p] = contested[4*l + p] | eligible[4*o + p];
+            contested[4*l + p] = contested[4*l + p]
+                               | (in_rob_packet[o] & ~row_busy[4*o + p] & ~read_reserve[p] & ~read_first[p]);
       end
     for (l = 0; l < 4; l = l + 1)
       for (q = 0; q < 4; q = q + 1)
