@@ -527,40 +527,50 @@ faults on the RTL. They have not had a review of their own.
        (``e_forced``).
      - fixed for both cases: ``e_parked`` 8 (was 10), ``e_forced`` 8 (was
        9, with A2 in cycle 7 instead of 9). The envelope search
-       (``make envelope-search``, 3,000 patterns) has 27 misses of 9 to 14
-       cycles, against 186 on the RTL before the change; in the one traced,
-       a lane lost a write to the rotating order (F17).
+       (``make envelope-search``, 3,000 generated patterns) fell from 186
+       misses to 27 with this change (``runs/envelope_5.rst``), and is at
+       18, all of 9 cycles, with F17 and F18 fixed
+       (``runs/envelope_6.rst``).
      - workload envelope cases ``e_parked``, ``e_forced``
    * - F17
      - Three lanes hold reorder-buffer data flits in one cycle, and one of
        them has only one free pair in its flit's row. A lane before it in
        the rotating order takes that pair, although it had others, and the
        lane waits a cycle; a release behind its flits reads a cycle later
-       and a next-in-domain completion leaves after 9 cycles. The envelope
-       search has 25 misses of 9 cycles and one each of 10 and 14.
+       and a next-in-domain completion leaves after 9 cycles.
      - medium
-     - Not fixed. The lanes choose one after another from a registered
-       ranking, which keeps the choice to the cycle; choosing for the lanes
-       with the fewest free pairs first would lengthen the slice's worst
-       path, which runs through this choice. Only ``chain809`` was traced;
-       ``mixed576`` (10) and ``mixed871`` (14) measure the same on the RTL
-       before F16's change and were not traced.
-     - open
+     - Fixed in ``52e8eb5`` and ``919fd8e``: each lane ranks the pairs that
+       another lane inside a reorder-buffer packet may take after the
+       others (below the read preference), so a lane ahead in the rotation
+       leaves a later lane its only pair where it has another. The ranking
+       is formed from flops, beside the eligibility, so the path from the
+       lane heads through the grant to the lane pop is unchanged. Two lanes
+       whose rows leave each the same one pair still meet, which is the row
+       mapping of F9. The search's misses fell from 21 to 18 generated
+       patterns (``chain809``, ``chain670``, ``chain1339``) and
+       ``rows_in_order_three_links`` from 10 to 7 cycles
+       (``runs/envelope_6.rst``); the 18 left are 9 cycles, of which
+       ``chain1016`` was traced to a full row (F9) and ``mixed478`` to F19.
+     - fixed
      - ``make envelope-search`` (fails while any pattern misses)
    * - F18
      - R1 and R2 of one domain arrive on links 0 and 1 in the same cycle,
        with stores of other domains one or more a cycle from cycle 3,
-       inside the bucket. R2 leaves in cycle 8, the port idles in cycle 7,
-       and a store that finds the queue full leaves 12 cycles after its
+       inside the bucket. R2 left in cycle 8, the port idled in cycle 7,
+       and a store that found the queue full left 12 cycles after its
        header.
      - high
-     - Not fixed. R2 reaches its lane head with R1, before anything names
-       it, goes to the reorder buffer and takes its slot as chain
-       candidate before its data flits are written there. One cycle ahead
-       of R1 it meets the bound since the read-first write registers (12
-       cycles before).
-     - open
-     - ``make envelope-search``, named case ``same_cycle_successor``
+     - Fixed in ``4cd9087``: a header whose predecessor asks for a slot at
+       another lane head in the same cycle waits there for that cycle, and
+       in the next the predecessor's entry names it and it takes the slot
+       behind with its flits from the lane, instead of going to the
+       reorder buffer as a chain candidate whose slot waits for its flits
+       to be written. The match uses the request, so it stays off the
+       grant path, and nothing waits while the L2 holds the port. R2 leaves
+       in cycle 7 and every store within 8 cycles.
+     - fixed
+     - workload envelope case ``e_successor`` (8; 12 on the RTL before),
+       ``make envelope-search``, named case ``same_cycle_successor``
    * - F19
      - R2 to R4 wait done, R1 comes in cycle 0 and R5 in cycle 1, and one
        store a cycle, each of a domain of its own, from cycle 2. R5 leaves
@@ -570,9 +580,15 @@ faults on the RTL. They have not had a review of their own.
        R4 not, goes to the reorder buffer, and queues behind the stores
        that take the slots behind each cycle's chain release (queue order
        R1, R2, R3, C0, R4, C1, R5). With R5 in cycle 2 and the stores from
-       cycle 3 it meets the bound.
+       cycle 3 it meets the bound. A lane wait for headers that arrive
+       while a chain runs met it, but stopped lanes behind the band's
+       shared link buffers and missed the bound by a cycle in
+       ``test=links`` and ``test=resets`` (``runs/envelope_6.rst``); it
+       was not taken. Also seen in the generated pattern ``mixed478``.
      - open
-     - ``make envelope-search``, named case ``chain_behind_headers``
+     - envelope case ``e_chain_headers`` (10), a listed miss run by ``make
+       envelope-listed``; ``make envelope-search``, named case
+       ``chain_behind_headers``
 
 Two changes since the plan came from the unit benches of the top and have
 not been reviewed either. The allocator rule of F6 replaced an earlier

@@ -587,33 +587,23 @@ Known limitations
        link buffer keeps that cycle until the link pauses. A next-in-domain
        completion behind them leaves after up to 14 cycles: 11 with 16 row
        siblings returning four at once after parking one at a time (the
-       bench's ``pairs``), 14 with 32 to 56 (``runs/pairs_growth_1.rst``),
-       and 10 with 32-byte reads in tag order back to back on three links
-       (``rows_in_order_three_links``, ``runs/envelope_5.rst``). Order and
+       bench's ``pairs``), 14 with 32 to 56 (``runs/pairs_growth_1.rst``).
+       The last read of a chain of releases whose row is full of a parked
+       sibling's flits leaves after 9 (``runs/envelope_6.rst``). Order and
        data are kept.
      - Interface specification, *Completion bound*; specification,
        *Reorder-buffer pair choice*; review R13 and F9
-   * - Lanes that lose a reorder-buffer write to the rotating order
-     - When three lanes hold reorder-buffer data flits in one cycle and one
-       of them has a single free pair in its row, a lane before it in the
-       rotating order can take that pair and the lane waits a cycle. A
-       release behind its flits then reads a cycle later. Among 3,000
-       generated envelope patterns 27 saw a next-in-domain completion leave
-       after 9 to 14 cycles (25 after 9, ``runs/envelope_5.rst``). Order and
-       data are kept.
-     - Interface specification, *Completion bound*; review F17
-   * - A successor whose header comes in the cycle of its predecessor's
-     - It goes through the reorder buffer and takes its response-queue entry
-       before its data flits are written, so the port waits a cycle for it,
-       and at the edge of the envelope later completions find the queue
-       full: 12 cycles (``same_cycle_successor``). One cycle earlier it
-       meets the bound.
-     - Specification, *The completion bound*; review F18
    * - A successor one cycle behind its predecessor at the end of a chain of
        releases, with other domains' completions behind it
      - It goes through the reorder buffer and queues behind completions that
-       arrived after it: 10 cycles (``chain_behind_headers``).
+       arrived after it: 10 cycles (``chain_behind_headers``, the bench's
+       ``e_chain_headers``).
      - Specification, *The completion bound*; review F19
+   * - Generated envelope patterns
+     - Of 3,000 patterns of ``make envelope-search``, 18 saw a
+       next-in-domain completion leave after 9 cycles
+       (``runs/envelope_6.rst``); the two traced are the two cases above.
+     - Specification, *The completion bound*
    * - A stray or duplicate completion for an allocated tag
      - A duplicate that arrives after its tag has been allocated again, or
        a stray for a tag whose request has not yet left, is taken as that

@@ -283,22 +283,21 @@ misses; the listing repairs none of them.
   next-in-domain completion behind them leaves after up to 14 cycles. This
   happens when many 32-byte reads that are not next in their domain park one
   at a time and their siblings return four at once on every link (11 cycles
-  with 16 siblings, 14 with 32 or more, the testbench's ``pairs`` case), and
-  when 32-byte reads in tag order run back to back on three links, so that
-  both tags of each row park three cycles apart on one link (10 cycles,
-  ``rows_in_order_three_links`` of ``make envelope-search``).
-* A successor whose header is on ``link_rx_*`` in the same cycle as its
-  predecessor's goes through the reorder buffer and takes its response-queue
-  entry before its data flits are written there, so the port waits a cycle
-  for it and later completions find the queue full: 12 cycles
-  (``same_cycle_successor``).
+  with 16 siblings, 14 with 32 or more, the testbench's ``pairs`` case).
+  The same row limit makes the last read of a chain of releases leave after
+  9 cycles when its row's other slots hold a parked sibling's flits and the
+  only pair left is the one that the release before it reads next.
 * A successor whose header comes one cycle after its predecessor's, while
   the predecessor is a reorder-buffer release behind others of the chain,
   queues behind completions of other domains that arrived after it: 10
   cycles (``chain_behind_headers``).
-* Lanes that lose a reorder-buffer write to each other in the same cycle. Of
-  3,000 generated patterns of two to four domains, 27 leave a next-in-domain
-  completion 9 to 14 cycles after its header (25 of them after 9).
+* Of 3,000 generated patterns of two to four domains, 18 leave a
+  next-in-domain completion 9 cycles after its header (two traced, one to
+  each of the cases above).
+
+A successor whose header comes in the same cycle as its predecessor's waits
+a cycle at its lane head and is then taken behind its predecessor, within
+the bound.
 
 Link ports (north edge, centre)
 -------------------------------

@@ -279,8 +279,9 @@ its domain reserves a slot of the response queue in that cycle. The queue
 has six slots and the response register, seven entries in all, filled and
 emptied in the order of reservation. Any other accepted completion, and one
 that finds no slot, is written to the reorder buffer and marked done. A
-header never waits at its lane head for a slot, and a lane holds a flit
-only until it is written to a slot or to the reorder buffer, so L2
+header never waits at its lane head for a slot (its only wait there is the
+one cycle of a same-cycle successor, below), and a lane holds a flit only
+until it is written to a slot or to the reorder buffer, so L2
 back-pressure fills the reorder buffer and not the links.
 
 The seven entries are sized for the arrival envelope of the completion
@@ -359,12 +360,25 @@ for the release candidate, whose tag is a register, on a lookup port of its
 own beside the four of the lane heads. Tags retire in queue order, so the
 tracker always advances the head that it matched.
 
-Two headers of one domain can reach their lane heads in the same cycle, when
-the predecessor waited a cycle longer in its link buffer. The successor is not
-yet named by any entry in that cycle, since its predecessor only asks for a
-queue slot at the same time. It goes to the reorder buffer, and in the next
-cycle the predecessor's entry names it and it becomes the release candidate
-(below). No header waits at its lane head.
+Two headers of one domain can reach their lane heads in the same cycle,
+when they come on two links together or the predecessor waited a cycle
+longer in its link buffer. The successor is not yet named by any entry in
+that cycle, since its predecessor only asks for a queue slot at the same
+time. Each lane head compares its tag with the tracker's successor of every
+other lane header that asks for a slot, and a header that matches waits at
+its lane head for that cycle. In the next cycle the predecessor's entry
+names it, and it takes the slot behind with its data flits from its lane.
+Sent to the reorder buffer instead, it would become the chain candidate at
+its predecessor's grant and take its slot before its flits were written
+there, and the slot would hold the queue until they were (12 cycles for a
+store behind it in the search's ``same_cycle_successor`` before this wait).
+The compare uses the request, not the grant, so it stays off the grant
+path. The wait lasts one cycle: the predecessor either takes a slot in
+that cycle or goes to the reorder buffer, and then the successor goes
+there too. Nothing waits while the L2 holds the port. The wait stops the
+lane for that cycle, like any lane wait (see above); every run of the bench
+and the envelope search meets the bound with it except the misses listed
+below.
 
 A successor can also be in the reorder buffer. It is next in its domain as
 soon as its predecessor holds a slot, and becomes the release candidate at
@@ -471,6 +485,12 @@ largest latency of the completions that each case names.
        that the flits of that row can only go into the pairs that A2 reads
        as it becomes the candidate. A2 leaves by cycle 8.
      - 8
+   * - ``e_successor``
+     - R1 and R2 of one domain together on links 0 and 1 in cycle 0, two
+       reads of a second domain parking, and ten stores inside the bucket
+       from cycle 0. R2 waits a cycle at its lane head and leaves in cycle
+       7; every completion leaves within 8 cycles of becoming next.
+     - 8
    * - ``f``
      - R2, R3 and R4 done in the reorder buffer and R1 in cycle 0, so four
        become next in their domain at once. They leave in cycles 5 to 8.
@@ -502,42 +522,38 @@ runs 3,000 generated arrival patterns in the four-state simulator, each
 judged by the bench's reference model: 1,500 of the shape of ``e_parked``
 (a domain's releases done in the reorder buffer, its head and last read,
 and another domain's reads parking beside them) and 1,500 of two to four
-domains with mixed lengths. In 27 of them a completion that is next in its
-domain inside the envelope leaves after 9 to 14 cycles
-(``runs/envelope_5.rst``). In the one that was traced (``chain809``, 9
-cycles) a lane loses a reorder-buffer write: three lanes hold data flits at
-once, the lanes choose one after another in the rotating order, and an
-earlier lane takes the only pair left to a later one, so that lane waits a
-cycle (see `Reorder-buffer pair choice`_) and the release behind its flits
-reads a cycle later. The other 26 were not traced; the two largest (10 and
-14 cycles, ``mixed576`` and ``mixed871``) give the same figures on the RTL
-before the read-first write registers, which therefore does not reach them.
+domains with mixed lengths. In 18 of them a completion that is next in its
+domain inside the envelope leaves after 9 cycles (``runs/envelope_6.rst``,
+RTL of ``919fd8e``). Two were traced. In ``chain1016`` the last read of a
+chain has its second data flit in a row whose other slots hold its first
+flit and a parked sibling's two, so its only pair is the one that the
+release before it reads next; the write register keeps the flit for that
+read, and the last read reads a cycle late (the row mapping of
+`Reorder-buffer pair choice`_). In ``mixed478`` a successor at the end of a
+chain of releases queues behind a completion that came after it, as in
+``chain_behind_headers`` below. The other 16 were not traced.
 
-The search also runs named cases, of which three miss the bound, and all
-are listed in ``signoff/pending``:
+The search also runs named cases. ``same_cycle_successor`` (R1 and R2 of
+one domain on links 0 and 1 in cycle 0, stores behind) measures 8 with the
+successor's wait of `Completion path`_, and ``successor_one_ahead``,
+``chain_behind_headers_late`` and ``e_parked`` 8,
+``rows_in_order_three_links`` 7. One misses the bound, and it is listed in
+``signoff/pending``:
 
-* ``same_cycle_successor`` (12 cycles). R1 and R2 of one domain arrive on
-  links 0 and 1 in cycle 0, stores of domains of their own arrive one or
-  more a cycle from cycle 3, inside the bucket. R2 reaches its lane head
-  with R1, so nothing names it yet and it goes to the reorder buffer (see
-  `Completion path`_). It becomes the chain candidate at R1's grant and
-  takes its slot before its data flits are in the macros, reads in cycle 6
-  and responds in cycle 8, so the port idles in cycle 7. The queue then
-  fills, and a store that finds no slot goes to the reorder buffer and
-  leaves after 12 cycles. With R2 one cycle ahead of R1 it meets the bound
-  (``successor_one_ahead``, 8).
-* ``chain_behind_headers`` (10 cycles). R2, R3 and R4 wait done, R1 comes
-  in cycle 0 and its successor R5 in cycle 1, and one store a cycle follows
+* ``chain_behind_headers`` (10 cycles, the bench's ``e_chain_headers``,
+  run by ``make envelope-listed``). R2, R3 and R4 wait done, R1 comes in
+  cycle 0 and its successor R5 in cycle 1, and one store a cycle follows
   from cycle 2. R5 reaches its lane head before anything names it, goes to
   the reorder buffer and becomes the candidate at R4's grant, while the
   stores take the slots behind each cycle's chain release, so R5 leaves 10
-  cycles after its header. With R5 in cycle 2 and the stores from cycle 3
-  it meets the bound (``chain_behind_headers_late``, 8). R2 to R5 take
-  their slots in cycles 3 to 6, one a cycle, and from cycle 4 a store takes
-  the slot behind each, so the queue holds R1, R2, R3, C0, R4, C1, R5 and
-  C2 in that order.
-* ``rows_in_order_three_links`` (10 cycles), the lane wait of the parking
-  order in other traffic (`Reorder-buffer pair choice`_).
+  cycles after its header. R2 to R5 take their slots in cycles 3 to 6, one
+  a cycle, and from cycle 4 a store takes the slot behind each, so the
+  queue holds R1, R2, R3, C0, R4, C1, R5 and C2 in that order. With R5 in
+  cycle 2 and the stores from cycle 3 it meets the bound
+  (``chain_behind_headers_late``, 8). Holding lane headers while a chain
+  runs would meet it, but stops lanes behind the band's shared link
+  buffers, which cost other completions a cycle in the bench's random
+  runs (``runs/envelope_6.rst``).
 
 The parking order ``pairs`` of `Reorder-buffer pair choice`_ (11 cycles in
 the workload) misses as well. It comes from lost writes: a lane that finds
@@ -565,8 +581,10 @@ These are all the stalls and forwards in the slice's pipelines.
    * - Reorder-buffer pair, writes
      - One data flit a cycle per pair. Lanes choose in a rotating order that
        moves every cycle, each the eligible pair with the most free slots,
-       after the pairs of the releases that are about to read. A lane that
-       finds no eligible pair waits a cycle, and order is not affected.
+       after the pairs of the releases that are about to read and then
+       after the pairs that another lane in a reorder-buffer packet may
+       take. A lane that finds no eligible pair waits a cycle, and order is
+       not affected.
    * - Reorder-buffer pair, release read
      - One release a cycle, in queue order, once its data flits are written.
        The release expected to read in a cycle goes ahead of the write
@@ -579,9 +597,11 @@ These are all the stalls and forwards in the slice's pipelines.
      - A chain release or an aged one, lanes 0 to 3, then a domain head's
        release that has not aged.
    * - Lane head
-     - No header waits. A data flit bound for the reorder buffer waits while
-       no pair is eligible, also when the lanes before it in the rotating
-       order took the pairs that another order would have left it.
+     - A header waits one cycle when its predecessor asks for a slot at
+       another lane head in the same cycle, and never for a slot. A data
+       flit bound for the reorder buffer waits while no pair is eligible,
+       also when a lane before it in the rotating order took the one pair
+       that both could take.
    * - Response port
      - Slots in reservation order.
    * - Tracker
@@ -931,10 +951,17 @@ Writes.
    credit loop stays at four cycles. The flit, its row, tag bit 0 and flit
    number go into the pair's write register, and the macros are written
    from it in the next cycle. A lane with no eligible pair waits a cycle.
-   Each lane takes the best pair left by the lanes before it, so a lane
-   whose row leaves it one pair can find it taken by an earlier lane that
-   had others; it then waits although another order would have served all
-   of them.
+   Each lane takes the best pair left by the lanes before it. So that a
+   lane whose row leaves it one pair does not find it taken by an earlier
+   lane that had others, each lane ranks the pairs that another lane may
+   take after its other pairs, below the read preference: a pair counts as
+   contested for a lane when another lane is inside a reorder-buffer packet
+   and the pair is free in that lane's row and not reserved or kept for a
+   read. The other lane counts whether or not its next flit is at its head
+   yet, so the ranking comes from flops, beside the eligibility, and the
+   path from the lane heads through the grant to the pop keeps its length.
+   Two lanes whose rows leave each the same one pair still meet, and one
+   waits.
 
 Busy slots.
    The chooser looks up the busy slots of each lane's row one cycle ahead,
@@ -1056,12 +1083,13 @@ Remaining pattern.
    and are not slowed, as long as at most two of them have their data flits
    at the lane heads in one cycle. Whenever both tags of rows park close
    together while the links run at or near their full rate, two lanes can
-   meet on the one free pair of their rows, and one waits: 32-byte reads in
+   meet on the one free pair of their rows, and one waits. 32-byte reads in
    tag order back to back on three links, so that both tags of each of 30
-   rows park three cycles apart on one link, leave a next-in-domain
-   completion behind them 10 cycles after its header
+   rows park three cycles apart on one link, left a next-in-domain
+   completion behind them 10 cycles after its header while earlier lanes
+   in the rotation took such pairs freely, and 7 with the contested ranking
    (``rows_in_order_three_links`` of ``make envelope-search``,
-   ``runs/envelope_5.rst``). Order and data are not affected in any case. The bench's ``pairs`` case (``test=reorder`` and the
+   ``runs/envelope_6.rst``). Order and data are not affected in any case. The bench's ``pairs`` case (``test=reorder`` and the
    workload) drives this order and measures 11 cycles, the listed miss of
    review finding F9. The same case with 4 to 56 siblings
    (``tests/cases/pairs_growth``, ``runs/pairs_growth_1.rst``) measures 8
@@ -1101,7 +1129,9 @@ Completions behind a release.
    an entry is taken from its lane (``reads``: 5 cycles; envelope ``d``:
    6). A successor that arrives just before its predecessor becomes the
    candidate goes to the reorder buffer and is taken at that grant, while
-   its flits are written (``e_early``: 8). The seven named tags and the
+   its flits are written (``e_early``: 8). A successor whose header
+   reaches its lane head with its predecessor's waits there a cycle and is
+   taken from its lane (``e_successor``: 8). The seven named tags and the
    successors of the five grants are looked up in the tags that are done,
    parked or accepted in the cycle before, twelve 256-to-1 selects. Eight
    more read the candidate's done bit and the done bits, lengths and pairs
@@ -1590,9 +1620,9 @@ Verification figures
 --------------------
 
 The top-level workload run prints these lines, and the top's limits hold
-them. The last column is from the bench at commit ``449e20d`` on the RTL
-of ``139eaf4``, whose workload drives the reorder and envelope cases as
-well.
+them. The last column is from the four-state simulator's workload run with
+the bench of ``6f146bd`` on the RTL of ``919fd8e``, whose workload drives
+the reorder and envelope cases as well.
 
 .. list-table::
    :header-rows: 1
@@ -1615,8 +1645,8 @@ well.
      - Cycles from the header on ``link_rx_*`` to ``l2_rsp_valid``, over
        next-in-domain completions inside the arrival envelope
      - at most 8
-     - 11, from the reorder case ``pairs`` (review F9, open); 10 in
-       ``e_parked`` (F16, open); 8 at most in every other case
+     - 11, from the reorder case ``pairs`` (review F9, open); 8 at most
+       in every other case
    * - ``FIGURE pass_latency_min``, ``pass_latency_max``
      - Cycles from ``xq_in_*`` to ``xq_out_*``
      - exactly 2
