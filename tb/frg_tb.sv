@@ -1957,11 +1957,16 @@ module frg_tb;
   // in its domain from cycle 1. Y1 and Y2 of domain Y go to the reorder buffer (Y0 comes after the
   // case), and S0 to S9, stores of domains of their own, come inside the token bucket.
   task automatic envelope_successor(int s);
-    int domain[15] = '{0, 0, 1, 1, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11};
-    int on[15] = '{0, 1, 0, 2, 3, 3, 0, 2, 1, 2, 3, 2, 3, 0, 1};
-    int at[15] = '{0, 0, 20, 0, 1, 0, 3, 3, 4, 4, 4, 5, 6, 7, 8};
-    int flits[15] = '{3, 3, 3, 3, 3, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
-    int due[15] = '{0, 1, 20, UNPLANNED, UNPLANNED, 0, 3, 3, 4, 4, 4, 5, 6, 7, 8};
+    int domain[$];
+    int on[$];
+    int at[$];
+    int flits[$];
+    int due[$];
+    domain = {0, 0, 1, 1, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11};
+    on = {0, 1, 0, 2, 3, 3, 0, 2, 1, 2, 3, 2, 3, 0, 1};
+    at = {0, 0, 20, 0, 1, 0, 3, 3, 4, 4, 4, 5, 6, 7, 8};
+    flits = {3, 3, 3, 3, 3, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
+    due = {0, 1, 20, UNPLANNED, UNPLANNED, 0, 3, 3, 4, 4, 4, 5, 6, 7, 8};
     envelope_listed(s, "e_successor", domain, on, at, flits, due);
   endtask
 
