@@ -1956,7 +1956,8 @@ module frg_tb;
   // Case e_successor: R1 and R2 of domain X come together on links 0 and 1 in cycle 0, so R2 is next
   // in its domain from cycle 1. Y1 and Y2 of domain Y go to the reorder buffer (Y0 comes after the
   // case), and S0 to S9, stores of domains of their own, come inside the token bucket.
-  task automatic envelope_successor(int s);
+  // The links are renamed by link_map, so that R1 comes on link_map[0] and R2 on link_map[1].
+  task automatic envelope_successor(int s, string name, int link_map[4]);
     int domain[$];
     int on[$];
     int at[$];
@@ -1967,7 +1968,30 @@ module frg_tb;
     at = {0, 0, 20, 0, 1, 0, 3, 3, 4, 4, 4, 5, 6, 7, 8};
     flits = {3, 3, 3, 3, 3, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
     due = {0, 1, 20, UNPLANNED, UNPLANNED, 0, 3, 3, 4, 4, 4, 5, 6, 7, 8};
-    envelope_listed(s, "e_successor", domain, on, at, flits, due);
+    foreach (on[k])
+      on[k] = link_map[on[k]];
+    envelope_listed(s, name, domain, on, at, flits, due);
+  endtask
+
+  // Case e_successor on every ordered pair of links for R1 and R2, the other two links in rising
+  // order, since each lane head compares its tag with every other lane's successor apart. The pair
+  // of links 0 and 1 is e_successor itself.
+  task automatic envelope_successor_pairs(int s);
+    for (int first = 0; first < LINKS; first++)
+      for (int second = 0; second < LINKS; second++) begin
+        int link_map[4];
+        int next = 2;
+        if (first == second || (first == 0 && second == 1))
+          continue;
+        link_map[0] = first;
+        link_map[1] = second;
+        for (int l = 0; l < LINKS; l++)
+          if (l != first && l != second) begin
+            link_map[next] = l;
+            next++;
+          end
+        envelope_successor(s, $sformatf("e_successor_%0d%0d", first, second), link_map);
+      end
   endtask
 
   // Case e_chain_headers: R2, R3 and R4 of domain X wait done, R1 comes on link 0 in cycle 0 and R5
@@ -2448,7 +2472,9 @@ module frg_tb;
     if (envelope_wanted("e_waiting"))
       envelope_waiting_runs(6, 1);
     if (envelope_wanted("e_successor"))
-      envelope_successor(4);
+      envelope_successor(4, "e_successor", '{0, 1, 2, 3});
+    if (envelope_wanted("e_successor_pairs"))
+      envelope_successor_pairs(4);
     // A listed miss of the bound, run only when named (make envelope-listed), so that the bench runs
     // stay a verdict on the rest
     if (envelope_only == "e_chain_headers" && envelope_wanted("e_chain_headers"))
