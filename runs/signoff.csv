@@ -1,12 +1,12 @@
 name,figure,value
 frg_slice,bench_backpressure_latency_max,7
 frg_slice,bench_backpressure_latency_max_head,7
-frg_slice,bench_backpressure_rx_rate,0.7625
+frg_slice,bench_backpressure_rx_rate,0.7608
 frg_slice,bench_completion_latency_max,11
 frg_slice,bench_completion_latency_max_backlog,11
 frg_slice,bench_completion_latency_max_head,8
 frg_slice,bench_completion_latency_max_head_backlog,11
-frg_slice,bench_cycles,9491
+frg_slice,bench_cycles,9565
 frg_slice,bench_envelope_a_latency_max,8
 frg_slice,bench_envelope_b_latency_max,8
 frg_slice,bench_envelope_bank_even_latency_max,8
@@ -23,6 +23,8 @@ frg_slice,bench_envelope_e_forced_latency_max,8
 frg_slice,bench_envelope_e_forced_release,7
 frg_slice,bench_envelope_e_latency_max,5
 frg_slice,bench_envelope_e_parked_latency_max,8
+frg_slice,bench_envelope_e_successor_due_max,8
+frg_slice,bench_envelope_e_successor_latency_max,5
 frg_slice,bench_envelope_e_waiting_high_latency_max,8
 frg_slice,bench_envelope_e_waiting_latency_max,8
 frg_slice,bench_envelope_f_early_last_response,9
@@ -31,7 +33,7 @@ frg_slice,bench_envelope_f_last_response,8
 frg_slice,bench_envelope_f_latency_max,5
 frg_slice,bench_envelope_queued_high_latency_max,6
 frg_slice,bench_envelope_queued_low_latency_max,6
-frg_slice,bench_envelope_rate_latency_max,6
+frg_slice,bench_envelope_rate_latency_max,7
 frg_slice,bench_envelope_single_d1_k1_latency_max,7
 frg_slice,bench_envelope_single_d1_k1_release,7
 frg_slice,bench_envelope_single_d1_k2_latency_max,6
@@ -69,7 +71,7 @@ frg_slice,bench_latency_beyond_max,12
 frg_slice,bench_latency_edge_max,8
 frg_slice,bench_link_rx_rate,1
 frg_slice,bench_link_tx_rate,1
-frg_slice,bench_links_follower_latency_max,8
+frg_slice,bench_links_follower_latency_max,6
 frg_slice,bench_loads_tx_rate,1
 frg_slice,bench_pass_latency_max,2
 frg_slice,bench_pass_latency_min,2
@@ -93,18 +95,18 @@ frg_slice,bench_reorder_spread_slice1_latency_max,8
 frg_slice,bench_reorder_spread_slice3_latency_max,8
 frg_slice,bench_workload_window_end_ns,2500
 frg_slice,bench_workload_window_start_ns,612
-frg_slice,cell_area_um2,15592.1
+frg_slice,cell_area_um2,15567.8
 frg_slice,core_area_um2,29977.9
 frg_slice,die_area_um2,30831.5
 frg_slice,excepted_endpoints,8
 frg_slice,exceptions,5
-frg_slice,hold_slack_ns,0.009875
+frg_slice,hold_slack_ns,0.007772
 frg_slice,period_ns,0.943
-frg_slice,power_mw,80.882
-frg_slice,setup_slack_ns,0.00403
-frg_slice,synth_cells,88812
+frg_slice,power_mw,81.1144
+frg_slice,setup_slack_ns,0.008494
+frg_slice,synth_cells,88087
 frg_slice,timed_endpoints,63908
-frg_slice,wire_length_um,1.00334e+06
+frg_slice,wire_length_um,996685
 frg_top,bench_backpressure_latency_max,7
 frg_top,bench_backpressure_latency_max_head,7
 frg_top,bench_backpressure_rx_rate,0.7625
