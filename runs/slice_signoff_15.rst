@@ -73,12 +73,18 @@ Three are new:
   inverted compare of each of the twelve pairs fails in its own case; the
   sign-off run with that bench is ``top_signoff_12`` (the slice's own
   mutants check was not run again with it).
-* 0 (all): bit 1 of a release slot's second-flit pair stuck at 1 in the
-  fill from the write registers, in one slot of the seven (the function is
-  built once a slot). A release whose second flit is written into pair 0
-  or 1 while it waits in that slot would read the wrong pair. The planted
-  fault ``fill_pairs_second_bit1``, which puts the same fault in every
-  slot, fails the bench; no case was added for each slot. Open.
+* 0 (all): bit 1 of a release's second-flit pair stuck at 1 after the
+  fill from the write registers, in one of the seven entries (the function
+  is built once an entry) and the note does not say which. Emulated in
+  scratch copies of the RTL (bit 3 of the filled pairs forced to 1 in one
+  entry), ``test=reorder`` fails for a queue slot (slot 3 tried, and with
+  the fault only where a write fills the pair, each of slots 0 to 5 and
+  pairs 0 and 1) and passes for the response register, whose fill counts
+  only for a release that waits in it for its flits. Since ``b70e8fd`` a
+  release reaches the response register only done (the probe of
+  ``runs/planted_mutants_6.rst``), so this survivor is most likely the
+  response register's and no port shows it; no proof was run, and it is
+  listed as open.
 
 The command again could not try survivors for equivalence (its mapper
 stopped on an assertion, ``mutants/proofs/proof_model.log``).
