@@ -109,12 +109,12 @@ frg_slice,timed_endpoints,63908
 frg_slice,wire_length_um,996685
 frg_top,bench_backpressure_latency_max,7
 frg_top,bench_backpressure_latency_max_head,7
-frg_top,bench_backpressure_rx_rate,0.7625
+frg_top,bench_backpressure_rx_rate,0.7608
 frg_top,bench_completion_latency_max,11
 frg_top,bench_completion_latency_max_backlog,11
 frg_top,bench_completion_latency_max_head,8
 frg_top,bench_completion_latency_max_head_backlog,11
-frg_top,bench_cycles,9491
+frg_top,bench_cycles,10455
 frg_top,bench_envelope_a_latency_max,8
 frg_top,bench_envelope_b_latency_max,8
 frg_top,bench_envelope_bank_even_latency_max,8
@@ -131,6 +131,30 @@ frg_top,bench_envelope_e_forced_latency_max,8
 frg_top,bench_envelope_e_forced_release,7
 frg_top,bench_envelope_e_latency_max,5
 frg_top,bench_envelope_e_parked_latency_max,8
+frg_top,bench_envelope_e_successor_02_due_max,8
+frg_top,bench_envelope_e_successor_02_latency_max,5
+frg_top,bench_envelope_e_successor_03_due_max,8
+frg_top,bench_envelope_e_successor_03_latency_max,5
+frg_top,bench_envelope_e_successor_10_due_max,8
+frg_top,bench_envelope_e_successor_10_latency_max,5
+frg_top,bench_envelope_e_successor_12_due_max,8
+frg_top,bench_envelope_e_successor_12_latency_max,5
+frg_top,bench_envelope_e_successor_13_due_max,8
+frg_top,bench_envelope_e_successor_13_latency_max,5
+frg_top,bench_envelope_e_successor_20_due_max,8
+frg_top,bench_envelope_e_successor_20_latency_max,5
+frg_top,bench_envelope_e_successor_21_due_max,8
+frg_top,bench_envelope_e_successor_21_latency_max,5
+frg_top,bench_envelope_e_successor_23_due_max,8
+frg_top,bench_envelope_e_successor_23_latency_max,6
+frg_top,bench_envelope_e_successor_30_due_max,8
+frg_top,bench_envelope_e_successor_30_latency_max,6
+frg_top,bench_envelope_e_successor_31_due_max,8
+frg_top,bench_envelope_e_successor_31_latency_max,6
+frg_top,bench_envelope_e_successor_32_due_max,8
+frg_top,bench_envelope_e_successor_32_latency_max,6
+frg_top,bench_envelope_e_successor_due_max,8
+frg_top,bench_envelope_e_successor_latency_max,5
 frg_top,bench_envelope_e_waiting_high_latency_max,8
 frg_top,bench_envelope_e_waiting_latency_max,8
 frg_top,bench_envelope_f_early_last_response,9
@@ -177,7 +201,7 @@ frg_top,bench_latency_beyond_max,12
 frg_top,bench_latency_edge_max,8
 frg_top,bench_link_rx_rate,1
 frg_top,bench_link_tx_rate,1
-frg_top,bench_links_follower_latency_max,8
+frg_top,bench_links_follower_latency_max,6
 frg_top,bench_loads_tx_rate,1
 frg_top,bench_pass_latency_max,2
 frg_top,bench_pass_latency_min,2
@@ -201,16 +225,16 @@ frg_top,bench_reorder_spread_slice1_latency_max,8
 frg_top,bench_reorder_spread_slice3_latency_max,8
 frg_top,bench_workload_window_end_ns,2500
 frg_top,bench_workload_window_start_ns,612
-frg_top,cell_area_um2,15800.6
+frg_top,cell_area_um2,15791.4
 frg_top,core_area_um2,342993
 frg_top,die_area_um2,346715
 frg_top,excepted_endpoints,337
 frg_top,exceptions,18
-frg_top,hold_slack_ns,0.008685
+frg_top,hold_slack_ns,0.008921
 frg_top,max_delays_ns,10.943
 frg_top,period_ns,0.943
-frg_top,power_mw,710.037
-frg_top,setup_slack_ns,0.003824
-frg_top,synth_cells,35095
+frg_top,power_mw,717.162
+frg_top,setup_slack_ns,0.016316
+frg_top,synth_cells,35697
 frg_top,timed_endpoints,89167
-frg_top,wire_length_um,1.82923e+06
+frg_top,wire_length_um,1.81035e+06
