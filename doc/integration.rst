@@ -5,10 +5,10 @@ Trinidad-FRG sits between one L2 quadrant and four fabric links, so the GPU
 carries four instances and 16 links. The block is delivered as a hardened
 top, ``frg_top``, that contains eight placed copies of the hardened slice
 ``frg_slice``, each with ten SRAM macros. Each figure below names its run.
-The figures are those of the layouts of the RTL of ``b70e8fd``: the
-sign-off runs ``slice_signoff_14`` and ``top_signoff_11``, the hand-off
-views and their check (``handoff_8``) and the clock arrival at three
-corners (``clock_arrival_3``).
+The figures are those of the layouts of the RTL of ``919fd8e``: the
+sign-off runs ``slice_signoff_15`` and ``top_signoff_12``, the hand-off
+views and their check (``handoff_9``) and the clock arrival at three
+corners (``clock_arrival_4``).
 The ports, formats and registers are defined in the interface
 specification, and the design in the specification. These notes cover what
 chip integration receives and what it must provide.
@@ -19,7 +19,7 @@ Hand-off
 ``make handoff`` collects the views under ``build/handoff/`` and lists them
 with their checksums, run and layout commit in ``runs/handoff/MANIFEST.txt``
 (30 files). ``make handoff-check`` compared them with the routed layouts
-(``handoff_8``).
+(``handoff_9``).
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ with their checksums, run and layout commit in ``runs/handoff/MANIFEST.txt``
 
    * - View
      - Contents
-     - Check in ``handoff_8``
+     - Check in ``handoff_9``
    * - GDS
      - The routed slice, and the routed top merged with its eight slices.
      - equal to the GDS that the sign-off runs read
@@ -66,7 +66,7 @@ power and IR figure that includes them are estimates.
 
 The top's Liberty views leave out the timing exceptions written with
 ``-through`` or ``-to``, because the timing model writer cannot express
-them, so they can be tighter than the layout on those paths. ``handoff_8``
+them, so they can be tighter than the layout on those paths. ``handoff_9``
 did not compare ports whose worst path is a path-delay bound or
 unconstrained (``rst_n``, and ``scan_out`` in ``func``).
 
@@ -78,7 +78,7 @@ all at R0 with their origins at y = 15.12 µm, 111.888 µm apart, so the
 channels between them are 6.156 µm wide. Under the slices a 12.96 µm strip of
 rows holds the L2 port buffers. The band holds the top's own logic and runs
 along the north edge from the slices' top edge (y = 306.72 µm) to the core's
-north edge. The positions are from the top's hand-off DEF (``handoff_8``).
+north edge. The positions are from the top's hand-off DEF (``handoff_9``).
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +99,7 @@ Each slice holds ten ``fakeram7_128x64`` (16.72 × 21.6 µm), placed by
 slice's south edge that is left for ingress and the response queue. The
 reorder-buffer pair ``p`` is ``u_rob_ram(2p)`` with ``u_rob_ram(2p+1)``. The
 positions are the lower left corners in the slice's hand-off DEF
-(``handoff_8``). On the die, add the slice's origin.
+(``handoff_9``). On the die, add the slice's origin.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +133,7 @@ The top's signal pins lie on M5 along the south and north edges and on M4
 along the west and east edges. Each group below is listed in the order of
 its pin file, from the end named in the table, and every bus runs from
 bit 0 upwards. The full lists are ``flow/top/pins/*.txt``. The positions are
-pin centres in the top's hand-off LEF (``handoff_8``).
+pin centres in the top's hand-off LEF (``handoff_9``).
 
 .. list-table::
    :header-rows: 1
@@ -223,13 +223,13 @@ Both clocks must run while their resets are asserted, because every
 functional register resets synchronously. Either reset can be used alone.
 
 The insertion delay of each clock pin comes from the top's hand-off Liberty
-of ``handoff_8`` (``min_clock_tree_path`` and ``max_clock_tree_path``,
+of ``handoff_9`` (``min_clock_tree_path`` and ``max_clock_tree_path``,
 rising edge, with an ideal input edge). The earliest registers are the
 band's and the latest are the slices'. The spread of the top's own
 registers is from ``make report-skew`` at each corner on the same layout
-(``clock_arrival_3``), where the registers that capture an input directly
-are within 25.4 ps of each other at SS and 18.0 ps at FF, and those that
-launch an output within 55.9 and 49.9 ps.
+(``clock_arrival_4``), where the registers that capture an input directly
+are within 27.8 ps of each other at SS and 18.2 ps at FF, and those that
+launch an output within 12.4 and 14.4 ps.
 
 .. list-table::
    :header-rows: 1
@@ -239,17 +239,17 @@ launch an output within 55.9 and 49.9 ps.
      - ``pclk`` insertion (ps)
      - Spread of the top's 17,558 ``clk`` registers (ps)
    * - SS
-     - 568 to 728
-     - 50 to 55
-     - 64.2
+     - 545 to 699
+     - 54 to 58
+     - 40.6
    * - TT
-     - 445 to 571
-     - 38 to 43
-     - 59.6
+     - 421 to 531
+     - 41 to 45
+     - 30.5
    * - FF
-     - 369 to 481
-     - 32 to 36
-     - 57.5
+     - 346 to 435
+     - 33 to 37
+     - 29.5
 
 The core reset asserts at once and is released through a synchronizer, a
 delay counter and a register tree in the band. The design values below
@@ -296,8 +296,8 @@ The top's SDC gives the part of the cycle outside the block below, with a
 ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load at every pin. The budgets
 count from the port reference, which is the mean clock arrival at the top's
 registers, not from the clock pin. On the candidate layout that mean is
-629.3 ps after ``clk`` at SS, 498.5 ps at TT and 422.4 ps at FF
-(``clock_arrival_3``).
+566.4 ps after ``clk`` at SS, 433.2 ps at TT and 357.1 ps at FF
+(``clock_arrival_4``).
 
 .. list-table::
    :header-rows: 1
@@ -462,22 +462,22 @@ add up to 1.009 A and 1.011 A.
      - Current per rail (mA)
      - Run, file
    * - Whole block
-     - 710.0
-     - 1,014
-     - ``top_signoff_11``, ``power_mw``
+     - 717.2
+     - 1,025
+     - ``top_signoff_12``, ``power_mw``
    * - Each slice
-     - 80.9
-     - 115.5
-     - ``slice_signoff_14``, ``power_mw`` (the top's run takes the same
+     - 81.1
+     - 115.9
+     - ``slice_signoff_15``, ``power_mw`` (the top's run takes the same
        figure)
    * - The ten macros of a slice
      - 44.8
      - 64.1
-     - ``slice_signoff_14``, ``macro_power_mw``
+     - ``slice_signoff_15``, ``macro_power_mw``
    * - Band and channels
-     - 63.0
-     - 90.0
-     - ``top_signoff_11``, the block less eight slices
+     - 68.2
+     - 97.5
+     - ``top_signoff_12``, the block less eight slices
 
 The drops of the two levels add, so the 3% static IR-drop limit per rail is
 shared out as 1% in the slice and 2% at the top. The sums below add the two
@@ -492,19 +492,19 @@ worst nodes, which lie at different places, so they are upper bounds.
      - VSS
      - Share
    * - ``frg_slice``
-     - ``slice_signoff_14``
-     - 4.92 mV (0.70%)
+     - ``slice_signoff_15``
+     - 4.85 mV (0.69%)
      - 4.76 mV (0.68%)
      - 1%
    * - ``frg_top``
-     - ``top_signoff_11``
-     - 11.4 mV (1.64%)
-     - 11.7 mV (1.67%)
+     - ``top_signoff_12``
+     - 11.6 mV (1.66%)
+     - 12.0 mV (1.72%)
      - 2%
    * - Sum
      -
-     - 2.34%
-     - 2.35%
+     - 2.36%
+     - 2.40%
      - 3%
 
 Scan
@@ -554,13 +554,13 @@ cycle, so a full load of the longest chain takes 17,570 cycles, or
      - 0
 
 The lengths are those that ``make scan-shift-slice`` and ``make
-scan-shift-top`` found on the layouts of ``b70e8fd``. ``make
+scan-shift-top`` found on the layouts of ``919fd8e``. ``make
 scan-shift-top`` shifted a pattern through every chain of the routed top
 with its eight slices, and ``make scan-shift-slice`` through the slice's
-eight segments (PASS, ``runs/own_checks_6.rst``). Chains 0 to 7 return the
+eight segments (PASS, ``runs/own_checks_7.rst``). Chains 0 to 7 return the
 bits shifted in, and chain 8 returns their complement. In ``shift``, the
-top has +4.47 ns of setup at SS and +8.7 ps of hold at FF
-(``top_signoff_11``). The SRAM macros are not covered by
+top has +4.49 ns of setup at SS and +8.9 ps of hold at FF
+(``top_signoff_12``). The SRAM macros are not covered by
 scan, the block has no memory test logic, and test patterns are not part of
 the hand-off.
 
@@ -615,19 +615,24 @@ Known limitations
        A link also idles while it holds exactly one credit.
      - Specification, *Ordering rules* and *Verification figures*
    * - SRAM models
-     - Typical Liberty only, so the reorder-buffer read (+268.3 ps of slack
-       at SS, ``known_risks_4``), the power and the IR figures are
+     - Typical Liberty only, so the reorder-buffer read (+240.3 ps of slack
+       at SS, ``known_risks_5``), the power and the IR figures are
        estimates. The macros are not cleared by reset.
      - Specification, *Memories*
    * - Top DRC
      - The sign-off command checked 702 of the die's 3,510 windows. The
-       364,121 markers that it found lie in 17 rules that stock blocks
+       357,250 markers that it found lie in 17 rules that stock blocks
        break too.
-     - ``top_signoff_11``
+     - ``top_signoff_12``
    * - Mutant survivors
-     - None of 30 at the slice and one of 30 at the top, a bit of the reset
-       release counter, which no port shows. Of the control mutants two at
-       the slice show at no port, and one at the top only moves an aged
-       release's latency. The sign-off command could not try any survivor
-       for equivalence.
-     - ``slice_signoff_14``, ``top_signoff_11``, ``tb/README.rst``
+     - Two of 30 at the slice: the same-cycle successor's compare of one
+       pair of lanes (the bench's ``e_successor_pairs``, added after the
+       slice's run, covers every pair) and one entry's fill of a late
+       second flit's pair (most likely the response register's, which no
+       release reaches before its flits are written). One of 30 at the top,
+       a bit of the reset release counter, which no port shows. Of the
+       control mutants three at the slice (two that no port shows, and lane
+       1's valid in the same-cycle compare) and one at the top, which only
+       moves an aged release's latency. The sign-off command could not try
+       any survivor for equivalence.
+     - ``slice_signoff_15``, ``top_signoff_12``, ``tb/README.rst``

@@ -149,6 +149,52 @@ committed in ``runs/known_risks_4/``.
 
 The allocator keeps the least margin, 25.4 ps at SS.
 
+On the layouts of 919fd8e
+-------------------------
+
+The report ran a fifth time as ``known_risks_5`` on the layouts of
+``slice_signoff_15`` and ``top_signoff_12`` (the same-cycle successor's
+wait and the contested pair ranking, the same floorplans), with the IR
+figures of those runs. Its tables are committed in ``runs/known_risks_5/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Risk
+     - ``known_risks_4``
+     - ``known_risks_5``
+   * - Link allocator, worst setup into its registers at SS
+     - +25.4 ps, 22 cells, from its own state (``single_names``)
+     - +29.8 ps, 22 cells, from its own state (``relaxed_free[5]`` to
+       ``higher_older``)
+   * - Link allocator, worst path from the centre mask registers
+     - +188.1 ps, 15 cells
+     - +38.5 ps, 20 cells and 163.0 µm of wire (``received_links[30]`` to
+       ``relaxed_names[29]``)
+   * - Reorder-buffer read, worst setup from a reorder macro
+     - +268.3 ps, 6 cells and 134.0 µm of wire (``u_rob_ram6`` to slot 6)
+     - +240.3 ps, 6 cells and 194.5 µm of wire (``u_rob_ram0`` to slot 6)
+   * - Tag macros' read data
+     - +452.5 ps
+     - +455.6 ps
+   * - Band tracks, busiest cut
+     - 50.9% at x = 492.0 µm (2,379 of 4,672); 30.6% and 28.7% at the
+       quarter cuts
+     - 51.4% at x = 487.0 µm (2,401 of 4,672); 30.4% and 29.0% at the
+       quarter cuts
+   * - IR drop, slice and top together
+     - 2.34% VDD and 2.35% VSS of the 3%
+     - 2.35% VDD and 2.39% VSS
+   * - Macros
+     - 80, the slices 2.16 µm higher on the die
+     - 80, at the same places
+
+The allocator keeps the least margin, 29.8 ps at SS. Its worst path from
+the centre mask registers now runs from the register of ``u_slice7``'s
+mask with 20 cells and 163.0 µm of wire (15 cells and 126.0 µm from
+``u_slice6``'s before) and keeps 38.5 ps; the cause of the 150 ps drop was
+not examined, and every path still meets timing in ``top_signoff_12``.
+
 Link allocator
 --------------
 

@@ -67,41 +67,65 @@ to the layouts of ``82df347`` only.
   cycles and ``e_forced`` from 9 to 8, both now checks, and the misses of
   3,000 generated envelope patterns from 186 to 27 (``runs/envelope_5.rst``).
   The bench gained ``e_forced``, ``e_waiting`` and ``make envelope-search``.
+* Same-cycle successor (``4cd9087``): a header whose predecessor asks for
+  a slot at another lane head in the same cycle waits there for that cycle
+  and takes the slot behind its predecessor with its flits from the lane,
+  instead of going through the reorder buffer as a chain candidate whose
+  slot waited for its flits (review F18). The new envelope case
+  ``e_successor`` goes from 12 to 8 cycles, and the search's
+  ``same_cycle_successor`` likewise (``runs/envelope_6.rst``).
+* Contested pair ranking (``52e8eb5``, ``919fd8e``): each lane ranks the
+  reorder-buffer pairs that another lane in a reorder-buffer packet may take
+  after its other pairs, so a lane ahead in the rotating order leaves a
+  later lane its only pair (review F17). The search's generated misses go
+  from 21 to 18, all of 9 cycles, and ``rows_in_order_three_links`` from 10
+  to 7. The first form, from the other lanes' eligibility, missed the
+  slice's setup after its ECO (-15.7 ps); the second forms the ranking from
+  flops (``runs/slice_route_2.rst``).
+* Bench (``6f146bd``, ``fedecaa``, ``6771e1e``): the envelope cases
+  ``e_successor`` and ``e_successor_pairs`` (checks, the latter on every
+  ordered pair of links) and ``e_chain_headers`` (a listed miss, 10 cycles, run by ``make
+  envelope-listed`` and the landing step of that name). A lane wait behind
+  release chains met ``e_chain_headers`` but cost other completions a cycle
+  in ``test=links`` and ``test=resets``, and was not taken. The planted
+  fault ``start_pick_term_stuck1`` was written again for the lanes' own
+  rankings; twelve of thirteen fail (``runs/planted_mutants_7.rst``).
 * Top layout (``268cfdb``, ``f9f2b37``): the south strip grew to 12.96 µm
   (die 891.756 × 388.8 µm), the routed layout gets two closing ECO passes
   and a delay buffer on the west slice's clock pin, and the thread counts
   of the top's layout are pinned (``runs/top_route_2.rst``).
-* ``frg_slice``: ``SIGNOFF PASS`` in the whole run ``slice_signoff_14``
-  (``--record``), setup +4.0 ps and hold +9.9 ps, IR 0.70% and 0.68%,
-  80.9 mW, mutants 30 of 30 and 18 of 20.
-* ``frg_top``: not signed off. The whole run ``top_signoff_11``
+* Top layout (``runs/top_route_3.rst``) on the slice of ``919fd8e``,
+  with the same floorplan, strip and closing passes; the slice's layout of
+  ``52e8eb5`` missed setup after its ECO and ``919fd8e``'s meets it
+  (``runs/slice_route_2.rst``).
+* ``frg_slice``: ``SIGNOFF PASS`` in the whole run ``slice_signoff_15``
+  (``--record``), setup +8.5 ps and hold +7.8 ps, IR 0.69% and 0.68%,
+  81.11 mW, mutants 28 of 30 and 17 of 20.
+* ``frg_top``: not signed off. The whole run ``top_signoff_12``
   (``--record``) passed every check, DRC on 702 windows and levels among
   them, but the goal ``bench_completion_latency_max`` (11 against 8), so it
-  ends ``SIGNOFF OPEN``: setup +3.8 ps, hold +8.7 ps, IR 1.64% and 1.67%,
-  710.0 mW, mutants 29 of 30 and 19 of 20. Flat timing gives -1.2 ps of
-  setup at SS on one pass-through output (listed) and +8.7 ps of hold
-  (``runs/flat_timing_8.rst``).
-* Hand-off views of these layouts and their check (``runs/handoff_8.rst``),
+  ends ``SIGNOFF OPEN``: setup +16.3 ps, hold +8.9 ps, IR 1.66% and 1.72%,
+  717.2 mW, mutants 29 of 30 and 19 of 20. Flat timing passes at SS
+  (setup +18.3 ps) and FF (hold +7.8 ps) (``runs/flat_timing_9.rst``).
+* Hand-off views of these layouts and their check (``runs/handoff_9.rst``),
   the scan shift through both levels, the placed slice's equivalence
-  (``runs/own_checks_6.rst``), the clock arrival at three corners
-  (``runs/clock_arrival_3.rst``) and the known risks (``known_risks_4``).
-  Twelve of the thirteen planted faults fail the bench; the thirteenth,
-  ``release_pick_unmasked``, passes it, and a probe never saw its
-  condition since ``b70e8fd`` (``runs/planted_mutants_6.rst``).
+  (``runs/own_checks_7.rst``), the clock arrival at three corners
+  (``runs/clock_arrival_4.rst``) and the known risks (``known_risks_5``).
 * Still open: the completion bound in the parking order ``pairs`` (11
-  cycles, 14 with 32 or more siblings) and wherever both tags of rows park
-  close together at the full link rate (10 cycles with reads in tag order
-  on three links), in 27 of 3,000 generated envelope patterns (9 to 14
-  cycles), and for a successor whose header comes with its predecessor's
-  (12) or at the end of a release chain with later completions behind it
-  (10); the slice's placed utilization of 60.5% against the floorplan
-  check's 54% within 3 points; flat timing's 1.2 ps at SS on one
-  pass-through output; mutant survivors that no port shows, the planted
-  fault ``release_pick_unmasked``, which passes the bench (no proof that
-  no port can show it), and the sign-off command's proof of survivors;
-  the planted-fault script's own two-state runs; the reorder cases
-  ``releases`` and ``slots``, which reach their faults through a cycle
-  order that no port confirms.
+  cycles, 14 with 32 or more siblings), for a successor at the end of a
+  release chain with later completions behind it (``e_chain_headers``, 10)
+  and in 18 of 3,000 generated envelope patterns (9 cycles); the slice's
+  placed utilization of 60.5% against the floorplan check's 54% within 3
+  points; mutant survivors: at the slice the same-cycle compare of one
+  lane pair and lane 1's valid in it (``e_successor_pairs`` was added for
+  them after the slice's run, and the slice's mutants check was not run
+  again), one entry's fill of a late second flit's pair (most likely the
+  response register's, which no release reaches unwritten; no proof), and
+  those that no port shows; the planted fault ``release_pick_unmasked``,
+  which passes the bench (no proof that no port can show it), and the
+  sign-off command's proof of survivors; the planted-fault script's own
+  two-state runs; the reorder cases ``releases`` and ``slots``, which
+  reach their faults through a cycle order that no port confirms.
 
 Release 1.0
 -----------

@@ -110,7 +110,7 @@ $(eval $(call handoff_top_view,FF,))
 handoff-views: $(HANDOFF_FILES)
 
 # Sign-off run and layout commit of each level, for the manifest
-HANDOFF_SOURCES = frg_slice=slice_signoff_14:6aeb23c frg_top=top_signoff_11:268cfdb
+HANDOFF_SOURCES = frg_slice=slice_signoff_15:fedecaa frg_top=top_signoff_12:6771e1e
 
 handoff: handoff-views
 	$(PYTHON_EXE) scripts/handoff/manifest.py --out $(HANDOFF)/MANIFEST.txt --root $(HANDOFF) \

@@ -1,5 +1,5 @@
 Envelope search on the same-cycle successor's wait and the contested pair ranking
-================================================================================
+=================================================================================
 
 ``make envelope-search`` (``tests/cases/envelope_search``, bench of
 ``6f146bd``) runs the 3,000 generated arrival patterns of seed 1 in twelve

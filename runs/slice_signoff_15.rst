@@ -1,5 +1,5 @@
 Slice whole run on the same-cycle successor's wait and the contested pair ranking
-================================================================================
+=================================================================================
 
 ``signoff run signoff/frg_slice.toml -j 8 --record --out
 build/signoff/frg_slice_15`` at ``fedecaa``: the RTL of ``919fd8e`` (the

@@ -842,6 +842,106 @@ estimates. Hold at placement is with ideal clocks.
      - -
      - `own_checks_6.rst`_
 
+   * - envelope_6
+     - ``frg_slice`` (RTL)
+     - ``make envelope-search`` on the RTL of ``4cd9087``, ``52e8eb5`` and ``919fd8e``: 23, 19 and 19 of 3,006 above 8; ``same_cycle_successor`` 12 to 8, ``rows_in_order_three_links`` 10 to 7
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `envelope_6.rst`_
+   * - slice_route_2
+     - ``frg_slice``
+     - layouts of ``4cd9087``, ``52e8eb5`` and ``919fd8e``: the second misses after its ECO (-15.7), the third meets it
+     - +8.4 (ECO's own extraction)
+     - 0
+     - +7.9
+     - -
+     - 0
+     - -
+     - `slice_route_2.rst`_
+   * - top_route_3
+     - ``frg_top``
+     - layout on the slice of ``919fd8e``: ECO passes to setup +23.5 in their own extraction
+     - +23.5 (ECO's own extraction)
+     - 0
+     - +9.0
+     - -
+     - 0
+     - -
+     - `top_route_3.rst`_
+   * - slice_signoff_15
+     - ``frg_slice``
+     - whole run with ``--record``, ``SIGNOFF PASS``; mutants 28 of 30, 17 of 20
+     - +8.5
+     - 0
+     - +23.4 SS, +7.8 FF
+     - -
+     - 0
+     - die 30,831 um2, 64.4%
+     - `slice_signoff_15.rst`_
+   * - planted_mutants_7
+     - ``frg_slice`` (RTL)
+     - thirteen planted patches on the RTL of ``919fd8e``: 12 fail, ``release_pick_unmasked`` passes (listed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `planted_mutants_7.rst`_
+   * - top_signoff_12
+     - ``frg_top``
+     - whole run with ``--record``, ``SIGNOFF OPEN`` on the listed goal alone; DRC and levels pass; mutants 29 of 30
+     - +16.3
+     - 0
+     - +24.2 SS, +8.9 FF
+     - -
+     - 0 (702 windows)
+     - die 346,715 um2
+     - `top_signoff_12.rst`_
+   * - flat_timing_9
+     - both
+     - flat timing of the eight slices with the top: ``PASS`` at SS and FF
+     - +18.3
+     - 0
+     - +23.4 SS, +7.8 FF
+     - -
+     - -
+     - -
+     - `flat_timing_9.rst`_
+   * - clock_arrival_4
+     - both
+     - clock arrival at SS, TT and FF: ``port_clocks: PASS``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `clock_arrival_4.rst`_
+   * - handoff_9
+     - both
+     - hand-off views and their check: every port arc within 1.6 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `handoff_9.rst`_
+   * - own_checks_7
+     - both
+     - own checks on the layouts of ``919fd8e``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `own_checks_7.rst`_
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
 .. _slice_place_2.rst: slice_place_2.rst
@@ -918,3 +1018,13 @@ estimates. Hold at placement is with ideal clocks.
 .. _clock_arrival_3.rst: clock_arrival_3.rst
 .. _handoff_8.rst: handoff_8.rst
 .. _own_checks_6.rst: own_checks_6.rst
+.. _envelope_6.rst: envelope_6.rst
+.. _slice_route_2.rst: slice_route_2.rst
+.. _top_route_3.rst: top_route_3.rst
+.. _slice_signoff_15.rst: slice_signoff_15.rst
+.. _planted_mutants_7.rst: planted_mutants_7.rst
+.. _top_signoff_12.rst: top_signoff_12.rst
+.. _flat_timing_9.rst: flat_timing_9.rst
+.. _clock_arrival_4.rst: clock_arrival_4.rst
+.. _handoff_9.rst: handoff_9.rst
+.. _own_checks_7.rst: own_checks_7.rst
