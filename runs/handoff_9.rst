@@ -11,8 +11,8 @@ handoff-check`` and ``make handoff-check-test`` with
 ``HANDOFF_REPORTS="frg_slice=build/signoff/frg_slice_15/report.json
 frg_top=build/signoff/frg_top_12/report.json"``, and ``make
 handoff-check-views`` once more with the same reports for its lines below.
-The manifest is to be written again with a clean tree once these records
-are committed, as ``runs/handoff/MANIFEST.txt``.
+The manifest was written again with a clean tree at ``26832fb``, once
+these records were committed, and is ``runs/handoff/MANIFEST.txt``.
 
 ::
 
