@@ -625,14 +625,14 @@ Known limitations
        break too.
      - ``top_signoff_12``
    * - Mutant survivors
-     - Two of 30 at the slice: the same-cycle successor's compare of one
-       pair of lanes (the bench's ``e_successor_pairs``, added after the
-       slice's run, covers every pair) and one entry's fill of a late
-       second flit's pair (most likely the response register's, which no
-       release reaches before its flits are written). One of 30 at the top,
-       a bit of the reset release counter, which no port shows. Of the
-       control mutants three at the slice (two that no port shows, and lane
-       1's valid in the same-cycle compare) and one at the top, which only
-       moves an aged release's latency. The sign-off command could not try
+     - One of 30 at the slice, one entry's fill of a late second flit's
+       pair (most likely the response register's, which no release reaches
+       before its flits are written), and one of 30 at the top, a bit of
+       the reset release counter, which no port shows. Of the control
+       mutants two at the slice show at no port, and one at the top only
+       moves an aged release's latency. The slice's whole run had two more
+       survivors in the same-cycle successor's compare, which the bench's
+       ``e_successor_pairs`` catches. The sign-off command could not try
        any survivor for equivalence.
-     - ``slice_signoff_15``, ``top_signoff_12``, ``tb/README.rst``
+     - ``slice_signoff_15``, ``slice_mutants_16``, ``top_signoff_12``,
+       ``tb/README.rst``

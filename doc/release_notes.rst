@@ -116,12 +116,11 @@ to the layouts of ``82df347`` only.
   release chain with later completions behind it (``e_chain_headers``, 10)
   and in 18 of 3,000 generated envelope patterns (9 cycles); the slice's
   placed utilization of 60.5% against the floorplan check's 54% within 3
-  points; mutant survivors: at the slice the same-cycle compare of one
-  lane pair and lane 1's valid in it (``e_successor_pairs`` was added for
-  them after the slice's run, and the slice's mutants check was not run
-  again), one entry's fill of a late second flit's pair (most likely the
-  response register's, which no release reaches unwritten; no proof), and
-  those that no port shows; the planted fault ``release_pick_unmasked``,
+  points; mutant survivors: at the slice one entry's fill of a late second
+  flit's pair (most likely the response register's, which no release
+  reaches unwritten; no proof) and those that no port shows (the
+  same-cycle compare's two survivors of the whole run are caught by
+  ``e_successor_pairs``, ``runs/slice_mutants_16.rst``); the planted fault ``release_pick_unmasked``,
   which passes the bench (no proof that no port can show it), and the
   sign-off command's proof of survivors; the planted-fault script's own
   two-state runs; the reorder cases ``releases`` and ``slots``, which

@@ -2,7 +2,7 @@ Slice bench and mutants on the bench of 6771e1e
 ===============================================
 
 ``signoff run signoff/frg_slice.toml --only bench,mutants -j 6 --out
-build/signoff/slice_mutants_16`` at ``26832fb``: the RTL of ``919fd8e``
+build/signoff/slice_mutants_16`` at ``f0dbaa7``: the RTL of ``919fd8e``
 and the bench of ``6771e1e``, which runs ``e_successor`` on every ordered
 pair of links (``e_successor_pairs``). It ran while the top's reports and
 hand-off views were written, and took 6 min. Excerpt:

@@ -942,6 +942,16 @@ estimates. Hold at placement is with ideal clocks.
      - -
      - -
      - `own_checks_7.rst`_
+   * - slice_mutants_16
+     - ``frg_slice``
+     - ``--only bench,mutants`` with ``e_successor_pairs``: 29 of 30, 18 of 20 (survivors 28 and 100 caught)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `slice_mutants_16.rst`_
 .. _slice_place_1.rst: slice_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
 .. _slice_place_2.rst: slice_place_2.rst
@@ -1028,3 +1038,4 @@ estimates. Hold at placement is with ideal clocks.
 .. _clock_arrival_4.rst: clock_arrival_4.rst
 .. _handoff_9.rst: handoff_9.rst
 .. _own_checks_7.rst: own_checks_7.rst
+.. _slice_mutants_16.rst: slice_mutants_16.rst
