@@ -70,9 +70,9 @@ Three are new:
   in it. The bench of this run puts R1 and R2 on links 0 and 1 only
   (``e_successor``). ``6771e1e`` runs the case on every ordered pair of
   links (``e_successor_pairs``), and in the four-state simulator an
-  inverted compare of each of the twelve pairs fails in its own case; the
-  sign-off run with that bench is ``top_signoff_12`` (the slice's own
-  mutants check was not run again with it).
+  inverted compare of each of the twelve pairs fails in its own case. The
+  slice's bench and mutants checks with that bench, ``slice_mutants_16``,
+  catch both (``runs/slice_mutants_16.rst``).
 * 0 (all): bit 1 of a release's second-flit pair stuck at 1 after the
   fill from the write registers, in one of the seven entries (the function
   is built once an entry) and the note does not say which. Emulated in
