@@ -61,4 +61,5 @@ outputs of both whole runs (``build/signoff/frg_slice`` and
      - ``make report-known-risks``
 
 The top's SLVT share rose from 12.6% to 17.9% and the slice's from 16.6%
-to 18.1%. ``make reports-test`` was not run again on these layouts.
+to 18.1%. ``make reports-test`` ended ``reports-test: every report fails
+on its bad inputs``.
