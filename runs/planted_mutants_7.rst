@@ -53,8 +53,13 @@ order); the other twelve applied as they were.
        cycles
 
 Twelve of thirteen fail the bench. ``release_pick_unmasked`` passes, as on
-the RTL of ``b70e8fd``; the probe of ``runs/planted_mutants_6.rst`` (a
-release in the response register never waits beside a queue slot's
-release) was not run again on this RTL, and no proof was run, so it stays
-a listed miss. ``tests/cases/mutants/run.sh`` was not run (its two-state
+the RTL of ``b70e8fd``. The probe of ``runs/planted_mutants_6.rst`` ran
+again on a scratch copy of the RTL of ``919fd8e`` (``$display`` lines in
+the response queue, not in the tree), over the thirteen runs of
+``bench_all`` (the twelve of ``design.json`` and ``test=envelope``) and the
+3,006 patterns of ``make envelope-search``: the response register took a
+release nine times, all in the bench runs, each with its flits written,
+never beside a queue slot's release, and no release waited in it for its
+flits. The search gave the same 19 misses with the probe. No proof was
+run, so the patch stays a listed miss. ``tests/cases/mutants/run.sh`` was not run (its two-state
 builds take more than 50 minutes a patch).

@@ -80,9 +80,10 @@ Three are new:
   entry), ``test=reorder`` fails for a queue slot (slot 3 tried, and with
   the fault only where a write fills the pair, each of slots 0 to 5 and
   pairs 0 and 1) and passes for the response register, whose fill counts
-  only for a release that waits in it for its flits. Since ``b70e8fd`` a
-  release reaches the response register only done (the probe of
-  ``runs/planted_mutants_6.rst``), so this survivor is most likely the
+  only for a release that waits in it for its flits. A probe on this RTL
+  saw the response register take a release nine times over the bench
+  runs, each written, and never in the envelope search
+  (``runs/planted_mutants_7.rst``), so this survivor is most likely the
   response register's and no port shows it; no proof was run, and it is
   listed as open.
 
